@@ -1,0 +1,382 @@
+Interfaces
+==========
+
+This page gives every port and register of the three levels, the timing of each interface, and what happens where two
+requests meet on one address or resource. The numbers here are the ones the testbench checks.
+
+Engine ports (``uakari_pre``)
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.1 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, at least 16 ``clk`` cycles
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - clk
+     - four input pixels, unsigned Q1.15; bits 16i+15:16i belong to row 4q + i
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - clk
+     - input beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - clk
+     - engine takes the beat; low during ``rst_n`` and outside pass 1
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - clk
+     - last beat of a tile (beat 4,095)
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - clk
+     - four phase values, signed Q4.11; bits 16i+15:16i belong to row 4q + i
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - clk
+     - output beat valid; low during ``rst_n``
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - clk
+     - downstream takes the beat
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - clk
+     - last beat of a tile (beat 2,303)
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low, at least 4 ``pclk`` cycles
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1 each
+     - pclk
+     - APB control
+   * - ``paddr``
+     - in
+     - 12
+     - pclk
+     - byte address, word aligned
+   * - ``pwdata``
+     - in
+     - 32
+     - pclk
+     - write data
+   * - ``prdata``
+     - out
+     - 32
+     - pclk
+     - read data, valid with ``pready``
+   * - ``pready``
+     - out
+     - 1
+     - pclk
+     - access complete, from a flop that is low in reset
+   * - ``pslverr``
+     - out
+     - 1
+     - pclk
+     - error response, valid with ``pready``
+   * - ``irq``
+     - out
+     - 1
+     - pclk
+     - interrupt, a level
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - static
+     - scan shift enable, test mode (both 0 in functional use)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - clk, pclk
+     - scan chains: 0 and 1 top ``clk`` domain, 2 top ``pclk`` domain, 3 to 6 lanes 0 to 3, 7 filter
+
+Streams
+-------
+
+Both streams are AXI4-Stream: a beat moves in a cycle in which ``tvalid`` and ``tready`` are both high. A tile comes in
+as 4,096 beats in row quads: beat 128q + x carries the pixels of rows 4q to 4q + 3 at column x. The output uses the
+same order for the cropped 96 × 96 centre: beat 96q′ + x′ (q′ from 0 to 23, x′ from 0 to 95) carries rows 16 + 4q′ to
+19 + 4q′ at column 16 + x′, 2,304 beats a tile, with ``m_axis_tlast`` on the last.
+
+The engine takes input only in pass 1 of a tile, and only while CTRL.RUN is 1 or a tile is already in progress. Once
+beat 4,095 (or an early ``tlast``) is taken, ``s_axis_tready`` stays low until the tile's output has been written into
+the skid buffer, about 12,000 cycles later. The output side holds ``m_axis_tdata`` and ``m_axis_tlast`` steady while
+``m_axis_tvalid`` is high and ``m_axis_tready`` is low, and never drops ``m_axis_tvalid`` before the beat is taken.
+
+Framing errors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``tlast`` on beat n below 4,095
+     - The tile ends, beats n + 1 to 4,095 are taken as zeros, FRAME_ERR is set and FRAME_ERRORS counts one.
+   * - no ``tlast`` on beat 4,095
+     - The tile is processed. Later beats are dropped up to and including the next ``tlast``, FRAME_ERR is set and
+       FRAME_ERRORS counts one.
+   * - ``tlast`` on beat 4,095
+     - Normal.
+
+In each case the output carries exactly 2,304 beats for the tile.
+
+Registers
+---------
+
+Registers are 32 bits at word-aligned byte addresses. An access to any other address completes with PSLVERR and has
+no effect. Reserved bits read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5541_5052
+     - identification
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - [0] RUN, accept new tiles; [1] IRQ_DONE_EN; [2] IRQ_ERR_EN
+   * - 0x008
+     - STATUS
+     - RO, W1C on [4:0]
+     - 0
+     - [0] DONE, a tile completed; [1] LANE_SAT; [2] LOG_ERR; [3] FRAME_ERR; [4] SHIFT_SAT; [8] BUSY (read only,
+       the engine is not idle)
+   * - 0x00C
+     - FRAME_ERRORS
+     - RO, any write clears
+     - 0
+     - [15:0] framing errors, saturating
+   * - 0x010
+     - TILE_COUNT
+     - RO
+     - 0
+     - [31:0] tiles completed since the APB reset
+   * - 0x014
+     - TABLE_ADDR
+     - RW
+     - 0
+     - [10:0] coefficient word address; plus one after each committed TABLE_HI write
+   * - 0x018
+     - TABLE_LO
+     - RW
+     - 0
+     - low half of the next table word
+   * - 0x01C
+     - TABLE_HI
+     - WO, reads 0
+     -
+     - a write commits {pwdata, TABLE_LO} to word TABLE_ADDR
+   * - 0x020
+     - TILE_EXP
+     - RO
+     - 0
+     - [7:0] output exponent E_4 of the last tile
+
+``irq`` is (DONE and IRQ_DONE_EN) or (any of LANE_SAT, LOG_ERR, FRAME_ERR, SHIFT_SAT and IRQ_ERR_EN), computed in the
+``clk`` domain and brought to ``pclk`` by a synchronizer.
+
+The engine is idle while the sequencer waits for the first beat of a tile. BUSY is the inverse.
+
+APB timing
+----------
+
+An access starts in the first ``pclk`` cycle in which ``psel`` is high, whether or not ``penable`` is already high, and
+the block latches ``paddr``, ``pwdata`` and ``pwrite`` then. The request crosses to ``clk`` through a four-phase
+handshake with two-flop synchronizers, the register file acts in the ``clk`` domain, and the acknowledge comes back the
+same way. ``pready`` rises for one cycle with ``prdata`` and ``pslverr``, typically 5 to 7 ``pclk`` cycles after
+``psel``. The master must hold ``psel`` and ``penable`` until ``pready``. The block takes a new access only once the
+handshake of the last has returned to idle.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - TABLE_HI written while the engine is busy
+     - PSLVERR, the table, TABLE_ADDR and TABLE_LO are unchanged.
+   * - TABLE_HI written with TABLE_ADDR above 1,104
+     - PSLVERR, no effect.
+   * - TABLE_HI without a new TABLE_LO
+     - The word takes the last TABLE_LO written (the testbench checks this).
+   * - TABLE_HI handled in the cycle the first beat of a tile is taken
+     - The engine is still idle in that cycle, so the write is accepted. The table is first read in pass 2.
+   * - A W1C write to STATUS in the cycle an event sets the same bit
+     - The bit stays set: setting wins.
+   * - A write to FRAME_ERRORS in the cycle a framing error is counted
+     - The count becomes 1.
+   * - An APB access that reaches the core while ``rst_n`` is asserted
+     - PSLVERR, no effect.
+   * - An APB access whose core half was acknowledged before ``rst_n`` falls
+     - Completes normally with its data.
+   * - ``presetn`` during an access
+     - The access ends with no completion; the master sees the bus reset.
+   * - ``rst_n`` after a table write was acknowledged
+     - The write reaches the coefficient macro; the table keeps it.
+   * - A store bank with a read and a write in one cycle
+     - Cannot happen by construction (loop delay 170); the store wrapper asserts it in simulation.
+
+Partition A ports (``fft_lane``)
+--------------------------------
+
+All signals are in the ``clk`` domain. Every input is registered at the port, and every output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1 each
+     - clock and synchronized active-low reset
+   * - ``advance``
+     - in
+     - 1
+     - the next cycle's enable
+   * - ``inverse``
+     - in
+     - 1
+     - 0 forward (DIF), 1 inverse (DIT); changes only while the lane is empty
+   * - ``in_valid``, ``in_first``
+     - in
+     - 1 each
+     - sample valid, first sample of a 128-point frame
+   * - ``in_re``, ``in_im``
+     - in
+     - 16 each
+     - sample, store mantissas
+   * - ``out_valid``, ``out_first``
+     - out
+     - 1 each
+     - the inputs' flags delayed by 156 enabled cycles
+   * - ``out_re``, ``out_im``
+     - out
+     - 16 each
+     - transform output
+   * - ``saturated``
+     - out
+     - 1
+     - a stage saturated
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 1, 1
+     - scan
+
+Partition B ports (``paganin_filter``)
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1 each
+     - clock and synchronized active-low reset
+   * - ``advance``
+     - in
+     - 1
+     - the next cycle's enable
+   * - ``mode``
+     - in
+     - 2
+     - 00 and 11 pass through, 01 filter, 10 −ln
+   * - ``lane_valid``, ``lane_first``
+     - in
+     - 4 each
+     - per lane
+   * - ``lane_re``, ``lane_im``
+     - in
+     - 64 each
+     - lane i in bits 16i+15:16i
+   * - ``tile_exp``
+     - in
+     - 8
+     - E_4 for the −ln, two's complement
+   * - ``coef_write``, ``coef_addr``, ``coef_wdata``
+     - in
+     - 1, 11, 64
+     - table write, taken with no reset and no enable
+   * - ``out_valid``
+     - out
+     - 4
+     - ``lane_valid`` delayed by 6 enabled cycles
+   * - ``out_re``, ``out_im``
+     - out
+     - 64 each
+     - per lane results
+   * - ``log_error``
+     - out
+     - 1
+     - a −ln result saturated or had a real part of 0 or less
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 1, 1
+     - scan
+
+Internal latencies
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Enabled cycles
+   * - Bank address to the lane's input register
+     - 5
+   * - Lane input pins to output pins
+     - 156
+   * - Filter input pins to output pins
+     - 6
+   * - Lane output pins to bank write (through the filter)
+     - 9
+   * - Loop delay D, bank read to bank write of the same word position
+     - 170

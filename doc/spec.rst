@@ -1,0 +1,414 @@
+Uakari-PRE specification
+========================
+
+Uakari-PRE retrieves phase from synchrotron projections one tile at a time. A tile is 128 × 128 pixels of normalized
+transmission, padded by 16 pixels on each side, and the engine returns the 96 × 96 centre as a phase map. The work is a
+2-D FFT, a Lorentzian low-pass 1/(1 + zδ|k|²/μ), an inverse 2-D FFT and −ln of the real part. We do it in four passes
+over a tile store, with four streaming FFT lanes side by side and one filter unit behind them. A camera processor
+carries eight engines, and a 2,048 × 2,048 projection is 484 tiles.
+
+This page is the plan the RTL, the testbench and the layout are built to. Ports, registers and stream timing are in
+:doc:`interface`, and what the chip integrator needs is in :doc:`integration`. The review of the plan is kept in
+:doc:`design_review`.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+     - Macros
+   * - Top
+     - ``uakari_pre``
+     - 1
+     - tile store, pass sequencer, stream stages, APB block, reset synchronizers
+     - 16 × ``fakeram_256x128`` (``store_bank``)
+   * - Partition A
+     - ``fft_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 128-point FFT and IFFT, one point per cycle
+     - 1 × ``fakeregfile_64x64`` (``delay_ram``)
+   * - Partition B
+     - ``paganin_filter``
+     - ``u_filter``
+     - Lorentzian filter, −ln, coefficient table
+     - 5 × ``fakeram_256x64`` (``coef_bank``)
+
+Every macro, clock gate and synchronizer sits behind a wrapper. The kit's fakeram models do not match the macros (the
+64x64 model has the wrong ports, and all of them OR their writes), so the project has its own models in
+``rtl/macro_models``, written from the abstracts' pins. A macro's read data is valid only in the cycle after a read, and
+the models drive X in every other cycle.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Input pixel
+     - unsigned 16 bits, 15 fraction bits (1.0 is 0x8000)
+   * - Store point
+     - signed 16-bit real and imaginary mantissas, one tile exponent E (signed 8 bits); a mantissa m stands for
+       m × 2^(E−15)
+   * - Lane internal component
+     - signed ``FFT_WIDTH`` bits (16)
+   * - Twiddle factor
+     - signed 16 bits, 14 fraction bits
+   * - Filter coefficient
+     - unsigned 16 bits, 15 fraction bits
+   * - Output phase value
+     - signed 16 bits, 11 fraction bits
+
+We write rnd(x, n) for ⌊(x + 2^(n−1)) / 2^n⌋, a right shift by n that rounds half up, and sat(x, w) for x clamped to
+the signed w-bit range. Every stage works exactly and then rounds and saturates as stated, and the Python reference
+model in ``model/`` does the same arithmetic bit for bit.
+
+The input stage turns a pixel p into the mantissa min(rnd(p, 1), 32767) with an imaginary part of 0 and starts the
+tile exponent at 1. A pixel of 1.0 or more therefore never turns negative, and 0xFFFF gives 0x7FFF (DR-3).
+
+Lane arithmetic
+---------------
+
+A lane transforms 128-point frames, one point per enabled cycle, in a single-path delay feedback pipeline of seven
+radix-2 stages. Twiddles are tw(k, n) = (⌊cos(2πk/n)·2^14 + ½⌋, ⌊∓sin(2πk/n)·2^14 + ½⌋), with the minus sign for the
+forward transform. A complex product x·w gives sat(rnd(x_r·w_r − x_i·w_i, 14), W) and sat(rnd(x_r·w_i + x_i·w_r, 14), W).
+
+Forward (``inverse`` = 0)
+   Decimation in frequency, natural order in and bit-reversed order out. Stage k (k = 0 to 6) has a span D = 64 >> k.
+   In each block of 2D points, for n below D, with a = x[n] and b = x[n + D], the stage writes
+   sat(rnd(a + b, 1), W) to position n and sat(rnd(a − b, 1), W)·tw(n, 2D) to position n + D. Every forward stage
+   halves, so the transform is scaled by 1/128 and cannot overflow.
+
+Inverse (``inverse`` = 1)
+   Decimation in time, bit-reversed order in and natural order out. Stage t (t = 0 to 6) has a span D = 1 << t. With
+   p = b·tw(n, 2D), the stage writes a + p to position n and a − p to position n + D. The first h stages halve with
+   rnd(·, 1), and the others only saturate. We use h = 3 (see Accuracy).
+
+In hardware the inverse runs the same seven stages in reverse order through muxes, so the single 64-sample delay line,
+which is the 64x64 register file, serves the first stage of a forward transform and the last stage of an inverse one.
+The shorter delay lines are flops. Any saturation in a lane pulses its ``saturated`` output, which the top keeps as the
+sticky status bit LANE_SAT.
+
+The lane latency is 156 enabled cycles from its input pins to its output pins. A sample that is on the input pins in
+enabled cycle k leaves on the output pins in enabled cycle k + 156, at the same frame position in output order.
+
+Pass schedule
+-------------
+
+A tile takes four passes. In each pass the lanes stream frames back to back, and between passes they drain, because the
+next pass needs the whole tile and a lane changes mode only when empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Lanes
+     - Lane input
+     - Mode
+     - Filter
+     - Output goes to
+     - Cycles
+   * - 1 row FFT
+     - lane i on row 4q + i
+     - input stream
+     - forward
+     - passes through
+     - store, four points a word
+     - 4,096
+   * - 2 column FFT
+     - lane i on stored column 4g + i
+     - store, one word a cycle
+     - forward
+     - multiplies by H(ky, kx)
+     - store, one word a cycle
+     - 4,096
+   * - 3 column IFFT
+     - as pass 2
+     - store
+     - inverse
+     - passes through
+     - store
+     - 4,096
+   * - 4 row IFFT
+     - lane i on row 4q + i, rows 16 to 111
+     - store, one word per lane every 4 cycles
+     - inverse
+     - −ln of the real part
+     - output stream, columns 16 to 111
+     - 3,072
+
+Because the forward passes write bit-reversed order and the inverse passes read it, every pass reads and writes the
+store in plain sequential order, and no reorder buffer is needed. In the row passes lane i runs i cycles behind lane 0,
+so the store sees one access a cycle and the four lanes share one 128-bit read path and one write path. In the column
+passes the lanes run in step.
+
+The loop delay D, from a bank's read address to the bank's write of the same word position, is the read latency, the
+lane latency and the write latency, 5 + 156 + 9 = 170 enabled cycles. A tile then takes
+3 × 4,096 + 3,072 + 4 × 170 = 16,040 cycles. At 1.1 GHz that is 68,600 tiles a second, or 142 projections a second
+per engine against the required 126 (18,000 cycles a tile). The workload run of the testbench measures the steady-state
+figure and prints it as ``FIGURE tile_cycles N``.
+
+Tile store
+----------
+
+The store holds 4,096 words of 128 bits in sixteen banks of 256 words. A word holds four row-adjacent points, point c
+in bits 32c to 32c + 31 with the real part in the lower half. Word (r, g), for row r from 0 to 127 and column group g
+from 0 to 31, lives in bank (r + g) mod 16 at address {r, g[4]}. This row skew puts consecutive rows of a column, and
+the same column group of consecutive rows, in different banks, so rows and columns both stream at four points a cycle.
+
+In the column passes a read and a write happen every cycle, the write D cycles behind the read. They fall in one bank
+exactly when D + ⌊D/128⌋ or D + ⌊D/128⌋ + 1 is a multiple of 16. With D = 170 the sum is 171, which is 11 modulo 16,
+so they never meet. The values to avoid near 170 are 158, 159, 174 and 175. The store wrapper asserts in simulation
+that no bank ever sees two requests in a cycle. In pass 2 the write of word (j, g) falls in the cycle of the read of
+(j + 42, g + 1), after the word's own read, so the passes work in place.
+
+Normalization
+-------------
+
+Before each pass that reads the store, the read path shifts every mantissa left by one tile-wide amount s (0 to 15),
+with saturation (sticky bit SHIFT_SAT), and the pass's input exponent is the previous exponent minus s. A forward pass
+adds 7 to the exponent, and an inverse pass adds h − 7. The shift comes from statistics that the write path gathers
+while the previous pass writes:
+
+* M_p, the largest of |re| and |im| over every word that pass p writes,
+* S_2, the largest sum of |re| + |im| over one stored column, taken in pass 2 by four accumulators (one per lane),
+* P, the largest input pixel of the tile.
+
+With shift_for(X, L) the largest s from 0 to 15 for which X·2^s ≤ L (15 when X is 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Shift
+     - Reason
+     - Exponent after the pass
+   * - 1
+     - none
+     - the stream is at full scale
+     - E_1 = 1 + 7 = 8
+   * - 2
+     - s_2 = shift_for(M_1, 16,383)
+     - one bit of headroom, so a twiddle rotation cannot overflow a component
+     - E_2 = E_1 − s_2 + 7
+   * - 3
+     - s_3 = shift_for(S_2, 32,640·2^h)
+     - a column's sum of magnitudes bounds every output of its inverse transform
+     - E_3 = E_2 − s_3 + h − 7
+   * - 4
+     - s_4 = min(shift_for(M_3, 32,767), clamp(E_3 + h − 7 − (bitlen(P) − 14), 0, 15))
+     - the filter's kernel is positive with unit sum, so the filtered image cannot exceed P, and we leave one bit of
+       headroom for rounding
+     - E_4 = E_3 − s_4 + h − 7
+
+bitlen(P) is the number of bits of P (0 for P = 0). The exponent E_4 goes to the filter as ``tile_exp`` and is readable
+in the register TILE_EXP.
+
+Filter
+------
+
+The filter unit has four lanes with a latency of 6 enabled cycles in every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``mode``
+     - Pass
+     - Operation on each lane
+   * - 00, 11
+     - 1, 3
+     - passes real and imaginary parts through
+   * - 01
+     - 2
+     - multiplies both parts by H: sat(rnd(x·H, 15), 16)
+   * - 10
+     - 4
+     - −ln of the real part, result on the real output, imaginary output 0
+
+In pass 2 lane i carries stored column 4g + i, which holds kx = bitrev7(4g + i), and the lanes' common output position
+j holds ky = bitrev7(j). H depends on the folded frequencies fold(k) = min(k, 128 − k). With m = bitrev5(g) the four
+lanes need fold(kx) = m, 64 − m, 32 + m and 32 − m, so one table word serves them all. The words for m from 17 to 31
+equal those for 32 − m with the lanes reversed, so the table holds 65 × 17 = 1,105 words of 64 bits. Word
+fold(ky)·17 + m holds the lanes' coefficients in bits 15:0, 31:16, 47:32 and 63:48, and for m above 16 the filter reads
+word fold(ky)·17 + (32 − m) and reverses the lanes. Word a lives in macro a >> 8 at row a mod 256. The filter counts j
+from ``lane_first`` and g from the first frame after ``mode`` became 01.
+
+The −ln of a real part y with exponent E_4 is computed as follows. If y ≤ 0 the result is 0x7FFF and ``log_error``
+pulses. Otherwise k = bitlen(y) − 1 and f = y·2^(14−k) − 2^14 is a 14-bit fraction, with i = f >> 8 and u = f mod 256.
+A constant table T[i] = ⌊ln(1 + i/64)·2^20 + ½⌋ for i from 0 to 64 gives ln(1 + f) ≈ T[i] + rnd((T[i+1] − T[i])·u, 8).
+The sum acc = −(k + E_4 − 15)·726,817 − ln(1 + f) is in units of 2^−20, and the result is q = rnd(acc, 9). A q above
+32,767 gives 0x7FFF and one below −32,768 gives 0x8000, and both pulse ``log_error`` (DR-10). The top keeps the pulses
+as the sticky bit LOG_ERR.
+
+Table writes reach the filter on ``coef_write``, ``coef_addr`` and ``coef_wdata``. The filter registers them at its
+port with no reset and no enable and writes the macro in the next cycle, so a write that the APB block has acknowledged
+reaches its macro whatever the core reset and the stall enable do.
+
+Accuracy
+--------
+
+The Python model gives the accuracy of this arithmetic against a floating-point Paganin computation of the same tiles.
+The figures and the choice of h are in :doc:`accuracy`.
+
+Control and stalls
+------------------
+
+One engine-wide enable, ``advance``, moves the read pipeline, the lanes, the filter and the write pipeline together. It
+is computed one cycle ahead, registered in the top once for each partition, and registered again at the partition's
+port before it reaches a clock gate. A macro read is issued with the next cycle's enable, the input of that enable
+register, so a stall never catches read data in flight, and a capture register loads only in the cycle after a read
+(DR-5).
+
+The enable drops for two reasons only. In pass 1 it drops while the next of the tile's 4,096 input beats has not
+arrived, until beat 4,095 is taken. In pass 4 and its drain it drops while the output skid buffer has fewer free entries
+than the enable's latency (DR-7). The output register and the read side of the skid buffer move only on
+``m_axis_tvalid`` and ``m_axis_tready``, and the enable moves only the writes into the buffer (DR-6).
+
+Framing
+-------
+
+The engine counts 4,096 input beats a tile and resynchronizes on ``s_axis_tlast``. A ``tlast`` on beat n below 4,095
+ends the tile, and the missing beats are taken as zero pixels. Beats after beat 4,095 that carry no ``tlast`` are
+dropped up to and including the next ``tlast``. Either case sets the sticky bit FRAME_ERR and adds one to FRAME_ERRORS,
+and the output still carries 2,304 beats for the tile (DR-11).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional mode ``func``
+     - Scan shift mode ``shift``
+   * - ``clk``
+     - ``clk``, south edge midpoint
+     - 909 ps (1.1 GHz)
+     - 10 ns
+   * - ``pclk``
+     - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% OCV on cells and nets, 27 ps
+setup and 8 ps hold uncertainty, and 10% derate on the typical-only SRAM views.
+
+Both resets are asserted asynchronously by the system. Every flop in the design has a synchronous reset or none, since
+the kit's scan flops have no reset pins, so both edges of each reset are brought through two plain flops in each
+destination domain and the result is distributed as an ordinary timed signal. In ``test_mode`` the raw reset passes the
+synchronizer, so scan capture controls it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect when asserted alone
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - The sequencer, the lanes, the filter and the stream stages return to idle. ``s_axis_tready`` and
+       ``m_axis_tvalid`` are low from the second ``clk`` edge after ``rst_n`` falls until after it rises. The store, the
+       coefficient table and the register file keep their contents. An APB access acknowledged by the core before the
+       reset completes normally, and one that reaches the core during the reset completes with PSLVERR and no effect.
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - Any APB access in flight ends, ``pready`` is low, the register file returns to its reset values (so CTRL.RUN is
+       0 and no new tile is accepted), and a running tile completes.
+
+The minimum lengths cover the two synchronizer stages, the register that carries each reset to its partition, and one
+full round of the four-phase handshake. The core half of the APB handshake is reset by ``presetn`` brought into
+``clk``, not by ``rst_n``, so the outcome of an access is decided in one domain (DR-8, DR-9).
+
+Scan is full, with mux-D flops, one chain per partition and three chains in the top (two in the ``clk`` domain, one in
+the ``pclk`` domain). Clock gates take ``scan_en`` on their test pin. Every level declares ``scan_en``, ``test_mode``,
+``scan_in`` and ``scan_out`` in its RTL, and the chains are stitched in the layout flow.
+
+Clock budget
+------------
+
+The 595 ps insertion cap covers the top's tree and a partition's tree in series, and the top's own flops and the 16
+store clock pins must land in the same window. A trunk runs from the clock pin to one tap above each partition and one
+tap for each bank pair. Each partition tap drives the partition's clock port and the top registers that talk to that
+partition, so those paths share the trunk down to the tap. Signals broadcast from the top to several partitions
+(``advance``, resets, modes, ``tile_exp``) are registered once per destination on that destination's tap (DR-13).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Min (ps)
+     - Max (ps)
+   * - Engine pin to each partition clock port and each top tap
+     - 250
+     - 280
+   * - Partition clock port to every sink inside A or B
+     - 200
+     - 250
+   * - Partition port registers (inside A or B)
+     - 215
+     - 235
+   * - Engine pin to every top flop
+     - 450
+     - 530
+   * - Engine pin to the store clock pins
+     - 450
+     - 475
+   * - Engine pin to the pair-channel registers that drive a bank
+     - 495
+     - 530
+   * - Flat, every sink
+     - 450
+     - 530
+
+This leaves 65 ps below the cap and 20 ps of the 100 ps skew limit. The store macros need 50 ps of hold on every input
+at every corner, while a flop's clock to output is 44 ps at FF, so each pair's macro clock pins come 35 to 50 ps ahead
+of the registers that drive them (DR-12). A same-tap port path sees OCV on up to 515 ps of unshared tree, about 26 ps,
+plus the 20 ps port-register window and the 8 ps hold uncertainty; the partition constraints carry this as minimum port
+delays with 5 ps more for flat against block timing (DR-14). Lane-to-filter nets join two taps and see 45 to 50 ps of
+OCV; the top closes hold on them with buffers in the band, timed against the partitions' views, and flat timing
+confirms it (DR-13).
+
+The chip's fabric is balanced to 595 ps while the engine's flops sit at 450 to 530 ps, a mean of about 490 ps. The
+stream ports are therefore timed against the engine's mean arrival with 105 ps more input delay and 105 ps less
+minimum output delay than the specification's budgets, so output hold against the fabric is closed inside the engine.
+
+Floorplan
+---------
+
+The outline is 2:1 and is fixed at RTL freeze from the measured areas. The first estimate is 380 × 190 µm, from a
+planning figure of 0.11 µm² a cell and the utilization targets of 55% for A and 52% for B (standard cells, taps and
+macros over the core area, after routing and without fill).
+
+.. code-block:: text
+
+    north  | S S | S S | S S | S S | S S | S S | S S | S S |   16 banks as 8 mirrored pairs, pins inward
+           |------ band: read collection, write distribution, lane muxes, sequencer ------|
+           | A0 (R0) | A1 (R0) |      B       | A2 (MY) | A3 (MY) |  top logic at both ends
+    south  |--- strip: stream port registers, APB block, reset synchronizers ---|
+
+Each bank pair is mirrored about its channel (MY on the west, R0 on the east), so both macros face the channel that
+holds their wrapper logic, and read data leaves at the macros' south ends next to the band. Lanes A2 and A3 are
+mirrored so all four lanes look alike to the filter. Partitions have their pins on the north edge, facing the band,
+with the clock pin at the edge midpoint. Channels between partitions are 10 µm against a limit of 12 µm. Partitions
+route on M1 to M6, and the top routes to M7 with its power mesh on M8 and M9.
+
+Power
+-----
+
+Static IR drop is shared as 2.5% for the top and 0.5% inside a partition, so the sum stays within the 3% per rail. The
+top's mesh is fed at the chip's bumps, taken as 16 µm pads on a 40 µm pitch for each rail. Macro power for IR is 5 mW
+for a 256x128, 3 mW for a 256x64 and 2 mW for a 64x64 (estimates).
+
+Verification
+------------
+
+The self-checking top-level testbench drives tiles from files that the model writes, checks every output beat against
+the model, and reports throughput. :doc:`design_review` names the run that covers each finding. Each partition also has
+a short bench of its own against the model, and the lane bench stalls in every cycle of a 128-point frame.
