@@ -1,0 +1,111 @@
+# Uakari-PRE
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+.SECONDEXPANSION:
+
+LEVELS := fft_lane paganin_filter uakari_pre
+PARTITIONS := fft_lane paganin_filter
+BUILD := build
+THREADS ?= 4
+SIGNOFF ?= signoff
+PYTHON ?= python3
+
+# RTL of each level
+RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
+RTL_fft_lane := $(RTL_COMMON) $(sort $(wildcard rtl/fft_lane/*.sv))
+RTL_paganin_filter := $(RTL_COMMON) $(sort $(wildcard rtl/paganin_filter/*.sv))
+RTL_uakari_pre := $(RTL_COMMON) $(sort $(wildcard rtl/uakari_pre/*.sv))
+
+# The top is synthesized with the partitions as black boxes, declared by their own top files.
+BOXES_uakari_pre := $(PARTITIONS)
+BOX_RTL_uakari_pre := rtl/fft_lane/fft_lane.sv rtl/paganin_filter/paganin_filter.sv
+
+# Layout database that CI places, and the netlist written with it
+PLACED_fft_lane ?= $(BUILD)/fft_lane/place_detail
+
+.PHONY: help model model-test ci signoff clean
+.PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+.PHONY: $(addprefix signoff-,$(LEVELS)) $(addprefix equiv-,$(LEVELS))
+
+help:
+	@echo "make synth-LEVEL       synthesis of fft_lane, paganin_filter or uakari_pre"
+	@echo "make place-LEVEL       layout through placement"
+	@echo "make equiv-LEVEL       equivalence of the level's last netlist with the RTL"
+	@echo "make bench-LEVEL       sign-off's design and bench checks of a level"
+	@echo "make sim-...           simulations of the testbenches (rules in tb/ and tools/)"
+	@echo "make early-LEVEL       sign-off's early check of a level's constraints"
+	@echo "make model             regenerate the test cases from the reference model"
+	@echo "make ci                the checks that run on every change"
+	@echo "make signoff           whole sign-off of every level"
+	@echo "make clean             remove this checkout's build products"
+
+# Tool rules: synthesis and equivalence here, the simulator's in the other tools/*.mk
+include tools/tools.mk
+-include $(filter-out tools/tools.mk tools/layout.mk,$(sort $(wildcard tools/*.mk)))
+
+# Layout rules
+-include $(sort $(wildcard flow/*.mk))
+
+# Testbench rules
+-include $(sort $(wildcard tb/*.mk))
+
+# Reference model
+model:
+	$(PYTHON) -m model.cases --out tests/cases
+
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model tests
+	$(PYTHON) -m model.cases --out tests/cases --check
+
+# Sign-off checks on the sources and on netlists or placed databases
+$(addprefix bench-,$(LEVELS)): bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/bench-$*
+
+early-fft_lane: $(PLACED_fft_lane).def
+	$(SIGNOFF) run signoff/fft_lane.toml --early $< -j $(THREADS) --out $(BUILD)/ci/early-fft_lane
+
+early-paganin_filter: $(BUILD)/paganin_filter/synth.v
+	$(SIGNOFF) run signoff/paganin_filter.toml --early $< -j $(THREADS) --out $(BUILD)/ci/early-paganin_filter
+
+# A partition without its full set of views stands at the top with its RTL's ports and no arcs.
+partition_views = $(BUILD)/$(1)/$(1).lef $(foreach corner,slow typical fast,$(BUILD)/$(1)/$(1)_$(corner).lib)
+missing_views = $(foreach block,$(PARTITIONS),$(if $(filter-out $(wildcard $(call partition_views,$(block))),\
+	$(call partition_views,$(block))),-D $(block)_lef= $(foreach corner,slow typical fast,-D $(block)_$(corner)=)))
+
+early-uakari_pre: $(BUILD)/uakari_pre/synth.v
+	$(SIGNOFF) run signoff/uakari_pre.toml --early $< -j $(THREADS) --out $(BUILD)/ci/early-uakari_pre \
+		$(missing_views)
+
+# Whole sign-off, partitions first
+signoff: $(addprefix signoff-,$(LEVELS))
+
+signoff-uakari_pre: $(addprefix signoff-,$(PARTITIONS))
+
+$(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/final.gds
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS)
+
+# CI: each step runs even when an earlier one failed, and the last line counts them.
+CI_STEPS := model-test $(addprefix bench-,$(LEVELS)) synth-fft_lane place-fft_lane equiv-fft_lane \
+	check-floorplan-fft_lane $(addprefix early-,$(LEVELS))
+
+ci:
+	@mkdir -p $(BUILD)/ci; \
+	passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+		start=$$(date +%s); \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step 2>&1 | tee $(BUILD)/ci/$$step.log; then \
+			passed=$$((passed + 1)); verdict=passed; \
+		else \
+			failed=$$((failed + 1)); verdict=FAILED; failures="$$failures $$step"; \
+		fi; \
+		echo "=== $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci/summary; \
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) ci signoff)
