@@ -1,0 +1,1 @@
+"""Bit-exact reference model of the Uakari-PRE phase retrieval engine."""

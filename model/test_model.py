@@ -1,0 +1,239 @@
+"""Self-checks of the reference model (run with python3 -m pytest model)."""
+
+import math
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+from model import cases, engine, table, tiles
+from model.filter import LOG_TABLE, neg_log
+from model.fixed import bitrev_table, rnd_shr, shift_for
+from model.lane import DEFAULT_HALVING, lane_transform, twiddle
+
+REVERSE = bitrev_table(7)
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+RULES = list(engine.SHIFT_RULES.values())
+
+
+def component_errors(got, expected):
+    return np.abs(np.concatenate([(got.real - expected.real).ravel(), (got.imag - expected.imag).ravel()]))
+
+
+def forward_error(out_re, out_im, in_re, in_im):
+    """Per-component error of bit-reversed lane output against numpy's FFT / 128."""
+    expected = np.fft.fft(in_re + 1j * in_im, axis=-1) / 128
+    got = (out_re + 1j * out_im)[..., np.argsort(REVERSE)]
+    return component_errors(got, expected)
+
+
+def inverse_error(out_re, out_im, in_re, in_im, halving):
+    spectrum = np.zeros(in_re.shape, dtype=complex)
+    spectrum[..., REVERSE] = in_re + 1j * in_im
+    expected = np.fft.ifft(spectrum, axis=-1) * 128 / 2 ** halving
+    return component_errors(out_re + 1j * out_im, expected)
+
+
+# lane against numpy
+# Forward: each stage adds at most 0.5 LSB of halving rounding, 0.5 LSB of
+# multiply rounding and 1.4 LSB of twiddle quantization at full scale, and
+# every later stage halves what came before, so the error stays below 5 LSB.
+FORWARD_BOUND = 5.0
+
+
+def test_forward_lane_matches_fft():
+    rng = np.random.default_rng(5)
+    in_re = rng.integers(-16384, 16384, size=(500, 128))
+    in_im = rng.integers(-16384, 16384, size=(500, 128))
+    out_re, out_im, saturated = lane_transform(in_re, in_im, inverse=False, width=16)
+    assert not saturated.any()
+    error = forward_error(out_re, out_im, in_re, in_im)
+    assert error.max() <= FORWARD_BOUND
+    assert np.sqrt(np.mean(error ** 2)) <= 1.0
+
+
+# Inverse without halving: rounding from stage t is doubled by every later
+# stage, up to 64 LSB in the worst case. Random spectra stay far below, and we
+# hold them to 16 LSB maximum and 2 LSB rms (outputs reach about 7,500).
+@pytest.mark.parametrize("halving, amplitude, bound, rms_bound", [(0, 255, 16.0, 2.0), (3, 2040, 32.0, 4.0)])
+def test_inverse_lane_matches_ifft(halving, amplitude, bound, rms_bound):
+    rng = np.random.default_rng(6 + halving)
+    in_re = rng.integers(-amplitude, amplitude + 1, size=(500, 128))
+    in_im = rng.integers(-amplitude, amplitude + 1, size=(500, 128))
+    out_re, out_im, saturated = lane_transform(in_re, in_im, inverse=True, width=16, halving=halving)
+    assert not saturated.any()
+    error = inverse_error(out_re, out_im, in_re, in_im, halving)
+    assert error.max() <= bound
+    assert np.sqrt(np.mean(error ** 2)) <= rms_bound
+
+
+def test_fft_comparison_rejects_wrong_order():
+    rng = np.random.default_rng(8)
+    in_re = rng.integers(-16384, 16384, size=(4, 128))
+    in_im = np.zeros_like(in_re)
+    out_re, out_im, _ = lane_transform(in_re, in_im, inverse=False)
+    assert forward_error(out_re, out_im, in_re, in_im).max() <= FORWARD_BOUND
+    natural = np.argsort(REVERSE)
+    assert forward_error(out_re[:, natural], out_im[:, natural], in_re, in_im).max() > 100
+
+
+def test_lane_saturation_flag():
+    frame = np.zeros((2, 128), dtype=np.int64)
+    frame[1, 0], frame[1, 64] = 32767, -32768
+    _, _, saturated = lane_transform(frame, np.zeros_like(frame), inverse=False)
+    assert list(saturated) == [False, True]
+    _, _, saturated = lane_transform(np.full((1, 128), 1000), np.zeros((1, 128)), inverse=True, halving=0)
+    assert saturated[0]
+
+
+def test_twiddles():
+    assert twiddle(0, 2, False) == (16384, 0)
+    assert twiddle(32, 128, False) == (0, -16384)
+    assert twiddle(32, 128, True) == (0, 16384)
+    assert twiddle(16, 128, False) == (11585, -11585)
+
+
+# fixed-point helpers
+def test_rnd_shr_and_shift_for():
+    assert list(rnd_shr(np.array([3, -3, 5, -5, 1, -1]), 1)) == [2, -1, 3, -2, 1, 0]
+    assert shift_for(0, 100) == 15
+    assert shift_for(8192, 16383) == 0
+    assert shift_for(4096, 16383) == 1
+    assert shift_for(1, 16383) == 13
+    assert shift_for(40000, 32767) == 0
+
+
+# filter
+def test_log_table():
+    assert LOG_TABLE[0] == 0 and LOG_TABLE[64] == 726817 and LOG_TABLE.size == 65
+
+
+def test_neg_log_against_float():
+    y = np.arange(1, 32768)
+    for tile_exp in (-3, 0, 4):
+        result, error = neg_log(y, tile_exp)
+        exact = -np.log(y * 2.0 ** (tile_exp - 15)) * 2048
+        in_range = (exact < 32767) & (exact > -32768)
+        assert np.abs(result[in_range] - exact[in_range]).max() <= 1.0
+        assert not error[in_range].any()
+
+
+def test_neg_log_limits():
+    result, error = neg_log(np.array([0, -1, -32768, 1, 32767, 1]), 0)
+    assert list(result[:3]) == [0x7FFF] * 3 and error[:3].all()
+    result, error = neg_log(np.array([1]), -9)
+    assert result[0] == 0x7FFF and error[0]
+    result, error = neg_log(np.array([32767]), 24)
+    assert result[0] == -0x8000 and error[0]
+    result, error = neg_log(np.array([1 << 14]), 1)
+    assert result[0] == 0 and not error[0]
+
+
+# coefficient table
+def test_table_layout_round_trip():
+    coefficients = table.default_coefficients()
+    words = table.build_table(coefficients)
+    assert len(words) == 1105
+    assert all(0 <= w < 1 << 64 for w in words)
+    assert coefficients[0, 0] == 0x8000
+    assert (table.unpack_table(words) == coefficients).all()
+    broken = list(words)
+    broken[17 * 5 + 16] ^= 1 << 20
+    with pytest.raises(ValueError):
+        table.unpack_table(broken)
+
+
+def test_table_lookup_matches_fold():
+    coefficients = table.default_coefficients()
+    words = table.build_table(coefficients)
+    position = np.arange(128)[:, None, None]
+    frame = np.arange(32)[None, :, None]
+    lane = np.arange(4)[None, None, :]
+    looked_up = table.lookup(words, position, frame, lane)
+    ky = REVERSE[position]
+    kx = REVERSE[4 * frame + lane]
+    expected = coefficients[np.minimum(ky, 128 - ky), np.minimum(kx, 128 - kx)]
+    assert (looked_up == expected).all()
+
+
+# whole engine
+@pytest.mark.parametrize("rule", RULES)
+@pytest.mark.parametrize("value, code", [(0.5, 0x058C), (0.25, 0x0B17)])
+def test_flat_tile_is_exact(rule, value, code):
+    assert code == math.floor(-math.log(value) * 2048 + 0.5)
+    result = engine.run_tile(tiles.flat(value), table.default_table(), halving=DEFAULT_HALVING, **rule)
+    assert (result.output == code).all()
+    assert not (result.lane_sat or result.shift_sat or result.log_error)
+
+
+@pytest.mark.parametrize("rule", RULES)
+def test_open_beam_stays_positive(rule):
+    result = engine.run_tile(tiles.open_beam(), table.default_table(), halving=DEFAULT_HALVING, **rule)
+    assert (result.output < 0).all() and not result.log_error
+
+
+@pytest.mark.parametrize("name", ["textured", "disk", "open_beam"])
+def test_tile_close_to_float_reference(name):
+    from model import reference
+    pixels = tiles.TILES[name]()
+    result = engine.run_tile(pixels, table.default_table())
+    stats = reference.compare(result.output, reference.paganin(pixels))
+    assert stats["out_of_range"] == 0
+    assert stats["rms"] <= 8.0 and stats["max"] <= 64.0
+
+
+def test_zero_tile():
+    result = engine.run_tile(tiles.zero(), table.default_table())
+    assert (result.output == 0x7FFF).all() and result.log_error
+
+
+def test_stream_order_round_trip():
+    pixels = tiles.textured()
+    beats = engine.beats_from_pixels(pixels)
+    assert len(beats) == 4096
+    assert beats[128 * 3 + 5] & 0xFFFF == pixels[12, 5]
+    assert beats[128 * 3 + 5] >> 48 == pixels[15, 5]
+    assert (engine.pixels_from_beats(beats) == pixels).all()
+    short = engine.pixels_from_beats(beats[:4001])
+    assert (short[124:, 33:] == 0).all() and (short[124:, :33] == pixels[124:, :33]).all()
+
+
+def test_output_order():
+    output = np.arange(96 * 96).reshape(96, 96) - 4000
+    beats = engine.output_beats(output)
+    assert len(beats) == 2304
+    assert beats[96 * 2 + 7] & 0xFFFF == (output[8, 7] & 0xFFFF)
+    assert beats[96 * 2 + 7] >> 48 == (output[11, 7] & 0xFFFF)
+
+
+def test_pass1_store_word_of_flat_tile():
+    result = engine.run_tile(tiles.flat(0.5), table.default_table(), keep_stores=True)
+    assert engine.store_word(result.stores[1], 7, 0) == 8192
+    assert engine.store_word(result.stores[1], 7, 1) == 0
+    assert engine.store_location(7, 17) == (8, 15)
+
+
+def test_store_location_has_no_bank_conflict_in_columns():
+    banks = {engine.store_location(row, 5)[0] for row in range(16)}
+    assert len(banks) == 16
+
+
+# generated cases
+def test_cases_match_generator():
+    assert cases.main(["--out", str(CASES), "--check"]) == 0
+
+
+def test_case_check_detects_a_change(tmp_path):
+    assert cases.main(["--out", str(tmp_path)]) == 0
+    path = tmp_path / "flat_0p5.out.hex"
+    lines = path.read_text().splitlines(keepends=True)
+    lines[100] = "0000000000000000\n"
+    path.write_text("".join(lines))
+    assert cases.main(["--out", str(tmp_path), "--check"]) == 1
+
+
+def test_halving_rounding():
+    from model.lane import halve
+    values = np.array([5, 7, -5, -7, 6, -6])
+    assert list(halve(values, "up")) == [3, 4, -2, -3, 3, -3]
+    assert list(halve(values, "even")) == [2, 4, -2, -4, 3, -3]
