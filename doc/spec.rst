@@ -87,8 +87,9 @@ Forward (``inverse`` = 0)
 
 Inverse (``inverse`` = 1)
    Decimation in time, bit-reversed order in and natural order out. Stage t (t = 0 to 6) has a span D = 1 << t. With
-   p = b·tw(n, 2D), the stage writes a + p to position n and a − p to position n + D. The first h stages halve with
-   rnd(·, 1), and the others only saturate. We use h = 3 (see Accuracy).
+   p = b·tw(n, 2D), the stage writes a + p to position n and a − p to position n + D, saturated. The design allows the
+   first h stages to halve with rnd(·, 1); the model found h = 0 best (see :doc:`accuracy`), so no inverse stage
+   halves.
 
 In hardware the inverse runs the same seven stages in reverse order through muxes, so the single 64-sample delay line,
 which is the 64x64 register file, serves the first stage of a forward transform and the last stage of an inverse one.
@@ -171,8 +172,9 @@ that no bank ever sees two requests in a cycle. In pass 2 the write of word (j, 
 Normalization
 -------------
 
-Before each pass that reads the store, the read path shifts every mantissa left by one tile-wide amount s (0 to 15),
-with saturation (sticky bit SHIFT_SAT), and the pass's input exponent is the previous exponent minus s. A forward pass
+Before each pass that reads the store, the read path shifts every mantissa by one tile-wide amount s, left for s of 0
+to 15 with saturation (sticky bit SHIFT_SAT) and, in pass 4 only, right by −s with rnd(·, −s) for s of −1 to −15. The
+pass's input exponent is the previous exponent minus s. A forward pass
 adds 7 to the exponent, and an inverse pass adds h − 7. The shift comes from statistics that the write path gathers
 while the previous pass writes:
 
@@ -180,7 +182,7 @@ while the previous pass writes:
 * S_2, the largest sum of |re| + |im| over one stored column, taken in pass 2 by four accumulators (one per lane),
 * P, the largest input pixel of the tile.
 
-With shift_for(X, L) the largest s from 0 to 15 for which X·2^s ≤ L (15 when X is 0):
+With shift_for(X, L) the largest s from 0 to 15 for which X·2^s ≤ L (15 when X is 0, and 0 when even X exceeds L):
 
 .. list-table::
    :header-rows: 1
@@ -202,12 +204,15 @@ With shift_for(X, L) the largest s from 0 to 15 for which X·2^s ≤ L (15 when 
      - a column's sum of magnitudes bounds every output of its inverse transform
      - E_3 = E_2 − s_3 + h − 7
    * - 4
-     - s_4 = min(shift_for(M_3, 32,767), clamp(E_3 + h − 7 − (bitlen(P) − 14), 0, 15))
+     - s_4 = min(shift_for(M_3, 32,767), clamp(E_3 + h − 7 − (bitlen(P) − 14), −15, 15))
      - the filter's kernel is positive with unit sum, so the filtered image cannot exceed P, and we leave one bit of
        headroom for rounding
      - E_4 = E_3 − s_4 + h − 7
 
-bitlen(P) is the number of bits of P (0 for P = 0). The exponent E_4 goes to the filter as ``tile_exp`` and is readable
+bitlen(P) is the number of bits of P (0 for P = 0). With h = 0 pass 3 leaves the row spectra near full scale, and the
+headroom rule often asks for a right shift in pass 4: a flat tile gives s_4 = −1 and a tile with a dark half −2. The
+plan allowed only left shifts, and with them the half-dark tile saturated pass 4 (706 LSB rms error), so the
+specification lets s_4 go negative. The exponent E_4 goes to the filter as ``tile_exp`` and is readable
 in the register TILE_EXP.
 
 Filter
