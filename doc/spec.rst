@@ -57,7 +57,7 @@ Number formats
      - signed 16-bit real and imaginary mantissas, one tile exponent E (signed 8 bits); a mantissa m stands for
        m × 2^(E−15)
    * - Lane internal component
-     - signed ``FFT_WIDTH`` bits (16)
+     - signed ``FFT_WIDTH`` bits (14, chosen from 14 to 18 by the cell count of trial synthesis)
    * - Twiddle factor
      - signed 16 bits, 14 fraction bits
    * - Filter coefficient

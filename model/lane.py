@@ -9,7 +9,7 @@ from .fixed import rnd_shr, saturate
 POINTS = 128
 STAGES = 7
 TWIDDLE_BITS = 14
-DEFAULT_WIDTH = 16
+DEFAULT_WIDTH = 14
 # Inverse passes do not halve at all. With h of 1 or more the pass 3 shift rule
 # saturates on smooth tiles (accuracy sweep in README.rst).
 DEFAULT_HALVING = 0

@@ -6,7 +6,7 @@
 // enabled cycles (advance_q), and a sample on the input pins in enabled cycle k leaves on the output pins in enabled
 // cycle k + 156, with its valid and first flags beside it.
 module fft_lane #(
-    parameter int FFT_WIDTH = 16
+    parameter int FFT_WIDTH = 14
 ) (
     input  logic        clk,
     input  logic        rst_n,
