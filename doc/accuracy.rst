@@ -131,5 +131,5 @@ the row transform halves seven times, and the round-half-up halving adds a bias 
 pass 2's shift then raises by 2^12. On the near-black tile this bias forms a bright band around column 0 that
 saturates pass 4, and 990 of its 9,216 outputs read 0x7FFF with LOG_ERR set, so software sees the tile flagged. Tiles
 of 16 to 48 LSB are 622 LSB rms off (about 0.3 in −ln) without any flag. Rounding the halving butterflies half to
-even would bring the dark tile to 23 LSB rms (model option ``--rounding even``) at a cost of 0.2 LSB rms on the
+even would bring the dark tile to 23 LSB rms at a width of 16 (model option ``--rounding even``) at a cost of 0.2 LSB rms on the
 textured tile. This is not adopted, and the figures above are for the design as built.

@@ -61,10 +61,11 @@ little about margin. To find the margin, we built width 16 again for 750 ps, and
 Counts also move with the order in which gates are taken. Three more draws gave 20,843, 20,850 and 20,995 cells at
 width 15 and 21,900, 22,012 and 22,023 at width 16, so the step between the two widths is well above the scatter.
 
-Width 15 comes nearest 21,000 cells and is the width chosen. The RTL default is still 16, which the test cases and the
-accuracy figures of the model are written for. Moving to 15 means regenerating both at that width before the default
-changes. With the project script's settings width 14 would come nearest instead (21,763 cells), which should be weighed
-when the outline is frozen.
+The project's synthesis script is what the layout starts from, so we count by its figures: width 14 comes nearest
+21,000 cells (21,763, 3.6% over) and is the width chosen, against 24,010 at width 15. The trial settings would have
+picked 15 (21,022). The model's cases and accuracy figures were regenerated at width 14 (see the accuracy page of the
+documents), which costs a factor of two to three in error against width 16 and makes full-scale inputs report LANE_SAT
+from a one-LSB clip in the input conversion.
 
 Worst paths
 -----------
