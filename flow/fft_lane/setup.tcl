@@ -1,0 +1,34 @@
+# FFT lane settings
+
+# Macros
+set flow::macro_lefs [list [file join $flow::platform lef fakeregfile_64x64.lef]]
+set flow::macro_libs [list [file join $flow::platform lib NLDM fakeregfile_64x64.lib]]
+
+# Layers
+# The lane routes on M2 to M6, with its supply pins on M6 for the top's grid, and its signal pins on M5.
+set flow::signal_layers M2-M6
+set flow::clock_layers M4-M6
+set pin_layer M5
+
+# Cells
+# The kit's weakest sizes (*x1p*, *xp*) are left to synthesis, and DFFHQx4 has no scan twin.
+set flow::dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* DFFL* SDFL* DHL* DLL*}
+set port_buffer BUFx2_ASAP7_75t_R
+
+# Floorplan
+set utilization_target 0.55
+set cell_growth 0.10
+set tap_share 0.005
+set core_height 110.16
+set core_margin 1.08
+set pin_step 0.384
+set macro_halo {2.16 1.08}
+set tap_distance 25
+
+# Scan
+set scan_chains {{clk all scan_in[0] scan_out[0]}}
+set chain_start north
+set synchronizer_first_stage {*.stage1$_*}
+set scan_buffer BUFx2_ASAP7_75t_R
+set test_buffer BUFx4_ASAP7_75t_R
+set test_fanout 24

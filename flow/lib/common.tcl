@@ -1,0 +1,417 @@
+# Layout flow library: libraries, stage databases and reports
+
+namespace eval flow {
+    variable root [file normalize [file join [file dirname [info script]] .. ..]]
+}
+
+# Run settings
+proc flow::setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set flow::level [flow::setting FLOW_LEVEL ""]
+if {$flow::level eq ""} {
+    error "FLOW_LEVEL names no level"
+}
+set flow::build [file normalize [flow::setting FLOW_BUILD "$flow::root/build/$flow::level"]]
+set flow::netlist [file normalize [flow::setting FLOW_NETLIST "$flow::build/synth.v"]]
+set flow::sdc [file normalize [flow::setting FLOW_SDC "$flow::root/constraints/$flow::level.func.sdc"]]
+set flow::threads [flow::setting FLOW_THREADS 4]
+set flow::platform [file join [flow::setting FLOW_HOME /opt/orfs/flow] platforms asap7]
+set flow::block_dir [file join $flow::root flow $flow::level]
+file mkdir $flow::build/reports
+
+set_thread_count $flow::threads
+
+# Kit libraries
+# The stages time setup at the SS corner (0.63 V, 100 C) and hold at the FF corner. The TT corner serves only the
+# partitions' typical views, which power analysis reads. Only the kit's release of each group is read, since the
+# folder also holds a later copy of one SIMPLE library.
+set flow::corner_tags {slow SS fast FF typical TT}
+set flow::stage_corners {slow fast}
+set flow::cell_groups {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+set flow::threshold_flavours {R L SL}
+
+# Filled in by the level's setup.tcl
+set flow::macro_lefs {}
+set flow::macro_libs {}
+set flow::block_views {}
+set flow::layer_resistance {}
+
+proc flow::cell_libraries {corner_tag} {
+    set files {}
+    foreach flavour $flow::threshold_flavours {
+        foreach {group date} $flow::cell_groups {
+            set pattern [file join $flow::platform lib NLDM asap7sc7p5t_${group}_${flavour}VT_${corner_tag}_nldm_${date}.lib*]
+            set found [glob -nocomplain $pattern]
+            if {[llength $found] != 1} {
+                error "expected one library for $pattern, found [llength $found]"
+            }
+            lappend files [lindex $found 0]
+        }
+    }
+    return $files
+}
+
+proc flow::read_lefs {} {
+    read_lef [file join $flow::platform lef asap7_tech_1x_201209.lef]
+    foreach flavour $flow::threshold_flavours {
+        read_lef [file join $flow::platform lef asap7sc7p5t_28_${flavour}_1x_220121a.lef]
+    }
+    foreach lef $flow::macro_lefs {
+        read_lef $lef
+    }
+    foreach {name views} $flow::block_views {
+        read_lef [dict get $views lef]
+    }
+}
+
+# Libraries of the stage corners, or of the one corner named (timing views are written one corner a session)
+proc flow::read_libraries {{only ""}} {
+    set names [expr {$only eq "" ? $flow::stage_corners : [list $only]}]
+    define_corners {*}$names
+    foreach name $names {
+        if {![dict exists $flow::corner_tags $name]} {
+            error "unknown corner $name"
+        }
+        foreach lib [flow::cell_libraries [dict get $flow::corner_tags $name]] {
+            read_liberty -corner $name $lib
+        }
+        foreach lib $flow::macro_libs {
+            read_liberty -corner $name $lib
+        }
+        foreach {block views} $flow::block_views {
+            read_liberty -corner $name [dict get $views $name]
+        }
+    }
+}
+
+# Stage databases
+proc flow::open_stage {previous {corner ""}} {
+    if {$previous eq ""} {
+        flow::read_lefs
+        flow::read_libraries $corner
+        read_verilog $flow::netlist
+        link_design $flow::level
+    } else {
+        read_db [file join $flow::build $previous.odb]
+        flow::read_libraries $corner
+    }
+    flow::read_constraints
+    source [file join $flow::platform setRC.tcl]
+    foreach {layer resistance} $flow::layer_resistance {
+        set_layer_rc -layer $layer -resistance $resistance
+    }
+    if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
+        flow::set_layers
+    }
+    set_dont_use $flow::dont_use
+}
+
+# A constraint that names nothing stops the flow
+proc flow::read_constraints {} {
+    with_output_to_variable messages {read_sdc $flow::sdc}
+    puts -nonewline $messages
+    set unmatched [regexp -all -line -inline {^.*(?:not found|does nothing|matches nothing).*$} $messages]
+    if {[llength $unmatched] > 0} {
+        error "constraints name objects that do not exist:\n[join $unmatched \n]"
+    }
+}
+
+# Every timing endpoint must be constrained. check_setup also lists endpoints that only a set_max_delay bounds (the
+# reset synchronizers' first stages), so each one it lists counts as open only if no path to it has a required time.
+proc flow::check_endpoints {} {
+    with_output_to_variable messages {check_setup -verbose -unconstrained_endpoints}
+    set open {}
+    set bounded 0
+    if {[regexp {unconstrained endpoint} $messages]} {
+        foreach line [split $messages \n] {
+            if {![regexp {^\s+(\S+)$} $line -> name]} {
+                continue
+            }
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+            set required 0
+            if {[llength $pin] != 1} {
+                lappend open $name
+                continue
+            }
+            foreach path [find_timing_paths -to $pin -path_delay max] {
+                if {abs([$path slack]) < 1.0} {
+                    set required 1
+                }
+            }
+            if {$required} {
+                incr bounded
+            } else {
+                lappend open $name
+            }
+        }
+    }
+    puts "endpoints bounded by path delays alone: $bounded"
+    if {[llength $open] > 0} {
+        error "[llength $open] unconstrained endpoints:\n[join [lrange $open 0 19] \n]"
+    }
+}
+
+# Every supply pin of every instance on a supply net
+proc flow::check_supplies {} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                if {$open < 10} {
+                    puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+                }
+                incr open
+            }
+        }
+    }
+    if {$open > 0} {
+        error "$open supply pins are not connected"
+    }
+}
+
+# Macros placed, fixed, inside the core, on the manufacturing grid and apart from each other
+proc flow::check_macros {} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+    set core [$block getCoreArea]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    set faults {}
+    foreach inst $macros {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+                || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+            lappend faults "$name is off the manufacturing grid"
+        }
+        foreach other $macros {
+            set them [$other getBBox]
+            if {$other ne $inst && [$box xMin] < [$them xMax] && [$them xMin] < [$box xMax]
+                    && [$box yMin] < [$them yMax] && [$them yMin] < [$box yMax]} {
+                lappend faults "$name overlaps [$other getName]"
+            }
+        }
+    }
+    if {[llength $faults] > 0} {
+        error "illegal macros:\n[join $faults \n]"
+    }
+    return [llength $macros]
+}
+
+proc flow::set_layers {} {
+    set_routing_layers -signal $flow::signal_layers -clock $flow::clock_layers
+}
+
+proc flow::save_stage {stage} {
+    if {[[ord::get_db_block] findNet VDD] ne "NULL"} {
+        global_connect
+        flow::check_supplies
+    }
+    write_db [file join $flow::build $stage.odb]
+    write_def [file join $flow::build $stage.def]
+    write_verilog [file join $flow::build $stage.v]
+}
+
+# Design figures
+proc flow::is_filler {master} {
+    return [regexp {^(FILLER|DECAP)} [$master getName]]
+}
+
+proc flow::area_figures {} {
+    set block [ord::get_db_block]
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    set figures [dict create std_area 0.0 macro_area 0.0 tap_area 0.0 cells 0 flops 0 scan_flops 0 buffers 0 \
+        slvt_cells 0]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[flow::is_filler $master]} {
+            continue
+        }
+        set area [expr {[$master getWidth] * [$master getHeight] / $units / $units}]
+        set name [$master getName]
+        if {[$master isBlock]} {
+            dict set figures macro_area [expr {[dict get $figures macro_area] + $area}]
+        } elseif {[string match TAPCELL* $name]} {
+            dict set figures tap_area [expr {[dict get $figures tap_area] + $area}]
+        } else {
+            dict set figures std_area [expr {[dict get $figures std_area] + $area}]
+            dict incr figures cells
+            if {[string match *_ASAP7_75t_SL $name]} {
+                dict incr figures slvt_cells
+            }
+            if {[string match SDFH* $name]} {
+                dict incr figures scan_flops
+                dict incr figures flops
+            } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $name]} {
+                dict incr figures flops
+            } elseif {[regexp {^(BUF|HB)} $name]} {
+                dict incr figures buffers
+            }
+        }
+    }
+    dict set figures slvt_pct [expr {100.0 * [dict get $figures slvt_cells] / max(1, [dict get $figures cells])}]
+    set core [$block getCoreArea]
+    set core_area [expr {([$core xMax] - [$core xMin]) * ([$core yMax] - [$core yMin]) / $units / $units}]
+    dict set figures core_area $core_area
+    if {$core_area > 0} {
+        set used [expr {[dict get $figures std_area] + [dict get $figures macro_area] + [dict get $figures tap_area]}]
+        dict set figures utilization [expr {100.0 * $used / $core_area}]
+    }
+    return $figures
+}
+
+# Global placement, with its final density overflow and routing estimate kept for the stage report
+set flow::placement_figures {}
+proc flow::place_globally {args} {
+    with_output_to_variable messages {global_placement {*}$args}
+    puts -nonewline $messages
+    if {[regexp {Final overflow: *([\d.]+)} $messages -> overflow]} {
+        dict set flow::placement_figures overflow $overflow
+    }
+    set estimates [regexp -all -inline {Routing estimate: top 1% at ([\d.]+) of the target} $messages]
+    if {[llength $estimates] > 0} {
+        dict set flow::placement_figures routing_top_1pct [lindex $estimates end]
+    }
+}
+
+# Stage report: area, utilization and timing with wires estimated from the placement
+proc flow::report_stage {stage {timing 1}} {
+    set figures [dict merge [flow::area_figures] $flow::placement_figures]
+    if {$timing} {
+        estimate_parasitics -placement
+        dict set figures setup_wns [sta::worst_slack -max]
+        dict set figures setup_tns [sta::total_negative_slack -max]
+        dict set figures hold_wns [sta::worst_slack -min]
+        set report [file join $flow::build reports $stage.timing.rpt]
+        report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+            -fields {slew cap input_pins fanout} -digits 1 > $report
+        report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+        report_tns > [file join $flow::build reports $stage.tns.rpt]
+        report_check_types -max_slew -max_capacitance -max_fanout -violators \
+            > [file join $flow::build reports $stage.drv.rpt]
+    }
+    set out [open [file join $flow::build reports $stage.figures] w]
+    dict for {key value} $figures {
+        puts $out "$key $value"
+        puts [format "%-12s %s" $key $value]
+    }
+    close $out
+    return $figures
+}
+
+# Floorplan sizes and pins
+proc flow::snap {value step} {
+    return [expr {round($value / $step) * $step}]
+}
+
+proc flow::snap_down {value step} {
+    return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+# Partition die and rows from the synthesized area
+# The core is core_height high and as wide as the utilization target needs once cells have grown by the scan swap
+# and then by growth (repair, clock tree and hold buffers up to routing). The die is 0.024 um plus a whole number
+# of 0.096 um wide, so that an M5 track lies exactly on the midpoint of the north edge for the clock pin, whether
+# the top places the partition in R0 or in MY.
+proc flow::partition_floorplan {utilization growth tap_share core_height margin} {
+    set synthesized [flow::area_figures]
+    set scan_growth [flow::scan_swap_growth]
+    set cell_area [expr {([dict get $synthesized std_area] + $scan_growth) * (1.0 + $growth)}]
+    set macro_area [dict get $synthesized macro_area]
+    set core_width [expr {($cell_area + $macro_area) / ($utilization - $tap_share) / $core_height}]
+
+    set die_width [expr {0.024 + ceil(($core_width + 2 * $margin - 0.024) / 0.096) * 0.096}]
+    set die_height [expr {$core_height + 2 * $margin}]
+    set core_right [expr {$margin + [flow::snap_down [expr {$die_width - 2 * $margin}] 0.054]}]
+    set core_top [expr {$margin + $core_height}]
+    initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
+        -core_area [list $margin $margin $core_right $core_top]
+    source [file join $flow::platform openRoad make_tracks.tcl]
+    flow::set_layers
+
+    puts [format "%s: cells %.1f um2 + scan %.1f um2, planned %.1f um2, macros %.1f um2, die %.3f x %.3f um" \
+        $flow::level [dict get $synthesized std_area] $scan_growth $cell_area $macro_area $die_width $die_height]
+    return [list $die_width $die_height $margin $margin $core_right $core_top]
+}
+
+# Database names of a master's instances, which keep the netlist's escapes for place_macro
+proc flow::instances_of {master} {
+    set names {}
+    foreach cell [get_cells -filter "ref_name == $master"] {
+        lappend names [[sta::sta_to_db_inst $cell] getName]
+    }
+    return [lsort -dictionary $names]
+}
+
+proc flow::master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    return [list [expr {[$master getWidth] / $units}] [expr {[$master getHeight] / $units}]]
+}
+
+# Area that the flop swap will add: each DFFHQN becomes the SDFH of the same drive
+proc flow::scan_swap_growth {} {
+    set db [ord::get_db]
+    set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set growth 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive flavour]} {
+            set scan [$db findMaster SDFHx${drive}_ASAP7_75t_${flavour}]
+            set growth [expr {$growth + ([$scan getWidth] - [$master getWidth]) * [$master getHeight] / $units / $units}]
+        }
+    }
+    return $growth
+}
+
+# Ports of a bus or a scalar, in ascending bit order
+proc flow::port_bits {pattern} {
+    set bits {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {$name eq $pattern || [regexp "^[string map {[ \\[ ] \\]} $pattern]\\\[(\\d+)\\\]$" $name -> index]} {
+            lappend bits [list [expr {[info exists index] ? $index : -1}] $name]
+            unset -nocomplain index
+        }
+    }
+    set names {}
+    foreach bit [lsort -integer -index 0 $bits] {
+        lappend names [lindex $bit 1]
+    }
+    if {[llength $names] == 0} {
+        error "no port matches $pattern"
+    }
+    return $names
+}
+
+# Pins along the north or south edge, one every step microns from x_first towards x_last
+proc flow::place_edge_pins {edge layer names x_first step} {
+    set die [[ord::get_db_block] getDieArea]
+    set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set y [expr {$edge eq "north" ? [$die yMax] / $units : [$die yMin] / $units}]
+    set x $x_first
+    foreach name $names {
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+        set x [expr {$x + $step}]
+    }
+    return $x
+}

@@ -1,0 +1,91 @@
+# Engine top floorplan: the store along the north edge, the partitions in a row above the south strip, the band
+# between them, and every port on the south edge
+
+lassign [flow::master_size fft_lane] lane_width partition_height
+lassign [flow::master_size paganin_filter] filter_width filter_height
+lassign [flow::master_size fakeram_256x128] ram_width ram_height
+
+# Outline
+# The outline is twice as wide as high. Its width is the larger of what the row of partitions with its channels and
+# two ends needs and twice the height that the store, the band, the row and the strip need, so that the ends or the
+# band take up what is left. The die is 0.024 um plus a whole number of 0.096 um wide, so that an M5 track lies
+# exactly on the midpoint of the south edge for the clock pin.
+set row_width [expr {4 * $lane_width + $filter_width + 4 * $partition_channel}]
+set least_height [expr {2 * $core_margin + $ram_height + 0.1 + $band_height + $partition_height + $strip_height}]
+set least_width [expr {max($row_width + 2 * $end_width + 2 * $core_margin, 2 * $least_height)}]
+set die_width [expr {0.024 + ceil(($least_width - 0.024) / 0.096) * 0.096}]
+set die_height [expr {$die_width / 2}]
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$core_margin + [flow::snap_down [expr {$die_width - 2 * $core_margin}] 0.054]}]
+set core_top [expr {$core_margin + [flow::snap_down [expr {$die_height - 2 * $core_margin}] 0.27]}]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+source [file join $flow::platform openRoad make_tracks.tcl]
+flow::set_layers
+
+set row_left [expr {($core_left + $core_right - $row_width) / 2}]
+set row_bottom [expr {$core_bottom + $strip_height}]
+puts [format "top: die %.3f x %.3f um, partition row %.2f um wide from x %.2f, band %.2f um, ends %.2f um" \
+    $die_width $die_height $row_width $row_left [expr {$core_top - $ram_height - $row_bottom - $partition_height}] \
+    [expr {$row_left - $core_left}]]
+
+# Partitions
+# A2 and A3 are mirrored, so that each lane's outputs lie on its side towards the filter.
+lassign [flow::instances_of fft_lane] lane0 lane1 lane2 lane3
+lassign [flow::instances_of paganin_filter] filter
+set x $row_left
+foreach {partition orientation width} [list $lane0 R0 $lane_width $lane1 R0 $lane_width $filter R0 $filter_width \
+        $lane2 MY $lane_width $lane3 MY $lane_width] {
+    place_macro -macro_name $partition -orientation $orientation -location [list $x $row_bottom]
+    set x [expr {$x + $width + $partition_channel}]
+}
+
+# Store
+# Eight pairs at an even pitch. In each pair the west bank is mirrored (MY) and the east bank is not, so that both
+# face the pair's channel with their pins and their read data leaves at the south end, next to the band. The macros
+# are aimed 0.1 um below the core's top edge, since place_macro moves them by up to half a track onto their pins' grid.
+set pair_pitch [expr {($core_right - $core_left) / 8.0}]
+set ram_bottom [expr {$core_top - $ram_height - 0.1}]
+set pair_channel [expr {$pair_pitch - 2 * $ram_width - $pair_gap}]
+puts [format "store: pair pitch %.2f um, pair channel %.2f um" $pair_pitch $pair_channel]
+foreach ram [flow::instances_of fakeram_256x128] {
+    if {![regexp {gen_pair\\\[(\d+)\\\].*gen_bank\\\[(\d+)\\\]} $ram -> pair bank]} {
+        error "store macro $ram has no pair and bank in its name"
+    }
+    set centre [expr {$core_left + $pair_pitch * ($pair + 0.5)}]
+    if {$bank == 0} {
+        set location [list [expr {$centre - $pair_channel / 2 - $ram_width}] $ram_bottom]
+        place_macro -macro_name $ram -orientation MY -location $location
+    } else {
+        set location [list [expr {$centre + $pair_channel / 2}] $ram_bottom]
+        place_macro -macro_name $ram -orientation R0 -location $location
+    }
+}
+
+# Pins
+# West of the clock: input stream, scan and core reset; east of it: output stream, APB, interrupt and test controls.
+# The scan ports stand next to the clock, because the chains through the lanes at both ends of the row must reach
+# them within half a period in the functional mode. Each side spreads its pins over nine tenths of its half.
+set west_pins [concat [flow::port_bits s_axis_tdata] s_axis_tvalid s_axis_tready s_axis_tlast \
+    [flow::port_bits scan_in] [flow::port_bits scan_out] rst_n]
+set east_pins [concat [flow::port_bits m_axis_tdata] m_axis_tvalid m_axis_tready m_axis_tlast pclk presetn \
+    psel penable pwrite [flow::port_bits paddr] [flow::port_bits pwdata] [flow::port_bits prdata] pready pslverr \
+    irq scan_en test_mode]
+set middle [expr {$die_width / 2}]
+set west_step [flow::snap_down [expr {0.9 * ($middle - $core_left) / [llength $west_pins]}] 0.048]
+set east_step [flow::snap_down [expr {0.9 * ($core_right - $middle) / [llength $east_pins]}] 0.048]
+flow::place_edge_pins south $pin_layer $west_pins [expr {$middle - $west_step * [llength $west_pins]}] $west_step
+flow::place_edge_pins south $pin_layer clk $middle $west_step
+flow::place_edge_pins south $pin_layer $east_pins [expr {$middle + $east_step}] $east_step
+
+# Scan flops and taps
+# The test ports stay unbuffered until their own trees are built behind the stitched chains. Rows narrower than
+# 14 um, as in the partition channels, are dropped, since the taps would not reach them.
+set swapped [flow::swap_scan_flops scan_en]
+puts "scan flops: $swapped, registers left without scan: [llength [flow::unscanned_registers]]"
+foreach port {scan_en test_mode} {
+    [flow::port_net $port] setDoNotTouch 1
+}
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1] -row_min_width $row_min_width
