@@ -1,0 +1,98 @@
+# The project's own checks of the targets that sign-off does not measure
+# They read DEF and LEF in plain Python, or time the netlists in OpenSTA, and never run the layout tool. Each prints
+# one line 'CHECK NAME PASS|FAIL figure' and exits 1 on a failure.
+
+PYTHON ?= python3
+BUILD ?= build
+LEVELS ?= fft_lane paganin_filter uakari_pre
+PARTITIONS ?= fft_lane paganin_filter
+CHECKS_DIR := scripts/checks
+CHECKS_BUILD := $(BUILD)/checks
+CHECK_JOBS ?= 2
+HOLD_BUFFER_PATTERN ?= hold*
+
+# Inputs: the latest database of each level, newest stage first
+check_latest = $(firstword $(wildcard $(foreach stage,final route cts place_detail place_global,$(BUILD)/$(1)/$(stage).$(2))))
+$(foreach level,$(LEVELS),$(eval CHECK_DEF_$(level) ?= $(call check_latest,$(level),def)))
+$(foreach level,$(LEVELS),$(eval CHECK_NETLIST_$(level) ?= $(call check_latest,$(level),v)))
+$(foreach level,$(LEVELS),$(eval CHECK_SPEF_$(level) ?= $(firstword $(wildcard $(BUILD)/$(level)/final.spef))))
+
+check_design = $(foreach level,$(LEVELS),--netlist $(level)=$(or $(CHECK_NETLIST_$(level)),$(BUILD)/$(level)/final.v) \
+	$(if $(CHECK_SPEF_$(level)),--spef $(level)=$(CHECK_SPEF_$(level))))
+
+.PHONY: checks checks-layout checks-timing checks-synthetic checks-selftest check-clock-insertion check-flat-timing
+.PHONY: check-clock-slew $(foreach level,$(LEVELS),check-slvt-$(level) check-hold-$(level) check-utilization-$(level))
+
+# Layout checks of each level
+$(addprefix check-slvt-,$(LEVELS)): check-slvt-%:
+	$(PYTHON) $(CHECKS_DIR)/slvt_share.py $(or $(CHECK_DEF_$*),$(BUILD)/$*/final.def) --build $(BUILD)
+
+$(addprefix check-hold-,$(LEVELS)): check-hold-%:
+	$(PYTHON) $(CHECKS_DIR)/hold_buffer_area.py $(or $(CHECK_DEF_$*),$(BUILD)/$*/final.def) --build $(BUILD) \
+		--pattern '$(HOLD_BUFFER_PATTERN)'
+
+$(addprefix check-utilization-,$(LEVELS)): check-utilization-%:
+	$(PYTHON) $(CHECKS_DIR)/utilization.py $(or $(CHECK_DEF_$*),$(BUILD)/$*/final.def) --build $(BUILD)
+
+# Flat timing checks across both levels
+check-clock-insertion:
+	$(PYTHON) $(CHECKS_DIR)/clock_insertion.py $(check_design) --sdc constraints/uakari_pre.func.sdc \
+		--out $(CHECKS_BUILD)/clock_insertion
+
+check-flat-timing:
+	$(PYTHON) $(CHECKS_DIR)/flat_timing.py $(check_design) --mode func=constraints/uakari_pre.func.sdc \
+		--mode shift=constraints/uakari_pre.shift.sdc --jobs $(CHECK_JOBS) --out $(CHECKS_BUILD)/flat_timing
+
+check-clock-slew:
+	$(PYTHON) $(CHECKS_DIR)/clock_slew.py $(check_design) --constraints constraints --out $(CHECKS_BUILD)/clock_slew
+
+# Every check runs even when an earlier one failed, and the last line counts them.
+CHECK_TARGETS := $(foreach level,$(LEVELS),check-slvt-$(level) check-hold-$(level) check-utilization-$(level)) \
+	check-clock-insertion check-flat-timing check-clock-slew
+
+checks:
+	@passed=0; failed=0; \
+	for target in $(CHECK_TARGETS); do \
+		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Synthetic two-level design: the timing checks must read it exactly and pass it
+checks-synthetic:
+	$(PYTHON) $(CHECKS_DIR)/test_synthetic.py $(CHECKS_BUILD)/synthetic/good
+
+# Each check on an input made to fail it: the target passes only where every check fails for the stated reason.
+SYNTHETIC_LATE := $(CHECKS_BUILD)/synthetic/late
+BAD := $(CHECKS_BUILD)/bad
+late_design = $(foreach level,uakari_pre fft_lane paganin_filter,--netlist $(level)=$(SYNTHETIC_LATE)/$(level).v \
+	--spef $(level)=$(SYNTHETIC_LATE)/$(level).spef)
+SELFTESTS := \
+	"slvt_share|fft_lane 40.00%|$(CHECKS_DIR)/slvt_share.py $(BAD)/slvt_share.def" \
+	"hold_buffer_area|hold 20.00%|$(CHECKS_DIR)/hold_buffer_area.py $(BAD)/hold_buffer_area.def" \
+	"utilization|fft_lane 65.00%|$(CHECKS_DIR)/utilization.py $(BAD)/utilization.def" \
+	"utilization|channels 10.000 to 14.000 um|$(CHECKS_DIR)/utilization.py $(BAD)/channels/uakari_pre.def \
+		--build $(BAD)/channels" \
+	"clock_insertion|skew 2[0-9.]+ ps \(limit 100\)|$(CHECKS_DIR)/clock_insertion.py $(late_design) \
+		--sdc $(SYNTHETIC_LATE)/func.sdc --out $(SYNTHETIC_LATE)/insertion" \
+	"flat_timing|hold WNS -[0-9.]+ ps|$(CHECKS_DIR)/flat_timing.py $(late_design) \
+		--mode func=$(SYNTHETIC_LATE)/func.sdc --jobs $(CHECK_JOBS) --out $(SYNTHETIC_LATE)/timing" \
+	"clock_slew|against 5 ps .* [0-9]+ pins over|$(CHECKS_DIR)/clock_slew.py $(late_design) \
+		--constraints $(SYNTHETIC_LATE)/limited --out $(SYNTHETIC_LATE)/slew"
+
+checks-selftest:
+	$(PYTHON) $(CHECKS_DIR)/make_bad_inputs.py $(BAD)
+	$(PYTHON) $(CHECKS_DIR)/make_synthetic.py $(SYNTHETIC_LATE) --late-filter 6
+	@passed=0; failed=0; \
+	for case in $(SELFTESTS); do \
+		IFS='|' read -r name reason command <<< "$$case"; \
+		output=$$($(PYTHON) $$command 2>&1); status=$$?; \
+		line=$$(grep "^CHECK $$name " <<< "$$output"); \
+		if [ $$status -ne 0 ] && grep -Eq "^CHECK $$name FAIL .*$$reason" <<< "$$line"; then \
+			passed=$$((passed + 1)); echo "failed as it must: $$line"; \
+		else \
+			failed=$$((failed + 1)); echo "$$output" | tail -n 5; echo "NOT FAILED AS EXPECTED: $$name (exit $$status)"; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
