@@ -51,6 +51,10 @@ include tools/tools.mk
 # Testbench rules
 -include $(sort $(wildcard tb/*.mk))
 
+# The project's own checks of targets that sign-off does not measure, and the scan and reset simulations
+include scripts/checks/checks.mk
+-include tests/scan/scan.mk
+
 # Reference model
 model:
 	$(PYTHON) -m model.cases --out tests/cases
