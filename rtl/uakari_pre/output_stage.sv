@@ -129,9 +129,14 @@ module output_stage (
         .gated_clk   (output_clk)
     );
 
+    // The last flag has no reset of its own, so it is shown only with a valid beat; after reset it reads 0.
+    logic last_q;
+
     always_ff @(posedge output_clk) begin
-        {m_axis_tlast, m_axis_tdata} <= entry[read_pointer];
+        {last_q, m_axis_tdata} <= entry[read_pointer];
     end
+
+    assign m_axis_tlast = last_q & valid_q;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
