@@ -1,0 +1,133 @@
+#!/usr/bin/env python3
+"""Testbench runs from the design descriptions: file lists, Verilator builds and runs, and log verdicts."""
+
+import argparse
+import json
+import os
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# The clock gate is a kit cell; sign-off brings the kit's model, our own simulations bring this one.
+CELL_MODELS = ["tb/models/ICGx1_ASAP7_75t_R.sv"]
+
+
+def design(level):
+    with open(os.path.join(ROOT, "designs", level + ".json")) as handle:
+        return json.load(handle)
+
+
+def files(level):
+    description = design(level)
+    models = [path for macro in description["macros"] for path in macro.get("model", [])]
+    return CELL_MODELS + models + description["files"] + description["bench"]["files"]
+
+
+def runs(level):
+    return design(level)["bench"]["plusargs"]
+
+
+def period(level):
+    return design(level)["clocks"][0]["period_ns"]
+
+
+def run_name(plusargs):
+    return ",".join(word.lstrip("+") for word in plusargs.split())
+
+
+def judge(log_path):
+    """A run passes when its last line is BENCH PASS and no line reports a failure."""
+    # Verilator closes a run with lines of its own that begin with "- "
+    with open(log_path, errors="replace") as handle:
+        lines = [line.rstrip("\n") for line in handle if line.strip() and not line.startswith("- ")]
+    failed = [line for line in lines if "BENCH FAIL" in line or line.startswith("ERROR") or "%Error" in line
+              or "Assertion failed" in line]
+    if not lines or lines[-1] != "BENCH PASS":
+        last = lines[-1] if lines else "(empty log)"
+        return False, "last line: " + last
+    if failed:
+        return False, failed[0]
+    return True, "BENCH PASS"
+
+
+def verilator(level, out, only, random_start, threads, reuse):
+    description = design(level)
+    top = description["bench"]["top"]
+    timescale = description["bench"].get("timescale", "1ns/1ps")
+    build = os.path.join(out, "verilator_random" if random_start else "verilator")
+    os.makedirs(build, exist_ok=True)
+    command = ["verilator", "--binary", "--timing", "--timescale", timescale, "-Wno-fatal", "-Wno-lint",
+               "-Wno-style", "-Wno-MODDUP", "-Wno-ZERODLY", "--top-module", top, "-Mdir", build, "-o", "sim",
+               "-j", str(threads)]
+    if random_start:
+        command += ["--x-initial", "unique", "--x-assign", "unique"]
+    command += files(level)
+    start = time.time()
+    if not (reuse and os.path.exists(os.path.join(build, "sim"))):
+        with open(os.path.join(build, "build.log"), "w") as log:
+            result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+        print(f"{level}: built in {time.time() - start:.0f} s")
+        if result.returncode != 0:
+            print(f"{level}: build failed, see {build}/build.log")
+            return 1
+    failures = 0
+    total = 0.0
+    for entry in runs(level):
+        name = run_name(entry)
+        if only and name not in only:
+            continue
+        arguments = entry.split() + [f"+period_ns={period(level)}"]
+        if random_start:
+            arguments += ["+verilator+rand+reset+2", "+verilator+seed+" + str(random_start)]
+        log_path = os.path.join(build, name + ".log")
+        start = time.time()
+        with open(log_path, "w") as log:
+            subprocess.run([os.path.join(build, "sim")] + arguments, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+        seconds = time.time() - start
+        total += seconds
+        passed, reason = judge(log_path)
+        failures += not passed
+        print(f"{level} {name}: {'PASS' if passed else 'FAIL'} in {seconds:.1f} s ({reason})")
+    print(f"{level}: {failures} failed, {total:.1f} s of runs")
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    for name in ("files", "runs", "top", "period"):
+        commands.add_parser(name).add_argument("level")
+    judge_command = commands.add_parser("judge")
+    judge_command.add_argument("log")
+    run_command = commands.add_parser("verilator")
+    run_command.add_argument("level")
+    run_command.add_argument("--out", required=True)
+    run_command.add_argument("--only", nargs="*", default=[], help="run names, such as test=stalls")
+    run_command.add_argument("--random-start", type=int, default=0, metavar="SEED",
+                             help="random initial state with this seed")
+    run_command.add_argument("--threads", type=int, default=2)
+    run_command.add_argument("--reuse", action="store_true", help="run the last build again")
+    arguments = parser.parse_args()
+
+    if arguments.command == "files":
+        print("\n".join(files(arguments.level)))
+    elif arguments.command == "runs":
+        print("\n".join(runs(arguments.level)))
+    elif arguments.command == "top":
+        print(design(arguments.level)["bench"]["top"])
+    elif arguments.command == "period":
+        print(period(arguments.level))
+    elif arguments.command == "judge":
+        passed, reason = judge(arguments.log)
+        print(("PASS " if passed else "FAIL ") + reason)
+        return 0 if passed else 1
+    else:
+        return verilator(arguments.level, os.path.abspath(arguments.out), arguments.only, arguments.random_start,
+                         arguments.threads, arguments.reuse)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

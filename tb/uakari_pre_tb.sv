@@ -1,0 +1,1426 @@
+// Engine testbench: tiles from the model's cases, stream and register checks, resets and throughput
+module uakari_pre_tb;
+
+    localparam int BEATS_IN = 4096;
+    localparam int BEATS_OUT = 2304;
+    localparam int MAX_BEATS = 4112;
+    localparam int MAX_CASES = 16;
+    localparam int TABLE_WORDS = 1105;
+    localparam int QUEUE = 64;
+    localparam int MAX_ERRORS = 20;
+    localparam int APB_TIMEOUT = 200;
+    localparam int TILE_LIMIT = 18000;
+
+    localparam logic [11:0] REG_ID = 12'h000;
+    localparam logic [11:0] REG_CTRL = 12'h004;
+    localparam logic [11:0] REG_STATUS = 12'h008;
+    localparam logic [11:0] REG_FRAME_ERRORS = 12'h00c;
+    localparam logic [11:0] REG_TILE_COUNT = 12'h010;
+    localparam logic [11:0] REG_TABLE_ADDR = 12'h014;
+    localparam logic [11:0] REG_TABLE_LO = 12'h018;
+    localparam logic [11:0] REG_TABLE_HI = 12'h01c;
+    localparam logic [11:0] REG_TILE_EXP = 12'h020;
+
+    localparam logic [31:0] ID_VALUE = 32'h5541_5052;
+    localparam logic [31:0] CTRL_RUN = 32'h1;
+    localparam logic [31:0] CTRL_IRQ_DONE = 32'h2;
+    localparam logic [31:0] CTRL_IRQ_ERR = 32'h4;
+    localparam int STATUS_DONE = 0;
+    localparam int STATUS_LANE_SAT = 1;
+    localparam int STATUS_LOG_ERR = 2;
+    localparam int STATUS_FRAME_ERR = 3;
+    localparam int STATUS_SHIFT_SAT = 4;
+    localparam int STATUS_BUSY = 8;
+
+    // Stream behaviour, chosen per tile
+    localparam int SOURCE_FULL = 0;
+    localparam int SOURCE_RANDOM = 1;
+    localparam int SOURCE_GAPS = 2;
+    localparam int SOURCE_BURSTS = 3;
+    localparam int SINK_READY = 0;
+    localparam int SINK_RANDOM = 1;
+    localparam int SINK_TOGGLE = 2;
+    localparam int SINK_GAPS = 3;
+    localparam int SINK_DRAIN_HOLD = 4;
+    localparam int SINK_BURSTS = 5;
+
+    // Clocks: clk from +period_ns, pclk at 10 ns, with offsets so that their edges never meet at time 0
+
+    real period_ns;
+    logic clk;
+    logic pclk;
+
+    initial begin
+        period_ns = 0.909;
+        void'($value$plusargs("period_ns=%f", period_ns));
+        clk = 1'b0;
+        #0.3;
+        forever begin
+            #(period_ns / 2.0);
+            clk = ~clk;
+        end
+    end
+
+    initial begin
+        pclk = 1'b0;
+        #1.7;
+        forever begin
+            #5.0;
+            pclk = ~pclk;
+        end
+    end
+
+    // Device under test
+
+    logic        rst_n;
+    logic [63:0] s_axis_tdata;
+    logic        s_axis_tvalid;
+    logic        s_axis_tready;
+    logic        s_axis_tlast;
+    logic [63:0] m_axis_tdata;
+    logic        m_axis_tvalid;
+    logic        m_axis_tready;
+    logic        m_axis_tlast;
+    logic        presetn;
+    logic        psel;
+    logic        penable;
+    logic        pwrite;
+    logic [11:0] paddr;
+    logic [31:0] pwdata;
+    logic [31:0] prdata;
+    logic        pready;
+    logic        pslverr;
+    logic        irq;
+    logic        scan_en;
+    logic        test_mode;
+    logic [7:0]  scan_in;
+    logic [7:0]  scan_out;
+
+    uakari_pre dut (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .s_axis_tdata  (s_axis_tdata),
+        .s_axis_tvalid (s_axis_tvalid),
+        .s_axis_tready (s_axis_tready),
+        .s_axis_tlast  (s_axis_tlast),
+        .m_axis_tdata  (m_axis_tdata),
+        .m_axis_tvalid (m_axis_tvalid),
+        .m_axis_tready (m_axis_tready),
+        .m_axis_tlast  (m_axis_tlast),
+        .pclk          (pclk),
+        .presetn       (presetn),
+        .psel          (psel),
+        .penable       (penable),
+        .pwrite        (pwrite),
+        .paddr         (paddr),
+        .pwdata        (pwdata),
+        .prdata        (prdata),
+        .pready        (pready),
+        .pslverr       (pslverr),
+        .irq           (irq),
+        .scan_en       (scan_en),
+        .test_mode     (test_mode),
+        .scan_in       (scan_in),
+        .scan_out      (scan_out)
+    );
+
+    // Error reporting
+
+    int error_count = 0;
+
+    task automatic fail(input string message);
+        error_count++;
+        $display("ERROR %0t ns: %s", $realtime, message);
+        if (error_count >= MAX_ERRORS) begin
+            $display("too many errors");
+            $display("BENCH FAIL");
+            $finish;
+        end
+    endtask
+
+    // Random numbers (xorshift, the same sequence in every simulator)
+
+    int unsigned rng = 32'h1f12_3bb5;
+
+    function automatic int unsigned random32();
+        rng = rng ^ (rng << 13);
+        rng = rng ^ (rng >> 17);
+        rng = rng ^ (rng << 5);
+        return rng;
+    endfunction
+
+    function automatic int random_range(input int low, input int high);
+        return low + int'(random32() % (high - low + 1));
+    endfunction
+
+    // Case files
+
+    task automatic read_meta(input string name, input string key, input bit hexadecimal, output int value);
+        int fd;
+        int found;
+        int split;
+        string line;
+        string rest;
+        fd = $fopen({"tests/cases/", name, ".meta"}, "r");
+        if (fd == 0) begin
+            fail({"cannot read tests/cases/", name, ".meta"});
+            value = 0;
+            return;
+        end
+        found = 0;
+        while (found == 0 && !$feof(fd)) begin
+            line = "";
+            void'($fgets(line, fd));
+            split = -1;
+            for (int i = 0; i < line.len(); i++) begin
+                if (split < 0 && line[i] == "=") begin
+                    split = i;
+                end
+            end
+            if (split > 0 && line.substr(0, split - 1) == key) begin
+                rest = line.substr(split + 1, line.len() - 1);
+                if (hexadecimal) begin
+                    found = $sscanf(rest, "%h", value);
+                end else begin
+                    found = $sscanf(rest, "%d", value);
+                end
+            end
+        end
+        $fclose(fd);
+        if (found != 1) begin
+            fail({"no ", key, " in tests/cases/", name, ".meta"});
+            value = 0;
+        end
+    endtask
+
+    logic [63:0] case_input [MAX_CASES * MAX_BEATS];
+    logic [63:0] case_output [MAX_CASES * BEATS_OUT];
+    string       case_name [MAX_CASES];
+    int          case_beats [MAX_CASES];
+    int          case_tlast [MAX_CASES];
+    logic [7:0]  case_exponent [MAX_CASES];
+    logic [4:0]  case_status [MAX_CASES];
+    bit          case_flat [MAX_CASES];
+    int          case_flat_result [MAX_CASES];
+    int          case_count = 0;
+    logic [63:0] table_words [TABLE_WORDS];
+
+    task automatic load_case(input string name, output int index);
+        logic [67:0] input_lines [MAX_BEATS + 1];
+        logic [67:0] output_lines [BEATS_OUT + 1];
+        int value;
+        for (int i = 0; i < case_count; i++) begin
+            if (case_name[i] == name) begin
+                index = i;
+                return;
+            end
+        end
+        index = case_count;
+        if (case_count >= MAX_CASES) begin
+            fail("bench: too many cases");
+            $finish;
+        end
+        case_count++;
+        case_name[index] = name;
+        for (int i = 0; i <= MAX_BEATS; i++) begin
+            input_lines[i] = {4'hf, 64'h0};
+        end
+        for (int i = 0; i <= BEATS_OUT; i++) begin
+            output_lines[i] = {4'hf, 64'h0};
+        end
+        $readmemh({"tests/cases/", name, ".in.hex"}, input_lines);
+        $readmemh({"tests/cases/", name, ".out.hex"}, output_lines);
+        read_meta(name, "beats", 1'b0, case_beats[index]);
+        read_meta(name, "tlast_beat", 1'b0, case_tlast[index]);
+        read_meta(name, "tile_exp", 1'b1, value);
+        case_exponent[index] = 8'(value);
+        case_status[index] = 5'b00001;
+        read_meta(name, "lane_sat", 1'b0, value);
+        case_status[index][STATUS_LANE_SAT] = (value != 0);
+        read_meta(name, "log_err", 1'b0, value);
+        case_status[index][STATUS_LOG_ERR] = (value != 0);
+        read_meta(name, "frame_err", 1'b0, value);
+        case_status[index][STATUS_FRAME_ERR] = (value != 0);
+        read_meta(name, "shift_sat", 1'b0, value);
+        case_status[index][STATUS_SHIFT_SAT] = (value != 0);
+        if (case_beats[index] <= 0 || case_beats[index] > MAX_BEATS || case_tlast[index] != case_beats[index] - 1) begin
+            fail($sformatf("case %s: %0d beats with tlast on %0d", name, case_beats[index], case_tlast[index]));
+            case_beats[index] = 1;
+        end
+        for (int i = 0; i < case_beats[index]; i++) begin
+            if (input_lines[i][67:64] != 4'h0) begin
+                fail($sformatf("case %s: the input ends at line %0d", name, i));
+                break;
+            end
+            case_input[index * MAX_BEATS + i] = input_lines[i][63:0];
+        end
+        if (input_lines[case_beats[index]][67:64] == 4'h0) begin
+            fail({"case ", name, ": the input is longer than its beats"});
+        end
+        for (int i = 0; i < BEATS_OUT; i++) begin
+            if (output_lines[i][67:64] != 4'h0) begin
+                fail($sformatf("case %s: the output ends at line %0d", name, i));
+                break;
+            end
+            case_output[index * BEATS_OUT + i] = output_lines[i][63:0];
+        end
+        if (output_lines[BEATS_OUT][67:64] == 4'h0) begin
+            fail({"case ", name, ": the output is longer than a tile"});
+        end
+
+        // A flat tile has a known result, -ln of the pixel in Q4.11, which the bench checks on its own
+        case_flat[index] = (case_beats[index] == BEATS_IN);
+        for (int i = 0; i < case_beats[index] && case_flat[index]; i++) begin
+            if (case_input[index * MAX_BEATS + i] != {4{case_input[index * MAX_BEATS][15:0]}}) begin
+                case_flat[index] = 1'b0;
+            end
+        end
+        if (case_flat[index]) begin
+            real pixel;
+            real result;
+            pixel = real'(case_input[index * MAX_BEATS][15:0]) / 32768.0;
+            if (pixel == 0.0) begin
+                case_flat_result[index] = 32767;
+            end else begin
+                result = $floor(-$ln(pixel) * 2048.0 + 0.5);
+                if (result > 32767.0) begin
+                    result = 32767.0;
+                end
+                if (result < -32768.0) begin
+                    result = -32768.0;
+                end
+                case_flat_result[index] = int'(result);
+            end
+            $display("case %s: flat at %h, expected output %0d", name, case_input[index * MAX_BEATS][15:0],
+                     case_flat_result[index]);
+        end
+    endtask
+
+    task automatic load_table_file();
+        logic [67:0] lines [TABLE_WORDS + 1];
+        for (int i = 0; i <= TABLE_WORDS; i++) begin
+            lines[i] = {4'hf, 64'h0};
+        end
+        $readmemh("tests/cases/coef_table.hex", lines);
+        for (int i = 0; i < TABLE_WORDS; i++) begin
+            if (lines[i][67:64] != 4'h0) begin
+                fail($sformatf("coef_table.hex ends at line %0d", i));
+                return;
+            end
+            table_words[i] = lines[i][63:0];
+        end
+        if (lines[TABLE_WORDS][67:64] == 4'h0) begin
+            fail("coef_table.hex is longer than the table");
+        end
+    endtask
+
+    // Cycle counter
+
+    longint cycle = 0;
+    bit     started = 1'b0;
+    bit     sink_random_idle = 1'b0;
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+    end
+
+    // Stream source: a queue of tiles, each with its case and its stall pattern
+
+    int  source_case [QUEUE];
+    int  source_mode [QUEUE];
+    int  source_percent [QUEUE];
+    int  source_head = 0;
+    int  source_tail = 0;
+    int  source_beat = 0;
+    int  source_gap_done = -1;
+    int  source_hold = 0;
+    bit  source_flush = 1'b0;
+    int  beats_accepted = 0;
+    int  tiles_sent = 0;
+    longint first_beat_cycle [QUEUE];
+    longint last_beat_cycle [QUEUE];
+    int  closed_tile = -1;
+    int  tiles_output_started = 0;
+
+    function automatic bit input_gap(input int beat);
+        // One gap in each row quad at positions q, q + 32, q + 64 and q + 96, so a tile covers every position
+        return (beat % 128) % 32 == (beat / 128) % 32;
+    endfunction
+
+    always @(posedge clk) begin
+        int index;
+        bit offer;
+        if (source_flush) begin
+            closed_tile = -1;
+            source_head = source_tail;
+            source_beat = 0;
+            source_flush = 1'b0;
+            s_axis_tvalid <= 1'b0;
+            s_axis_tlast <= 1'b0;
+        end else begin
+            if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+                index = source_head % QUEUE;
+                // The engine takes no input from the tlast of a tile until the tile's output is under way
+                if (closed_tile >= 0 && tiles_output_started <= closed_tile) begin
+                    fail($sformatf("beat %0d of tile %0d taken before tile %0d had given any output", source_beat,
+                                   source_head, closed_tile));
+                    closed_tile = -1;
+                end
+                if (source_beat == 0) begin
+                    first_beat_cycle[index] = cycle;
+                end
+                beats_accepted++;
+                source_beat++;
+                if (source_beat == case_beats[source_case[index]]) begin
+                    last_beat_cycle[index] = cycle;
+                    closed_tile = source_head;
+                    source_head++;
+                    source_beat = 0;
+                    source_gap_done = -1;
+                    source_hold = 0;
+                    tiles_sent++;
+                end
+            end
+            if (s_axis_tvalid === 1'b1 && s_axis_tready !== 1'b1) begin
+                offer = 1'b1;
+            end else if (source_head == source_tail) begin
+                offer = 1'b0;
+            end else begin
+                index = source_head % QUEUE;
+                case (source_mode[index])
+                    SOURCE_RANDOM: offer = int'(random32() % 100) >= source_percent[index];
+                    SOURCE_GAPS: begin
+                        offer = 1'b1;
+                        if (input_gap(source_beat) && source_gap_done != source_beat) begin
+                            offer = 1'b0;
+                            source_gap_done = source_beat;
+                        end
+                    end
+                    // Gaps of 2 to 8 cycles at the same positions, long enough to empty any input buffer
+                    SOURCE_BURSTS: begin
+                        offer = 1'b1;
+                        if (source_hold > 0) begin
+                            offer = 1'b0;
+                            source_hold--;
+                        end else if (input_gap(source_beat) && source_gap_done != source_beat) begin
+                            offer = 1'b0;
+                            source_hold = 1 + source_beat % 7;
+                            source_gap_done = source_beat;
+                        end
+                    end
+                    default: offer = 1'b1;
+                endcase
+            end
+            if (offer && source_head != source_tail) begin
+                index = source_head % QUEUE;
+                s_axis_tvalid <= 1'b1;
+                s_axis_tdata <= case_input[source_case[index] * MAX_BEATS + source_beat];
+                s_axis_tlast <= (source_beat == case_tlast[source_case[index]]);
+            end else begin
+                s_axis_tvalid <= 1'b0;
+                s_axis_tdata <= {random32(), random32()};
+                s_axis_tlast <= random32() % 2 == 0;
+            end
+        end
+    end
+
+    // Stream sink: checks every beat against the expected tile at the head of its queue
+
+    int  sink_case [QUEUE];
+    int  sink_mode [QUEUE];
+    int  sink_percent [QUEUE];
+    int  sink_head = 0;
+    int  sink_tail = 0;
+    int  sink_beat = 0;
+    int  sink_gap_done = -1;
+    int  sink_hold = 0;
+    bit  sink_flush = 1'b0;
+    int  tiles_received = 0;
+    int  beats_checked = 0;
+    int  tlast_count = 0;
+    longint first_output_cycle [QUEUE];
+    longint last_output_cycle [QUEUE];
+    bit          held_valid = 1'b0;
+    logic [63:0] held_data;
+    logic        held_last;
+
+    function automatic bit output_gap(input int beat);
+        return (beat % 96) % 24 == (beat / 96) % 24;
+    endfunction
+
+    task automatic check_beat();
+        int index;
+        int tile_case;
+        logic [63:0] expected;
+        int difference;
+        index = sink_head % QUEUE;
+        if (sink_head == sink_tail) begin
+            fail($sformatf("output beat %h with no tile expected", m_axis_tdata));
+            return;
+        end
+        tile_case = sink_case[index];
+        expected = case_output[tile_case * BEATS_OUT + sink_beat];
+        if ($isunknown(m_axis_tdata) || $isunknown(m_axis_tlast)) begin
+            fail($sformatf("tile %0d (%s) beat %0d: unknown data %h last %b", sink_head, case_name[tile_case],
+                           sink_beat, m_axis_tdata, m_axis_tlast));
+        end else if (m_axis_tdata !== expected) begin
+            fail($sformatf("tile %0d (%s) beat %0d (rows %0d..%0d, column %0d): %h, expected %h", sink_head,
+                           case_name[tile_case], sink_beat, 16 + 4 * (sink_beat / 96), 19 + 4 * (sink_beat / 96),
+                           16 + sink_beat % 96, m_axis_tdata, expected));
+        end
+        if (m_axis_tlast !== (sink_beat == BEATS_OUT - 1)) begin
+            fail($sformatf("tile %0d (%s) beat %0d: tlast %b", sink_head, case_name[tile_case], sink_beat,
+                           m_axis_tlast));
+        end
+        if (m_axis_tlast === 1'b1) begin
+            tlast_count++;
+        end
+        if (case_flat[tile_case]) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                difference = int'($signed(m_axis_tdata[16 * lane +: 16])) - case_flat_result[tile_case];
+                if (difference > 1 || difference < -1) begin
+                    fail($sformatf("flat tile %s beat %0d lane %0d: %h, -ln of the pixel is %0d", case_name[tile_case],
+                                   sink_beat, lane, m_axis_tdata[16 * lane +: 16], case_flat_result[tile_case]));
+                end
+            end
+        end
+        if (sink_beat == 0) begin
+            first_output_cycle[index] = cycle;
+            tiles_output_started++;
+        end
+        beats_checked++;
+        sink_beat++;
+        if (sink_beat == BEATS_OUT) begin
+            last_output_cycle[index] = cycle;
+            sink_beat = 0;
+            sink_head++;
+            sink_gap_done = -1;
+            sink_hold = 0;
+            tiles_received++;
+        end
+    endtask
+
+    always @(posedge clk) begin
+        int index;
+        bit ready;
+        if (sink_flush) begin
+            tiles_output_started = sink_tail;
+            sink_head = sink_tail;
+            sink_beat = 0;
+            sink_flush = 1'b0;
+            held_valid = 1'b0;
+        end else begin
+            if (rst_n !== 1'b1) begin
+                held_valid = 1'b0;
+            end
+            if (held_valid) begin
+                if (m_axis_tvalid !== 1'b1 || m_axis_tdata !== held_data || m_axis_tlast !== held_last) begin
+                    fail($sformatf("m_axis changed while stalled: valid %b data %h last %b, held %h %b", m_axis_tvalid,
+                                   m_axis_tdata, m_axis_tlast, held_data, held_last));
+                end
+            end
+            held_valid = (m_axis_tvalid === 1'b1) && (m_axis_tready !== 1'b1);
+            held_data = m_axis_tdata;
+            held_last = m_axis_tlast;
+            if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+                check_beat();
+            end
+        end
+
+        index = sink_head % QUEUE;
+        ready = 1'b1;
+        if (sink_head != sink_tail) begin
+            case (sink_mode[index])
+                SINK_RANDOM: ready = int'(random32() % 100) >= sink_percent[index];
+                SINK_TOGGLE: ready = !m_axis_tready;
+                SINK_GAPS: begin
+                    if (output_gap(sink_beat) && sink_gap_done != sink_beat) begin
+                        ready = 1'b0;
+                        sink_gap_done = sink_beat;
+                    end
+                end
+                // Holds of 3 to 8 cycles at every output position, long enough to fill the skid buffer so that
+                // the engine stalls at each phase of the pass 4 reads
+                SINK_BURSTS: begin
+                    if (sink_hold > 0) begin
+                        ready = 1'b0;
+                        sink_hold--;
+                    end else if (output_gap(sink_beat) && sink_gap_done != sink_beat) begin
+                        ready = 1'b0;
+                        sink_hold = 2 + sink_beat % 6;
+                        sink_gap_done = sink_beat;
+                    end
+                end
+                SINK_DRAIN_HOLD: begin
+                    if (sink_hold > 0) begin
+                        ready = 1'b0;
+                        sink_hold--;
+                    end else if ((sink_beat == 2200 || sink_beat == 2290) && sink_gap_done != sink_beat) begin
+                        ready = 1'b0;
+                        sink_hold = 40;
+                        sink_gap_done = sink_beat;
+                    end
+                end
+                default: ready = 1'b1;
+            endcase
+        end else if (sink_random_idle) begin
+            ready = random32() % 2 == 0;
+        end
+        m_axis_tready <= ready;
+    end
+
+    // Ports held while their logic is in reset: s_axis_tready and m_axis_tvalid low from the second clk edge after
+    // rst_n falls until two edges after it rises; pready low from the third pclk edge after presetn falls
+
+    int core_reset_edges = 0;
+    int core_release_edges = 0;
+    int apb_reset_edges = 0;
+
+    always @(posedge clk) begin
+        if (rst_n !== 1'b1) begin
+            core_reset_edges++;
+            core_release_edges = 0;
+        end else if (core_reset_edges > 0) begin
+            core_release_edges++;
+            if (core_release_edges > 2) begin
+                core_reset_edges = 0;
+                core_release_edges = 0;
+            end
+        end
+        if (core_reset_edges >= 3) begin
+            if (s_axis_tready !== 1'b0) begin
+                fail($sformatf("s_axis_tready %b in core reset", s_axis_tready));
+            end
+            if (m_axis_tvalid !== 1'b0) begin
+                fail($sformatf("m_axis_tvalid %b in core reset", m_axis_tvalid));
+            end
+        end else if (core_reset_edges == 0 && started) begin
+            if ($isunknown(s_axis_tready) || $isunknown(m_axis_tvalid)) begin
+                fail($sformatf("stream handshake unknown: tready %b tvalid %b", s_axis_tready, m_axis_tvalid));
+            end
+        end
+    end
+
+    always @(posedge pclk) begin
+        if (presetn !== 1'b1) begin
+            apb_reset_edges++;
+        end else begin
+            apb_reset_edges = 0;
+        end
+        if (apb_reset_edges >= 4 && pready !== 1'b0) begin
+            fail($sformatf("pready %b in APB reset", pready));
+        end
+        if (apb_reset_edges == 0 && started && ($isunknown(pready) || $isunknown(irq))) begin
+            fail($sformatf("pready %b irq %b unknown", pready, irq));
+        end
+    end
+
+    // APB master
+
+    bit apb_abort = 1'b0;
+
+    task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                output logic [31:0] read_data, output bit error, output bit completed);
+        int waited;
+        @(posedge pclk);
+        psel <= 1'b1;
+        penable <= 1'b0;
+        pwrite <= write;
+        paddr <= address;
+        pwdata <= write ? data : random32();
+        @(posedge pclk);
+        penable <= 1'b1;
+        completed = 1'b0;
+        error = 1'b0;
+        read_data = '0;
+        waited = 0;
+        while (!completed) begin
+            @(posedge pclk);
+            if (apb_abort) begin
+                break;
+            end
+            waited++;
+            if (pready === 1'b1) begin
+                completed = 1'b1;
+                read_data = prdata;
+                error = pslverr;
+                if ($isunknown(pslverr) || (!write && !pslverr && $isunknown(prdata))) begin
+                    fail($sformatf("APB %s of %h: unknown response %b %h", write ? "write" : "read", address, pslverr,
+                                   prdata));
+                end
+            end else if (waited > APB_TIMEOUT) begin
+                fail($sformatf("APB %s of %h does not complete", write ? "write" : "read", address));
+                break;
+            end
+        end
+        psel <= 1'b0;
+        penable <= 1'b0;
+        pwrite <= random32() % 2 == 0;
+        paddr <= 12'(random32());
+        pwdata <= random32();
+    endtask
+
+    task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+        logic [31:0] ignored;
+        bit error;
+        bit completed;
+        apb_transfer(1'b1, address, data, ignored, error, completed);
+        if (completed && error) begin
+            fail($sformatf("APB write of %h to %h: PSLVERR", data, address));
+        end
+    endtask
+
+    task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+        bit error;
+        bit completed;
+        apb_transfer(1'b0, address, 32'h0, data, error, completed);
+        if (completed && error) begin
+            fail($sformatf("APB read of %h: PSLVERR", address));
+        end
+    endtask
+
+    task automatic apb_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                              input string what);
+        logic [31:0] data;
+        apb_read(address, data);
+        if ((data & mask) !== (expected & mask)) begin
+            fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, address, data, expected, mask));
+        end
+    endtask
+
+    task automatic apb_expect_error(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                    input string what);
+        logic [31:0] ignored;
+        bit error;
+        bit completed;
+        apb_transfer(write, address, data, ignored, error, completed);
+        if (completed && !error) begin
+            fail($sformatf("%s: %s of %h completes without PSLVERR", what, write ? "write" : "read", address));
+        end
+    endtask
+
+    // Sequencing tasks
+
+    task automatic wait_clk(input int count);
+        repeat (count) @(negedge clk);
+    endtask
+
+    task automatic wait_pclk(input int count);
+        repeat (count) @(negedge pclk);
+    endtask
+
+    task automatic send_tile(input string name, input int mode, input int percent, input int out_mode,
+                             input int out_percent);
+        int index;
+        load_case(name, index);
+        if (source_tail - source_head >= QUEUE || sink_tail - sink_head >= QUEUE) begin
+            fail("bench: tile queue full");
+            return;
+        end
+        source_case[source_tail % QUEUE] = index;
+        source_mode[source_tail % QUEUE] = mode;
+        source_percent[source_tail % QUEUE] = percent;
+        sink_case[sink_tail % QUEUE] = index;
+        sink_mode[sink_tail % QUEUE] = out_mode;
+        sink_percent[sink_tail % QUEUE] = out_percent;
+        @(negedge clk);
+        source_tail++;
+        sink_tail++;
+    endtask
+
+    task automatic wait_tiles(input int count, input int limit_cycles);
+        longint start;
+        start = cycle;
+        while (tiles_received < count) begin
+            wait_clk(1);
+            if (cycle - start > limit_cycles) begin
+                fail($sformatf("%0d of %0d tiles out after %0d cycles (%0d beats in, %0d out)", tiles_received, count,
+                               limit_cycles, beats_accepted, beats_checked));
+                return;
+            end
+        end
+    endtask
+
+    // Waits until STATUS shows DONE and BUSY low, then checks the sticky bits and TILE_EXP
+    task automatic check_tile_registers(input logic [4:0] status, input logic [7:0] exponent, input int count,
+                                        input string what);
+        logic [31:0] data;
+        int tries;
+        tries = 0;
+        do begin
+            apb_read(REG_STATUS, data);
+            tries++;
+        end while ((data[STATUS_DONE] !== 1'b1 || data[STATUS_BUSY] !== 1'b0) && tries < 50);
+        if (data !== {27'h0, status}) begin
+            fail($sformatf("%s: STATUS %h, expected bits %b and BUSY 0", what, data, status));
+        end
+        apb_expect(REG_TILE_EXP, 32'hffff_ffff, {24'h0, exponent}, what);
+        apb_expect(REG_TILE_COUNT, 32'hffff_ffff, count, what);
+    endtask
+
+    function automatic logic [4:0] status_of(input string name);
+        for (int i = 0; i < case_count; i++) begin
+            if (case_name[i] == name) begin
+                return case_status[i];
+            end
+        end
+        return 5'b11111;
+    endfunction
+
+    function automatic logic [7:0] exponent_of(input string name);
+        for (int i = 0; i < case_count; i++) begin
+            if (case_name[i] == name) begin
+                return case_exponent[i];
+            end
+        end
+        return 8'hxx;
+    endfunction
+
+    task automatic expect_tile(input string name, input logic [4:0] earlier, input int count, input string what);
+        check_tile_registers(status_of(name) | earlier, exponent_of(name), count, what);
+    endtask
+
+    task automatic clear_status();
+        apb_write(REG_STATUS, 32'h1f);
+    endtask
+
+    // Loads the table through the address, low and high registers; words below 'wrong_words' get 'wrong' instead
+    task automatic load_table(input bit unpaired_lows, input int wrong_words, input logic [63:0] wrong);
+        logic [63:0] word;
+        apb_write(REG_TABLE_ADDR, 32'h0);
+        for (int i = 0; i < TABLE_WORDS; i++) begin
+            word = (i < wrong_words) ? wrong : table_words[i];
+            if (unpaired_lows && i % 7 == 3) begin
+                apb_write(REG_TABLE_LO, random32());
+            end
+            apb_write(REG_TABLE_LO, word[31:0]);
+            if (unpaired_lows && i % 97 == 5) begin
+                apb_expect(REG_TABLE_LO, 32'hffff_ffff, word[31:0], "TABLE_LO read back");
+                apb_expect(REG_TABLE_ADDR, 32'hffff_ffff, i, "TABLE_ADDR during the load");
+            end
+            apb_write(REG_TABLE_HI, word[63:32]);
+        end
+        apb_expect(REG_TABLE_ADDR, 32'hffff_ffff, TABLE_WORDS, "TABLE_ADDR after the load");
+    endtask
+
+    // Both resets from the start, each for the given length
+    task automatic power_up(input int core_cycles, input int apb_cycles);
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        fork
+            begin
+                wait_clk(core_cycles);
+                #0.1;
+                rst_n = 1'b1;
+            end
+            begin
+                wait_pclk(apb_cycles);
+                #0.2;
+                presetn = 1'b1;
+            end
+        join
+        wait_pclk(2);
+        started = 1'b1;
+    endtask
+
+    task automatic core_reset(input int cycles);
+        #0.13;
+        rst_n = 1'b0;
+        wait_clk(1);
+        source_flush = 1'b1;
+        sink_flush = 1'b1;
+        wait_clk(cycles);
+        #0.11;
+        rst_n = 1'b1;
+        wait_clk(4);
+        tiles_received = 0;
+        tiles_sent = 0;
+    endtask
+
+    task automatic apb_reset(input int cycles);
+        #0.17;
+        presetn = 1'b0;
+        apb_abort = 1'b1;
+        wait_pclk(cycles);
+        #0.19;
+        presetn = 1'b1;
+        apb_abort = 1'b0;
+    endtask
+
+    task automatic check_reset_values(input string what);
+        apb_expect(REG_ID, 32'hffff_ffff, ID_VALUE, what);
+        apb_expect(REG_CTRL, 32'hffff_ffff, 32'h0, what);
+        apb_expect(REG_STATUS, 32'hffff_ffff, 32'h0, what);
+        apb_expect(REG_FRAME_ERRORS, 32'hffff_ffff, 32'h0, what);
+        apb_expect(REG_TILE_COUNT, 32'hffff_ffff, 32'h0, what);
+        apb_expect(REG_TABLE_ADDR, 32'hffff_ffff, 32'h0, what);
+        apb_expect(REG_TABLE_LO, 32'hffff_ffff, 32'h0, what);
+        apb_expect(REG_TABLE_HI, 32'hffff_ffff, 32'h0, what);
+        apb_expect(REG_TILE_EXP, 32'hffff_ffff, 32'h0, what);
+    endtask
+
+    task automatic check_irq(input logic expected, input string what);
+        wait_pclk(6);
+        if (irq !== expected) begin
+            fail($sformatf("%s: irq %b, expected %b", what, irq, expected));
+        end
+    endtask
+
+    // Waits for the given cycle count after the first beat of the tile at the head of the source
+    task automatic wait_into_tile(input int tile, input int cycles);
+        while (tiles_sent < tile || (tiles_sent == tile && source_beat == 0)) begin
+            wait_clk(1);
+        end
+        wait_clk(cycles);
+    endtask
+
+    // One access whose psel rises 'offset' clk cycles after rst_n (negative: before), after a core reset of 20
+    task automatic access_at_core_release(input bit write, input logic [11:0] address, input logic [31:0] value,
+                                          input int offset, output logic [31:0] data, output bit error,
+                                          output bit completed);
+        #0.13;
+        rst_n = 1'b0;
+        wait_clk(20);
+        @(posedge pclk);
+        // psel rises two pclk edges from here
+        fork
+            begin
+                #(20.0 - 0.2 - real'(offset) * period_ns);
+                rst_n = 1'b1;
+            end
+            begin
+                @(posedge pclk);
+                apb_transfer(write, address, value, data, error, completed);
+            end
+        join
+        if (!completed) begin
+            fail($sformatf("access %0d cycles after rst_n rose did not complete", offset));
+        end
+        wait_clk(5);
+    endtask
+
+    // Tests
+
+    task automatic test_workload();
+        longint spacing [4];
+        int tile_cycles;
+        load_table(1'b0, 0, 64'h0);
+        apb_write(REG_CTRL, CTRL_RUN);
+        $display("FIGURE tiles_start_ns %0d", longint'($realtime));
+        send_tile("textured", SOURCE_FULL, 0, SINK_READY, 0);
+        send_tile("disk", SOURCE_FULL, 0, SINK_READY, 0);
+        send_tile("half_dark", SOURCE_FULL, 0, SINK_READY, 0);
+        send_tile("textured", SOURCE_FULL, 0, SINK_READY, 0);
+        wait_tiles(4, 4 * 40000);
+        $display("FIGURE tiles_end_ns %0d", longint'($realtime));
+        for (int i = 0; i < 4; i++) begin
+            $display("tile %0d: input beats %0d..%0d, output %0d..%0d", i, first_beat_cycle[i], last_beat_cycle[i],
+                     first_output_cycle[i], last_output_cycle[i]);
+        end
+        for (int i = 1; i < 4; i++) begin
+            spacing[i] = last_output_cycle[i] - last_output_cycle[i - 1];
+        end
+        tile_cycles = int'(spacing[3]);
+        $display("tile spacing %0d %0d %0d cycles, first beats %0d %0d cycles apart", spacing[1], spacing[2],
+                 spacing[3], first_output_cycle[3] - first_output_cycle[2], first_beat_cycle[3] - first_beat_cycle[2]);
+        $display("FIGURE tile_cycles %0d", tile_cycles);
+        if (tile_cycles > TILE_LIMIT) begin
+            fail($sformatf("%0d cycles a tile, over the specification's %0d", tile_cycles, TILE_LIMIT));
+        end
+        expect_tile("textured", status_of("disk") | status_of("half_dark"), 4, "workload");
+    endtask
+
+    task automatic test_stalls();
+        load_table(1'b0, 0, 64'h0);
+        apb_write(REG_CTRL, CTRL_RUN);
+        send_tile("textured", SOURCE_GAPS, 0, SINK_READY, 0);
+        send_tile("disk", SOURCE_FULL, 0, SINK_GAPS, 0);
+        send_tile("half_dark", SOURCE_FULL, 0, SINK_TOGGLE, 0);
+        send_tile("open_beam", SOURCE_RANDOM, 30, SINK_RANDOM, 40);
+        send_tile("half_dark", SOURCE_BURSTS, 0, SINK_BURSTS, 0);
+        send_tile("textured", SOURCE_RANDOM, 10, SINK_DRAIN_HOLD, 0);
+        wait_tiles(6, 6 * 60000);
+        if (beats_accepted != 6 * BEATS_IN) begin
+            fail($sformatf("%0d input beats taken", beats_accepted));
+        end
+        if (tlast_count != 6 || beats_checked != 6 * BEATS_OUT) begin
+            fail($sformatf("%0d output beats and %0d tlast for 6 tiles", beats_checked, tlast_count));
+        end
+        expect_tile("textured", status_of("disk") | status_of("half_dark") | status_of("open_beam"), 6, "stalls");
+    endtask
+
+    task automatic test_numbers();
+        string names [10];
+        names = '{"flat_0p5", "flat_0p25", "flat_0p7", "open_beam", "full_scale", "near_black", "zero", "disk",
+                  "half_dark", "textured"};
+        load_table(1'b0, 0, 64'h0);
+        apb_write(REG_CTRL, CTRL_RUN);
+        for (int i = 0; i < 10; i++) begin
+            send_tile(names[i], SOURCE_FULL, 0, SINK_READY, 0);
+            wait_tiles(i + 1, 40000);
+            expect_tile(names[i], 5'b00000, i + 1, names[i]);
+            clear_status();
+        end
+    endtask
+
+    task automatic test_framing();
+        logic [31:0] data;
+        load_table(1'b0, 0, 64'h0);
+        apb_write(REG_CTRL, CTRL_RUN | CTRL_IRQ_ERR);
+        send_tile("early_tlast", SOURCE_FULL, 0, SINK_READY, 0);
+        send_tile("textured", SOURCE_FULL, 0, SINK_READY, 0);
+        send_tile("disk", SOURCE_FULL, 0, SINK_READY, 0);
+        wait_tiles(3, 3 * 40000);
+        apb_expect(REG_FRAME_ERRORS, 32'hffff_ffff, 32'd1, "after an early tlast");
+        expect_tile("disk", status_of("early_tlast") | status_of("textured"), 3, "after an early tlast");
+        data[4:0] = status_of("early_tlast");
+        if (!data[STATUS_FRAME_ERR]) begin
+            fail("early_tlast.meta does not give frame_err");
+        end
+        check_irq(1'b1, "framing error with IRQ_ERR_EN");
+        apb_write(REG_STATUS, 32'h1e);
+        apb_expect(REG_STATUS, 32'h1f, 32'h01, "errors cleared");
+        check_irq(1'b0, "errors cleared, DONE without IRQ_DONE_EN");
+        send_tile("late_tlast", SOURCE_FULL, 0, SINK_READY, 0);
+        send_tile("textured", SOURCE_FULL, 0, SINK_READY, 0);
+        send_tile("half_dark", SOURCE_FULL, 0, SINK_READY, 0);
+        wait_tiles(6, 3 * 40000);
+        apb_expect(REG_FRAME_ERRORS, 32'hffff_ffff, 32'd2, "after a late tlast");
+        expect_tile("half_dark", status_of("late_tlast") | status_of("textured"), 6, "after a late tlast");
+        apb_write(REG_FRAME_ERRORS, random32());
+        apb_expect(REG_FRAME_ERRORS, 32'hffff_ffff, 32'd0, "FRAME_ERRORS after a write");
+        apb_read(REG_STATUS, data);
+        if (data[STATUS_FRAME_ERR] !== 1'b1) begin
+            fail("clearing FRAME_ERRORS cleared STATUS.FRAME_ERR");
+        end
+        if (beats_accepted != 4001 + 4106 + 4 * BEATS_IN) begin
+            fail($sformatf("%0d input beats taken", beats_accepted));
+        end
+    endtask
+
+    task automatic test_apb();
+        logic [31:0] data;
+        bit error;
+        bit completed;
+        check_reset_values("after reset");
+
+        // Plain registers; reserved bits read 0
+        apb_write(REG_CTRL, 32'hffff_ffff);
+        apb_expect(REG_CTRL, 32'hffff_ffff, 32'h7, "CTRL");
+        apb_write(REG_CTRL, 32'h7);
+        apb_expect(REG_CTRL, 32'hffff_ffff, 32'h7, "CTRL");
+        apb_write(REG_CTRL, 32'h2);
+        apb_expect(REG_CTRL, 32'hffff_ffff, 32'h2, "CTRL");
+        apb_write(REG_CTRL, 32'h0);
+        apb_expect(REG_CTRL, 32'hffff_ffff, 32'h0, "CTRL");
+        apb_write(REG_TABLE_ADDR, 32'hffff_ffff);
+        apb_expect(REG_TABLE_ADDR, 32'hffff_ffff, 32'h7ff, "TABLE_ADDR");
+        apb_write(REG_TABLE_ADDR, 32'h2a5);
+        apb_expect(REG_TABLE_ADDR, 32'hffff_ffff, 32'h2a5, "TABLE_ADDR");
+        apb_write(REG_TABLE_LO, 32'hdead_beef);
+        apb_expect(REG_TABLE_LO, 32'hffff_ffff, 32'hdead_beef, "TABLE_LO");
+        apb_write(REG_TABLE_LO, 32'h1234_5678);
+        apb_expect(REG_TABLE_LO, 32'hffff_ffff, 32'h1234_5678, "TABLE_LO");
+        apb_expect(REG_TABLE_HI, 32'hffff_ffff, 32'h0, "TABLE_HI reads 0");
+        apb_expect(REG_ID, 32'hffff_ffff, ID_VALUE, "ID");
+
+        // Read-only registers keep their values when written
+        apb_transfer(1'b1, REG_ID, 32'h0, data, error, completed);
+        apb_transfer(1'b1, REG_TILE_COUNT, 32'hffff, data, error, completed);
+        apb_transfer(1'b1, REG_TILE_EXP, 32'h55, data, error, completed);
+        apb_expect(REG_ID, 32'hffff_ffff, ID_VALUE, "ID after a write");
+        apb_expect(REG_TILE_COUNT, 32'hffff_ffff, 32'h0, "TILE_COUNT after a write");
+        apb_expect(REG_TILE_EXP, 32'hffff_ffff, 32'h0, "TILE_EXP after a write");
+        apb_write(REG_STATUS, 32'h0);
+        apb_expect(REG_STATUS, 32'hffff_ffff, 32'h0, "STATUS");
+
+        // Unmapped and unaligned addresses
+        apb_expect_error(1'b0, 12'h024, 32'h0, "unmapped");
+        apb_expect_error(1'b1, 12'h028, 32'h1, "unmapped");
+        apb_expect_error(1'b0, 12'h100, 32'h0, "unmapped");
+        apb_expect_error(1'b1, 12'h804, 32'h7, "unmapped");
+        apb_expect_error(1'b0, 12'hffc, 32'h0, "unmapped");
+        apb_expect_error(1'b1, 12'h005, 32'h7, "unaligned");
+        apb_expect_error(1'b0, 12'h002, 32'h0, "unaligned");
+        apb_expect_error(1'b1, 12'h016, 32'h7ff, "unaligned");
+        apb_expect(REG_CTRL, 32'hffff_ffff, 32'h0, "CTRL after unmapped writes");
+        apb_expect(REG_TABLE_ADDR, 32'hffff_ffff, 32'h2a5, "TABLE_ADDR after unmapped writes");
+
+        // Table commits beyond the last word are refused and leave TABLE_ADDR alone
+        apb_write(REG_TABLE_ADDR, TABLE_WORDS);
+        apb_expect_error(1'b1, REG_TABLE_HI, 32'h0, "TABLE_HI at word 1105");
+        apb_expect(REG_TABLE_ADDR, 32'hffff_ffff, TABLE_WORDS, "TABLE_ADDR after a refused commit");
+        apb_write(REG_TABLE_ADDR, 32'h7ff);
+        apb_expect_error(1'b1, REG_TABLE_HI, 32'h0, "TABLE_HI at word 2047");
+        apb_expect(REG_TABLE_ADDR, 32'hffff_ffff, 32'h7ff, "TABLE_ADDR after a refused commit");
+
+        // Whole table with unpaired low halves on the way and one at the end
+        load_table(1'b1, 0, 64'h0);
+        apb_write(REG_TABLE_LO, 32'h0bad_0bad);
+        apb_expect(REG_TABLE_ADDR, 32'hffff_ffff, TABLE_WORDS, "TABLE_ADDR after an unpaired low half");
+
+        // A tile with table writes refused while it runs
+        apb_write(REG_CTRL, CTRL_RUN | CTRL_IRQ_DONE);
+        send_tile("textured", SOURCE_FULL, 0, SINK_READY, 0);
+        wait_into_tile(0, 3000);
+        apb_expect(REG_STATUS, 32'h100, 32'h100, "BUSY during a tile");
+        apb_write(REG_TABLE_ADDR, 32'h0);
+        apb_write(REG_TABLE_LO, 32'h0);
+        apb_expect_error(1'b1, REG_TABLE_HI, 32'h0, "TABLE_HI while busy");
+        apb_expect(REG_TABLE_ADDR, 32'hffff_ffff, 32'h0, "TABLE_ADDR after a refused commit");
+        apb_expect(REG_TABLE_LO, 32'hffff_ffff, 32'h0, "TABLE_LO after a refused commit");
+        wait_tiles(1, 40000);
+        expect_tile("textured", 5'b00000, 1, "first tile");
+        check_irq(1'b1, "DONE with IRQ_DONE_EN");
+        apb_write(REG_STATUS, 32'h1e);
+        check_irq(1'b1, "DONE kept by a write of its zero");
+        apb_write(REG_STATUS, 32'h01);
+        apb_expect(REG_STATUS, 32'hffff_ffff, 32'h0, "DONE cleared");
+        check_irq(1'b0, "DONE cleared");
+
+        // The refused words did not land
+        send_tile("disk", SOURCE_FULL, 0, SINK_READY, 0);
+        wait_tiles(2, 40000);
+        expect_tile("disk", 5'b00000, 2, "second tile");
+
+        // With RUN low no tile is taken
+        apb_write(REG_CTRL, CTRL_IRQ_ERR);
+        wait_pclk(5);
+        send_tile("textured", SOURCE_FULL, 0, SINK_READY, 0);
+        wait_clk(3000);
+        if (beats_accepted != 2 * BEATS_IN) begin
+            fail($sformatf("%0d beats taken with RUN low", beats_accepted - 2 * BEATS_IN));
+        end
+        apb_expect(REG_STATUS, 32'h100, 32'h0, "BUSY with RUN low");
+        check_irq(1'b0, "DONE without IRQ_DONE_EN");
+        apb_write(REG_CTRL, CTRL_RUN | CTRL_IRQ_ERR);
+        wait_tiles(3, 40000);
+        check_irq(1'b0, "no error with IRQ_ERR_EN");
+
+        // Sticky error bits, cleared one at a time
+        clear_status();
+        send_tile("near_black", SOURCE_FULL, 0, SINK_READY, 0);
+        wait_tiles(4, 40000);
+        expect_tile("near_black", 5'b00000, 4, "near-black tile");
+        data[4:0] = status_of("near_black");
+        if (!data[STATUS_LOG_ERR]) begin
+            fail("near_black.meta does not give log_err");
+        end
+        check_irq(1'b1, "LOG_ERR with IRQ_ERR_EN");
+        apb_write(REG_STATUS, 32'h04);
+        apb_expect(REG_STATUS, 32'h1f, {27'h0, status_of("near_black") & 5'b11011}, "LOG_ERR cleared");
+        apb_write(REG_STATUS, 32'h1f);
+        apb_expect(REG_STATUS, 32'h1f, 32'h0, "STATUS cleared");
+        check_irq(1'b0, "errors cleared");
+        apb_expect(REG_CTRL, 32'hffff_ffff, CTRL_RUN | CTRL_IRQ_ERR, "CTRL at the end");
+    endtask
+
+    // Core reset: mid-tile in each pass, accesses around it, reads and writes cut by it, and a table word
+    // committed right before it
+    task automatic test_core_reset();
+        logic [31:0] data;
+        logic [31:0] ctrl_value;
+        bit error;
+        bit completed;
+        int read_cycles;
+        int tiles;
+        logic [31:0] table_address;
+        longint start;
+
+        load_table(1'b0, 12, 64'h0);
+        apb_write(REG_CTRL, CTRL_RUN);
+
+        // Words 0 to 11, the lowest frequencies, were loaded as 0. Each correct word is committed, and rst_n falls
+        // 0 to 11 clk cycles after the commit completes and stays low for the minimum length.
+        for (int word = 0; word < 12; word++) begin
+            apb_write(REG_TABLE_ADDR, word);
+            apb_write(REG_TABLE_LO, table_words[word][31:0]);
+            apb_write(REG_TABLE_HI, table_words[word][63:32]);
+            #(real'(word) * period_ns);
+            core_reset(16);
+            apb_expect(REG_TABLE_ADDR, 32'hffff_ffff, word + 1, "TABLE_ADDR after a core reset");
+        end
+        apb_expect(REG_CTRL, 32'hffff_ffff, CTRL_RUN, "CTRL after a core reset");
+        send_tile("textured", SOURCE_FULL, 0, SINK_READY, 0);
+        wait_tiles(1, 40000);
+        expect_tile("textured", 5'b00000, 1, "tile after the table write");
+        tiles = 1;
+
+        // Mid-tile in pass 1, pass 2 and pass 4
+        for (int phase = 0; phase < 3; phase++) begin
+            send_tile("disk", SOURCE_FULL, 0, SINK_READY, 0);
+            wait_into_tile(0, phase == 0 ? 1500 : (phase == 1 ? 6000 : 13600));
+            core_reset(phase == 0 ? 16 : 40);
+            apb_expect(REG_TILE_COUNT, 32'hffff_ffff, tiles, "TILE_COUNT after a core reset");
+            apb_expect(REG_STATUS, 32'h100, 32'h0, "BUSY after a core reset");
+            apb_expect(REG_CTRL, 32'hffff_ffff, CTRL_RUN, "CTRL after a core reset");
+            send_tile(phase == 2 ? "textured" : "half_dark", SOURCE_FULL, 0, SINK_READY, 0);
+            wait_tiles(1, 40000);
+            tiles++;
+            apb_expect(REG_TILE_COUNT, 32'hffff_ffff, tiles, "TILE_COUNT after the next tile");
+        end
+
+        // An access wholly inside a core reset is refused
+        #0.13;
+        rst_n = 1'b0;
+        wait_clk(30);
+        apb_expect_error(1'b1, REG_CTRL, 32'h6, "write during core reset");
+        apb_expect_error(1'b0, REG_ID, 32'h0, "read during core reset");
+        wait_clk(10);
+        rst_n = 1'b1;
+        wait_clk(5);
+        apb_expect(REG_CTRL, 32'hffff_ffff, CTRL_RUN, "CTRL after a write during reset");
+
+        // Accesses starting from 8 clk cycles before to 12 after rst_n rises: OKAY with effect, or PSLVERR without
+        ctrl_value = CTRL_RUN;
+        for (int offset = -8; offset <= 12; offset++) begin
+            logic [31:0] value;
+            value = (ctrl_value == 32'h3) ? 32'h5 : 32'h3;
+            access_at_core_release(1'b1, REG_CTRL, value, offset, data, error, completed);
+            if (completed && !error) begin
+                ctrl_value = value;
+            end
+            apb_expect(REG_CTRL, 32'hffff_ffff, ctrl_value, $sformatf("CTRL after a write %0d cycles after rst_n rose (%s)",
+                                                                offset, error ? "PSLVERR" : "OKAY"));
+            access_at_core_release(1'b0, REG_CTRL, 32'h0, offset, data, error, completed);
+            if (completed && !error && data[2:0] !== ctrl_value[2:0]) begin
+                fail($sformatf("read %0d cycles after rst_n rose: OKAY with %h, CTRL is %h", offset, data, ctrl_value));
+            end
+            access_at_core_release(1'b0, REG_ID, 32'h0, offset, data, error, completed);
+            if (completed && !error && data !== ID_VALUE) begin
+                fail($sformatf("read %0d cycles after rst_n rose: OKAY with %h", offset, data));
+            end
+        end
+
+        // rst_n falling in each clk cycle of an access, from psel to past its completion (design-review case)
+        apb_write(REG_CTRL, CTRL_RUN | CTRL_IRQ_ERR);
+        ctrl_value = CTRL_RUN | CTRL_IRQ_ERR;
+        apb_read(REG_TABLE_ADDR, table_address);
+        start = cycle;
+        apb_read(REG_CTRL, data);
+        read_cycles = int'(cycle - start);
+        $display("a read takes %0d clk cycles from its first edge", read_cycles);
+        for (int offset = 0; offset <= read_cycles + 12; offset++) begin
+            for (int target = 0; target < 3; target++) begin
+                logic [11:0] address;
+                logic [31:0] expected;
+                logic [31:0] value;
+                address = (target == 0) ? REG_CTRL : ((target == 1) ? REG_ID : REG_TABLE_ADDR);
+                expected = (target == 0) ? ctrl_value : ID_VALUE;
+                value = 32'h100 + offset;
+                @(posedge pclk);
+                fork
+                    begin
+                        #(10.0 + 0.2 + real'(offset) * period_ns);
+                        rst_n = 1'b0;
+                        wait_clk(20);
+                        rst_n = 1'b1;
+                    end
+                    apb_transfer(target == 2, address, value, data, error, completed);
+                join
+                wait_clk(8);
+                if (!completed) begin
+                    fail($sformatf("access cut by rst_n at cycle %0d did not complete", offset));
+                end else if (target < 2 && !error && data !== expected) begin
+                    fail($sformatf("read of %h cut by rst_n at cycle %0d: OKAY with %h, expected %h", address, offset,
+                                   data, expected));
+                end
+                if (target == 2) begin
+                    if (completed && !error) begin
+                        table_address = value;
+                    end
+                    apb_expect(REG_TABLE_ADDR, 32'hffff_ffff, table_address,
+                               $sformatf("TABLE_ADDR after a write cut at cycle %0d (%s)", offset,
+                                         error ? "PSLVERR" : "OKAY"));
+                end
+            end
+        end
+        apb_expect(REG_CTRL, 32'hffff_ffff, ctrl_value, "CTRL after the sweep");
+
+        // Both resets together, minimum length, mid-tile
+        apb_write(REG_CTRL, CTRL_RUN);
+        send_tile("disk", SOURCE_FULL, 0, SINK_READY, 0);
+        wait_into_tile(0, 9000);
+        fork
+            core_reset(16);
+            apb_reset(4);
+        join
+        wait_pclk(3);
+        check_reset_values("after both resets");
+        apb_write(REG_CTRL, CTRL_RUN);
+        send_tile("textured", SOURCE_FULL, 0, SINK_READY, 0);
+        wait_tiles(1, 40000);
+        expect_tile("textured", 5'b00000, 1, "tile after both resets");
+    endtask
+
+    // APB reset: mid-tile (the tile completes), at minimum length, accesses in the first pclk cycles after it
+    // (design-review case) and in each cycle of a transfer
+    task automatic test_apb_reset();
+        logic [31:0] data;
+        bit error;
+        bit completed;
+
+        load_table(1'b0, 0, 64'h0);
+        apb_write(REG_CTRL, CTRL_RUN | CTRL_IRQ_DONE);
+
+        // Mid-tile, minimum length: this tile completes, the next waits for RUN
+        send_tile("textured", SOURCE_FULL, 0, SINK_READY, 0);
+        send_tile("disk", SOURCE_FULL, 0, SINK_READY, 0);
+        wait_into_tile(0, 6000);
+        apb_reset(4);
+        wait_pclk(2);
+        apb_expect(REG_CTRL, 32'hffff_ffff, 32'h0, "CTRL after an APB reset");
+        wait_tiles(1, 40000);
+        wait_clk(3000);
+        if (tiles_sent != 1 || beats_accepted != BEATS_IN) begin
+            fail($sformatf("%0d beats taken after an APB reset cleared RUN", beats_accepted - BEATS_IN));
+        end
+        expect_tile("textured", 5'b00000, 1, "tile across an APB reset");
+        check_irq(1'b0, "DONE after an APB reset cleared IRQ_DONE_EN");
+        apb_write(REG_CTRL, CTRL_RUN);
+        wait_tiles(2, 40000);
+
+        // In pass 4, with the output running
+        send_tile("half_dark", SOURCE_FULL, 0, SINK_READY, 0);
+        wait_into_tile(2, 14000);
+        apb_reset(6);
+        wait_tiles(3, 40000);
+        expect_tile("half_dark", 5'b00000, 1, "tile across an APB reset in pass 4");
+
+        // First access in each of the first four pclk cycles after presetn rises
+        for (int delay = 0; delay < 4; delay++) begin
+            for (int kind = 0; kind < 2; kind++) begin
+                @(negedge pclk);
+                apb_reset(4);
+                repeat (delay) @(posedge pclk);
+                if (kind == 0) begin
+                    apb_transfer(1'b1, REG_CTRL, 32'h6, data, error, completed);
+                    if (!completed || error) begin
+                        fail($sformatf("write %0d pclk cycles after presetn: completed %b, PSLVERR %b", delay,
+                                       completed, error));
+                    end
+                    apb_expect(REG_CTRL, 32'hffff_ffff, 32'h6, $sformatf("CTRL written %0d cycles after presetn", delay));
+                end else begin
+                    apb_transfer(1'b0, REG_ID, 32'h0, data, error, completed);
+                    if (!completed || error || data !== ID_VALUE) begin
+                        fail($sformatf("read %0d pclk cycles after presetn: completed %b, PSLVERR %b, %h", delay,
+                                       completed, error, data));
+                    end
+                end
+            end
+        end
+
+        // presetn falling in each pclk cycle of a write and of a read; the next accesses are clean
+        for (int offset = 0; offset < 12; offset++) begin
+            for (int kind = 0; kind < 2; kind++) begin
+                apb_write(REG_CTRL, 32'h3);
+                @(posedge pclk);
+                fork
+                    begin
+                        #(10.0 * real'(offset) + 3.1);
+                        apb_reset(4);
+                    end
+                    begin
+                        if (kind == 0) begin
+                            apb_transfer(1'b1, REG_TABLE_ADDR, 32'h155, data, error, completed);
+                        end else begin
+                            apb_transfer(1'b0, REG_ID, 32'h0, data, error, completed);
+                        end
+                        if (completed && kind == 1 && !error && data !== ID_VALUE) begin
+                            fail($sformatf("read cut by presetn at cycle %0d: OKAY with %h", offset, data));
+                        end
+                    end
+                join
+                wait_pclk(1);
+                apb_expect(REG_CTRL, 32'hffff_ffff, 32'h0, $sformatf("CTRL after presetn at cycle %0d", offset));
+                apb_expect(REG_ID, 32'hffff_ffff, ID_VALUE, $sformatf("ID after presetn at cycle %0d", offset));
+                apb_write(REG_TABLE_ADDR, 32'h0aa);
+                apb_expect(REG_TABLE_ADDR, 32'hffff_ffff, 32'h0aa, $sformatf("TABLE_ADDR after presetn at cycle %0d",
+                                                                       offset));
+                apb_expect(REG_TILE_COUNT, 32'hffff_ffff, 32'h0, "TILE_COUNT after presetn");
+            end
+        end
+
+        // The table survives APB resets
+        apb_write(REG_CTRL, CTRL_RUN);
+        send_tile("textured", SOURCE_FULL, 0, SINK_READY, 0);
+        wait_tiles(4, 40000);
+        expect_tile("textured", 5'b00000, 1, "tile after the APB reset sweep");
+    endtask
+
+    task automatic test_random_start();
+        check_reset_values("after reset from a random start");
+        load_table(1'b0, 0, 64'h0);
+        apb_write(REG_CTRL, CTRL_RUN);
+        send_tile("textured", SOURCE_FULL, 0, SINK_READY, 0);
+        send_tile("near_black", SOURCE_RANDOM, 5, SINK_RANDOM, 5);
+        wait_tiles(2, 2 * 40000);
+        expect_tile("near_black", status_of("textured"), 2, "random start");
+    endtask
+
+    // Watchdog
+
+    initial begin
+        #5000000;
+        fail("watchdog: the run did not finish");
+        $display("BENCH FAIL");
+        $finish;
+    end
+
+    initial begin
+        string test_name;
+        int unsigned seed;
+        test_name = "workload";
+        void'($value$plusargs("test=%s", test_name));
+        seed = 1;
+        void'($value$plusargs("seed=%d", seed));
+        rng = rng ^ (seed * 32'h9e37_79b9);
+        void'(random32());
+
+        s_axis_tvalid = 1'b0;
+        s_axis_tlast = 1'b0;
+        s_axis_tdata = '0;
+        m_axis_tready = 1'b0;
+        psel = 1'b0;
+        penable = 1'b0;
+        pwrite = 1'b0;
+        paddr = '0;
+        pwdata = '0;
+        scan_en = 1'b0;
+        test_mode = 1'b0;
+        scan_in = '0;
+        load_table_file();
+        if (test_name == "random_start") begin
+            power_up(16, 4);
+        end else begin
+            power_up(40, 6);
+        end
+        $display("test %s, seed %0d, clk %0.3f ns", test_name, seed, period_ns);
+
+        case (test_name)
+            "workload": test_workload();
+            "stalls": test_stalls();
+            "numbers": test_numbers();
+            "framing": test_framing();
+            "apb": test_apb();
+            "core_reset": test_core_reset();
+            "apb_reset": test_apb_reset();
+            "random_start": test_random_start();
+            default: fail({"unknown test ", test_name});
+        endcase
+
+        wait_clk(200);
+        if (sink_head != sink_tail || source_head != source_tail) begin
+            fail($sformatf("tiles left in the queues: %0d to send, %0d to receive", source_tail - source_head,
+                           sink_tail - sink_head));
+        end
+        $display("%0d beats in, %0d beats out checked, %0d cycles", beats_accepted, beats_checked, cycle);
+        if (error_count == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL");
+        end
+        $finish;
+    end
+
+endmodule
