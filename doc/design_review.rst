@@ -50,7 +50,7 @@ First review
      - serious
      - A macro output registered whatever the enable does loses a word at a stall.
      - Reads are issued with the next cycle's enable and captured only after a read.
-     - ``lane:stall_every_cycle``; ``tb:stalls`` stalls at each read phase of pass 4
+     - ``lane:stall_sweep``; ``tb:stalls`` stalls at each read phase of pass 4
      - open
    * - DR-6
      - serious
@@ -68,14 +68,14 @@ First review
      - serious
      - An APB access in the first cycle after ``presetn`` rises is missed and the bus hangs.
      - Start on ``psel`` in either phase, latch then, ``pready`` from a flop that is low in reset.
-     - ``tb:resets`` with accesses in each of the first four ``pclk`` cycles after ``presetn`` rises
+     - ``tb:apb_reset`` with accesses in each of the first four ``pclk`` cycles after ``presetn`` rises
      - open
    * - DR-9
      - serious
      - A core reset between acknowledge and completion clears the read data, and the access completes OKAY with 0.
      - The core half of the handshake is reset by ``presetn`` brought into ``clk``; accesses during the core reset get
        PSLVERR.
-     - ``tb:resets`` asserts ``rst_n`` in each ``clk`` cycle of a read
+     - ``tb:core_reset`` asserts ``rst_n`` in each ``clk`` cycle of a read
      - open
    * - DR-10
      - minor
@@ -144,5 +144,5 @@ Second review
      - A table write acknowledged just before a core reset is cleared in the filter's port register, and every later
        tile uses a wrong coefficient with no error.
      - The table write path, the filter's port registers included, has no core reset and no stall gate.
-     - ``tb:resets``: a table write followed by ``rst_n`` in the next cycles, then a tile checked against the model
+     - ``tb:core_reset``: a table write followed by ``rst_n`` in the next cycles, then a tile checked against the model
      - open

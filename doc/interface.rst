@@ -129,9 +129,11 @@ as 4,096 beats in row quads: beat 128q + x carries the pixels of rows 4q to 4q +
 same order for the cropped 96 × 96 centre: beat 96q′ + x′ (q′ from 0 to 23, x′ from 0 to 95) carries rows 16 + 4q′ to
 19 + 4q′ at column 16 + x′, 2,304 beats a tile, with ``m_axis_tlast`` on the last.
 
-The engine takes input only in pass 1 of a tile, and only while CTRL.RUN is 1 or a tile is already in progress. Once
-beat 4,095 (or an early ``tlast``) is taken, ``s_axis_tready`` stays low until the tile's output has been written into
-the skid buffer, about 12,000 cycles later. The output side holds ``m_axis_tdata`` and ``m_axis_tlast`` steady while
+The engine takes the first beat of a tile only while CTRL.RUN is 1 and the engine is idle, and the rest of the tile in
+pass 1, so clearing RUN lets the tile in progress finish and stops the next. Once a tile's last beat (beat 4,095 with
+``tlast``, or an early ``tlast``) is taken, ``s_axis_tready`` stays low until the engine is idle again, after pass 4's
+drain. The one exception is a missing ``tlast``: after beat 4,095 without it, ``s_axis_tready`` stays high in any pass
+while the engine drops beats up to and including the next ``tlast``. The output side holds ``m_axis_tdata`` and ``m_axis_tlast`` steady while
 ``m_axis_tvalid`` is high and ``m_axis_tready`` is low, and never drops ``m_axis_tvalid`` before the beat is taken.
 
 Framing errors:

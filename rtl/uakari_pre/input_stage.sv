@@ -9,6 +9,7 @@ module input_stage (
     input  logic        rst_n,
     input  logic        scan_en,
     input  logic        run,
+    input  logic        idle,
 
     // Input stream
     input  logic [63:0] s_axis_tdata,
@@ -127,14 +128,20 @@ module input_stage (
     assign room_pushed = count_held < 3'(DEPTH - 1);
 
     // Ready for the next cycle, with the late handshake and tlast chosen last. A dropping state always has a beat
-    // count of zero, and a beat that is not marked last leaves a count above zero.
+    // count of zero, and a beat that is not marked last leaves a count above zero. The first beat of a tile is taken
+    // only while RUN is set and the sequencer is idle, so no beat of the next tile waits in the FIFO while the
+    // passes run.
+    logic start_allowed;
+
+    assign start_allowed = run && idle;
+
     always_comb begin
         if (!accept) begin
-            ready_next = dropping || (room_held && (beat_count != 12'd0 || run));
+            ready_next = dropping || (room_held && (beat_count != 12'd0 || start_allowed));
         end else if (dropping) begin
-            ready_next = !s_axis_tlast || (room_held && run);
+            ready_next = !s_axis_tlast || (room_held && start_allowed);
         end else if (marked_last) begin
-            ready_next = !s_axis_tlast || (room_pushed && run);
+            ready_next = !s_axis_tlast || (room_pushed && start_allowed);
         end else begin
             ready_next = room_pushed;
         end

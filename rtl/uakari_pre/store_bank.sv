@@ -1,6 +1,7 @@
 // Store bank: one 256 x 128 macro, its read and write requests sharing the single port
 module store_bank (
     input  logic         clk,
+    input  logic         rst_n,
     input  logic         read_request,
     input  logic         write_request,
     input  logic [7:0]   read_address,
@@ -18,9 +19,20 @@ module store_bank (
         .rd_out  (read_data)
     );
 
-    // The bank schedule leaves at most one request a cycle
+    // The bank schedule leaves at most one request a cycle. The requests are random until the reset has reached
+    // them, so the check starts once a reset has been seen; the flag serves only this assertion.
+    logic reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-        assert (!(read_request === 1'b1 && write_request === 1'b1));
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset_seen && rst_n) begin
+            assert (!(read_request === 1'b1 && write_request === 1'b1));
+        end
     end
 
 endmodule

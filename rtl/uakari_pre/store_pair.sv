@@ -92,6 +92,7 @@ module store_pair (
     for (genvar b = 0; b < 2; b++) begin : gen_bank
         store_bank u_bank (
             .clk           (clk),
+            .rst_n         (rst_n),
             .read_request  (read_request[b]),
             .write_request (write_request[b]),
             .read_address  (read_address_q),

@@ -173,6 +173,7 @@ module uakari_pre (
         .rst_n         (core_rst_n),
         .scan_en       (scan_en),
         .run           (run),
+        .idle          (idle),
         .s_axis_tdata  (s_axis_tdata),
         .s_axis_tvalid (s_axis_tvalid),
         .s_axis_tready (s_axis_tready),
