@@ -56,7 +56,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/fft_lane/config.mk",
+    "config": "flow/fft_lane/setup.tcl",
     "sdc": [
       "constraints/fft_lane.func.sdc"
     ]

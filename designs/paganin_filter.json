@@ -55,7 +55,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/paganin_filter/config.mk",
+    "config": "flow/paganin_filter/setup.tcl",
     "sdc": [
       "constraints/paganin_filter.func.sdc"
     ]

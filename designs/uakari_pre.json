@@ -113,7 +113,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/uakari_pre/config.mk",
+    "config": "flow/uakari_pre/setup.tcl",
     "sdc": [
       "constraints/uakari_pre.func.sdc"
     ]
