@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
 later from the plan and the requirements alone. Each finding below has its failing case, the fix in the specification,
 and the test or run that covers it. Runs of the top-level testbench are named ``tb:NAME`` (``+test=NAME``), the lane
 and filter benches ``lane:NAME`` and ``filter:NAME``, and model checks ``model:NAME``. The status column says whether
-that test has been run on the design and what it showed; "open" means the run does not exist yet.
+that test has been run on the design and what it showed: "passes" is the testbench result of the runs listed in the
+README's results table, and "open" means the covering run does not exist yet or has not passed.
 
 First review
 ------------
@@ -27,68 +28,68 @@ First review
      - Inverse passes halve in h stages, pass 3 normalizes on the largest column sum of magnitudes and pass 4 on the
        largest input pixel, every stage saturates with a sticky bit.
      - ``model:accuracy`` against floating point; ``tb:numbers`` on the same tiles
-     - open
+     - passes
    * - DR-2
      - serious
      - The exponent gains 7 on every pass, so a flat tile of 0.5 comes out as −9.01 in place of 0.693.
      - A forward pass adds 7, an inverse pass h − 7.
      - ``model:flat``; ``tb:numbers`` with flat tiles of 0.5 and 0.25
-     - open
+     - passes
    * - DR-3
      - serious
      - An unsigned pixel of 0x8000 enters a signed lane as −1.0.
      - The input stage shifts right by one with rounding and starts the exponent at 1.
      - ``tb:numbers`` with open-beam and 0xFFFF tiles
-     - open
+     - passes
    * - DR-4
      - minor
      - The table is 8,840 bytes and ``paddr[11:0]`` spans 4,096.
      - Indirect access through TABLE_ADDR, TABLE_LO and TABLE_HI.
      - ``tb:apb`` loads the whole table and writes an unpaired low half
-     - open
+     - passes
    * - DR-5
      - serious
      - A macro output registered whatever the enable does loses a word at a stall.
      - Reads are issued with the next cycle's enable and captured only after a read.
      - ``lane:stall_sweep``; ``tb:stalls`` stalls at each read phase of pass 4
-     - open
+     - passes
    * - DR-6
      - serious
      - An output stage moved by ``advance`` drops and repeats beats when ``tready`` is low.
      - The output register and the skid buffer's read side move only on the AXI handshake.
      - ``tb:stalls`` with ``tready`` low in one cycle at every position and toggling every cycle
-     - open
+     - passes
    * - DR-7
      - minor
      - An enable that drops whenever no beat arrives in pass 1 holds pass 1's drain, and the tile never completes.
      - The enable depends on what the stages hold.
      - ``tb:stalls``: the last tile with the input idle afterwards completes, ``tready`` drops in pass 4's drain
-     - open
+     - passes
    * - DR-8
      - serious
      - An APB access in the first cycle after ``presetn`` rises is missed and the bus hangs.
      - Start on ``psel`` in either phase, latch then, ``pready`` from a flop that is low in reset.
      - ``tb:apb_reset`` with accesses in each of the first four ``pclk`` cycles after ``presetn`` rises
-     - open
+     - passes
    * - DR-9
      - serious
      - A core reset between acknowledge and completion clears the read data, and the access completes OKAY with 0.
      - The core half of the handshake is reset by ``presetn`` brought into ``clk``; accesses during the core reset get
        PSLVERR.
      - ``tb:core_reset`` asserts ``rst_n`` in each ``clk`` cycle of a read
-     - open
+     - passes
    * - DR-10
      - minor
      - −ln of a real part below e^−16 wraps to about −15.4.
      - Results of 16 or more saturate to 0x7FFF, below −16 to 0x8000, with a sticky bit.
      - ``model:near_black``; ``tb:numbers`` near-black tile; ``filter:log``
-     - open
+     - passes
    * - DR-11
      - minor
      - One misplaced ``tlast`` shifts every later tile.
      - Resynchronize on ``tlast`` and count framing errors.
      - ``tb:framing``: early and late ``tlast``, each followed by two good tiles
-     - open
+     - passes
    * - DR-12
      - serious
      - Store clock pins and their driving registers in one window miss the macros' 50 ps hold at FF, about 5,900
@@ -145,4 +146,4 @@ Second review
        tile uses a wrong coefficient with no error.
      - The table write path, the filter's port registers included, has no core reset and no stall gate.
      - ``tb:core_reset``: a table write followed by ``rst_n`` in the next cycles, then a tile checked against the model
-     - open
+     - passes
