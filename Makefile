@@ -64,8 +64,10 @@ model-test:
 	$(PYTHON) -m model.cases --out tests/cases --check
 
 # Sign-off checks on the sources and on netlists or placed databases
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+
 $(addprefix bench-,$(LEVELS)): bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/bench-$*
+	$(SIGNOFF) run signoff/$*.toml --only $(BENCH_CHECKS) -j $(THREADS) --out $(BUILD)/ci/bench-$*
 
 early-fft_lane: $(PLACED_fft_lane).def
 	$(SIGNOFF) run signoff/fft_lane.toml --early $< -j $(THREADS) --out $(BUILD)/ci/early-fft_lane
@@ -92,7 +94,7 @@ $(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/final.gds
 
 # CI: each step runs even when an earlier one failed, and the last line counts them.
 CI_STEPS := model-test $(addprefix bench-,$(LEVELS)) synth-fft_lane place-fft_lane equiv-fft_lane \
-	check-floorplan-fft_lane $(addprefix early-,$(LEVELS))
+	check-floorplan-fft_lane checks-selftest $(addprefix early-,$(LEVELS))
 
 ci:
 	@mkdir -p $(BUILD)/ci; \
