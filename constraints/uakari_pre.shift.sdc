@@ -10,8 +10,11 @@ set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
 # Test controls
 # Shift holds scan_en high, which also opens every clock gate.
 set_case_analysis 1 [get_ports scan_en]
-# Test mode is held high through a test, so both resets bypass their synchronizers and are timed as inputs.
+# Test mode is held high through a test, so both resets bypass their synchronizers.
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds both resets inactive while the chains shift; otherwise the synchronizers' test-mode bypass would
+# time a combinational path from rst_n to s_axis_tready that the two half-period port budgets leave no time for.
+set_case_analysis 1 [get_ports {rst_n presetn}]
 
 # Drivers and loads
 if {![info exists no_port_drivers] || !$no_port_drivers} {
@@ -38,7 +41,7 @@ set tester_share [expr {$shift_period / 2}]
 set stream_output_min [expr {0 - (595 - 490)}]
 
 # Core side
-set core_inputs [get_ports {rst_n s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}]
+set core_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}]
 set_input_delay {*}$clk_edge -max $tester_share $core_inputs
 set_input_delay {*}$clk_edge -min 0 $core_inputs
 set stream_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast s_axis_tready}]
@@ -46,7 +49,7 @@ set_output_delay {*}$clk_edge -max $tester_share $stream_outputs
 set_output_delay {*}$clk_edge -min $stream_output_min $stream_outputs
 
 # APB side
-set apb_inputs [get_ports {presetn psel penable pwrite paddr[*] pwdata[*]}]
+set apb_inputs [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
 set_input_delay {*}$pclk_edge -max $tester_share $apb_inputs
 set_input_delay {*}$pclk_edge -min 0 $apb_inputs
 set apb_outputs [get_ports {prdata[*] pready pslverr irq}]
