@@ -159,23 +159,20 @@ module paganin_filter_tb;
         return result;
     endfunction
 
-    function automatic logic [15:0] coefficient(input int position, input int frame, input int lane);
+    function automatic int coefficient_address(input int position, input int frame);
         int ky;
         int fy;
         int m;
-        int address;
-        int field;
         ky = reverse_bits(position, 7);
         fy = (ky < 128 - ky) ? ky : 128 - ky;
         m = reverse_bits(frame, 5);
-        if (m <= 16) begin
-            address = fy * 17 + m;
-            field = lane;
-        end else begin
-            address = fy * 17 + 32 - m;
-            field = 3 - lane;
-        end
-        return table_words[address][16 * field +: 16];
+        return (m <= 16) ? fy * 17 + m : fy * 17 + 32 - m;
+    endfunction
+
+    function automatic logic [15:0] coefficient(input int position, input int frame, input int lane);
+        int field;
+        field = (reverse_bits(frame, 5) <= 16) ? lane : 3 - lane;
+        return table_words[coefficient_address(position, frame)][16 * field +: 16];
     endfunction
 
     function automatic logic [15:0] filter_value(input logic [15:0] x, input logic [15:0] h);
@@ -242,6 +239,11 @@ module paganin_filter_tb;
     logic [63:0] slot_expect_re [MAX_SLOTS];
     logic [63:0] slot_expect_im [MAX_SLOTS];
     logic [3:0]  slot_expect_error [MAX_SLOTS];
+    logic [3:0]  slot_alternative [MAX_SLOTS];
+    logic [63:0] slot_alternative_re [MAX_SLOTS];
+    logic [63:0] slot_alternative_im [MAX_SLOTS];
+    bit          slot_write [MAX_SLOTS];
+    int          slot_write_address [MAX_SLOTS];
     int          slot_count = 0;
 
     task automatic add_slot();
@@ -256,6 +258,8 @@ module paganin_filter_tb;
         slot_expect_re[slot_count] = '0;
         slot_expect_im[slot_count] = '0;
         slot_expect_error[slot_count] = 4'h0;
+        slot_alternative[slot_count] = 4'h0;
+        slot_write[slot_count] = 1'b0;
         slot_count++;
     endtask
 
@@ -289,17 +293,22 @@ module paganin_filter_tb;
     bit  in_reset = 1'b1;
     int  reset_edges = 0;
     int  points_checked = 0;
+    bit  slot_writes_on = 1'b0;
 
     bit [3:0]    history_valid [HISTORY];
     logic [63:0] history_re [HISTORY];
     logic [63:0] history_im [HISTORY];
     logic [3:0]  history_error [HISTORY];
+    logic [3:0]  history_alternative [HISTORY];
+    logic [63:0] history_alternative_re [HISTORY];
+    logic [63:0] history_alternative_im [HISTORY];
     int          history_slot [HISTORY];
 
     task automatic clear_history();
         for (int i = 0; i < HISTORY; i++) begin
             history_valid[i] = 4'h0;
             history_error[i] = 4'h0;
+            history_alternative[i] = 4'h0;
             history_slot[i] = -1;
         end
         enabled_count = 0;
@@ -327,9 +336,13 @@ module paganin_filter_tb;
         end
         for (int lane = 0; lane < LANES; lane++) begin
             if (history_valid[index][lane]) begin
+                bit alternative;
                 points_checked++;
-                if (out_re[16 * lane +: 16] !== history_re[index][16 * lane +: 16]
-                    || out_im[16 * lane +: 16] !== history_im[index][16 * lane +: 16]) begin
+                alternative = history_alternative[index][lane]
+                    && out_re[16 * lane +: 16] === history_alternative_re[index][16 * lane +: 16]
+                    && out_im[16 * lane +: 16] === history_alternative_im[index][16 * lane +: 16];
+                if ((out_re[16 * lane +: 16] !== history_re[index][16 * lane +: 16]
+                     || out_im[16 * lane +: 16] !== history_im[index][16 * lane +: 16]) && !alternative) begin
                     fail($sformatf("slot %0d lane %0d (mode %b): out %h %h, expected %h %h", history_slot[index],
                                    lane, mode, out_re[16 * lane +: 16], out_im[16 * lane +: 16],
                                    history_re[index][16 * lane +: 16], history_im[index][16 * lane +: 16]));
@@ -344,6 +357,7 @@ module paganin_filter_tb;
         if (cycle_slot < 0) begin
             history_valid[index] = 4'h0;
             history_error[index] = 4'h0;
+            history_alternative[index] = 4'h0;
             history_slot[index] = -1;
             return;
         end
@@ -351,6 +365,9 @@ module paganin_filter_tb;
         history_re[index] = slot_expect_re[cycle_slot];
         history_im[index] = slot_expect_im[cycle_slot];
         history_error[index] = slot_expect_error[cycle_slot];
+        history_alternative[index] = slot_alternative[cycle_slot];
+        history_alternative_re[index] = slot_alternative_re[cycle_slot];
+        history_alternative_im[index] = slot_alternative_im[cycle_slot];
         history_slot[index] = cycle_slot;
         if (slot_valid[cycle_slot] != 4'h0) begin
             last_input_cycle = enabled_count;
@@ -398,6 +415,19 @@ module paganin_filter_tb;
             lane_first <= 4'(random32());
             lane_re <= {random32(), random32()};
             lane_im <= {random32(), random32()};
+        end
+
+        // The coefficient port, when the slots drive it, rewrites words with their own contents
+        if (slot_writes_on) begin
+            if (cycle_slot >= 0 && slot_write[cycle_slot]) begin
+                coef_write <= 1'b1;
+                coef_addr <= 11'(slot_write_address[cycle_slot]);
+                coef_wdata <= table_words[slot_write_address[cycle_slot]];
+            end else begin
+                coef_write <= 1'b0;
+                coef_addr <= 11'(random32());
+                coef_wdata <= {random32(), random32()};
+            end
         end
 
         next_advance = 1'b1;
@@ -606,6 +636,84 @@ module paganin_filter_tb;
         set_mode(2'b00, 8'h00);
     endtask
 
+    // Table writes during a filtered pass, each one rewriting a word with its own contents. A write to the macro that a
+    // read needs in the same cycle wins, so that sample takes 1.0, and a read of another macro is not disturbed. The
+    // read for a sample is issued in the cycle after the write driven beside it, and samples within two slots of
+    // either end of a burst may take either coefficient.
+    task automatic test_table_collisions();
+        localparam int MARGIN = 2;
+        int base;
+        int macro;
+        int length;
+        int start;
+        int slot;
+        int address;
+        int near_same;
+        int certain_same;
+        int certain_other;
+        logic [15:0] re;
+        logic [15:0] im;
+        logic [15:0] h;
+        set_mode(2'b01, 8'(random32()));
+        base = slot_count;
+        for (int n = 0; n < 32 * POINTS; n++) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                re = 16'(random32());
+                im = 16'(random32());
+                h = coefficient(n % POINTS, n / POINTS, lane);
+                place(base + n, lane, re, im, (n % POINTS) == 0, filter_value(re, h), filter_value(im, h), 1'b0);
+            end
+        end
+
+        // Bursts of 6 to 28 writes, each burst to one macro
+        for (int burst = 0; burst < 40; burst++) begin
+            macro = burst % 5;
+            length = 6 + (burst * 7) % 23;
+            start = base + 40 + burst * 100;
+            for (int s = start; s < start + length; s++) begin
+                slot_write[s] = 1'b1;
+                slot_write_address[s] = macro * 256 + random_range(0, (macro == 4) ? TABLE_WORDS - 1 - 1024 : 255);
+            end
+        end
+
+        certain_same = 0;
+        certain_other = 0;
+        for (int n = 0; n < 32 * POINTS; n++) begin
+            slot = base + n;
+            address = coefficient_address(n % POINTS, n / POINTS);
+            near_same = 0;
+            for (int s = slot + 1 - MARGIN; s <= slot + 1 + MARGIN; s++) begin
+                if (slot_write[s] && slot_write_address[s] / 256 == address / 256) begin
+                    near_same++;
+                end
+            end
+            if (near_same == 2 * MARGIN + 1) begin
+                certain_same++;
+                slot_expect_re[slot] = slot_re[slot];
+                slot_expect_im[slot] = slot_im[slot];
+            end else if (near_same > 0) begin
+                slot_alternative[slot] = 4'hf;
+                slot_alternative_re[slot] = slot_re[slot];
+                slot_alternative_im[slot] = slot_im[slot];
+            end else if (slot_write[slot + 1 - MARGIN] && slot_write[slot + 1 + MARGIN]) begin
+                certain_other++;
+            end
+        end
+        $display("table writes: %0d samples meet a write to their own macro, %0d one to another", certain_same,
+                 certain_other);
+        if (certain_same < 40 || certain_other < 200) begin
+            fail($sformatf("bench: only %0d samples meet a write to their macro and %0d a write to another",
+                           certain_same, certain_other));
+        end
+
+        slot_writes_on = 1'b1;
+        run_schedule(0);
+        slot_writes_on = 1'b0;
+        @(negedge clk);
+        coef_write = 1'b0;
+        set_mode(2'b00, 8'h00);
+    endtask
+
     // Log mode: the model's frames, each with its own exponent, lanes staggered as in the last pass
     task automatic test_log_file(input int percent);
         logic [135:0] inputs [3073];
@@ -798,6 +906,7 @@ module paganin_filter_tb;
                 test_multiply_file(30);
                 load_table_random();
                 test_multiply_random(32, 20);
+                test_table_collisions();
             end
             "log": begin
                 test_log_file(0);

@@ -308,10 +308,381 @@ module uakari_pre_tb;
                 return;
             end
             table_words[i] = lines[i][63:0];
+            table_image[i] = lines[i][63:0];
         end
         if (lines[TABLE_WORDS][67:64] == 4'h0) begin
             fail("coef_table.hex is longer than the table");
         end
+    endtask
+
+    // Reference engine: the specification's arithmetic over a whole tile, for tiles that the bench makes itself.
+    // It runs on the table image, the words the bench has loaded into the engine.
+
+    localparam int POINTS = 128;
+    localparam int LANE_WIDTH = 14;
+    localparam int PASS3_LIMIT = 32640;
+    localparam int LN2_Q20 = 726817;
+
+    logic [63:0] table_image [TABLE_WORDS];
+    longint      twiddle_re [2][7][64];
+    longint      twiddle_im [2][7][64];
+    int          log_table [65];
+    logic [15:0] tile_pixels [POINTS][POINTS];
+    longint      store_re [POINTS][POINTS];
+    longint      store_im [POINTS][POINTS];
+    longint      frame_re [POINTS];
+    longint      frame_im [POINTS];
+    logic [63:0] reference_output [BEATS_OUT];
+    logic [7:0]  reference_exponent;
+    logic [4:0]  reference_status;
+    longint      reference_column_sum;
+    bit          saturated_flag;
+    bit          shift_saturated_flag;
+
+    task automatic reference_setup();
+        real angle;
+        for (int inverse = 0; inverse < 2; inverse++) begin
+            for (int stage = 0; stage < 7; stage++) begin
+                for (int n = 0; n < (1 << stage); n++) begin
+                    angle = 2.0 * 3.14159265358979323846 * real'(n) / real'(2 << stage);
+                    twiddle_re[inverse][stage][n] = longint'($floor($cos(angle) * 16384.0 + 0.5));
+                    twiddle_im[inverse][stage][n] = longint'($floor((inverse != 0 ? $sin(angle) : -$sin(angle))
+                                                                     * 16384.0 + 0.5));
+                end
+            end
+        end
+        for (int i = 0; i <= 64; i++) begin
+            log_table[i] = int'($floor($ln(1.0 + real'(i) / 64.0) * 1048576.0 + 0.5));
+        end
+        if (log_table[64] != LN2_Q20) begin
+            fail("bench: logarithm table");
+        end
+    endtask
+
+    function automatic longint round_shift(input longint value, input int shift);
+        if (shift == 0) begin
+            return value;
+        end
+        return (value + (64'sd1 <<< (shift - 1))) >>> shift;
+    endfunction
+
+    localparam int IN_FILTER = 0;
+    localparam int IN_LANE = 1;
+    localparam int IN_SHIFT = 2;
+
+    // Clamps to the signed width-bit range and notes a saturation in a lane or the read shift
+    function automatic longint clamp(input longint value, input int width, input int place);
+        longint high;
+        high = (64'sd1 <<< (width - 1)) - 1;
+        if (value > high || value < -high - 1) begin
+            saturated_flag |= (place == IN_LANE);
+            shift_saturated_flag |= (place == IN_SHIFT);
+            return (value > high) ? high : -high - 1;
+        end
+        return value;
+    endfunction
+
+    function automatic longint magnitude(input longint value);
+        return (value < 0) ? -value : value;
+    endfunction
+
+    function automatic int shift_for(input longint value, input longint limit);
+        int shift;
+        if (value == 0) begin
+            return 15;
+        end
+        shift = 0;
+        while (shift < 15 && (value <<< (shift + 1)) <= limit) begin
+            shift++;
+        end
+        return shift;
+    endfunction
+
+    function automatic int bit_length(input longint value);
+        int length;
+        length = 0;
+        while (length < 63 && (value >>> length) != 0) begin
+            length++;
+        end
+        return length;
+    endfunction
+
+    function automatic int reverse_bits(input int value, input int width);
+        int result;
+        result = 0;
+        for (int i = 0; i < width; i++) begin
+            result = (result << 1) | ((value >> i) & 1);
+        end
+        return result;
+    endfunction
+
+    function automatic longint read_shift(input longint value, input int shift);
+        if (shift < 0) begin
+            return round_shift(value, -shift);
+        end
+        return clamp(value <<< shift, 16, IN_SHIFT);
+    endfunction
+
+    // One lane frame in place: forward is decimation in frequency with every stage halving, inverse decimation in
+    // time with no stage halving
+    task automatic lane_frame(input bit inverse);
+        int span;
+        int low;
+        int high;
+        int stage_index;
+        longint a_re;
+        longint a_im;
+        longint b_re;
+        longint b_im;
+        longint w_re;
+        longint w_im;
+        longint x_re;
+        longint x_im;
+        for (int i = 0; i < POINTS; i++) begin
+            frame_re[i] = clamp(round_shift(frame_re[i], 16 - LANE_WIDTH), LANE_WIDTH, IN_LANE);
+            frame_im[i] = clamp(round_shift(frame_im[i], 16 - LANE_WIDTH), LANE_WIDTH, IN_LANE);
+        end
+        for (int stage = 0; stage < 7; stage++) begin
+            stage_index = inverse ? stage : 6 - stage;
+            span = 1 << stage_index;
+            for (int pair = 0; pair < POINTS / 2; pair++) begin
+                low = (pair / span) * 2 * span + pair % span;
+                high = low + span;
+                a_re = frame_re[low];
+                a_im = frame_im[low];
+                b_re = frame_re[high];
+                b_im = frame_im[high];
+                w_re = twiddle_re[inverse][stage_index][pair % span];
+                w_im = twiddle_im[inverse][stage_index][pair % span];
+                if (!inverse) begin
+                    frame_re[low] = clamp(round_shift(a_re + b_re, 1), LANE_WIDTH, IN_LANE);
+                    frame_im[low] = clamp(round_shift(a_im + b_im, 1), LANE_WIDTH, IN_LANE);
+                    x_re = clamp(round_shift(a_re - b_re, 1), LANE_WIDTH, IN_LANE);
+                    x_im = clamp(round_shift(a_im - b_im, 1), LANE_WIDTH, IN_LANE);
+                    frame_re[high] = clamp(round_shift(x_re * w_re - x_im * w_im, 14), LANE_WIDTH, IN_LANE);
+                    frame_im[high] = clamp(round_shift(x_re * w_im + x_im * w_re, 14), LANE_WIDTH, IN_LANE);
+                end else begin
+                    x_re = clamp(round_shift(b_re * w_re - b_im * w_im, 14), LANE_WIDTH, IN_LANE);
+                    x_im = clamp(round_shift(b_re * w_im + b_im * w_re, 14), LANE_WIDTH, IN_LANE);
+                    frame_re[low] = clamp(a_re + x_re, LANE_WIDTH, IN_LANE);
+                    frame_im[low] = clamp(a_im + x_im, LANE_WIDTH, IN_LANE);
+                    frame_re[high] = clamp(a_re - x_re, LANE_WIDTH, IN_LANE);
+                    frame_im[high] = clamp(a_im - x_im, LANE_WIDTH, IN_LANE);
+                end
+            end
+        end
+        for (int i = 0; i < POINTS; i++) begin
+            frame_re[i] = frame_re[i] <<< (16 - LANE_WIDTH);
+            frame_im[i] = frame_im[i] <<< (16 - LANE_WIDTH);
+        end
+    endtask
+
+    // Pass 2 coefficient of frame position j in frame g, lane i
+    function automatic longint reference_coefficient(input int position, input int frame, input int lane);
+        int ky;
+        int fy;
+        int m;
+        ky = reverse_bits(position, 7);
+        fy = (ky < POINTS - ky) ? ky : POINTS - ky;
+        m = reverse_bits(frame, 5);
+        if (m <= 16) begin
+            return longint'(table_image[fy * 17 + m][16 * lane +: 16]);
+        end
+        return longint'(table_image[fy * 17 + 32 - m][16 * (3 - lane) +: 16]);
+    endfunction
+
+    function automatic longint filter_multiply(input longint value, input longint coefficient);
+        return clamp(round_shift(value * coefficient, 15), 16, IN_FILTER);
+    endfunction
+
+    // -ln(y * 2^(exponent - 15)) in Q4.11; bit 16 of the result is log_error
+    function automatic logic [16:0] negative_log(input longint y, input int exponent);
+        int k;
+        int fraction;
+        longint interpolated;
+        longint quotient;
+        if (y <= 0) begin
+            return {1'b1, 16'h7fff};
+        end
+        k = bit_length(y) - 1;
+        fraction = int'((y <<< (14 - k)) - 16384);
+        interpolated = longint'(log_table[fraction >> 8])
+            + round_shift(longint'(log_table[(fraction >> 8) + 1] - log_table[fraction >> 8]) * (fraction & 255), 8);
+        quotient = round_shift(-longint'(k + exponent - 15) * LN2_Q20 - interpolated, 9);
+        if (quotient > 32767) begin
+            return {1'b1, 16'h7fff};
+        end
+        if (quotient < -32768) begin
+            return {1'b1, 16'h8000};
+        end
+        return {1'b0, quotient[15:0]};
+    endfunction
+
+    // Whole tile from tile_pixels into reference_output, reference_exponent and reference_status (without FRAME_ERR)
+    task automatic reference_tile();
+        longint largest;
+        longint pixel_peak;
+        longint column_sum;
+        int exponent;
+        int shift;
+        int headroom;
+        logic [16:0] result;
+        bit log_error;
+        saturated_flag = 1'b0;
+        shift_saturated_flag = 1'b0;
+        log_error = 1'b0;
+
+        // Pass 1: rows from the stream
+        largest = 0;
+        pixel_peak = 0;
+        for (int row = 0; row < POINTS; row++) begin
+            for (int x = 0; x < POINTS; x++) begin
+                pixel_peak = (longint'(tile_pixels[row][x]) > pixel_peak) ? longint'(tile_pixels[row][x]) : pixel_peak;
+                frame_re[x] = round_shift(longint'(tile_pixels[row][x]), 1);
+                frame_re[x] = (frame_re[x] > 32767) ? 32767 : frame_re[x];
+                frame_im[x] = 0;
+            end
+            lane_frame(1'b0);
+            for (int n = 0; n < POINTS; n++) begin
+                store_re[row][n] = frame_re[n];
+                store_im[row][n] = frame_im[n];
+                largest = (magnitude(frame_re[n]) > largest) ? magnitude(frame_re[n]) : largest;
+                largest = (magnitude(frame_im[n]) > largest) ? magnitude(frame_im[n]) : largest;
+            end
+        end
+        exponent = 8;
+
+        // Pass 2: columns, forward and filtered
+        shift = shift_for(largest, 16383);
+        largest = 0;
+        for (int column = 0; column < POINTS; column++) begin
+            for (int j = 0; j < POINTS; j++) begin
+                frame_re[j] = read_shift(store_re[j][column], shift);
+                frame_im[j] = read_shift(store_im[j][column], shift);
+            end
+            lane_frame(1'b0);
+            column_sum = 0;
+            for (int j = 0; j < POINTS; j++) begin
+                store_re[j][column] = filter_multiply(frame_re[j], reference_coefficient(j, column / 4, column % 4));
+                store_im[j][column] = filter_multiply(frame_im[j], reference_coefficient(j, column / 4, column % 4));
+                column_sum += magnitude(store_re[j][column]) + magnitude(store_im[j][column]);
+            end
+            largest = (column_sum > largest) ? column_sum : largest;
+        end
+        exponent = exponent - shift + 7;
+        reference_column_sum = largest;
+
+        // Pass 3: columns, inverse
+        shift = shift_for(largest, PASS3_LIMIT);
+        largest = 0;
+        for (int column = 0; column < POINTS; column++) begin
+            for (int j = 0; j < POINTS; j++) begin
+                frame_re[j] = read_shift(store_re[j][column], shift);
+                frame_im[j] = read_shift(store_im[j][column], shift);
+            end
+            lane_frame(1'b1);
+            for (int j = 0; j < POINTS; j++) begin
+                store_re[j][column] = frame_re[j];
+                store_im[j][column] = frame_im[j];
+                largest = (magnitude(frame_re[j]) > largest) ? magnitude(frame_re[j]) : largest;
+                largest = (magnitude(frame_im[j]) > largest) ? magnitude(frame_im[j]) : largest;
+            end
+        end
+        exponent = exponent - shift - 7;
+
+        // Pass 4: rows 16 to 111, inverse, then -ln of every point and the crop
+        headroom = exponent - 7 - (bit_length(pixel_peak) - 14);
+        headroom = (headroom < -15) ? -15 : ((headroom > 15) ? 15 : headroom);
+        shift = shift_for(largest, 32767);
+        shift = (headroom < shift) ? headroom : shift;
+        exponent = exponent - shift - 7;
+        for (int row = 16; row < 112; row++) begin
+            for (int n = 0; n < POINTS; n++) begin
+                frame_re[n] = read_shift(store_re[row][n], shift);
+                frame_im[n] = read_shift(store_im[row][n], shift);
+            end
+            lane_frame(1'b1);
+            for (int x = 0; x < POINTS; x++) begin
+                result = negative_log(frame_re[x], exponent);
+                log_error |= result[16];
+                if (x >= 16 && x < 112) begin
+                    reference_output[96 * ((row - 16) / 4) + x - 16][16 * (row % 4) +: 16] = result[15:0];
+                end
+            end
+        end
+        reference_exponent = 8'(exponent);
+        reference_status = {shift_saturated_flag, 1'b0, log_error, saturated_flag, 1'b1};
+    endtask
+
+    // The tile of a loaded case as pixels: beats after an early tlast are zeros, beats after beat 4095 are dropped
+    task automatic pixels_of_case(input int index);
+        for (int beat = 0; beat < BEATS_IN; beat++) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                tile_pixels[4 * (beat / POINTS) + lane][beat % POINTS] = (beat < case_beats[index])
+                    ? case_input[index * MAX_BEATS + beat][16 * lane +: 16] : 16'h0;
+            end
+        end
+    endtask
+
+    // The bench's arithmetic against a case of the model
+    task automatic reference_check(input string name);
+        int index;
+        int mismatches;
+        load_case(name, index);
+        pixels_of_case(index);
+        reference_tile();
+        mismatches = 0;
+        for (int beat = 0; beat < BEATS_OUT; beat++) begin
+            if (reference_output[beat] !== case_output[index * BEATS_OUT + beat]) begin
+                if (mismatches < 4) begin
+                    fail($sformatf("reference of %s beat %0d: %h, the case says %h", name, beat, reference_output[beat],
+                                   case_output[index * BEATS_OUT + beat]));
+                end
+                mismatches++;
+            end
+        end
+        if (reference_exponent !== case_exponent[index] || reference_status !== (case_status[index] & 5'b10111)) begin
+            fail($sformatf("reference of %s: TILE_EXP %h status %b, the case says %h %b", name, reference_exponent,
+                           reference_status, case_exponent[index], case_status[index] & 5'b10111));
+        end
+        if (mismatches == 0) begin
+            $display("bench reference agrees with case %s", name);
+        end
+    endtask
+
+    // A case from tile_pixels, with the reference's results
+    task automatic make_case(input string name, output int index);
+        index = case_count;
+        if (case_count >= MAX_CASES) begin
+            fail("bench: too many cases");
+            $finish;
+        end
+        case_count++;
+        case_name[index] = name;
+        for (int beat = 0; beat < BEATS_IN; beat++) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                case_input[index * MAX_BEATS + beat][16 * lane +: 16] = tile_pixels[4 * (beat / POINTS) + lane][beat % POINTS];
+            end
+        end
+        case_beats[index] = BEATS_IN;
+        case_tlast[index] = BEATS_IN - 1;
+        case_flat[index] = 1'b0;
+        reference_tile();
+        for (int beat = 0; beat < BEATS_OUT; beat++) begin
+            case_output[index * BEATS_OUT + beat] = reference_output[beat];
+        end
+        case_exponent[index] = reference_exponent;
+        case_status[index] = reference_status;
+        $display("case %s made by the bench: S_2 %0d, TILE_EXP %h, status %b", name, reference_column_sum,
+                 reference_exponent, reference_status);
+    endtask
+
+    // Table word through the registers, kept in the image
+    task automatic write_table_word(input int address, input logic [63:0] word);
+        apb_write(REG_TABLE_ADDR, address);
+        apb_write(REG_TABLE_LO, word[31:0]);
+        apb_write(REG_TABLE_HI, word[63:32]);
+        table_image[address] = word;
     endtask
 
     // Cycle counter
@@ -570,7 +941,7 @@ module uakari_pre_tb;
     end
 
     // Ports held while their logic is in reset: s_axis_tready and m_axis_tvalid low from the second clk edge after
-    // rst_n falls until two edges after it rises; pready low from the third pclk edge after presetn falls
+    // rst_n falls until two edges after it rises; pready and irq low from the third pclk edge after presetn falls
 
     int core_reset_edges = 0;
     int core_release_edges = 0;
@@ -607,8 +978,8 @@ module uakari_pre_tb;
         end else begin
             apb_reset_edges = 0;
         end
-        if (apb_reset_edges >= 4 && pready !== 1'b0) begin
-            fail($sformatf("pready %b in APB reset", pready));
+        if (apb_reset_edges >= 4 && (pready !== 1'b0 || irq !== 1'b0)) begin
+            fail($sformatf("pready %b irq %b in APB reset", pready, irq));
         end
         if (apb_reset_edges == 0 && started && ($isunknown(pready) || $isunknown(irq))) begin
             fail($sformatf("pready %b irq %b unknown", pready, irq));
@@ -799,6 +1170,7 @@ module uakari_pre_tb;
                 apb_expect(REG_TABLE_ADDR, 32'hffff_ffff, i, "TABLE_ADDR during the load");
             end
             apb_write(REG_TABLE_HI, word[63:32]);
+            table_image[i] = word;
         end
         apb_expect(REG_TABLE_ADDR, 32'hffff_ffff, TABLE_WORDS, "TABLE_ADDR after the load");
     endtask
@@ -951,6 +1323,10 @@ module uakari_pre_tb;
 
     task automatic test_numbers();
         string names [10];
+        string name;
+        int index;
+        logic [15:0] flat_pixels [3];
+        logic [15:0] flat_coefficients [3];
         names = '{"flat_0p5", "flat_0p25", "flat_0p7", "open_beam", "full_scale", "near_black", "zero", "disk",
                   "half_dark", "textured"};
         load_table(1'b0, 0, 64'h0);
@@ -960,6 +1336,57 @@ module uakari_pre_tb;
             wait_tiles(i + 1, 40000);
             expect_tile(names[i], 5'b00000, i + 1, names[i]);
             clear_status();
+        end
+
+        // The bench's own arithmetic must agree with the model's cases before it judges tiles of its own
+        for (int i = 0; i < 10; i++) begin
+            reference_check(names[i]);
+        end
+        reference_check("early_tlast");
+
+        // Flat tiles with their own DC coefficient (word 0, lane 0), chosen so that the column sum S_2 lies just above
+        // a threshold 32640 >> s of the pass 3 shift: 8161 and 16349 against 8160 and 16320, and 16383, which leaves
+        // no room for one more bit of shift in pass 3.
+        flat_pixels = '{16'h41ce, 16'h7185, 16'h7f00};
+        flat_coefficients = '{16'h7c00, 16'h9000, 16'h8100};
+        for (int i = 0; i < 3; i++) begin
+            name = $sformatf("flat_%h_dc_%h", flat_pixels[i], flat_coefficients[i]);
+            write_table_word(0, {table_words[0][63:16], flat_coefficients[i]});
+            for (int row = 0; row < POINTS; row++) begin
+                for (int x = 0; x < POINTS; x++) begin
+                    tile_pixels[row][x] = flat_pixels[i];
+                end
+            end
+            make_case(name, index);
+            send_tile(name, SOURCE_FULL, 0, SINK_READY, 0);
+            wait_tiles(11 + i, 40000);
+            expect_tile(name, 5'b00000, 11 + i, name);
+            clear_status();
+        end
+
+        // A tile of period 4 in rows and columns, so that only words 0, 544 and 1088 (fold(ky) of 0, 32 and 64, m = 0)
+        // are read. They set a horizontal kernel with negative side taps (H of 0.25, 1.0 and 1.75 at fold(kx) of 0,
+        // 32 and 64), and the bright pixels at rows 4q+2 and columns 4x+2 leave results of 0 or less, and log
+        // errors, only beside them: in rows 4q+2, which lane 2 carries in pass 4, and at odd columns, the points that
+        // lane 2 takes from its hold register.
+        for (int fy = 0; fy <= 64; fy += 32) begin
+            write_table_word(fy * 17, {16'h8000, 16'h8000, 16'he000, 16'h2000});
+        end
+        for (int row = 0; row < POINTS; row++) begin
+            for (int x = 0; x < POINTS; x++) begin
+                tile_pixels[row][x] = (row % 4 == 2 && x % 4 == 2) ? 16'h6000 : 16'h2000;
+            end
+        end
+        make_case("lane2_log_errors", index);
+        if (!case_status[index][STATUS_LOG_ERR]) begin
+            fail("bench: the tile lane2_log_errors gives no log error");
+        end
+        send_tile("lane2_log_errors", SOURCE_FULL, 0, SINK_READY, 0);
+        wait_tiles(14, 40000);
+        expect_tile("lane2_log_errors", 5'b00000, 14, "lane2_log_errors");
+        clear_status();
+        for (int fy = 0; fy <= 64; fy += 32) begin
+            write_table_word(fy * 17, table_words[fy * 17]);
         end
     endtask
 
@@ -1287,6 +1714,16 @@ module uakari_pre_tb;
         wait_tiles(3, 40000);
         expect_tile("half_dark", 5'b00000, 1, "tile across an APB reset in pass 4");
 
+        // irq raised by DONE, then presetn falling 0.3 ns ahead of a pclk edge: irq must be low by the third edge,
+        // before the synchronizer behind it could have brought the register file's reset across
+        apb_write(REG_CTRL, CTRL_IRQ_DONE);
+        check_irq(1'b1, "DONE with IRQ_DONE_EN before an APB reset");
+        @(posedge pclk);
+        #9.53;
+        apb_reset(4);
+        check_irq(1'b0, "after an APB reset with irq high");
+        apb_expect(REG_STATUS, 32'hffff_ffff, 32'h0, "STATUS after an APB reset");
+
         // First access in each of the first four pclk cycles after presetn rises
         for (int delay = 0; delay < 4; delay++) begin
             for (int kind = 0; kind < 2; kind++) begin
@@ -1390,6 +1827,7 @@ module uakari_pre_tb;
         test_mode = 1'b0;
         scan_in = '0;
         load_table_file();
+        reference_setup();
         if (test_name == "random_start") begin
             power_up(16, 4);
         end else begin
