@@ -257,6 +257,9 @@ Where requests meet
      - The access ends with no completion; the master sees the bus reset.
    * - ``rst_n`` after a table write was acknowledged
      - The write reaches the coefficient macro; the table keeps it.
+   * - A table write on the filter's port in the cycle a coefficient read of the same macro is issued
+     - The write wins, and the samples of that read take a coefficient of 1.0; reads of the other macros are
+       unaffected. The engine accepts table writes only while idle, so this is seen only at the filter's own ports.
    * - A store bank with a read and a write in one cycle
      - Cannot happen by construction (loop delay 170); the store wrapper asserts it in simulation.
 
