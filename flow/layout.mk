@@ -1,15 +1,25 @@
-# Layout of each level through placement
+# Layout of each level, from the floorplan to the routed GDS and the partitions' views
 # Every stage writes build/LEVEL/STAGE.odb, .def and .v, and make starts again from the first stage whose inputs
 # changed. The top waits for the partitions' abstracts and timing views.
 
 include tools/layout.mk
 
 OPENROAD ?= openroad
-LAYOUT_STAGES := floorplan pdn place_global scan place_detail
+ASAP7 = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+ASAP7_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ASAP7_GDS = $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# Macro abstracts of each level, and the partitions' layouts that the top's GDS takes in
+layout_lefs_fft_lane = $(ASAP7)/lef/fakeregfile_64x64.lef
+layout_lefs_paganin_filter = $(ASAP7)/lef/fakeram_256x64.lef
+layout_lefs_uakari_pre = $(ASAP7)/lef/fakeram_256x128.lef $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef)
+layout_gds_blocks_uakari_pre = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.gds)
+LAYOUT_STAGES := floorplan pdn place_global scan place_detail cts
 LAYOUT_LIBRARY := flow/lib/common.tcl
 
 .PHONY: layout $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) $(addprefix views-,$(PARTITIONS))
 .PHONY: $(addprefix check-floorplan-,$(LEVELS)) $(addprefix picture-,$(LEVELS))
+.PHONY: $(addprefix cts-,$(LEVELS)) $(addprefix global-route-,$(LEVELS)) $(addprefix route-,$(LEVELS))
 
 # Inputs of each stage besides the stage before it
 layout_inputs_floorplan = $(BUILD)/$(1)/synth.v flow/lib/scan.tcl flow/$(1)/floorplan.tcl $(layout_blocks_$(1))
@@ -17,6 +27,7 @@ layout_inputs_pdn = $(BUILD)/$(1)/floorplan.odb flow/$(1)/pdn.tcl
 layout_inputs_place_global = $(BUILD)/$(1)/pdn.odb flow/$(1)/place.tcl constraints/$(1).func.sdc
 layout_inputs_scan = $(BUILD)/$(1)/place_global.odb flow/lib/scan.tcl
 layout_inputs_place_detail = $(BUILD)/$(1)/scan.odb flow/$(1)/place.tcl
+layout_inputs_cts = $(BUILD)/$(1)/place_detail.odb flow/$(1)/clock.tcl constraints/$(1).func.sdc
 layout_blocks_uakari_pre = $(foreach block,$(PARTITIONS),$(addprefix $(BUILD)/$(block)/$(block),.lef _slow.lib _fast.lib))
 
 define layout_stage
@@ -29,19 +40,61 @@ endef
 $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(level),$(stage)))))
 
 # Partition views: the LEF abstract and one timing view per corner (slow, fast, typical), each from a session of its
-# own
+# own on the final database and its extracted parasitics
 define layout_views
-$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/place_detail.odb flow/lib/stage_abstract.tcl
-	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_VIEW=lef $(LAYOUT_RUN) flow/lib/stage_abstract.tcl \
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/final.odb flow/lib/stage_views.tcl
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_VIEW=lef $(LAYOUT_RUN) flow/lib/stage_views.tcl \
 		> $(BUILD)/$(1)/logs/view_lef.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/$(1)/logs/view_lef.log; exit 1; }
-$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/place_detail.odb flow/lib/stage_abstract.tcl constraints/$(1).func.sdc
-	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_VIEW=$$* $(LAYOUT_RUN) flow/lib/stage_abstract.tcl \
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/lib/stage_views.tcl \
+		constraints/$(1).func.sdc
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_VIEW=$$* $(LAYOUT_RUN) flow/lib/stage_views.tcl \
 		> $(BUILD)/$(1)/logs/view_$$*.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/$(1)/logs/view_$$*.log; exit 1; }
 views-$(1): $(addprefix $(BUILD)/$(1)/$(1),.lef _slow.lib _fast.lib _typical.lib)
 endef
 $(foreach block,$(PARTITIONS),$(eval $(call layout_views,$(block))))
+
+# Routing and the final database
+# Global routing stops on overflow, before detailed routing. A level with flow/LEVEL/eco.tcl runs that ECO on the
+# routed database, and the final stage takes the ECO's database in place of the routed one.
+layout_routed = $(if $(wildcard flow/$(1)/eco.tcl),eco,route)
+layout_stage_files = $(LAYOUT_LIBRARY) flow/$(1)/setup.tcl flow/$(1)/clock.tcl
+
+define layout_routing
+$(BUILD)/$(1)/global_route.odb $(BUILD)/$(1)/global_route.def $(BUILD)/$(1)/global_route.v &: \
+		$(BUILD)/$(1)/cts.odb flow/lib/stage_route.tcl flow/$(1)/route.tcl $(call layout_stage_files,$(1))
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_ROUTE=global $(LAYOUT_RUN) flow/lib/stage_route.tcl \
+		> $(BUILD)/$(1)/logs/global_route.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/global_route.log; exit 1; }
+$(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route.def $(BUILD)/$(1)/route.v &: \
+		$(BUILD)/$(1)/global_route.odb flow/lib/stage_route.tcl flow/$(1)/route.tcl $(call layout_stage_files,$(1))
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_ROUTE=detailed $(LAYOUT_RUN) flow/lib/stage_route.tcl \
+		> $(BUILD)/$(1)/logs/route.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/route.log; exit 1; }
+$(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.def $(BUILD)/$(1)/eco.v &: \
+		$(BUILD)/$(1)/route.odb flow/lib/stage_eco.tcl flow/$(1)/eco.tcl flow/$(1)/route.tcl \
+		$(call layout_stage_files,$(1))
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) $(LAYOUT_RUN) flow/lib/stage_eco.tcl \
+		> $(BUILD)/$(1)/logs/eco.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/eco.log; exit 1; }
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: \
+		$(BUILD)/$(1)/$(call layout_routed,$(1)).odb flow/lib/stage_finish.tcl $(call layout_stage_files,$(1))
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_ROUTED=$(call layout_routed,$(1)) $(LAYOUT_RUN) \
+		flow/lib/stage_finish.tcl > $(BUILD)/$(1)/logs/final.log 2>&1 \
+		|| { tail -n 30 $(BUILD)/$(1)/logs/final.log; exit 1; }
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/lib/merge_gds.py $(layout_gds_blocks_$(1))
+	$(PYTHON) flow/lib/merge_gds.py --def $(BUILD)/$(1)/final.def --top $(1) --tech $(ASAP7)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(ASAP7_LEFS) $(layout_lefs_$(1))) $(addprefix --gds ,$(ASAP7_GDS) $(layout_gds_blocks_$(1))) \
+		--allow-empty 'fake.*' --out $$@ > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call layout_routing,$(level))))
+
+$(addprefix cts-,$(LEVELS)): cts-%: $(BUILD)/%/cts.odb
+	@cat $(BUILD)/$*/reports/cts.figures $(BUILD)/$*/reports/cts.clock
+
+$(addprefix global-route-,$(LEVELS)): global-route-%: $(BUILD)/%/global_route.odb
+	@cat $(BUILD)/$*/reports/global_route.figures
+
+$(addprefix route-,$(LEVELS)): route-%: $(BUILD)/%/final.gds
+	@cat $(BUILD)/$*/reports/final.figures $(BUILD)/$*/reports/final.clock
 
 $(addprefix floorplan-,$(LEVELS)): floorplan-%: $(BUILD)/%/floorplan.odb
 

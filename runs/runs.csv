@@ -14,3 +14,22 @@ top-7,uakari_pre,place_detail,55.4,0.0,-53.6,0.099,,4194.7,67.16,top_placement.r
 lane-4,fft_lane,place_detail,30.4,0.0,-62.6,0.099,,3288.4,50.86,partition_placement.rst,committed lane RTL (FFT_WIDTH 14): die 65.688 x 112.320 um
 filter-3,paganin_filter,place_detail,8.4,0.0,-64.6,0.100,,1870.8,50.65,partition_placement.rst,committed filter RTL from a clean build folder: die 99.384 x 112.320 um
 top-8,uakari_pre,place_detail,57.9,0.0,-4.2,0.099,,4325.8,64.59,top_placement.rst,committed RTL and constraints from a clean build folder with lane-4 and filter-3 views: die 461.208 x 230.604 um
+lane-5,fft_lane,cts,6.7,0.0,-89.1,0.0992,,3340.9,51.61,partition_routing.rst,first tree: RVT BUFx12f with SLVT clock gates; hold repair stops on the port paths (timed on estimated wires)
+lane-6,fft_lane,final,17.2,0.0,-104.8,0.0997,0,3348.4,51.72,partition_routing.rst,routed with an LVT tree and three root buffers; core from 10% growth
+lane-7,fft_lane,final,17.1,0.0,-108.5,0.0999,0,3368.0,55.32,partition_routing.rst,core from 3% growth (die 61.848 x 112.320 um); sign-off static drop 0.59%
+lane-8,fft_lane,final,18.5,0.0,-107.9,0.0999,0,3362.3,55.23,partition_routing.rst,M6 straps every 2.16 um and root buffers to a 240 ps target; sign-off static drop 0.55%
+lane-9,fft_lane,final,7.1,0.0,-106.5,0.0999,0,3367.1,55.31,partition_routing.rst,M5 and M6 straps every 2.16 um
+filter-4,paganin_filter,cts,-12.3,-1363.1,-81.8,0.0995,,1942.4,51.32,partition_routing.rst,first tree: RVT BUFx12f with the RAMs balanced; advance to the RAM enables misses setup (timed on estimated wires)
+filter-5,paganin_filter,final,-11.0,-49.2,-103.6,0.0984,2,1948.6,51.38,partition_routing.rst,routed with the RAM columns abutted; core from 10% growth
+filter-6,paganin_filter,final,0.4,0.0,-110.2,0.0996,0,1955.6,52.05,partition_routing.rst,core from 6.4% growth and upper RAMs 2.16 um up (die 98.232 x 112.320 um); tree mean 210 ps
+filter-7,paganin_filter,final,4.7,0.0,-111.2,0.0996,0,1952.1,52.02,partition_routing.rst,root buffers to a 233 ps target; ECO setup repair on the extracted wires (-7.6 ps before)
+top-9,uakari_pre,place_detail,-259.8,-6951.6,-55.8,0.092,,6993.8,69.83,top_route.rst,regions keep each pair's registers in its channel and each partition's input registers in the band above it; rejected
+top-10,uakari_pre,place_detail,43.9,0.0,-55.1,0.091,,4513.2,67.47,top_route.rst,input registers in ten-row strips along the partitions' north edges
+top-11,uakari_pre,cts,-978.8,,-304.8,,,,68.16,top_clock.rst,first clock structure with one branch under each tap; gated registers at 370 to 792 ps estimated; placed partition views
+top-12,uakari_pre,final,-124.0,-749.8,1.2,,,,,top_clock.rst,two branches a tap and pads at the gates; extracted arrivals 6% below the placement estimates; placed partition views
+top-13,uakari_pre,final,-116.5,,6.6,,0,,,top_clock.rst,ECO trims the pads on extracted wires; placed partition views
+top-14,uakari_pre,final,-101.9,,-2.3,,0,,,top_clock.rst,LVT pads with SLVT trims raise hold buffers from 9.9 to 10.7% of the cell area; back to RVT pads; placed partition views
+top-15,uakari_pre,final,-8.5,,4.4,,0,5142.4,63.60,top_route.rst,routed partition views; every clock segment inside its window; global routes 26 tracks over the reduced capacity
+top-16,uakari_pre,final,0.05,0.0,5.2,,0,,,top_route.rst,hold closed in the ECO on extracted wires in both modes; hold buffers 4.3% of the cell area
+top-17,uakari_pre,final,-23.5,-271.8,4.0,,0,5097.8,63.56,top_route.rst,lane scan ports under their lanes; BUFx2 left out of repair; a tenth of each layer kept back and no global route overflow
+top-18,uakari_pre,final,11.8,0.0,4.0,,0,5472.4,63.91,top_route.rst,free placement and a twentieth of each layer kept back; no global route overflow; judged by the whole sign-off run

@@ -9,8 +9,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.96 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.96 -pitch 4.32 -offset 1.08
+# Straps every 2.16 um on M5 and M6: at 4.32 um the register file's 2 mW reached its pins through too little M5,
+# and the rails to the clock tree's leaf buffers were too long, so the static drop read 0.59% and then 0.55%
+# against the partition's 0.5%.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

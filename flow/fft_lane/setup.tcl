@@ -11,13 +11,16 @@ set flow::clock_layers M4-M6
 set pin_layer M5
 
 # Cells
-# The kit's weakest sizes (*x1p*, *xp*) are left to synthesis, and DFFHQx4 has no scan twin.
-set flow::dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* DFFL* SDFL* DHL* DLL*}
+# The kit's weakest sizes (*x1p*, *xp*) are left to synthesis, and DFFHQx4 has no scan twin. Clock gates stay
+# off SLVT, so that the gated branches of the LVT tree scale with the others from corner to corner.
+set flow::dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* DFFL* SDFL* DHL* DLL* ICG*_ASAP7_75t_SL}
 set port_buffer BUFx2_ASAP7_75t_R
 
 # Floorplan
 set utilization_target 0.55
-set cell_growth 0.10
+# Cells grew by about 2% from placement to the routed database with the tree and hold buffers, so the core
+# allows for 3.0% over the scan netlist to land on the target after routing.
+set cell_growth 0.03
 set tap_share 0.005
 set core_height 110.16
 set core_margin 1.08

@@ -276,6 +276,9 @@ proc flow::area_figures {} {
     return $figures
 }
 
+# Figures that a stage adds to its report
+set flow::stage_figures {}
+
 # Global placement, with its final density overflow and routing estimate kept for the stage report
 set flow::placement_figures {}
 proc flow::place_globally {args} {
@@ -290,14 +293,22 @@ proc flow::place_globally {args} {
     }
 }
 
-# Stage report: area, utilization and timing with wires estimated from the placement
-proc flow::report_stage {stage {timing 1}} {
-    set figures [dict merge [flow::area_figures] $flow::placement_figures]
+# Stage report: area, utilization and timing with wires estimated from the placement, or from the global routes,
+# or as extracted by the caller
+proc flow::report_stage {stage {timing 1} {parasitics placement}} {
+    set figures [dict merge [flow::area_figures] $flow::placement_figures $flow::stage_figures]
     if {$timing} {
-        estimate_parasitics -placement
+        if {$parasitics ne "extracted"} {
+            estimate_parasitics -$parasitics
+        }
         dict set figures setup_wns [sta::worst_slack -max]
         dict set figures setup_tns [sta::total_negative_slack -max]
         dict set figures hold_wns [sta::worst_slack -min]
+        foreach corner $flow::stage_corners {
+            dict set figures setup_wns_$corner [sta::worst_slack -max -scene $corner]
+            dict set figures hold_wns_$corner [sta::worst_slack -min -scene $corner]
+            dict set figures hold_tns_$corner [sta::total_negative_slack -min -scene $corner]
+        }
         set report [file join $flow::build reports $stage.timing.rpt]
         report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
             -fields {slew cap input_pins fanout} -digits 1 > $report
@@ -414,4 +425,210 @@ proc flow::place_edge_pins {edge layer names x_first step} {
         set x [expr {$x + $step}]
     }
     return $x
+}
+
+# Clock tree figures
+# An arrival is the midpoint of the early and late arrival of the clock's rising edge, as the port budgets count
+# it. Macro clock pins are no registers of the tree and are reported on their own.
+set flow::test_ports {scan_en test_mode}
+
+proc flow::clock_arrivals {clock pins corner} {
+    set arrivals {}
+    set head "($clock ^) r "
+    foreach pin $pins {
+        with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+        set at [string first $head $text]
+        if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+            dict set arrivals [get_full_name $pin] [expr {($early + $late) / 2}]
+        }
+    }
+    return $arrivals
+}
+
+proc flow::macro_clock_pins {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            dict set masters [[$inst getMaster] getName] 1
+        }
+    }
+    set pins {}
+    foreach master [dict keys $masters] {
+        foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master"]] {
+            if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+
+proc flow::tree_registers {clock} {
+    set macros [lmap pin [flow::macro_clock_pins] {get_full_name $pin}]
+    set pins {}
+    foreach pin [all_registers -rise_clock $clock -clock_pins -edge_triggered] {
+        if {[get_full_name $pin] ni $macros} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Registers that a timed input port reaches, or that drive an output port
+proc flow::port_registers {clock} {
+    set clock_pins {}
+    foreach pin [flow::tree_registers $clock] {
+        dict set clock_pins [get_full_name [get_property $pin instance]] $pin
+    }
+    set sources {}
+    foreach each [all_clocks] {
+        foreach source [get_property $each sources] {
+            lappend sources [get_full_name $source]
+        }
+    }
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_name $port] ni [concat $flow::test_ports $sources]} {
+            lappend inputs $port
+        }
+    }
+    set found {}
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]] {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set name [get_full_name [get_property $pin instance]]
+        if {[dict exists $clock_pins $name]} {
+            dict set found $name [dict get $clock_pins $name]
+        }
+    }
+    return [dict values $found]
+}
+
+proc flow::arrival_range {arrivals} {
+    set times [lsort -real [dict values $arrivals]]
+    if {[llength $times] == 0} {
+        return {0 0 0 0}
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    return [list [llength $times] [lindex $times 0] [lindex $times end] $mean]
+}
+
+# Clock report of a stage: every register, the port registers and the macro clock pins at each corner, with the
+# largest clock pin slew; figures of the first clock go into the stage figures
+proc flow::report_clock_tree {stage} {
+    set out [open [file join $flow::build reports $stage.clock] w]
+    set figures {}
+    foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+        set registers [flow::tree_registers $clock]
+        set port_pins [flow::port_registers $clock]
+        set macro_pins [flow::macro_clock_pins]
+        foreach corner $flow::stage_corners {
+            set arrivals [flow::clock_arrivals $clock $registers $corner]
+            lassign [flow::arrival_range $arrivals] count earliest latest mean
+            set ports [flow::clock_arrivals $clock $port_pins $corner]
+            lassign [flow::arrival_range $ports] port_count port_earliest port_latest
+            set port_offset 0.0
+            dict for {pin time} $ports {
+                set port_offset [expr {max($port_offset, abs($time - $mean))}]
+            }
+            set slew 0.0
+            foreach pin $registers {
+                set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            }
+            puts $out [format "%s %s registers %d arrival %.1f to %.1f mean %.1f slew %.1f" \
+                $clock $corner $count $earliest $latest $mean $slew]
+            puts $out [format "%s %s port registers %d arrival %.1f to %.1f largest offset from mean %.1f" \
+                $clock $corner $port_count $port_earliest $port_latest $port_offset]
+            dict for {pin time} [flow::clock_arrivals $clock $macro_pins $corner] {
+                puts $out [format "%s %s macro %s arrival %.1f" $clock $corner $pin $time]
+                lappend macro_times $time
+            }
+            if {![dict exists $figures clock]} {
+                dict set figures latency_min_$corner $earliest
+                dict set figures latency_max_$corner $latest
+                dict set figures latency_mean_$corner $mean
+                dict set figures port_latency_min_$corner $port_earliest
+                dict set figures port_latency_max_$corner $port_latest
+                dict set figures port_offset_$corner $port_offset
+                dict set figures clock_slew_$corner $slew
+                if {[info exists macro_times]} {
+                    dict set figures macro_latency_min_$corner [tcl::mathfunc::min {*}$macro_times]
+                    dict set figures macro_latency_max_$corner [tcl::mathfunc::max {*}$macro_times]
+                }
+            }
+            unset -nocomplain macro_times
+        }
+        dict set figures clock $clock
+    }
+    close $out
+    dict unset figures clock
+    set flow::stage_figures [dict merge $flow::stage_figures $figures]
+    return $figures
+}
+
+# Hold repair at every loaded corner
+# The kit's delay cells are barred with the other small cells and are allowed for hold repair alone. Setup keeps
+# its margin, so a hold miss that only setup slack could pay for stays a miss.
+set flow::hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc flow::repair_hold {hold_margin setup_margin args} {
+    unset_dont_use $flow::hold_cells
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$args
+    set_dont_use $flow::dont_use
+}
+
+# Filler cells of every threshold flavour, since a row takes the implant of its neighbours. They carry only the
+# rails, so they can go in after detailed routing.
+set flow::fill_cells {}
+foreach flavour $flow::threshold_flavours {
+    lappend flow::fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+
+# Hold buffers are the instances that hold repair names hold*
+proc flow::hold_figures {} {
+    set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set count 0
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match hold* [$inst getName]]} {
+            set master [$inst getMaster]
+            incr count
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / $units / $units}]
+        }
+    }
+    set cells [dict get [flow::area_figures] std_area]
+    return [dict create hold_buffers $count hold_area $area hold_pct [expr {100.0 * $area / max(1e-9, $cells)}]]
+}
+
+# Failing endpoints of a stage by corner and check, grouped by endpoint with bit indices folded, with their count
+# and worst slack
+proc flow::report_violations {stage} {
+    set out [open [file join $flow::build reports $stage.violations] w]
+    foreach corner $flow::stage_corners {
+        foreach {check delay} {setup max hold min} {
+            with_output_to_variable text {
+                report_checks -path_delay $delay -scenes $corner -group_path_count 100000 -format end -slack_max 0
+            }
+            set groups {}
+            set count 0
+            foreach line [split $text \n] {
+                if {![regexp {^(\S+)(?: \(.*\))?\s+[-\d.]+\s+[-\d.]+\s+([-\d.]+) \(VIOLATED\)} $line -> endpoint slack]} {
+                    continue
+                }
+                incr count
+                regsub -all {\[\d+\]} $endpoint {[*]} group
+                if {![dict exists $groups $group]} {
+                    dict set groups $group [list 0 0.0]
+                }
+                lassign [dict get $groups $group] members worst
+                dict set groups $group [list [incr members] [expr {min($worst, $slack)}]]
+            }
+            puts $out "$corner $check: $count failing endpoints"
+            foreach {group figures} [lsort -stride 2 -real -index {1 1} $groups] {
+                puts $out [format "    %-70s %5d %8.1f" $group {*}$figures]
+            }
+        }
+    }
+    close $out
 }

@@ -5,16 +5,17 @@ lassign [flow::partition_floorplan $utilization_target $cell_growth $tap_share $
 
 # Coefficient RAMs
 # Their pins are all on one long edge. Two stand in a column on the west edge turned MY and two on the east edge in
-# R0, so that the pins face the logic between them, and the fifth stands at the middle of the south edge.
+# R0, so that the pins face the logic between them, and the fifth stands at the middle of the south edge. Stacked
+# RAMs keep a gap between them, since the router found no clean way into the lowest pins of an abutted upper RAM.
 lassign [flow::master_size fakeram_256x64] ram_width ram_height
 lassign [flow::instances_of fakeram_256x64] bank0 bank1 bank2 bank3 bank4
 place_macro -macro_name $bank0 -orientation MY -location [list $core_left $core_bottom]
-place_macro -macro_name $bank1 -orientation MY -location [list $core_left [expr {$core_bottom + $ram_height}]]
+set upper_row [expr {$core_bottom + $ram_height + $macro_stack_gap}]
+place_macro -macro_name $bank1 -orientation MY -location [list $core_left $upper_row]
 place_macro -macro_name $bank2 -orientation R0 \
     -location [list [flow::snap [expr {($core_left + $core_right - $ram_width) / 2}] 0.054] $core_bottom]
 place_macro -macro_name $bank3 -orientation R0 -location [list [expr {$core_right - $ram_width}] $core_bottom]
-place_macro -macro_name $bank4 -orientation R0 \
-    -location [list [expr {$core_right - $ram_width}] [expr {$core_bottom + $ram_height}]]
+place_macro -macro_name $bank4 -orientation R0 -location [list [expr {$core_right - $ram_width}] $upper_row]
 
 # Pins
 # Lanes 0 and 1 come from the west and lanes 2 and 3 from the east, each with its results next to its inputs.

@@ -65,19 +65,40 @@ foreach ram [flow::instances_of fakeram_256x128] {
 
 # Pins
 # West of the clock: input stream, scan and core reset; east of it: output stream, APB, interrupt and test controls.
-# The scan ports stand next to the clock, because the chains through the lanes at both ends of the row must reach
-# them within half a period in the functional mode. Each side spreads its pins over nine tenths of its half.
+# The scan ports of the top's own chains and of the filter's stand next to the clock, and each lane's pair of scan
+# ports stands under its lane, so that every chain reaches its ports within half a period in the functional mode.
+# Each side spreads its pins over nine tenths of its half.
 set west_pins [concat [flow::port_bits s_axis_tdata] s_axis_tvalid s_axis_tready s_axis_tlast \
-    [flow::port_bits scan_in] [flow::port_bits scan_out] rst_n]
+    {scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[7]} {scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[7]} rst_n]
 set east_pins [concat [flow::port_bits m_axis_tdata] m_axis_tvalid m_axis_tready m_axis_tlast pclk presetn \
     psel penable pwrite [flow::port_bits paddr] [flow::port_bits pwdata] [flow::port_bits prdata] pready pslverr \
     irq scan_en test_mode]
 set middle [expr {$die_width / 2}]
-set west_step [flow::snap_down [expr {0.9 * ($middle - $core_left) / [llength $west_pins]}] 0.048]
-set east_step [flow::snap_down [expr {0.9 * ($core_right - $middle) / [llength $east_pins]}] 0.048]
-flow::place_edge_pins south $pin_layer $west_pins [expr {$middle - $west_step * [llength $west_pins]}] $west_step
+set lane_scan {}
+foreach lane [list $lane0 $lane1 $lane2 $lane3] chain {3 4 5 6} {
+    set box [[[ord::get_db_block] findInst $lane] getBBox]
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    lappend lane_scan $x [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+set west_count [expr {[llength $west_pins] + 4}]
+set east_count [expr {[llength $east_pins] + 4}]
+set west_step [flow::snap_down [expr {0.9 * ($middle - $core_left) / $west_count}] 0.048]
+set east_step [flow::snap_down [expr {0.9 * ($core_right - $middle) / $east_count}] 0.048]
+set west_start [expr {$middle - $west_step * $west_count}]
+set east_start [expr {$middle + $east_step}]
+foreach {x names} $lane_scan {
+    if {$x < $middle} {
+        set index [expr {max(0, round(($x - $west_start) / $west_step))}]
+        set west_pins [linsert $west_pins $index {*}$names]
+    } else {
+        set index [expr {max(0, round(($x - $east_start) / $east_step))}]
+        set east_pins [linsert $east_pins $index {*}$names]
+    }
+}
+flow::place_edge_pins south $pin_layer $west_pins $west_start $west_step
 flow::place_edge_pins south $pin_layer clk $middle $west_step
-flow::place_edge_pins south $pin_layer $east_pins [expr {$middle + $east_step}] $east_step
+flow::place_edge_pins south $pin_layer $east_pins $east_start $east_step
 
 # Scan flops and taps
 # The test ports stay unbuffered until their own trees are built behind the stitched chains. Rows narrower than

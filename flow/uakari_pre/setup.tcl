@@ -22,8 +22,10 @@ set pin_layer M5
 set flow::layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # Cells
-set flow::dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* DFFL* SDFL* DHL* DLL*}
-set port_buffer BUFx2_ASAP7_75t_R
+# The top's long band wires are left to repair, whose chains of the smallest buffer took 250 ps on one of them
+# (runs/top_route.rst); its buffers start at the next size.
+set flow::dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* DFFL* SDFL* DHL* DLL* BUFx2_ASAP7_75t_*}
+set port_buffer BUFx3_ASAP7_75t_R
 
 # Floorplan
 # The partitions stand in one row with 10 um channels, the store's sixteen macros along the north edge, and the
@@ -50,6 +52,6 @@ set scan_chains {
 }
 set chain_start west
 set synchronizer_first_stage {*.stage1$_*}
-set scan_buffer BUFx2_ASAP7_75t_R
+set scan_buffer BUFx3_ASAP7_75t_R
 set test_buffer BUFx4_ASAP7_75t_R
 set test_fanout 24

@@ -1,0 +1,141 @@
+# Engine top ECO on the routed database: the last trim of the clock pads on extracted wires, then repair of what
+# the routes left
+
+source [file join $flow::root flow lib scan.tcl]
+source [file join $flow::root flow lib top_clock.tcl]
+set flow::clock_cells {}
+
+# Margins on the extracted wires
+# The repaired nets are routed again after the repair, which took up to 15 ps back from setup in a trial, so setup
+# keeps 20 ps in hand here, and hold repair may spend setup slack only down to 15 ps.
+set eco_setup_margin 20
+set eco_hold_margin 4
+set eco_hold_setup_margin 15
+
+# Pad flavours, from the fastest to the slowest; they share one footprint, so a swap moves no wire
+set pad_flavours {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
+
+proc pads_of {label} {
+    set pads {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp "^clk_pad_${label}_(\\d+)$" [$inst getName] -> index]} {
+            lappend pads [list $index $inst]
+        }
+    }
+    return [lmap entry [lsort -integer -index 0 $pads] {lindex $entry 1}]
+}
+
+proc mean_of {pins} {
+    return [dict get [flow::arrival_figures $pins slow] mean]
+}
+
+# Trims a chain of pads one step at a time while each step brings the mean arrival of the chain's sinks nearer its
+# aim: a pad goes to the next faster or slower flavour, or, where every pad already has the flavour asked for, a
+# pad of the fastest flavour goes in or the last pad comes out. The pads are held against repair and are let go
+# for their own edit alone. A changed net loses its extracted parasitics until the final stage extracts it again,
+# so a step that adds or removes a pad is timed on pin loads alone.
+proc swap_pad {pad master} {
+    $pad setDoNotTouch 0
+    $pad swapMaster [[ord::get_db] findMaster $master]
+    $pad setDoNotTouch 1
+}
+
+proc trim_chain {label aim measure pin_of flavours} {
+    set start [{*}$measure]
+    set mean $start
+    set steps 0
+    while {abs($mean - $aim) > 3 && $steps < 16} {
+        set pads [pads_of $label]
+        set step [expr {$mean > $aim ? -1 : 1}]
+        set candidate ""
+        foreach pad $pads {
+            set index [lsearch -exact $flavours [[$pad getMaster] getName]]
+            if {$index + $step >= 0 && $index + $step < [llength $flavours]} {
+                set candidate $pad
+                break
+            }
+        }
+        if {$candidate ne ""} {
+            set before [[$candidate getMaster] getName]
+            swap_pad $candidate [lindex $flavours [expr {[lsearch -exact $flavours $before] + $step}]]
+            set undo [list swap_pad $candidate $before]
+        } elseif {$step > 0} {
+            set pad [flow::pad_in_front clk_pad_${label}_[llength $pads] [lindex $flavours 0] [{*}$pin_of]]
+            set undo [list flow::remove_pad $pad]
+        } elseif {[llength $pads] > 0} {
+            set last [lindex $pads end]
+            set master [[$last getMaster] getName]
+            set driven [lindex [flow::clock_loads [[$last findITerm Y] getNet]] 0]
+            flow::remove_pad $last
+            set undo [list restore_pad $label [llength $pads] $master $driven]
+        } else {
+            break
+        }
+        set trimmed [{*}$measure]
+        if {abs($trimmed - $aim) >= abs($mean - $aim)} {
+            {*}$undo
+            break
+        }
+        set mean $trimmed
+        incr steps
+    }
+    puts [format "trim %s: %.1f ps, %d steps, %d pads, %.1f ps (aim %.1f)" $label $start $steps \
+        [llength [pads_of $label]] $mean $aim]
+}
+
+proc restore_pad {label count master driven} {
+    flow::pad_in_front clk_pad_${label}_[expr {$count - 1}] $master $driven
+}
+
+proc eco_edits {} {
+    global tap_aim register_aim pair_aim store_lead pad_flavours eco_setup_margin eco_hold_margin \
+        eco_hold_setup_margin hold_options
+    set block [ord::get_db_block]
+
+    # Trunk
+    set tap_pins {}
+    set taps {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^clk_tap_(.*)$} [$inst getName] -> tap]} {
+            lappend tap_pins "[$inst getName]/Y"
+            lappend taps $tap
+        }
+    }
+    trim_chain trunk $tap_aim [list mean_of $tap_pins] [list [$block findInst clk_riser] findITerm A] $pad_flavours
+
+    # Branches, gates and store of each tap
+    foreach tap $taps {
+        set aim [expr {[string match pair_* $tap] ? $pair_aim : $register_aim}]
+        set gates [[[$block findInst clk_gates_$tap] findITerm Y] getNet]
+        set registers [[[$block findInst clk_registers_$tap] findITerm Y] getNet]
+        trim_chain gates_$tap $aim [list mean_of [flow::clock_sinks $gates]] \
+            [list [$block findInst clk_gates_$tap] findITerm A] $pad_flavours
+        set tap_net [[[$block findInst clk_tap_$tap] findITerm Y] getNet]
+        foreach gate [flow::clock_gates_behind $tap_net] {
+            set label gate_[string map {\\ {} [ _ ] _ . _} [$gate getName]]
+            trim_chain $label $aim [list mean_of [flow::clock_sinks [[$gate findITerm GCLK] getNet]]] \
+                [list $gate findITerm CLK] $pad_flavours
+        }
+        trim_chain registers_$tap $aim [list mean_of [flow::clock_sinks $registers]] \
+            [list [$block findInst clk_registers_$tap] findITerm A] $pad_flavours
+        if {[regexp {^pair_(\d+)$} $tap -> pair]} {
+            set own {}
+            foreach pin [flow::clock_sinks $tap_net] {
+                if {[regexp "^u_store\\.gen_pair\\\[$pair\\\]\\." [string map {\\ {}} $pin]]} {
+                    lappend own $pin
+                }
+            }
+            set macros [lmap iterm [flow::clock_loads [[[$block findInst clk_store_$tap] findITerm Y] getNet]] {
+                expr {"[[$iterm getInst] getName]/clk"}
+            }]
+            trim_chain store_$tap [expr {[mean_of $own] - $store_lead}] [list mean_of $macros] \
+                [list [$block findInst clk_store_$tap] findITerm A] $pad_flavours
+        }
+    }
+    flow::report_clock_structure eco_trim
+
+    # Last violations: setup in the functional mode, hold in both
+    repair_timing -setup -setup_margin $eco_setup_margin
+    flow::add_shift_scenes [file join $flow::build eco_start.spef]
+    flow::repair_hold $eco_hold_margin $eco_hold_setup_margin {*}$hold_options
+}

@@ -1,0 +1,74 @@
+Partition sign-off
+==================
+
+Each partition's final layout (lane-9, filter-7 in ``runs.csv``) went through one whole sign-off run, functional
+and shift modes at SS, TT and FF on its own extraction, with ``--record``. Neither partition is signed off. Apart
+from the open items below, every check passed on both partitions, and each of the remaining failures is a
+``*:`` row of the pending list under which nothing fails at the partitions any more (antenna, clocks, constrained,
+corners, crossings, drc, electrical, equiv, exceptions, gatesim, grid, ir, lvs, macros, parasitics, placement,
+power, record, routing, rtl, sdc). Those rows stay for the top until they are narrowed to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fft_lane
+     - paganin_filter
+   * - Setup slack, func (SS / FF)
+     - +21.1 / +69.5 ps
+     - +6.0 / +59.8 ps
+   * - Hold slack, func (SS / TT / FF)
+     - -104.6 / -107.1 / -107.1 ps
+     - -109.6 / -110.4 / -111.3 ps
+   * - Clock latency at SS, skew, port skew
+     - 222.9 ps, 11.2 ps, 3.4 ps
+     - 224.9 ps, 7.2 ps, 3.6 ps
+   * - Clock pin slew at TT
+     - 30.7 ps
+     - 22.9 ps
+   * - Utilisation, cell area
+     - 55.31%, 3,367.1 um2
+     - 52.02%, 1,952.1 um2
+   * - Static drop (limit 0.5%)
+     - 0.47%
+     - 0.36%
+   * - Router markers, DRC violations
+     - 0, 0
+     - 0, 0
+   * - Power
+     - 19.5 mW
+     - 37.1 mW
+
+Open items, from the reports::
+
+    fft_lane
+    OPEN  structure    fail unread_input: 2 unread inputs not listed under [[allow]]: in_im[0], in_re[0]
+    OPEN  slack        fail hold/func/FF: -0.10712 ns, advance to ...ram_line.u_ram.u_regfile/ren_in;
+                            37 of 7628 endpoints miss, by 2.167 ns in all
+                       fail output_hold/func/FF: -0.018253 ns, valid_q[73]$_DFF_P_/QN to scan_out[0];
+                            36 of 36 endpoints miss, by 0.3713 ns in all
+    paganin_filter
+    OPEN  structure    fail unread_input: 3 unread inputs: lane_first[1], lane_first[2], lane_first[3]
+    OPEN  slack        fail hold/func/FF: -0.11127 ns, advance to u_table.gen_bank[4].u_bank.u_ram/ce_in;
+                            228 of 4029 endpoints miss, by 11.45 ns in all
+                       fail output_hold/func/FF: -0.00988 ns, gen_lane[2].u_lane.out_re[13]$_DFF_P_/QN to out_re[45];
+                            131 of 134 endpoints miss, by 0.3037 ns in all
+
+The shift mode shows the same hold figures, and TT and SS the same paths slightly better. Every hold miss is a port
+path or an enable that ``advance`` drives straight into a macro; why the port budget leaves no room for them is in
+``partition_routing.rst``. The unread inputs follow from the RTL (the lane's rounding at ``FFT_WIDTH`` 14 and the
+filter's single frame counter) and need an ``[[allow]]`` entry in each configuration.
+
+Earlier whole runs
+------------------
+
+The lane's first two whole runs (lane-7, lane-8) failed ``ir`` with 0.589% on VDD at the register file and then
+0.553% at ``clkbuf_leaf_15_clk`` beside it; the power grid change of lane-9 brought that to 0.47%. The first lane
+run also failed ``design``, whose configuration named a flow file that did not exist at the time. The filter's
+first whole run (filter-7) gave the same figures as the recorded one.
+
+Not checked here
+----------------
+
+``levels`` is not applicable at the partitions; the top's run judges them as hardened blocks. Flat timing across
+the top and a partition was not run.

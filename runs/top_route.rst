@@ -1,0 +1,107 @@
+Engine top from placement to GDS
+================================
+
+The top runs the common stages after its own clock stage: global routes with repair on them, detailed routes,
+an ECO on the routed database (``flow/uakari_pre/eco.tcl``), then fill, the final database, extraction and the
+GDS merge with the partitions' layouts. The store macros have no layout in the kit and stay empty cells in the
+GDS. Runs top-9, top-10 and top-15 to top-18 in ``runs.csv`` decided the settings below; top-14 on is on the
+partitions' routed views (LEF and slow, typical and fast Liberty from their final databases).
+
+Placement regions (top-9, top-10)
+---------------------------------
+
+The placer draws the pair-channel registers and the lane input registers towards the band's centre. Regions
+that kept each pair's registers in its channel and each partition's input registers in the band above it left
+the band's own logic no room, and the write-data broadcast missed badly::
+
+    -237.6 u_store.write_data_q[99] -> u_store.gen_pair[7].u_pair.write_data_q[99]
+    setup -259.8 ps, cell area 6,994 um2, fullest 1% of the routes at 2.5 of the target
+
+Strips of ten rows along each partition's north edge held only the input registers and met setup at placement
+(+43.9 ps, 4,513 um2), but after routing the tag and valid bits of the store's words, which select every lane's
+input multiplexers, ran from the band's centre to both ends of the row and missed by 23 ps where the free
+placement met by 12 ps. The final flow places freely; the taps reach their registers wherever they stand.
+
+Routing settings (top-15 to top-18)
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Hold buffers (% of cell area)
+     - Global route overflow
+   * - top-15
+     - routed partition views
+     - -8.5
+     - +4.4
+     - 8.06
+     - 26 edges over the reduced capacity
+   * - top-16
+     - hold closed in the ECO on extracted wires, shift mode included
+     - +0.05
+     - +5.2
+     - 4.28
+     - 26 edges
+   * - top-17
+     - lane scan ports under their lanes, smallest buffer barred, a tenth kept back
+     - -23.5
+     - +4.0
+     - 4.24
+     - 0
+   * - top-18
+     - free placement, a twentieth kept back
+     - +11.8
+     - +4.0
+     - 7.34
+     - 0
+
+Each lane's pair of scan ports now stands under its lane on the south edge: from the ports beside the clock the
+chain input to lane 3 crossed 300 um and missed by 128 ps. Repair on the global routes strung chains of eight
+BUFx2 on the long band nets (250 ps on ``u_shift.out_valid``), so the top's repair starts at BUFx3 (the ports
+take BUFx3 too). With the kit flow's quarter of each layer kept back the global routes ended 26 tracks over the
+reduced capacity along the filter's pins, though with free tracks; with a twentieth they end with none, and
+the detailed routes have no violation.
+
+The stages before the ECO mend only hold misses beyond 15 ps: their estimates put the taps' branches apart by
+other amounts than the extracted wires do, and in top-15 they left 8% of the cell area in hold buffers. A first
+ECO with the shift mode's scenes but no parasitics on them put in 4,879 buffers for shift paths that the
+extracted wires time at -3.7 ps; with the same SPEF on those scenes the ECO adds 2,400.
+
+Final run (top-18)
+------------------
+
+From ``build/uakari_pre/reports/final.figures`` and a session on the final database with both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup WNS, func, SS / FF
+     - +11.8 / +182.5 ps
+   * - Hold WNS, func, SS / FF
+     - +25.1 / +4.0 ps
+   * - Hold WNS, shift, SS / FF
+     - +25.1 / +4.0 ps
+   * - Setup WNS, shift, SS
+     - -506 ps (``rst_n`` to ``s_axis_tready`` through the test-mode reset)
+   * - Lane outputs to filter inputs, hold at FF
+     - +85 ps, no buffer needed
+   * - Hold buffers
+     - 5,965 cells, 401.6 um2 of 5,472 um2 (7.3%)
+   * - Store macro inputs with hold buffers
+     - 101 buffers
+   * - Global route overflow
+     - 0
+   * - Detailed route violations, antenna violations
+     - 0, 0
+   * - Utilization
+     - 63.9%
+
+The shift mode's setup miss is a combinational path from ``rst_n`` to the stream outputs through the reset
+synchronizers' test-mode select: the shift constraints give half of the 10 ns period to each port, which leaves
+nothing for the path, so no layout can meet it.
