@@ -31,6 +31,11 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "declared for the scan interface; the partition's reset comes already synchronized from the top, so nothing here is bypassed in test"
 
+[[allow]]
+what = "unread_input"
+names = ["in_re[0]", "in_im[0]"]
+reason = "at FFT_WIDTH 14 the input is rounded by two bits, floor((x + 2) / 4), which bit 0 never changes"
+
 # Port budgets of the partition, from the clock budget in the specification. Data may come 59 ps early
 # (26 ps of OCV on 515 ps of unshared tree, the 20 ps port-register window, 8 ps of hold uncertainty and 5 ps
 # for flat against block timing), and the partition keeps 180 ps of each port path, which leaves 702 ps outside.
