@@ -44,37 +44,52 @@ set hold_uncertainty 8
 set flat_margin 5
 set port_min [expr {-($unshared_ocv + $port_window + $hold_uncertainty + $flat_margin)}]
 
-# The filter keeps 180 ps of the cycle for each port path (buffer, wire and setup, or clock to output and wire).
-# With 27 ps of setup uncertainty that leaves 702 ps outside, which is the top's share for its own register
-# and the wires through the band.
-set partition_share 180
-set port_max [expr {$core_period - 27 - $partition_share}]
+# An input path keeps 380 ps of the cycle inside the partition and an output path 260 ps. Every input lands on a
+# port register and every output leaves one, and at FF each needs up to about 110 ps of delay to meet the 59 ps
+# minimum delay above (with a macro's 50 ps hold for advance, below); at SS those delay cells take about twice that,
+# which 180 ps did not leave. The top keeps 909 - 27 - 380 = 502 ps for its register and wires to an input, 282 ps
+# between a lane output and a filter input (with the lane's 220 ps output share), and 622 ps from a filter output
+# to its register in the band.
+set input_share 380
+set output_share 260
+set port_max_in [expr {$core_period - 27 - $input_share}]
+set port_max_out [expr {$core_period - 27 - $output_share}]
 
 source /opt/signoff/sdc.tcl
 set clock_edge [at_mean_arrival clk]
 
 # Control
-set control_inputs [get_ports {rst_n advance mode[*] tile_exp[*]}]
-set_input_delay {*}$clock_edge -max $port_max $control_inputs
+set control_inputs [get_ports {rst_n mode[*] tile_exp[*]}]
+set_input_delay {*}$clock_edge -max $port_max_in $control_inputs
 set_input_delay {*}$clock_edge -min $port_min $control_inputs
+
+# Enable
+# advance drives the macros' read enables with no register between, and with the tree's OCV those paths need
+# about 150 ps of delay cells at FF and two to three times that at SS. The top drives advance from its own register for
+# this partition, placed on the partition's tap beside the pin, so it keeps only 362 ps of the cycle and the
+# partition 520.
+set advance_share 520
+set port_max_advance [expr {$core_period - 27 - $advance_share}]
+set_input_delay {*}$clock_edge -max $port_max_advance [get_ports advance]
+set_input_delay {*}$clock_edge -min $port_min [get_ports advance]
 
 # Lane data
 set lane_inputs [get_ports {lane_valid[*] lane_first[*] lane_re[*] lane_im[*]}]
-set_input_delay {*}$clock_edge -max $port_max $lane_inputs
+set_input_delay {*}$clock_edge -max $port_max_in $lane_inputs
 set_input_delay {*}$clock_edge -min $port_min $lane_inputs
 
 # Coefficient writes
 set coefficient_inputs [get_ports {coef_write coef_addr[*] coef_wdata[*]}]
-set_input_delay {*}$clock_edge -max $port_max $coefficient_inputs
+set_input_delay {*}$clock_edge -max $port_max_in $coefficient_inputs
 set_input_delay {*}$clock_edge -min $port_min $coefficient_inputs
 
 # Filter output
 set filter_outputs [get_ports {out_valid[*] out_re[*] out_im[*] log_error}]
-set_output_delay {*}$clock_edge -max $port_max $filter_outputs
+set_output_delay {*}$clock_edge -max $port_max_out $filter_outputs
 set_output_delay {*}$clock_edge -min $port_min $filter_outputs
 
 # Scan
-set_input_delay {*}$clock_edge -max $port_max [get_ports {scan_in[*]}]
+set_input_delay {*}$clock_edge -max $port_max_in [get_ports {scan_in[*]}]
 set_input_delay {*}$clock_edge -min $port_min [get_ports {scan_in[*]}]
-set_output_delay {*}$clock_edge -max $port_max [get_ports {scan_out[*]}]
+set_output_delay {*}$clock_edge -max $port_max_out [get_ports {scan_out[*]}]
 set_output_delay {*}$clock_edge -min $port_min [get_ports {scan_out[*]}]

@@ -57,7 +57,8 @@ set_output_delay {*}$pclk_edge -max $tester_share $apb_outputs
 set_output_delay {*}$pclk_edge -min 0 $apb_outputs
 
 # Crossings between clk and pclk
-# The functional crossings stay in the netlist and keep the functional bound, here one shift period.
+# Each crossing is a request, acknowledge, irq or reset level into a two-flop synchronizer, or data that stays
+# still while the request is up. In shift mode we bound these paths by one shift period.
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # No hold check across clocks that the tester drives from separate pins.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -32,4 +32,7 @@ top-14,uakari_pre,final,-101.9,,-2.3,,0,,,top_clock.rst,LVT pads with SLVT trims
 top-15,uakari_pre,final,-8.5,,4.4,,0,5142.4,63.60,top_route.rst,routed partition views; every clock segment inside its window; global routes 26 tracks over the reduced capacity
 top-16,uakari_pre,final,0.05,0.0,5.2,,0,,,top_route.rst,hold closed in the ECO on extracted wires in both modes; hold buffers 4.3% of the cell area
 top-17,uakari_pre,final,-23.5,-271.8,4.0,,0,5097.8,63.56,top_route.rst,lane scan ports under their lanes; BUFx2 left out of repair; a tenth of each layer kept back and no global route overflow
-top-18,uakari_pre,final,11.8,0.0,4.0,,0,5472.4,63.91,top_route.rst,free placement and a twentieth of each layer kept back; no global route overflow; judged by the whole sign-off run
+top-18,uakari_pre,final,11.8,0.0,4.0,,0,5472.4,63.91,top_route.rst,free placement and a twentieth of each layer kept back; no global route overflow; first whole sign-off run: IR drop 3.63% against 2.5%
+top-19,uakari_pre,final,16.5,0.0,4.2,,0,5458.5,63.90,top_route.rst,M8 mesh every 20 um in place of 40; global routes 2 tracks over the reduced capacity with free tracks; second whole sign-off run
+lane-10,fft_lane,final,4.8,0.0,-3.2,0.0999,0,3380.5,55.51,partition_port_budget.rst,input share 380 ps and advance 520 ps; ECO hold repair on extracted wires (one-corner timing: hold +8.8 ps at FF)
+filter-8,paganin_filter,final,6.1,0.0,8.0,0.0999,0,1981.9,52.48,partition_port_budget.rst,input share 380 ps, output 260 ps and advance 520 ps; ECO hold repair with 10 ps margin

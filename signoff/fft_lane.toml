@@ -45,10 +45,15 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
+name = ["advance"]
+modes = ["func"]
+input_ns = [-0.059, 0.362]
+
+[[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.059, 0.702]
-output_ns = [-0.059, 0.702]
+input_ns = [-0.059, 0.502]
+output_ns = [-0.059, 0.662]
 
 [[timing.port]]
 name = "*"
