@@ -96,19 +96,19 @@ First review
        buffers.
      - Each pair's macro clock pins 35 to 50 ps ahead of the registers that drive them.
      - Routed top run: hold-buffer area per level, insertion and skew per macro group
-     - open
+     - passes in the routed top (top-18): the store pins lead their registers by 42 to 45 ps, 101 hold buffers on macro inputs, hold buffers 7.2% of cell area
    * - DR-13
      - serious
      - Lane-to-filter nets join two taps and miss hold by about 10 ps in flat timing while both blocks pass alone.
      - Broadcasts registered per destination; the top closes hold on lane-to-filter nets in the band.
      - Flat timing on extracted parasitics at FF with every lane placement
-     - open
+     - partly: the top times lane-to-filter hold at +85 ps at FF against the partitions' views (top-18); flat timing not run
    * - DR-14
      - minor
      - The plan's 470 ps of unshared tree on a same-tap port path is below its own windows, which allow 515 ps.
      - The budget uses 515 ps (26 ps OCV) and keeps 5 ps for flat against block timing.
      - Partition constraints (minimum port delays); flat timing
-     - open
+     - partly: in the partition constraints; flat timing not run
 
 Second review
 -------------
@@ -131,7 +131,7 @@ Second review
      - Stream budgets 105 ps stricter (595 − 490): input delay 470 ps maximum, output delay −105 ps minimum, so output
        hold is closed inside the engine.
      - The top's constraints; output hold at FF in the top's timing runs
-     - open
+     - passes in the top's whole sign-off run on top-18 (output hold at FF met)
    * - R2-2
      - serious
      - An asynchronously asserted reset on synchronous-reset flops reaches some of them a cycle before others, so a
@@ -139,7 +139,7 @@ Second review
      - Both edges of each reset pass two plain flops in each destination domain and are then timed.
      - Sign-off crossings check (reset scheme: the raw reset reaches only synchronizers); the minimum reset lengths
        include the synchronizer
-     - open
+     - open: the sign-off crossings check reports the core reset reaching clock-gate enables in the input stage
    * - R2-3
      - serious
      - A table write acknowledged just before a core reset is cleared in the filter's port register, and every later
