@@ -392,7 +392,7 @@ planning figure of 0.11 µm² a cell and the utilization targets of 55% for A an
 macros over the core area, after routing and without fill). The measured cells are larger. Routed at those targets, a
 lane is 61.848 × 112.320 µm and the filter 98.232 × 112.320 µm, and the row of four lanes, the filter, four 10 µm
 channels and 15 µm of top logic at each end needs an outline of 461.208 × 230.604 µm (106,357 µm²), which the routed
-top uses. The 112.32 µm partition height leaves the band between the store and the partitions about 20 µm.
+top uses.
 
 .. code-block:: text
 

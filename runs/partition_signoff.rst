@@ -70,5 +70,9 @@ first whole run (filter-7) gave the same figures as the recorded one.
 Not checked here
 ----------------
 
+The recorded runs read the current ``final.def`` of each partition (the same checksum) and a GDS streamed with
+time stamps. The flow now streams the GDS without them, so the files that the top reads differ from the judged
+ones in those bytes alone, and no whole run was made on the new files.
+
 ``levels`` is not applicable at the partitions; the top's run judges them as hardened blocks. Flat timing across
 the top and a partition was not run.

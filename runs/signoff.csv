@@ -1,25 +1,25 @@
 name,figure,value
-fft_lane,cell_area_um2,3367.13
+fft_lane,cell_area_um2,3380.5
 fft_lane,core_area_um2,6573.25
 fft_lane,die_area_um2,6946.77
 fft_lane,excepted_endpoints,0
 fft_lane,exceptions,2
-fft_lane,hold_slack_ns,-0.107143
+fft_lane,hold_slack_ns,0.008531
 fft_lane,period_ns,0.909
-fft_lane,power_mw,19.4623
-fft_lane,setup_slack_ns,0.021139
-fft_lane,synth_cells,21763
+fft_lane,power_mw,19.5575
+fft_lane,setup_slack_ns,0.007257
+fft_lane,synth_cells,21758
 fft_lane,timed_endpoints,15328
-fft_lane,wire_length_um,82545.7
-paganin_filter,cell_area_um2,1952.09
-paganin_filter,core_area_um2,10582.6
-paganin_filter,die_area_um2,11033.4
+fft_lane,wire_length_um,84409.4
+paganin_filter,cell_area_um2,1981.95
+paganin_filter,core_area_um2,10546.9
+paganin_filter,die_area_um2,11001.1
 paganin_filter,excepted_endpoints,0
 paganin_filter,exceptions,2
-paganin_filter,hold_slack_ns,-0.111271
+paganin_filter,hold_slack_ns,0.012482
 paganin_filter,period_ns,0.909
-paganin_filter,power_mw,37.0909
-paganin_filter,setup_slack_ns,0.006003
-paganin_filter,synth_cells,12397
+paganin_filter,power_mw,37.1349
+paganin_filter,setup_slack_ns,0.0091
+paganin_filter,synth_cells,12117
 paganin_filter,timed_endpoints,8326
-paganin_filter,wire_length_um,84101.5
+paganin_filter,wire_length_um,85421.4

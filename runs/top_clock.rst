@@ -11,7 +11,7 @@ only the branch nets and the nets behind the gates; everything above them is pla
 buffers (pads) in the trunk, in each branch and at each gate's clock pin bring every group to its aim, measured
 as the midpoint of the early and late arrival at SS.
 
-Runs top-11 to top-18 in ``runs.csv`` decided the structure. Until top-14 the partitions stood in by their
+Runs top-11 to top-19 in ``runs.csv`` decided the structure. Until top-15 the partitions stood in by their
 placed views, whose clock pins load a tap with every register of the partition (190 fF); the tap figures of
 those runs are not the design's.
 
@@ -56,7 +56,7 @@ shrinks with the cell delays to about 20 ps, which is still enough for the macro
 clock to output: in the final run 101 hold buffers serve the 16 macros' inputs, against 1,154 in top-12, where
 the pair registers stood far from their macros.
 
-Result (top-18, routed partition views, extracted wires)
+Result (top-19, routed partition views, extracted wires)
 --------------------------------------------------------
 
 From ``build/uakari_pre/reports/final_segments.clock`` (``make clock-report-uakari_pre``), nominal at SS:
@@ -72,42 +72,48 @@ From ``build/uakari_pre/reports/final_segments.clock`` (``make clock-report-uaka
      - Window (ps)
    * - Partition clock pins
      - 5
-     - 256.8
-     - 260.1
-     - 263.7
+     - 258.2
+     - 261.3
+     - 264.5
      - 250 to 280
    * - Taps
      - 13
-     - 256.5
-     - 267.5
-     - 276.1
+     - 258.0
+     - 268.7
+     - 278.6
      - 250 to 280
    * - All top registers
      - 5,607
-     - 481.6
-     - 498.0
-     - 524.0
+     - 474.3
+     - 498.4
+     - 530.3
      - 450 to 530
-   * - Pair-tap registers, worst pair (pair_0)
+   * - Pair-tap registers, pair 0
      - 280
-     - 488.7
-     - 503.2
-     - 523.0
+     - 501.8
+     - 511.9
+     - 530.3
+     - 495 to 530
+   * - Pair-tap registers, pairs 1 to 7
+     - 2,000
+     - 497.9
+     - 
+     - 521.0
      - 495 to 530
    * - Store clock pins, all pairs
      - 16
-     - 456 to 466
+     - 458.8
      - 
-     - 
+     - 466.9
      - 450 to 475
 
-Each pair's macros lead its registers by 42 to 45 ps. The latest register arrives at 524 ps nominal, under the
-595 ps cap, and the top's own skew is 42 ps. Port registers stand within 25 ps of the mean at SS and 21 ps at FF
-(the sign-off bar is 30). The largest clock-pin slew is 60 ps at SS.
+Each pair's macros lead its registers by 42.9 to 47.7 ps. The latest register arrives at 530 ps nominal, under
+the 595 ps cap, and the top's own skew is 56 ps. Port registers stand within 25.9 ps of the mean at SS and
+23.7 ps at FF (the sign-off bar is 30). The largest clock-pin slew is 53 ps at SS.
 
 What is open
 ------------
 
-Pair 0's registers start 6 ps before their window, because one of its gate groups is early and its chain had no
-pad to slow; the trim goes by each chain's mean, not its earliest sink. The figures are the top's own: the
-partitions' trees are read through their timing views, and no flat timing across both levels was run here.
+One register of pair 0 arrives 0.3 ps after its window, because one of its gate groups is late and the trim goes
+by each chain's mean, not its latest sink. The figures are the top's own: the partitions' trees are read through
+their timing views, and no flat timing across both levels was run here.

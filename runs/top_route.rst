@@ -4,7 +4,7 @@ Engine top from placement to GDS
 The top runs the common stages after its own clock stage: global routes with repair on them, detailed routes,
 an ECO on the routed database (``flow/uakari_pre/eco.tcl``), then fill, the final database, extraction and the
 GDS merge with the partitions' layouts. The store macros have no layout in the kit and stay empty cells in the
-GDS. Runs top-9, top-10 and top-15 to top-18 in ``runs.csv`` decided the settings below; top-14 on is on the
+GDS. Runs top-9, top-10 and top-15 to top-19 in ``runs.csv`` decided the settings below; top-15 on is on the
 partitions' routed views (LEF and slow, typical and fast Liberty from their final databases).
 
 Placement regions (top-9, top-10)
@@ -71,10 +71,28 @@ other amounts than the extracted wires do, and in top-15 they left 8% of the cel
 ECO with the shift mode's scenes but no parasitics on them put in 4,879 buffers for shift paths that the
 extracted wires time at -3.7 ps; with the same SPEF on those scenes the ECO adds 2,400.
 
-Final run (top-18)
+First whole sign-off run (top-18)
+--------------------------------
+
+``signoff run signoff/uakari_pre.toml`` on top-18 passed lock, design, bench, coverage, mutants, size and goals
+(1 of 1: ``bench_tile_cycles`` 16,050), and every layout and timing check apart from the stale ``*:`` rows of the
+pending list: placement, macros, grid, routing, DRC, LVS, parasitics, corners, clocks, electrical, SDC and
+setup and hold in the functional mode at SS, TT and FF. It failed on::
+
+    fail drop/VDD: 3.6274 % (at most 2.5), 25.4 mV at u_store.gen_pair[0].u_pair.read_data[104]$_DFF_P_ (22.923, 229.23)
+
+The drop grows from the south edge to the north, where the store's sixteen 5 mW macros stand. A power-grid
+analysis of the macros alone on the same grid, fed along the M9 straps, gave 3.7%: M8 every 40 um left the
+current from M9 a long way along M7. With M8 every 20 um the same analysis gave 1.2% (with M7 every 8.64 um as
+well, 0.9%, at a cost in M7 tracks over the partitions that the top needs for its signals).
+
+Final run (top-19)
 ------------------
 
-From ``build/uakari_pre/reports/final.figures`` and a session on the final database with both modes:
+top-19 is top-18 with the denser M8. The placement moved with the grid, and the trims ended slightly apart: one
+register of pair 0 arrives at 530.3 ps, 0.3 ps after its window, and the global routes end 2 tracks over the
+reduced capacity on 2 gcell edges, all with free tracks and none short of tracks. From
+``build/uakari_pre/reports/final.figures`` and a session on the final database with both modes:
 
 .. list-table::
    :header-rows: 1
@@ -82,26 +100,20 @@ From ``build/uakari_pre/reports/final.figures`` and a session on the final datab
    * - Figure
      - Value
    * - Setup WNS, func, SS / FF
-     - +11.8 / +182.5 ps
-   * - Hold WNS, func, SS / FF
-     - +25.1 / +4.0 ps
-   * - Hold WNS, shift, SS / FF
-     - +25.1 / +4.0 ps
-   * - Setup WNS, shift, SS
-     - -506 ps (``rst_n`` to ``s_axis_tready`` through the test-mode reset)
+     - +16.5 / +186.4 ps
+   * - Hold WNS, func and shift, SS / FF
+     - +24.3 / +4.2 ps
    * - Lane outputs to filter inputs, hold at FF
-     - +85 ps, no buffer needed
+     - +85.8 ps, no buffer needed
    * - Hold buffers
-     - 5,965 cells, 401.6 um2 of 5,472 um2 (7.3%)
+     - 5,715 cells, 391.9 um2 of 5,458.5 um2 (7.2%)
    * - Store macro inputs with hold buffers
-     - 101 buffers
-   * - Global route overflow
-     - 0
+     - 106 buffers
    * - Detailed route violations, antenna violations
      - 0, 0
    * - Utilization
      - 63.9%
 
-The shift mode's setup miss is a combinational path from ``rst_n`` to the stream outputs through the reset
-synchronizers' test-mode select: the shift constraints give half of the 10 ns period to each port, which leaves
-nothing for the path, so no layout can meet it.
+In the shift mode, sign-off's first run found a combinational path from ``rst_n`` to ``s_axis_tready`` through
+the reset synchronizers' test-mode select 435 ps short: the shift constraints give half of the 10 ns period to
+each port, which leaves nothing for the path, so no layout can meet it.

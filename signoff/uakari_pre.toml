@@ -39,17 +39,20 @@ lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
 model = ["rtl/macro_models/fakeram_256x64.sv"]
 
 # Hardened partitions, with the views that their own layout writes
+# Each partition's own whole run, which the levels check reads
 [[macro]]
 name = "fft_lane"
 lef = "$fft_lane_lef"
 gds = "build/fft_lane/final.gds"
 lib = { slow = "$fft_lane_slow", typical = "$fft_lane_typical", fast = "$fft_lane_fast" }
+report = "build/signoff_fft_lane/report.json"
 
 [[macro]]
 name = "paganin_filter"
 lef = "$paganin_filter_lef"
 gds = "build/paganin_filter/final.gds"
 lib = { slow = "$paganin_filter_slow", typical = "$paganin_filter_typical", fast = "$paganin_filter_fast" }
+report = "build/signoff_paganin_filter/report.json"
 
 [[mode]]
 name = "func"

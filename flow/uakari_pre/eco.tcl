@@ -32,8 +32,8 @@ proc mean_of {pins} {
 # Trims a chain of pads one step at a time while each step brings the mean arrival of the chain's sinks nearer its
 # aim: a pad goes to the next faster or slower flavour, or, where every pad already has the flavour asked for, a
 # pad of the fastest flavour goes in or the last pad comes out. The pads are held against repair and are let go
-# for their own edit alone. A changed net loses its extracted parasitics until the final stage extracts it again,
-# so a step that adds or removes a pad is timed on pin loads alone.
+# for their own edit alone. A net whose pins change loses its extracted parasitics until the final stage extracts
+# it again, so a step that adds or removes a pad is timed on estimated wires for that net.
 proc swap_pad {pad master} {
     $pad setDoNotTouch 0
     $pad swapMaster [[ord::get_db] findMaster $master]
