@@ -76,3 +76,45 @@ ones in those bytes alone, and no whole run was made on the new files.
 
 ``levels`` is not applicable at the partitions; the top's run judges them as hardened blocks. Flat timing across
 the top and a partition was not run.
+
+Runs on the new port budgets (lane-10, filter-8)
+------------------------------------------------
+
+With the port budgets of ``partition_port_budget.rst`` both partitions were rebuilt and run whole again. The first
+runs failed only on ``*:`` rows of the pending list that no longer covered anything; with the list narrowed to the
+top, the second runs read::
+
+    SIGNOFF PASS fft_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    figures: synth_cells=21758 die_area_um2=6946.8 core_area_um2=6573.2 cell_area_um2=3380.5 power_mw=19.557
+             setup_slack_ns=0.007257 hold_slack_ns=0.008531
+    SIGNOFF PASS paganin_filter: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    figures: synth_cells=12117 die_area_um2=11001 core_area_um2=10547 cell_area_um2=1981.9 power_mw=37.135
+             setup_slack_ns=0.0091 hold_slack_ns=0.012482
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fft_lane (lane-10)
+     - paganin_filter (filter-8)
+   * - Setup / hold slack, worst mode and corner
+     - +7.3 / +8.5 ps
+     - +9.1 / +12.5 ps
+   * - Clock latency, skew, port skew
+     - 233.3, 7.0, 2.5 ps
+     - 221.2, 7.5, 5.0 ps
+   * - Clock-pin slew at TT
+     - 30.8 ps
+     - 25.0 ps
+   * - Utilisation
+     - 55.51%
+     - 52.48%
+   * - Static drop (limit 0.5%)
+     - 0.47%
+     - 0.32%
+   * - Router violations
+     - 0
+     - 0
+
+Antenna is not applicable on ASAP7, which has no antenna rules. The runs are in ``build/signoff_fft_lane`` and
+``build/signoff_paganin_filter``.

@@ -11,7 +11,7 @@ only the branch nets and the nets behind the gates; everything above them is pla
 buffers (pads) in the trunk, in each branch and at each gate's clock pin bring every group to its aim, measured
 as the midpoint of the early and late arrival at SS.
 
-Runs top-11 to top-19 in ``runs.csv`` decided the structure. Until top-15 the partitions stood in by their
+Runs top-11 to top-20 in ``runs.csv`` decided the structure. Until top-15 the partitions stood in by their
 placed views, whose clock pins load a tap with every register of the partition (190 fF); the tap figures of
 those runs are not the design's.
 
@@ -56,7 +56,7 @@ shrinks with the cell delays to about 20 ps, which is still enough for the macro
 clock to output: in the final run 101 hold buffers serve the 16 macros' inputs, against 1,154 in top-12, where
 the pair registers stood far from their macros.
 
-Result (top-19, routed partition views, extracted wires)
+Result (top-20, routed partition views, extracted wires)
 --------------------------------------------------------
 
 From ``build/uakari_pre/reports/final_segments.clock`` (``make clock-report-uakari_pre``), nominal at SS:
@@ -72,48 +72,43 @@ From ``build/uakari_pre/reports/final_segments.clock`` (``make clock-report-uaka
      - Window (ps)
    * - Partition clock pins
      - 5
-     - 258.2
-     - 261.3
-     - 264.5
+     - 254.8
+     - 258.8
+     - 260.9
      - 250 to 280
    * - Taps
      - 13
-     - 258.0
-     - 268.7
-     - 278.6
+     - 254.5
+     - 263.0
+     - 269.4
      - 250 to 280
    * - All top registers
      - 5,607
-     - 474.3
-     - 498.4
-     - 530.3
+     - 485.7
+     - 501.6
+     - 520.6
      - 450 to 530
-   * - Pair-tap registers, pair 0
-     - 280
-     - 501.8
-     - 511.9
-     - 530.3
-     - 495 to 530
-   * - Pair-tap registers, pairs 1 to 7
-     - 2,000
-     - 497.9
+   * - Pair-tap registers, all pairs
+     - 2,583
+     - 497.8
      - 
-     - 521.0
+     - 520.6
      - 495 to 530
    * - Store clock pins, all pairs
      - 16
-     - 458.8
+     - 456.6
      - 
-     - 466.9
+     - 468.7
      - 450 to 475
 
-Each pair's macros lead its registers by 42.9 to 47.7 ps. The latest register arrives at 530 ps nominal, under
-the 595 ps cap, and the top's own skew is 56 ps. Port registers stand within 25.9 ps of the mean at SS and
-23.7 ps at FF (the sign-off bar is 30). The largest clock-pin slew is 53 ps at SS.
+Every segment is inside its window. Each pair's macros lead its registers by 42.5 to 51.3 ps: pairs 0 and 7 are
+1.3 ps over the plan's 50. The latest register arrives at 521 ps nominal, under the 595 ps cap, and the top's own
+skew is 35 ps. Port registers stand within 18.2 ps of the mean at SS and 11.8 ps at FF (the sign-off bar is 30).
+The largest clock-pin slew is 45 ps at SS.
 
 What is open
 ------------
 
-One register of pair 0 arrives 0.3 ps after its window, because one of its gate groups is late and the trim goes
-by each chain's mean, not its latest sink. The figures are the top's own: the partitions' trees are read through
-their timing views, and no flat timing across both levels was run here.
+Two pairs lead by 1.3 ps more than the plan asks, since the store trim goes by whole pad steps. The figures are
+the top's own: the partitions' trees are read through their timing views, and no flat timing across both levels
+was run here.

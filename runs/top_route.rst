@@ -4,7 +4,7 @@ Engine top from placement to GDS
 The top runs the common stages after its own clock stage: global routes with repair on them, detailed routes,
 an ECO on the routed database (``flow/uakari_pre/eco.tcl``), then fill, the final database, extraction and the
 GDS merge with the partitions' layouts. The store macros have no layout in the kit and stay empty cells in the
-GDS. Runs top-9, top-10 and top-15 to top-19 in ``runs.csv`` decided the settings below; top-15 on is on the
+GDS. Runs top-9, top-10 and top-15 to top-20 in ``runs.csv`` decided the settings below; top-15 on is on the
 partitions' routed views (LEF and slow, typical and fast Liberty from their final databases).
 
 Placement regions (top-9, top-10)
@@ -86,13 +86,13 @@ analysis of the macros alone on the same grid, fed along the M9 straps, gave 3.7
 current from M9 a long way along M7. With M8 every 20 um the same analysis gave 1.2% (with M7 every 8.64 um as
 well, 0.9%, at a cost in M7 tracks over the partitions that the top needs for its signals).
 
-Final run (top-19)
+Final run (top-20)
 ------------------
 
-top-19 is top-18 with the denser M8. The placement moved with the grid, and the trims ended slightly apart: one
-register of pair 0 arrives at 530.3 ps, 0.3 ps after its window, and the global routes end 2 tracks over the
-reduced capacity on 2 gcell edges, all with free tracks and none short of tracks. From
-``build/uakari_pre/reports/final.figures`` and a session on the final database with both modes:
+top-19 added M8 every 20 um. Its sign-off run was stopped a minute in, when the partitions' next routed runs
+wrote new views and layouts (the filter now 97.944 um wide, the lane's scan input slower). top-20 is the top built
+again from the floorplan on those views. From ``build/uakari_pre/reports/final.figures`` and a session on the
+final database with both modes:
 
 .. list-table::
    :header-rows: 1
@@ -100,20 +100,27 @@ reduced capacity on 2 gcell edges, all with free tracks and none short of tracks
    * - Figure
      - Value
    * - Setup WNS, func, SS / FF
-     - +16.5 / +186.4 ps
+     - -83.7 / +171.7 ps
    * - Hold WNS, func and shift, SS / FF
-     - +24.3 / +4.2 ps
+     - +22.9 / +4.9 ps
    * - Lane outputs to filter inputs, hold at FF
-     - +85.8 ps, no buffer needed
+     - +188.8 ps, no buffer needed
    * - Hold buffers
-     - 5,715 cells, 391.9 um2 of 5,458.5 um2 (7.2%)
+     - 4,110 cells, 255.4 um2 of 5,069.8 um2 (5.0%)
    * - Store macro inputs with hold buffers
-     - 106 buffers
+     - 17 buffers
+   * - Global route overflow
+     - 0
    * - Detailed route violations, antenna violations
      - 0, 0
    * - Utilization
-     - 63.9%
+     - 63.5%
 
-In the shift mode, sign-off's first run found a combinational path from ``rst_n`` to ``s_axis_tready`` through
+The setup misses are the scan inputs of the partitions' chains, worst ``scan_in[3]`` to ``u_lane0/scan_in[0]``:
+the port keeps half the period as input delay, the wire to the lane takes 95 ps, and the lane's new view asks for
+the scan input 114 ps before its clock pin, where its own constraints leave it 180 ps for the whole inner path.
+Next come the output stream's registers by up to 12.5 ps.
+
+In the shift mode, the first sign-off run found a combinational path from ``rst_n`` to ``s_axis_tready`` through
 the reset synchronizers' test-mode select 435 ps short: the shift constraints give half of the 10 ns period to
-each port, which leaves nothing for the path, so no layout can meet it.
+each port, which leaves nothing for the path.
