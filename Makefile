@@ -47,6 +47,7 @@ include tools/tools.mk
 
 # Layout rules
 -include $(sort $(wildcard flow/*.mk))
+-include $(sort $(wildcard flow/*/layout.mk))
 
 # Testbench rules
 -include $(sort $(wildcard tb/*.mk))

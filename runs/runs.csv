@@ -36,4 +36,4 @@ top-18,uakari_pre,final,11.8,0.0,4.0,,0,5472.4,63.91,top_route.rst,free placemen
 top-19,uakari_pre,final,16.5,0.0,4.2,,0,5458.5,63.90,top_route.rst,M8 mesh every 20 um in place of 40; global routes 2 tracks over the reduced capacity with free tracks; a second whole sign-off run was stopped when the partitions' views changed under it
 lane-10,fft_lane,final,4.8,0.0,-3.2,0.0999,0,3380.5,55.51,partition_port_budget.rst,input share 380 ps and advance 520 ps; ECO hold repair on extracted wires (one-corner timing: hold +8.8 ps at FF)
 filter-8,paganin_filter,final,6.1,0.0,8.0,0.0999,0,1981.9,52.48,partition_port_budget.rst,input share 380 ps, output 260 ps and advance 520 ps; ECO hold repair with 10 ps margin
-top-20,uakari_pre,final,-83.7,-353.0,4.9,,0,5069.8,63.50,top_route.rst,partitions' views of their next routed runs (filter 97.944 um wide); every clock segment inside its window; no global route overflow
+top-20,uakari_pre,final,-83.7,-353.0,4.9,,0,5069.8,63.50,top_route.rst,partitions' views of their next routed runs (filter 97.944 um wide); every clock segment inside its window; no global route overflow; whole sign-off run FAIL with 23 checks passed

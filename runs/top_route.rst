@@ -119,8 +119,23 @@ final database with both modes:
 The setup misses are the scan inputs of the partitions' chains, worst ``scan_in[3]`` to ``u_lane0/scan_in[0]``:
 the port keeps half the period as input delay, the wire to the lane takes 95 ps, and the lane's new view asks for
 the scan input 114 ps before its clock pin, where its own constraints leave it 180 ps for the whole inner path.
-Next come the output stream's registers by up to 12.5 ps.
+In the flow's own timing the output stream's registers follow, by up to 12.5 ps; sign-off's extraction met them.
 
-In the shift mode, the first sign-off run found a combinational path from ``rst_n`` to ``s_axis_tready`` through
-the reset synchronizers' test-mode select 435 ps short: the shift constraints give half of the 10 ns period to
-each port, which leaves nothing for the path.
+Sign-off of top-20
+------------------
+
+``signoff run signoff/uakari_pre.toml --out build/signoff_uakari_pre`` ran whole after both partitions' own runs
+had passed on the same layouts: ``SIGNOFF FAIL``, 23 checks passed, among them placement, macros, grid, routing,
+DRC (no marker beyond the stock blocks'), LVS, power (252 mW), IR (2.27% against the top's 2.5%), clocks (skew
+46 ps, latency 511 ps, port skew 17 ps, slew 31 ps at TT), electrical, equivalence, RTL, structure, levels and
+mutants. What it left open::
+
+    slack      setup/func/SS -92.7 ps, scan_in[3] to u_lane0/scan_in[0]; 5 of 14031 endpoints
+    crossings  reset/rst_n: rst_n reaches u_input.gen_entry[0].u_gate.u_icg.ENA ... and 452 more
+    crossings  other/rst_n: rst_n, presetn: matches no crossing that an earlier entry has not taken
+    gatesim    all-ones start (synthesized and final netlists) and seed 2 (final): output beat with no tile expected
+
+Hold passed at every corner in both modes (+1.3 ps at FF, sign-off's figure), and the shift mode's setup met
+once the shift constraints held both resets inactive. The crossing miss and the all-ones gate-level miss come from
+the synthesized netlist as well; the seed-2 miss is the final netlist's alone and is not diagnosed.
+``runs/signoff.csv`` has no row for the top until a run passes.

@@ -24,15 +24,15 @@ macros have typical views only, so every figure that rests on them is an estimat
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Tile rate | at most 18,000 cycles a tile | 16,050 cycles (142 projections/s at 1.1 GHz) | top bench `+test=workload`, `FIGURE tile_cycles` |
-| Core clock | 909 ps at SS, 0.63 V, 100 C | lane +7.3 ps, filter +9.1 ps (sign-off); top +11.8 ps on the older partition views | sign-off on lane-10, filter-8; layout run top-18 |
-| Hold, SS and FF | no negative slack | lane +8.5 ps, filter +12.5 ps (sign-off); top +4.0 ps | sign-off on lane-10, filter-8; top-18 |
-| Insertion delay | at most 595 ps | top registers 481.6 to 524.0 ps, store clock pins 456 to 466 ps, partition clock pins 256.8 to 263.7 ps; partition trees 235 to 242 ps inside | top-18 (`runs/top_clock.rst`), lane-10 |
-| Skew through both levels | at most 100 ps | not measured flat yet; top's own registers 42 ps, lane 8 ps | top-18, lane-10 |
-| Hold buffers | under 10% of cell area | lane 1.1%, filter 5.0%, top 7.2% | lane-10, filter-8, top-18 |
+| Core clock | 909 ps at SS, 0.63 V, 100 C | lane +7.3 ps, filter +9.1 ps (sign-off); top −92.7 ps on 5 scan-input endpoints, met elsewhere | sign-off on lane-10, filter-8, top-20 |
+| Hold, SS and FF | no negative slack | lane +8.5 ps, filter +12.5 ps, top +1.3 ps (sign-off) | sign-off on lane-10, filter-8, top-20 |
+| Insertion delay | at most 595 ps | top registers 485.7 to 520.6 ps, store clock pins 456.6 to 468.7 ps, partition clock pins 254.8 to 260.9 ps; partition trees 235 to 242 ps inside | top-20 (`runs/top_clock.rst`), lane-10 |
+| Skew through both levels | at most 100 ps | not measured flat yet; top's own registers 46 ps (sign-off), lane 7 ps | top-20, lane-10 |
+| Hold buffers | under 10% of cell area | lane 1.1%, filter 5.0%, top 5.0% | lane-10, filter-8, top-20 |
 | SLVT share | at most 32% of cells | lane 12.0%, filter 6.8%, top 2.9% | lane-10, filter-8, top-18 |
 | Utilization | A 55%, B 52% | A 55.51%, B 52.48% | lane-10, filter-8 |
 | Channels between partitions | at most 12 µm | 10.0 µm | `make check-utilization-uakari_pre` |
-| Static IR drop | 3% per rail (top 2.5%, partition 0.5%) | top 3.63% (open), lane 0.47%, filter 0.32% | sign-off on top-18, lane-10, filter-8 |
+| Static IR drop | 3% per rail (top 2.5%, partition 0.5%) | top 2.27%, lane 0.47%, filter 0.32% | sign-off on top-20, lane-10, filter-8 |
 | FFT width | 14 to 18 bits | 14 (21,763 synthesized lane cells against an estimate of 21,000) | `runs/fft_width.rst` |
 | Accuracy against floating point | stated in the specification | 4.1 LSB rms on a textured tile, flat tiles exact (width 14) | `python3 -m model.accuracy`, [doc/accuracy.rst](doc/accuracy.rst) |
 
@@ -53,11 +53,11 @@ The outline is 2:1 at 461.208 × 230.604 µm (106,357 µm²), set from the measu
 - Partitions: the port budgets were rebalanced after the first whole sign-off runs, which failed hold on every
   port path and on `advance` into the macros' enables (−107 and −111 ps at FF). On the new budgets both partitions
   give SIGNOFF PASS (`runs/partition_port_budget.rst`, `runs/partition_signoff.rst`).
-- Top: the whole sign-off run on top-18 left gate-level simulation from an all-ones start, crossings (the core
-  reset into clock-gate enables, and `presetn`'s entry), IR drop, shift-mode setup on `rst_n`, one exception's
-  reason and the levels check open. The constraints have since been changed for the shift setup and the exception
-  reason, and the early check passes on them. The first top layout on the partitions' new views (top-20) misses
-  setup by 84 ps and is not yet closed, so the top's figures in the table are those of top-18.
+- Top: the whole sign-off run on top-20, built on the partitions' passing layouts, passes DRC, LVS, IR, power,
+  equivalence and levels and ends SIGNOFF FAIL on four items: setup of the five partition scan inputs (−92.7 ps,
+  the top's scan budget and the partitions' new input share overlap), the reset crossing (synthesis maps the reset
+  synchronizers' test-mode select so that `rst_n` keeps a structural path to 455 endpoints), gate-level simulation
+  from an all-ones start (an output beat before any tile, not yet diagnosed) and the record.
 
 ## Using the repository
 
