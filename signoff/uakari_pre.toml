@@ -99,12 +99,6 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "both resets are asserted at any time and released through two-flop synchronizers in each domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode passes the raw resets to the flops, so the tester times them as inputs"
-
 # APB handshake
 # Registers go by their instance names, which carry the register's tag from synthesis behind a '$'.
 [[crossing]]

@@ -11,7 +11,7 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # The clock gate is a kit cell; sign-off brings the kit's model, our own simulations bring this one.
-CELL_MODELS = ["tb/models/ICGx1_ASAP7_75t_R.sv"]
+CELL_MODELS = ["tb/models/AO22x1_ASAP7_75t_R.sv", "tb/models/ICGx1_ASAP7_75t_R.sv"]
 
 
 def design(level):

@@ -11,6 +11,7 @@ module reset_sync (
 );
 
     logic synced;
+    logic functional_mode;
 
     sync_bit u_sync (
         .clk (clk),
@@ -18,6 +19,18 @@ module reset_sync (
         .q   (synced)
     );
 
-    assign rst_n_out = test_mode ? rst_n_in : synced;
+    // Test-mode select
+    // The select is the kit's AND-OR cell, kept as it stands. Synthesis otherwise merges the select into the
+    // logic that follows, with the raw reset in a term that test_mode does not block, and in functional mode the
+    // raw reset would then keep a timed path past the synchronizer.
+    assign functional_mode = ~test_mode;
+
+    AO22x1_ASAP7_75t_R u_test_select (
+        .A1 (test_mode),
+        .A2 (rst_n_in),
+        .B1 (functional_mode),
+        .B2 (synced),
+        .Y  (rst_n_out)
+    );
 
 endmodule

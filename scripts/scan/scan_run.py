@@ -10,6 +10,7 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 GENERATOR = os.path.join(ROOT, "tests", "scan", "scan_chains.py")
+RTL_KIT_CELLS = ["AO22x1_ASAP7_75t_R", "ICGx1_ASAP7_75t_R"]
 SIMULATE = os.path.join(ROOT, "tools", "scan_sim.sh")
 BUILD = os.path.join(ROOT, "build")
 PARTITIONS = ("fft_lane", "paganin_filter")
@@ -188,7 +189,8 @@ def xcheck(args):
     files = [os.path.abspath(replaced.get(path, os.path.join(ROOT, path))) for path in sources]
     files.append(os.path.join(ROOT, "tests", "scan", "%s_xcheck_tb.sv" % args.level))
     cells = os.path.join(out, "kit_cells.v")
-    if run(generator("kit-cells", "--cell", "ICGx1_ASAP7_75t_R", "--out", cells)) != 0:
+    rtl_cells = [word for cell in RTL_KIT_CELLS for word in ("--cell", cell)]
+    if run(generator("kit-cells", *rtl_cells, "--out", cells)) != 0:
         return 1
     state = simulate("four-state", out, "%s_xcheck_tb" % args.level, files + [cells], args.plusarg)
     return verdict("reset X check %s" % args.level, [state], args.expect_fail)
