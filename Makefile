@@ -85,10 +85,25 @@ early-uakari_pre: $(BUILD)/uakari_pre/synth.v
 	$(SIGNOFF) run signoff/uakari_pre.toml --early $< -j $(THREADS) --out $(BUILD)/ci/early-uakari_pre \
 		$(missing_views)
 
-# Whole sign-off, partitions first
-signoff: $(addprefix signoff-,$(LEVELS))
+# Whole sign-off, partitions first, then the project's own scripts on the final layouts
+# Every step runs even when an earlier one failed, and the last line counts them.
+SIGNOFF_STEPS := $(addprefix signoff-,$(LEVELS)) $(addprefix scan-flush-,$(LEVELS)) $(addprefix xcheck-,$(LEVELS)) \
+	checks
 
-signoff-uakari_pre: $(addprefix signoff-,$(PARTITIONS))
+signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
+	@mkdir -p $(BUILD)/signoff_steps; \
+	passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step 2>&1 | tee $(BUILD)/signoff_steps/$$step.log; then \
+			passed=$$((passed + 1)); \
+		else \
+			failed=$$((failed + 1)); failures="$$failures $$step"; \
+		fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed" | tee $(BUILD)/signoff_steps/summary; \
+	[ $$failed -eq 0 ]
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/final.gds
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS)

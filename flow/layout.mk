@@ -15,6 +15,9 @@ layout_lefs_paganin_filter = $(ASAP7)/lef/fakeram_256x64.lef
 layout_lefs_uakari_pre = $(ASAP7)/lef/fakeram_256x128.lef $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef)
 layout_gds_blocks_uakari_pre = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.gds)
 LAYOUT_STAGES := floorplan pdn place_global scan place_detail cts
+
+# Rules that a level's own flow/LEVEL/layout.mk gives in place of the common ones
+layout_own_rules_uakari_pre := cts gds
 LAYOUT_LIBRARY := flow/lib/common.tcl
 
 .PHONY: layout $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) $(addprefix views-,$(PARTITIONS))
@@ -37,7 +40,8 @@ $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def $(BUILD)/$(1)/$(2).v &: $(call lay
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) $(LAYOUT_RUN) flow/lib/stage_$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 		|| { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
-$(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(foreach stage,$(filter-out $(layout_own_rules_$(level)),$(LAYOUT_STAGES)),\
+	$(eval $(call layout_stage,$(level),$(stage)))))
 
 # Partition views: the LEF abstract and one timing view per corner (slow, fast, typical), each from a session of its
 # own on the final database and its extracted parasitics
@@ -80,10 +84,12 @@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_ROUTED=$(call layout_routed,$(1)) $(LAYOUT_RUN) \
 		flow/lib/stage_finish.tcl > $(BUILD)/$(1)/logs/final.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/$(1)/logs/final.log; exit 1; }
+ifeq ($(filter gds,$(layout_own_rules_$(1))),)
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/lib/merge_gds.py $(layout_gds_blocks_$(1))
 	$(PYTHON) flow/lib/merge_gds.py --def $(BUILD)/$(1)/final.def --top $(1) --tech $(ASAP7)/KLayout/asap7.lyt \
 		$(addprefix --lef ,$(ASAP7_LEFS) $(layout_lefs_$(1))) $(addprefix --gds ,$(ASAP7_GDS) $(layout_gds_blocks_$(1))) \
 		--allow-empty 'fake.*' --out $$@ > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+endif
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_routing,$(level))))
 
