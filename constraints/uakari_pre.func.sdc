@@ -93,7 +93,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Chains 0, 1 and 3 to 7 shift on clk, chain 2 on pclk.
 set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$clk_edge -max [expr {$core_period / 2}] $clk_scan_in
+# Chains 3 to 7 start in the partitions, whose views keep 380 ps of each input path inside, so the scan inputs get
+# 300 ps outside the engine rather than half the period. Scan data only matters in shift mode, at 10 ns.
+set scan_input_share 300
+set_input_delay {*}$clk_edge -max $scan_input_share $clk_scan_in
 set_input_delay {*}$clk_edge -min 0 $clk_scan_in
 set_output_delay {*}$clk_edge -max [expr {$core_period / 2}] $clk_scan_out
 set_output_delay {*}$clk_edge -min 0 $clk_scan_out

@@ -68,8 +68,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's three chains are stitched after placement, and the RTL ties their outputs low"
 
-# Budgets beside the specification's: irq is a level on the APB side, the scan ports take half of their chain's
-# period, and in shift the tester takes half the shift period on every port.
+# Budgets beside the specification's: irq is a level on the APB side, and in shift the tester takes half the shift
+# period on every port. In the functional mode the scan inputs carry no data; chains 3 to 7 start inside the
+# partitions, which keep 380 ps of each input path, so the scan inputs get 300 ps outside the engine there.
 [[timing.port]]
 name = ["irq"]
 modes = ["func"]
@@ -78,7 +79,7 @@ output_ns = [0.0, 5.0]
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
-input_ns = [0.0, 0.454]
+input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.454]
 
 [[timing.port]]
