@@ -39,7 +39,8 @@ Engine ports (``uakari_pre``)
      - out
      - 1
      - clk
-     - engine takes the beat; low during ``rst_n`` and outside pass 1
+     - engine takes the beat; low outside pass 1, and from the second ``clk`` edge after ``rst_n`` falls until
+       after it rises
    * - ``s_axis_tlast``
      - in
      - 1
@@ -54,7 +55,8 @@ Engine ports (``uakari_pre``)
      - out
      - 1
      - clk
-     - output beat valid; low during ``rst_n``
+     - output beat valid; low from the second ``clk`` edge after ``rst_n`` falls until after it rises (before that
+       edge it may still show the state from before the reset, so the sink, in reset too, takes no beat)
    * - ``m_axis_tready``
      - in
      - 1

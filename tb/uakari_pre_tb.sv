@@ -130,7 +130,7 @@ module uakari_pre_tb;
 
     task automatic fail(input string message);
         error_count++;
-        $display("ERROR %0t ns: %s", $realtime, message);
+        $display("ERROR %0.3f ns: %s", $realtime, message);
         if (error_count >= MAX_ERRORS) begin
             $display("too many errors");
             $display("BENCH FAIL");
@@ -893,7 +893,10 @@ module uakari_pre_tb;
             held_valid = (m_axis_tvalid === 1'b1) && (m_axis_tready !== 1'b1);
             held_data = m_axis_tdata;
             held_last = m_axis_tlast;
-            if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+            // The sink shares rst_n, so it takes no beat while rst_n is low. In the first two clk edges after
+            // rst_n falls, m_axis_tvalid still shows the state from before the reset, which the specification allows
+            // (the reset passes a two-stage synchronizer); the check of reset values below covers the rest.
+            if (rst_n === 1'b1 && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
                 check_beat();
             end
         end
