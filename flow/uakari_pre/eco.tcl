@@ -134,8 +134,12 @@ proc eco_edits {} {
     }
     flow::report_clock_structure eco_trim
 
-    # Last violations: setup in the functional mode, hold in both
-    repair_timing -setup -setup_margin $eco_setup_margin
+    # Last violations: hold in both modes, then setup, then hold again for what setup repair took
+    # The router takes back a setup repair that lowers hold slack where hold still misses. From a clean checkout the
+    # routed top missed setup by 21 ps and hold by 6 ps at FF; setup repair reached +20.6 ps and was taken back for
+    # the hold it cost (run top-23). With hold repaired first, the same setup repair stands (top-24).
     flow::add_shift_scenes [file join $flow::build eco_start.spef]
+    flow::repair_hold $eco_hold_margin $eco_hold_setup_margin {*}$hold_options
+    repair_timing -setup -setup_margin $eco_setup_margin
     flow::repair_hold $eco_hold_margin $eco_hold_setup_margin {*}$hold_options
 }
