@@ -7,9 +7,12 @@ set flow::clock_cells {}
 
 # Margins on the extracted wires
 # The repaired nets are routed again after the repair, which took up to 15 ps back from setup in a trial, so setup
-# keeps 20 ps in hand here, and hold repair may spend setup slack only down to 15 ps.
+# keeps 20 ps in hand here, and hold repair may spend setup slack only down to 15 ps. Sign-off read the scan hops
+# between the pairs' register groups 7 ps worse at FF than this stage's timing did: with 4 ps and with 7 ps in hand
+# here they missed hold by 2.3 and 0.6 ps at sign-off, with 10 ps they met it by 3.1 ps (top-24 and its ECO trials,
+# runs/top_signoff.rst), for hold buffers of 9.5% of the cell area against the 10% limit.
 set eco_setup_margin 20
-set eco_hold_margin 4
+set eco_hold_margin 10
 set eco_hold_setup_margin 15
 
 # Pad flavours, from the fastest to the slowest; they share one footprint, so a swap moves no wire
@@ -87,6 +90,65 @@ proc restore_pad {label count master driven} {
     flow::pad_in_front clk_pad_${label}_[expr {$count - 1}] $master $driven
 }
 
+# Buffers of the tree behind a clock gate, level by level from the gate's output
+proc subtree_levels {gate} {
+    set levels {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+        set buffers {}
+        set next {}
+        foreach net $nets {
+            foreach iterm [flow::clock_loads $net] {
+                set inst [$iterm getInst]
+                if {[string match BUF* [[$inst getMaster] getName]]} {
+                    lappend buffers $inst
+                    lappend next [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        if {[llength $buffers] == 0} {
+            break
+        }
+        lappend levels $buffers
+        set nets $next
+    }
+    return $levels
+}
+
+# A gate whose registers stay late once its pads are gone: the tree builder gave some gated trees a level more than
+# others, and a gate placed away from its registers adds a long wire to that. The buffers of such a tree go to the
+# SLVT flavour of the same footprint, a level at a time from the leaves, while each step brings the registers'
+# mean nearer the aim. Setup and hold repair follow on the changed tree.
+proc speed_subtree {gate aim} {
+    set sinks [flow::clock_sinks [[$gate findITerm GCLK] getNet]]
+    set start [mean_of $sinks]
+    set mean $start
+    set swapped 0
+    foreach level [lreverse [subtree_levels $gate]] {
+        if {$mean - $aim <= 3} {
+            break
+        }
+        set before [lmap inst $level {[$inst getMaster] getName}]
+        foreach inst $level master $before {
+            regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} faster
+            if {$faster ne $master} {
+                $inst swapMaster [[ord::get_db] findMaster $faster]
+            }
+        }
+        set trimmed [mean_of $sinks]
+        if {abs($trimmed - $aim) >= abs($mean - $aim)} {
+            foreach inst $level master $before {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+            }
+            break
+        }
+        set mean $trimmed
+        incr swapped [llength $level]
+    }
+    puts [format "speed %s: %.1f ps, %d buffers to SLVT, %.1f ps (aim %.1f)" [$gate getName] $start $swapped $mean \
+        $aim]
+}
+
 proc eco_edits {} {
     global tap_aim register_aim pair_aim store_lead pad_flavours eco_setup_margin eco_hold_margin \
         eco_hold_setup_margin hold_options
@@ -115,6 +177,9 @@ proc eco_edits {} {
             set label gate_[string map {\\ {} [ _ ] _ . _} [$gate getName]]
             trim_chain $label $aim [list mean_of [flow::clock_sinks [[$gate findITerm GCLK] getNet]]] \
                 [list $gate findITerm CLK] $pad_flavours
+            if {[llength [pads_of $label]] == 0} {
+                speed_subtree $gate $aim
+            }
         }
         trim_chain registers_$tap $aim [list mean_of [flow::clock_sinks $registers]] \
             [list [$block findInst clk_registers_$tap] findITerm A] $pad_flavours
