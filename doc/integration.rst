@@ -18,8 +18,10 @@ Outline, pins and layers
 ------------------------
 
 The outline is 2:1 and is fixed at RTL freeze (see the README for the measured figure). Every signal pin is on the south
-edge, with ``clk`` at its midpoint, the input stream and ``rst_n`` to the west of it, the output stream to the east,
-and the APB pins, ``presetn``, ``irq`` and the scan pins further east. Sibling engines sit east and west of each other.
+edge, with ``clk`` at its midpoint, the input stream, ``rst_n`` and the scan ports of the top's chains and the
+filter's chain to the west of it, and the output stream, the APB pins, ``presetn``, ``irq``, ``scan_en`` and
+``test_mode`` to the east. Each lane's scan input and output stand under that lane. Sibling engines sit east and west
+of each other.
 The engine routes signals up to M7. M8 and M9 carry its power mesh, which the chip's bump straps feed.
 
 Clock
@@ -32,6 +34,11 @@ than the specification's budgets, so outputs hold against a fabric flop at 595 p
 stream wires between the engine and the fabric at most 365 ps of input delay and 410 ps of output delay at SS.
 
 ``pclk`` is asynchronous to ``clk``. Every crossing is inside the engine.
+
+The scan inputs on ``clk`` are timed in the functional mode too, since ``scan_en`` is free there. Chains 3 to 7 start
+inside the partitions, whose views keep 380 ps of each input path, so the engine gives the chip 300 ps of input delay
+on these pins at SS rather than half the period; scan outputs keep half the period. In shift mode, at 10 ns, every
+scan pin has half the shift period.
 
 Resets
 ------

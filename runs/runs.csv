@@ -37,3 +37,9 @@ top-19,uakari_pre,final,16.5,0.0,4.2,,0,5458.5,63.90,top_route.rst,M8 mesh every
 lane-10,fft_lane,final,4.8,0.0,-3.2,0.0999,0,3380.5,55.51,partition_port_budget.rst,input share 380 ps and advance 520 ps; ECO hold repair on extracted wires (one-corner timing: hold +8.8 ps at FF)
 filter-8,paganin_filter,final,6.1,0.0,8.0,0.0999,0,1981.9,52.48,partition_port_budget.rst,input share 380 ps, output 260 ps and advance 520 ps; ECO hold repair with 10 ps margin
 top-20,uakari_pre,final,-83.7,-353.0,4.9,,0,5069.8,63.50,top_route.rst,partitions' views of their next routed runs (filter 97.944 um wide); every clock segment inside its window; no global route overflow; whole sign-off run FAIL with 23 checks passed
+lane-11,fft_lane,final,,,,,,,,top_signoff.rst,trial: scan input share 250 ps in place of 380; hold missed at FF from scan_in to the first scan flop (-19.5 ps); reverted to lane-10 (final DEF identical on rebuild)
+filter-9,paganin_filter,final,,,,,,,,top_signoff.rst,trial: scan input share 250 ps in place of 380; hold missed at FF from scan_in to the first scan flop (-30.8 ps); reverted to filter-8 (final DEF identical on rebuild)
+top-21,uakari_pre,final,11.3,0.0,5.1,,0,,,top_signoff.rst,reset synchronizers' test-mode select kept as the kit's AO22 cell; scan inputs 300 ps in the functional mode; sign-off slack and crossings passed (setup +21.0 ps and hold +3.0 ps); built incrementally
+top-22,uakari_pre,final,10.0,0.0,2.3,,0,,,top_signoff.rst,same inputs as top-21 rebuilt from global placement; different result from the same committed inputs; not signed off
+top-23,uakari_pre,final,-22.9,-38.4,4.0,0.0988,0,5281.6,63.70,top_signoff.rst,clean checkout on a fresh machine (threads 6 and 4 gave the same layout); the ECO's setup repair reached +20.6 ps and was taken back because it lowered hold slack
+top-24,uakari_pre,final,17.8,0.0,4.3,0.0988,0,5291.7,63.71,top_signoff.rst,ECO repairs hold before setup and hold again after; whole sign-off FAIL on hold at FF (-2.3 ps into the late pair-1 write registers) and gate-level seed 2 (filter RTL assertion before reset); flat insertion 535.3 ps over the 530 ps window
