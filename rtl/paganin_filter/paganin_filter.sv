@@ -103,9 +103,19 @@ module paganin_filter (
         end
     end
 
-    // Column passes move the four lanes in step, so the frame counters follow lane 0 alone
+    // Column passes move the four lanes in step, so the frame counters follow lane 0 alone. The lanes' outputs are
+    // arbitrary until a reset has reached them, so the check starts once a reset has been seen; the flag serves only
+    // this assertion.
+    logic reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-        if (rst_n_q && advance_q && mode == MODE_FILTER) begin
+        if (!rst_n_q) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset_seen && rst_n_q && advance_q && mode == MODE_FILTER) begin
             assert (lane_valid == {4{lane_valid[0]}} && lane_first == {4{lane_first[0]}});
         end
     end
