@@ -8,9 +8,13 @@ set clock_wire_layer M5
 # Aims, nominal arrivals at SS from the clk pin on extracted wires (ps)
 # The windows are the plan's: taps and partition clock pins 250 to 280, top registers 450 to 530, store clock pins
 # 450 to 475, pair-channel registers 495 to 530, with the macros 35 to 50 ahead of their registers.
+# The flat insertion check, which loads each partition's clock port with its own tree, reads the top's registers
+# 8 to 9 ps later and the store clock pins 5 ps later than this flow's measure on the same extraction (top-25), so
+# the register aims stand 8 ps under the windows' middles. With 492 and 507 the flat check put pair 6's capture
+# registers at 532.7 ps, over the 530 ps edge; with 484 and 499 every window was met (runs/top_signoff.rst).
 set tap_aim 265
-set register_aim 492
-set pair_aim 507
+set register_aim 484
+set pair_aim 499
 set store_lead 45
 
 # The clock stage sets its pads on wires estimated from the placement. Arrivals on the extracted wires of the
