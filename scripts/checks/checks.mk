@@ -21,7 +21,7 @@ check_design = $(foreach level,$(LEVELS),--netlist $(level)=$(or $(CHECK_NETLIST
 	$(if $(CHECK_SPEF_$(level)),--spef $(level)=$(CHECK_SPEF_$(level))))
 
 .PHONY: checks checks-layout checks-timing checks-synthetic checks-selftest check-clock-insertion check-flat-timing
-.PHONY: check-clock-slew $(foreach level,$(LEVELS),check-slvt-$(level) check-hold-$(level) check-utilization-$(level))
+.PHONY: check-clock-slew check-store-lead $(foreach level,$(LEVELS),check-slvt-$(level) check-hold-$(level) check-utilization-$(level))
 
 # Layout checks of each level
 $(addprefix check-slvt-,$(LEVELS)): check-slvt-%:
@@ -43,12 +43,16 @@ check-flat-timing:
 	$(PYTHON) $(CHECKS_DIR)/flat_timing.py $(check_design) --mode func=constraints/uakari_pre.func.sdc \
 		--mode shift=constraints/uakari_pre.shift.sdc --jobs $(CHECK_JOBS) --out $(CHECKS_BUILD)/flat_timing
 
+# Lead of each pair's store clock pins over its registers (DR-12), from the flat insertion check's records
+check-store-lead: check-clock-insertion
+	$(PYTHON) $(CHECKS_DIR)/store_lead.py $(CHECKS_BUILD)/clock_insertion/insertion_slow.records
+
 check-clock-slew:
 	$(PYTHON) $(CHECKS_DIR)/clock_slew.py $(check_design) --constraints constraints --out $(CHECKS_BUILD)/clock_slew
 
 # Every check runs even when an earlier one failed, and the last line counts them.
 CHECK_TARGETS := $(foreach level,$(LEVELS),check-slvt-$(level) check-hold-$(level) check-utilization-$(level)) \
-	check-clock-insertion check-flat-timing check-clock-slew
+	check-clock-insertion check-store-lead check-flat-timing check-clock-slew
 
 checks:
 	@passed=0; failed=0; \
@@ -77,6 +81,7 @@ SELFTESTS := \
 		--sdc $(SYNTHETIC_LATE)/func.sdc --out $(SYNTHETIC_LATE)/insertion" \
 	"flat_timing|hold WNS -[0-9.]+ ps|$(CHECKS_DIR)/flat_timing.py $(late_design) \
 		--mode func=$(SYNTHETIC_LATE)/func.sdc --jobs $(CHECK_JOBS) --out $(SYNTHETIC_LATE)/timing" \
+	"store_lead|pair 0 lead 60.0 ps|$(CHECKS_DIR)/store_lead.py $(BAD)/store_lead.records --pairs 2" \
 	"clock_slew|against 5 ps .* [0-9]+ pins over|$(CHECKS_DIR)/clock_slew.py $(late_design) \
 		--constraints $(SYNTHETIC_LATE)/limited --out $(SYNTHETIC_LATE)/slew"
 

@@ -64,6 +64,17 @@ def main():
         x += width + gap
     (folder / "uakari_pre.def").write_text(layout("uakari_pre", placements, rows=500, sites=8500,
                                                   die=(0, 0, 460000, 230000)))
+
+    # Store lead: pair 0's macro clock pins 60 ps ahead of its registers, pair 1's 40 ps
+    records = []
+    for pair, macro, register in ((0, 450.0, 510.0), (1, 460.0, 500.0)):
+        for bank in range(2):
+            records.append(f"sink\tu_store.gen_pair[{pair}].u_pair.gen_bank[{bank}].u_bank.u_macro/clk\t"
+                           f"fakeram_256x128\t{macro}\tnet_{pair}")
+        for bit in range(4):
+            records.append(f"sink\tu_store.gen_pair[{pair}].u_pair.write_data_q[{bit}]/CLK\tSDFHx1_ASAP7_75t_R\t"
+                           f"{register}\tleaf_{pair}")
+    (args.out / "store_lead.records").write_text("\n".join(records) + "\n")
     print(f"bad inputs written to {args.out}")
 
 
