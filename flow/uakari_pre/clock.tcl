@@ -15,7 +15,10 @@ set clock_wire_layer M5
 set tap_aim 265
 set register_aim 484
 set pair_aim 499
-set store_lead 45
+# The lead is measured as in the ECO's trim, which reads it 3 to 4 ps shorter than the flat check: with 45 the flat
+# check put pairs 1 and 7 at 53.8 and 50.1 ps, over the 50 ps of DR-12 (top-26); with 42 every pair lay within
+# 42.4 to 48.6 ps (runs/top_signoff.rst).
+set store_lead 42
 
 # The clock stage sets its pads on wires estimated from the placement. Arrivals on the extracted wires of the
 # routed top came out 6% earlier than those estimates (runs/top_clock.rst), so that stage scales its aims by this
