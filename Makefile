@@ -90,7 +90,8 @@ early-uakari_pre: $(BUILD)/uakari_pre/synth.v
 SIGNOFF_STEPS := $(addprefix signoff-,$(LEVELS)) $(addprefix scan-flush-,$(LEVELS)) $(addprefix xcheck-,$(LEVELS)) \
 	checks
 
-signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
+signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) \
+		$(foreach block,$(PARTITIONS),$(call partition_views,$(block)))
 	@mkdir -p $(BUILD)/signoff_steps; \
 	passed=0; failed=0; failures=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -107,6 +108,9 @@ signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/final.gds
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS)
+
+# The top's run reads every timing view of the partitions, the typical one too, which no layout stage needs.
+signoff-uakari_pre: $(foreach block,$(PARTITIONS),$(call partition_views,$(block)))
 
 # CI: each step runs even when an earlier one failed, and the last line counts them.
 CI_STEPS := model-test $(addprefix bench-,$(LEVELS)) synth-fft_lane place-fft_lane equiv-fft_lane \
