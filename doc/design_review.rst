@@ -96,19 +96,24 @@ First review
        buffers.
      - Each pair's macro clock pins 35 to 50 ps ahead of the registers that drive them.
      - Routed top run: hold-buffer area per level, insertion and skew per macro group
-     - passes in the routed top (top-18): the store pins lead their registers by 42 to 45 ps, 101 hold buffers on macro inputs, hold buffers 7.2% of cell area
+     - passes on top-27: ``make check-store-lead`` puts each pair's store clock pins 42.4 to 48.6 ps ahead of the
+       pair's registers on the flat insertion records, the flat check puts the store clock pins at 461.4 to 468.9 ps
+       and the pair-channel registers at 499.9 to 519.2 ps, and hold buffers take 8.6% of the top's cell area
    * - DR-13
      - serious
      - Lane-to-filter nets join two taps and miss hold by about 10 ps in flat timing while both blocks pass alone.
      - Broadcasts registered per destination; the top closes hold on lane-to-filter nets in the band.
      - Flat timing on extracted parasitics at FF with every lane placement
-     - partly: the top times lane-to-filter hold at +85 ps at FF against the partitions' views (top-18); flat timing not run
+     - passes in flat timing on top-27 with lane-10 and filter-10 in all four lane placements: lane-to-filter hold
+       +183.5 ps at FF and +366.3 ps at SS, no hold buffer needed (``make check-flat-timing``)
    * - DR-14
      - minor
      - The plan's 470 ps of unshared tree on a same-tap port path is below its own windows, which allow 515 ps.
      - The budget uses 515 ps (26 ps OCV) and keeps 5 ps for flat against block timing.
      - Partition constraints (minimum port delays); flat timing
-     - partly: in the partition constraints; flat timing not run
+     - passes on top-27: same-tap hold in flat timing at least +63.5 ps at FF in the functional mode and +86.2 ps
+       in shift mode, and the flat insertion check puts every partition's port registers 224.4 to 231.6 ps after
+       its clock port in all four lane placements (window 215 to 235 ps, ``make check-clock-insertion``)
 
 Second review
 -------------
@@ -131,7 +136,7 @@ Second review
      - Stream budgets 105 ps stricter (595 − 490): input delay 470 ps maximum, output delay −105 ps minimum, so output
        hold is closed inside the engine.
      - The top's constraints; output hold at FF in the top's timing runs
-     - passes in the top's whole sign-off run on top-18 (output hold at FF met)
+     - passes in the top's whole sign-off run on top-27 (output hold at FF met, SIGNOFF PASS)
    * - R2-2
      - serious
      - An asynchronously asserted reset on synchronous-reset flops reaches some of them a cycle before others, so a
@@ -139,7 +144,8 @@ Second review
      - Both edges of each reset pass two plain flops in each destination domain and are then timed.
      - Sign-off crossings check (reset scheme: the raw reset reaches only synchronizers); the minimum reset lengths
        include the synchronizer
-     - open: the sign-off crossings check reports the core reset reaching clock-gate enables in the input stage
+     - passes: with each synchronizer's test-mode select kept as the kit's AO22 cell, sign-off's crossings check
+       passes on top-21 and every top run since (top-24 to top-27); the raw resets reach only synchronizers
    * - R2-3
      - serious
      - A table write acknowledged just before a core reset is cleared in the filter's port register, and every later

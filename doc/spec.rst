@@ -390,7 +390,7 @@ Floorplan
 The outline is 2:1 and is fixed at RTL freeze from the measured areas. The first estimate was 380 × 190 µm, from a
 planning figure of 0.11 µm² a cell and the utilization targets of 55% for A and 52% for B (standard cells, taps and
 macros over the core area, after routing and without fill). The measured cells are larger. Routed at those targets, a
-lane is 61.848 × 112.320 µm and the filter 98.232 × 112.320 µm, and the row of four lanes, the filter, four 10 µm
+lane is 61.848 × 112.320 µm and the filter 97.944 × 112.320 µm, and the row of four lanes, the filter, four 10 µm
 channels and 15 µm of top logic at each end needs an outline of 461.208 × 230.604 µm (106,357 µm²), which the routed
 top uses.
 

@@ -118,3 +118,24 @@ top, the second runs read::
 
 Antenna is not applicable on ASAP7, which has no antenna rules. The runs are in ``build/signoff_fft_lane`` and
 ``build/signoff_paganin_filter``.
+
+Runs on a new machine (lane-10 again, filter-10)
+------------------------------------------------
+
+Both partitions were built again from a clean checkout on a new machine. The lane came out as lane-10 (the same
+final figures) and its whole run with ``--record`` gave the same figures as before, so ``runs/signoff.csv`` did not
+change for it::
+
+    SIGNOFF PASS fft_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    figures: setup_slack_ns=0.007257 hold_slack_ns=0.008531 cell_area_um2=3380.5 power_mw=19.557
+
+The filter was rebuilt as filter-10 (the lane-agreement assertion waits for a reset; five BUFx4f root buffers, see
+``top_signoff.rst``) and passed whole::
+
+    SIGNOFF PASS paganin_filter: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    figures: synth_cells=12117 die_area_um2=11001 cell_area_um2=1973.5 power_mw=37.119 setup_slack_ns=0.017103
+             hold_slack_ns=0.009362
+
+filter-10: clock latency 224.5 ps, skew 6.9 ps, port skew 4.4 ps, clock-pin slew 25.0 ps at TT, static drop 0.32%,
+lines and branches 100%, mutants 100% (control 100%). The lane's control mutants stand at 95% with survivor 102
+(a bit of a position counter's reset value that no port shows).

@@ -43,3 +43,7 @@ top-21,uakari_pre,final,11.3,0.0,5.1,,0,,,top_signoff.rst,reset synchronizers' t
 top-22,uakari_pre,final,10.0,0.0,2.3,,0,,,top_signoff.rst,same inputs as top-21 rebuilt from global placement; different result from the same committed inputs; not signed off
 top-23,uakari_pre,final,-22.9,-38.4,4.0,0.0988,0,5281.6,63.70,top_signoff.rst,clean checkout on a fresh machine (threads 6 and 4 gave the same layout); the ECO's setup repair reached +20.6 ps and was taken back because it lowered hold slack
 top-24,uakari_pre,final,17.8,0.0,4.3,0.0988,0,5291.7,63.71,top_signoff.rst,ECO repairs hold before setup and hold again after; whole sign-off FAIL on hold at FF (-2.3 ps into the late pair-1 write registers) and gate-level seed 2 (filter RTL assertion before reset); flat insertion 535.3 ps over the 530 ps window
+filter-10,paganin_filter,final,3.5,0.0,8.2,0.0985,0,1973.5,52.40,top_signoff.rst,lane-agreement assertion waits for a reset; five BUFx4f root buffers in place of BUFx12f; port registers 223.3 to 227.6 ps in its own timing; whole sign-off PASS (setup +17.1 ps and hold +9.4 ps)
+top-25,uakari_pre,final,17.8,0.0,10.0,0.0992,0,5210.7,63.63,top_signoff.rst,on filter-10's views; late gated trees to SLVT and 10 ps of hold in hand in the ECO; flat insertion: pair 6's capture registers at 532.7 ps over 530; whole sign-off stopped after 12 passed checks when the next aims were taken
+top-26,uakari_pre,final,20.4,0.0,6.9,0.0992,0,5199.1,63.62,top_signoff.rst,register aims 484 and 499 ps; flat insertion within all seven windows (455.2 to 520.8 ps) but store leads of pairs 1 and 7 at 53.8 and 50.1 ps; sign-off slack +27.0 / +4.9 ps; whole sign-off stopped after 22 passed checks when the next aim was taken
+top-27,uakari_pre,final,21.3,0.0,8.7,0.0992,0,5184.8,63.61,top_signoff.rst,store clock pins aimed 42 ps ahead of their registers; flat checks pass (insertion 461.4 to 525.3 ps, skew 63.9 ps, store leads 42.4 to 48.6 ps, setup +29.8 ps and hold +8.7 ps flat); whole sign-off PASS (setup +16.8 ps and hold +4.3 ps)

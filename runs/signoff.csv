@@ -11,15 +11,31 @@ fft_lane,setup_slack_ns,0.007257
 fft_lane,synth_cells,21758
 fft_lane,timed_endpoints,15328
 fft_lane,wire_length_um,84409.4
-paganin_filter,cell_area_um2,1981.95
+paganin_filter,cell_area_um2,1973.52
 paganin_filter,core_area_um2,10546.9
 paganin_filter,die_area_um2,11001.1
 paganin_filter,excepted_endpoints,0
 paganin_filter,exceptions,2
-paganin_filter,hold_slack_ns,0.012482
+paganin_filter,hold_slack_ns,0.009362
 paganin_filter,period_ns,0.909
-paganin_filter,power_mw,37.1349
-paganin_filter,setup_slack_ns,0.0091
+paganin_filter,power_mw,37.1185
+paganin_filter,setup_slack_ns,0.017103
 paganin_filter,synth_cells,12117
 paganin_filter,timed_endpoints,8326
-paganin_filter,wire_length_um,85421.4
+paganin_filter,wire_length_um,85014
+uakari_pre,bench_tile_cycles,16050
+uakari_pre,bench_tiles_end_ns,191270
+uakari_pre,bench_tiles_start_ns,132857
+uakari_pre,cell_area_um2,5184.84
+uakari_pre,core_area_um2,104845
+uakari_pre,die_area_um2,106356
+uakari_pre,excepted_endpoints,336
+uakari_pre,exceptions,17
+uakari_pre,hold_slack_ns,0.00429
+uakari_pre,max_delays_ns,10.909
+uakari_pre,period_ns,0.909
+uakari_pre,power_mw,251.793
+uakari_pre,setup_slack_ns,0.016843
+uakari_pre,synth_cells,16568
+uakari_pre,timed_endpoints,28271
+uakari_pre,wire_length_um,504258

@@ -63,7 +63,7 @@ The whole sign-off run on top-24 passed every check but these::
                    u_store.gen_pair[1].u_pair.write_data_q[11]/SI; 5 of 14022 endpoints miss, by 4.9 ps in all
     OPEN  gatesim  final netlist, seed 2: the filter's assertion before reset (above)
 
-Setup met by 16.0 ps at sign-off, and DRC, LVS, IR, levels and the 27 other checks passed. The flat checks on
+Setup met by 16.0 ps at sign-off; 27 checks passed, DRC, LVS, IR and levels among them. The flat checks on
 top-24 gave::
 
     CHECK flat_timing PASS setup WNS 30.2 ps, hold WNS 4.2 ps over 4 runs
@@ -111,5 +111,64 @@ slack`` on a copy of the configuration that names the trial's DEF.
 
 The ECO now takes a gated tree that stays more than 3 ps late once its pads are gone to the SLVT flavour of its
 buffers, a level at a time from the leaves while each step helps (pair 1's write tree went from 523.6 to 506.2 ps
-with 18 buffers), and keeps 10 ps of hold in hand. The filter's tree aims 5 ps later. Both go into the next runs
-(filter-10, top-25).
+with 18 buffers), and keeps 10 ps of hold in hand.
+
+Filter clock (filter-10)
+------------------------
+
+The filter's tree aims later, and its lane-agreement assertion waits for a reset. The root buffers come in steps of
+about 16 ps, so the estimate could reach 227.7 or 243.3 ps with BUFx12f and 224.0 or 239.2 ps with BUFx6f; five
+BUFx4f give 232.1 ps. filter-10 puts its port registers at 223.3 to 227.6 ps in its own timing and 224.3 to 229.4 ps
+in the flat check, and passed its whole sign-off run (setup +17.1 ps, hold +9.4 ps, 27 checks).
+
+Register and store aims (top-25 to top-27)
+------------------------------------------
+
+top-25, on filter-10's views with the new ECO, met setup by 17.8 ps and hold by 10.0 ps in the flow's timing, but
+the flat check put pair 6's capture registers at 532.7 ps. The flat check reads the top's registers 8 to 9 ps later
+than the flow's own measure on the same extraction (479.7 to 524.5 ps in the flow against 489.1 to 532.7 ps flat),
+since it loads each partition's clock port with the partition's own tree rather than its view's pin. The register
+aims were lowered by 8 ps (484 and 499 ps). top-26 met all seven windows in the flat check (455.2 to 520.8 ps, skew
+65.6 ps), and sign-off's slack check passed (+27.0 / +4.9 ps), but the new store-lead check put pairs 1 and 7 at
+53.8 and 50.1 ps, over the 50 ps of DR-12, where the flow had aimed 45 ps in its own measure. With 42 ps (top-27)
+the leads lie within 42.4 to 48.6 ps.
+
+The whole sign-off runs on top-25 and top-26 were stopped once the next change was taken, after 12 and 22 checks
+had passed; no check had failed in either.
+
+Sign-off of top-27
+------------------
+
+top-27 is the top built from commit eb956c6 on lane-10 and filter-10 (flow: setup +21.3 ps, hold +8.7 ps, hold
+buffers 8.6%, 36,229 cells). The first whole run on it passed every check but ended on the pending row for
+``gatesim``, since all 16 gate-level runs passed and nothing failed under the row any more; with the row removed, the
+second whole run, ``signoff run signoff/uakari_pre.toml -j 8 --record --out build/signoff_uakari_pre``, read::
+
+    PASS  slack        36 of 36 items passed     setup +16.8 ps (func SS), hold +4.3 ps (func and shift FF)
+    PASS  clocks       16 of 16 items passed     latency 497.3 ps, skew 44.9 ps, port skew 13.8 ps, slew 51.7 ps
+    PASS  gatesim      16 of 16 items passed
+    PASS  ir           2 of 2 items passed       2.27% (15.9 mV) against the top's 2.5%
+    PASS  drc          3 of 3 items passed       0 violations; 95,602 markers in 14 rules that stock blocks break too
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed       96.7% (control 85%); survivors 1, 97, 101, 102
+    PASS  levels       2 of 2 items passed
+    figures: bench_tile_cycles=16050 synth_cells=16568 die_area_um2=1.0636e+05 cell_area_um2=5184.8
+             power_mw=251.79 period_ns=0.909 setup_slack_ns=0.016843 hold_slack_ns=0.00429
+    SIGNOFF PASS uakari_pre: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Coverage on the top bench: 99.3% of lines and 98.2% of branches. ``runs/signoff.csv`` holds the figures of this run
+and of the partitions' runs (lane-10, filter-10).
+
+The project's own checks on top-27 with lane-10 and filter-10::
+
+    CHECK flat_timing PASS setup WNS 29.8 ps, hold WNS 8.7 ps over 4 runs, 0 negative figures
+    CHECK clock_insertion PASS insertion max 525.3 ps (cap 595), skew 63.9 ps (limit 100), 7 of 7 budget windows met
+    CHECK store_lead PASS leads 42.4 to 48.6 ps over 8 of 8 pairs (window 35 to 50 ps)
+    CHECK hold_buffer_area PASS uakari_pre hold 8.61%      CHECK slvt_share PASS uakari_pre 3.14%
+    CHECK utilization PASS uakari_pre channels 10.008 um over 4 channels (limit 12 um)
+    scan flush uakari_pre: PASS      reset X check uakari_pre: PASS
+
+The flow's own segment report (``make clock-report-uakari_pre``) still marks some pair taps' register groups
+"OUTSIDE" (down to 487.0 ps against 495): it takes every register on a pair's tap, in the flow's own measure, which
+reads 8 to 9 ps under the flat check. The plan's windows are judged by the flat check, whose pair-channel group
+(the 1,200 registers that talk to the store) lies at 499.9 to 519.2 ps.
