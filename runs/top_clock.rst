@@ -112,3 +112,12 @@ What is open
 Two pairs lead by 1.3 ps more than the plan asks, since the store trim goes by whole pad steps. The figures are
 the top's own: the partitions' trees are read through their timing views, and no flat timing across both levels
 was run here.
+
+Later aims
+----------
+
+From top-24 on, the ECO also takes a gated tree that stays late once its pads are gone to SLVT buffers, and from
+top-26 on the aims allow for the flat check's reading, which loads each partition's clock port with its own tree:
+registers 484 ps, pair-channel registers 499 ps and store clock pins 42 ps ahead of their pair's registers. On
+top-27 the flat check met every window of the clock budget and every pair's store lead; ``top_signoff.rst`` gives
+the runs.
