@@ -106,8 +106,9 @@ signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) \
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/signoff_steps/summary; \
 	[ $$failed -eq 0 ]
 
+# Each level's run has a folder of its own, where the top's levels, power and IR checks read the partitions' reports.
 $(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/final.gds
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff_$*
 
 # The top's run reads every timing view of the partitions, the typical one too, which no layout stage needs.
 signoff-uakari_pre: $(foreach block,$(PARTITIONS),$(call partition_views,$(block)))
