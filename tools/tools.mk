@@ -4,9 +4,11 @@ GATESYN ?= gatesyn
 
 # Synthesis
 # A level's netlist, the constraints it was built with, its log and its cell counts land in build/LEVEL.
-# Timing views of hardened partitions, where the layout has written them, stand in for the black boxes; they are
-# taken as they are, so that a synthesis of the top never waits for a partition layout.
-VIEWS_uakari_pre = $(wildcard $(foreach block,$(BOXES_uakari_pre),$(BUILD)/$(block)/$(block)_slow.lib))
+# The top's netlist for layout is synthesized against the partitions' slow timing views, which it waits for, so that
+# it comes out the same from a clean checkout as in a build where the views already stand. The early netlist that CI
+# checks (build/early/uakari_pre) takes the partitions as black boxes alone and waits for no layout.
+VIEWS_uakari_pre = $(foreach block,$(BOXES_uakari_pre),$(BUILD)/$(block)/$(block)_slow.lib)
+$(BUILD)/uakari_pre/synth.v: $(VIEWS_uakari_pre)
 
 $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v
 
@@ -19,6 +21,13 @@ $(BUILD)/%/synth.v: tools/synth.tcl constraints/%.func.sdc $$(RTL_$$*) $$(BOX_RT
 	@grep -h "FLOW-040" $(@D)/synth.log
 	@cat $(@D)/counts.txt
 	cp constraints/$*.func.sdc $(@D)/synth.sdc
+
+$(BUILD)/early/uakari_pre/synth.v: tools/synth.tcl constraints/uakari_pre.func.sdc $(RTL_uakari_pre) $(BOX_RTL_uakari_pre)
+	@mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl uakari_pre $(@D) constraints/uakari_pre.func.sdc \
+		$(addprefix -box ,$(BOXES_uakari_pre)) $(RTL_uakari_pre) $(BOX_RTL_uakari_pre) > $(@D)/synth.log 2>&1 \
+		|| { tail -n 40 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log
 
 # Equivalence
 # The netlist of the last layout step that CI runs, else the synthesized one, against the RTL. Black boxes of the
