@@ -81,7 +81,7 @@ partition_views = $(BUILD)/$(1)/$(1).lef $(foreach corner,slow typical fast,$(BU
 missing_views = $(foreach block,$(PARTITIONS),$(if $(filter-out $(wildcard $(call partition_views,$(block))),\
 	$(call partition_views,$(block))),-D $(block)_lef= $(foreach corner,slow typical fast,-D $(block)_$(corner)=)))
 
-early-uakari_pre: $(BUILD)/uakari_pre/synth.v
+early-uakari_pre: $(BUILD)/early/uakari_pre/synth.v
 	$(SIGNOFF) run signoff/uakari_pre.toml --early $< -j $(THREADS) --out $(BUILD)/ci/early-uakari_pre \
 		$(missing_views)
 
