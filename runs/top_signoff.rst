@@ -172,3 +172,21 @@ The flow's own segment report (``make clock-report-uakari_pre``) still marks som
 "OUTSIDE" (down to 487.0 ps against 495): it takes every register on a pair's tap, in the flow's own measure, which
 reads 8 to 9 ps under the flat check. The plan's windows are judged by the flat check, whose pair-channel group
 (the 1,200 registers that talk to the store) lies at 499.9 to 519.2 ps.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` was run in a clean clone with an empty HOME. The first attempt (commit 32ddc9d) built all three
+levels to GDS and passed both partitions' whole runs, and showed three faults of the make rules, each mended since:
+
+* the partitions' typical timing views, which no layout stage needs, were never built, so the top's ``macros``
+  check stopped (commit 58db526);
+* the three runs shared one default folder, so the top's ``power`` and ``ir`` checks found no partition report
+  (commit e51cb4d);
+* the top was synthesized before the partitions' views existed, without them, into a netlist of 16,580 cells
+  against top-27's 16,589; its layout missed hold at sign-off by 0.3 ps on one scan hop between pairs 1 and 0
+  (commits b1ec549 and 0d9d93b: the layout netlist now waits for the views, and the early check has a box-only
+  netlist of its own).
+
+With these, the clone's top rebuilt from synthesis gave a netlist, a placement and a final DEF identical to top-27's,
+byte for byte, so the sign-off of top-27 holds for a clean rebuild.

@@ -68,10 +68,14 @@ estimates of 11,000, 21,000 and 22,000. Power at sign-off's activity: 251.8 mW f
   check after reset at every level, and the SLVT, hold-buffer, utilization and channel checks all pass. The SDC sets
   no clock-path slew limit, so the clock-slew check has nothing to measure. Each check was seen to fail on a bad
   input (`make checks-selftest`).
-- `make ci` passed from a clean clone of commit eb956c6 with an empty HOME (12 steps, 0 failed, about 12 minutes).
-  `make signoff` from a clean clone of commit 32ddc9d built all three levels to GDS and passed both partitions'
-  whole runs; the top's run then stopped its macros check on the partitions' typical views, which nothing built.
-  Commit 58db526 builds them; MAKE_SIGNOFF_RERUN
+- `make ci` passed from clean clones of commits eb956c6, 1f2f6e7 and 0d9d93b with an empty HOME (12 steps, 0
+  failed, 11 to 12 minutes each).
+- `make signoff` in a clean clone (commit 32ddc9d) built all three levels to GDS and passed both partitions' whole
+  runs, and showed three faults of the make rules: the partitions' typical views were never built, the three runs
+  shared one folder, and the top was synthesized before the partitions' views existed, into another netlist whose
+  layout missed hold by 0.3 ps. With the rules mended (58db526, e51cb4d, b1ec549, 0d9d93b), the top rebuilt in that
+  clone is top-27 byte for byte (`runs/top_signoff.rst`). A complete `make signoff` on the mended rules was started in that
+  clone; its result is not recorded here.
 - Open: nothing in `signoff/pending`. The store and coefficient macros have typical-only views, so the paths and the
   power that rest on them are estimates. The flow's own clock measure reads the top's registers 8 to 9 ps earlier
   than the flat check, which loads each partition's clock port with its own tree; the aims allow for the offset,
