@@ -190,3 +190,16 @@ levels to GDS and passed both partitions' whole runs, and showed three faults of
 
 With these, the clone's top rebuilt from synthesis gave a netlist, a placement and a final DEF identical to top-27's,
 byte for byte, so the sign-off of top-27 holds for a clean rebuild.
+
+The clone was then brought to commit 0d9d93b and ``make signoff THREADS=8 CHECK_JOBS=4`` was run there whole. Its
+partitions' final DEFs are those of lane-10 and filter-10, byte for byte. It ended::
+
+    SIGNOFF PASS fft_lane: 27 passed
+    SIGNOFF PASS paganin_filter: 27 passed
+    SIGNOFF PASS uakari_pre: 29 passed
+    scan flush fft_lane, paganin_filter, uakari_pre: PASS
+    reset X check fft_lane, paganin_filter, uakari_pre: PASS
+    CHECK flat_timing PASS setup WNS 29.8 ps, hold WNS 8.7 ps over 4 runs
+    CHECK store_lead PASS leads 42.4 to 48.6 ps over 8 of 8 pairs
+    13 passed, 0 failed      (the own checks)
+    10 passed, 0 failed      (the steps of make signoff)

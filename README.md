@@ -74,8 +74,9 @@ estimates of 11,000, 21,000 and 22,000. Power at sign-off's activity: 251.8 mW f
   runs, and showed three faults of the make rules: the partitions' typical views were never built, the three runs
   shared one folder, and the top was synthesized before the partitions' views existed, into another netlist whose
   layout missed hold by 0.3 ps. With the rules mended (58db526, e51cb4d, b1ec549, 0d9d93b), the top rebuilt in that
-  clone is top-27 byte for byte (`runs/top_signoff.rst`). A complete `make signoff` on the mended rules was started in that
-  clone; its result is not recorded here.
+  clone is top-27 byte for byte, and its partitions are lane-10 and filter-10 byte for byte. `make signoff THREADS=8`
+  there, at 0d9d93b, ended "10 passed, 0 failed": SIGNOFF PASS for all three levels, the scan flush and the X check
+  at every level, and 13 of 13 own checks (`runs/top_signoff.rst`).
 - Open: nothing in `signoff/pending`. The store and coefficient macros have typical-only views, so the paths and the
   power that rest on them are estimates. The flow's own clock measure reads the top's registers 8 to 9 ps earlier
   than the flat check, which loads each partition's clock port with its own tree; the aims allow for the offset,
