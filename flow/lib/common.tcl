@@ -111,6 +111,19 @@ proc flow::open_stage {previous {corner ""}} {
     set_dont_use $flow::dont_use
 }
 
+# Global routes end within the adjusted capacity
+# The router goes on past an overflow that still finds free tracks, and writes its congestion report only when
+# some gcell edge is over. The report is cleared before each call and stops the stage if it reappears.
+proc flow::stop_on_overflow {report} {
+    if {![file exists $report]} {
+        return
+    }
+    set channel [open $report]
+    set edges [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    error "global routes overflow: $edges gcell edges listed in $report"
+}
+
 # A constraint that names nothing stops the flow
 proc flow::read_constraints {} {
     with_output_to_variable messages {read_sdc $flow::sdc}

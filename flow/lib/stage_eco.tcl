@@ -107,7 +107,10 @@ foreach net [$block getNets] {
 puts "eco: [dict size $moved] cells new or moved, $rerouted nets routed again"
 dict set flow::stage_figures eco_cells [dict size $moved]
 dict set flow::stage_figures eco_nets $rerouted
-global_route -end_incremental -congestion_report_file [file join $flow::build reports eco.congestion.rpt]
+set congestion [file join $flow::build reports eco.congestion.rpt]
+file delete $congestion
+global_route -end_incremental -congestion_report_file $congestion
+flow::stop_on_overflow $congestion
 detailed_route -output_drc [file join $flow::build reports eco.drc] -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -verbose 1 {*}$detailed_route_options
 dict set flow::stage_figures antenna_faults [check_antennas -report_file [file join $flow::build reports eco.antenna.rpt]]

@@ -15,7 +15,10 @@ if {$step eq "global"} {
     foreach {layers adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layers $adjustment
     }
-    global_route -congestion_report_file [file join $flow::build reports global_route.congestion.rpt] -verbose
+    set congestion [file join $flow::build reports global_route.congestion.rpt]
+    file delete $congestion
+    global_route -congestion_report_file $congestion -verbose
+    flow::stop_on_overflow $congestion
 
     # Repair on the global routes
     # The port budgets are read again on the routed clock wires, then setup and hold are repaired and the
@@ -29,7 +32,10 @@ if {$step eq "global"} {
     repair_timing -setup -setup_margin $route_setup_margin
     flow::repair_hold $route_hold_margin $route_hold_setup_margin {*}$hold_options
     detailed_placement
-    global_route -end_incremental -congestion_report_file [file join $flow::build reports global_route.congestion.rpt]
+    set congestion [file join $flow::build reports global_route_repair.congestion.rpt]
+    file delete $congestion
+    global_route -end_incremental -congestion_report_file $congestion
+    flow::stop_on_overflow $congestion
     check_placement -verbose
 
     flow::report_clock_tree global_route
