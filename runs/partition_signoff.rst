@@ -139,3 +139,27 @@ The filter was rebuilt as filter-10 (the lane-agreement assertion waits for a re
 filter-10: clock latency 224.5 ps, skew 6.9 ps, port skew 4.4 ps, clock-pin slew 25.0 ps at TT, static drop 0.32%,
 lines and branches 100%, mutants 100% (control 100%). The lane's control mutants stand at 95% with survivor 102
 (a bit of a position counter's reset value that no port shows).
+
+Timing views
+------------
+
+Each partition's Liberty view is written in a session that has read only that corner's libraries, from the final
+database and its SPEF, with the constraints read without port drivers. With several corners loaded in one
+session, the fast view would take the slow corner's clock-to-output and hide hold misses at the top. The views of
+lane-10 and filter-10 keep the corners apart. Clock-to-output arcs at the smallest load and slew, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Lane outputs (72 arcs)
+     - Filter outputs (268 arcs)
+   * - slow
+     - 347.4 to 403.4
+     - 359.4 to 433.4
+   * - typical
+     - 255.0 to 291.6
+     - 255.3 to 303.9
+   * - fast
+     - 202.7 to 229.4
+     - 196.1 to 231.3

@@ -1,49 +1,49 @@
-run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utilization_pct,record,change
-lane-1,fft_lane,place_detail,27.2,0.0,-69.1,,,3766.2,48.97,partition_placement.rst,first placement: core 120.96 um high with 15% growth
-lane-2,fft_lane,place_detail,27.7,0.0,-66.0,,,3845.8,51.02,partition_placement.rst,core 110.16 um high with 10% growth
-lane-3,fft_lane,place_detail,28.1,0.0,-61.0,0.100,,3671.6,50.81,partition_placement.rst,same floorplan rules on the netlist with 4181 flops
-filter-1,paganin_filter,place_detail,18.9,0.0,-70.6,,,1884.6,50.67,partition_placement.rst,first placement: core 110.16 um high with 10% growth
-filter-2,paganin_filter,place_detail,13.0,0.0,-70.5,0.100,,1878.5,50.61,partition_placement.rst,same run after the scan order fix
-top-1,uakari_pre,place_detail,-33.1,-47.8,-53.8,,,4296.2,65.22,top_placement.rst,trial netlist; placer buffering kept; scan ports at the west end
-top-2,uakari_pre,place_detail,-69.9,-116.9,-55.1,,,4351.1,65.27,top_placement.rst,trial netlist; placer buffering left to repair
-top-3,uakari_pre,place_detail,-54.0,-137.0,-53.9,0.098,,4336.0,67.30,top_placement.rst,synthesized top; scan ports at the west end; estimate (reset input delays added)
-top-4,uakari_pre,place_detail,39.0,0.0,-53.2,0.099,,4180.3,67.15,top_placement.rst,scan ports beside the clock; estimate (reset input delays added)
-top-5,uakari_pre,place_detail,28.6,0.0,-52.8,0.100,,4278.5,67.24,top_placement.rst,as top-4 with the placer's buffering kept; estimate (reset input delays added)
-top-6,uakari_pre,place_detail,55.4,0.0,-53.6,0.099,,4194.7,67.16,top_placement.rst,synchronizer pairs kept on one side of the chain split; estimate (reset input delays added)
-top-7,uakari_pre,place_detail,55.4,0.0,-53.6,0.099,,4194.7,67.16,top_placement.rst,committed constraints; endpoints bounded by set_max_delay alone accepted
-lane-4,fft_lane,place_detail,30.4,0.0,-62.6,0.099,,3288.4,50.86,partition_placement.rst,committed lane RTL (FFT_WIDTH 14): die 65.688 x 112.320 um
-filter-3,paganin_filter,place_detail,8.4,0.0,-64.6,0.100,,1870.8,50.65,partition_placement.rst,committed filter RTL from a clean build folder: die 99.384 x 112.320 um
-top-8,uakari_pre,place_detail,57.9,0.0,-4.2,0.099,,4325.8,64.59,top_placement.rst,committed RTL and constraints from a clean build folder with lane-4 and filter-3 views: die 461.208 x 230.604 um
-lane-5,fft_lane,cts,6.7,0.0,-89.1,0.0992,,3340.9,51.61,partition_routing.rst,first tree: RVT BUFx12f with SLVT clock gates; hold repair stops on the port paths (timed on estimated wires)
-lane-6,fft_lane,final,17.2,0.0,-104.8,0.0997,0,3348.4,51.72,partition_routing.rst,routed with an LVT tree and three root buffers; core from 10% growth
-lane-7,fft_lane,final,17.1,0.0,-108.5,0.0999,0,3368.0,55.32,partition_routing.rst,core from 3% growth (die 61.848 x 112.320 um); sign-off static drop 0.59%
-lane-8,fft_lane,final,18.5,0.0,-107.9,0.0999,0,3362.3,55.23,partition_routing.rst,M6 straps every 2.16 um and root buffers to a 240 ps target; sign-off static drop 0.55%
-lane-9,fft_lane,final,7.1,0.0,-106.5,0.0999,0,3367.1,55.31,partition_routing.rst,M5 and M6 straps every 2.16 um
-filter-4,paganin_filter,cts,-12.3,-1363.1,-81.8,0.0995,,1942.4,51.32,partition_routing.rst,first tree: RVT BUFx12f with the RAMs balanced; advance to the RAM enables misses setup (timed on estimated wires)
-filter-5,paganin_filter,final,-11.0,-49.2,-103.6,0.0984,2,1948.6,51.38,partition_routing.rst,routed with the RAM columns abutted; core from 10% growth
-filter-6,paganin_filter,final,0.4,0.0,-110.2,0.0996,0,1955.6,52.05,partition_routing.rst,core from 6.4% growth and upper RAMs 2.16 um up (die 98.232 x 112.320 um); tree mean 210 ps
-filter-7,paganin_filter,final,4.7,0.0,-111.2,0.0996,0,1952.1,52.02,partition_routing.rst,root buffers to a 233 ps target; ECO setup repair on the extracted wires (-7.6 ps before)
-top-9,uakari_pre,place_detail,-259.8,-6951.6,-55.8,0.092,,6993.8,69.83,top_route.rst,regions keep each pair's registers in its channel and each partition's input registers in the band above it; rejected
-top-10,uakari_pre,place_detail,43.9,0.0,-55.1,0.091,,4513.2,67.47,top_route.rst,input registers in ten-row strips along the partitions' north edges
-top-11,uakari_pre,cts,-978.8,,-304.8,,,,68.16,top_clock.rst,first clock structure with one branch under each tap; gated registers at 370 to 792 ps estimated; placed partition views
-top-12,uakari_pre,final,-124.0,-749.8,1.2,,,,,top_clock.rst,two branches a tap and pads at the gates; extracted arrivals 6% below the placement estimates; placed partition views
-top-13,uakari_pre,final,-116.5,,6.6,,0,,,top_clock.rst,ECO trims the pads on extracted wires; placed partition views
-top-14,uakari_pre,final,-101.9,,-2.3,,0,,,top_clock.rst,LVT pads with SLVT trims raise hold buffers from 9.9 to 10.7% of the cell area; back to RVT pads; placed partition views
-top-15,uakari_pre,final,-8.5,,4.4,,0,5142.4,63.60,top_route.rst,routed partition views; every clock segment inside its window; global routes 26 tracks over the reduced capacity
-top-16,uakari_pre,final,0.05,0.0,5.2,,0,,,top_route.rst,hold closed in the ECO on extracted wires in both modes; hold buffers 4.3% of the cell area
-top-17,uakari_pre,final,-23.5,-271.8,4.0,,0,5097.8,63.56,top_route.rst,lane scan ports under their lanes; BUFx2 left out of repair; a tenth of each layer kept back and no global route overflow
-top-18,uakari_pre,final,11.8,0.0,4.0,,0,5472.4,63.91,top_route.rst,free placement and a twentieth of each layer kept back; no global route overflow; first whole sign-off run: IR drop 3.63% against 2.5%
-top-19,uakari_pre,final,16.5,0.0,4.2,,0,5458.5,63.90,top_route.rst,M8 mesh every 20 um in place of 40; global routes 2 tracks over the reduced capacity with free tracks; a second whole sign-off run was stopped when the partitions' views changed under it
-lane-10,fft_lane,final,4.8,0.0,-3.2,0.0999,0,3380.5,55.51,partition_port_budget.rst,input share 380 ps and advance 520 ps; ECO hold repair on extracted wires (one-corner timing: hold +8.8 ps at FF)
-filter-8,paganin_filter,final,6.1,0.0,8.0,0.0999,0,1981.9,52.48,partition_port_budget.rst,input share 380 ps, output 260 ps and advance 520 ps; ECO hold repair with 10 ps margin
-top-20,uakari_pre,final,-83.7,-353.0,4.9,,0,5069.8,63.50,top_route.rst,partitions' views of their next routed runs (filter 97.944 um wide); every clock segment inside its window; no global route overflow; whole sign-off run FAIL with 23 checks passed
-lane-11,fft_lane,final,,,,,,,,top_signoff.rst,trial: scan input share 250 ps in place of 380; hold missed at FF from scan_in to the first scan flop (-19.5 ps); reverted to lane-10 (final DEF identical on rebuild)
-filter-9,paganin_filter,final,,,,,,,,top_signoff.rst,trial: scan input share 250 ps in place of 380; hold missed at FF from scan_in to the first scan flop (-30.8 ps); reverted to filter-8 (final DEF identical on rebuild)
-top-21,uakari_pre,final,11.3,0.0,5.1,,0,,,top_signoff.rst,reset synchronizers' test-mode select kept as the kit's AO22 cell; scan inputs 300 ps in the functional mode; sign-off slack and crossings passed (setup +21.0 ps and hold +3.0 ps); built incrementally
-top-22,uakari_pre,final,10.0,0.0,2.3,,0,,,top_signoff.rst,same inputs as top-21 rebuilt from global placement; different result from the same committed inputs; not signed off
-top-23,uakari_pre,final,-22.9,-38.4,4.0,0.0988,0,5281.6,63.70,top_signoff.rst,clean checkout on a fresh machine (threads 6 and 4 gave the same layout); the ECO's setup repair reached +20.6 ps and was taken back because it lowered hold slack
-top-24,uakari_pre,final,17.8,0.0,4.3,0.0988,0,5291.7,63.71,top_signoff.rst,ECO repairs hold before setup and hold again after; whole sign-off FAIL on hold at FF (-2.3 ps into the late pair-1 write registers) and gate-level seed 2 (filter RTL assertion before reset); flat insertion 535.3 ps over the 530 ps window
-filter-10,paganin_filter,final,3.5,0.0,8.2,0.0985,0,1973.5,52.40,top_signoff.rst,lane-agreement assertion waits for a reset; five BUFx4f root buffers in place of BUFx12f; port registers 223.3 to 227.6 ps in its own timing; whole sign-off PASS (setup +17.1 ps and hold +9.4 ps)
-top-25,uakari_pre,final,17.8,0.0,10.0,0.0992,0,5210.7,63.63,top_signoff.rst,on filter-10's views; late gated trees to SLVT and 10 ps of hold in hand in the ECO; flat insertion: pair 6's capture registers at 532.7 ps over 530; whole sign-off stopped after 12 passed checks when the next aims were taken
-top-26,uakari_pre,final,20.4,0.0,6.9,0.0992,0,5199.1,63.62,top_signoff.rst,register aims 484 and 499 ps; flat insertion within all seven windows (455.2 to 520.8 ps) but store leads of pairs 1 and 7 at 53.8 and 50.1 ps; sign-off slack +27.0 / +4.9 ps; whole sign-off stopped after 22 passed checks when the next aim was taken
-top-27,uakari_pre,final,21.3,0.0,8.7,0.0992,0,5184.8,63.61,top_signoff.rst,store clock pins aimed 42 ps ahead of their registers; flat checks pass (insertion 461.4 to 525.3 ps, skew 63.9 ps, store leads 42.4 to 48.6 ps, setup +29.8 ps and hold +8.7 ps flat); whole sign-off PASS (setup +16.8 ps and hold +4.3 ps)
+run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,place_overflow,route_overflow,drc,cell_area_um2,utilization_pct,record,change
+lane-1,fft_lane,place_detail,27.2,0.0,-69.1,,,,3766.2,48.97,partition_placement.rst,first placement: core 120.96 um high with 15% growth
+lane-2,fft_lane,place_detail,27.7,0.0,-66.0,,,,3845.8,51.02,partition_placement.rst,core 110.16 um high with 10% growth
+lane-3,fft_lane,place_detail,28.1,0.0,-61.0,0.100,,,3671.6,50.81,partition_placement.rst,same floorplan rules on the netlist with 4181 flops
+filter-1,paganin_filter,place_detail,18.9,0.0,-70.6,,,,1884.6,50.67,partition_placement.rst,first placement: core 110.16 um high with 10% growth
+filter-2,paganin_filter,place_detail,13.0,0.0,-70.5,0.100,,,1878.5,50.61,partition_placement.rst,same run after the scan order fix
+top-1,uakari_pre,place_detail,-33.1,-47.8,-53.8,,,,4296.2,65.22,top_placement.rst,trial netlist; placer buffering kept; scan ports at the west end
+top-2,uakari_pre,place_detail,-69.9,-116.9,-55.1,,,,4351.1,65.27,top_placement.rst,trial netlist; placer buffering left to repair
+top-3,uakari_pre,place_detail,-54.0,-137.0,-53.9,0.098,,,4336.0,67.30,top_placement.rst,synthesized top; scan ports at the west end; estimate (reset input delays added)
+top-4,uakari_pre,place_detail,39.0,0.0,-53.2,0.099,,,4180.3,67.15,top_placement.rst,scan ports beside the clock; estimate (reset input delays added)
+top-5,uakari_pre,place_detail,28.6,0.0,-52.8,0.100,,,4278.5,67.24,top_placement.rst,as top-4 with the placer's buffering kept; estimate (reset input delays added)
+top-6,uakari_pre,place_detail,55.4,0.0,-53.6,0.099,,,4194.7,67.16,top_placement.rst,synchronizer pairs kept on one side of the chain split; estimate (reset input delays added)
+top-7,uakari_pre,place_detail,55.4,0.0,-53.6,0.099,,,4194.7,67.16,top_placement.rst,committed constraints; endpoints bounded by set_max_delay alone accepted
+lane-4,fft_lane,place_detail,30.4,0.0,-62.6,0.099,,,3288.4,50.86,partition_placement.rst,committed lane RTL (FFT_WIDTH 14): die 65.688 x 112.320 um
+filter-3,paganin_filter,place_detail,8.4,0.0,-64.6,0.100,,,1870.8,50.65,partition_placement.rst,committed filter RTL from a clean build folder: die 99.384 x 112.320 um
+top-8,uakari_pre,place_detail,57.9,0.0,-4.2,0.099,,,4325.8,64.59,top_placement.rst,committed RTL and constraints from a clean build folder with lane-4 and filter-3 views: die 461.208 x 230.604 um
+lane-5,fft_lane,cts,6.7,0.0,-89.1,0.0992,,,3340.9,51.61,partition_routing.rst,first tree: RVT BUFx12f with SLVT clock gates; hold repair stops on the port paths (timed on estimated wires)
+lane-6,fft_lane,final,17.2,0.0,-104.8,0.0997,,0,3348.4,51.72,partition_routing.rst,routed with an LVT tree and three root buffers; core from 10% growth
+lane-7,fft_lane,final,17.1,0.0,-108.5,0.0999,,0,3368.0,55.32,partition_routing.rst,core from 3% growth (die 61.848 x 112.320 um); sign-off static drop 0.59%
+lane-8,fft_lane,final,18.5,0.0,-107.9,0.0999,,0,3362.3,55.23,partition_routing.rst,M6 straps every 2.16 um and root buffers to a 240 ps target; sign-off static drop 0.55%
+lane-9,fft_lane,final,7.1,0.0,-106.5,0.0999,,0,3367.1,55.31,partition_routing.rst,M5 and M6 straps every 2.16 um
+filter-4,paganin_filter,cts,-12.3,-1363.1,-81.8,0.0995,,,1942.4,51.32,partition_routing.rst,first tree: RVT BUFx12f with the RAMs balanced; advance to the RAM enables misses setup (timed on estimated wires)
+filter-5,paganin_filter,final,-11.0,-49.2,-103.6,0.0984,,2,1948.6,51.38,partition_routing.rst,routed with the RAM columns abutted; core from 10% growth
+filter-6,paganin_filter,final,0.4,0.0,-110.2,0.0996,,0,1955.6,52.05,partition_routing.rst,core from 6.4% growth and upper RAMs 2.16 um up (die 98.232 x 112.320 um); tree mean 210 ps
+filter-7,paganin_filter,final,4.7,0.0,-111.2,0.0996,,0,1952.1,52.02,partition_routing.rst,root buffers to a 233 ps target; ECO setup repair on the extracted wires (-7.6 ps before)
+top-9,uakari_pre,place_detail,-259.8,-6951.6,-55.8,0.092,,,6993.8,69.83,top_route.rst,regions keep each pair's registers in its channel and each partition's input registers in the band above it; rejected
+top-10,uakari_pre,place_detail,43.9,0.0,-55.1,0.091,,,4513.2,67.47,top_route.rst,input registers in ten-row strips along the partitions' north edges
+top-11,uakari_pre,cts,-978.8,,-304.8,,,,,68.16,top_clock.rst,first clock structure with one branch under each tap; gated registers at 370 to 792 ps estimated; placed partition views
+top-12,uakari_pre,final,-124.0,-749.8,1.2,,,,,,top_clock.rst,two branches a tap and pads at the gates; extracted arrivals 6% below the placement estimates; placed partition views
+top-13,uakari_pre,final,-116.5,,6.6,,,0,,,top_clock.rst,ECO trims the pads on extracted wires; placed partition views
+top-14,uakari_pre,final,-101.9,,-2.3,,,0,,,top_clock.rst,LVT pads with SLVT trims raise hold buffers from 9.9 to 10.7% of the cell area; back to RVT pads; placed partition views
+top-15,uakari_pre,final,-8.5,,4.4,,26,0,5142.4,63.60,top_route.rst,routed partition views; every clock segment inside its window; global routes 26 tracks over the reduced capacity
+top-16,uakari_pre,final,0.05,0.0,5.2,,26,0,,,top_route.rst,hold closed in the ECO on extracted wires in both modes; hold buffers 4.3% of the cell area
+top-17,uakari_pre,final,-23.5,-271.8,4.0,,0,0,5097.8,63.56,top_route.rst,lane scan ports under their lanes; BUFx2 left out of repair; a tenth of each layer kept back and no global route overflow
+top-18,uakari_pre,final,11.8,0.0,4.0,,0,0,5472.4,63.91,top_route.rst,free placement and a twentieth of each layer kept back; no global route overflow; first whole sign-off run: IR drop 3.63% against 2.5%
+top-19,uakari_pre,final,16.5,0.0,4.2,,2,0,5458.5,63.90,top_route.rst,M8 mesh every 20 um in place of 40; global routes 2 tracks over the reduced capacity with free tracks; a second whole sign-off run was stopped when the partitions' views changed under it
+lane-10,fft_lane,final,4.8,0.0,-3.2,0.0999,0,0,3380.5,55.51,partition_port_budget.rst,input share 380 ps and advance 520 ps; ECO hold repair on extracted wires (one-corner timing: hold +8.8 ps at FF)
+filter-8,paganin_filter,final,6.1,0.0,8.0,0.0999,,0,1981.9,52.48,partition_port_budget.rst,input share 380 ps, output 260 ps and advance 520 ps; ECO hold repair with 10 ps margin
+top-20,uakari_pre,final,-83.7,-353.0,4.9,,0,0,5069.8,63.50,top_route.rst,partitions' views of their next routed runs (filter 97.944 um wide); every clock segment inside its window; no global route overflow; whole sign-off run FAIL with 23 checks passed
+lane-11,fft_lane,final,,,,,,,,,top_signoff.rst,trial: scan input share 250 ps in place of 380; hold missed at FF from scan_in to the first scan flop (-19.5 ps); reverted to lane-10 (final DEF identical on rebuild)
+filter-9,paganin_filter,final,,,,,,,,,top_signoff.rst,trial: scan input share 250 ps in place of 380; hold missed at FF from scan_in to the first scan flop (-30.8 ps); reverted to filter-8 (final DEF identical on rebuild)
+top-21,uakari_pre,final,11.3,0.0,5.1,,,0,,,top_signoff.rst,reset synchronizers' test-mode select kept as the kit's AO22 cell; scan inputs 300 ps in the functional mode; sign-off slack and crossings passed (setup +21.0 ps and hold +3.0 ps); built incrementally
+top-22,uakari_pre,final,10.0,0.0,2.3,,,0,,,top_signoff.rst,same inputs as top-21 rebuilt from global placement; different result from the same committed inputs; not signed off
+top-23,uakari_pre,final,-22.9,-38.4,4.0,0.0988,,0,5281.6,63.70,top_signoff.rst,clean checkout on a fresh machine (threads 6 and 4 gave the same layout); the ECO's setup repair reached +20.6 ps and was taken back because it lowered hold slack
+top-24,uakari_pre,final,17.8,0.0,4.3,0.0988,,0,5291.7,63.71,top_signoff.rst,ECO repairs hold before setup and hold again after; whole sign-off FAIL on hold at FF (-2.3 ps into the late pair-1 write registers) and gate-level seed 2 (filter RTL assertion before reset); flat insertion 535.3 ps over the 530 ps window
+filter-10,paganin_filter,final,3.5,0.0,8.2,0.0985,0,0,1973.5,52.40,top_signoff.rst,lane-agreement assertion waits for a reset; five BUFx4f root buffers in place of BUFx12f; port registers 223.3 to 227.6 ps in its own timing; whole sign-off PASS (setup +17.1 ps and hold +9.4 ps)
+top-25,uakari_pre,final,17.8,0.0,10.0,0.0992,,0,5210.7,63.63,top_signoff.rst,on filter-10's views; late gated trees to SLVT and 10 ps of hold in hand in the ECO; flat insertion: pair 6's capture registers at 532.7 ps over 530; whole sign-off stopped after 12 passed checks when the next aims were taken
+top-26,uakari_pre,final,20.4,0.0,6.9,0.0992,1,0,5199.1,63.62,top_signoff.rst,register aims 484 and 499 ps; flat insertion within all seven windows (455.2 to 520.8 ps) but store leads of pairs 1 and 7 at 53.8 and 50.1 ps; sign-off slack +27.0 / +4.9 ps; whole sign-off stopped after 22 passed checks when the next aim was taken
+top-27,uakari_pre,final,21.3,0.0,8.7,0.0992,0,0,5184.8,63.61,top_signoff.rst,store clock pins aimed 42 ps ahead of their registers; flat checks pass (insertion 461.4 to 525.3 ps, skew 63.9 ps, store leads 42.4 to 48.6 ps, setup +29.8 ps and hold +8.7 ps flat); whole sign-off PASS (setup +16.8 ps and hold +4.3 ps)

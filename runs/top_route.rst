@@ -139,3 +139,28 @@ Hold passed at every corner in both modes (+1.3 ps at FF, sign-off's figure), an
 once the shift constraints held both resets inactive. The crossing miss and the all-ones gate-level miss come from
 the synthesized netlist as well; the seed-2 miss is the final netlist's alone and is not diagnosed.
 ``runs/signoff.csv`` has no row for the top until a run passes.
+
+Overflow left by the repair's global routes (top-26, top-27)
+------------------------------------------------------------
+
+The global routing stage routes twice, once from the tree and once more incrementally after the repair on the
+global routes. The router reports an edge that ends over the adjusted capacity but still has free tracks as
+information only and carries on, and it writes the congestion report only when such an edge remains. top-26's
+repair left one::
+
+    violation type: Horizontal congestion
+        comment: capacity:10 usage:11 congestion:1
+        bbox = (191.5200, 225.1500) - (192.0900, 225.7200)
+
+and the stage went on to detailed routing, which was clean. The stage comment said that an overflow stops the
+flow, but nothing checked it. The global routing and ECO stages now clear each congestion report before their
+global routes and stop when one is written. On the lane's tree database with a 0.93 layer adjustment the stage
+stopped (46,558 edges over, the report listing its first 20,000), and with the lane's own 0.05 it went on.
+
+top-27 ended with no such edge. Its global routing stage, run again from its clock tree database in a scratch
+folder, wrote no congestion report and gave a byte-identical database, and its ECO wrote none either (the
+reports in its build folder are top-26's). The partitions' runs lane-10 and filter-10 wrote none at any stage.
+
+With the stop in place (commit 184903b) all three levels were built again from synthesis. Every stage passed it,
+and the final DEF, GDS, netlist and SPEF of lane-10, filter-10 and top-27, and the partitions' LEF and Liberty
+views, came out byte for byte as before, so the sign-off runs of those layouts stand.
