@@ -57,6 +57,9 @@ estimates of 11,000, 21,000 and 22,000. Power at sign-off's activity: 251.8 mW f
   top, `uakari_pre` (top-27), with the partitions as hardened blocks: 29 checks passed, among them slack, clocks, crossings, gatesim, DRC (0 violations), LVS, IR and levels. The records are in
   `runs/partition_signoff.rst` and `runs/top_signoff.rst`, the figures in `runs/signoff.csv`, and `signoff/pending`
   is empty.
+- Layout: at every level the global routes end with no gcell edge over the adjusted capacity, which the global
+  routing and ECO stages now require before detailed routing (`runs/top_route.rst`), and the detailed routes and
+  the ECO end with no violation and no antenna fault.
 - Function: all three benches pass in the simulator and under sign-off's `design`, `bench` and `gatesim` checks
   (the top on its synthesized and final netlists from three random starts and from all ones), with coverage (top:
   99.3% of lines, 98.2% of branches; lane and filter 100%) and mutants (top 96.7%, control 85%; filter 100%; lane
