@@ -20,7 +20,8 @@ $(foreach level,$(LEVELS),$(eval CHECK_SPEF_$(level) ?= $(firstword $(wildcard $
 check_design = $(foreach level,$(LEVELS),--netlist $(level)=$(or $(CHECK_NETLIST_$(level)),$(BUILD)/$(level)/final.v) \
 	$(if $(CHECK_SPEF_$(level)),--spef $(level)=$(CHECK_SPEF_$(level))))
 
-.PHONY: checks checks-layout checks-timing checks-synthetic checks-selftest check-clock-insertion check-flat-timing
+.PHONY: checks checks-layout checks-timing checks-synthetic checks-selftest checks-signoff-parasitics
+.PHONY: check-clock-insertion check-flat-timing
 .PHONY: check-clock-slew check-store-lead $(foreach level,$(LEVELS),check-slvt-$(level) check-hold-$(level) check-utilization-$(level))
 
 # Layout checks of each level
@@ -58,6 +59,30 @@ checks:
 	@passed=0; failed=0; \
 	for target in $(CHECK_TARGETS); do \
 		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Flat checks again on sign-off's own extraction
+# Sign-off extracts every level again with its own settings, and its wires carry about a tenth less capacitance than
+# the layout flow's extraction. It writes one file a corner, and the SS file serves both corners here only while
+# the three are the same extraction.
+FLAT_CHECKS := check-clock-insertion check-store-lead check-flat-timing check-clock-slew
+signoff_parasitics = $(BUILD)/signoff_$(1)/parasitics
+
+checks-signoff-parasitics:
+	@for level in $(LEVELS); do \
+		folder=$(BUILD)/signoff_$$level/parasitics; \
+		if ! cmp -s $$folder/SS.spef $$folder/FF.spef || ! cmp -s $$folder/SS.spef $$folder/TT.spef; then \
+			echo "CHECK signoff_parasitics FAIL $$folder: SS, TT and FF files missing or not the same"; exit 1; \
+		fi; \
+	done
+	@passed=0; failed=0; \
+	for target in $(FLAT_CHECKS); do \
+		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target \
+				CHECKS_BUILD=$(BUILD)/checks_signoff_parasitics \
+				$(foreach level,$(LEVELS),CHECK_SPEF_$(level)=$(call signoff_parasitics,$(level))/SS.spef); then \
+			passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -58,17 +58,19 @@ if {$spef_read > 0} {
         if {$name eq "" || [string match "Found *" $name]} {
             continue
         }
+        # A port has no net method, and its net carries its name
         set pin [get_pins -quiet $name]
-        if {[llength $pin] == 0} {
-            set pin [get_ports -quiet $name]
-        }
-        if {[llength $pin] == 0} {
+        if {[llength $pin] > 0} {
+            set net [$pin net]
+        } elseif {[llength [get_ports -quiet $name]] > 0} {
+            set net [get_nets -quiet $name]
+        } else {
             record unannotated $name
             incr missing
             continue
         }
-        set net [$pin net]
-        if {$net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+        if {$net ne "NULL" && $net ne "" &&
+                [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
             record unannotated $name
             incr missing
         }
