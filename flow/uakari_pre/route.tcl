@@ -4,8 +4,10 @@
 # Signals route on M2 to M7; M7 alone crosses the partitions. A twentieth of each layer is kept back for the
 # detailed router. With the kit flow's quarter, the band along the filter's pins ended 26 tracks over the reduced
 # capacity, and with a tenth 2 (runs/top_route.rst); with a twentieth the global routes end with no overflow and
-# the detailed routes stay clean.
-set layer_adjustments {M2-M7 0.05}
+# the detailed routes stay clean. M6 keeps nothing back, since over the store it is the only free horizontal layer,
+# and with a twentieth kept there the global routes ended one track over on the north edge's gcell row above a
+# store macro (runs/top_route.rst, top-28).
+set layer_adjustments {M2-M5 0.05 M6 0 M7 0.05}
 
 # Repair on the global routes
 set route_setup_margin 10
