@@ -203,3 +203,110 @@ partitions' final DEFs are those of lane-10 and filter-10, byte for byte. It end
     CHECK store_lead PASS leads 42.4 to 48.6 ps over 8 of 8 pairs
     13 passed, 0 failed      (the own checks)
     10 passed, 0 failed      (the steps of make signoff)
+
+Surviving mutants
+-----------------
+
+The mutant check leaves four survivors on the top: mutant 1 of the 30 drawn over all modules, and mutants 97, 101 and
+102 of the 20 drawn in control logic. The sign-off's own proofs of all four ran out of time, so none of them is proved
+equivalent. We read the RTL around each one against the specification and found no sequence at the engine's ports that
+changes an output in any cycle, so none of them has a test that kills it. The bench gained one longer output stall,
+which makes mutant 102 act for the first time, and it still survives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 1
+     - ``pass_sequencer.sv`` line 163, ``!position[12]`` stuck at 1 in the read valid of pass 4
+     - survives, its condition is never reached
+   * - 97 (control)
+     - ``write_path.sv`` line 143, ``!word_rows`` stuck at 1 in ``word_column_last``
+     - survives, no output shows it
+   * - 101 (control)
+     - ``reg_handshake_core.sv`` line 43, ``if (start)`` inverted, so the held access loads in every cycle but
+       that of ``start``
+     - survives, no output shows it at the specified clocks
+   * - 102 (control)
+     - ``pass_sequencer.sv`` line 315, ``advance`` stuck at 1 in ``advance && pass_end``, which returns
+       ``lane_inverse`` to forward
+     - survives, no output shows it
+
+Mutant 1. In pass 4 the position counter starts at 0, steps once per enabled cycle and returns to 0 after position
+3,239 (``PASS4_END`` minus one). Reset and every pass entry also set it to 0, so bit 12 is 0 throughout pass 4 and
+``!position[12]`` is already 1 there. The other arm of the read decode, which serves passes 2 and 3, keeps the term.
+
+Mutant 97. With the mutant, ``word_column_last`` also rises on the row words of pass 1 whose index ends in 127, and
+the column statistics run their compares on those words. Their only result is ``column_sum_max``, which only the shift
+of pass 3 reads and no register shows. The ``write_start`` pulse at position 100 of pass 2 clears it and the column
+sums, while the last of these compares ends eight enabled cycles after the last word of pass 1, near the start of pass
+2. Every word of a column pass has ``word_rows`` at 0, where the mutated term equals the design's, so S_2 and the
+shift of pass 3 come out the same.
+
+Mutant 101. The mutant loads the held address, direction and write data in every cycle except the one in which
+``start`` is high, so in the access cycle that follows it holds the values of the cycle before ``start``. The register
+file uses them in that access cycle only. The APB side changes them only while it is idle with ``request`` low. It
+raises ``request`` one ``pclk`` cycle later at the earliest, and after ``request`` falls, by the handshake or by
+``presetn``, it takes a new address one ``pclk`` cycle later at the earliest. The two values could therefore differ
+only with a ``pclk`` period shorter than two ``clk`` periods, the depth of the request synchronizer, and the
+specification gives 10 ns against 0.909 ns.
+
+Mutant 102. The mutant turns the lanes to forward in the first cycle at the last position of pass 4, 3,239, even while
+``advance`` is low, where the design waits for the next enabled cycle. The lanes' last samples are on their outputs at
+position 3,237, so at 3,239 the lanes hold no valid sample and no first flag. The earlier change reaches only the mode
+muxes and twiddle selects of empty lanes, whose data registers then take other values in slots without a valid flag.
+The write path, the statistics, the output buffer and the status bits take valid samples only, and the next tile's
+first samples reach the lanes after both versions have turned to forward.
+
+Bench change
+~~~~~~~~~~~~
+
+A stall at the last position of pass 4 needs beats held in the skid buffer while the drain's last positions pass. No
+run did that, so mutant 102 never acted. The drain-hold tile of the ``stalls`` run now also holds ``m_axis_tready``
+low for 150 cycles once it has taken beat 2,300. This keeps the last three beats buffered past the end of pass 4, and
+the engine stalls again and again in the drain's last positions. The run checks every beat, the held output and the
+beat and ``tlast`` counts as before.
+
+Besides the sign-off, we built two copies of the bench that are not kept. One, on the RTL, counted the conditions
+above in every run. Pass 4 never had bit 12 of its position set. Row words with an index ending in 127 came 64 to 448
+times a run. The APB side's held access never changed between the cycle before ``start`` and the cycle of ``start``,
+over 2,216 to 2,698 accesses a run. The enable was low at the last position of pass 4 only in the new ``stalls`` run,
+in two cycles, with the valid flags of all four lanes clear. The other copy, built on the sign-off's mutated netlist,
+printed every output of the engine at every ``clk`` and ``pclk`` edge. In every run, each of the four mutants gave the
+same trace as no mutant, line for line, while a caught mutant (16) changed the trace of ``random_start``. This covers
+the bench's own stimulus and is no proof. A k-induction run of Yosys's formal flow on the sequencer alone, not kept
+either, proved that the position stays at or below 3,239 in pass 4, from a start of zeros and under any inputs.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+Both runs were ``signoff run signoff/uakari_pre.toml --only design,bench,coverage,mutants -j 3``, the first on the
+bench before the change and the second after it. The second read::
+
+    PASS  design       14 of 14 items passed, 27 s
+    PASS  bench        12 of 12 items passed, 142 s
+    PASS  coverage     3 of 3 items passed, 192 s
+    PASS  mutants      2 of 2 items passed, 771 s
+      all       96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+      control   85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+      lines     99.327 % (at least 90), 886 of 892 covered
+      branches  98.163 % (at least 90), 374 of 381 covered
+      survivors 1, 97, 101, 102
+
+The first run gave the same mutant and coverage lines. The bench's run times, as the simulator's wall time in each
+run's log, stay well under the bench's budget of 30 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Before (s)
+     - After (s)
+   * - ``stalls``
+     - 2.59
+     - 2.59
+   * - all eight
+     - 22.4
+     - 22.0

@@ -925,6 +925,9 @@ module uakari_pre_tb;
                         sink_gap_done = sink_beat;
                     end
                 end
+                // The hold at beat 2300 keeps the last three beats in the skid buffer for 150 cycles, past the end
+                // of pass 4, so the engine also stalls in the last positions of its drain, where the lanes turn
+                // back to forward
                 SINK_DRAIN_HOLD: begin
                     if (sink_hold > 0) begin
                         ready = 1'b0;
@@ -932,6 +935,10 @@ module uakari_pre_tb;
                     end else if ((sink_beat == 2200 || sink_beat == 2290) && sink_gap_done != sink_beat) begin
                         ready = 1'b0;
                         sink_hold = 40;
+                        sink_gap_done = sink_beat;
+                    end else if (sink_beat == 2300 && sink_gap_done != sink_beat) begin
+                        ready = 1'b0;
+                        sink_hold = 150;
                         sink_gap_done = sink_beat;
                     end
                 end
