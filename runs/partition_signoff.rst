@@ -138,7 +138,7 @@ The filter was rebuilt as filter-10 (the lane-agreement assertion waits for a re
 
 filter-10: clock latency 224.5 ps, skew 6.9 ps, port skew 4.4 ps, clock-pin slew 25.0 ps at TT, static drop 0.32%,
 lines and branches 100%, mutants 100% (control 100%). The lane's control mutants stand at 95% with survivor 102
-(a bit of a position counter's reset value that no port shows).
+(a bit of a position counter's reset value, see Surviving mutants below).
 
 Timing views
 ------------
@@ -163,3 +163,31 @@ lane-10 and filter-10 keep the corners apart. Clock-to-output arcs at the smalle
    * - fast
      - 202.7 to 229.4
      - 196.1 to 231.3
+
+Surviving mutants
+-----------------
+
+The lane's mutant check catches every one of the 30 mutants drawn over all modules and 19 of the 20 in control logic.
+The survivor, mutant 102, inverts bit 2 of the reset value of unit 2's frame position (``fft_lane.sv`` line 227), so
+the butterfly of span 32 leaves reset at position 4 in place of 0. The sign-off's proof of it ran out of time, so it
+is not proved either way, and the lane bench was not changed for it.
+
+The first ``in_first`` after a reset restarts the position one cycle before that frame's first sample reaches unit 2,
+so every frame is paired in its own blocks, and its outputs, flags and ``saturated`` pulses are unchanged. Before that
+restart the butterfly pairs samples that belong to no frame, such as what a reset left in the lane or samples taken
+with ``in_valid`` low, in other blocks. ``out_re`` and ``out_im`` then differ in cycles in which ``out_valid`` is low.
+The specification gives the lane's outputs only for the samples of frames and leaves their values in the other cycles
+open, so no check drawn from it can catch this mutant, and it stays a survivor.
+
+We built a copy of the lane bench on the sign-off's mutated netlist, not kept, that printed the lane's outputs in
+every cycle of the ``mixed`` run. With mutant 102 on, 119 cycles differ from the trace without it, all with
+``out_valid`` low, after the first reset and after the two resets in mid-frame, and the run still passes.
+
+``signoff run signoff/fft_lane.toml --only design,bench,coverage,mutants -j 4`` on the unchanged bench read::
+
+    PASS  mutants      2 of 2 items passed, 101 s
+      all       100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+      control   95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+      lines     100 % (at least 90), 140 of 140 covered
+      branches  100 % (at least 90), 65 of 65 covered
+      survivor  102 (control), rtl/fft_lane/fft_lane.sv:227, unit[2].position_q
