@@ -36,6 +36,7 @@ help:
 	@echo "make bench-LEVEL       sign-off's design and bench checks of a level"
 	@echo "make sim-...           simulations of the testbenches (rules in tb/ and tools/)"
 	@echo "make early-LEVEL       sign-off's early check of a level's constraints"
+	@echo "make proof-pass4-position  k-induction proof of the sequencer's pass 4 position bound"
 	@echo "make model             regenerate the test cases from the reference model"
 	@echo "make ci                the checks that run on every change"
 	@echo "make signoff           whole sign-off of every level"
@@ -115,7 +116,7 @@ signoff-uakari_pre: $(foreach block,$(PARTITIONS),$(call partition_views,$(block
 
 # CI: each step runs even when an earlier one failed, and the last line counts them.
 CI_STEPS := model-test $(addprefix bench-,$(LEVELS)) synth-fft_lane place-fft_lane equiv-fft_lane \
-	check-floorplan-fft_lane checks-selftest $(addprefix early-,$(LEVELS))
+	check-floorplan-fft_lane checks-selftest proof-pass4-position $(addprefix early-,$(LEVELS))
 
 ci:
 	@mkdir -p $(BUILD)/ci; \

@@ -221,7 +221,7 @@ which makes mutant 102 act for the first time, and it still survives.
      - Outcome
    * - 1
      - ``pass_sequencer.sv`` line 163, ``!position[12]`` stuck at 1 in the read valid of pass 4
-     - survives, its condition is never reached
+     - survives, its condition is never reached (proved)
    * - 97 (control)
      - ``write_path.sv`` line 143, ``!word_rows`` stuck at 1 in ``word_column_last``
      - survives, no output shows it
@@ -276,8 +276,10 @@ over 2,216 to 2,698 accesses a run. The enable was low at the last position of p
 in two cycles, with the valid flags of all four lanes clear. The other copy, built on the sign-off's mutated netlist,
 printed every output of the engine at every ``clk`` and ``pclk`` edge. In every run, each of the four mutants gave the
 same trace as no mutant, line for line, while a caught mutant (16) changed the trace of ``random_start``. This covers
-the bench's own stimulus and is no proof. A k-induction run of Yosys's formal flow on the sequencer alone, not kept
-either, proved that the position stays at or below 3,239 in pass 4, from a start of zeros and under any inputs.
+the bench's own stimulus and is no proof. For mutant 1 there is one: ``make proof-pass4-position`` (in CI) binds two
+assertions to the sequencer alone (``tb/formal``) and proves by k-induction in Yosys's formal flow, from a start of
+zeros and under any inputs, that the pass never exceeds 4 and that the position stays at or below 3,239 in pass 4.
+The same run with a bound of 100 is not proved, so the assertions are not vacuous.
 
 Sign-off runs
 ~~~~~~~~~~~~~
