@@ -35,13 +35,13 @@ proc mean_of {pins} {
 # Trims a chain of pads one step at a time while each step brings the mean arrival of the chain's sinks nearer its
 # aim: a pad goes to the next faster or slower flavour, or, where every pad already has the flavour asked for, a
 # pad of the fastest flavour goes in or the last pad comes out. The chain of a pair's capture gate takes no later
-# step that ends more than 3 ps past the aim. Its registers follow the macros, so only the top registers' late
-# edge of 530 ps binds them, and a gated tree's last leaves come well after its mean. In top-28 one such step took
-# pair 0's capture registers from 484.2 to 505.5 ps against an aim of 497, and one leaf of them to 540.8 ps in the
-# flat check on sign-off's extraction. The pair-channel registers keep the plain rule, since their window starts
-# at 495 ps. The pads are held against repair and are let go
-# for their own edit alone. A net whose pins change loses its extracted parasitics until the final stage extracts
-# it again, so a step that adds or removes a pad is timed on estimated wires for that net.
+# step that ends more than 3 ps past the aim. Its registers follow the macros, so only the top registers' late edge
+# of 530 ps binds them, and a gated tree's last leaves come well after its mean. In top-28c one such step took pair
+# 0's capture registers from 484.2 to 505.5 ps against an aim of 497, and one leaf of them to 540.8 ps in the flat
+# check on sign-off's extraction. The pair-channel registers keep the plain rule, since their window starts at 495
+# ps (top-28d). The pads are held against repair and are let go for their own edit alone. A net whose pins change
+# loses its extracted parasitics until the final stage extracts it again, so a step that adds or removes a pad is
+# timed on estimated wires for that net.
 proc swap_pad {pad master} {
     $pad setDoNotTouch 0
     $pad swapMaster [[ord::get_db] findMaster $master]

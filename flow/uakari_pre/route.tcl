@@ -6,7 +6,7 @@
 # capacity, and with a tenth 2 (runs/top_route.rst); with a twentieth the global routes end with no overflow and
 # the detailed routes stay clean. M6 keeps nothing back, since over the store it is the only free horizontal layer,
 # and with a twentieth kept there the global routes ended one track over on the north edge's gcell row above a
-# store macro (runs/top_route.rst, top-28).
+# store macro (runs/top_route.rst, top-28a and top-28b).
 set layer_adjustments {M2-M5 0.05 M6 0 M7 0.05}
 
 # Repair on the global routes
