@@ -47,3 +47,7 @@ filter-10,paganin_filter,final,3.5,0.0,8.2,0.0985,0,0,1973.5,52.40,top_signoff.r
 top-25,uakari_pre,final,17.8,0.0,10.0,0.0992,,0,5210.7,63.63,top_signoff.rst,on filter-10's views; late gated trees to SLVT and 10 ps of hold in hand in the ECO; flat insertion: pair 6's capture registers at 532.7 ps over 530; whole sign-off stopped after 12 passed checks when the next aims were taken
 top-26,uakari_pre,final,20.4,0.0,6.9,0.0992,1,0,5199.1,63.62,top_signoff.rst,register aims 484 and 499 ps; flat insertion within all seven windows (455.2 to 520.8 ps) but store leads of pairs 1 and 7 at 53.8 and 50.1 ps; sign-off slack +27.0 / +4.9 ps; whole sign-off stopped after 22 passed checks when the next aim was taken
 top-27,uakari_pre,final,21.3,0.0,8.7,0.0992,0,0,5184.8,63.61,top_signoff.rst,store clock pins aimed 42 ps ahead of their registers; flat checks pass (insertion 461.4 to 525.3 ps, skew 63.9 ps, store leads 42.4 to 48.6 ps, setup +29.8 ps and hold +8.7 ps flat); whole sign-off PASS (setup +16.8 ps and hold +4.3 ps)
+top-28a,uakari_pre,global_route,,,,0.0992,1,,,,top_route.rst,"register aim 478, pair aim 497 and store lead 39 after the flat checks on sign-off's extraction; stopped by the overflow stop with the first global routes one track over at (268.5, 229.1) um"
+top-28b,uakari_pre,global_route,,,,,1,,,,top_route.rst,"trial: the two rows under the north edge removed; stopped again, one track over at (191.5, 229.1) um above a store macro; rows restored"
+top-28c,uakari_pre,final,14.4,0.0,6.8,0.0992,0,0,,63.60,top_route.rst,"M6 keeps no routing reserve and the routes end clean; on sign-off's extraction one leaf of pair 0's capture registers at 540.8 ps, over the 530 ps window, after a pad step past the aim"
+top-28d,uakari_pre,final,16.9,0.0,7.0,0.0992,0,0,,63.60,top_route.rst,"trial: no gate takes a pad step ending past its aim + 3 ps; pair 6's write registers stayed at 489.3 ps, under the 495 ps window"

@@ -164,3 +164,67 @@ reports in its build folder are top-26's). The partitions' runs lane-10 and filt
 With the stop in place (commit 184903b) all three levels were built again from synthesis. Every stage passed it,
 and the final DEF, GDS, netlist and SPEF of lane-10, filter-10 and top-27, and the partitions' LEF and Liberty
 views, came out byte for byte as before, so the sign-off runs of those layouts stand.
+
+Sign-off's extraction (top-27, top-28)
+--------------------------------------
+
+Sign-off extracts every level again from its final database. Its wires carry less capacitance than the layout
+flow's extraction (in total 0.90 of the flow's figure on the lane, 0.91 on the filter and 0.94 on the top, a median
+of 0.88 per net) and slightly more resistance (a median of 1.02 per net), so the long clock wires come out slower
+and short data paths faster. Its SS, TT and FF files are one extraction. The flat checks had read only the flow's
+SPEF. Run on sign-off's files for top-27, flat timing gave setup +18.2 ps and hold +4.3 ps, close to sign-off's own
++16.8 and +4.3 ps, but two of the plan's windows were missed::
+
+    not met: engine pin to every top flop 487.2 to 533.2 ps (window 450 to 530)
+    not met: flat, every sink 464.5 to 533.2 ps (window 450 to 530)
+    CHECK store_lead FAIL leads 42.5 to 50.8 ps over 8 of 8 pairs (window 35 to 50 ps); pair 0 lead 50.3 ps; ...
+
+The late sinks were capture registers of pairs 0 and 6, on single leaves of their gated trees that come well
+behind the rest of the tree. ``make signoff`` now runs the flat checks on both extractions, and top-28 lowers the register aim
+to 478 ps, the pair aim to 497 ps and the store lead to 39 ps.
+
+Its first global routes stopped on one track over the adjusted capacity at the north edge (top-28a). With the two
+rows under that edge removed, the overflow moved to an edge above a store macro (top-28b), where M6 is the only
+free horizontal layer. The rows came back, and M6 now keeps no reserve for the detailed router (top-28c on). M6
+carries 17% of its capacity over the die, and the detailed routes stayed clean.
+
+On sign-off's extraction top-28c still put 24 of pair 0's capture registers at 540.8 ps. The ECO had taken a pad
+step that moved that gate's mean from 484.2 to 505.5 ps against an aim of 497, and the leaf fed across 92 um from
+its parent buffer came 13 ps behind the other leaves. Barring pad steps that end more than 3 ps past the aim for
+every gate left pair 6's write registers at 489.3 ps, under the pair-channel window of 495 ps (top-28d), so the bar
+holds only for the capture gates, whose registers follow the macros. top-28 then met every window on both
+extractions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat check on top-28
+     - Layout flow's extraction
+     - Sign-off's extraction
+   * - Insertion, all sinks
+     - 459.1 to 517.8 ps
+     - 463.1 to 526.5 ps
+   * - Top registers (window 450 to 530)
+     - 476.3 to 517.8 ps
+     - 482.0 to 526.5 ps
+   * - Store clock pins (450 to 475)
+     - 459.1 to 468.5 ps
+     - 463.1 to 472.2 ps
+   * - Pair-channel registers (495 to 530)
+     - 498.9 to 517.8 ps
+     - 502.7 to 525.6 ps
+   * - Skew over 22,631 sinks (at most 100)
+     - 58.6 ps
+     - 63.3 ps
+   * - Store leads (35 to 50)
+     - 39.5 to 44.8 ps
+     - 40.1 to 47.1 ps
+   * - Budget windows met
+     - 7 of 7
+     - 7 of 7
+   * - Flat setup / hold WNS
+     - +21.3 / +6.9 ps
+     - +15.5 / +5.0 ps
+   * - Lane to filter / same-tap hold at FF
+     - +179.0 / +69.0 ps
+     - +178.1 / +66.3 ps
