@@ -96,24 +96,27 @@ First review
        buffers.
      - Each pair's macro clock pins 35 to 50 ps ahead of the registers that drive them.
      - Routed top run: hold-buffer area per level, insertion and skew per macro group
-     - passes on top-27: ``make check-store-lead`` puts each pair's store clock pins 42.4 to 48.6 ps ahead of the
-       pair's registers on the flat insertion records, the flat check puts the store clock pins at 461.4 to 468.9 ps
-       and the pair-channel registers at 499.9 to 519.2 ps, and hold buffers take 8.6% of the top's cell area
+     - passes on top-28: ``make check-store-lead`` puts each pair's store clock pins 39.5 to 44.8 ps ahead of the
+       pair's registers on the layout flow's extraction and 40.1 to 47.1 ps on sign-off's, the flat check puts the
+       store clock pins at 459.1 to 468.5 ps (463.1 to 472.2) and the pair-channel registers at 498.9 to 517.8 ps
+       (502.7 to 525.6), and hold buffers take 8.5% of the top's cell area
    * - DR-13
      - serious
      - Lane-to-filter nets join two taps and miss hold by about 10 ps in flat timing while both blocks pass alone.
      - Broadcasts registered per destination; the top closes hold on lane-to-filter nets in the band.
      - Flat timing on extracted parasitics at FF with every lane placement
-     - passes in flat timing on top-27 with lane-10 and filter-10 in all four lane placements: lane-to-filter hold
-       +183.5 ps at FF and +366.3 ps at SS, no hold buffer needed (``make check-flat-timing``)
+     - passes in flat timing on top-28 with lane-10 and filter-10 in all four lane placements: lane-to-filter hold
+       +179.0 ps at FF and +358.9 ps at SS on the layout flow's extraction, +178.1 and +355.9 ps on sign-off's, no
+       hold buffer needed (``make check-flat-timing``, ``make checks-signoff-parasitics``)
    * - DR-14
      - minor
      - The plan's 470 ps of unshared tree on a same-tap port path is below its own windows, which allow 515 ps.
      - The budget uses 515 ps (26 ps OCV) and keeps 5 ps for flat against block timing.
      - Partition constraints (minimum port delays); flat timing
-     - passes on top-27: same-tap hold in flat timing at least +63.5 ps at FF in the functional mode and +86.2 ps
-       in shift mode, and the flat insertion check puts every partition's port registers 224.4 to 231.6 ps after
-       its clock port in all four lane placements (window 215 to 235 ps, ``make check-clock-insertion``)
+     - passes on top-28: same-tap hold in flat timing at least +69.0 ps at FF in the functional mode and +85.0 ps
+       in shift mode (+66.3 and +83.0 ps on sign-off's extraction), and the flat insertion check puts every
+       partition's port registers 224.8 to 231.7 ps after its clock port in all four lane placements (224.1 to
+       230.7 ps on sign-off's extraction; window 215 to 235 ps, ``make check-clock-insertion``)
 
 Second review
 -------------

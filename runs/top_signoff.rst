@@ -204,6 +204,44 @@ partitions' final DEFs are those of lane-10 and filter-10, byte for byte. It end
     13 passed, 0 failed      (the own checks)
     10 passed, 0 failed      (the steps of make signoff)
 
+Sign-off of top-28
+------------------
+
+top-28 is the top built from commit b7e7e72 on lane-10 and filter-10, with the aims and the capture-gate trim that
+the flat checks on sign-off's extraction called for (``top_route.rst``; flow: setup +15.8 ps, hold +6.8 ps, hold
+buffers 8.5%, 36,193 cells). ``signoff run signoff/uakari_pre.toml -j 8 --out build/signoff_uakari_pre``, run in a
+clone of that commit, read::
+
+    PASS  slack        36 of 36 items passed     setup +15.1 ps (func SS), hold +5.0 ps
+    PASS  clocks       16 of 16 items passed     latency 492.7 ps, skew 45.1 ps, port skew 15.4 ps, slew 52.8 ps
+    PASS  gatesim      16 of 16 items passed
+    PASS  ir           2 of 2 items passed       2.27% (15.9 mV, VSS at u_filter) against the top's 2.5%
+    PASS  drc          3 of 3 items passed       0 violations; 95,542 markers in 14 rules that stock blocks break too
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed       96.7% (control 85%); survivors 1, 97, 101, 102
+    PASS  record       18 of 18 items passed     every figure within its tolerance of top-27's record
+    figures: bench_tile_cycles=16050 synth_cells=16568 die_area_um2=1.0636e+05 cell_area_um2=5178.4
+             power_mw=251.79 period_ns=0.909 setup_slack_ns=0.015085 hold_slack_ns=0.004974
+    SIGNOFF PASS uakari_pre: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The clone had no locked limits beside it, so ``lock`` had nothing to compare there. ``signoff run
+signoff/uakari_pre.toml --only lock,design,bench,gatesim`` in this checkout, on the stalls bench of commit
+eb8a59a, passed all four (lock 2 of 2, gatesim 16 of 16).
+
+The project's own checks on top-28 with lane-10 and filter-10, on the layout flow's extraction::
+
+    CHECK flat_timing PASS setup WNS 21.3 ps, hold WNS 6.9 ps over 4 runs, 0 negative figures
+    CHECK clock_insertion PASS insertion max 517.8 ps (cap 595), skew 58.6 ps (limit 100), 7 of 7 budget windows met
+    CHECK store_lead PASS leads 39.5 to 44.8 ps over 8 of 8 pairs (window 35 to 50 ps)
+    CHECK hold_buffer_area PASS uakari_pre hold 8.54%      CHECK slvt_share PASS uakari_pre 3.10%
+    CHECK utilization PASS uakari_pre channels 10.008 um over 4 channels (limit 12 um)
+
+and on sign-off's extraction (``make checks-signoff-parasitics``)::
+
+    CHECK clock_insertion PASS insertion max 526.5 ps (cap 595), skew 63.3 ps (limit 100), 7 of 7 budget windows met
+    CHECK store_lead PASS leads 40.1 to 47.1 ps over 8 of 8 pairs (window 35 to 50 ps)
+    CHECK flat_timing PASS setup WNS 15.5 ps, hold WNS 5.0 ps over 4 runs, 0 negative figures
+
 Surviving mutants
 -----------------
 
