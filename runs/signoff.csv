@@ -26,16 +26,16 @@ paganin_filter,wire_length_um,85014
 uakari_pre,bench_tile_cycles,16050
 uakari_pre,bench_tiles_end_ns,191270
 uakari_pre,bench_tiles_start_ns,132857
-uakari_pre,cell_area_um2,5184.84
+uakari_pre,cell_area_um2,5178.36
 uakari_pre,core_area_um2,104845
 uakari_pre,die_area_um2,106356
 uakari_pre,excepted_endpoints,336
 uakari_pre,exceptions,17
-uakari_pre,hold_slack_ns,0.00429
+uakari_pre,hold_slack_ns,0.004974
 uakari_pre,max_delays_ns,10.909
 uakari_pre,period_ns,0.909
-uakari_pre,power_mw,251.793
-uakari_pre,setup_slack_ns,0.016843
+uakari_pre,power_mw,251.792
+uakari_pre,setup_slack_ns,0.015085
 uakari_pre,synth_cells,16568
 uakari_pre,timed_endpoints,28271
-uakari_pre,wire_length_um,504258
+uakari_pre,wire_length_um,504206
