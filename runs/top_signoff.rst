@@ -227,7 +227,7 @@ clone of that commit, read::
 The clone had no locked limits beside it, so ``lock`` had nothing to compare there. ``signoff run
 signoff/uakari_pre.toml --only lock,design,bench,gatesim`` in this checkout, on the stalls bench of commit
 eb8a59a, passed all four (lock 2 of 2, gatesim 16 of 16). The whole run was then repeated in this checkout with
-``--record`` (commit 920eb33, with the lock compared): ``SIGNOFF PASS uakari_pre: 29 passed; not applicable:
+``--record`` (commit 4c7f6f5, with the lock compared): ``SIGNOFF PASS uakari_pre: 29 passed; not applicable:
 frozen, antenna, rebuilt, faults, record``, with the same figures, which it wrote to ``runs/signoff.csv``.
 
 The project's own checks on top-28 with lane-10 and filter-10, on the layout flow's extraction::
