@@ -244,6 +244,22 @@ and on sign-off's extraction (``make checks-signoff-parasitics``)::
     CHECK store_lead PASS leads 40.1 to 47.1 ps over 8 of 8 pairs (window 35 to 50 ps)
     CHECK flat_timing PASS setup WNS 15.5 ps, hold WNS 5.0 ps over 4 runs, 0 negative figures
 
+Rebuild of top-28 from a clean checkout
+---------------------------------------
+
+``make signoff THREADS=8 CHECK_JOBS=4`` ran in a clean clone of commit 4c7f6f5, placed beside the locked limits,
+with an empty HOME. It built every level from synthesis; the final DEF, netlist, SPEF and GDS of the top are those
+of top-28 byte for byte, and the partitions' final DEFs those of lane-10 and filter-10. It ended after 75 minutes::
+
+    SIGNOFF PASS fft_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS paganin_filter: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS uakari_pre: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    scan flush fft_lane, paganin_filter, uakari_pre: PASS
+    reset X check fft_lane, paganin_filter, uakari_pre: PASS
+    checks: 13 passed, 0 failed
+    checks-signoff-parasitics: 4 passed, 0 failed
+    11 passed, 0 failed
+
 Surviving mutants
 -----------------
 

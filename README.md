@@ -80,13 +80,12 @@ estimates of 11,000, 21,000 and 22,000. Power at sign-off's activity: 251.8 mW f
   input (`make checks-selftest`).
 - `make ci` passed from clean clones of commits eb956c6, 1f2f6e7 and 0d9d93b with an empty HOME (12 steps, 0
   failed, 11 to 12 minutes each).
-- `make signoff` in a clean clone (commit 32ddc9d) built all three levels to GDS and passed both partitions' whole
-  runs, and showed three faults of the make rules: the partitions' typical views were never built, the three runs
-  shared one folder, and the top was synthesized before the partitions' views existed, into another netlist whose
-  layout missed hold by 0.3 ps. With the rules mended (58db526, e51cb4d, b1ec549, 0d9d93b), the top rebuilt in that
-  clone is top-27 byte for byte, and its partitions are lane-10 and filter-10 byte for byte. `make signoff THREADS=8`
-  there, at 0d9d93b, ended "10 passed, 0 failed": SIGNOFF PASS for all three levels, the scan flush and the X check
-  at every level, and 13 of 13 own checks (`runs/top_signoff.rst`).
+- `make signoff THREADS=8 CHECK_JOBS=4` in a clean clone of commit 4c7f6f5, beside the locked limits and with an
+  empty HOME, built all three levels from synthesis to GDS (lane-10, filter-10 and top-28 again, byte for byte) and
+  ended "11 passed, 0 failed" in 75 minutes: SIGNOFF PASS for `fft_lane` (28 passed), `paganin_filter` (28) and
+  `uakari_pre` (30, lock and record included), the scan flush and the X check at every level, 13 of 13 own checks
+  and 4 of 4 flat checks on sign-off's extraction (`runs/top_signoff.rst`). An earlier clean-clone run had shown
+  three faults of the make rules, mended since (58db526, e51cb4d, b1ec549, 0d9d93b).
 - Open: nothing in `signoff/pending`. The store and coefficient macros have typical-only views, so the paths and the
   power that rest on them are estimates. Sign-off extracts each level again, with about a tenth less wire
   capacitance than the layout flow's extraction, which the flow's ECO and the partitions' timing views use. The
