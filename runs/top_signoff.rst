@@ -249,7 +249,7 @@ Rebuild of top-28 from a clean checkout
 
 ``make signoff THREADS=8 CHECK_JOBS=4`` ran in a clean clone of commit 4c7f6f5, placed beside the locked limits,
 with an empty HOME. It built every level from synthesis; the final DEF, netlist, SPEF and GDS of the top are those
-of top-28 byte for byte, and the partitions' final DEFs those of lane-10 and filter-10. It ended after 75 minutes::
+of top-28 byte for byte, and the partitions' final DEFs those of lane-10 and filter-10. It ended after 77 minutes::
 
     SIGNOFF PASS fft_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
     SIGNOFF PASS paganin_filter: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults

@@ -82,7 +82,7 @@ estimates of 11,000, 21,000 and 22,000. Power at sign-off's activity: 251.8 mW f
   failed, 11 to 12 minutes each).
 - `make signoff THREADS=8 CHECK_JOBS=4` in a clean clone of commit 4c7f6f5, beside the locked limits and with an
   empty HOME, built all three levels from synthesis to GDS (lane-10, filter-10 and top-28 again, byte for byte) and
-  ended "11 passed, 0 failed" in 75 minutes: SIGNOFF PASS for `fft_lane` (28 passed), `paganin_filter` (28) and
+  ended "11 passed, 0 failed" in 77 minutes: SIGNOFF PASS for `fft_lane` (28 passed), `paganin_filter` (28) and
   `uakari_pre` (30, lock and record included), the scan flush and the X check at every level, 13 of 13 own checks
   and 4 of 4 flat checks on sign-off's extraction (`runs/top_signoff.rst`). An earlier clean-clone run had shown
   three faults of the make rules, mended since (58db526, e51cb4d, b1ec549, 0d9d93b).
