@@ -78,8 +78,8 @@ estimates of 11,000, 21,000 and 22,000. Power at sign-off's activity: 251.8 mW f
   check after reset at every level, and the SLVT, hold-buffer, utilization and channel checks all pass. The SDC sets
   no clock-path slew limit, so the clock-slew check has nothing to measure. Each check was seen to fail on a bad
   input (`make checks-selftest`).
-- `make ci` passed from clean clones of commits eb956c6, 1f2f6e7 and 0d9d93b with an empty HOME (12 steps, 0
-  failed, 11 to 12 minutes each).
+- `make ci` passed from a clean clone of commit 4c6a963 with an empty HOME (13 steps, the pass 4 position proof
+  among them, 0 failed, about 10 minutes), as it had at earlier commits (eb956c6, 1f2f6e7, 0d9d93b, ea185bb).
 - `make signoff THREADS=8 CHECK_JOBS=4` in a clean clone of commit 4c7f6f5, beside the locked limits and with an
   empty HOME, built all three levels from synthesis to GDS (lane-10, filter-10 and top-28 again, byte for byte) and
   ended "11 passed, 0 failed" in 77 minutes: SIGNOFF PASS for `fft_lane` (28 passed), `paganin_filter` (28) and
@@ -104,10 +104,11 @@ Python 3.11 with numpy and pytest. The test command is
 
 which `.ci/run` calls. It runs the model's tests, sign-off's lock, design, bench, coverage and mutant checks of
 each level, the lane through placement with its equivalence proof and floorplan check, the own checks' failure
-demonstrations and sign-off's early check of every level. `make signoff` builds every level to GDS with the
-partitions' views, runs the whole sign-off, partitions first, and then the project's own checks on the final layouts
-(scan flush, four-state X check, flat timing, insertion and skew, store lead, SLVT, hold buffers, utilization and
-channels, clock slew); its last line counts the steps that passed and failed. `make help` lists the other targets.
+demonstrations, the proof of the sequencer's pass 4 position bound and sign-off's early check of every level.
+`make signoff` builds every level to GDS with the partitions' views, runs the whole sign-off, partitions first, and
+then the project's own checks on the final layouts (scan flush, four-state X check, flat timing, insertion and skew,
+store lead, SLVT, hold buffers, utilization and channels, clock slew), the flat ones on the layout flow's extraction
+and again on sign-off's; its last line counts the steps that passed and failed. `make help` lists the other targets.
 
 | Folder | Contents |
 |---|---|
