@@ -139,7 +139,7 @@ Second review
      - Stream budgets 105 ps stricter (595 − 490): input delay 470 ps maximum, output delay −105 ps minimum, so output
        hold is closed inside the engine.
      - The top's constraints; output hold at FF in the top's timing runs
-     - passes in the top's whole sign-off run on top-27 (output hold at FF met, SIGNOFF PASS)
+     - passes in the top's whole sign-off runs on top-27 and top-28 (output hold at FF met, SIGNOFF PASS)
    * - R2-2
      - serious
      - An asynchronously asserted reset on synchronous-reset flops reaches some of them a cycle before others, so a
@@ -148,7 +148,7 @@ Second review
      - Sign-off crossings check (reset scheme: the raw reset reaches only synchronizers); the minimum reset lengths
        include the synchronizer
      - passes: with each synchronizer's test-mode select kept as the kit's AO22 cell, sign-off's crossings check
-       passes on top-21 and every top run since (top-24 to top-27); the raw resets reach only synchronizers
+       passes on top-21 and every top run since (top-24 to top-28); the raw resets reach only synchronizers
    * - R2-3
      - serious
      - A table write acknowledged just before a core reset is cleared in the filter's port register, and every later
