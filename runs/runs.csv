@@ -51,3 +51,4 @@ top-28a,uakari_pre,global_route,,,,0.0992,1,,,,top_route.rst,"register aim 478, 
 top-28b,uakari_pre,global_route,,,,,1,,,,top_route.rst,"trial: the two rows under the north edge removed; stopped again, one track over at (191.5, 229.1) um above a store macro; rows restored"
 top-28c,uakari_pre,final,14.4,0.0,6.8,0.0992,0,0,,63.60,top_route.rst,"M6 keeps no routing reserve and the routes end clean; on sign-off's extraction one leaf of pair 0's capture registers at 540.8 ps, over the 530 ps window, after a pad step past the aim"
 top-28d,uakari_pre,final,16.9,0.0,7.0,0.0992,0,0,,63.60,top_route.rst,"trial: no gate takes a pad step ending past its aim + 3 ps; pair 6's write registers stayed at 489.3 ps, under the 495 ps window"
+top-28,uakari_pre,final,15.8,0.0,6.8,0.0992,0,0,5178.4,63.60,top_signoff.rst,"capture gates take no pad step past their aim; all seven budget windows met on both extractions (insertion up to 517.8 and 526.5 ps, store leads 39.5 to 44.8 and 40.1 to 47.1 ps); whole sign-off PASS (setup +15.1 ps and hold +5.0 ps); make signoff from a clean clone 11 of 11"
