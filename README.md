@@ -25,13 +25,13 @@ measured partition sizes and the 55% and 52% utilization targets, is 2:1 at 461.
 
 ## Targets and results
 
-Figures name the run that gave them: `runs/runs.csv` rows (layout), testbench runs, or sign-off runs
-(`signoff run signoff/LEVEL.toml`, records in `runs/`). The final runs are lane-10 and filter-10, built from commit eb956c6,
-and top-28, built from commit b7e7e72 (later commits change only comments in its flow, and the rebuild is the same
-byte for byte). Layout figures are at SS with 5% OCV and the specification's uncertainty on extracted parasitics
-unless the row says otherwise. Flat figures are given on the layout flow's extraction and, in parentheses, on
-sign-off's own extraction of the same layouts. The store and coefficient macros have typical views only, so every figure
-that rests on them is an estimate.
+Figures name the run that gave them: `runs/runs.csv` rows (layout), testbench runs, or sign-off runs (`signoff run
+signoff/LEVEL.toml`, records in `runs/`). The final runs are lane-10 and filter-10, built from commit eb956c6, and
+top-28, built from commit b7e7e72 (later commits change the layout flow only in comments, and the rebuild is the
+same byte for byte). Layout figures are at SS with 5% OCV and the specification's uncertainty on extracted
+parasitics unless the row says otherwise. Flat figures are given on the layout flow's extraction and, in
+parentheses, on sign-off's own extraction of the same layouts. The store and coefficient macros have typical views
+only, so every figure that rests on them is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -74,10 +74,10 @@ estimates of 11,000, 21,000 and 22,000. Power at sign-off's activity: 251.8 mW f
 - The project's own checks on the final layouts: flat timing across both levels with every lane placement (setup
   +21.3 ps, hold +6.9 ps, lane-to-filter hold +179.0 ps at FF), the flat insertion and skew table with all seven
   budget windows met, the store clock lead, each of these also on sign-off's own extraction (setup +15.5 ps, hold
-  +5.0 ps, insertion up to 526.5 ps, leads 40.1 to 47.1 ps), the scan flush through every chain of all three levels, the four-state X
-  check after reset at every level, and the SLVT, hold-buffer, utilization and channel checks all pass. The SDC sets
-  no clock-path slew limit, so the clock-slew check has nothing to measure. Each check was seen to fail on a bad
-  input (`make checks-selftest`).
+  +5.0 ps, insertion up to 526.5 ps, leads 40.1 to 47.1 ps), the scan flush through every chain of all three
+  levels, the four-state X check after reset at every level, and the SLVT, hold-buffer, utilization and channel
+  checks all pass. The SDC sets no clock-path slew limit, so the clock-slew check has nothing to measure. Each
+  check was seen to fail on a bad input (`make checks-selftest`).
 - `make ci` passed from a clean clone of commit 4c6a963 with an empty HOME (13 steps, the pass 4 position proof
   among them, 0 failed, about 10 minutes), as it had at earlier commits (eb956c6, 1f2f6e7, 0d9d93b, ea185bb).
 - `make signoff THREADS=8 CHECK_JOBS=4` in a clean clone of commit 4c7f6f5, beside the locked limits and with an
