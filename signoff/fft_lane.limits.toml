@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"        # outline fixed at RTL freeze: 61.848 x 112.320 um, from 55% utilization
+min = 6940
+max = 6947

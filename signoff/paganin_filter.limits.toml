@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"        # outline fixed at RTL freeze: 97.944 x 112.320 um, from 52% utilization
+min = 10995
+max = 11002

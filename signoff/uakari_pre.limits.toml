@@ -51,3 +51,8 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_tile_cycles"   # from the workload run's line 'FIGURE tile_cycles N'
 max = 18000
+
+[[goal]]
+figure = "die_area_um2"        # outline fixed at RTL freeze: 461.208 x 230.604 um, 2:1
+min = 106300
+max = 106357
