@@ -125,7 +125,8 @@ def main(argv=None):
     parser.add_argument("--rule", choices=sorted(engine.SHIFT_RULES), default="spec")
     parser.add_argument("--halving", type=int, default=DEFAULT_HALVING, help="h for the detail and checks")
     parser.add_argument("--width", type=int, default=DEFAULT_WIDTH, help="FFT_WIDTH")
-    parser.add_argument("--rounding", choices=("up", "even"), default="up", help="rounding of halving butterflies")
+    parser.add_argument("--rounding", choices=sorted(engine.ROUNDINGS), default="pass1",
+                        help="halving rounding of the forward passes")
     parser.add_argument("--distance", type=float, default=table.DISTANCE_M, help="propagation distance in m")
     parser.add_argument("--no-sweep", action="store_true")
     args = parser.parse_args(argv)

@@ -37,7 +37,7 @@ def pack_lanes(values):
 
 
 class CaseSet:
-    def __init__(self, halving, width, rule, rounding="up"):
+    def __init__(self, halving, width, rule, rounding="pass1"):
         self.halving = halving
         self.width = width
         self.rule = rule
@@ -150,7 +150,7 @@ class CaseSet:
         in_re = np.stack([f[0] for f in frames])
         in_im = np.stack([f[1] for f in frames])
         out_re, out_im, saturated = lane_transform(in_re, in_im, inverse=bool(inverse), width=self.width,
-                                                   halving=self.halving, rounding=self.rounding)
+                                                   halving=self.halving)
         self.add(f"{name}.in.hex", hex_lines(pack_points(in_re, in_im), 8))
         self.add(f"{name}.out.hex", hex_lines(pack_points(out_re, out_im), 8))
         pairs = [("frames", len(frames)), ("inverse", int(inverse))] + self.config_pairs()
@@ -248,7 +248,8 @@ def main(argv=None):
     parser.add_argument("--halving", type=int, default=DEFAULT_HALVING, help="inverse halving stages h")
     parser.add_argument("--fft-width", type=int, default=DEFAULT_WIDTH)
     parser.add_argument("--rule", choices=sorted(engine.SHIFT_RULES), default="spec")
-    parser.add_argument("--rounding", choices=("up", "even"), default="up", help="rounding of halving butterflies")
+    parser.add_argument("--rounding", choices=sorted(engine.ROUNDINGS), default="pass1",
+                        help="halving rounding of the forward passes")
     parser.add_argument("--check", action="store_true", help="compare with the files in --out, write nothing")
     args = parser.parse_args(argv)
 
@@ -259,7 +260,7 @@ def main(argv=None):
         command += f" --fft-width {args.fft_width}"
     if args.rule != "spec":
         command += f" --rule {args.rule}"
-    if args.rounding != "up":
+    if args.rounding != "pass1":
         command += f" --rounding {args.rounding}"
     files = CaseSet(args.halving, args.fft_width, args.rule, args.rounding).build(command)
 

@@ -14,6 +14,8 @@ CROP_FIRST = 16
 CROP_LAST = 111
 OUT_SIDE = CROP_LAST - CROP_FIRST + 1
 PASS3_MARGIN = 32640
+DARK_SHIFT = 6
+CEILING_RESET = 0xFFFF
 
 # Shift rule variants. "spec" is the rule of the specification: s4 may go down to -15, a rounding right shift,
 # because with h = 0 a tile with a dark half leaves pass 3's values too large for a left shift alone (the plan's
@@ -27,6 +29,15 @@ SHIFT_RULES = {
     "bounded": {"pass3_rule": "bounded", "pass4_rule": "signed"},
 }
 
+# Halving rounding: the lane's round_even in passes 1 and 2. "pass1" is the specification's rule. Pass 1 runs before
+# any shift is known, and a half-up bias there is raised by pass 2's shift, while even rounding in pass 2 as well
+# ("forward") costs the disk tile more than it gains. "up" is the rule before the change.
+ROUNDINGS = {
+    "pass1": (True, False),
+    "forward": (True, True),
+    "up": (False, False),
+}
+
 
 @dataclass
 class TileResult:
@@ -38,6 +49,8 @@ class TileResult:
     lane_sat: bool
     shift_sat: bool
     log_error: bool
+    dark: bool                          # s2 >= DARK_SHIFT
+    clamped: int                        # pixels replaced by the ceiling
     stores: dict = field(default_factory=dict)   # (re, im) [row][column]: store after passes 1-3, lane output of pass 4
     pass_sat: dict = field(default_factory=dict)
     log_error_map: np.ndarray = None    # (96, 128) flags over every pass 4 lane output
@@ -73,21 +86,33 @@ def pass2_coefficients(words):
     return coef.lookup(words, position, column // 4, column % 4)
 
 
+def apply_ceiling(pixels, ceiling=CEILING_RESET):
+    """Pixels above the ceiling replaced by it, and the number replaced."""
+    pixels = np.asarray(pixels, dtype=np.int64)
+    above = pixels > ceiling
+    return np.where(above, ceiling, pixels), int(above.sum())
+
+
 def run_tile(pixels, words, halving=DEFAULT_HALVING, width=DEFAULT_WIDTH, pass3_rule="base", pass4_rule="signed",
-             rounding="up", keep_stores=False):
+             rounding="pass1", ceiling=CEILING_RESET, keep_stores=False):
     """Model one tile. pixels is (128, 128) unsigned 16-bit [row][column]."""
     pixels = np.asarray(pixels, dtype=np.int64)
     assert pixels.shape == (TILE, TILE)
     assert pass3_rule in PASS3_RULES
     assert pass4_rule in PASS4_RULES
+    assert 0 <= ceiling <= 0xFFFF
+    even1, even2 = ROUNDINGS[rounding]
     stores = {}
     pass_sat = {}
     shift_sat = False
 
+    # pixel ceiling
+    pixels, clamped = apply_ceiling(pixels, ceiling)
+
     # pass 1: row FFT from the stream, filter passes through
     re = input_mantissa(pixels)
     im = np.zeros_like(re)
-    re, im, sat = lane_transform(re, im, inverse=False, width=width, halving=halving, rounding=rounding)
+    re, im, sat = lane_transform(re, im, inverse=False, width=width, halving=halving, round_even=even1)
     pass_sat[1] = bool(sat.any())
     store_re, store_im = re, im                 # [row][bit-reversed kx]
     exp1 = 1 + 7
@@ -100,7 +125,7 @@ def run_tile(pixels, words, halving=DEFAULT_HALVING, width=DEFAULT_WIDTH, pass3_
     s2 = shift_for(m1, 16383)
     re, im, flag = read_shift(store_re.T, store_im.T, s2)     # [column][row]
     shift_sat |= flag
-    re, im, sat = lane_transform(re, im, inverse=False, width=width, halving=halving, rounding=rounding)
+    re, im, sat = lane_transform(re, im, inverse=False, width=width, halving=halving, round_even=even2)
     pass_sat[2] = bool(sat.any())
     h = pass2_coefficients(words).T                           # [column][position]
     re = multiply(re, h)
@@ -118,7 +143,7 @@ def run_tile(pixels, words, halving=DEFAULT_HALVING, width=DEFAULT_WIDTH, pass3_
         s3 = min(s3, shift_for(m2, 32767))
     re, im, flag = read_shift(store_re.T, store_im.T, s3)
     shift_sat |= flag
-    re, im, sat = lane_transform(re, im, inverse=True, width=width, halving=halving, rounding=rounding)
+    re, im, sat = lane_transform(re, im, inverse=True, width=width, halving=halving)
     pass_sat[3] = bool(sat.any())
     store_re, store_im = re.T, im.T             # [row][bit-reversed kx]
     exp3 = exp2 - s3 + halving - 7
@@ -133,7 +158,7 @@ def run_tile(pixels, words, halving=DEFAULT_HALVING, width=DEFAULT_WIDTH, pass3_
     rows = slice(CROP_FIRST, CROP_LAST + 1)
     re, im, flag = read_shift(store_re[rows], store_im[rows], s4)
     shift_sat |= flag
-    re, im, sat = lane_transform(re, im, inverse=True, width=width, halving=halving, rounding=rounding)
+    re, im, sat = lane_transform(re, im, inverse=True, width=width, halving=halving)
     pass_sat[4] = bool(sat.any())
     exp4 = exp3 - s4 + halving - 7
     result, error = neg_log(re, exp4)
@@ -150,6 +175,8 @@ def run_tile(pixels, words, halving=DEFAULT_HALVING, width=DEFAULT_WIDTH, pass3_
         lane_sat=any(pass_sat.values()),
         shift_sat=shift_sat,
         log_error=bool(error.any()),
+        dark=s2 >= DARK_SHIFT,
+        clamped=clamped,
         stores=stores,
         pass_sat=pass_sat,
         log_error_map=error,

@@ -30,12 +30,30 @@ def twiddle_arrays(span, inverse):
     return real, imag
 
 
-def halve(x, rounding):
-    """x / 2 rounded half up ("up", the specification's rule) or half to even ("even")."""
-    if rounding == "up":
+def halve(x, even=False):
+    """x / 2 rounded half up, or half to even when even is set."""
+    if not even:
         return rnd_shr(x, 1)
     quotient = x >> 1
     return quotient + ((x & 1) & (quotient & 1))
+
+
+def input_limit(width):
+    """Largest port value that converts to FFT_WIDTH bits without clipping."""
+    return (1 << 15) - (1 << (16 - width))
+
+
+def to_internal(values, width):
+    """16-bit port value to FFT_WIDTH bits.
+
+    Below a width of 16, values above input_limit are clamped to it first. They
+    round to the largest internal value without clipping, so the lane's flag
+    reports only overflow in a stage.
+    """
+    values = np.asarray(values, dtype=np.int64)
+    if width >= 16:
+        return values << (width - 16)
+    return rnd_shr(np.minimum(values, input_limit(width)), 16 - width)
 
 
 def complex_multiply(xr, xi, wr, wi, width):
@@ -49,14 +67,15 @@ def _frame_flags(flags):
     return flags.reshape(flags.shape[:-2] + (-1,)).any(axis=-1)
 
 
-def lane_transform(in_re, in_im, inverse, width=DEFAULT_WIDTH, halving=DEFAULT_HALVING, rounding="up"):
+def lane_transform(in_re, in_im, inverse, width=DEFAULT_WIDTH, halving=DEFAULT_HALVING, round_even=False):
     """Run frames of 128 points through the lane.
 
     in_re and in_im are integer arrays of shape (..., 128) holding 16-bit port
     values. Forward frames are natural order in and bit-reversed out; inverse
     frames bit-reversed in and natural out. Returns (out_re, out_im, saturated)
-    with saturated of shape (...,), one flag per frame. rounding selects the
-    rounding of the halving butterflies (see halve).
+    with saturated of shape (...,), one flag per frame. round_even is the
+    lane's port of that name: forward halving rounds half to even when set.
+    Inverse halving (h > 0) always rounds half up.
     """
     re = np.asarray(in_re, dtype=np.int64)
     im = np.asarray(in_im, dtype=np.int64)
@@ -64,16 +83,8 @@ def lane_transform(in_re, in_im, inverse, width=DEFAULT_WIDTH, halving=DEFAULT_H
     frames = re.shape[:-1]
     saturated = np.zeros(frames, dtype=bool)
 
-    # port to internal width
-    # Input and output conversion saturation is counted with the stages, which
-    # only matters for FFT_WIDTH below 16 (input) or above 16 (output).
-    if width >= 16:
-        re = re << (width - 16)
-        im = im << (width - 16)
-    else:
-        re, flag_r = saturate(rnd_shr(re, 16 - width), width)
-        im, flag_i = saturate(rnd_shr(im, 16 - width), width)
-        saturated |= (flag_r | flag_i).any(axis=-1)
+    re = to_internal(re, width)
+    im = to_internal(im, width)
 
     if inverse:
         spans = [1 << t for t in range(STAGES)]
@@ -93,10 +104,10 @@ def lane_transform(in_re, in_im, inverse, width=DEFAULT_WIDTH, halving=DEFAULT_H
             pr, pi, flag = complex_multiply(br, bi, wr, wi, width)
             flags |= flag
             if stage < halving:
-                sr, f1 = saturate(halve(ar + pr, rounding), width)
-                si, f2 = saturate(halve(ai + pi, rounding), width)
-                dr, f3 = saturate(halve(ar - pr, rounding), width)
-                di, f4 = saturate(halve(ai - pi, rounding), width)
+                sr, f1 = saturate(halve(ar + pr), width)
+                si, f2 = saturate(halve(ai + pi), width)
+                dr, f3 = saturate(halve(ar - pr), width)
+                di, f4 = saturate(halve(ai - pi), width)
             else:
                 sr, f1 = saturate(ar + pr, width)
                 si, f2 = saturate(ai + pi, width)
@@ -104,10 +115,10 @@ def lane_transform(in_re, in_im, inverse, width=DEFAULT_WIDTH, halving=DEFAULT_H
                 di, f4 = saturate(ai - pi, width)
             flags |= f1 | f2 | f3 | f4
         else:
-            sr, f1 = saturate(halve(ar + br, rounding), width)
-            si, f2 = saturate(halve(ai + bi, rounding), width)
-            xr, f3 = saturate(halve(ar - br, rounding), width)
-            xi, f4 = saturate(halve(ai - bi, rounding), width)
+            sr, f1 = saturate(halve(ar + br, round_even), width)
+            si, f2 = saturate(halve(ai + bi, round_even), width)
+            xr, f3 = saturate(halve(ar - br, round_even), width)
+            xi, f4 = saturate(halve(ai - bi, round_even), width)
             dr, di, flag = complex_multiply(xr, xi, wr, wi, width)
             flags |= f1 | f2 | f3 | f4 | flag
 

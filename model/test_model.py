@@ -9,7 +9,7 @@ import pytest
 from model import cases, engine, table, tiles
 from model.filter import LOG_TABLE, neg_log
 from model.fixed import bitrev_table, rnd_shr, shift_for
-from model.lane import DEFAULT_HALVING, lane_transform, twiddle
+from model.lane import DEFAULT_HALVING, halve, lane_transform, to_internal, twiddle
 
 REVERSE = bitrev_table(7)
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -233,8 +233,125 @@ def test_case_check_detects_a_change(tmp_path):
     assert cases.main(["--out", str(tmp_path), "--check"]) == 1
 
 
-def test_halving_rounding():
-    from model.lane import halve
-    values = np.array([5, 7, -5, -7, 6, -6])
-    assert list(halve(values, "up")) == [3, 4, -2, -3, 3, -3]
-    assert list(halve(values, "even")) == [2, 4, -2, -4, 3, -3]
+# halving rounding
+def test_halving_rounds_ties_to_even():
+    values = np.array([5, 7, -5, -7, 6, -6, 1, -1, 3, -3])
+    assert list(halve(values)) == [3, 4, -2, -3, 3, -3, 1, 0, 2, -1]
+    assert list(halve(values, even=True)) == [2, 4, -2, -4, 3, -3, 0, 0, 2, -2]
+
+
+def test_round_even_acts_on_forward_halving_only():
+    impulse = np.zeros((1, 128), dtype=np.int64)
+    impulse[0, 0] = 1
+    zero = np.zeros_like(impulse)
+    up_re, _, _ = lane_transform(impulse, zero, inverse=False, width=16)
+    even_re, even_im, _ = lane_transform(impulse, zero, inverse=False, width=16, round_even=True)
+    assert up_re[0, 0] == 1
+    assert not even_re.any() and not even_im.any()
+    rng = np.random.default_rng(9)
+    spectrum = rng.integers(-255, 256, size=(20, 128))
+    plain = lane_transform(spectrum, -spectrum, inverse=True, halving=1)
+    even = lane_transform(spectrum, -spectrum, inverse=True, halving=1, round_even=True)
+    assert all((a == b).all() for a, b in zip(plain, even))
+
+
+def test_pass1_only_even_is_the_default():
+    words = table.default_table()
+    pixels = tiles.textured()
+    default = engine.run_tile(pixels, words, keep_stores=True)
+    assert engine.ROUNDINGS["pass1"] == (True, False)
+    for rounding in ("pass1", "forward", "up"):
+        result = engine.run_tile(pixels, words, rounding=rounding, keep_stores=True)
+        same = all((a == b).all() for a, b in zip(result.stores[2], default.stores[2]))
+        assert same == (rounding == "pass1")
+        same_pass1 = all((a == b).all() for a, b in zip(result.stores[1], default.stores[1]))
+        assert same_pass1 == (rounding != "up")
+
+
+def test_pass1_even_removes_the_dark_bias():
+    from model import reference
+    words = table.default_table()
+    pixels = np.random.default_rng(4).integers(16, 49, size=(128, 128))
+    expected = reference.paganin(pixels)
+    up = reference.compare(engine.run_tile(pixels, words, rounding="up").output, expected)
+    even = reference.compare(engine.run_tile(pixels, words).output, expected)
+    # accuracy run at width 14: 621.68 LSB rms with half up, 15.89 with pass 1 even
+    assert up["rms"] > 600 and abs(up["mean"]) > 600
+    assert even["rms"] < 16 and abs(even["mean"]) < 5
+
+
+# input conversion clamp
+def test_input_conversion_clamps_without_flag():
+    values = np.array([32763, 32764, 32765, 32766, 32767, -32768, -32767, 0, 2, -2])
+    assert list(to_internal(values, 14)) == [8191, 8191, 8191, 8191, 8191, -8192, -8192, 0, 1, 0]
+    assert list(to_internal(values[:5], 16)) == list(values[:5])
+    assert list(to_internal(np.array([32767, -32768]), 18)) == [131068, -131072]
+
+
+def test_full_scale_frames_do_not_set_the_flag():
+    frames = np.array([np.full(128, value) for value in (32764, 32765, 32766, 32767)])
+    out_re, out_im, saturated = lane_transform(frames, np.full_like(frames, -32768), inverse=False, width=14)
+    assert not saturated.any()
+    for row in range(1, 4):
+        assert (out_re[row] == out_re[0]).all() and (out_im[row] == out_im[0]).all()
+    real = np.zeros((1, 128), dtype=np.int64)
+    real[0, 0], real[0, 64] = 32764, -32768
+    _, _, saturated = lane_transform(real, np.zeros_like(real), inverse=False, width=14)
+    assert saturated[0]
+
+
+def test_hot_pixel_no_longer_sets_lane_sat():
+    words = table.default_table()
+    outputs = []
+    for hot in (0xFFFA, 0xFFFB, 0xFFFF):
+        pixels = tiles.flat(0.7)
+        pixels[40, 50] = hot
+        result = engine.run_tile(pixels, words)
+        assert not result.lane_sat
+        outputs.append(result.output)
+    assert (outputs[0] == outputs[1]).all() and (outputs[1] == outputs[2]).all()
+    result = engine.run_tile(tiles.full_scale(), words)
+    assert not result.lane_sat and (result.output == result.output[0, 0]).all()
+
+
+# DARK flag
+@pytest.mark.parametrize("scale_bits, s2, dark", [(0, 0, False), (4, 4, False), (5, 5, False), (6, 6, True)])
+def test_dark_flag_follows_s2(scale_bits, s2, dark):
+    pixels = rnd_shr(tiles.textured(), scale_bits)
+    result = engine.run_tile(pixels, table.default_table())
+    assert result.shifts["s2"] == s2
+    assert result.dark == dark
+
+
+def test_dark_flag_at_the_threshold():
+    # A flat pixel p gives M1 = 4 rnd(rnd(p, 1), 2) at width 14: 256 for 507 (s2 = 5) and 252 for 506 (s2 = 6).
+    words = table.default_table()
+    for value, m1, s2 in ((507, 256, 5), (506, 252, 6)):
+        result = engine.run_tile(np.full((128, 128), value), words)
+        assert result.magnitudes["M1"] == m1 and result.shifts["s2"] == s2
+        assert result.dark == (s2 >= 6)
+
+
+# pixel ceiling
+def test_ceiling_clamps_and_counts():
+    words = table.default_table()
+    pixels = rnd_shr(tiles.textured(), 4)
+    hot = pixels.copy()
+    hot[3, 70] = 0xFFFA
+    hot[100, 2] = 0xFFFF
+    result = engine.run_tile(hot, words, ceiling=0x1000)
+    clipped = engine.run_tile(np.minimum(hot, 0x1000), words)
+    assert result.clamped == 2 and clipped.clamped == 0
+    assert result.magnitudes["P"] == 0x1000
+    assert (result.output == clipped.output).all() and result.shifts == clipped.shifts
+    assert engine.run_tile(hot, words, ceiling=0).clamped == int((hot > 0).sum())
+
+
+def test_reset_ceiling_changes_nothing():
+    words = table.default_table()
+    for name in ("full_scale", "open_beam", "textured"):
+        pixels = tiles.TILES[name]()
+        result = engine.run_tile(pixels, words, ceiling=0xFFFF)
+        assert result.clamped == 0 and result.magnitudes["P"] == pixels.max()
+    assert engine.apply_ceiling(tiles.full_scale())[1] == 0
+    assert (engine.apply_ceiling(tiles.full_scale())[0] == 0xFFFF).all()
