@@ -9,7 +9,7 @@ import numpy as np
 from . import engine, table, tiles
 from .filter import multiply, neg_log
 from .fixed import bitrev_table, to_unsigned
-from .lane import DEFAULT_HALVING, DEFAULT_WIDTH, lane_transform
+from .lane import DEFAULT_HALVING, DEFAULT_WIDTH, input_limit, lane_transform
 from .manifest import render
 
 TILE_BEATS = 4096
@@ -36,6 +36,10 @@ def pack_lanes(values):
     return [sum(int(row[i]) << (16 * i) for i in range(4)) for row in values]
 
 
+TABLE_FILE = "coef_table.hex"
+ALLPASS_FILE = "coef_allpass.hex"
+
+
 class CaseSet:
     def __init__(self, halving, width, rule, rounding="pass1"):
         self.halving = halving
@@ -44,6 +48,8 @@ class CaseSet:
         self.rounding = rounding
         self.files = {}
         self.words = table.default_table()
+        self.tables = {TABLE_FILE: self.words, ALLPASS_FILE: table.allpass_table()}
+        self.notes = {}
 
     def add(self, name, text):
         assert name not in self.files
@@ -56,9 +62,9 @@ class CaseSet:
         return dict(halving=self.halving, width=self.width, rounding=self.rounding, **engine.SHIFT_RULES[self.rule])
 
     # whole tiles
-    def tile_case(self, name, beats, tlast_beat, expected_from=None, frame_error=0):
+    def tile_case(self, name, beats, tlast_beat, frame_error=0, ceiling=engine.CEILING_RESET, table_file=TABLE_FILE):
         pixels = engine.pixels_from_beats(beats[:TILE_BEATS])
-        result = engine.run_tile(pixels, self.words, **self.settings())
+        result = engine.run_tile(pixels, self.tables[table_file], ceiling=ceiling, **self.settings())
         self.add(f"{name}.in.hex", hex_lines(beats, 16))
         self.add(f"{name}.out.hex", hex_lines(engine.output_beats(result.output), 16))
         self.add(f"{name}.meta", meta_text([
@@ -67,18 +73,32 @@ class CaseSet:
             ("shift_sat", int(result.shift_sat)),
             ("log_err", int(result.log_error)),
             ("frame_err", frame_error),
+            ("dark", int(result.dark)),
             ("s2", result.shifts["s2"]),
             ("s3", result.shifts["s3"]),
             ("s4", result.shifts["s4"]),
             ("p", f"{result.magnitudes['P']:04X}"),
+            ("ceiling", f"{ceiling:04X}"),
+            ("clamped", result.clamped),
+            ("table", table_file),
             ("beats", len(beats)),
             ("tlast_beat", tlast_beat),
         ] + self.config_pairs()))
+        self.notes[name] = result
         return result
 
     def tiles(self):
         for name, make in tiles.TILES.items():
             self.tile_case(name, engine.beats_from_pixels(make()), TILE_BEATS - 1)
+
+        # hot pixel in the margin, with the ceiling for the tile's own brightest pixel
+        ceiling = engine.suggested_ceiling(tiles.TILES["textured_div16"]().max())
+        self.tile_case("margin_fffa_ceiling", engine.beats_from_pixels(tiles.TILES["margin_fffa"]()), TILE_BEATS - 1,
+                       ceiling=ceiling)
+
+        # Pass 3's column-sum limit cannot hold with an all-pass table and a bright row.
+        self.tile_case("pass3_allpass", engine.beats_from_pixels(tiles.bright_row()), TILE_BEATS - 1,
+                       table_file=ALLPASS_FILE)
 
         textured = engine.beats_from_pixels(tiles.textured())
         self.tile_case("early_tlast", textured[: EARLY_TLAST_BEAT + 1], EARLY_TLAST_BEAT, frame_error=1)
@@ -145,17 +165,76 @@ class CaseSet:
             add(np.full(128, 32767), np.full(128, 32767) * np.where(n % 4 < 2, 1, -1))
         return frames
 
-    def lane_case(self, name, inverse):
-        frames = self.lane_frames(inverse)
+    def even_frames(self):
+        """Forward frames whose halvings often meet a tie: small odd internal values."""
+        rng = np.random.default_rng(33)
+        step = 1 << max(16 - self.width, 0)
+        n = np.arange(128)
+        frames = []
+
+        def add(re, im):
+            frames.append((np.asarray(re, dtype=np.int64) * step, np.asarray(im, dtype=np.int64) * step))
+
+        impulse = np.zeros(128, dtype=np.int64)
+        impulse[0] = 1
+        add(impulse, np.zeros(128))
+        add(n % 8, -(n % 5))
+        add(n % 3 + 1, np.where(n % 2 == 0, 3, -3))
+        add(np.where(n < 64, 5, 0), np.where(n < 64, 0, -5))
+        for limit in (3, 15, 63):
+            add(2 * rng.integers(-limit, limit + 1, 128) + 1, 2 * rng.integers(-limit, limit + 1, 128) + 1)
+        for limit in (255, 4095):
+            add(rng.integers(-limit, limit + 1, 128), rng.integers(-limit, limit + 1, 128))
+        add(rng.integers(0, 8192, 128), np.zeros(128))
+        edge = np.zeros(128, dtype=np.int64)
+        edge[0], edge[64] = 8191, -8192
+        add(edge, np.zeros(128))
+        return [(np.clip(re, -32768, 32767), np.clip(im, -32768, 32767)) for re, im in frames]
+
+    def clamp_frames(self):
+        """Forward frames at the top and bottom of the port range."""
+        rng = np.random.default_rng(34)
+        top = np.array([32764, 32765, 32766, 32767])
+        n = np.arange(128)
+        frames = []
+        for value in top:
+            frames.append((np.full(128, value), np.zeros(128, dtype=np.int64)))
+        frames.append((np.full(128, -32768), np.full(128, -32768)))
+        frames.append((top[rng.integers(0, 4, 128)], np.full(128, -32768)))
+        frames.append((np.where(rng.integers(0, 2, 128) == 1, top[rng.integers(0, 4, 128)], 0),
+                       np.zeros(128, dtype=np.int64)))
+        frames.append((np.where(n % 2 == 0, 32767, 0), np.where(n % 4 < 2, 32766, 0)))
+        impulse = np.zeros(128, dtype=np.int64)
+        impulse[0] = 32767
+        frames.append((impulse, -impulse - 1))
+        frames.append((np.where(n % 2 == 0, 32767, -32768), np.zeros(128, dtype=np.int64)))
+        edge = np.zeros(128, dtype=np.int64)
+        edge[0], edge[64] = 32765, -32768
+        frames.append((edge, np.zeros(128, dtype=np.int64)))
+        return frames
+
+    def lane_case(self, name, inverse, frames=None, round_even=False):
+        if frames is None:
+            frames = self.lane_frames(inverse)
         in_re = np.stack([f[0] for f in frames])
         in_im = np.stack([f[1] for f in frames])
         out_re, out_im, saturated = lane_transform(in_re, in_im, inverse=bool(inverse), width=self.width,
-                                                   halving=self.halving)
+                                                   halving=self.halving, round_even=round_even)
         self.add(f"{name}.in.hex", hex_lines(pack_points(in_re, in_im), 8))
         self.add(f"{name}.out.hex", hex_lines(pack_points(out_re, out_im), 8))
-        pairs = [("frames", len(frames)), ("inverse", int(inverse))] + self.config_pairs()
+        pairs = [("frames", len(frames)), ("inverse", int(inverse)), ("round_even", int(round_even))]
+        pairs += self.config_pairs()
         pairs += [(f"sat_frame_{index:02d}", int(flag)) for index, flag in enumerate(saturated)]
         self.add(f"{name}.meta", meta_text(pairs))
+
+        # frames whose output depends on round_even, and frames that meet the input clamp
+        other_re, other_im, _ = lane_transform(in_re, in_im, inverse=bool(inverse), width=self.width,
+                                               halving=self.halving, round_even=not round_even)
+        differs = ((other_re != out_re) | (other_im != out_im)).any(axis=-1)
+        clamped = ((in_re > input_limit(self.width)) | (in_im > input_limit(self.width))).any(axis=-1)
+        if self.width >= 16:
+            clamped[:] = False
+        self.notes[name] = {"saturated": saturated, "differs": differs, "clamped": clamped}
         return saturated
 
     # filter partition
@@ -227,14 +306,17 @@ class CaseSet:
         self.add("filter_log.meta", meta_text([("frames", len(exponents))] +
                                               [(f"tile_exp_{i:02d}", f"{e & 0xFF:02X}") for i, e in enumerate(exponents)]))
 
-    def table_file(self):
-        self.add("coef_table.hex", hex_lines(self.words, 16))
+    def table_files(self):
+        for name, words in self.tables.items():
+            self.add(name, hex_lines(words, 16))
 
     def build(self, command):
-        self.table_file()
+        self.table_files()
         self.tiles()
         self.lane_case("lane_fwd", 0)
         self.lane_case("lane_inv", 1)
+        self.lane_case("lane_fwd_even", 0, self.even_frames(), round_even=True)
+        self.lane_case("lane_clamp", 0, self.clamp_frames(), round_even=True)
         self.filter_pass()
         self.filter_mul()
         self.filter_log()

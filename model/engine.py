@@ -93,6 +93,15 @@ def apply_ceiling(pixels, ceiling=CEILING_RESET):
     return np.where(above, ceiling, pixels), int(above.sum())
 
 
+def suggested_ceiling(largest_valid):
+    """PIXEL_CEILING of 2^b - 1 for a tile whose valid pixels have at most b bits.
+
+    The pass 4 shift depends on P only through bitlen(P), so this ceiling leaves
+    a tile without outliers exactly as it was.
+    """
+    return (1 << int(largest_valid).bit_length()) - 1
+
+
 def run_tile(pixels, words, halving=DEFAULT_HALVING, width=DEFAULT_WIDTH, pass3_rule="base", pass4_rule="signed",
              rounding="pass1", ceiling=CEILING_RESET, keep_stores=False):
     """Model one tile. pixels is (128, 128) unsigned 16-bit [row][column]."""

@@ -1,6 +1,6 @@
 """Text of tests/cases/MANIFEST.rst."""
 
-from . import table
+from . import table, tiles
 
 HEADER = """Generated test cases
 ====================
@@ -16,22 +16,26 @@ difference) with::
     {command} --check
 
 Model settings: inverse halving stages h = {halving}, FFT_WIDTH = {width},
-shift rules "{rule}" and halving rounding "{rounding}" (``model.engine``). The coefficient table is the
-Lorentzian filter for a {pixel:.2f} um pixel, a propagation distance of
-{distance:g} mm and a water-like soft-tissue sample at {energy:g} keV
-(delta = {delta:.3g}, mu = {mu:.4g} /m).
+shift rules "{rule}" and halving rounding "{rounding}" (``model.engine``:
+"pass1" drives the lanes' ``round_even`` high in pass 1 and low in the other
+passes). The coefficient table is the Lorentzian filter for a {pixel:.2f} um
+pixel, a propagation distance of {distance:g} mm and a water-like soft-tissue
+sample at {energy:g} keV (delta = {delta:.3g}, mu = {mu:.4g} /m).
 
 Data files hold one word per line in upper-case hexadecimal without a prefix,
 ready for ``$readmemh``. The ``.meta`` files hold ``key=value`` lines with no
-spaces: hexadecimal for ``tile_exp`` and ``p``, decimal for everything else.
+spaces: hexadecimal for ``tile_exp``, ``p`` and ``ceiling``, a file name for
+``table``, and decimal for everything else.
 
-Coefficient table
------------------
+Coefficient tables
+------------------
 
 ``coef_table.hex`` holds 1,105 lines of 16 digits, line a = table word a
 (TABLE_ADDR a). Word fy*17 + m holds in bits 16i+15:16i the Q1.15 coefficient
 for fold(ky) = fy and fold(kx) = m, 64-m, 32+m, 32-m for i = 0, 1, 2, 3.
-Every tile case below expects this table to be loaded.
+``coef_allpass.hex`` has the same layout with every coefficient 0x8000 (1.0).
+Each tile case names the table it expects in its ``table`` field. Only
+``pass3_allpass`` uses the all-pass table.
 
 Tile cases
 ----------
@@ -40,14 +44,36 @@ Tile cases
 128q+x carries rows 4q..4q+3 at column x, row 4q+i in bits 16i+15:16i).
 ``NAME.out.hex`` holds the 2,304 expected ``m_axis_tdata`` beats of the tile
 in order (beat 96q+x carries rows 16+4q..16+4q+3 at column 16+x, signed
-Q4.11). ``NAME.meta`` gives ``tile_exp`` (E4, the TILE_EXP register),
-``lane_sat``, ``shift_sat``, ``log_err`` and ``frame_err`` (the STATUS bits
-LANE_SAT, SHIFT_SAT, LOG_ERR and FRAME_ERR that this tile alone sets),
-``s2``, ``s3``, ``s4``, ``p`` (the largest pixel), ``beats`` (lines in the
-input file), ``tlast_beat`` (the only beat sent with ``s_axis_tlast``) and
-the model settings ``h``, ``fft_width``, ``rule`` and ``rounding``.
+Q4.11). ``NAME.meta`` holds these fields:
+
+=============== ==============================================================
+Field           Meaning
+=============== ==============================================================
+``tile_exp``    E4, the TILE_EXP register after the tile
+``lane_sat``    STATUS.LANE_SAT that this tile alone sets
+``shift_sat``   STATUS.SHIFT_SAT that this tile alone sets
+``log_err``     STATUS.LOG_ERR that this tile alone sets
+``frame_err``   STATUS.FRAME_ERR that this tile alone sets
+``dark``        STATUS.DARK that this tile alone sets (s2 of 6 or more)
+``s2``          pass 2 shift
+``s3``          pass 3 shift
+``s4``          pass 4 shift, negative for a right shift
+``p``           largest pixel P after the ceiling
+``ceiling``     PIXEL_CEILING to write before the tile (FFFF is the reset value)
+``clamped``     pixels that the ceiling replaces in this tile, the amount that
+                CLAMPED_PIXELS counts up
+``table``       coefficient table file to load before the tile
+``beats``       lines in the input file
+``tlast_beat``  the only beat sent with ``s_axis_tlast``
+``h``           model setting, inverse halving stages
+``fft_width``   model setting, FFT_WIDTH
+``rule``        model setting, shift rules
+``rounding``    model setting, halving rounding
+=============== ==============================================================
 
 {tile_table}
+
+Passes that saturate a lane stage (the cause of LANE_SAT): {overflow_list}.
 
 The bench sends every line of ``NAME.in.hex`` with ``s_axis_tlast`` only on
 beat ``tlast_beat``. For the framing cases this means:
@@ -61,17 +87,52 @@ beat ``tlast_beat``. For the framing cases this means:
 Both set FRAME_ERR and add one to FRAME_ERRORS. A good tile sent after either
 must give its own expected output.
 
+Cases for the number changes:
+
+* ``textured_div16``, ``textured_div32``, ``textured_div64``: the textured
+  tile divided by 16, 32 and 64 with rounding. ``dark_16_48``: random pixels
+  of 16 to 48. ``flat_3lsb``: every pixel 3. They climb down the brightness
+  ladder, and ``dark`` shows where DARK is set.
+* ``hot_fffb`` and ``hot_ffff``: flat 0.7 with the pixel at row {centre_row},
+  column {centre_column} set to 0xFFFB and 0xFFFF. The input conversion clamp
+  keeps LANE_SAT clear. ``full_scale`` (every pixel 0xFFFF) is the third case
+  of this kind.
+* ``margin_fffa``: ``textured_div16`` with the pixel at row {margin_row},
+  column {margin_column} (cropped margin) set to 0xFFFA, with PIXEL_CEILING at
+  its reset value. ``margin_fffa_ceiling``: the same input with PIXEL_CEILING
+  0x{ceiling:04X}, the smallest 2^b - 1 above the clean tile's largest pixel.
+  The hot pixel is replaced and counted, and s4 is that of the clean tile.
+* ``stage_overflow``: every pixel 0xFFFF except row 64, which is 0. With the
+  default table S2 is {overflow_s2}, above pass 3's limit of 32,640, so s3 is 0
+  and the last stage of pass 3 (the column IFFT, span 64) overflows. LANE_SAT
+  must be set.
+* ``pass3_allpass``: flat 0.5 with row 32 at 0xFFFA, run with
+  ``coef_allpass.hex``. S2 is {allpass_s2} and pass 3 clips in the same way.
+  This needs a table load in the testbench. The table must be restored from
+  ``coef_table.hex`` before any other tile case.
+
 Lane vectors
 ------------
 
-``lane_fwd.*`` (``inverse`` = 0) and ``lane_inv.*`` (``inverse`` = 1) hold
-frames of 128 points, one point a line as 8 digits {{im[15:0], re[15:0]}}.
-Line 128f+n of ``.in.hex`` is the point on ``in_re``/``in_im`` at frame
-position n of frame f (``in_first`` with n = 0), and the same line of
-``.out.hex`` is the point that leaves at output position n. Forward frames go
-in natural order and come out bit-reversed, inverse frames the other way.
-``.meta`` gives ``frames`` and ``sat_frame_NN`` = 1 where ``saturated`` must
-pulse for frame NN.
+Each lane file holds frames of 128 points, one point a line as 8 digits
+{{im[15:0], re[15:0]}}. Line 128f+n of ``.in.hex`` is the point on
+``in_re``/``in_im`` at frame position n of frame f (``in_first`` with n = 0),
+and the same line of ``.out.hex`` is the point that leaves at output position
+n. Forward frames go in natural order and come out bit-reversed, inverse
+frames the other way. ``.meta`` gives ``frames``, ``inverse`` and
+``round_even`` (the levels to hold on those ports for the whole file) and
+``sat_frame_NN`` = 1 where ``saturated`` must pulse for frame NN.
+
+* ``lane_fwd``: forward, ``round_even`` low. Impulses, full-scale constants,
+  sinusoids, random frames and frames taken from the engine on the textured
+  tile.
+* ``lane_inv``: inverse, ``round_even`` low (it has no effect in inverse mode).
+* ``lane_fwd_even``: forward, ``round_even`` high. Mostly small odd internal
+  values (port values that are odd multiples of 2^(16 - FFT_WIDTH)), so many
+  halvings meet a tie.
+* ``lane_clamp``: forward, ``round_even`` high. Inputs of 32,764 to 32,767 and
+  -32,768. Values above 32,764 meet the input clamp, which must not pulse
+  ``saturated``. The last frames overflow a stage and must pulse it.
 
 {lane_table}
 
@@ -102,21 +163,40 @@ Files
 """
 
 
+def tile_names(cases):
+    return sorted(n[:-5] for n in cases.files if n.endswith(".meta") and not n.startswith(("lane_", "filter_")))
+
+
 def tile_table(cases):
-    rows = [("Case", "tile_exp", "LANE_SAT", "SHIFT_SAT", "LOG_ERR", "FRAME_ERR", "s2", "s3", "s4", "P")]
-    for name in sorted(n[:-5] for n in cases.files if n.endswith(".meta") and not n.startswith(("lane_", "filter_"))):
+    rows = [("Case", "tile_exp", "LANE_SAT", "SHIFT_SAT", "LOG_ERR", "FRAME_ERR", "DARK", "s2", "s3", "s4", "P",
+             "ceiling", "clamped")]
+    for name in tile_names(cases):
         meta = dict(line.split("=", 1) for line in cases.files[f"{name}.meta"].splitlines())
         rows.append((name, meta["tile_exp"], meta["lane_sat"], meta["shift_sat"], meta["log_err"], meta["frame_err"],
-                     meta["s2"], meta["s3"], meta["s4"], meta["p"]))
+                     meta["dark"], meta["s2"], meta["s3"], meta["s4"], meta["p"], meta["ceiling"], meta["clamped"]))
     return simple_table(rows)
 
 
+def overflow_list(cases):
+    items = []
+    for name in tile_names(cases):
+        passes = [str(p) for p, flag in cases.notes[name].pass_sat.items() if flag]
+        if passes:
+            items.append(f"``{name}`` pass {', '.join(passes)}")
+    return "; ".join(items) if items else "none"
+
+
+def frame_list(flags):
+    return ", ".join(f"{index:02d}" for index, flag in enumerate(flags) if flag) or "none"
+
+
 def lane_table(cases):
-    rows = [("File", "Frames", "Saturating frames")]
-    for name in ("lane_fwd", "lane_inv"):
+    rows = [("File", "Frames", "round_even", "Saturating frames", "Clamp acts", "Output depends on round_even")]
+    for name in ("lane_fwd", "lane_inv", "lane_fwd_even", "lane_clamp"):
         meta = dict(line.split("=", 1) for line in cases.files[f"{name}.meta"].splitlines())
-        saturating = [key[-2:] for key, value in meta.items() if key.startswith("sat_frame_") and value == "1"]
-        rows.append((name, meta["frames"], ", ".join(saturating)))
+        notes = cases.notes[name]
+        rows.append((name, meta["frames"], meta["round_even"], frame_list(notes["saturated"]),
+                     frame_list(notes["clamped"]), frame_list(notes["differs"])))
     return simple_table(rows)
 
 
@@ -141,7 +221,17 @@ def simple_table(rows):
 
 def render(cases, command):
     log_frames = cases.files["filter_log.meta"].splitlines()[0].split("=")[1]
+    ceiling = int(dict(line.split("=", 1) for line in cases.files["margin_fffa_ceiling.meta"].splitlines())["ceiling"],
+                  16)
     return HEADER.format(
+        centre_row=tiles.CENTRE_PIXEL[0],
+        centre_column=tiles.CENTRE_PIXEL[1],
+        margin_row=tiles.MARGIN_PIXEL[0],
+        margin_column=tiles.MARGIN_PIXEL[1],
+        ceiling=ceiling,
+        overflow_s2=f"{cases.notes['stage_overflow'].magnitudes['S2']:,}",
+        allpass_s2=f"{cases.notes['pass3_allpass'].magnitudes['S2']:,}",
+        overflow_list=overflow_list(cases),
         command=command,
         halving=cases.halving,
         width=cases.width,

@@ -79,6 +79,10 @@ def default_table(**physics):
     return build_table(default_coefficients(**physics))
 
 
+def allpass_table():
+    return build_table(np.full((FOLDS, FOLDS), ONE, dtype=np.int64))
+
+
 def table_slots(words):
     """Table as a (1105, 4) array of 16-bit fields, field s = bits 16s+15:16s."""
     return np.array([[(int(w) >> (16 * s)) & 0xFFFF for s in range(4)] for w in words], dtype=np.int64)

@@ -355,3 +355,40 @@ def test_reset_ceiling_changes_nothing():
         assert result.clamped == 0 and result.magnitudes["P"] == pixels.max()
     assert engine.apply_ceiling(tiles.full_scale())[1] == 0
     assert (engine.apply_ceiling(tiles.full_scale())[0] == 0xFFFF).all()
+
+
+# cases for the number changes
+def read_meta(name):
+    return dict(line.split("=", 1) for line in (CASES / f"{name}.meta").read_text().splitlines())
+
+
+@pytest.mark.parametrize("name, expected", [
+    ("textured_div16", {"dark": "0", "lane_sat": "0"}),
+    ("textured_div32", {"dark": "0", "s2": "5"}),
+    ("textured_div64", {"dark": "1", "s2": "6"}),
+    ("dark_16_48", {"dark": "1"}),
+    ("flat_3lsb", {"dark": "1", "log_err": "0"}),
+    ("hot_fffb", {"lane_sat": "0", "p": "FFFB"}),
+    ("hot_ffff", {"lane_sat": "0", "p": "FFFF"}),
+    ("full_scale", {"lane_sat": "0"}),
+    ("margin_fffa", {"ceiling": "FFFF", "clamped": "0", "p": "FFFA"}),
+    ("margin_fffa_ceiling", {"ceiling": "07FF", "clamped": "1", "p": "07FF"}),
+    ("stage_overflow", {"lane_sat": "1", "s3": "0", "shift_sat": "0"}),
+    ("pass3_allpass", {"lane_sat": "1", "s3": "0", "table": "coef_allpass.hex"}),
+])
+def test_number_change_case_flags(name, expected):
+    meta = read_meta(name)
+    assert {key: meta[key] for key in expected} == expected
+
+
+def test_number_change_case_outputs():
+    assert (CASES / "hot_fffb.out.hex").read_text() == (CASES / "hot_ffff.out.hex").read_text()
+    assert read_meta("margin_fffa_ceiling")["s4"] == read_meta("textured_div16")["s4"] != read_meta("margin_fffa")["s4"]
+
+
+def test_lane_cases_for_round_even_and_clamp():
+    even = read_meta("lane_fwd_even")
+    clamp = read_meta("lane_clamp")
+    assert even["round_even"] == "1" and read_meta("lane_fwd")["round_even"] == "0"
+    flags = [clamp[f"sat_frame_{index:02d}"] for index in range(int(clamp["frames"]))]
+    assert flags == ["0"] * 9 + ["1"] * 2

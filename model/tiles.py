@@ -2,6 +2,8 @@
 
 import numpy as np
 
+from .fixed import rnd_shr
+
 TILE = 128
 
 
@@ -62,6 +64,34 @@ def zero():
     return np.zeros((TILE, TILE), dtype=np.int64)
 
 
+def scaled(pixels, bits):
+    """Pixels divided by 2^bits, rounded half up."""
+    return rnd_shr(pixels, bits)
+
+
+def dark(seed=4):
+    """Pixels of 16 to 48 LSB (transmission near 0.001)."""
+    rng = np.random.default_rng(seed)
+    return rng.integers(16, 49, size=(TILE, TILE)).astype(np.int64)
+
+
+def with_pixel(pixels, row, column, value):
+    tile = np.array(pixels, dtype=np.int64)
+    tile[row, column] = value
+    return tile
+
+
+def with_row(pixels, row, value):
+    tile = np.array(pixels, dtype=np.int64)
+    tile[row, :] = value
+    return tile
+
+
+# One hot pixel in the corner of the cropped margin, and one in the middle of the output
+MARGIN_PIXEL = (2, 2)
+CENTRE_PIXEL = (64, 40)
+
+
 TILES = {
     "flat_0p25": lambda: flat(0.25),
     "flat_0p5": lambda: flat(0.5),
@@ -73,4 +103,19 @@ TILES = {
     "open_beam": open_beam,
     "full_scale": full_scale,
     "zero": zero,
+    "textured_div16": lambda: scaled(textured(), 4),
+    "textured_div32": lambda: scaled(textured(), 5),
+    "textured_div64": lambda: scaled(textured(), 6),
+    "dark_16_48": dark,
+    "flat_3lsb": lambda: np.full((TILE, TILE), 3, dtype=np.int64),
+    "hot_fffb": lambda: with_pixel(flat(0.7), *CENTRE_PIXEL, 0xFFFB),
+    "hot_ffff": lambda: with_pixel(flat(0.7), *CENTRE_PIXEL, 0xFFFF),
+    "margin_fffa": lambda: with_pixel(scaled(textured(), 4), *MARGIN_PIXEL, 0xFFFA),
+    "stage_overflow": lambda: with_row(full_scale(), 64, 0),
 }
+
+
+
+def bright_row():
+    """Flat 0.5 with row 32 at 0xFFFA. With an all-pass table S2 exceeds pass 3's limit and pass 3 clips."""
+    return with_row(flat(0.5), 32, 0xFFFA)
