@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
-"""Holds a placed level and its layout settings to the floorplan and scan targets.
+"""Holds a placed or routed level and its layout settings to the floorplan and scan targets.
 
-Reads build/LEVEL/place_detail.def (or --def), the kit's and the partitions' LEF views and flow/LEVEL/setup.tcl,
-and prints one line per rule. Any failed rule, and any input that cannot be read, makes the exit status 1.
+Reads build/LEVEL/place_detail.def (or --def), the kit's and the partitions' LEF views, flow/LEVEL/setup.tcl and
+pdn.tcl, and the outline goal of signoff/LEVEL.limits.toml, and prints one line per rule. Any failed rule, and any
+input that cannot be read, makes the exit status 1.
 """
 
 import argparse
-import math
 import os
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -17,25 +18,32 @@ ROOT = Path(__file__).resolve().parent.parent
 # Targets of the specification (Requirements, "Targets" and "Floorplan") and of the plan ("Floorplan", "Power")
 TARGETS = {
     "fft_lane": {
+        "outline_um": (61.848, 112.320),
         "utilization_pct": 55.0,
         "top_layer": "M6",
         "top_supply_layer": "M6",
+        "strap_layers": ["M6"],
         "pin_edge": "north",
         "macros": {"fakeregfile_64x64": 1},
         "chains": [("scan_in[0]", "scan_out[0]", "clk")],
     },
     "paganin_filter": {
+        "outline_um": (97.944, 112.320),
         "utilization_pct": 52.0,
         "top_layer": "M6",
         "top_supply_layer": "M6",
+        "strap_layers": ["M6"],
         "pin_edge": "north",
         "macros": {"fakeram_256x64": 5},
         "chains": [("scan_in[0]", "scan_out[0]", "clk")],
     },
     "uakari_pre": {
+        "outline_um": (461.208, 230.604),
+        "aspect": 2,
         "utilization_pct": None,
         "top_layer": "M7",
         "top_supply_layer": "M9",
+        "strap_layers": ["M8", "M9"],
         "pin_edge": "south",
         "macros": {"fakeram_256x128": 16, "fft_lane": 4, "paganin_filter": 1},
         "chains": [
@@ -50,20 +58,26 @@ TARGETS = {
         ],
         "partition_order": ["u_lane0", "u_lane1", "u_filter", "u_lane2", "u_lane3"],
         "partition_orient": {"u_lane0": "N", "u_lane1": "N", "u_filter": "N", "u_lane2": "FN", "u_lane3": "FN"},
+        "lane_mirror": [("u_lane0", "u_lane3"), ("u_lane1", "u_lane2")],
+        "mirror_axis": "u_filter",
         "channel_max_um": 12.0,
     },
 }
 
-# Placed utilization may fall short of the routed target by the growth still to come, never exceed it
+# Placed utilization may fall short of the routed target by the growth still to come, never exceed it. The routed
+# tolerance is the utilization check's.
 PLACED_SHORTFALL_PCT = 8.0
-ROUTED_TOLERANCE_PCT = 1.5
+ROUTED_TOLERANCE_PCT = 1.0
 # A macro stands against an edge when a side is this close to the core boundary
 AGAINST_EDGE_UM = 1.5
 # The logic in front of a macro's pins is at least this deep
 PIN_FACE_DEPTH_UM = 10.0
-# The clock pin lies within one M5 track of the edge midpoint
+# The clock pin lies within one M5 track of the edge midpoint, which is less than any level's pin pitch
 MIDPOINT_TOLERANCE_UM = 0.048
+# Mirrored lanes stand within one placement site of their mirror positions
+MIRROR_TOLERANCE_UM = 0.054
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+OUTLINE_GOAL = "die_area_um2"
 
 
 class Failure(Exception):
@@ -126,23 +140,105 @@ ORIENT_MAP = {
 DEF_ORIENT_NAMES = {"N": "R0", "FN": "MY", "FS": "MX", "S": "R180"}
 
 
-# DEF: die, rows, components, pins and nets
-def read_def(path):
+# Vias of the technology LEF, by the metal layers that they join
+def read_tech_vias(path):
+    vias = {}
     text = Path(path).read_text()
-    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "special_layers": set(), "wire_layers": set()}
+    for match in re.finditer(r"^VIA\s+(\S+).*?^END\s+\1\s*$", text, re.S | re.M):
+        vias[match.group(1)] = set(re.findall(r"LAYER\s+(M\d|Pad)\s*;", match.group(0)))
+    if not vias:
+        raise Failure(f"{path}: no VIA definitions")
+    return vias
+
+
+ROUTE_KEYWORDS = {"ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW"}
+ROUTE_WORDS = {"MASK", "RECT", "VIRTUAL", "STYLE", "TAPER", "TAPERRULE", "SHAPE", "+"}
+
+
+def route_statements(text):
+    """Statements of a net's routing: the layer, the width of a special wire, the points and the vias.
+
+    The routing ends at the first net attribute after it (a '+' followed by anything but a shape or a mask)."""
+    tokens = text.split()
+    statements = []
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "+" and index + 1 < len(tokens) and tokens[index + 1] not in ROUTE_KEYWORDS | {"SHAPE", "MASK"}:
+            break
+        if token in ROUTE_KEYWORDS and index + 1 < len(tokens):
+            statements.append({"layer": tokens[index + 1], "tokens": []})
+            index += 2
+            continue
+        if statements:
+            statements[-1]["tokens"].append(token)
+        index += 1
+    for statement in statements:
+        words = statement.pop("tokens")
+        statement["points"] = words.count("(")
+        statement["width"] = int(words[0]) if words and re.fullmatch(r"\d+", words[0]) else None
+        statement["shape"] = words[words.index("SHAPE") + 1] if "SHAPE" in words[:-1] else None
+        vias = []
+        skip = False
+        for word in words:
+            if skip:
+                skip = False
+            elif word in ("MASK", "SHAPE", "STYLE", "TAPERRULE"):
+                skip = True
+            elif word not in ROUTE_WORDS and re.match(r"[A-Za-z_]", word):
+                vias.append(word)
+        statement["vias"] = vias
+    return statements
+
+
+# DEF: die, rows, components, pins and nets
+def read_def(path, tech_vias):
+    text = Path(path).read_text()
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "rails": {}, "special_layers": set(),
+              "wire_layers": set(), "wire_vias": set()}
+    name = re.search(r"^DESIGN\s+(\S+)\s*;", text, re.M)
+    if not name:
+        raise Failure(f"{path}: no DESIGN")
+    design["name"] = name.group(1)
     units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
     if not units:
         raise Failure(f"{path}: no UNITS")
     scale = float(units.group(1))
     design["scale"] = scale
-    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", text)
     if not die:
         raise Failure(f"{path}: no rectangular DIEAREA")
+    design["die_dbu"] = tuple(int(v) for v in die.groups())
     design["die"] = tuple(int(v) / scale for v in die.groups())
     for row in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
                            text, re.M):
         site, x, y, count_x, count_y, step_x, step_y = row.groups()
         design["rows"].append((int(x) / scale, int(y) / scale, int(count_x), int(step_x) / scale))
+
+    # Vias that the DEF generates, by the metal layers that they join
+    vias = {name: set(layers) for name, layers in tech_vias.items()}
+    section = re.search(r"^VIAS\s+(\d+)\s*;(.*?)^END VIAS", text, re.S | re.M)
+    if section:
+        entries = [entry for entry in section.group(2).split(";") if entry.strip()]
+        for entry in entries:
+            words = entry.split()
+            if len(words) < 2 or words[0] != "-":
+                raise Failure(f"{path}: unread via entry {entry.strip()[:60]}")
+            layers = set(re.findall(r"\+\s+LAYERS\s+(M\d|Pad)\s+\S+\s+(M\d|Pad)", entry))
+            layers = {layer for pair in layers for layer in pair}
+            layers |= set(re.findall(r"\+\s+(?:RECT|POLYGON)\s+(M\d|Pad)\b", entry))
+            if not layers:
+                raise Failure(f"{path}: via {words[1]} has no metal layers")
+            vias[words[1]] = layers
+        if len(entries) != int(section.group(1)):
+            raise Failure(f"{path}: read {len(entries)} vias of {section.group(1)}")
+
+    design["vias"] = vias
+
+    def via_layers(name):
+        if name not in vias:
+            raise Failure(f"{path}: unknown via {name}")
+        return vias[name]
 
     section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
     if not section:
@@ -158,6 +254,8 @@ def read_def(path):
             "status": placed.group(1) if placed else "UNPLACED",
             "x": int(placed.group(2)) / scale if placed else None,
             "y": int(placed.group(3)) / scale if placed else None,
+            "x_dbu": int(placed.group(2)) if placed else None,
+            "y_dbu": int(placed.group(3)) if placed else None,
             "orient": placed.group(4) if placed else None,
         }
     if len(design["components"]) != int(section.group(1)):
@@ -184,11 +282,35 @@ def read_def(path):
             "x": int(placed.group(2)) / scale if placed else None,
             "y": int(placed.group(3)) / scale if placed else None,
         }
+    if len(design["pins"]) != int(section.group(1)):
+        raise Failure(f"{path}: read {len(design['pins'])} pins of {section.group(1)}")
 
-    section = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    # Supply nets: the layers of every wire and via, and the layers that carry straps
+    section = re.search(r"^SPECIALNETS\s+(\d+)\s*;(.*?)^END SPECIALNETS", text, re.S | re.M)
     if section:
-        design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW|FIXED)\s+(M\d|Pad)\b", section.group(1)))
+        entries = [entry for entry in re.split(r";\s*\n", section.group(2)) if entry.strip()]
+        for entry in entries:
+            words = entry.split()
+            if len(words) < 2 or words[0] != "-":
+                raise Failure(f"{path}: unread special net entry {entry.strip()[:60]}")
+            use = re.search(r"\+\s+USE\s+(\w+)", entry)
+            rail = {"use": use.group(1) if use else "SIGNAL", "layers": set(), "straps": set()}
+            rail["layers"].update(re.findall(r"\+\s+(?:RECT|POLYGON)\s+(M\d|Pad)\b", entry))
+            routing = re.search(r"\+\s+(?:ROUTED|FIXED|COVER)\b", entry)
+            if routing:
+                for statement in route_statements(entry[routing.start() + 1:]):
+                    rail["layers"].add(statement["layer"])
+                    for via in statement["vias"]:
+                        rail["layers"].update(via_layers(via))
+                    if statement["shape"] == "STRIPE" and statement["width"] and statement["points"] >= 2 \
+                            and not statement["vias"]:
+                        rail["straps"].add(statement["layer"])
+            design["rails"][words[1]] = rail
+            design["special_layers"] |= rail["layers"]
+        if len(entries) != int(section.group(1)):
+            raise Failure(f"{path}: read {len(entries)} special nets of {section.group(1)}")
 
+    # Signal nets: connections, and the layers of every wire and via
     section = re.search(r"^NETS\s+(\d+)\s*;(.*?)^END NETS", text, re.S | re.M)
     if not section:
         raise Failure(f"{path}: no NETS")
@@ -199,7 +321,13 @@ def read_def(path):
         name = words[1]
         connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
         design["nets"][name] = connections
-        design["wire_layers"].update(re.findall(r"(?:ROUTED|NEW)\s+(M\d)\b", entry))
+        routing = re.search(r"\+\s+(?:ROUTED|FIXED|COVER|NOSHIELD)\b", entry)
+        if routing:
+            for statement in route_statements(entry[routing.start() + 1:]):
+                design["wire_layers"].add(statement["layer"])
+                for via in statement["vias"]:
+                    design["wire_vias"].add(via)
+                    design["wire_layers"].update(via_layers(via))
     if len(design["nets"]) != int(section.group(1)):
         raise Failure(f"{path}: read {len(design['nets'])} nets of {section.group(1)}")
     return design
@@ -218,12 +346,53 @@ def read_settings(path):
     return settings
 
 
+# Layers of the power grid's straps in the level's grid script
+def read_grid_layers(path):
+    layers = re.findall(r"^\s*add_pdn_stripe\b.*?-layer\s+(\S+)", Path(path).read_text(), re.M)
+    if not layers:
+        raise Failure(f"{path}: no add_pdn_stripe")
+    return set(layers)
+
+
+def shown(path):
+    path = Path(path).resolve()
+    return str(path.relative_to(ROOT)) if path.is_relative_to(ROOT) else str(path)
+
+
+# Outline goal of the locked limits, else the die area of the script's own outline
+def read_outline_goal(path, level):
+    width, height = TARGETS[level]["outline_um"]
+    if not Path(path).is_file():
+        area = round(width * height, 3)
+        return area, area, f"no {shown(path)}, outline of the script"
+    with open(path, "rb") as stream:
+        limits = tomllib.load(stream)
+    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == OUTLINE_GOAL]
+    if len(goals) > 1:
+        raise Failure(f"{path}: {len(goals)} {OUTLINE_GOAL} goals")
+    if not goals:
+        area = round(width * height, 3)
+        return area, area, f"no {OUTLINE_GOAL} goal in {shown(path)}, outline of the script"
+    goal = goals[0]
+    if "min" not in goal or "max" not in goal:
+        raise Failure(f"{path}: the {OUTLINE_GOAL} goal needs both min and max")
+    return float(goal["min"]), float(goal["max"]), f"goal of {shown(path)}"
+
+
+# Orientation after mirroring about a vertical axis
+MIRROR_Y = {"N": "FN", "FN": "N", "S": "FS", "FS": "S"}
+REPEATER = re.compile(r"(BUF|INV|HB\d)")
+
+
 class Checker:
-    def __init__(self, level, design, masters, settings):
+    def __init__(self, level, design, masters, settings, grid_layers=None, outline_goal=None, routed=False):
         self.level = level
         self.design = design
         self.masters = masters
         self.settings = settings
+        self.grid_layers = grid_layers or set()
+        self.outline_goal = outline_goal
+        self.routed = routed
         self.target = TARGETS[level]
         self.failures = 0
 
@@ -231,6 +400,9 @@ class Checker:
         print(f"{'PASS' if passed else 'FAIL'} {rule}: {detail}")
         if not passed:
             self.failures += 1
+
+    def skip(self, rule, reason):
+        print(f"SKIP {rule}: {reason}")
 
     def master(self, name):
         if name not in self.masters:
@@ -260,27 +432,74 @@ class Checker:
                 if self.master(component["master"])["class"] == "BLOCK"}
 
     # Rules
+    def check_outline(self):
+        x1, y1, x2, y2 = self.design["die_dbu"]
+        scale = self.design["scale"]
+        width, height = (x2 - x1) / scale, (y2 - y1) / scale
+        goal_width, goal_height = self.target["outline_um"]
+        grid = 1 / scale
+        low, high, source = self.outline_goal
+        area = round(width * height, 3)
+        size_matches = abs(width - goal_width) <= grid / 2 and abs(height - goal_height) <= grid / 2
+        goal_area = round(goal_width * goal_height, 3)
+        self.report("die outline", size_matches and low <= area <= high and low <= goal_area <= high,
+                    f"{width:.3f} x {height:.3f} um = {area:.1f} um2, outline {goal_width:.3f} x {goal_height:.3f} um "
+                    f"and {low:g} to {high:g} um2 ({source})")
+        aspect = self.target.get("aspect")
+        if aspect:
+            excess = (x2 - x1) - aspect * (y2 - y1)
+            self.report("outline ratio", abs(excess) <= 1,
+                        f"width {width:.3f} um, {aspect} times the height {aspect * height:.3f} um, "
+                        f"{excess} database units apart (at most 1, the DEF grid of {grid:g} um)")
+
     def check_layers(self):
         signal = self.settings.get("flow::signal_layers", "")
+        clock = self.settings.get("flow::clock_layers", "")
         top = signal.split("-")[-1] if signal else None
-        self.report("routing layers", top == self.target["top_layer"],
-                    f"signal layers {signal or 'not set'}, top layer of the specification {self.target['top_layer']}")
+        clock_top = clock.split("-")[-1] if clock else None
+        ceiling = layer_rank(self.target["top_layer"])
+        self.report("routing layers", top == self.target["top_layer"] and clock_top is not None
+                    and layer_rank(clock_top) <= ceiling,
+                    f"signal layers {signal or 'not set'}, clock layers {clock or 'not set'}, "
+                    f"top layer of the specification {self.target['top_layer']}")
         pin_layer = self.settings.get("pin_layer")
         pin_layers = {pin["layer"] for pin in self.design["pins"].values()
                       if pin["use"] not in ("POWER", "GROUND") and pin["layer"]}
-        self.report("pin layers", pin_layers and all(layer_rank(layer) <= layer_rank(self.target["top_layer"])
-                                                     for layer in pin_layers) and pin_layers == {pin_layer},
+        self.report("pin layers", pin_layers and all(layer_rank(layer) <= ceiling for layer in pin_layers)
+                    and pin_layers == {pin_layer},
                     f"pins on {', '.join(sorted(pin_layers)) or 'no layer'}, setting {pin_layer}")
+        if not self.routed:
+            self.skip("routed layers", "placed design, signal wires are checked on the routed one")
+            return
+        wires = self.design["wire_layers"]
+        above = sorted(via for via in self.design["wire_vias"]
+                       if max(layer_rank(layer) for layer in self.design["vias"][via]) > ceiling)
+        self.report("routed layers", bool(wires) and max(layer_rank(layer) for layer in wires) <= ceiling,
+                    f"signal wires and vias on {', '.join(sorted(wires, key=layer_rank)) or 'nothing'}, "
+                    f"highest allowed {self.target['top_layer']}"
+                    + (f", vias above it: {' '.join(above)}" if above else ""))
+
+    def check_power(self):
+        ceiling = layer_rank(self.target["top_supply_layer"])
+        straps = set(self.target["strap_layers"])
+        grid = self.grid_layers
+        self.report("grid setting", straps <= grid and max(layer_rank(layer) for layer in grid) <= ceiling,
+                    f"straps on {', '.join(sorted(grid, key=layer_rank))}, "
+                    f"needs {' and '.join(sorted(straps, key=layer_rank))} and nothing above "
+                    f"{self.target['top_supply_layer']}")
         supply = self.design["special_layers"]
-        self.report("supply layers", bool(supply) and max(layer_rank(layer) for layer in supply)
-                    <= layer_rank(self.target["top_supply_layer"]),
+        self.report("supply layers", bool(supply) and max(layer_rank(layer) for layer in supply) <= ceiling,
                     f"grid on {', '.join(sorted(supply, key=layer_rank)) or 'nothing'}, "
                     f"highest allowed {self.target['top_supply_layer']}")
-        wires = self.design["wire_layers"]
-        if wires:
-            highest = max(wires, key=layer_rank)
-            self.report("routed layers", layer_rank(highest) <= layer_rank(self.target["top_layer"]),
-                        f"signal wires up to {highest}")
+        rails = {name: rail for name, rail in self.design["rails"].items() if rail["use"] in ("POWER", "GROUND")}
+        missing = [f"{name} {layer}" for name, rail in sorted(rails.items())
+                   for layer in sorted(straps - rail["straps"], key=layer_rank)]
+        carried = "; ".join(f"{name} {', '.join(sorted(rail['straps'], key=layer_rank)) or 'nothing'}"
+                            for name, rail in sorted(rails.items()))
+        self.report("power straps", len(rails) >= 2 and not missing,
+                    f"{len(rails)} supply nets, straps on {carried}, "
+                    + (f"missing {' '.join(missing)}" if missing
+                       else f"each carries {' and '.join(sorted(straps, key=layer_rank))}"))
 
     def check_utilization(self):
         target = self.target["utilization_pct"]
@@ -298,8 +517,7 @@ class Checker:
                 continue
             used += master["width"] * master["height"]
         percent = 100.0 * used / core_area
-        routed = bool(self.design["wire_layers"])
-        if routed:
+        if self.routed:
             passed = abs(percent - target) <= ROUTED_TOLERANCE_PCT
             bound = f"within {ROUTED_TOLERANCE_PCT} points after routing"
         else:
@@ -324,8 +542,14 @@ class Checker:
             self.report("clock pin", False, "no placed clk pin")
             return
         middle = (x1 + x2) / 2
+        positions = sorted(pin["x"] for pin in self.design["pins"].values()
+                           if pin["use"] not in ("POWER", "GROUND") and pin["x"] is not None
+                           and abs(pin["y"] - edge_y) <= 0.5)
+        pitch = min((b - a for a, b in zip(positions, positions[1:])), default=0.0)
         self.report("clock pin", abs(clock["x"] - middle) <= MIDPOINT_TOLERANCE_UM,
-                    f"clk at x {clock['x']:.3f} um, edge midpoint {middle:.3f} um")
+                    f"clk at x {clock['x']:.3f} um, {abs(clock['x'] - middle):.3f} um from the edge midpoint "
+                    f"{middle:.3f} um (tolerance {MIDPOINT_TOLERANCE_UM} um, one M5 track; least pin pitch "
+                    f"{pitch:.3f} um)")
 
     def check_macro_counts(self):
         counts = {}
@@ -381,22 +605,41 @@ class Checker:
 
     def check_top_macros(self):
         core = self.core()
-        rams = sorted(((name, component) for name, component in self.blocks().items()
-                       if component["master"] == "fakeram_256x128"), key=lambda item: item[1]["x"])
-        for index, (name, component) in enumerate(rams):
-            x1, y1, x2, y2 = self.box(component)
-            side, depth = self.pin_facing(name, component, core)
-            expected_side = "E" if index % 2 == 0 else "W"
-            north = core[3] - y2 <= AGAINST_EDGE_UM
-            self.report("store macro", north and side == expected_side,
-                        f"{name} {DEF_ORIENT_NAMES.get(component['orient'], component['orient'])}, "
-                        f"{core[3] - y2:.2f} um below the north core edge, pins face {side} "
-                        f"(pair {index // 2}, expected {expected_side})")
-        for pair in range(len(rams) // 2):
-            west = self.box(rams[2 * pair][1])
-            east = self.box(rams[2 * pair + 1][1])
-            self.report("pair channel", east[0] - west[2] >= PIN_FACE_DEPTH_UM,
-                        f"pair {pair}: {east[0] - west[2]:.2f} um between the macros' pin edges")
+
+        # Store pairs, by the pair and bank in each macro's name: bank 0 on the west, facing east
+        pairs = {}
+        for name, component in self.blocks().items():
+            if component["master"] != "fakeram_256x128":
+                continue
+            match = re.search(r"gen_pair\\?\[(\d+)\\?\].*gen_bank\\?\[(\d+)\\?\]", name)
+            if not match:
+                raise Failure(f"store macro {name} has no pair and bank in its name")
+            pairs.setdefault(int(match.group(1)), {})[int(match.group(2))] = (name, component)
+        for pair, banks in sorted(pairs.items()):
+            for bank, (name, component) in sorted(banks.items()):
+                x1, y1, x2, y2 = self.box(component)
+                side, depth = self.pin_facing(name, component, core)
+                expected_side = "E" if bank == 0 else "W"
+                north = core[3] - y2 <= AGAINST_EDGE_UM
+                self.report("store macro", north and side == expected_side,
+                            f"{name} {DEF_ORIENT_NAMES.get(component['orient'], component['orient'])}, "
+                            f"{core[3] - y2:.2f} um below the north core edge, pins face {side} "
+                            f"(pair {pair}, expected {expected_side})")
+            if sorted(banks) != [0, 1]:
+                self.report("pair mirror", False, f"pair {pair}: banks {sorted(banks)}, expected 0 and 1")
+                continue
+            west, east = banks[0][1], banks[1][1]
+            west_box, east_box = self.box(west), self.box(east)
+            axis = (west_box[2] + east_box[0]) / 2
+            mirrored = (west["master"] == east["master"] and MIRROR_Y.get(west["orient"]) == east["orient"]
+                        and west["y_dbu"] == east["y_dbu"] and west_box[2] < east_box[0])
+            self.report("pair mirror", mirrored,
+                        f"pair {pair}: {DEF_ORIENT_NAMES.get(west['orient'], west['orient'])} at y {west['y']:.3f} um "
+                        f"west and {DEF_ORIENT_NAMES.get(east['orient'], east['orient'])} at y {east['y']:.3f} um "
+                        f"east of the channel at x {axis:.3f} um")
+            self.report("pair channel", east_box[0] - west_box[2] >= PIN_FACE_DEPTH_UM,
+                        f"pair {pair}: {east_box[0] - west_box[2]:.2f} um between the macros' pin edges")
+        self.report("store pairs", sorted(pairs) == list(range(8)), f"pairs {' '.join(map(str, sorted(pairs)))}")
 
         blocks = self.blocks()
         order = self.target["partition_order"]
@@ -416,6 +659,25 @@ class Checker:
             channel = self.box(blocks[east])[0] - self.box(blocks[west])[2]
             self.report("partition channel", 0 < channel <= self.target["channel_max_um"],
                         f"{west} to {east}: {channel:.2f} um, at most {self.target['channel_max_um']} um")
+
+        # Lanes on the east are the mirror images of those on the west, about the filter's centre line
+        axis_box = self.box(blocks[self.target["mirror_axis"]])
+        axis = (axis_box[0] + axis_box[2]) / 2
+        for west, east in self.target["lane_mirror"]:
+            west_box, east_box = self.box(blocks[west]), self.box(blocks[east])
+            west_distance = axis - (west_box[0] + west_box[2]) / 2
+            east_distance = (east_box[0] + east_box[2]) / 2 - axis
+            same_row = blocks[west]["y_dbu"] == blocks[east]["y_dbu"]
+            mirrored = (abs(east_distance - west_distance) <= MIRROR_TOLERANCE_UM and same_row
+                        and MIRROR_Y.get(blocks[west]["orient"]) == blocks[east]["orient"])
+            west_orient = DEF_ORIENT_NAMES.get(blocks[west]["orient"], blocks[west]["orient"])
+            east_orient = DEF_ORIENT_NAMES.get(blocks[east]["orient"], blocks[east]["orient"])
+            self.report("lane mirror", mirrored,
+                        f"{east} {east_orient} {east_distance:.3f} um east and {west} {west_orient} "
+                        f"{west_distance:.3f} um west of the filter's centre line at x {axis:.3f} um, "
+                        + ("at the same y" if same_row else
+                           f"at y {blocks[east]['y']:.3f} and {blocks[west]['y']:.3f} um")
+                        + f" (tolerance {MIRROR_TOLERANCE_UM} um, one site)")
 
     # Scan: chains are traced from each scan input port through SI and QN pins (and buffers) to the output port
     def check_chains(self):
@@ -464,7 +726,7 @@ class Checker:
                     fault = f"{len(nexts)} chain successors on net {net}"
                     break
                 component, output = nexts[0]
-                if not re.match(r"(BUF|INV)", components[component]["master"]):
+                if not REPEATER.match(components[component]["master"]):
                     chain.append(component)
                 net = net_of_pin.get((component, output))
                 if net is None:
@@ -510,7 +772,7 @@ class Checker:
                 found.append((component, "QN"))
             elif master in ("fft_lane", "paganin_filter") and pin == "scan_in[0]":
                 found.append((component, "scan_out[0]"))
-            elif re.match(r"(BUF|INV)", master) and pin == "A":
+            elif REPEATER.match(master) and pin == "A":
                 below = net_of_pin.get((component, "Y"))
                 if below == out_net or self.chain_successors(below, out_net, pins_of, net_of_pin, seen):
                     found.append((component, "Y"))
@@ -560,7 +822,7 @@ class Checker:
             largest = max(largest, len(loads))
             for component, pin in loads:
                 master = self.design["components"][component]["master"]
-                if master.startswith("BUF") and pin == "A":
+                if REPEATER.match(master) and not master.startswith("INV") and pin == "A":
                     frontier.append(net_of_pin.get((component, "Y")))
                 elif pin in ("SE", "scan_en"):
                     reached.add(component)
@@ -578,12 +840,18 @@ def main():
     parser.add_argument("level", choices=sorted(TARGETS))
     parser.add_argument("--build", default=str(ROOT / "build"), help="build folder of the levels (default build)")
     parser.add_argument("--def", dest="def_path", help="placed DEF (default BUILD/LEVEL/place_detail.def)")
+    parser.add_argument("--routed", action="store_true",
+                        help="the DEF is the routed layout: its signal wires are checked and utilization is routed")
     parser.add_argument("--settings", help="layout settings (default flow/LEVEL/setup.tcl)")
+    parser.add_argument("--grid", help="power grid script (default flow/LEVEL/pdn.tcl)")
+    parser.add_argument("--limits", help="locked limits with the outline goal (default signoff/LEVEL.limits.toml)")
     args = parser.parse_args()
 
     build = Path(args.build)
     def_path = Path(args.def_path or build / args.level / "place_detail.def")
     settings_path = Path(args.settings or ROOT / "flow" / args.level / "setup.tcl")
+    grid_path = Path(args.grid or ROOT / "flow" / args.level / "pdn.tcl")
+    limits_path = Path(args.limits or ROOT / "signoff" / f"{args.level}.limits.toml")
     try:
         platform = Path(os.environ.get("FLOW_HOME") or "/opt/orfs/flow") / "platforms" / "asap7" / "lef"
         if not platform.is_dir():
@@ -596,10 +864,17 @@ def main():
         if args.level == "uakari_pre":
             for block in ("fft_lane", "paganin_filter"):
                 read_lef(build / block / f"{block}.lef", masters)
-        design = read_def(def_path)
+        tech_vias = read_tech_vias(platform / "asap7_tech_1x_201209.lef")
+        design = read_def(def_path, tech_vias)
+        if design["name"] != args.level:
+            raise Failure(f"the DEF holds {design['name']}, not {args.level}")
         settings = read_settings(settings_path)
-        checker = Checker(args.level, design, masters, settings)
+        grid_layers = read_grid_layers(grid_path)
+        outline_goal = read_outline_goal(limits_path, args.level)
+        checker = Checker(args.level, design, masters, settings, grid_layers, outline_goal, args.routed)
+        checker.check_outline()
         checker.check_layers()
+        checker.check_power()
         checker.check_utilization()
         checker.check_pins()
         checker.check_macro_counts()
@@ -609,8 +884,8 @@ def main():
         else:
             checker.check_partition_macros()
         checker.check_chains()
-    except (Failure, OSError, ValueError, KeyError) as error:
-        print(f"FAIL {args.level}: cannot check {def_path}: {error}")
+    except (Failure, OSError, ValueError, KeyError, IndexError) as error:
+        print(f"FAIL {args.level}: cannot check {def_path}: {type(error).__name__}: {error}")
         return 1
     verdict = "fails" if checker.failures else "passes"
     print(f"{args.level}: {def_path} {verdict} the floorplan and scan rules ({checker.failures} failed)")
