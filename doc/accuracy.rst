@@ -2,18 +2,183 @@ Accuracy
 ========
 
 The bit-exact model in ``model/`` is compared with a floating-point Paganin computation of the same tiles: a float64
-FFT of the 128 × 128 tile, the same Lorentzian H, an inverse FFT and −ln of the real part, cropped to the centre.
-Errors are in output LSB (1/2048). The coefficient table is the model's default: a 0.65 µm pixel, a 5 mm propagation
-distance, and water at 20 keV (δ = 5.76e−7, μ = 80.96 /m). The figures come from ``python3 -m model.accuracy`` with
-the specification's shift rules, at the chosen ``FFT_WIDTH`` of 14 (see the FFT width trial in ``runs/``) and, for
-comparison, at 16 (``--width 16``).
+FFT of the 128 × 128 tile, the exact Lorentzian H, an inverse FFT and −ln of the real part, cropped to the centre.
+Errors are in output LSB (1/2048 of −ln) over the 96 × 96 output. Unless a table says otherwise, the model runs with
+the specification's rules: ``FFT_WIDTH`` 14, h = 0, the signed pass 4 shift and half-to-even halving in pass 1 only.
+The default coefficient table is for a 0.65 µm pixel, a 5 mm propagation distance and water at 20 keV
+(δ = 5.76e−7, μ = 80.96 /m), which gives zδ/μ = 3.56e−11 m² or 84.2 pixel². Every table below is the output of the
+command named above it, run from the repository root, and nothing in it was edited except the line breaks.
+
+The tiles are built by ``model/tiles.py`` from fixed seeds. The textured tile has transmission 0.3 to 0.9 with
+coarse and fine structure, and the ladder divides it by 4, 16, 32 and 64 with rounding. The disk tile has a dark disk
+(0.05) on a bright ground (0.9), and the half-dark tile the same two levels side by side. The dark tile holds random
+pixels of 16 to 48 LSB, and the near-black tile 0 to 3 LSB with a black square. The contrast of a tile is its largest
+pixel P over its darkest pixel.
+
+Rounding of the forward halving
+-------------------------------
+
+Pass 1 runs before any normalization is known. A pixel of 48 LSB enters the lane as an internal value of 6, the rows
+halve seven times, and half-up rounding adds a bias of up to half an LSB a stage. Pass 2's shift then raises that bias
+by 2^s_2, so on dark tiles the output reads too bright, and the error doubles with every halving of the brightness.
+We compared three roundings of the forward butterflies' halving: half up everywhere (the rule before this change),
+half to even in pass 1 only, and half to even in every forward stage (passes 1 and 2).
+
+``python3 -m model.accuracy ladder``
+
+=============  =====  =================  ========  =====================  ========  ======================  ========  ==  =====
+Tile           P      half up rms / max  mean      pass 1 even rms / max  mean      forward even rms / max  mean      s2  flags
+=============  =====  =================  ========  =====================  ========  ======================  ========  ==  =====
+textured       26888  4.08 / 16.0        -1.49     3.40 / 13.1            -0.50     3.87 / 15.9             -0.73     0   none
+textured/4     6722   6.43 / 19.8        -5.14     3.69 / 13.5            -0.60     4.12 / 15.6             -1.31     2   none
+textured/16    1681   19.45 / 39.1       -18.62    6.49 / 27.4            -4.05     5.95 / 23.1             -3.25     4   none
+textured/32    840    34.58 / 69.6       -33.65    12.33 / 37.1           -8.42     12.64 / 41.2            -8.54     5   none
+textured/64    420    62.92 / 125.3      -61.28    27.18 / 72.7           -3.16     27.52 / 76.9            -3.02     6   D
+dark 16 to 48  48     621.68 / 906.0     -617.29   15.89 / 55.7           -4.64     15.89 / 55.7            -4.64     9   D
+flat 3 LSB     3      2008.52 / 2008.5   -2008.52  2008.52 / 2008.5       -2008.52  2008.52 / 2008.5        -2008.52  11  D
+near black     3      5872.03 / 12333.2  -1981.02  10773.75 / 12347.9     10646.07  10773.75 / 12347.9      10646.07  15  ED
+disk           29491  10.90 / 68.3       -0.18     11.35 / 69.9           0.58      14.08 / 104.1           0.15      0   none
+half dark      29491  6.48 / 24.9        -0.86     5.62 / 16.1            -0.31     5.62 / 16.1             -0.31     1   none
+flat 0.25      8192   0.13 / 0.1         -0.13     0.13 / 0.1             -0.13     0.13 / 0.1              -0.13     1   none
+flat 0.5       16384  0.43 / 0.4         0.43      0.43 / 0.4             0.43      0.43 / 0.4              0.43      0   none
+flat 0.7       22938  0.57 / 0.6         0.57      0.57 / 0.6             0.57      0.57 / 0.6              0.57      0   none
+open beam      65535  3.57 / 12.9        -0.64     3.56 / 12.4            -0.25     3.72 / 15.3             -0.19     0   none
+=============  =====  =================  ========  =====================  ========  ======================  ========  ==  =====
+
+Flags are those of the pass-1-even run (D is DARK, E is LOG_ERR). Half to even in pass 1 removes most of the bias:
+the mean error of textured/16 goes from −18.6 to −4.1 LSB and the dark tile from 622 to 15.9 LSB rms. Rounding pass 2
+to even as well moves the dark end by less than 0.6 LSB rms either way and costs the disk tile 2.7 LSB rms and 34 LSB
+of peak error. Pass 2 works on data that s_2 has already brought near full scale, where half an LSB of bias is
+negligible. The specification therefore rounds half to
+even in pass 1 and half up in pass 2.
+
+Two rows are beyond any rounding. The 3 LSB flat tile enters as a mantissa of 2, which the conversion to 14 bits
+rounds to one internal LSB, worth 8 pixel LSB, so the tile reads as 8 LSB (−ln off by 0.98). On the near-black tile
+every lane input is 0 or 1, and half-to-even halving turns the lone ones to 0, so the whole tile comes out as
+0x7FFF with LOG_ERR. Both tiles and every tile from textured/64 down have s_2 ≥ 6 and set DARK.
+
+Table range
+-----------
+
+Width 14 was chosen on the 5 mm table. A shorter distance gives a weaker filter, so the output keeps more of pass 1's
+and pass 2's rounding noise, and sharp edges show it most. The run covers tables from 1 mm to 50 mm, with the same
+pixel, δ and μ, and adds tiles of higher contrast than the disk to show where the guarantee stops.
+
+``python3 -m model.accuracy distance``
+
+rms error:
+
+=====================  ==  ========  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Tile                   s2  contrast  1 mm        2 mm        3 mm        4 mm        5 mm        10 mm       20 mm       50 mm
+=====================  ==  ========  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+z delta / mu (pixel2)                16.8        33.7        50.5        67.4        84.2        168.4       336.8       842.0
+disk                   0   18        33.73       23.98       17.70       12.28       11.35       4.80        3.44        2.86
+half dark              1   18        14.33       10.92       11.76       7.07        5.62        3.96        2.59        1.82
+open beam              0   2         7.36        5.42        4.48        4.06        3.56        2.75        2.05        1.32
+textured               0   2         5.94        4.57        4.15        3.63        3.40        3.28        2.83        2.57
+textured/4             2   2         6.39        4.70        4.24        3.88        3.69        3.49        3.01        2.59
+textured/16            4   2         10.81       8.40        7.07        6.43        6.49        5.43        4.73        4.79
+textured/32            5   2         22.04       17.04       14.50       13.18       12.33       10.05       8.68        7.96
+textured/64            6   2         53.82       40.56       34.15       29.67       27.18       18.91       13.76       10.18
+dark 16 to 48          9   3         38.53       26.23       20.98       17.93       15.89       10.96       7.50        4.32
+flat 3 LSB             11  1         2008.52     2008.52     2008.52     2008.52     2008.52     2008.52     2008.52     2008.52
+near black             15  inf       10245.60 E  10366.42 E  10551.17 E  10678.59 E  10773.75 E  11043.29 E  11265.94 E  11476.59 E
+disk 0.02              0   45        66.12       37.04       23.43       13.77       12.86       5.40        3.66        2.96
+disk 0.01              0   90        89.72       42.56       26.46       15.14       13.17       5.15        3.97        3.10
+half dark 0.01         1   90        63.57       41.76       24.60       14.70       10.46       6.38        2.50        1.90
+line on black          0   inf       6554.24 E   4202.78 E   2336.76 E   2433.10 E   216.47      70.55       48.67       26.36
+=====================  ==  ========  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+
+Max error:
+
+=====================  ==  ========  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Tile                   s2  contrast  1 mm        2 mm        3 mm        4 mm        5 mm        10 mm       20 mm       50 mm
+=====================  ==  ========  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+z delta / mu (pixel2)                16.8        33.7        50.5        67.4        84.2        168.4       336.8       842.0
+disk                   0   18        367.08      249.67      141.42      108.53      69.87       29.32       19.79       12.09
+half dark              1   18        52.26       38.21       46.26       21.75       16.14       12.45       6.83        6.13
+open beam              0   2         28.39       18.71       16.49       17.61       12.38       10.86       8.22        4.62
+textured               0   2         26.32       19.02       16.15       13.71       13.07       13.10       11.12       9.47
+textured/4             2   2         27.52       17.46       18.23       15.10       13.50       12.90       10.49       10.55
+textured/16            4   2         52.55       37.92       27.05       26.41       27.42       18.00       14.22       14.66
+textured/32            5   2         65.62       48.39       42.96       42.63       37.12       28.36       21.60       17.63
+textured/64            6   2         144.91      106.66      93.14       82.52       72.68       50.78       36.90       25.01
+dark 16 to 48          9   3         153.13      101.19      78.17       64.70       55.69       34.33       20.60       10.62
+flat 3 LSB             11  1         2008.52     2008.52     2008.52     2008.52     2008.52     2008.52     2008.52     2008.52
+near black             15  inf       12559.83 E  12443.71 E  12403.95 E  12373.18 E  12347.93 E  12261.54 E  12158.56 E  11994.45 E
+disk 0.02              0   45        883.28      496.91      215.86      116.00      135.06      39.28       23.53       13.78
+disk 0.01              0   90        1304.25     574.62      260.75      118.58      140.83      33.45       29.96       13.36
+half dark 0.01         1   90        242.55      158.13      95.27       64.36       39.36       30.94       8.95        5.75
+line on black          0   inf       15435.32 E  14328.32 E  15798.66 E  16761.95 E  996.53      339.10      200.07      59.64
+=====================  ==  ========  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+
+DARK follows s_2, which pass 1 fixes before the table is used, so it does not depend on the distance. Over tables from
+5 mm to 50 mm (zδ/μ from 84.2 to 842 pixel²) every tile with s_2 ≤ 5 and a contrast of at most 18 stays at or below
+12.33 LSB rms (textured/32 at 5 mm). From 2 mm (33.7 pixel²) the largest is 23.98 LSB rms, the disk tile, whose sharp
+edge also gives the largest peak errors (250 LSB at 2 mm, 70 at 5 mm). At 1 mm the disk tile reaches 33.7 LSB rms.
+Higher contrast costs accuracy at short distances: a disk of 0.02 (contrast 45) is 37 LSB rms at 2 mm and 12.9 at
+5 mm, and a bright line on a black tile, whose output is mostly far below P, is 216 LSB rms at 5 mm and raises
+LOG_ERR at 4 mm and below. The specification's guaranteed accuracy is taken from these figures.
+
+One bright pixel
+----------------
+
+The pass 4 shift comes from the largest pixel P of the whole tile, margins included, so one hot pixel costs the tile
+bits in pass 4 even where it is cropped away. The run puts one pixel of 0xFFFA in the cropped margin (row 2,
+column 2), or 0xFFFF in the dark half of the half-dark tile, and repeats each tile with PIXEL_CEILING at its reset
+value and at 2^b − 1, where b is the bit length of the clean tile's largest pixel.
+
+``python3 -m model.accuracy hot``
+
+===========  ==================  ===========  ==  =============  ==  =======  ============  ==  =======
+Tile         Pixel               clean        s4  ceiling off    s4  ceiling  with ceiling  s4  clamped
+===========  ==================  ===========  ==  =============  ==  =======  ============  ==  =======
+textured     0xFFFA at (2, 2)    3.40 / 13.1  -1  4.38 / 20.9    -2  0x7FFF   3.63 / 14.1   -1  1
+textured/4   0xFFFA at (2, 2)    3.69 / 13.5  -1  11.11 / 44.5   -4  0x1FFF   3.69 / 14.2   -1  1
+textured/16  0xFFFA at (2, 2)    6.49 / 27.4  -1  37.48 / 128.8  -6  0x07FF   6.47 / 26.9   -1  1
+half dark    0xFFFA at (2, 2)    5.62 / 16.1  -2  12.47 / 66.0   -3  0x7FFF   7.12 / 40.9   -2  1
+half dark    0xFFFF at (64, 40)  5.62 / 16.1  -2  13.73 / 157.5  -3  0x7FFF   9.91 / 66.0   -2  1
+===========  ==================  ===========  ==  =============  ==  =======  ============  ==  =======
+
+Each run is measured against the float retrieval of the tile that the engine processes, after the ceiling. With the
+reset ceiling, textured/16 goes from 6.49 to 37.5 LSB rms (s_4 from −1 to −6), far outside the guaranteed accuracy,
+so the pixel ceiling is needed. With the suggested ceiling every tile returns to its clean s_4 and to within 4.3 LSB
+rms of its clean figure. The half-dark rows keep a little of the loss, because the clamped pixel still sits at 0x7FFF
+in the dark half, a feature of contrast 20 that the tile then contains.
+
+Pass 3 column-sum limit
+-----------------------
+
+Pass 3's shift s_3 = shift_for(S_2, 32,640) cannot go below 0. When S_2 is above 32,640, s_3 is 0 and the column
+inverse transform can exceed the lane's range, which the lane saturates and reports as LANE_SAT. An all-pass table
+with one bright row does it, and so does the default table on a full-scale tile with one dark row.
+
+``python3 -m model.accuracy pass3``
+
+==========================  ========  ======  ==  =============  ========  ===========
+Tile                        Table     S2      s3  pass 3 frames  LANE_SAT  rms / max
+==========================  ========  ======  ==  =============  ========  ===========
+flat 0.5, row 32 at 0xFFFA  all-pass  32,768  0   1              1         0.44 / 0.6
+flat 0.5, row 0 at 0xFFFA   all-pass  32,768  0   1              1         0.43 / 0.4
+flat 0.5, row 5 at 0xFFFA   all-pass  39,488  0   1              1         3.45 / 8.4
+flat 0.5, row 64 at 0xFFFA  all-pass  32,512  0   0              0         1.63 / 15.4
+0xFFFF, row 64 at 0         5 mm      33,984  0   1              1         0.89 / 3.6
+0xFFFF, row 5 at 0          5 mm      34,413  0   1              1         0.75 / 2.2
+0xFFFF                      5 mm      32,764  0   0              0         0.47 / 0.5
+==========================  ========  ======  ==  =============  ========  ===========
+
+Every case with S_2 above the limit saturates in exactly one column frame (the DC column), sets LANE_SAT and is
+within 3.5 LSB rms of the float result. The all-pass row at 64 stays below the limit and shows that the 15 LSB peak
+of these all-pass tiles comes from the tile and table, not from the clip. The cases ``pass3_allpass`` and
+``stage_overflow`` in ``tests/cases`` are the first and fifth rows.
 
 Choice of h
 -----------
 
 A halving inverse stage throws away one bit of a value that pass 3's normalization has already brought near full
-scale, and with h of 1 or more the pass 3 rule (s_3 from the column sums) lets a column dominated by one point shift
-past 16 bits. The sweep at a width of 16 shows it (rms / max error, S shift saturation, E log error):
+scale, and with h of 1 or more the pass 3 rule lets a column dominated by one point shift past 16 bits. The sweep at
+a width of 16 with half-up rounding shows it (rms / max error, S shift saturation, E log error), from
+``python3 -m model.accuracy review --width 16 --rounding up``:
 
 .. list-table::
    :header-rows: 1
@@ -41,95 +206,12 @@ past 16 bits. The sweep at a width of 16 shows it (rms / max error, S shift satu
 
 We use h = 0: no inverse stage halves, and every stage saturates.
 
-Figures at h = 0
-----------------
+Checks of the plan review
+-------------------------
 
-rms / max error in LSB at widths 14 and 16, with the shifts and the exponent at a width of 14.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Tile
-     - Width 14
-     - Width 16
-     - s_2, s_3, s_4
-     - E_4
-     - Flags
-   * - flat 0.25
-     - 0.13 / 0.13
-     - 0.13 / 0.13
-     - 1, 1, −1
-     - 0
-     - 
-   * - flat 0.5
-     - 0.43 / 0.43
-     - 0.43 / 0.43
-     - 0, 1, −1
-     - 1
-     - 
-   * - flat 0.7
-     - 0.57 / 0.57
-     - 0.43 / 0.43
-     - 0, 1, −1
-     - 1
-     - 
-   * - textured
-     - 4.08 / 16.0
-     - 1.54 / 6.0
-     - 0, 1, −1
-     - 1
-     - 
-   * - dark disk on a bright tile
-     - 10.9 / 68.3
-     - 5.33 / 45.3
-     - 0, 0, 0
-     - 1
-     - 
-   * - half dark
-     - 6.48 / 24.9
-     - 2.04 / 9.1
-     - 1, 1, −2
-     - 1
-     - 
-   * - open beam (0x8000 to 0xFFFF)
-     - 3.57 / 12.9
-     - 1.90 / 7.0
-     - 0, 0, −1
-     - 2
-     - LANE_SAT at 14
-   * - full scale (0xFFFF)
-     - 0.47 / 0.47
-     - 0.47 / 0.47
-     - 0, 0, −1
-     - 2
-     - LANE_SAT at 14
-   * - dark (16 to 48 LSB)
-     - 622 / 906
-     - 186 / 290
-     - 9, 1, −1
-     - −8
-     - 
-   * - near black (3 LSB)
-     - 5,872 / 12,333
-     - 2,202 / 9,357
-     - 11, 1, 0
-     - −11
-     - LANE_SAT, LOG_ERR (990 outputs at 0x7FFF)
-
-Flat tiles of 0.5 and 0.25 give −ln of the input exactly on every pixel, 0x058C and 0x0B17 (DR-2). A pixel of 0x8000
-enters as 0x4000 and 0xFFFF as 0x7FFF, and the open-beam tile gives only negative outputs with no log error (DR-3).
-At a width of 14 the lane's input conversion rounds a mantissa of 32,766 or more up to 2^13 and clips it by one LSB,
-and that clip sets LANE_SAT, so open-beam and full-scale tiles report LANE_SAT although no stage overflows. A
-real part of one LSB at E_4 = −9 gives 0x7FFF with ``log_error`` in place of a wrapped value (DR-10).
-
-Known limits
-------------
-
-The figures at a width of 14 are two to three times those at 16, the price of the smaller lane. Dark tiles lose
-precision in pass 1, which runs before any shift is known. A pixel of 3 LSB enters as a mantissa of 2,
-the row transform halves seven times, and the round-half-up halving adds a bias of up to half an LSB a stage that
-pass 2's shift then raises by 2^12. On the near-black tile this bias forms a bright band around column 0 that
-saturates pass 4, and 990 of its 9,216 outputs read 0x7FFF with LOG_ERR set, so software sees the tile flagged. Tiles
-of 16 to 48 LSB are 622 LSB rms off (about 0.3 in −ln) without any flag. Rounding the halving butterflies half to
-even would bring the dark tile to 23 LSB rms at a width of 16 (model option ``--rounding even``) at a cost of 0.2 LSB rms on the
-textured tile. This is not adopted, and the figures above are for the design as built.
+``python3 -m model.accuracy`` (the ``review`` run) also repeats the plan review's cases with the specified rules and
+fails on a miss. Flat tiles of 0.5 and 0.25 give −ln of the input exactly on every pixel, 0x058C and 0x0B17 (DR-2). A
+pixel of 0x8000 enters as 0x4000 and 0xFFFF as 0x7FFF, and the open-beam tile gives only negative outputs with no log
+error (DR-3). A real part of one LSB at E_4 = −9 gives 0x7FFF with ``log_error`` in place of a wrapped value, and
+every cropped output of the near-black tile carries LOG_ERR at 0x7FFF (DR-10). The run ends with
+``0 design-review checks failed``.

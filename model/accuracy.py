@@ -9,21 +9,40 @@ from . import engine, reference, table, tiles
 from .filter import neg_log
 from .lane import DEFAULT_HALVING, DEFAULT_WIDTH
 
-
 # The case tiles with a reference in range, and one dark tile without black areas.
 ACCURACY_TILES = ["flat_0p25", "flat_0p5", "flat_0p7", "textured", "disk", "half_dark", "near_black",
-                  "dark", "open_beam", "full_scale"]
+                  "dark_16_48", "open_beam", "full_scale"]
 
-
-def dark_tile(seed=4):
-    """Pixels of 16 to 48 LSB (transmission near 0.001)."""
-    rng = np.random.default_rng(seed)
-    return rng.integers(16, 49, size=(128, 128)).astype(np.int64)
+LADDER = {
+    "textured": lambda: tiles.textured(),
+    "textured/4": lambda: tiles.scaled(tiles.textured(), 2),
+    "textured/16": lambda: tiles.scaled(tiles.textured(), 4),
+    "textured/32": lambda: tiles.scaled(tiles.textured(), 5),
+    "textured/64": lambda: tiles.scaled(tiles.textured(), 6),
+    "dark 16 to 48": tiles.dark,
+    "flat 3 LSB": lambda: np.full((128, 128), 3, dtype=np.int64),
+    "near black": tiles.near_black,
+}
+SHAPES = {
+    "disk": tiles.disk,
+    "half dark": tiles.half_dark,
+    "flat 0.25": lambda: tiles.flat(0.25),
+    "flat 0.5": lambda: tiles.flat(0.5),
+    "flat 0.7": lambda: tiles.flat(0.7),
+    "open beam": tiles.open_beam,
+}
+# Contrast beyond the disk and half-dark tiles (P over the darkest pixel above 18)
+HIGH_CONTRAST = {
+    "disk 0.02": lambda: tiles.disk(inside=0.02),
+    "disk 0.01": lambda: tiles.disk(inside=0.01),
+    "half dark 0.01": lambda: tiles.half_dark(dark=0.01),
+    "line on black": lambda: tiles.with_row(tiles.zero(), 64, 0xFFFA),
+}
+ROUNDING_NAMES = {"up": "half up", "pass1": "pass 1 even", "forward": "forward even"}
+DISTANCES_MM = (1, 2, 3, 4, 5, 10, 20, 50)
 
 
 def tile_pixels(name):
-    if name == "dark":
-        return dark_tile()
     return tiles.TILES[name]()
 
 
@@ -31,23 +50,182 @@ def settings_for(halving, width, rule, rounding):
     return dict(halving=halving, width=width, rounding=rounding, **engine.SHIFT_RULES[rule])
 
 
+def run(pixels, words, response, settings, ceiling=engine.CEILING_RESET):
+    """Model and float retrieval of the tile that the engine sees after its ceiling."""
+    result = engine.run_tile(pixels, words, ceiling=ceiling, **settings)
+    seen, _ = engine.apply_ceiling(pixels, ceiling)
+    return result, reference.compare(result.output, reference.paganin(seen, response))
+
+
 def measure(name, words, response, settings):
-    pixels = tile_pixels(name)
-    result = engine.run_tile(pixels, words, **settings)
-    return result, reference.compare(result.output, reference.paganin(pixels, response))
+    return run(tile_pixels(name), words, response, settings)
 
 
 def flags(result):
-    return ("L" if result.lane_sat else "") + ("S" if result.shift_sat else "") + ("E" if result.log_error else "")
+    return ("L" if result.lane_sat else "") + ("S" if result.shift_sat else "") + ("E" if result.log_error else "") + \
+        ("D" if result.dark else "")
 
 
 def saturated_pixels(result):
     return int(((result.output == 0x7FFF) | (result.output == -0x8000)).sum())
 
 
+def simple_table(rows):
+    widths = [max(len(str(row[c])) for row in rows) for c in range(len(rows[0]))]
+    rule = "  ".join("=" * w for w in widths)
+    lines = [rule, "  ".join(str(v).ljust(w) for v, w in zip(rows[0], widths)).rstrip(), rule]
+    lines += ["  ".join(str(v).ljust(w) for v, w in zip(row, widths)).rstrip() for row in rows[1:]]
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def cell(stats):
+    return f"{stats['rms']:.2f} / {stats['max']:.1f}"
+
+
+def physics_line(distance, width):
+    zdm = distance * table.DELTA / table.MU_PER_M
+    return (f"FFT_WIDTH {width}, table for {distance * 1e3:g} mm, a {table.PIXEL_M * 1e6:.2f} um pixel, "
+            f"delta {table.DELTA:.3g}, mu {table.MU_PER_M:.4g} /m (z delta / mu = {zdm:.3g} m2, "
+            f"{zdm / table.PIXEL_M ** 2:.1f} pixel2)")
+
+
+# brightness ladder
+def ladder(args):
+    words = table.default_table(distance=args.distance)
+    response = reference.filter_response(distance=args.distance)
+    print(physics_line(args.distance, args.width))
+    print("rms / max error in output LSB, mean error, s2 and DARK, for each halving rounding")
+    print("flags: L LANE_SAT, S SHIFT_SAT, E LOG_ERR, D DARK\n")
+    header = ["Tile", "P"]
+    for rounding in ("up", "pass1", "forward"):
+        header += [f"{ROUNDING_NAMES[rounding]} rms / max", "mean"]
+    header += ["s2", "flags"]
+    rows = [header]
+    for name, make in list(LADDER.items()) + list(SHAPES.items()):
+        pixels = make()
+        row = [name, str(int(pixels.max()))]
+        for rounding in ("up", "pass1", "forward"):
+            settings = settings_for(args.halving, args.width, args.rule, rounding)
+            result, stats = run(pixels, words, response, settings)
+            row += [cell(stats), f"{stats['mean']:.2f}"]
+            if rounding == "pass1":
+                specified = result
+        row += [str(specified.shifts["s2"]), flags(specified) or "none"]
+        rows.append(row)
+    print(simple_table(rows))
+    return 0
+
+
+# table range
+def contrast(pixels):
+    darkest = int(pixels.min())
+    return f"{pixels.max() / darkest:.0f}" if darkest else "inf"
+
+
+def distance_run(args):
+    settings = settings_for(args.halving, args.width, args.rule, args.rounding)
+    distances = [d / 1e3 for d in args.distances]
+    print(f"FFT_WIDTH {args.width}, halving rounding {args.rounding}, tables for a {table.PIXEL_M * 1e6:.2f} um "
+          f"pixel, delta {table.DELTA:.3g}, mu {table.MU_PER_M:.4g} /m")
+    print("error in output LSB against the propagation distance of the table; contrast is P over the darkest pixel")
+    print("flags: L LANE_SAT, E LOG_ERR (DARK follows s2 and does not depend on the table)")
+    groups = list(SHAPES.items())[:2] + [("open beam", SHAPES["open beam"])] + list(LADDER.items()) + \
+        list(HIGH_CONTRAST.items())
+    results = {}
+    for name, make in groups:
+        pixels = make()
+        for distance in distances:
+            words = table.default_table(distance=distance)
+            response = reference.filter_response(distance=distance)
+            results[name, distance] = (pixels, *run(pixels, words, response, settings))
+
+    for statistic in ("rms", "max"):
+        print(f"\n{statistic} error")
+        rows = [["Tile", "s2", "contrast"] + [f"{d * 1e3:g} mm" for d in distances]]
+        rows.append(["z delta / mu (pixel2)", "", ""] +
+                    [f"{d * table.DELTA / table.MU_PER_M / table.PIXEL_M ** 2:.1f}" for d in distances])
+        for name, _ in groups:
+            pixels, result, _ = results[name, distances[0]]
+            row = [name, str(result.shifts["s2"]), contrast(pixels)]
+            for distance in distances:
+                _, result, stats = results[name, distance]
+                marks = ("L" if result.lane_sat else "") + ("E" if result.log_error else "")
+                row.append(f"{stats[statistic]:.2f}" + (f" {marks}" if marks else ""))
+            rows.append(row)
+        print(simple_table(rows))
+    return 0
+
+
+# one bright pixel
+def hot_pixel_tiles():
+    textured = tiles.textured()
+    half_dark = tiles.half_dark()
+    margin = tiles.MARGIN_PIXEL
+    return [
+        ("textured", textured, margin, 0xFFFA),
+        ("textured/4", tiles.scaled(textured, 2), margin, 0xFFFA),
+        ("textured/16", tiles.scaled(textured, 4), margin, 0xFFFA),
+        ("half dark", half_dark, margin, 0xFFFA),
+        ("half dark", half_dark, tiles.CENTRE_PIXEL, 0xFFFF),
+    ]
+
+
+def hot_run(args):
+    settings = settings_for(args.halving, args.width, args.rule, args.rounding)
+    words = table.default_table(distance=args.distance)
+    response = reference.filter_response(distance=args.distance)
+    print(physics_line(args.distance, args.width) + f", halving rounding {args.rounding}")
+    print("rms / max error in output LSB and s4; each run against the float retrieval of the tile after the ceiling\n")
+    rows = [["Tile", "Pixel", "clean", "s4", "ceiling off", "s4", "ceiling", "with ceiling", "s4", "clamped"]]
+    for name, clean, (row, column), value in hot_pixel_tiles():
+        hot = tiles.with_pixel(clean, row, column, value)
+        ceiling = engine.suggested_ceiling(clean.max())
+        clean_result, clean_stats = run(clean, words, response, settings)
+        off_result, off_stats = run(hot, words, response, settings)
+        on_result, on_stats = run(hot, words, response, settings, ceiling=ceiling)
+        rows.append([name, f"0x{value:04X} at ({row}, {column})", cell(clean_stats), clean_result.shifts["s4"],
+                     cell(off_stats), off_result.shifts["s4"], f"0x{ceiling:04X}", cell(on_stats),
+                     on_result.shifts["s4"], on_result.clamped])
+    print(simple_table(rows))
+    return 0
+
+
+# pass 3 column-sum limit
+def pass3_tiles():
+    return [
+        ("flat 0.5, row 32 at 0xFFFA", "all-pass", tiles.bright_row()),
+        ("flat 0.5, row 0 at 0xFFFA", "all-pass", tiles.with_row(tiles.flat(0.5), 0, 0xFFFA)),
+        ("flat 0.5, row 5 at 0xFFFA", "all-pass", tiles.with_row(tiles.flat(0.5), 5, 0xFFFA)),
+        ("flat 0.5, row 64 at 0xFFFA", "all-pass", tiles.with_row(tiles.flat(0.5), 64, 0xFFFA)),
+        ("0xFFFF, row 64 at 0", "5 mm", tiles.with_row(tiles.full_scale(), 64, 0)),
+        ("0xFFFF, row 5 at 0", "5 mm", tiles.with_row(tiles.full_scale(), 5, 0)),
+        ("0xFFFF", "5 mm", tiles.full_scale()),
+    ]
+
+
+def pass3_run(args):
+    settings = settings_for(args.halving, args.width, args.rule, args.rounding)
+    tables = {
+        "all-pass": (table.allpass_table(), np.ones((128, 128))),
+        "5 mm": (table.default_table(), reference.filter_response()),
+    }
+    print(f"FFT_WIDTH {args.width}, halving rounding {args.rounding}; pass 3 limit S2 <= {engine.PASS3_MARGIN}")
+    print("rms / max error in output LSB; pass 3 frames: column frames in which a pass 3 stage saturates\n")
+    rows = [["Tile", "Table", "S2", "s3", "pass 3 frames", "LANE_SAT", "rms / max"]]
+    for name, table_name, pixels in pass3_tiles():
+        words, response = tables[table_name]
+        result, stats = run(pixels, words, response, settings)
+        rows.append([name, table_name, f"{result.magnitudes['S2']:,}", result.shifts["s3"], result.pass_sat[3],
+                     int(result.lane_sat), cell(stats)])
+    print(simple_table(rows))
+    return 0
+
+
+# h sweep and the plan review's cases
 def sweep(words, response, settings):
     print("\nrms / max error in output LSB (1/2048) against h")
-    print("flags: L lane saturation, S shift saturation, E log error")
+    print("flags: L lane saturation, S shift saturation, E log error, D dark")
     print("h " + "".join(f"{n:>17s}" for n in ACCURACY_TILES))
     for halving in range(8):
         cells = []
@@ -120,30 +298,36 @@ def design_review_checks(words, response, settings):
     return failures
 
 
-def main(argv=None):
-    parser = argparse.ArgumentParser(prog="python3 -m model.accuracy")
-    parser.add_argument("--rule", choices=sorted(engine.SHIFT_RULES), default="spec")
-    parser.add_argument("--halving", type=int, default=DEFAULT_HALVING, help="h for the detail and checks")
-    parser.add_argument("--width", type=int, default=DEFAULT_WIDTH, help="FFT_WIDTH")
-    parser.add_argument("--rounding", choices=sorted(engine.ROUNDINGS), default="pass1",
-                        help="halving rounding of the forward passes")
-    parser.add_argument("--distance", type=float, default=table.DISTANCE_M, help="propagation distance in m")
-    parser.add_argument("--no-sweep", action="store_true")
-    args = parser.parse_args(argv)
-
+def review(args):
     physics = {"distance": args.distance}
     words = table.default_table(**physics)
     response = reference.filter_response(**physics)
     settings = settings_for(args.halving, args.width, args.rule, args.rounding)
-    print(f"rule {args.rule}, FFT_WIDTH {args.width}, halving rounding {args.rounding}; filter for a "
-          f"{table.PIXEL_M * 1e6:.2f} um pixel, {args.distance * 1e3:g} mm, delta {table.DELTA:.3g}, "
-          f"mu {table.MU_PER_M:.4g} /m")
+    print(f"rule {args.rule}, halving rounding {args.rounding}; " + physics_line(args.distance, args.width))
     if not args.no_sweep:
         sweep(words, response, settings)
     detail(words, response, settings)
     failures = design_review_checks(words, response, settings)
     print(f"\n{failures} design-review checks failed")
     return 1 if failures else 0
+
+
+RUNS = {"review": review, "ladder": ladder, "distance": distance_run, "hot": hot_run, "pass3": pass3_run}
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m model.accuracy")
+    parser.add_argument("run", nargs="?", choices=sorted(RUNS), default="review")
+    parser.add_argument("--rule", choices=sorted(engine.SHIFT_RULES), default="spec")
+    parser.add_argument("--halving", type=int, default=DEFAULT_HALVING, help="h for the detail and checks")
+    parser.add_argument("--width", type=int, default=DEFAULT_WIDTH, help="FFT_WIDTH")
+    parser.add_argument("--rounding", choices=sorted(engine.ROUNDINGS), default="pass1",
+                        help="halving rounding of the forward passes")
+    parser.add_argument("--distance", type=float, default=table.DISTANCE_M, help="propagation distance in m")
+    parser.add_argument("--distances", type=float, nargs="+", default=DISTANCES_MM, help="distances in mm")
+    parser.add_argument("--no-sweep", action="store_true")
+    args = parser.parse_args(argv)
+    return RUNS[args.run](args)
 
 
 if __name__ == "__main__":

@@ -52,7 +52,7 @@ class TileResult:
     dark: bool                          # s2 >= DARK_SHIFT
     clamped: int                        # pixels replaced by the ceiling
     stores: dict = field(default_factory=dict)   # (re, im) [row][column]: store after passes 1-3, lane output of pass 4
-    pass_sat: dict = field(default_factory=dict)
+    pass_sat: dict = field(default_factory=dict)    # frames with a saturated lane stage, per pass
     log_error_map: np.ndarray = None    # (96, 128) flags over every pass 4 lane output
 
 
@@ -122,7 +122,7 @@ def run_tile(pixels, words, halving=DEFAULT_HALVING, width=DEFAULT_WIDTH, pass3_
     re = input_mantissa(pixels)
     im = np.zeros_like(re)
     re, im, sat = lane_transform(re, im, inverse=False, width=width, halving=halving, round_even=even1)
-    pass_sat[1] = bool(sat.any())
+    pass_sat[1] = int(sat.sum())
     store_re, store_im = re, im                 # [row][bit-reversed kx]
     exp1 = 1 + 7
     m1 = peak(store_re, store_im)
@@ -135,7 +135,7 @@ def run_tile(pixels, words, halving=DEFAULT_HALVING, width=DEFAULT_WIDTH, pass3_
     re, im, flag = read_shift(store_re.T, store_im.T, s2)     # [column][row]
     shift_sat |= flag
     re, im, sat = lane_transform(re, im, inverse=False, width=width, halving=halving, round_even=even2)
-    pass_sat[2] = bool(sat.any())
+    pass_sat[2] = int(sat.sum())
     h = pass2_coefficients(words).T                           # [column][position]
     re = multiply(re, h)
     im = multiply(im, h)
@@ -153,7 +153,7 @@ def run_tile(pixels, words, halving=DEFAULT_HALVING, width=DEFAULT_WIDTH, pass3_
     re, im, flag = read_shift(store_re.T, store_im.T, s3)
     shift_sat |= flag
     re, im, sat = lane_transform(re, im, inverse=True, width=width, halving=halving)
-    pass_sat[3] = bool(sat.any())
+    pass_sat[3] = int(sat.sum())
     store_re, store_im = re.T, im.T             # [row][bit-reversed kx]
     exp3 = exp2 - s3 + halving - 7
     m3 = peak(store_re, store_im)
@@ -168,7 +168,7 @@ def run_tile(pixels, words, halving=DEFAULT_HALVING, width=DEFAULT_WIDTH, pass3_
     re, im, flag = read_shift(store_re[rows], store_im[rows], s4)
     shift_sat |= flag
     re, im, sat = lane_transform(re, im, inverse=True, width=width, halving=halving)
-    pass_sat[4] = bool(sat.any())
+    pass_sat[4] = int(sat.sum())
     exp4 = exp3 - s4 + halving - 7
     result, error = neg_log(re, exp4)
     if keep_stores:
