@@ -7,7 +7,7 @@ Errors are in output LSB (1/2048 of −ln) over the 96 × 96 output. Unless a ta
 the specification's rules: ``FFT_WIDTH`` 14, h = 0, the signed pass 4 shift and half-to-even halving in pass 1 only.
 The default coefficient table is for a 0.65 µm pixel, a 5 mm propagation distance and water at 20 keV
 (δ = 5.76e−7, μ = 80.96 /m), which gives zδ/μ = 3.56e−11 m² or 84.2 pixel². Every table below is the output of the
-command named above it, run from the repository root, and nothing in it was edited except the line breaks.
+command named above it, run from the repository root, and nothing in it was edited.
 
 The tiles are built by ``model/tiles.py`` from fixed seeds. The textured tile has transmission 0.3 to 0.9 with
 coarse and fine structure, and the ladder divides it by 4, 16, 32 and 64 with rounding. The disk tile has a dark disk

@@ -178,13 +178,13 @@ no effect. Reserved bits read 0.
      - CTRL
      - RW
      - 0
-     - [0] RUN, accept new tiles; [1] IRQ_DONE_EN; [2] IRQ_ERR_EN
+     - [0] RUN, accept new tiles; [1] IRQ_DONE_EN; [2] IRQ_ERR_EN; [3] IRQ_DARK_EN
    * - 0x008
      - STATUS
-     - RO, W1C on [4:0]
+     - RO, W1C on [5:0]
      - 0
-     - [0] DONE, a tile completed; [1] LANE_SAT; [2] LOG_ERR; [3] FRAME_ERR; [4] SHIFT_SAT; [8] BUSY (read only,
-       the engine is not idle)
+     - [0] DONE, a tile completed; [1] LANE_SAT, a lane stage overflowed; [2] LOG_ERR; [3] FRAME_ERR; [4] SHIFT_SAT;
+       [5] DARK, a tile had s_2 of 6 or more; [8] BUSY (read only, the engine is not idle)
    * - 0x00C
      - FRAME_ERRORS
      - RO, any write clears
@@ -215,9 +215,24 @@ no effect. Reserved bits read 0.
      - RO
      - 0
      - [7:0] output exponent E_4 of the last tile
+   * - 0x024
+     - PIXEL_CEILING
+     - RW, written only while idle
+     - 0xFFFF
+     - [15:0] input pixels above this value are replaced by it
+   * - 0x028
+     - CLAMPED_PIXELS
+     - RO, any write clears
+     - 0
+     - [15:0] pixels replaced by the ceiling since the last clear or APB reset, saturating at 0xFFFF
 
-``irq`` is (DONE and IRQ_DONE_EN) or (any of LANE_SAT, LOG_ERR, FRAME_ERR, SHIFT_SAT and IRQ_ERR_EN), computed in the
-``clk`` domain and brought to ``pclk`` by a synchronizer.
+``irq`` is (DONE and IRQ_DONE_EN) or (any of LANE_SAT, LOG_ERR, FRAME_ERR, SHIFT_SAT and IRQ_ERR_EN) or (DARK and
+IRQ_DARK_EN), computed in the ``clk`` domain and brought to ``pclk`` by a synchronizer.
+
+DARK is set in the cycle in which the sequencer fixes s_2 for a tile with s_2 ≥ 6, and the tile is processed as
+usual. The specification gives the accuracy that a tile with DARK clear can rely on. CLAMPED_PIXELS counts up to four
+pixels a cycle, one for each pixel of an input beat above PIXEL_CEILING. With PIXEL_CEILING at 0xFFFF nothing is
+clamped or counted.
 
 The engine is idle while the sequencer waits for the first beat of a tile. BUSY is the inverse.
 
@@ -249,8 +264,17 @@ Where requests meet
      - The engine is still idle in that cycle, so the write is accepted. The table is first read in pass 2.
    * - A W1C write to STATUS in the cycle an event sets the same bit
      - The bit stays set: setting wins.
+   * - A W1C write to STATUS[5] in the cycle the sequencer sets DARK
+     - DARK stays set, as for the other bits.
    * - A write to FRAME_ERRORS in the cycle a framing error is counted
      - The count becomes 1.
+   * - A write to CLAMPED_PIXELS in a cycle in which n pixels are counted
+     - The count becomes n.
+   * - PIXEL_CEILING written while the engine is busy
+     - PSLVERR, PIXEL_CEILING is unchanged. The busy signal is the one that refuses TABLE_HI.
+   * - PIXEL_CEILING handled in the cycle the first beat of a tile is taken
+     - The engine is still idle in that cycle, so the write is accepted. The tile may be clamped with the old value,
+       the new one or each in turn, so software writes PIXEL_CEILING with CTRL.RUN low.
    * - An APB access that reaches the core while ``rst_n`` is asserted
      - PSLVERR, no effect.
    * - An APB access whose core half was acknowledged before ``rst_n`` falls
@@ -289,6 +313,11 @@ All signals are in the ``clk`` domain. Every input is registered at the port, an
      - in
      - 1
      - 0 forward (DIF), 1 inverse (DIT); changes only while the lane is empty
+   * - ``round_even``
+     - in
+     - 1
+     - 1 rounds the forward halving half to even and 0 half up, with no effect in inverse mode. Registered and held
+       like ``inverse``. The top drives 1 in pass 1 only.
    * - ``in_valid``, ``in_first``
      - in
      - 1 each
@@ -308,7 +337,7 @@ All signals are in the ``clk`` domain. Every input is registered at the port, an
    * - ``saturated``
      - out
      - 1
-     - a stage saturated
+     - a stage saturated (the input conversion clamps and never sets it)
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
      - 1, 1, 1, 1

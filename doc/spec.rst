@@ -69,21 +69,26 @@ We write rnd(x, n) for ⌊(x + 2^(n−1)) / 2^n⌋, a right shift by n that roun
 the signed w-bit range. Every stage works exactly and then rounds and saturates as stated, and the Python reference
 model in ``model/`` does the same arithmetic bit for bit.
 
-The input stage turns a pixel p into the mantissa min(rnd(p, 1), 32767) with an imaginary part of 0 and starts the
-tile exponent at 1. A pixel of 1.0 or more therefore never turns negative, and 0xFFFF gives 0x7FFF (DR-3).
+The input stage first replaces every pixel above PIXEL_CEILING by PIXEL_CEILING (see Pixel ceiling). It then turns
+a pixel p into the mantissa min(rnd(p, 1), 32767) with an imaginary part of 0 and starts the tile exponent at 1. A
+pixel of 1.0 or more therefore never turns negative, and 0xFFFF gives 0x7FFF (DR-3).
 
 Lane arithmetic
 ---------------
 
 A lane transforms 128-point frames, one point per enabled cycle, in a single-path delay feedback pipeline of seven
-radix-2 stages. Twiddles are tw(k, n) = (⌊cos(2πk/n)·2^14 + ½⌋, ⌊∓sin(2πk/n)·2^14 + ½⌋), with the minus sign for the
+radix-2 stages. It converts each 16-bit port value v to W bits on the way in. For W below 16 it clamps v to
+2^15 − 2^(16−W) and rounds, rnd(min(v, 32,764), 2) at W = 14, so port values of 32,764 to 32,767 all give 8,191 and
+−32,768 gives −8,192 exactly. The conversion therefore never saturates. On the way out the internal value is shifted
+left by 16 − W. Twiddles are tw(k, n) = (⌊cos(2πk/n)·2^14 + ½⌋, ⌊∓sin(2πk/n)·2^14 + ½⌋), with the minus sign for the
 forward transform. A complex product x·w gives sat(rnd(x_r·w_r − x_i·w_i, 14), W) and sat(rnd(x_r·w_i + x_i·w_r, 14), W).
 
 Forward (``inverse`` = 0)
    Decimation in frequency, natural order in and bit-reversed order out. Stage k (k = 0 to 6) has a span D = 64 >> k.
    In each block of 2D points, for n below D, with a = x[n] and b = x[n + D], the stage writes
-   sat(rnd(a + b, 1), W) to position n and sat(rnd(a − b, 1), W)·tw(n, 2D) to position n + D. Every forward stage
-   halves, so the transform is scaled by 1/128 and cannot overflow.
+   sat(half(a + b), W) to position n and sat(half(a − b), W)·tw(n, 2D) to position n + D. Every forward stage
+   halves, so the transform is scaled by 1/128. With ``round_even`` low, half(x) = rnd(x, 1) rounds half up. With
+   ``round_even`` high it rounds half to even: q = x >>> 1 and half(x) = q + (x[0] & q[0]).
 
 Inverse (``inverse`` = 1)
    Decimation in time, bit-reversed order in and natural order out. Stage t (t = 0 to 6) has a span D = 1 << t. With
@@ -93,8 +98,19 @@ Inverse (``inverse`` = 1)
 
 In hardware the inverse runs the same seven stages in reverse order through muxes, so the single 64-sample delay line,
 which is the 64x64 register file, serves the first stage of a forward transform and the last stage of an inverse one.
-The shorter delay lines are flops. Any saturation in a lane pulses its ``saturated`` output, which the top keeps as the
-sticky status bit LANE_SAT.
+The shorter delay lines are flops. A saturation in any stage (a sum, a difference or a twiddle product) pulses the
+lane's ``saturated`` output, which the top keeps as the sticky status bit LANE_SAT. The input conversion cannot
+saturate, so LANE_SAT always means that a stage overflowed. In the model's runs that happened only when S_2 was above
+pass 3's limit (see Flagged cases).
+
+``round_even`` is registered and distributed like ``inverse``. It is sampled the same way, has the same latency
+and is held for a whole pass. It has no effect in inverse mode. The top drives it high to all four lanes in
+pass 1 and low in the other passes, so the halving rounds half to even in pass 1 and half up in pass 2. Pass 1 runs
+before any normalization, and on a dark tile its values are a few internal LSB. Half-up rounding there adds up to
+half an LSB of bias a stage, and pass 2's shift multiplies it by 2^s_2, so dark tiles read too bright. The textured
+tile divided by 16 is 19.5 LSB rms off with half up and 6.5 with half to even in pass 1. Pass 2 runs on values that
+s_2 has brought near full scale, where the bias is negligible, and half to even there raised the disk tile's error
+from 11.4 to 14.1 LSB rms, so pass 2 keeps half up (see :doc:`accuracy`).
 
 The lane latency is 156 enabled cycles from its input pins to its output pins. A sample that is on the input pins in
 enabled cycle k leaves on the output pins in enabled cycle k + 156, at the same frame position in output order.
@@ -118,14 +134,14 @@ next pass needs the whole tile and a lane changes mode only when empty.
    * - 1 row FFT
      - lane i on row 4q + i
      - input stream
-     - forward
+     - forward, ``round_even`` 1
      - passes through
      - store, four points a word
      - 4,096
    * - 2 column FFT
      - lane i on stored column 4g + i
      - store, one word a cycle
-     - forward
+     - forward, ``round_even`` 0
      - multiplies by H(ky, kx)
      - store, one word a cycle
      - 4,096
@@ -178,9 +194,9 @@ pass's input exponent is the previous exponent minus s. A forward pass
 adds 7 to the exponent, and an inverse pass adds h − 7. The shift comes from statistics that the write path gathers
 while the previous pass writes:
 
-* M_p, the largest of |re| and |im| over every word that pass p writes,
-* S_2, the largest sum of |re| + |im| over one stored column, taken in pass 2 by four accumulators (one per lane),
-* P, the largest input pixel of the tile.
+* M_p, the largest of \|re\| and \|im\| over every word that pass p writes,
+* S_2, the largest sum of \|re\| + \|im\| over one stored column, taken in pass 2 by four accumulators (one per lane),
+* P, the largest input pixel of the tile after the pixel ceiling.
 
 With shift_for(X, L) the largest s from 0 to 15 for which X·2^s ≤ L (15 when X is 0, and 0 when even X exceeds L):
 
@@ -214,6 +230,11 @@ headroom rule often asks for a right shift in pass 4: a flat tile gives s_4 = �
 plan allowed only left shifts, and with them the half-dark tile saturated pass 4 (706 LSB rms error), so the
 specification lets s_4 go negative. The exponent E_4 goes to the filter as ``tile_exp`` and is readable
 in the register TILE_EXP.
+
+A tile with s_2 of 6 or more lies below the range over which the accuracy is guaranteed. That is M_1 of 255 or less,
+roughly a tile in which no row averages more than 510 LSB (transmission 0.016). The sequencer then sets the sticky
+status bit DARK in the cycle in which it fixes s_2 for the tile. DARK does not stop or change the processing of the
+tile.
 
 Filter
 ------
@@ -258,8 +279,76 @@ reaches its macro whatever the core reset and the stall enable do.
 Accuracy
 --------
 
-The Python model gives the accuracy of this arithmetic against a floating-point Paganin computation of the same tiles.
-The figures and the choice of h are in :doc:`accuracy`.
+The output is compared with a floating-point Paganin retrieval of the same tile (float64 FFTs, the exact H and −ln of
+the real part) over the 96 × 96 output, with errors in output LSB. The engine guarantees the rms errors below for a
+tile that meets three conditions:
+
+* DARK is clear (s_2 ≤ 5).
+* Its contrast, P over its darkest pixel, is at most that of the disk and half-dark tiles (0.9 against 0.05,
+  about 18).
+* It holds no pixel above its own range, or PIXEL_CEILING removes such pixels (see Pixel ceiling).
+
+H depends on the table only through zδ/μ over the pixel area, so the range is given in that ratio, and as distances
+for the reference pixel of 0.65 µm, δ = 5.76e−7 and μ = 80.96 /m.
+
+.. list-table::
+   :header-rows: 1
+
+   * - zδ/(μ·pixel²)
+     - zδ/μ at 0.65 µm
+     - Distance at the reference
+     - rms error
+     - Largest measured
+   * - 84.2 to 842
+     - 3.56e−11 to 3.56e−10 m²
+     - 5 to 50 mm
+     - 13 LSB
+     - 12.33 (textured/32, 5 mm)
+   * - 33.7 to 842
+     - 1.42e−11 to 3.56e−10 m²
+     - 2 to 50 mm
+     - 25 LSB
+     - 23.98 (disk, 2 mm)
+
+These bounds come from the model's runs at width 14 over the textured tile at full brightness and divided by 4, 16
+and 32, the disk and half-dark tiles, the open-beam tile and flat tiles of 0.25, 0.5 and 0.7, with tables for 1, 2,
+3, 4, 5, 10, 20 and 50 mm (:doc:`accuracy`). Peak errors are larger at sharp edges: the disk tile reaches 70 LSB at
+5 mm and 250 LSB at 2 mm. Flat tiles of 0.5 and 0.25 are exact.
+
+Outside the conditions the error grows. At 5 mm the tiles with DARK set are 16 LSB rms off (pixels of 16 to 48 LSB)
+and 27 LSB rms off (textured/64). A flat tile of 3 LSB reads as 8 LSB, 2,009 LSB off, because one internal LSB at
+width 14 is worth 8 pixel LSB, and the near-black tile (0 to 3 LSB) gives 0x7FFF with LOG_ERR everywhere. A disk of
+0.02 (contrast 45) is 37 LSB rms off at 2 mm, and the disk tile at 1 mm is 34 LSB rms off.
+
+Pixel ceiling
+-------------
+
+P is the largest of all 16,384 pixels of a tile, margins included, so one hot pixel or zinger lowers s_4 and costs
+the whole tile bits in pass 4. With the ceiling at its reset value, one pixel of 0xFFFA in the cropped margin takes
+the textured tile divided by 16 from 6.5 to 37.5 LSB rms (s_4 from −1 to −6) and the one divided by 4 from 3.7 to
+11.1. A pixel of 0xFFFF in the dark half of the half-dark tile takes it from 5.6 to 13.7 LSB rms. No flag shows this.
+
+Every pixel above PIXEL_CEILING is replaced by PIXEL_CEILING before anything uses it, and CLAMPED_PIXELS counts it.
+This covers the 4,096 beats of the tile. Zero pixels after an early ``tlast`` never exceed the ceiling, and beats
+dropped after a late one are neither clamped nor counted. With the reset value 0xFFFF nothing is ever clamped.
+
+Because s_4 depends on P only through bitlen(P), software should set PIXEL_CEILING to 2^b − 1, where b is the bit
+length of the largest pixel that the tile should hold (for example from the same region of the previous projection).
+That is 0x7FFF for a tile below a transmission of 1.0, and 0x07FF for a tile below 2,048 LSB (0.0625). A tile without
+outliers is then unchanged, and the hot-pixel tiles above come back to 6.5, 3.7 and 9.9 LSB rms. A tile that holds
+pixels of 1.0 (0x8000) or more needs 0xFFFF. PIXEL_CEILING is written only while the engine is idle, so software
+changes it between tiles with CTRL.RUN low. A CLAMPED_PIXELS count above the expected number of outliers shows that
+valid pixels were clamped and that the ceiling was too low.
+
+Flagged cases
+-------------
+
+Pass 3's shift cannot go below 0, so its column-sum bound holds only while S_2 ≤ 32,640. Above that the column
+inverse transform can exceed the lane's range. The lane saturates, LANE_SAT is set and the tile is processed to the
+end. In the model's runs this happened with an all-pass table and a row at 0xFFFA (S_2 of 32,768 and 39,488) and with
+the default 5 mm table on a full-scale tile with one dark row (S_2 = 33,984). In each case one column frame (the DC
+column) clipped, and the output stayed within 3.5 LSB rms of the float result. No RTL change covers this, and
+software should read LANE_SAT as a warning about that tile.
 
 Control and stalls
 ------------------
