@@ -89,6 +89,35 @@ proc flow::read_libraries {{only ""}} {
     }
 }
 
+# Extraction
+# Routed wires are extracted by OpenROAD's extractor in a session of its own, with the rules' first model and the
+# via resistances that sign-off's extraction sets, so that the ECO, the final reports, the partitions' views and
+# sign-off all read the same parasitics. The router's own extractor gave about a tenth more wire capacitance than
+# sign-off's on the same layouts (runs/extraction.rst).
+set flow::cut_resistance {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
+proc flow::extract {def spef} {
+    set lefs [list [file join $flow::platform lef asap7_tech_1x_201209.lef]]
+    foreach flavour $flow::threshold_flavours {
+        lappend lefs [file join $flow::platform lef asap7sc7p5t_28_${flavour}_1x_220121a.lef]
+    }
+    lappend lefs {*}$flow::macro_lefs
+    foreach {name views} $flow::block_views {
+        lappend lefs [file normalize [dict get $views lef]]
+    }
+    set ::env(FLOW_EXTRACT_LEFS) $lefs
+    set ::env(FLOW_EXTRACT_DEF) [file normalize $def]
+    set ::env(FLOW_EXTRACT_SPEF) [file normalize $spef]
+    set ::env(FLOW_EXTRACT_CUTS) $flow::cut_resistance
+    set ::env(FLOW_EXTRACT_RULES) [file join $flow::platform rcx_patterns.rules]
+    set log [file rootname $spef].extract.log
+    file delete $spef
+    if {[catch {exec [flow::setting OPENROAD openroad] -no_splash -no_init -threads 1 -exit \
+            [file join $flow::root flow lib extract.tcl] > $log 2>@1} message] || ![file exists $spef]} {
+        error "extraction of $def failed (log $log): $message"
+    }
+}
+
 # Stage databases
 proc flow::open_stage {previous {corner ""}} {
     if {$previous eq ""} {

@@ -1,7 +1,7 @@
 # ECO stage on the routed database: repair of the last violations, then incremental global and detailed routing
 # of the nets that the repair touched. Cells that the repair leaves alone stay locked where they are, and every
 # other wire stays as routed. FLOW_ECO_SPEF may name a folder with one SPEF a corner (CORNER.spef, as sign-off
-# writes them); without it the routed database is extracted here.
+# writes them); without it the routed DEF is extracted here.
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow::block_dir setup.tcl]
 
@@ -14,12 +14,14 @@ set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 
 # Parasitics
+set eco_start_spef [file join $flow::build eco_start.spef]
+if {[flow::setting FLOW_ECO_SPEF ""] eq ""} {
+    flow::extract [file join $flow::build route.def] $eco_start_spef
+}
 proc read_eco_parasitics {} {
     set folder [flow::setting FLOW_ECO_SPEF ""]
     if {$folder eq ""} {
-        extract_parasitics -ext_model_file [file join $flow::platform rcx_patterns.rules]
-        write_spef [file join $flow::build eco_start.spef]
-        read_spef [file join $flow::build eco_start.spef]
+        read_spef $::eco_start_spef
     } else {
         foreach corner $flow::stage_corners {
             read_spef -corner $corner [file join $folder $corner.spef]

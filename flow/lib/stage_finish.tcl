@@ -1,5 +1,4 @@
 # Final stage: fill, the final database and DEF, then extraction and the final timing and clock reports
-# The database and the DEF are written before extraction, which drops the router's patches.
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow::block_dir setup.tcl]
 
@@ -27,8 +26,7 @@ dict set flow::stage_figures antenna_faults [check_antennas -report_file [file j
 # Timing on extracted parasitics
 # The constraints are read again on the extracted clock wires, so that the port delays count from the register
 # nearest the mean arrival on the routed tree.
-extract_parasitics -ext_model_file [file join $flow::platform rcx_patterns.rules]
-write_spef [file join $flow::build final.spef]
+flow::extract [file join $flow::build final.def] [file join $flow::build final.spef]
 read_spef [file join $flow::build final.spef]
 flow::read_constraints
 set_propagated_clock [all_clocks]
