@@ -1,6 +1,6 @@
 # Lane floorplan: pins on the north edge, the 64x64 delay line in the south-east corner
 
-lassign [flow::partition_floorplan $utilization_target $cell_growth $tap_share $core_height $core_margin] \
+lassign [flow::partition_floorplan $die_width $core_height $core_margin $utilization_target $tap_share] \
     die_width die_height core_left core_bottom core_right core_top
 
 # Delay line RAM

@@ -18,11 +18,10 @@ set port_buffer BUFx2_ASAP7_75t_R
 
 # Floorplan
 set utilization_target 0.55
-# Cells grew by about 2% from placement to the routed database with the tree and hold buffers, so the core
-# allows for 3.0% over the scan netlist to land on the target after routing.
-set cell_growth 0.03
 set tap_share 0.005
 set core_height 110.16
+# The outline was fixed at RTL freeze from 55% utilization after routing.
+set die_width 61.848
 set core_margin 1.08
 set pin_step 0.384
 set macro_halo {2.16 1.08}

@@ -382,14 +382,7 @@ proc flow::snap_down {value step} {
 # and then by growth (repair, clock tree and hold buffers up to routing). The die is 0.024 um plus a whole number
 # of 0.096 um wide, so that an M5 track lies exactly on the midpoint of the north edge for the clock pin, whether
 # the top places the partition in R0 or in MY.
-proc flow::partition_floorplan {utilization growth tap_share core_height margin} {
-    set synthesized [flow::area_figures]
-    set scan_growth [flow::scan_swap_growth]
-    set cell_area [expr {([dict get $synthesized std_area] + $scan_growth) * (1.0 + $growth)}]
-    set macro_area [dict get $synthesized macro_area]
-    set core_width [expr {($cell_area + $macro_area) / ($utilization - $tap_share) / $core_height}]
-
-    set die_width [expr {0.024 + ceil(($core_width + 2 * $margin - 0.024) / 0.096) * 0.096}]
+proc flow::partition_floorplan {die_width core_height margin utilization tap_share} {
     set die_height [expr {$core_height + 2 * $margin}]
     set core_right [expr {$margin + [flow::snap_down [expr {$die_width - 2 * $margin}] 0.054]}]
     set core_top [expr {$margin + $core_height}]
@@ -398,8 +391,14 @@ proc flow::partition_floorplan {utilization growth tap_share core_height margin}
     source [file join $flow::platform openRoad make_tracks.tcl]
     flow::set_layers
 
-    puts [format "%s: cells %.1f um2 + scan %.1f um2, planned %.1f um2, macros %.1f um2, die %.3f x %.3f um" \
-        $flow::level [dict get $synthesized std_area] $scan_growth $cell_area $macro_area $die_width $die_height]
+    # Expected utilization once the scan flops are in, before the tree and repair buffers
+    set synthesized [flow::area_figures]
+    set cell_area [expr {[dict get $synthesized std_area] + [flow::scan_swap_growth]}]
+    set core_area [expr {($core_right - $margin) * $core_height}]
+    set expected [expr {($cell_area + [dict get $synthesized macro_area]) / $core_area + $tap_share}]
+    puts [format "%s: cells %.1f um2 with scan, macros %.1f um2, die %.3f x %.3f um, %.1f%% of the core before the\
+        tree and repair (target %.1f%% after them)" $flow::level $cell_area [dict get $synthesized macro_area] \
+        $die_width $die_height [expr {100 * $expected}] [expr {100 * $utilization}]]
     return [list $die_width $die_height $margin $margin $core_right $core_top]
 }
 

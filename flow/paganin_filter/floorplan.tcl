@@ -1,6 +1,6 @@
 # Filter floorplan: pins on the north edge, the five coefficient RAMs against the west, south and east edges
 
-lassign [flow::partition_floorplan $utilization_target $cell_growth $tap_share $core_height $core_margin] \
+lassign [flow::partition_floorplan $die_width $core_height $core_margin $utilization_target $tap_share] \
     die_width die_height core_left core_bottom core_right core_top
 
 # Coefficient RAMs

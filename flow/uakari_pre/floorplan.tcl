@@ -6,15 +6,15 @@ lassign [flow::master_size paganin_filter] filter_width filter_height
 lassign [flow::master_size fakeram_256x128] ram_width ram_height
 
 # Outline
-# The outline is twice as wide as high. Its width is the larger of what the row of partitions with its channels and
-# two ends needs and twice the height that the store, the band, the row and the strip need, so that the ends or the
-# band take up what is left. The die is 0.024 um plus a whole number of 0.096 um wide, so that an M5 track lies
-# exactly on the midpoint of the south edge for the clock pin.
+# The outline is fixed. The row of partitions with its channels and two ends, and the store, the band, the row and
+# the strip must fit into it, and the band and the ends take up what is left.
 set row_width [expr {4 * $lane_width + $filter_width + 4 * $partition_channel}]
 set least_height [expr {2 * $core_margin + $ram_height + 0.1 + $band_height + $partition_height + $strip_height}]
-set least_width [expr {max($row_width + 2 * $end_width + 2 * $core_margin, 2 * $least_height)}]
-set die_width [expr {0.024 + ceil(($least_width - 0.024) / 0.096) * 0.096}]
-set die_height [expr {$die_width / 2}]
+set least_width [expr {$row_width + 2 * $end_width + 2 * $core_margin}]
+if {$least_width > $die_width || $least_height > $die_height} {
+    error [format "the floorplan needs %.3f x %.3f um, more than the outline of %.3f x %.3f um" \
+        $least_width $least_height $die_width $die_height]
+}
 set core_left $core_margin
 set core_bottom $core_margin
 set core_right [expr {$core_margin + [flow::snap_down [expr {$die_width - 2 * $core_margin}] 0.054]}]

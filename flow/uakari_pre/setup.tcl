@@ -30,8 +30,11 @@ set port_buffer BUFx3_ASAP7_75t_R
 # Floorplan
 # The partitions stand in one row with 10 um channels, the store's sixteen macros along the north edge, and the
 # band between them. The least end width and band height, the strip height and the gap between bank pairs are
-# chosen here; the outline, the band, the ends and the pair channels follow from them and from the partitions'
-# measured sizes.
+# chosen here; the band, the ends and the pair channels follow from them, the outline and the partitions' sizes.
+# The outline was fixed at RTL freeze, 2:1. Its width is 0.024 um plus a whole number of 0.096 um, so that an M5
+# track lies exactly on the midpoint of the south edge for the clock pin.
+set die_width 461.208
+set die_height 230.604
 set core_margin 1.08
 set partition_channel 10.0
 set end_width 15.0
