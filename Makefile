@@ -89,7 +89,7 @@ early-uakari_pre: $(BUILD)/early/uakari_pre/synth.v
 # Whole sign-off, partitions first, then the project's own scripts on the final layouts
 # Every step runs even when an earlier one failed, and the last line counts them.
 SIGNOFF_STEPS := $(addprefix signoff-,$(LEVELS)) $(addprefix scan-flush-,$(LEVELS)) $(addprefix xcheck-,$(LEVELS)) \
-	checks checks-signoff-parasitics
+	checks checks-signoff-parasitics $(addprefix check-floorplan-final-,$(LEVELS))
 
 signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) \
 		$(foreach block,$(PARTITIONS),$(call partition_views,$(block)))

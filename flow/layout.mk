@@ -109,9 +109,14 @@ $(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/place_detail.odb
 
 layout: $(addprefix place-,$(LEVELS))
 
-# Floorplan and scan rules on the placed design
+# Floorplan and scan rules on the placed design, and on the final layout in make signoff
+.PHONY: $(addprefix check-floorplan-final-,$(LEVELS))
+
 $(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: $(BUILD)/%/place_detail.def
 	$(PYTHON) scripts/check_floorplan.py $* --build $(BUILD)
+
+$(addprefix check-floorplan-final-,$(LEVELS)): check-floorplan-final-%: $(BUILD)/%/final.def
+	$(PYTHON) scripts/check_floorplan.py $* --build $(BUILD) --def $< --routed
 
 # Pictures for the documents, drawn by OpenROAD's viewer from the placed DEF and scaled down by KLayout
 doc/images/%_placed.png: $(BUILD)/%/place_detail.def flow/lib/picture.tcl flow/lib/shrink_picture.py
