@@ -110,13 +110,27 @@ $(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/place_detail.odb
 layout: $(addprefix place-,$(LEVELS))
 
 # Floorplan and scan rules on the placed design, and on the final layout in make signoff
-.PHONY: $(addprefix check-floorplan-final-,$(LEVELS))
+.PHONY: $(addprefix check-floorplan-final-,$(LEVELS)) check-floorplan-selftest
+.PHONY: $(addprefix check-floorplan-selftest-,$(LEVELS)) $(addprefix check-floorplan-selftest-final-,$(LEVELS))
 
 $(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: $(BUILD)/%/place_detail.def
 	$(PYTHON) scripts/check_floorplan.py $* --build $(BUILD)
 
 $(addprefix check-floorplan-final-,$(LEVELS)): check-floorplan-final-%: $(BUILD)/%/final.def
 	$(PYTHON) scripts/check_floorplan.py $* --build $(BUILD) --def $< --routed
+
+# The same check on copies of a layout, each edited to break one rule. CI runs it on the placed partitions.
+FLOORPLAN_BAD ?= $(BUILD)/checks/bad_floorplan
+
+$(addprefix check-floorplan-selftest-,$(LEVELS)): check-floorplan-selftest-%: $(BUILD)/%/place_detail.def
+	$(PYTHON) scripts/checks/floorplan_selftest.py $* --def $< --build $(BUILD) --out $(FLOORPLAN_BAD)/$* \
+		--jobs $(THREADS)
+
+$(addprefix check-floorplan-selftest-final-,$(LEVELS)): check-floorplan-selftest-final-%: $(BUILD)/%/final.def
+	$(PYTHON) scripts/checks/floorplan_selftest.py $* --def $< --routed --build $(BUILD) \
+		--out $(FLOORPLAN_BAD)/final_$* --jobs $(THREADS)
+
+check-floorplan-selftest: $(addprefix check-floorplan-selftest-,$(PARTITIONS))
 
 # Pictures for the documents, drawn by OpenROAD's viewer from the placed DEF and scaled down by KLayout
 doc/images/%_placed.png: $(BUILD)/%/place_detail.def flow/lib/picture.tcl flow/lib/shrink_picture.py
