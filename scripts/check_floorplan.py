@@ -15,7 +15,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-# Targets of the specification (Requirements, "Targets" and "Floorplan") and of the plan ("Floorplan", "Power")
+# Targets of the specification (Requirements, "Targets" and "Floorplan") and of the plan ("Floorplan", "Power").
+# The outlines are those fixed at RTL freeze. The locked limits' die-area goal is checked against them, and they
+# stand alone where the limits carry no such goal.
 TARGETS = {
     "fft_lane": {
         "outline_um": (61.848, 112.320),
