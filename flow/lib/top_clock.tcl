@@ -154,7 +154,13 @@ proc flow::clock_sinks {net} {
     return $found
 }
 
-# Nominal arrival of the rising clock edge at a pin: midway between the early and late derated arrivals
+# Nominal arrival of the rising clock edge at a pin: the late arrival without the constraints' late derate, which
+# every cell and net of a clock path carries. This is the figure that the flat insertion check reads. The kit's
+# input pins have a capacitance range, and the early arrival loads every net with the low end of it, so the early
+# arrival is some 17 ps ahead of the late one at the top's registers even without derates. The midpoint of the two,
+# which this measure once took, read the registers 8 to 9 ps earlier than the flat check.
+set flow::late_derate 1.05
+
 proc flow::nominal_arrival {pin corner} {
     set object [get_pins -quiet [string map {\\ {}} $pin]]
     if {[llength $object] == 0} {
@@ -164,7 +170,7 @@ proc flow::nominal_arrival {pin corner} {
     if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
         error "no rising clock arrival at $pin in corner $corner"
     }
-    return [expr {($early + $late) / 2.0}]
+    return [expr {$late / $flow::late_derate}]
 }
 
 proc flow::arrival_figures {pins corner} {
