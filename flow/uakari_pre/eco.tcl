@@ -7,12 +7,11 @@ set flow::clock_cells {}
 
 # Margins on the extracted wires
 # The repaired nets are routed again after the repair, which took up to 15 ps back from setup in a trial, so setup
-# keeps 20 ps in hand here, and hold repair may spend setup slack only down to 15 ps. Sign-off read the scan hops
-# between the pairs' register groups 7 ps worse at FF than this stage's timing did: with 4 ps and with 7 ps in hand
-# here they missed hold by 2.3 and 0.6 ps at sign-off, with 10 ps they met it by 3.1 ps (top-24 and its ECO trials,
-# runs/top_signoff.rst), for hold buffers of 9.5% of the cell area against the 10% limit.
+# keeps 20 ps in hand here, and hold repair may spend setup slack only down to 15 ps. The ECO reads the same
+# parasitics as sign-off, whose hold this stage's timer matched to 0.01 ps on top-28. Routing the repair's buffers
+# and extracting them took 3 ps of hold back from the repair's figure in top-28, so hold keeps 5 ps in hand.
 set eco_setup_margin 20
-set eco_hold_margin 10
+set eco_hold_margin 5
 set eco_hold_setup_margin 15
 
 # Pad flavours, from the fastest to the slowest; they share one footprint, so a swap moves no wire
@@ -154,10 +153,86 @@ proc speed_subtree {gate aim} {
         $aim]
 }
 
+# Splits each net of an enable tree that later stages left with more than the fanout. The clock stage's gate clones
+# and repair's buffers join the tree's nets as loads. Each net keeps its first loads in serpentine order, and the
+# rest go to a new buffer beside them, fed from the same parent net, which may then need a split of its own.
+proc flow::split_enable_nets {port fanout buffer_master} {
+    set made 0
+    for {set round 0} {$round < 4} {incr round} {
+        set split [flow::split_enable_round $port $fanout $buffer_master]
+        if {$split == 0} {
+            break
+        }
+        incr made $split
+    }
+    return $made
+}
+
+proc flow::split_enable_round {port fanout buffer_master} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_master]
+    set made 0
+    foreach net [$block getNets] {
+        if {![string match "${port}_tree_*" [$net getName]]} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] <= $fanout} {
+            continue
+        }
+        set driver [flow::driver_of $net]
+        set parent [[[$driver getInst] findITerm A] getNet]
+        set by_inst {}
+        foreach pin $loads {
+            dict lappend by_inst [$pin getInst] $pin
+        }
+        set ordered {}
+        foreach inst [flow::serpentine [dict keys $by_inst]] {
+            lappend ordered {*}[dict get $by_inst $inst]
+        }
+        set moved [lrange $ordered $fanout end]
+        set name "[$net getName]_split"
+        set split [odb::dbNet_create $block $name]
+        set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+        set sum_x 0
+        set sum_y 0
+        $net setDoNotTouch 0
+        foreach pin $moved {
+            $pin disconnect
+            $pin connect $split
+            lassign [flow::centre [$pin getInst]] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $net setDoNotTouch 1
+        $parent setDoNotTouch 0
+        [$buffer findITerm A] connect $parent
+        $parent setDoNotTouch 1
+        [$buffer findITerm Y] connect $split
+        $buffer setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        $split setDoNotTouch 1
+        puts "split [$net getName]: [llength $moved] of [llength $loads] loads to $name"
+        incr made
+    }
+    return $made
+}
+
 proc eco_edits {} {
     global tap_aim register_aim pair_aim store_lead pad_flavours eco_setup_margin eco_hold_margin \
-        eco_hold_setup_margin hold_options
+        eco_hold_setup_margin hold_options test_fanout test_buffer
     set block [ord::get_db_block]
+
+    # Test enable trees back to their fanout
+    foreach port {scan_en test_mode} {
+        flow::split_enable_nets $port $test_fanout $test_buffer
+    }
 
     # Trunk
     set tap_pins {}
