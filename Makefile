@@ -40,6 +40,7 @@ help:
 	@echo "make model             regenerate the test cases from the reference model"
 	@echo "make ci                the checks that run on every change"
 	@echo "make signoff           whole sign-off of every level"
+	@echo "make handoff           hand-off views in build/handoff (make clock-table, clock-budget: the clock tables)"
 	@echo "make clean             remove this checkout's build products"
 
 # Tool rules: synthesis and equivalence here, the simulator's in the other tools/*.mk
@@ -49,6 +50,7 @@ include tools/tools.mk
 # Layout rules
 -include $(sort $(wildcard flow/*.mk))
 -include $(sort $(wildcard flow/*/layout.mk))
+include scripts/handoff/handoff.mk
 
 # Testbench rules
 -include $(sort $(wildcard tb/*.mk))

@@ -1,0 +1,15 @@
+# Hand-off to chip integration: the views of every level, the clock tables and the read-back of the engine's views
+# These rules read the final layouts and sign-off's folders and never rebuild them: run make signoff first.
+
+HANDOFF_DIR := scripts/handoff
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LAYOUTS ?= the layouts in $(BUILD)
+HANDOFF_CONSTRAINTS ?= constraints
+handoff_tables = --build $(BUILD) --out $(HANDOFF)/tables --work $(HANDOFF)/work/clock \
+	--layouts "$(HANDOFF_LAYOUTS)" --constraints $(HANDOFF_CONSTRAINTS)
+
+.PHONY: clock-table
+
+# Insertion and skew per instance and macro group, flat at SS and FF
+clock-table:
+	$(PYTHON) $(HANDOFF_DIR)/clock_table.py $(handoff_tables)
