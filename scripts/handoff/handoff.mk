@@ -8,8 +8,12 @@ HANDOFF_CONSTRAINTS ?= constraints
 handoff_tables = --build $(BUILD) --out $(HANDOFF)/tables --work $(HANDOFF)/work/clock \
 	--layouts "$(HANDOFF_LAYOUTS)" --constraints $(HANDOFF_CONSTRAINTS)
 
-.PHONY: clock-table
+.PHONY: clock-table clock-budget
 
 # Insertion and skew per instance and macro group, flat at SS and FF
 clock-table:
 	$(PYTHON) $(HANDOFF_DIR)/clock_table.py $(handoff_tables)
+
+# Insertion at each partition's port registers and its port paths, alone and flat
+clock-budget:
+	$(PYTHON) $(HANDOFF_DIR)/clock_budget.py $(handoff_tables)
