@@ -8,7 +8,7 @@ HANDOFF_CONSTRAINTS ?= constraints
 handoff_tables = --build $(BUILD) --out $(HANDOFF)/tables --work $(HANDOFF)/work/clock \
 	--layouts "$(HANDOFF_LAYOUTS)" --constraints $(HANDOFF_CONSTRAINTS)
 
-.PHONY: clock-table clock-budget
+.PHONY: handoff clock-table clock-budget
 
 # Insertion and skew per instance and macro group, flat at SS and FF
 clock-table:
@@ -17,3 +17,8 @@ clock-table:
 # Insertion at each partition's port registers and its port paths, alone and flat
 clock-budget:
 	$(PYTHON) $(HANDOFF_DIR)/clock_budget.py $(handoff_tables)
+
+# GDS, LEF, Liberty, netlists, SPEF, SDC and the clock tables, with a MANIFEST
+handoff:
+	$(PYTHON) $(HANDOFF_DIR)/handoff.py --build $(BUILD) --out $(HANDOFF) --layout-run "$(LAYOUT_RUN)" \
+		--threads $(THREADS) --layouts "$(HANDOFF_LAYOUTS)" --constraints $(HANDOFF_CONSTRAINTS) --python $(PYTHON)

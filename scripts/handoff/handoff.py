@@ -1,0 +1,273 @@
+#!/usr/bin/env python3
+"""Builds the hand-off views of the engine and its partitions from the signed-off layouts, with a MANIFEST."""
+
+# Every file is made by one command, which the MANIFEST gives beside the file's size and digest. A step that fails
+# stops the hand-off, except the clock tables, whose verdicts the MANIFEST records.
+
+import argparse
+import hashlib
+import os
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import klayout.db as db
+
+from views import ViewError, check_views_agree, lef_pins
+
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parents[1]
+TOP = "uakari_pre"
+PARTITIONS = ("fft_lane", "paganin_filter")
+LEVELS = PARTITIONS + (TOP,)
+CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+MODES = ("func", "shift")
+SUPPLY_LAYERS = ("M8", "M9")
+
+
+class HandoffError(ViewError):
+    pass
+
+
+class Manifest:
+    def __init__(self, out):
+        self.out = out
+        self.entries = []
+        self.notes = []
+
+    def add(self, path, command):
+        self.entries.append((Path(path), command))
+
+    def note(self, text):
+        self.notes.append(text)
+
+    def write(self, commit, layouts):
+        lines = [f"commit {commit}", f"layouts {layouts}"] + [f"note {note}" for note in self.notes] + [""]
+        for path, command in self.entries:
+            if not path.is_file():
+                raise HandoffError(f"{path} was not written")
+            relative = path.relative_to(self.out)
+            lines += [f"{relative}  {path.stat().st_size} bytes  sha256 {digest(path)}", f"    {command}"]
+        (self.out / "MANIFEST").write_text("\n".join(lines) + "\n")
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def run(command, log, environment=None, check=True):
+    """Runs a command with its output in a log; the command line as the MANIFEST gives it."""
+    settings = " ".join(f"{key}={shlex.quote(str(value))}" for key, value in (environment or {}).items())
+    text = (settings + " " if settings else "") + " ".join(shlex.quote(str(word)) for word in command)
+    log.parent.mkdir(parents=True, exist_ok=True)
+    with open(log, "w") as output:
+        completed = subprocess.run([str(word) for word in command], stdout=output, stderr=subprocess.STDOUT,
+                                   cwd=ROOT, env=dict(os.environ, **{key: str(value) for key, value in
+                                                                     (environment or {}).items()}))
+    if check and completed.returncode != 0:
+        tail = log.read_text(errors="replace").splitlines()[-5:]
+        raise HandoffError(f"{text} failed (exit {completed.returncode}, log {log}): {' | '.join(tail)}")
+    return text, completed.returncode
+
+
+def copy(source, target, manifest):
+    target.parent.mkdir(parents=True, exist_ok=True)
+    shutil.copyfile(source, target)
+    manifest.add(target, f"cp {source} {target}")
+
+
+def git_describe():
+    completed = subprocess.run(["git", "describe", "--always", "--dirty"], cwd=ROOT, capture_output=True, text=True)
+    if completed.returncode != 0:
+        raise HandoffError(f"git describe failed: {completed.stderr.strip()}")
+    return completed.stdout.strip()
+
+
+# Inputs
+def check_layouts(build):
+    for level in LEVELS:
+        for name in ("final.odb", "final.def", "final.gds"):
+            if not (build / level / name).is_file():
+                raise HandoffError(f"no {build / level / name}: run make signoff first")
+        signed = build / f"signoff_{level}" / "layout" / "final.def"
+        if not signed.is_file() or digest(signed) != digest(build / level / "final.def"):
+            raise HandoffError(f"{signed} is not {build / level / 'final.def'}: sign-off's extraction is of "
+                               f"another layout")
+        for tag in CORNERS.values():
+            if not (build / f"signoff_{level}" / "parasitics" / f"{tag}.spef").is_file():
+                raise HandoffError(f"no sign-off extraction {tag}.spef for {level}")
+
+
+def layer_counts(layout, cell):
+    counts = {}
+    for layer in layout.layer_indexes():
+        info = layout.get_info(layer)
+        total = sum(1 for _ in cell.begin_shapes_rec(layer))
+        if total:
+            counts[(info.layer, info.datatype)] = total
+    return counts
+
+
+def check_engine_gds(build):
+    """The engine's GDS holds each partition's layout as the partition's own GDS gives it."""
+    engine = db.Layout()
+    engine.read(str(build / TOP / "final.gds"))
+    for level in PARTITIONS:
+        inside = engine.cell(level)
+        if inside is None:
+            raise HandoffError(f"the engine's GDS has no cell {level}")
+        placed = sum(1 for instance in engine.top_cell().each_inst() if instance.cell.name == level)
+        alone = db.Layout()
+        alone.read(str(build / level / "final.gds"))
+        own = alone.cell(level)
+        if own is None:
+            raise HandoffError(f"{build / level / 'final.gds'} has no cell {level}")
+        if inside.bbox() != own.bbox() or layer_counts(engine, inside) != layer_counts(alone, own):
+            raise HandoffError(f"the engine's GDS holds another layout of {level} than {build / level}/final.gds")
+        print(f"engine GDS: {placed} placements of {level}, same shapes as its own GDS")
+
+
+# Checks on written views
+def check_supply_pins(path):
+    pins = lef_pins(path)
+    for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+        if net not in pins or pins[net]["use"] != use:
+            raise HandoffError(f"{path} has no {use} pin {net}")
+        missing = [layer for layer in SUPPLY_LAYERS if layer not in pins[net]["layers"]]
+        if missing:
+            raise HandoffError(f"{path}: pin {net} has no shape on {', '.join(missing)}")
+    return pins
+
+
+def partition_instances(netlist):
+    found = []
+    for level, instance in re.findall(r"^\s*(" + "|".join(PARTITIONS) + r")\s+(\S+)\s*\(", netlist.read_text(), re.M):
+        found.append((instance, level))
+    if not found:
+        raise HandoffError(f"{netlist} instantiates no partition")
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", type=Path, required=True)
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--layout-run", required=True, help="command line of the layout tool")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--layouts", default="unnamed layouts", help="run names of the layouts")
+    parser.add_argument("--constraints", type=Path, default=ROOT / "constraints")
+    parser.add_argument("--python", default=sys.executable)
+    args = parser.parse_args()
+    constraints = args.constraints.resolve()
+    build = args.build.resolve()
+    out = args.out.resolve()
+    work = out / "work"
+    logs = out / "logs"
+    layout_run = shlex.split(args.layout_run)
+    manifest = Manifest(out)
+    commit = git_describe()
+
+    check_layouts(build)
+    check_engine_gds(build)
+    for folder in ("gds", "lef", "lib", "netlist", "spef", "constraints", "tables", "logs"):
+        shutil.rmtree(out / folder, ignore_errors=True)
+        (out / folder).mkdir(parents=True)
+
+    # Layouts
+    for level in LEVELS:
+        copy(build / level / "final.gds", out / "gds" / f"{level}.gds", manifest)
+    manifest.note("the engine's GDS holds the partitions' layouts, and the SRAM cells (fakeram_*, fakeregfile_*) "
+                  "are empty, since the kit has no layout of them")
+
+    # Abstracts and netlists, from each level's final database
+    for level in LEVELS:
+        environment = {"FLOW_LEVEL": level, "FLOW_BUILD": work / level, "FLOW_THREADS": args.threads,
+                       "HANDOFF_LAYOUT": build / level, "HANDOFF_OUT": work / level}
+        if level == TOP:
+            environment["HANDOFF_SUPPLY_LAYERS"] = " ".join(SUPPLY_LAYERS)
+        command, _ = run(layout_run + ["flow/lib/stage_handoff_abstract.tcl"], logs / f"abstract_{level}.log",
+                         environment)
+        for name, folder in ((f"{level}.lef", "lef"), (f"{level}.v", "netlist"), (f"{level}.pg.v", "netlist")):
+            shutil.copyfile(work / level / name, out / folder / name)
+            manifest.add(out / folder / name, command)
+    check_supply_pins(out / "lef" / f"{TOP}.lef")
+    print(f"engine LEF: VDD and VSS pins on {' and '.join(SUPPLY_LAYERS)}")
+
+    engine = out / "netlist" / f"{TOP}_engine.v"
+    parts = [out / "netlist" / f"{level}.v" for level in (TOP,) + PARTITIONS]
+    engine.write_text("".join(part.read_text() for part in parts))
+    modules = re.findall(r"^module\s+(\w+)", engine.read_text(), re.M)
+    if sorted(modules) != sorted(LEVELS):
+        raise HandoffError(f"{engine} defines modules {modules}, not one of each level")
+    manifest.add(engine, "cat " + " ".join(str(part) for part in parts) + f" > {engine}")
+
+    # Constraints and parasitics
+    for level in LEVELS:
+        for mode in MODES:
+            copy(constraints / f"{level}.{mode}.sdc", out / "constraints" / f"{level}.{mode}.sdc", manifest)
+        for tag in CORNERS.values():
+            copy(build / f"signoff_{level}" / "parasitics" / f"{tag}.spef", out / "spef" / f"{level}_{tag}.spef",
+                 manifest)
+
+    # Timing views, one session a corner, from the functional constraints without their port drivers
+    instances = partition_instances(out / "netlist" / f"{TOP}.v")
+    for level in LEVELS:
+        source = constraints / f"{level}.func.sdc"
+        driverless = work / f"{level}.func.no_drivers.sdc"
+        lines = source.read_text().splitlines(keepends=True)
+        kept = [line for line in lines if "set_driving_cell" not in line]
+        if len(kept) == len(lines):
+            raise HandoffError(f"{source} sets no driving cell: the filter has nothing to take out")
+        driverless.write_text("".join(kept))
+        netlists = [out / "netlist" / f"{level}.v"]
+        if level == TOP:
+            netlists += [out / "netlist" / f"{block}.v" for block in PARTITIONS]
+        for corner, tag in CORNERS.items():
+            spefs = ["-", out / "spef" / f"{level}_{tag}.spef"]
+            if level == TOP:
+                for instance, block in instances:
+                    spefs += [instance, out / "spef" / f"{block}_{tag}.spef"]
+            target = out / "lib" / f"{level}_{corner}.lib"
+            environment = {"FLOW_LEVEL": level, "FLOW_BUILD": work / level, "FLOW_THREADS": args.threads,
+                           "FLOW_SDC": driverless, "HANDOFF_CORNER": corner, "HANDOFF_OUT": target,
+                           "HANDOFF_NETLISTS": " ".join(str(path) for path in netlists),
+                           "HANDOFF_SPEFS": " ".join(str(item) for item in spefs)}
+            command, _ = run(layout_run + ["flow/lib/stage_handoff_timing.tcl"], logs / f"timing_{level}_{corner}.log",
+                             environment)
+            manifest.add(target, f"grep -v set_driving_cell {source} > {driverless}; {command}")
+        pins = check_views_agree(out / "lef" / f"{level}.lef", out / "lib" / f"{level}_slow.lib")
+        print(f"{level}: LEF and Liberty agree on {pins} signal pins")
+    manifest.note("Liberty views time the functional mode, flat through the partitions, on sign-off's extraction")
+
+    # Clock tables, whose verdicts do not stop the hand-off
+    tables = {"clock_table": ["clock_table"], "clock_budget": ["clock_budget", "port_paths"]}
+    for script, names in tables.items():
+        log = logs / f"{script}.log"
+        command, status = run([args.python, HERE / f"{script}.py", "--build", build, "--out", out / "tables",
+                               "--work", work / "clock", "--layouts", args.layouts, "--constraints", constraints],
+                              log, check=False)
+        verdict = [line for line in log.read_text().splitlines() if line.startswith("CHECK ")]
+        manifest.note(verdict[-1] if verdict else f"{script} gave no verdict (exit {status})")
+        for name in names:
+            for suffix in (".rst", ".csv"):
+                if (out / "tables" / (name + suffix)).is_file():
+                    manifest.add(out / "tables" / (name + suffix), command)
+
+    manifest.write(commit, args.layouts)
+    print(f"hand-off in {out}: {len(manifest.entries)} files, commit {commit}")
+    for note in manifest.notes:
+        print(f"  {note}")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except ViewError as error:
+        sys.exit(f"handoff: {error}")
