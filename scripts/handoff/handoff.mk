@@ -8,7 +8,7 @@ HANDOFF_CONSTRAINTS ?= constraints
 handoff_tables = --build $(BUILD) --out $(HANDOFF)/tables --work $(HANDOFF)/work/clock \
 	--layouts "$(HANDOFF_LAYOUTS)" --constraints $(HANDOFF_CONSTRAINTS)
 
-.PHONY: handoff clock-table clock-budget
+.PHONY: handoff handoff-readback clock-table clock-budget
 
 # Insertion and skew per instance and macro group, flat at SS and FF
 clock-table:
@@ -18,7 +18,11 @@ clock-table:
 clock-budget:
 	$(PYTHON) $(HANDOFF_DIR)/clock_budget.py $(handoff_tables)
 
-# GDS, LEF, Liberty, netlists, SPEF, SDC and the clock tables, with a MANIFEST
+# GDS, LEF, Liberty, netlists, SPEF, SDC and the tables, with a MANIFEST, then the read-back
 handoff:
 	$(PYTHON) $(HANDOFF_DIR)/handoff.py --build $(BUILD) --out $(HANDOFF) --layout-run "$(LAYOUT_RUN)" \
 		--threads $(THREADS) --layouts "$(HANDOFF_LAYOUTS)" --constraints $(HANDOFF_CONSTRAINTS) --python $(PYTHON)
+	$(MAKE) --no-print-directory handoff-readback
+
+handoff-readback:
+	$(PYTHON) $(HANDOFF_DIR)/readback.py --handoff $(HANDOFF) --openroad "$(OPENROAD)"
