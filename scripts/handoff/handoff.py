@@ -23,6 +23,7 @@ ROOT = HERE.parents[1]
 TOP = "uakari_pre"
 PARTITIONS = ("fft_lane", "paganin_filter")
 LEVELS = PARTITIONS + (TOP,)
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 MODES = ("func", "shift")
 SUPPLY_LAYERS = ("M8", "M9")
@@ -105,18 +106,15 @@ def check_layouts(build):
                 raise HandoffError(f"no sign-off extraction {tag}.spef for {level}")
 
 
-def layer_counts(layout, cell):
-    counts = {}
-    for layer in layout.layer_indexes():
-        info = layout.get_info(layer)
-        total = sum(1 for _ in cell.begin_shapes_rec(layer))
-        if total:
-            counts[(info.layer, info.datatype)] = total
-    return counts
+def own_shapes(layout, cell):
+    return {layout.get_info(layer).to_s(): cell.shapes(layer).size() for layer in layout.layer_indexes()
+            if cell.shapes(layer).size()}
 
 
-def check_engine_gds(build):
-    """The engine's GDS holds each partition's layout as the partition's own GDS gives it."""
+def check_engine_gds(build, kit_gds):
+    """The engine's GDS holds each partition's layout as the partition's own GDS gives it.
+
+    Returns how many times over the engine's GDS carries the shapes of the kit's cells."""
     engine = db.Layout()
     engine.read(str(build / TOP / "final.gds"))
     for level in PARTITIONS:
@@ -129,9 +127,20 @@ def check_engine_gds(build):
         own = alone.cell(level)
         if own is None:
             raise HandoffError(f"{build / level / 'final.gds'} has no cell {level}")
-        if inside.bbox() != own.bbox() or layer_counts(engine, inside) != layer_counts(alone, own):
+        if (inside.bbox() != own.bbox() or own_shapes(engine, inside) != own_shapes(alone, own)
+                or inside.child_instances() != own.child_instances()):
             raise HandoffError(f"the engine's GDS holds another layout of {level} than {build / level}/final.gds")
-        print(f"engine GDS: {placed} placements of {level}, same shapes as its own GDS")
+        print(f"engine GDS: {placed} placements of {level}, with the wires and cells of its own GDS")
+    ratios = set()
+    for path in kit_gds:
+        kit = db.Layout()
+        kit.read(str(path))
+        for cell in kit.each_cell():
+            found = engine.cell(cell.name)
+            count = sum(cell.shapes(layer).size() for layer in kit.layer_indexes())
+            if found is not None and count:
+                ratios.add(sum(found.shapes(layer).size() for layer in engine.layer_indexes()) / count)
+    return ratios
 
 
 # Checks on written views
@@ -175,7 +184,8 @@ def main():
     commit = git_describe()
 
     check_layouts(build)
-    check_engine_gds(build)
+    kit_gds = sorted((PLATFORM / "gds").glob("asap7sc7p5t_28_*_220121a.gds"))
+    ratios = check_engine_gds(build, kit_gds)
     for folder in ("gds", "lef", "lib", "netlist", "spef", "constraints", "tables", "logs"):
         shutil.rmtree(out / folder, ignore_errors=True)
         (out / folder).mkdir(parents=True)
@@ -185,6 +195,9 @@ def main():
         copy(build / level / "final.gds", out / "gds" / f"{level}.gds", manifest)
     manifest.note("the engine's GDS holds the partitions' layouts, and the SRAM cells (fakeram_*, fakeregfile_*) "
                   "are empty, since the kit has no layout of them")
+    if ratios != {1.0}:
+        manifest.note(f"the engine's GDS carries the shapes of a kit cell once for each GDS that holds it (the kit's "
+                      f"and each partition's), up to {max(ratios):g} times, lying on each other")
 
     # Abstracts and netlists, from each level's final database
     for level in LEVELS:
