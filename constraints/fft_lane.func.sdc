@@ -57,7 +57,7 @@ source /opt/signoff/sdc.tcl
 set clock_edge [at_mean_arrival clk]
 
 # Lane input
-set lane_inputs [get_ports {rst_n inverse in_valid in_first in_re[*] in_im[*]}]
+set lane_inputs [get_ports {rst_n inverse round_even in_valid in_first in_re[*] in_im[*]}]
 set_input_delay {*}$clock_edge -max $port_max_in $lane_inputs
 set_input_delay {*}$clock_edge -min $port_min $lane_inputs
 

@@ -34,7 +34,7 @@ source /opt/signoff/sdc.tcl
 set clock_edge [at_mean_arrival clk]
 
 # Lane ports
-set lane_inputs [get_ports {rst_n advance inverse in_valid in_first in_re[*] in_im[*]}]
+set lane_inputs [get_ports {rst_n advance inverse round_even in_valid in_first in_re[*] in_im[*]}]
 set_input_delay {*}$clock_edge -max $port_max $lane_inputs
 set_input_delay {*}$clock_edge -min $port_min $lane_inputs
 set lane_outputs [get_ports {out_valid out_first out_re[*] out_im[*] saturated}]

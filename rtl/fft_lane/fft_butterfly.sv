@@ -18,6 +18,7 @@ module fft_butterfly #(
     input  logic             advance_q,
     input  logic             scan_en,
     input  logic             inverse,
+    input  logic             round_even,
     input  logic             upper,
     input  logic [WIDTH-1:0] in_re,
     input  logic [WIDTH-1:0] in_im,
@@ -29,10 +30,17 @@ module fft_butterfly #(
 
     localparam int WORD = 2 * WIDTH + 1;
 
-    // Round half up on the halving stages, then clamp; returns {saturated, value}
+    // Rounding carry of a halving. Half up always adds it, half to even only on a tie with an odd quotient, where
+    // the two low bits of the total are both set. It comes from the operands' two low bits, which are early, and
+    // enters the adder as its carry in, so the even case puts no second carry chain behind the sum.
+    function automatic logic round_carry(input logic [1:0] low, input logic halve, input logic even);
+        return halve & (~even | &low);
+    endfunction
+
+    // Halve the rounded total on the halving stages, then clamp; returns {saturated, value}
     function automatic logic [WIDTH:0] scale(input logic signed [WIDTH+1:0] total, input logic halve);
         logic signed [WIDTH+1:0] scaled;
-        scaled = halve ? (total + 1) >>> 1 : total;
+        scaled = halve ? total >>> 1 : total;
         if (scaled[WIDTH+1:WIDTH-1] == 3'b000 || scaled[WIDTH+1:WIDTH-1] == 3'b111) begin
             scale = {1'b0, scaled[WIDTH-1:0]};
         end else begin
@@ -41,6 +49,7 @@ module fft_butterfly #(
     endfunction
 
     logic             halve;
+    logic             even;
     logic [WORD-1:0]  feedback_in;
     logic [WORD-1:0]  feedback_out;
     logic [WIDTH-1:0] delayed_re;
@@ -54,6 +63,7 @@ module fft_butterfly #(
     logic             difference_flag;
 
     assign halve = HALVE_INVERSE | ~inverse;
+    assign even = round_even & ~inverse;
     assign {delayed_flag, delayed_re, delayed_im} = feedback_out;
 
     // Butterfly
@@ -61,15 +71,26 @@ module fft_butterfly #(
     logic signed [WIDTH+1:0] a_im;
     logic signed [WIDTH+1:0] b_re;
     logic signed [WIDTH+1:0] b_im;
+    logic [1:0]              sum_low_re;
+    logic [1:0]              sum_low_im;
+    logic [1:0]              difference_low_re;
+    logic [1:0]              difference_low_im;
 
     assign a_re = (WIDTH+2)'($signed(delayed_re));
     assign a_im = (WIDTH+2)'($signed(delayed_im));
     assign b_re = (WIDTH+2)'($signed(in_re));
     assign b_im = (WIDTH+2)'($signed(in_im));
-    assign sum_re = scale(a_re + b_re, halve);
-    assign sum_im = scale(a_im + b_im, halve);
-    assign difference_re = scale(a_re - b_re, halve);
-    assign difference_im = scale(a_im - b_im, halve);
+
+    // Low two bits of each total, for the rounding carry
+    assign sum_low_re = delayed_re[1:0] + in_re[1:0];
+    assign sum_low_im = delayed_im[1:0] + in_im[1:0];
+    assign difference_low_re = delayed_re[1:0] - in_re[1:0];
+    assign difference_low_im = delayed_im[1:0] - in_im[1:0];
+
+    assign sum_re = scale(a_re + b_re + (WIDTH+2)'(round_carry(sum_low_re, halve, even)), halve);
+    assign sum_im = scale(a_im + b_im + (WIDTH+2)'(round_carry(sum_low_im, halve, even)), halve);
+    assign difference_re = scale(a_re - b_re + (WIDTH+2)'(round_carry(difference_low_re, halve, even)), halve);
+    assign difference_im = scale(a_im - b_im + (WIDTH+2)'(round_carry(difference_low_im, halve, even)), halve);
     assign sum_flag = delayed_flag | in_flag | sum_re[WIDTH] | sum_im[WIDTH];
     assign difference_flag = delayed_flag | in_flag | difference_re[WIDTH] | difference_im[WIDTH];
 

@@ -12,6 +12,7 @@ module fft_lane #(
     input  logic        rst_n,
     input  logic        advance,
     input  logic        inverse,
+    input  logic        round_even,
     input  logic        in_valid,
     input  logic        in_first,
     input  logic [15:0] in_re,
@@ -80,11 +81,13 @@ module fft_lane #(
     logic advance_q;
     logic rst_n_q;
     logic inverse_q;
+    logic round_even_q;
 
     always_ff @(posedge clk) begin
         advance_q <= advance;
         rst_n_q <= rst_n;
         inverse_q <= inverse;
+        round_even_q <= round_even;
     end
 
     // Datapath flops move on the enable; control flops also in reset
@@ -127,10 +130,8 @@ module fft_lane #(
     logic [15:0]      in_im_q;
     logic [WIDTH-1:0] converted_re;
     logic [WIDTH-1:0] converted_im;
-    logic             converted_flag;
     logic [WIDTH-1:0] converted_re_q;
     logic [WIDTH-1:0] converted_im_q;
-    logic             converted_flag_q;
 
     always_ff @(posedge data_clk) begin
         in_re_q <= in_re;
@@ -140,40 +141,29 @@ module fft_lane #(
     if (WIDTH > 16) begin : widen_input
         assign converted_re = {in_re_q, (WIDTH - 16)'(0)};
         assign converted_im = {in_im_q, (WIDTH - 16)'(0)};
-        assign converted_flag = 1'b0;
     end else if (WIDTH == 16) begin : keep_input
         assign converted_re = in_re_q;
         assign converted_im = in_im_q;
-        assign converted_flag = 1'b0;
     end else begin : narrow_input
-        logic saturated_re;
-        logic saturated_im;
+        localparam int SHIFT = 16 - WIDTH;
+        localparam logic [WIDTH-1:0] TOP_CODE = {1'b0, {(WIDTH - 1){1'b1}}};
 
-        fft_round #(
-            .IN_WIDTH  (16),
-            .OUT_WIDTH (WIDTH)
-        ) u_round_re (
-            .value     (in_re_q),
-            .rounded   (converted_re),
-            .saturated (saturated_re)
-        );
+        // Clamp to 2^15 - 2^SHIFT, which rounds to the largest code, so that only a stage overflow sets the flag.
+        // The values above it share its upper bits, so clearing their rounding bits clamps them.
+        logic [15:0] clamped_re;
+        logic [15:0] clamped_im;
 
-        fft_round #(
-            .IN_WIDTH  (16),
-            .OUT_WIDTH (WIDTH)
-        ) u_round_im (
-            .value     (in_im_q),
-            .rounded   (converted_im),
-            .saturated (saturated_im)
-        );
+        assign clamped_re = in_re_q[15:SHIFT] == TOP_CODE ? {in_re_q[15:SHIFT], SHIFT'(0)} : in_re_q;
+        assign clamped_im = in_im_q[15:SHIFT] == TOP_CODE ? {in_im_q[15:SHIFT], SHIFT'(0)} : in_im_q;
 
-        assign converted_flag = saturated_re | saturated_im;
+        // Round half up, which cannot leave the range after the clamp
+        assign converted_re = clamped_re[15:SHIFT] + WIDTH'(clamped_re[SHIFT-1]);
+        assign converted_im = clamped_im[15:SHIFT] + WIDTH'(clamped_im[SHIFT-1]);
     end
 
     always_ff @(posedge data_clk) begin
         converted_re_q <= converted_re;
         converted_im_q <= converted_im;
-        converted_flag_q <= converted_flag;
     end
 
     // Units
@@ -199,15 +189,16 @@ module fft_lane #(
             unit_inverse_q <= inverse_q;
         end
 
-        // Input mux: the previous unit in forward order, the next one in inverse order
+        // Input mux: the previous unit in forward order, the next one in inverse order. The input conversion never
+        // saturates, so a sample enters the chain with a clear flag.
         if (i == 0) begin : first_unit
             assign unit_in_re[i] = unit_inverse_q ? unit_out_re[i+1] : converted_re_q;
             assign unit_in_im[i] = unit_inverse_q ? unit_out_im[i+1] : converted_im_q;
-            assign unit_in_flag[i] = unit_inverse_q ? unit_out_flag[i+1] : converted_flag_q;
+            assign unit_in_flag[i] = unit_inverse_q ? unit_out_flag[i+1] : 1'b0;
         end else if (i == UNITS - 1) begin : last_unit
             assign unit_in_re[i] = unit_inverse_q ? converted_re_q : unit_out_re[i-1];
             assign unit_in_im[i] = unit_inverse_q ? converted_im_q : unit_out_im[i-1];
-            assign unit_in_flag[i] = unit_inverse_q ? converted_flag_q : unit_out_flag[i-1];
+            assign unit_in_flag[i] = unit_inverse_q ? 1'b0 : unit_out_flag[i-1];
         end else begin : inner_unit
             assign unit_in_re[i] = unit_inverse_q ? unit_out_re[i+1] : unit_out_re[i-1];
             assign unit_in_im[i] = unit_inverse_q ? unit_out_im[i+1] : unit_out_im[i-1];
@@ -233,24 +224,32 @@ module fft_lane #(
         end
 
         if (i % 2 == 0) begin : butterfly
+            // The rounding mode is copied per butterfly like the direction
+            logic unit_round_even_q;
+
+            always_ff @(posedge clk) begin
+                unit_round_even_q <= round_even_q;
+            end
+
             fft_butterfly #(
                 .WIDTH         (WIDTH),
                 .SPAN          (SPAN),
                 .HALVE_INVERSE ($clog2(SPAN) < INVERSE_HALVING_STAGES)
             ) u_butterfly (
-                .clk       (clk),
-                .rst_n     (rst_n_q),
-                .advance   (advance),
-                .advance_q (advance_q),
-                .scan_en   (scan_en),
-                .inverse   (unit_inverse_q),
-                .upper     (position_q[POSITION_BITS-1]),
-                .in_re     (unit_in_re[i]),
-                .in_im     (unit_in_im[i]),
-                .in_flag   (unit_in_flag[i]),
-                .out_re    (unit_out_re[i]),
-                .out_im    (unit_out_im[i]),
-                .out_flag  (unit_out_flag[i])
+                .clk        (clk),
+                .rst_n      (rst_n_q),
+                .advance    (advance),
+                .advance_q  (advance_q),
+                .scan_en    (scan_en),
+                .inverse    (unit_inverse_q),
+                .round_even (unit_round_even_q),
+                .upper      (position_q[POSITION_BITS-1]),
+                .in_re      (unit_in_re[i]),
+                .in_im      (unit_in_im[i]),
+                .in_flag    (unit_in_flag[i]),
+                .out_re     (unit_out_re[i]),
+                .out_im     (unit_out_im[i]),
+                .out_flag   (unit_out_flag[i])
             );
         end else if (i == ROTATE_UNIT) begin : rotate
             fft_rotate #(
