@@ -35,10 +35,13 @@ module apb_block (
     input  logic        log_err,
     input  logic        frame_err,
     input  logic        shift_sat,
+    input  logic        dark,
+    input  logic [2:0]  clamped_pixels,
     input  logic [7:0]  tile_exp_last,
 
     // Core control
     output logic        run,
+    output logic [15:0] pixel_ceiling,
     output logic        coef_write,
     output logic [10:0] coef_addr,
     output logic [63:0] coef_wdata
@@ -118,27 +121,30 @@ module apb_block (
 
     // Registers
     reg_file u_reg_file (
-        .clk           (clk),
-        .rst_n         (apb_rst_n_clk),
-        .core_rst_n    (core_rst_n),
-        .access        (access),
-        .address       (access_address),
-        .write         (access_write),
-        .write_data    (access_write_data),
-        .read_data     (access_read_data),
-        .error         (access_error),
-        .idle          (idle),
-        .tile_done     (tile_done),
-        .lane_sat      (lane_sat),
-        .log_err       (log_err),
-        .frame_err     (frame_err),
-        .shift_sat     (shift_sat),
-        .tile_exp_last (tile_exp_last),
-        .run           (run),
-        .coef_write    (coef_write),
-        .coef_addr     (coef_addr),
-        .coef_wdata    (coef_wdata),
-        .irq_core      (irq_core)
+        .clk            (clk),
+        .rst_n          (apb_rst_n_clk),
+        .core_rst_n     (core_rst_n),
+        .access         (access),
+        .address        (access_address),
+        .write          (access_write),
+        .write_data     (access_write_data),
+        .read_data      (access_read_data),
+        .error          (access_error),
+        .idle           (idle),
+        .tile_done      (tile_done),
+        .lane_sat       (lane_sat),
+        .log_err        (log_err),
+        .frame_err      (frame_err),
+        .shift_sat      (shift_sat),
+        .dark           (dark),
+        .clamped_pixels (clamped_pixels),
+        .tile_exp_last  (tile_exp_last),
+        .run            (run),
+        .pixel_ceiling  (pixel_ceiling),
+        .coef_write     (coef_write),
+        .coef_addr      (coef_addr),
+        .coef_wdata     (coef_wdata),
+        .irq_core       (irq_core)
     );
 
 endmodule

@@ -3,13 +3,15 @@
 // Beats enter a four-entry FIFO whose write side counts 4,096 beats a tile and resynchronizes on tlast. An early
 // tlast marks its beat as the tile's last; beat 4,095 without tlast is marked last, and the beats up to and
 // including the next tlast are dropped. Pass 1 takes one beat per early enabled cycle until a marked beat and zeros
-// after it, and lane i sees its pixel i enabled cycles after lane 0.
+// after it, and lane i sees its pixel i enabled cycles after lane 0. A pixel above the tile's ceiling is replaced by
+// the ceiling before the statistics and the conversion see it, and counted.
 module input_stage (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
     input  logic        run,
     input  logic        idle,
+    input  logic [15:0] pixel_ceiling,
 
     // Input stream
     input  logic [63:0] s_axis_tdata,
@@ -28,6 +30,7 @@ module input_stage (
     // Status and statistics
     output logic        frame_error,
     output logic [4:0]  pixel_bits,
+    output logic [2:0]  clamped_pixels,
 
     // Lane samples
     output logic [3:0]  sample_valid,
@@ -210,14 +213,57 @@ module input_stage (
         end
     end
 
+    // Pixel ceiling
+    // The tile's copy is loaded in the cycle after the tile starts, the first in which its first beat can be in the
+    // beat register. That cycle uses the register itself, so that a write taken in the last idle cycle still reaches
+    // the tile, and the copy holds the ceiling through the tile whatever an APB reset does to the register.
+    logic        ceiling_load;
+    logic [15:0] ceiling_q;
+    logic [15:0] ceiling;
+    logic [15:0] ceiling_converted;
+    logic [3:0]  above;
+    logic [63:0] clamped;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            ceiling_load <= 1'b0;
+            ceiling_q <= 16'hFFFF;
+        end else begin
+            ceiling_load <= tile_start;
+            ceiling_q <= ceiling;
+        end
+    end
+
+    assign ceiling = ceiling_load ? pixel_ceiling : ceiling_q;
+    assign ceiling_converted = convert(ceiling);
+
+    // Clamp and convert. The pixel and the ceiling are both converted and the compare picks one, so that the compare
+    // runs beside the rounding and not ahead of it.
     for (genvar i = 0; i < 4; i++) begin : gen_convert
-        assign converted[16*i +: 16] = convert(beat[16*i +: 16]);
+        assign above[i] = beat[16*i +: 16] > ceiling;
+        assign clamped[16*i +: 16] = above[i] ? ceiling : beat[16*i +: 16];
+        assign converted[16*i +: 16] = above[i] ? ceiling_converted : convert(beat[16*i +: 16]);
+    end
+
+    // Clamped pixels of each new beat
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            clamped_pixels <= 3'd0;
+        end else if (advance_q) begin
+            clamped_pixels <= 3'(above[0]) + 3'(above[1]) + 3'(above[2]) + 3'(above[3]);
+        end else begin
+            clamped_pixels <= 3'd0;
+        end
     end
 
     // Largest pixel, kept as the OR of all pixels since only its bit length is used
+    logic [15:0] beat_or;
+
+    assign beat_or = clamped[15:0] | clamped[31:16] | clamped[47:32] | clamped[63:48];
+
     always_ff @(posedge clk) begin
         if (advance) begin
-            pixel_or <= tile_start ? 16'd0 : pixel_or | beat[15:0] | beat[31:16] | beat[47:32] | beat[63:48];
+            pixel_or <= tile_start ? 16'd0 : pixel_or | beat_or;
         end
         pixel_bits <= bit_length(pixel_or);
     end

@@ -47,6 +47,7 @@ module pass_sequencer (
     output logic [3:0]  lane_advance,
     output logic [3:0]  lane_rst_n,
     output logic [3:0]  lane_inverse,
+    output logic [3:0]  lane_round_even,
     output logic        filter_advance,
     output logic        filter_rst_n,
     output logic [1:0]  filter_mode,
@@ -54,6 +55,7 @@ module pass_sequencer (
 
     // Status
     output logic        idle,
+    output logic        dark,
     output logic [7:0]  tile_exp_last
 );
 
@@ -90,6 +92,9 @@ module pass_sequencer (
     localparam logic [1:0] MODE_PASS   = 2'b00;
     localparam logic [1:0] MODE_FILTER = 2'b01;
     localparam logic [1:0] MODE_LOG    = 2'b10;
+
+    // A pass 2 shift from here up shows a tile below the input range of the stated accuracy
+    localparam logic signed [4:0] DARK_SHIFT = 5'sd6;
 
     // Largest s with sum * 2^s <= 32640 * 2^h, one threshold per s
     function automatic logic [23:0] column_threshold(input int amount);
@@ -265,6 +270,15 @@ module pass_sequencer (
         end
     end
 
+    // Dark tile, a pulse as pass 2 loads its shift
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            dark <= 1'b0;
+        end else begin
+            dark <= advance && shift_load && forward && next_shift >= DARK_SHIFT;
+        end
+    end
+
     // Filter and write side settings, switched while neither pass has samples there
     logic mode_switch;
 
@@ -314,6 +328,16 @@ module pass_sequencer (
             lane_inverse <= 4'hF;
         end else if (advance && pass_end && pass == 3'd4) begin
             lane_inverse <= 4'h0;
+        end
+    end
+
+    // Half to even rounding in pass 1 only. It follows the pass a cycle late, which is harmless because the lanes
+    // are empty whenever the pass changes.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            lane_round_even <= 4'd0;
+        end else begin
+            lane_round_even <= {4{pass == 3'd1}};
         end
     end
 

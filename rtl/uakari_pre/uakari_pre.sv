@@ -46,12 +46,14 @@ module uakari_pre (
 
     // Control block
     //
-    // To the core, in clk: run (CTRL.RUN), the table word coef_write, coef_addr and coef_wdata (registered and reset
-    // by the APB reset), and core_rst_n, the synchronized core reset. The stream ports gate their handshake with
-    // core_rst_n, so it must come straight from its synchronizer. From the core: idle, the one-cycle event pulses
-    // tile_done, lane_sat, log_err, frame_err and shift_sat, and tile_exp_last, valid when tile_done is high.
+    // To the core, in clk: run (CTRL.RUN), pixel_ceiling, the table word coef_write, coef_addr and coef_wdata
+    // (registered and reset by the APB reset), and core_rst_n, the synchronized core reset. The stream ports gate
+    // their handshake with core_rst_n, so it must come straight from its synchronizer. From the core: idle, the
+    // one-cycle event pulses tile_done, lane_sat, log_err, frame_err, shift_sat and dark, the count of clamped
+    // pixels in each cycle, and tile_exp_last, valid when tile_done is high.
     logic        core_rst_n;
     logic        run;
+    logic [15:0] pixel_ceiling;
     logic        coef_write;
     logic [10:0] coef_addr;
     logic [63:0] coef_wdata;
@@ -61,37 +63,42 @@ module uakari_pre (
     logic        log_err;
     logic        frame_err;
     logic        shift_sat;
+    logic        dark;
+    logic [2:0]  clamped_pixels;
     logic [7:0]  tile_exp_last;
 
     apb_block u_control (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .test_mode     (test_mode),
-        .scan_en       (scan_en),
-        .pclk          (pclk),
-        .presetn       (presetn),
-        .psel          (psel),
-        .penable       (penable),
-        .pwrite        (pwrite),
-        .paddr         (paddr),
-        .pwdata        (pwdata),
-        .prdata        (prdata),
-        .pready        (pready),
-        .pslverr       (pslverr),
-        .irq           (irq),
-        .core_rst_n    (core_rst_n),
-        .apb_rst_n_clk (),
-        .idle          (idle),
-        .tile_done     (tile_done),
-        .lane_sat      (lane_sat),
-        .log_err       (log_err),
-        .frame_err     (frame_err),
-        .shift_sat     (shift_sat),
-        .tile_exp_last (tile_exp_last),
-        .run           (run),
-        .coef_write    (coef_write),
-        .coef_addr     (coef_addr),
-        .coef_wdata    (coef_wdata)
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .test_mode      (test_mode),
+        .scan_en        (scan_en),
+        .pclk           (pclk),
+        .presetn        (presetn),
+        .psel           (psel),
+        .penable        (penable),
+        .pwrite         (pwrite),
+        .paddr          (paddr),
+        .pwdata         (pwdata),
+        .prdata         (prdata),
+        .pready         (pready),
+        .pslverr        (pslverr),
+        .irq            (irq),
+        .core_rst_n     (core_rst_n),
+        .apb_rst_n_clk  (),
+        .idle           (idle),
+        .tile_done      (tile_done),
+        .lane_sat       (lane_sat),
+        .log_err        (log_err),
+        .frame_err      (frame_err),
+        .shift_sat      (shift_sat),
+        .dark           (dark),
+        .clamped_pixels (clamped_pixels),
+        .tile_exp_last  (tile_exp_last),
+        .run            (run),
+        .pixel_ceiling  (pixel_ceiling),
+        .coef_write     (coef_write),
+        .coef_addr      (coef_addr),
+        .coef_wdata     (coef_wdata)
     );
 
     // Sequencer
@@ -121,6 +128,7 @@ module uakari_pre (
     logic [3:0]  lane_advance;
     logic [3:0]  lane_rst_n;
     logic [3:0]  lane_inverse;
+    logic [3:0]  lane_round_even;
     logic        filter_advance;
     logic        filter_rst_n;
     logic [1:0]  filter_mode;
@@ -155,11 +163,13 @@ module uakari_pre (
         .lane_advance    (lane_advance),
         .lane_rst_n      (lane_rst_n),
         .lane_inverse    (lane_inverse),
+        .lane_round_even (lane_round_even),
         .filter_advance  (filter_advance),
         .filter_rst_n    (filter_rst_n),
         .filter_mode     (filter_mode),
         .filter_tile_exp (filter_tile_exp),
         .idle            (idle),
+        .dark            (dark),
         .tile_exp_last   (tile_exp_last)
     );
 
@@ -169,26 +179,28 @@ module uakari_pre (
     logic [63:0] sample_re;
 
     input_stage u_input (
-        .clk           (clk),
-        .rst_n         (core_rst_n),
-        .scan_en       (scan_en),
-        .run           (run),
-        .idle          (idle),
-        .s_axis_tdata  (s_axis_tdata),
-        .s_axis_tvalid (s_axis_tvalid),
-        .s_axis_tready (s_axis_tready),
-        .s_axis_tlast  (s_axis_tlast),
-        .advance_next  (advance_next),
-        .take          (take),
-        .take_first    (take_first),
-        .tile_start    (tile_start),
-        .beat_needed   (beat_needed),
-        .fifo_count    (fifo_count),
-        .frame_error   (frame_err),
-        .pixel_bits    (pixel_bits),
-        .sample_valid  (sample_valid),
-        .sample_first  (sample_first),
-        .sample_re     (sample_re)
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
+        .run            (run),
+        .idle           (idle),
+        .pixel_ceiling  (pixel_ceiling),
+        .s_axis_tdata   (s_axis_tdata),
+        .s_axis_tvalid  (s_axis_tvalid),
+        .s_axis_tready  (s_axis_tready),
+        .s_axis_tlast   (s_axis_tlast),
+        .advance_next   (advance_next),
+        .take           (take),
+        .take_first     (take_first),
+        .tile_start     (tile_start),
+        .beat_needed    (beat_needed),
+        .fifo_count     (fifo_count),
+        .frame_error    (frame_err),
+        .pixel_bits     (pixel_bits),
+        .clamped_pixels (clamped_pixels),
+        .sample_valid   (sample_valid),
+        .sample_first   (sample_first),
+        .sample_re      (sample_re)
     );
 
     // Store
@@ -273,83 +285,87 @@ module uakari_pre (
     logic [3:0]  lane_saturated;
 
     fft_lane u_lane0 (
-        .clk       (clk),
-        .rst_n     (lane_rst_n[0]),
-        .advance   (lane_advance[0]),
-        .inverse   (lane_inverse[0]),
-        .in_valid  (lane_in_valid[0]),
-        .in_first  (lane_in_first[0]),
-        .in_re     (lane_in_re[15:0]),
-        .in_im     (lane_in_im[15:0]),
-        .out_valid (lane_out_valid[0]),
-        .out_first (lane_out_first[0]),
-        .out_re    (lane_out_re[15:0]),
-        .out_im    (lane_out_im[15:0]),
-        .saturated (lane_saturated[0]),
-        .scan_en   (scan_en),
-        .test_mode (test_mode),
-        .scan_in   (scan_in[3]),
-        .scan_out  (scan_out[3])
+        .clk        (clk),
+        .rst_n      (lane_rst_n[0]),
+        .advance    (lane_advance[0]),
+        .inverse    (lane_inverse[0]),
+        .round_even (lane_round_even[0]),
+        .in_valid   (lane_in_valid[0]),
+        .in_first   (lane_in_first[0]),
+        .in_re      (lane_in_re[15:0]),
+        .in_im      (lane_in_im[15:0]),
+        .out_valid  (lane_out_valid[0]),
+        .out_first  (lane_out_first[0]),
+        .out_re     (lane_out_re[15:0]),
+        .out_im     (lane_out_im[15:0]),
+        .saturated  (lane_saturated[0]),
+        .scan_en    (scan_en),
+        .test_mode  (test_mode),
+        .scan_in    (scan_in[3]),
+        .scan_out   (scan_out[3])
     );
 
     fft_lane u_lane1 (
-        .clk       (clk),
-        .rst_n     (lane_rst_n[1]),
-        .advance   (lane_advance[1]),
-        .inverse   (lane_inverse[1]),
-        .in_valid  (lane_in_valid[1]),
-        .in_first  (lane_in_first[1]),
-        .in_re     (lane_in_re[31:16]),
-        .in_im     (lane_in_im[31:16]),
-        .out_valid (lane_out_valid[1]),
-        .out_first (lane_out_first[1]),
-        .out_re    (lane_out_re[31:16]),
-        .out_im    (lane_out_im[31:16]),
-        .saturated (lane_saturated[1]),
-        .scan_en   (scan_en),
-        .test_mode (test_mode),
-        .scan_in   (scan_in[4]),
-        .scan_out  (scan_out[4])
+        .clk        (clk),
+        .rst_n      (lane_rst_n[1]),
+        .advance    (lane_advance[1]),
+        .inverse    (lane_inverse[1]),
+        .round_even (lane_round_even[1]),
+        .in_valid   (lane_in_valid[1]),
+        .in_first   (lane_in_first[1]),
+        .in_re      (lane_in_re[31:16]),
+        .in_im      (lane_in_im[31:16]),
+        .out_valid  (lane_out_valid[1]),
+        .out_first  (lane_out_first[1]),
+        .out_re     (lane_out_re[31:16]),
+        .out_im     (lane_out_im[31:16]),
+        .saturated  (lane_saturated[1]),
+        .scan_en    (scan_en),
+        .test_mode  (test_mode),
+        .scan_in    (scan_in[4]),
+        .scan_out   (scan_out[4])
     );
 
     fft_lane u_lane2 (
-        .clk       (clk),
-        .rst_n     (lane_rst_n[2]),
-        .advance   (lane_advance[2]),
-        .inverse   (lane_inverse[2]),
-        .in_valid  (lane_in_valid[2]),
-        .in_first  (lane_in_first[2]),
-        .in_re     (lane_in_re[47:32]),
-        .in_im     (lane_in_im[47:32]),
-        .out_valid (lane_out_valid[2]),
-        .out_first (lane_out_first[2]),
-        .out_re    (lane_out_re[47:32]),
-        .out_im    (lane_out_im[47:32]),
-        .saturated (lane_saturated[2]),
-        .scan_en   (scan_en),
-        .test_mode (test_mode),
-        .scan_in   (scan_in[5]),
-        .scan_out  (scan_out[5])
+        .clk        (clk),
+        .rst_n      (lane_rst_n[2]),
+        .advance    (lane_advance[2]),
+        .inverse    (lane_inverse[2]),
+        .round_even (lane_round_even[2]),
+        .in_valid   (lane_in_valid[2]),
+        .in_first   (lane_in_first[2]),
+        .in_re      (lane_in_re[47:32]),
+        .in_im      (lane_in_im[47:32]),
+        .out_valid  (lane_out_valid[2]),
+        .out_first  (lane_out_first[2]),
+        .out_re     (lane_out_re[47:32]),
+        .out_im     (lane_out_im[47:32]),
+        .saturated  (lane_saturated[2]),
+        .scan_en    (scan_en),
+        .test_mode  (test_mode),
+        .scan_in    (scan_in[5]),
+        .scan_out   (scan_out[5])
     );
 
     fft_lane u_lane3 (
-        .clk       (clk),
-        .rst_n     (lane_rst_n[3]),
-        .advance   (lane_advance[3]),
-        .inverse   (lane_inverse[3]),
-        .in_valid  (lane_in_valid[3]),
-        .in_first  (lane_in_first[3]),
-        .in_re     (lane_in_re[63:48]),
-        .in_im     (lane_in_im[63:48]),
-        .out_valid (lane_out_valid[3]),
-        .out_first (lane_out_first[3]),
-        .out_re    (lane_out_re[63:48]),
-        .out_im    (lane_out_im[63:48]),
-        .saturated (lane_saturated[3]),
-        .scan_en   (scan_en),
-        .test_mode (test_mode),
-        .scan_in   (scan_in[6]),
-        .scan_out  (scan_out[6])
+        .clk        (clk),
+        .rst_n      (lane_rst_n[3]),
+        .advance    (lane_advance[3]),
+        .inverse    (lane_inverse[3]),
+        .round_even (lane_round_even[3]),
+        .in_valid   (lane_in_valid[3]),
+        .in_first   (lane_in_first[3]),
+        .in_re      (lane_in_re[63:48]),
+        .in_im      (lane_in_im[63:48]),
+        .out_valid  (lane_out_valid[3]),
+        .out_first  (lane_out_first[3]),
+        .out_re     (lane_out_re[63:48]),
+        .out_im     (lane_out_im[63:48]),
+        .saturated  (lane_saturated[3]),
+        .scan_en    (scan_en),
+        .test_mode  (test_mode),
+        .scan_in    (scan_in[6]),
+        .scan_out   (scan_out[6])
     );
 
     // Filter
