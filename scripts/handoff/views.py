@@ -21,6 +21,8 @@ def lef_pins(path):
             pins[name]["use"] = words[1]
         elif name and words[:1] == ["LAYER"]:
             pins[name]["layers"].add(words[1])
+        elif name and words[:1] == ["RECT"]:
+            pins[name].setdefault("rects", []).append(tuple(float(value) for value in words[1:5]))
         elif name and words[:2] == ["END", name]:
             name = None
     return pins
@@ -69,3 +71,27 @@ def clock_tree_insertion(path, clock):
             raise ViewError(f"{path}: pin {clock} has no {kind}")
         found[kind] = float(match.group(1))
     return found["min_clock_tree_path"], found["max_clock_tree_path"]
+
+
+def pin_rows(lef, separate=("scan_in", "scan_out")):
+    """Signal pins of a LEF by bus, west to east: name, count, direction, x range (um), edge and layers."""
+    pins = lef_pins(lef)
+    buses = {}
+    for name, pin in pins.items():
+        if pin["use"] in ("POWER", "GROUND") or not pin.get("rects"):
+            continue
+        base = re.sub(r"\[\d+\]$", "", name)
+        key = name if base in separate else base
+        bus = buses.setdefault(key, {"count": 0, "direction": pin["direction"].lower(), "x": [], "y": [],
+                                     "layers": set()})
+        bus["count"] += 1
+        bus["x"] += [(rect[0] + rect[2]) / 2 for rect in pin["rects"]]
+        bus["y"] += [(rect[1] + rect[3]) / 2 for rect in pin["rects"]]
+        bus["layers"] |= pin["layers"]
+    rows = []
+    for key, bus in sorted(buses.items(), key=lambda item: (min(item[1]["x"]), item[0])):
+        low, high = min(bus["x"]), max(bus["x"])
+        place = f"{low:.3f}" if high - low < 1e-6 else f"{low:.3f} to {high:.3f}"
+        name = key if bus["count"] == 1 else f"{key}[{bus['count'] - 1}:0]"
+        rows.append([name, bus["direction"], place, ", ".join(sorted(bus["layers"]))])
+    return rows
