@@ -12,7 +12,7 @@ place_macro -macro_name $delay_ram -orientation R0 -location [list [expr {$core_
 # Pins
 # Inputs from the store's read path lie west of the clock, outputs towards the filter east of it.
 set west_pins [concat [flow::port_bits in_re] [flow::port_bits in_im] in_valid in_first \
-    rst_n advance inverse scan_en test_mode {scan_in[0]}]
+    rst_n advance inverse round_even scan_en test_mode {scan_in[0]}]
 set east_pins [concat {scan_out[0]} out_valid out_first [flow::port_bits out_re] [flow::port_bits out_im] saturated]
 set middle [expr {$die_width / 2}]
 flow::place_edge_pins north $pin_layer $west_pins [expr {$middle - $pin_step * [llength $west_pins]}] $pin_step

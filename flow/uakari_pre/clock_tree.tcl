@@ -124,7 +124,7 @@ foreach name [flow::instances_of fft_lane] index {0 1 2 3} {
     lappend rules $name "^u_feed\\.gen_lane\\\[$index\\\]\\." \
         $name "^u_feed\\.lane_(re|im)\\\[($bits)\\\]" \
         $name "^u_feed\\.lane_(valid|first)\\\[$index\\\]" \
-        $name "^u_sequencer\\.lane_(advance|rst_n|inverse)\\\[$index\\\]"
+        $name "^u_sequencer\\.lane_(advance|rst_n|inverse|round_even)\\\[$index\\\]"
 }
 set filter [flow::plain_name [$block findInst [flow::instances_of paganin_filter]]]
 lappend rules $filter "^u_sequencer\\.filter_" $filter "^coef_(write|addr|wdata)_q" $filter "^u_write\\." \
