@@ -28,7 +28,8 @@ own grid reached through their pins all the same. The lane's abstract is the flo
 The engine's GDS is the flow's merged file. Its partition cells carry the same wires and placements as the
 partitions' own files, checked cell by cell. The merge reads each standard cell from the kit's GDS and again from
 every partition's GDS that uses it, so a cell's shapes stand up to three times over, each copy on the others.
-Sign-off's DRC and LVS read this file (``build/uakari_pre/final.gds``) and passed on top-28. The merge script belongs to the flow and was left as it is.
+Sign-off's DRC and LVS read this file (``build/uakari_pre/final.gds``) and passed on top-28. The merge script
+belongs to the flow and was left as it is.
 
 Each Liberty view was written in a session of its own from the functional constraints with their
 ``set_driving_cell`` line removed, on the handed-off netlists and sign-off's extraction; the engine's is flat
