@@ -106,7 +106,7 @@ def main():
              f"{describe()}.")
     header = ["Group", "Sinks", "SS min", "SS mean", "SS max", "SS skew", "FF min", "FF mean", "FF max", "FF skew",
               "Result"]
-    lines = [f".. {stamp}", ""] + list_table(header, rows, [30, 7, 7, 7, 7, 7, 7, 7, 7, 7, 8])
+    lines = [stamp, ""] + list_table(header, rows, [30, 7, 7, 7, 7, 7, 7, 7, 7, 7, 8])
     args.out.mkdir(parents=True, exist_ok=True)
     (args.out / "clock_table.rst").write_text("\n".join(lines))
     write_csv(args.out / "clock_table.csv", ["corner", "group", "sinks", "min_ps", "mean_ps", "max_ps", "skew_ps",
