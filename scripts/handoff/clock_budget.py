@@ -12,6 +12,7 @@
 # for port delays; the rest lies inside the partition.
 
 import argparse
+import textwrap
 from pathlib import Path
 
 from clock_sessions import (CORNERS, PARTITIONS, ROOT, CheckError, Layouts, block_session, describe,
@@ -183,8 +184,8 @@ def main():
                      "FF block, port", "FF flat, port", "FF flat, pin", "Block against flat", "Result"]
     path_header = ["Instance", "Ports", "Setup SS block", "Setup SS flat", "Setup SS inside", "Hold SS block",
                    "Hold SS flat", "Hold SS inside", "Hold FF block", "Hold FF flat", "Hold FF inside"]
-    lines = [stamp, ""] + list_table(budget_header, budget_rows)
-    path_lines = [stamp, ""] + list_table(path_header, path_rows)
+    lines = textwrap.wrap(stamp, 116) + [""] + list_table(budget_header, budget_rows)
+    path_lines = textwrap.wrap(stamp, 116) + [""] + list_table(path_header, path_rows)
     args.out.mkdir(parents=True, exist_ok=True)
     (args.out / "clock_budget.rst").write_text("\n".join(lines))
     (args.out / "port_paths.rst").write_text("\n".join(path_lines))

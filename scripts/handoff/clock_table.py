@@ -5,6 +5,7 @@
 
 import argparse
 import re
+import textwrap
 from pathlib import Path
 
 from clock_sessions import (CORNERS, MACROS, ROOT, STORE_MACRO, CheckError, Layouts, describe, flat_session,
@@ -106,7 +107,7 @@ def main():
              f"{describe()}.")
     header = ["Group", "Sinks", "SS min", "SS mean", "SS max", "SS skew", "FF min", "FF mean", "FF max", "FF skew",
               "Result"]
-    lines = [stamp, ""] + list_table(header, rows, [30, 7, 7, 7, 7, 7, 7, 7, 7, 7, 8])
+    lines = textwrap.wrap(stamp, 116) + [""] + list_table(header, rows, [30, 7, 7, 7, 7, 7, 7, 7, 7, 7, 8])
     args.out.mkdir(parents=True, exist_ok=True)
     (args.out / "clock_table.rst").write_text("\n".join(lines))
     write_csv(args.out / "clock_table.csv", ["corner", "group", "sinks", "min_ps", "mean_ps", "max_ps", "skew_ps",
