@@ -6,7 +6,6 @@ module fft_lane_tb;
     localparam int MAX_FRAMES = 1024;
     localparam int MAX_SLOTS = 131072;
     localparam int HISTORY = 1024;
-    localparam int MAX_ERRORS = 20;
     localparam int CASE_POINTS = 64 * 128;
 
     // Clock and run options
@@ -31,6 +30,7 @@ module fft_lane_tb;
     logic        rst_n;
     logic        advance;
     logic        inverse;
+    logic        round_even;
     logic        in_valid;
     logic        in_first;
     logic [15:0] in_re;
@@ -50,6 +50,7 @@ module fft_lane_tb;
         .rst_n     (rst_n),
         .advance   (advance),
         .inverse   (inverse),
+        .round_even(round_even),
         .in_valid  (in_valid),
         .in_first  (in_first),
         .in_re     (in_re),
@@ -68,11 +69,12 @@ module fft_lane_tb;
     // Error reporting
 
     int error_count = 0;
+    int max_errors = 20;
 
     task automatic fail(input string message);
         error_count++;
         $display("ERROR %0t: %s", $time, message);
-        if (error_count >= MAX_ERRORS) begin
+        if (error_count >= max_errors) begin
             $display("too many errors");
             $display("BENCH FAIL");
             $finish;
@@ -167,6 +169,24 @@ module fft_lane_tb;
         return value;
     endfunction
 
+    // x / 2, half to even where the forward halving rounds that way, half up otherwise
+    function automatic longint halve(input longint value, input bit even);
+        longint quotient;
+        if (!even) begin
+            return round_shift(value, 1);
+        end
+        quotient = value >>> 1;
+        return quotient + (value & quotient & 1);
+    endfunction
+
+    // Port value to the internal width. A value above 2^15 - 2^(16 - W) is clamped to that first, which rounds to the
+    // largest internal value, so the conversion never saturates on the positive side.
+    function automatic longint to_internal(input longint value);
+        longint limit;
+        limit = (64'sd1 <<< 15) - (64'sd1 <<< (16 - lane_width));
+        return saturate(round_shift((value > limit) ? limit : value, 16 - lane_width), lane_width);
+    endfunction
+
     function automatic longint twiddle_re(input int k, input int n);
         real angle;
         angle = 2.0 * 3.14159265358979323846 * real'(k) / real'(n);
@@ -189,9 +209,10 @@ module fft_lane_tb;
         product_im = saturate(round_shift(xr * wi + xi * wr, 14), lane_width);
     endtask
 
-    // Forward: decimation in frequency, natural order in, bit-reversed order out. Inverse: decimation in time,
-    // bit-reversed order in, natural order out, halving only in the first halving_stages stages.
-    task automatic transform(input bit inverse_mode);
+    // Forward: decimation in frequency, natural order in, bit-reversed order out, every stage halving (half to even
+    // with round_even). Inverse: decimation in time, bit-reversed order in, natural order out, halving half up only in
+    // the first halving_stages stages.
+    task automatic transform(input bit inverse_mode, input bit even_mode);
         int stage;
         int pair;
         int span;
@@ -210,8 +231,8 @@ module fft_lane_tb;
                 work_re[i] = work_re[i] <<< (lane_width - 16);
                 work_im[i] = work_im[i] <<< (lane_width - 16);
             end else begin
-                work_re[i] = saturate(round_shift(work_re[i], 16 - lane_width), lane_width);
-                work_im[i] = saturate(round_shift(work_im[i], 16 - lane_width), lane_width);
+                work_re[i] = to_internal(work_re[i]);
+                work_im[i] = to_internal(work_im[i]);
             end
         end
         // One butterfly a step, stage by stage; a flat loop keeps simulators from unrolling the transform
@@ -227,10 +248,10 @@ module fft_lane_tb;
             b_re = work_re[high];
             b_im = work_im[high];
             if (!inverse_mode) begin
-                work_re[low] = saturate(round_shift(a_re + b_re, 1), lane_width);
-                work_im[low] = saturate(round_shift(a_im + b_im, 1), lane_width);
-                diff_re = saturate(round_shift(a_re - b_re, 1), lane_width);
-                diff_im = saturate(round_shift(a_im - b_im, 1), lane_width);
+                work_re[low] = saturate(halve(a_re + b_re, even_mode), lane_width);
+                work_im[low] = saturate(halve(a_im + b_im, even_mode), lane_width);
+                diff_re = saturate(halve(a_re - b_re, even_mode), lane_width);
+                diff_im = saturate(halve(a_im - b_im, even_mode), lane_width);
                 complex_multiply(diff_re, diff_im, twiddle_re(twiddle_index, 2 * span),
                                  twiddle_im(twiddle_index, 2 * span, 1'b0));
                 work_re[high] = product_re;
@@ -270,6 +291,7 @@ module fft_lane_tb;
     logic [15:0] frame_out_im [MAX_FRAMES * POINTS];
     bit          frame_saturates [MAX_FRAMES];
     bit          frame_inverse [MAX_FRAMES];
+    bit          frame_even [MAX_FRAMES];
     bit          frame_fixed_output [MAX_FRAMES];
     int          frame_count = 0;
 
@@ -278,13 +300,13 @@ module fft_lane_tb;
     bit slot_stall [MAX_SLOTS];
     int slot_count = 0;
 
-    // Fills the reference output of a frame whose input is in place
+    // Fills the reference output of a frame whose input is in place, for the round_even level now on the pin
     task automatic finish_frame(input int frame, input bit inverse_mode);
         for (int i = 0; i < POINTS; i++) begin
             work_re[i] = longint'($signed(frame_in_re[frame * POINTS + i]));
             work_im[i] = longint'($signed(frame_in_im[frame * POINTS + i]));
         end
-        transform(inverse_mode);
+        transform(inverse_mode, round_even);
         for (int i = 0; i < POINTS; i++) begin
             if (frame_fixed_output[frame]) begin
                 if (frame_out_re[frame * POINTS + i] !== work_re[i][15:0]
@@ -299,6 +321,7 @@ module fft_lane_tb;
         end
         frame_saturates[frame] = work_saturated;
         frame_inverse[frame] = inverse_mode;
+        frame_even[frame] = round_even;
     endtask
 
     // Random frame in one of several shapes; amplitude in bits
@@ -384,6 +407,7 @@ module fft_lane_tb;
         logic [35:0] output_words [CASE_POINTS];
         int frames;
         int declared_inverse;
+        int declared_even;
         int saturates;
         // Lines that the file does not fill keep the marker in bits 35:32
         for (int i = 0; i < CASE_POINTS; i++) begin
@@ -394,10 +418,15 @@ module fft_lane_tb;
         $readmemh({"tests/cases/", name, ".out.hex"}, output_words);
         read_meta(name, "frames", 1'b0, frames);
         read_meta(name, "inverse", 1'b0, declared_inverse);
+        read_meta(name, "round_even", 1'b0, declared_even);
         first = frame_count;
         count = 0;
         if (declared_inverse != int'(inverse_mode)) begin
             fail({"case ", name, " is for the other direction"});
+        end
+        // round_even does nothing in inverse mode, so an inverse case may run with either level
+        if (!inverse_mode && declared_even != int'(round_even)) begin
+            fail($sformatf("case %s is for round_even %0d, the pin is %b", name, declared_even, round_even));
         end
         if (frames <= 0 || frames * POINTS > CASE_POINTS || frame_count + frames > MAX_FRAMES) begin
             fail($sformatf("case %s: %0d frames", name, frames));
@@ -427,7 +456,7 @@ module fft_lane_tb;
             frame_count++;
         end
         count = frames;
-        $display("case %s: %0d frames", name, frames);
+        $display("case %s: %0d frames, round_even %b", name, frames, round_even);
     endtask
 
     // Driver and checker
@@ -491,9 +520,10 @@ module fft_lane_tb;
         end else if (history_valid[index]) begin
             outputs_checked++;
             if (out_re !== history_re[index] || out_im !== history_im[index]) begin
-                fail($sformatf("frame %0d point %0d (%s): out %h %h, expected %h %h", history_frame[index],
-                               history_position[index], frame_inverse[history_frame[index]] ? "inverse" : "forward",
-                               out_re, out_im, history_re[index], history_im[index]));
+                fail($sformatf("frame %0d point %0d (%s, round_even %b): out %h %h, expected %h %h",
+                               history_frame[index], history_position[index],
+                               frame_inverse[history_frame[index]] ? "inverse" : "forward",
+                               frame_even[history_frame[index]], out_re, out_im, history_re[index], history_im[index]));
             end
         end
     endtask
@@ -553,7 +583,8 @@ module fft_lane_tb;
             end
         end
         if (!allowed) begin
-            fail($sformatf("saturated high with no saturating frame in the lane (enabled cycle %0d)", enabled_count));
+            fail($sformatf("saturated high with no saturating frame in the lane (enabled cycle %0d, frames %0d %0d %0d %0d)",
+                           enabled_count, recent_frames[0], recent_frames[1], recent_frames[2], recent_frames[3]));
         end
     endtask
 
@@ -676,22 +707,24 @@ module fft_lane_tb;
         end
     endtask
 
-    task automatic set_inverse(input bit value);
+    // Both mode pins change only while the lane is empty
+    task automatic set_mode(input bit inverse_value, input bit even_value);
         @(negedge clk);
         if (slot_next != slot_count || (last_input_cycle >= 0 && enabled_count < last_input_cycle + LATENCY + 2)) begin
             fail("bench: mode change while the lane holds data");
         end
-        inverse = value;
+        inverse = inverse_value;
+        round_even = even_value;
         wait_cycles(3);
     endtask
 
     // Tests
 
-    task automatic test_files(input bit inverse_mode);
+    task automatic test_case_file(input string name, input bit inverse_mode, input bit even_mode);
         int first;
         int count;
-        set_inverse(inverse_mode);
-        load_case_frames(inverse_mode ? "lane_inv" : "lane_fwd", inverse_mode, first, count);
+        set_mode(inverse_mode, even_mode);
+        load_case_frames(name, inverse_mode, first, count);
         for (int f = first; f < first + count; f++) begin
             schedule_frame(f, -1);
         end
@@ -705,9 +738,10 @@ module fft_lane_tb;
         check_flags(first, first + count - 1);
     endtask
 
-    task automatic test_random_frames(input bit inverse_mode, input int frames, input int percent);
+    task automatic test_random_frames(input bit inverse_mode, input bit even_mode, input int frames, input int percent);
         int first;
-        set_inverse(inverse_mode);
+        set_mode(inverse_mode, even_mode);
+        $display("%0d random frames, inverse %b, round_even %b", frames, inverse_mode, even_mode);
         first = frame_count;
         for (int f = 0; f < frames; f++) begin
             make_frame(inverse_mode, inverse_mode ? random_range(6, 10) : random_range(8, 16));
@@ -721,9 +755,10 @@ module fft_lane_tb;
     endtask
 
     // One frame for each position of a one-cycle stall, back to back
-    task automatic test_stall_sweep(input bit inverse_mode);
+    task automatic test_stall_sweep(input bit inverse_mode, input bit even_mode);
         int first;
-        set_inverse(inverse_mode);
+        set_mode(inverse_mode, even_mode);
+        $display("stall sweep, inverse %b, round_even %b", inverse_mode, even_mode);
         first = frame_count;
         for (int f = 0; f < POINTS; f++) begin
             make_frame(inverse_mode, inverse_mode ? 9 : 16);
@@ -734,10 +769,11 @@ module fft_lane_tb;
     endtask
 
     // A saturating frame between clean ones: the flag must rise for it and for no other
-    task automatic test_saturation(input bit inverse_mode);
+    task automatic test_saturation(input bit inverse_mode, input bit even_mode);
         int first;
         int tries;
-        set_inverse(inverse_mode);
+        set_mode(inverse_mode, even_mode);
+        $display("saturating frame, inverse %b, round_even %b", inverse_mode, even_mode);
         first = frame_count;
         make_frame(inverse_mode, 8);
         schedule_frame(first, -1);
@@ -762,9 +798,89 @@ module fft_lane_tb;
         check_flags(first, first + 2);
     endtask
 
+    // Forward frames with inputs of 32,765 to 32,767, each followed by its twin with those inputs at 32,764. Both give
+    // the same output and neither may raise the flag, since the conversion clamps before it rounds.
+    task automatic test_input_clamp(input bit even_mode);
+        int first;
+        int frame;
+        int tries;
+        int position;
+        int big;
+        set_mode(1'b0, even_mode);
+        $display("input clamp pairs, round_even %b", even_mode);
+        first = frame_count;
+        for (int pair = 0; pair < 8; pair++) begin
+            tries = 0;
+            do begin
+                frame_count = first + 2 * pair;
+                frame = frame_count;
+                frame_count += 2;
+                if (frame_count > MAX_FRAMES) begin
+                    fail("frame store full");
+                    $finish;
+                end
+                frame_fixed_output[frame] = 1'b0;
+                frame_fixed_output[frame + 1] = 1'b0;
+                for (int i = 0; i < POINTS; i++) begin
+                    case (pair)
+                        // every point at the top of the range, real or imaginary
+                        0: begin
+                            frame_in_re[frame * POINTS + i] = 16'(32765 + i % 3);
+                            frame_in_im[frame * POINTS + i] = 16'h0;
+                        end
+                        1: begin
+                            frame_in_re[frame * POINTS + i] = 16'h8000;
+                            frame_in_im[frame * POINTS + i] = 16'(32765 + (i / 5) % 3);
+                        end
+                        default: begin
+                            frame_in_re[frame * POINTS + i] = 16'(random_range(-4096, 4095));
+                            frame_in_im[frame * POINTS + i] = 16'(random_range(-4096, 4095));
+                        end
+                    endcase
+                end
+                if (pair >= 2) begin
+                    for (int k = 0; k < 6; k++) begin
+                        position = random_range(0, POINTS - 1);
+                        big = 32765 + k % 3;
+                        if (pair % 2 == 0 || k % 2 == 0) begin
+                            frame_in_re[frame * POINTS + position] = 16'(big);
+                        end
+                        if (pair % 2 == 1) begin
+                            frame_in_im[frame * POINTS + position] = 16'(big);
+                        end
+                    end
+                end
+                for (int i = 0; i < POINTS; i++) begin
+                    frame_in_re[(frame + 1) * POINTS + i] = (frame_in_re[frame * POINTS + i] > 16'd32764
+                        && frame_in_re[frame * POINTS + i] < 16'h8000) ? 16'd32764 : frame_in_re[frame * POINTS + i];
+                    frame_in_im[(frame + 1) * POINTS + i] = (frame_in_im[frame * POINTS + i] > 16'd32764
+                        && frame_in_im[frame * POINTS + i] < 16'h8000) ? 16'd32764 : frame_in_im[frame * POINTS + i];
+                end
+                finish_frame(frame, 1'b0);
+                finish_frame(frame + 1, 1'b0);
+                tries++;
+            end while ((frame_saturates[frame] || frame_saturates[frame + 1]) && tries < 20);
+            if (frame_saturates[frame] || frame_saturates[frame + 1]) begin
+                fail($sformatf("bench: clamp pair %0d saturates a stage", pair));
+            end
+            for (int i = 0; i < POINTS; i++) begin
+                if (frame_out_re[frame * POINTS + i] !== frame_out_re[(frame + 1) * POINTS + i]
+                    || frame_out_im[frame * POINTS + i] !== frame_out_im[(frame + 1) * POINTS + i]) begin
+                    fail($sformatf("bench: clamp pair %0d differs at point %0d", pair, i));
+                    break;
+                end
+            end
+            schedule_frame(frame, -1);
+            schedule_frame(frame + 1, -1);
+            schedule_gap(pair % 2);
+        end
+        run_schedule(15);
+        check_flags(first, frame_count - 1);
+    endtask
+
     task automatic test_reset_midframe(input bit inverse_mode);
         int first;
-        set_inverse(inverse_mode);
+        set_mode(inverse_mode, 1'b0);
         first = frame_count;
         for (int f = 0; f < 3; f++) begin
             make_frame(inverse_mode, inverse_mode ? 9 : 16);
@@ -778,7 +894,7 @@ module fft_lane_tb;
         slot_next = slot_count;
         inverse = ~inverse_mode;
         wait_cycles(2);
-        set_inverse(inverse_mode);
+        set_mode(inverse_mode, 1'b0);
         first = frame_count;
         for (int f = 0; f < 2; f++) begin
             make_frame(inverse_mode, inverse_mode ? 9 : 16);
@@ -802,6 +918,7 @@ module fft_lane_tb;
         void'($value$plusargs("test=%s", test_name));
         seed = 1;
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("max_errors=%d", max_errors));
         rng = rng ^ (seed * 32'h9e37_79b9);
         void'(random32());
         read_meta("lane_inv", "h", 1'b0, halving_stages);
@@ -811,6 +928,7 @@ module fft_lane_tb;
         rst_n = 1'b0;
         advance = 1'b0;
         inverse = 1'b0;
+        round_even = 1'b0;
         in_valid = 1'b0;
         in_first = 1'b0;
         in_re = '0;
@@ -823,31 +941,51 @@ module fft_lane_tb;
         apply_reset(4);
 
         case (test_name)
-            "forward": begin
-                test_files(1'b0);
-                test_random_frames(1'b0, 40, 0);
-                test_random_frames(1'b0, 40, 30);
-                test_saturation(1'b0);
+            // forward and inverse run every part; a part alone runs under its own name
+            "forward", "forward_half_up", "forward_even", "input_clamp": begin
+                if (test_name == "forward" || test_name == "forward_half_up") begin
+                    test_case_file("lane_fwd", 1'b0, 1'b0);
+                    test_random_frames(1'b0, 1'b0, 40, 0);
+                    test_random_frames(1'b0, 1'b0, 40, 30);
+                    test_saturation(1'b0, 1'b0);
+                end
+                if (test_name == "forward" || test_name == "forward_even") begin
+                    test_case_file("lane_fwd_even", 1'b0, 1'b1);
+                    test_random_frames(1'b0, 1'b1, 40, 20);
+                    test_saturation(1'b0, 1'b1);
+                end
+                if (test_name == "forward" || test_name == "input_clamp") begin
+                    test_case_file("lane_clamp", 1'b0, 1'b1);
+                    test_input_clamp(1'b0);
+                    test_input_clamp(1'b1);
+                end
             end
-            "inverse": begin
-                test_files(1'b1);
-                test_random_frames(1'b1, 40, 0);
-                test_random_frames(1'b1, 40, 30);
-                test_saturation(1'b1);
+            "inverse", "inverse_even": begin
+                if (test_name == "inverse") begin
+                    test_case_file("lane_inv", 1'b1, 1'b0);
+                    test_random_frames(1'b1, 1'b0, 40, 0);
+                    test_random_frames(1'b1, 1'b0, 40, 30);
+                    test_saturation(1'b1, 1'b0);
+                end
+                test_case_file("lane_inv", 1'b1, 1'b1);
+                test_random_frames(1'b1, 1'b1, 20, 20);
             end
             "stall_sweep": begin
-                test_stall_sweep(1'b0);
-                test_stall_sweep(1'b1);
+                test_stall_sweep(1'b0, 1'b0);
+                test_stall_sweep(1'b1, 1'b0);
+                test_stall_sweep(1'b0, 1'b1);
             end
             "mixed": begin
                 for (int round = 0; round < 3; round++) begin
-                    test_random_frames(1'b0, 6, 40);
-                    test_random_frames(1'b1, 6, 40);
+                    test_random_frames(1'b0, 1'b0, 6, 40);
+                    test_random_frames(1'b1, 1'b0, 6, 40);
+                    test_random_frames(1'b0, 1'b1, 6, 40);
+                    test_random_frames(1'b1, 1'b1, 3, 40);
                 end
                 test_reset_midframe(1'b0);
                 test_reset_midframe(1'b1);
-                test_saturation(1'b1);
-                test_random_frames(1'b0, 4, 0);
+                test_saturation(1'b1, 1'b0);
+                test_random_frames(1'b0, 1'b0, 4, 0);
             end
             default: begin
                 fail({"unknown test ", test_name});

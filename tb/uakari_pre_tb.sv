@@ -4,10 +4,9 @@ module uakari_pre_tb;
     localparam int BEATS_IN = 4096;
     localparam int BEATS_OUT = 2304;
     localparam int MAX_BEATS = 4112;
-    localparam int MAX_CASES = 16;
+    localparam int MAX_CASES = 40;
     localparam int TABLE_WORDS = 1105;
     localparam int QUEUE = 64;
-    localparam int MAX_ERRORS = 20;
     localparam int APB_TIMEOUT = 200;
     localparam int TILE_LIMIT = 18000;
 
@@ -20,16 +19,22 @@ module uakari_pre_tb;
     localparam logic [11:0] REG_TABLE_LO = 12'h018;
     localparam logic [11:0] REG_TABLE_HI = 12'h01c;
     localparam logic [11:0] REG_TILE_EXP = 12'h020;
+    localparam logic [11:0] REG_PIXEL_CEILING = 12'h024;
+    localparam logic [11:0] REG_CLAMPED_PIXELS = 12'h028;
 
     localparam logic [31:0] ID_VALUE = 32'h5541_5052;
     localparam logic [31:0] CTRL_RUN = 32'h1;
     localparam logic [31:0] CTRL_IRQ_DONE = 32'h2;
     localparam logic [31:0] CTRL_IRQ_ERR = 32'h4;
+    localparam logic [31:0] CTRL_IRQ_DARK = 32'h8;
     localparam int STATUS_DONE = 0;
     localparam int STATUS_LANE_SAT = 1;
     localparam int STATUS_LOG_ERR = 2;
     localparam int STATUS_FRAME_ERR = 3;
     localparam int STATUS_SHIFT_SAT = 4;
+    localparam int STATUS_DARK = 5;
+    localparam logic [31:0] STATUS_STICKY = 32'h3f;
+    localparam logic [15:0] CEILING_RESET = 16'hffff;
     localparam int STATUS_BUSY = 8;
 
     // Stream behaviour, chosen per tile
@@ -127,11 +132,12 @@ module uakari_pre_tb;
     // Error reporting
 
     int error_count = 0;
+    int max_errors = 20;
 
     task automatic fail(input string message);
         error_count++;
         $display("ERROR %0.3f ns: %s", $realtime, message);
-        if (error_count >= MAX_ERRORS) begin
+        if (error_count >= max_errors) begin
             $display("too many errors");
             $display("BENCH FAIL");
             $finish;
@@ -193,17 +199,53 @@ module uakari_pre_tb;
         end
     endtask
 
+    task automatic read_meta_text(input string name, input string key, output string value);
+        int fd;
+        int split;
+        string line;
+        value = "";
+        fd = $fopen({"tests/cases/", name, ".meta"}, "r");
+        if (fd == 0) begin
+            fail({"cannot read tests/cases/", name, ".meta"});
+            return;
+        end
+        while (value == "" && !$feof(fd)) begin
+            line = "";
+            void'($fgets(line, fd));
+            while (line.len() > 0 && (line[line.len() - 1] == "\n" || line[line.len() - 1] == "\r")) begin
+                line = line.substr(0, line.len() - 2);
+            end
+            split = -1;
+            for (int i = 0; i < line.len(); i++) begin
+                if (split < 0 && line[i] == "=") begin
+                    split = i;
+                end
+            end
+            if (split > 0 && split < line.len() - 1 && line.substr(0, split - 1) == key) begin
+                value = line.substr(split + 1, line.len() - 1);
+            end
+        end
+        $fclose(fd);
+        if (value == "") begin
+            fail({"no ", key, " in tests/cases/", name, ".meta"});
+        end
+    endtask
+
     logic [63:0] case_input [MAX_CASES * MAX_BEATS];
     logic [63:0] case_output [MAX_CASES * BEATS_OUT];
     string       case_name [MAX_CASES];
     int          case_beats [MAX_CASES];
     int          case_tlast [MAX_CASES];
     logic [7:0]  case_exponent [MAX_CASES];
-    logic [4:0]  case_status [MAX_CASES];
+    logic [5:0]  case_status [MAX_CASES];
+    logic [15:0] case_ceiling [MAX_CASES];
+    int          case_clamped [MAX_CASES];
+    string       case_table [MAX_CASES];
     bit          case_flat [MAX_CASES];
     int          case_flat_result [MAX_CASES];
     int          case_count = 0;
     logic [63:0] table_words [TABLE_WORDS];
+    logic [63:0] allpass_words [TABLE_WORDS];
 
     task automatic load_case(input string name, output int index);
         logic [67:0] input_lines [MAX_BEATS + 1];
@@ -234,7 +276,7 @@ module uakari_pre_tb;
         read_meta(name, "tlast_beat", 1'b0, case_tlast[index]);
         read_meta(name, "tile_exp", 1'b1, value);
         case_exponent[index] = 8'(value);
-        case_status[index] = 5'b00001;
+        case_status[index] = 6'b000001;
         read_meta(name, "lane_sat", 1'b0, value);
         case_status[index][STATUS_LANE_SAT] = (value != 0);
         read_meta(name, "log_err", 1'b0, value);
@@ -243,6 +285,12 @@ module uakari_pre_tb;
         case_status[index][STATUS_FRAME_ERR] = (value != 0);
         read_meta(name, "shift_sat", 1'b0, value);
         case_status[index][STATUS_SHIFT_SAT] = (value != 0);
+        read_meta(name, "dark", 1'b0, value);
+        case_status[index][STATUS_DARK] = (value != 0);
+        read_meta(name, "ceiling", 1'b1, value);
+        case_ceiling[index] = 16'(value);
+        read_meta(name, "clamped", 1'b0, case_clamped[index]);
+        read_meta_text(name, "table", case_table[index]);
         if (case_beats[index] <= 0 || case_beats[index] > MAX_BEATS || case_tlast[index] != case_beats[index] - 1) begin
             fail($sformatf("case %s: %0d beats with tlast on %0d", name, case_beats[index], case_tlast[index]));
             case_beats[index] = 1;
@@ -268,8 +316,9 @@ module uakari_pre_tb;
             fail({"case ", name, ": the output is longer than a tile"});
         end
 
-        // A flat tile has a known result, -ln of the pixel in Q4.11, which the bench checks on its own
-        case_flat[index] = (case_beats[index] == BEATS_IN);
+        // A flat tile has a known result, -ln of the pixel in Q4.11, which the bench checks on its own. A dark one
+        // (DARK set) lies below the range of the stated accuracy, so only the model's output judges it.
+        case_flat[index] = (case_beats[index] == BEATS_IN) && !case_status[index][STATUS_DARK];
         for (int i = 0; i < case_beats[index] && case_flat[index]; i++) begin
             if (case_input[index * MAX_BEATS + i] != {4{case_input[index * MAX_BEATS][15:0]}}) begin
                 case_flat[index] = 1'b0;
@@ -296,22 +345,29 @@ module uakari_pre_tb;
         end
     endtask
 
-    task automatic load_table_file();
+    task automatic read_table_file(input string file, output logic [63:0] words [TABLE_WORDS]);
         logic [67:0] lines [TABLE_WORDS + 1];
         for (int i = 0; i <= TABLE_WORDS; i++) begin
             lines[i] = {4'hf, 64'h0};
         end
-        $readmemh("tests/cases/coef_table.hex", lines);
+        $readmemh({"tests/cases/", file}, lines);
         for (int i = 0; i < TABLE_WORDS; i++) begin
             if (lines[i][67:64] != 4'h0) begin
-                fail($sformatf("coef_table.hex ends at line %0d", i));
+                fail($sformatf("%s ends at line %0d", file, i));
                 return;
             end
-            table_words[i] = lines[i][63:0];
-            table_image[i] = lines[i][63:0];
+            words[i] = lines[i][63:0];
         end
         if (lines[TABLE_WORDS][67:64] == 4'h0) begin
-            fail("coef_table.hex is longer than the table");
+            fail({file, " is longer than the table"});
+        end
+    endtask
+
+    task automatic load_table_file();
+        read_table_file("coef_table.hex", table_words);
+        read_table_file("coef_allpass.hex", allpass_words);
+        for (int i = 0; i < TABLE_WORDS; i++) begin
+            table_image[i] = table_words[i];
         end
     endtask
 
@@ -321,9 +377,11 @@ module uakari_pre_tb;
     localparam int POINTS = 128;
     localparam int LANE_WIDTH = 14;
     localparam int PASS3_LIMIT = 32640;
+    localparam int DARK_SHIFT = 6;
     localparam int LN2_Q20 = 726817;
 
     logic [63:0] table_image [TABLE_WORDS];
+    logic [15:0] ceiling_image = CEILING_RESET;
     longint      twiddle_re [2][7][64];
     longint      twiddle_im [2][7][64];
     int          log_table [65];
@@ -334,7 +392,8 @@ module uakari_pre_tb;
     longint      frame_im [POINTS];
     logic [63:0] reference_output [BEATS_OUT];
     logic [7:0]  reference_exponent;
-    logic [4:0]  reference_status;
+    logic [5:0]  reference_status;
+    int          reference_clamped;
     longint      reference_column_sum;
     bit          saturated_flag;
     bit          shift_saturated_flag;
@@ -416,6 +475,23 @@ module uakari_pre_tb;
         return result;
     endfunction
 
+    // x / 2 in a forward stage: half up, or half to even where round_even is high
+    function automatic longint halve(input longint value, input bit even);
+        longint quotient;
+        if (!even) begin
+            return round_shift(value, 1);
+        end
+        quotient = value >>> 1;
+        return quotient + (value & quotient & 1);
+    endfunction
+
+    // Lane input conversion: a store mantissa above 2^15 - 2^(16 - W) is clamped to it before the rounding shift
+    function automatic longint lane_input(input longint value);
+        longint limit;
+        limit = (64'sd1 <<< 15) - (64'sd1 <<< (16 - LANE_WIDTH));
+        return clamp(round_shift((value > limit) ? limit : value, 16 - LANE_WIDTH), LANE_WIDTH, IN_LANE);
+    endfunction
+
     function automatic longint read_shift(input longint value, input int shift);
         if (shift < 0) begin
             return round_shift(value, -shift);
@@ -425,7 +501,7 @@ module uakari_pre_tb;
 
     // One lane frame in place: forward is decimation in frequency with every stage halving, inverse decimation in
     // time with no stage halving
-    task automatic lane_frame(input bit inverse);
+    task automatic lane_frame(input bit inverse, input bit even);
         int span;
         int low;
         int high;
@@ -439,8 +515,8 @@ module uakari_pre_tb;
         longint x_re;
         longint x_im;
         for (int i = 0; i < POINTS; i++) begin
-            frame_re[i] = clamp(round_shift(frame_re[i], 16 - LANE_WIDTH), LANE_WIDTH, IN_LANE);
-            frame_im[i] = clamp(round_shift(frame_im[i], 16 - LANE_WIDTH), LANE_WIDTH, IN_LANE);
+            frame_re[i] = lane_input(frame_re[i]);
+            frame_im[i] = lane_input(frame_im[i]);
         end
         for (int stage = 0; stage < 7; stage++) begin
             stage_index = inverse ? stage : 6 - stage;
@@ -455,10 +531,10 @@ module uakari_pre_tb;
                 w_re = twiddle_re[inverse][stage_index][pair % span];
                 w_im = twiddle_im[inverse][stage_index][pair % span];
                 if (!inverse) begin
-                    frame_re[low] = clamp(round_shift(a_re + b_re, 1), LANE_WIDTH, IN_LANE);
-                    frame_im[low] = clamp(round_shift(a_im + b_im, 1), LANE_WIDTH, IN_LANE);
-                    x_re = clamp(round_shift(a_re - b_re, 1), LANE_WIDTH, IN_LANE);
-                    x_im = clamp(round_shift(a_im - b_im, 1), LANE_WIDTH, IN_LANE);
+                    frame_re[low] = clamp(halve(a_re + b_re, even), LANE_WIDTH, IN_LANE);
+                    frame_im[low] = clamp(halve(a_im + b_im, even), LANE_WIDTH, IN_LANE);
+                    x_re = clamp(halve(a_re - b_re, even), LANE_WIDTH, IN_LANE);
+                    x_im = clamp(halve(a_im - b_im, even), LANE_WIDTH, IN_LANE);
                     frame_re[high] = clamp(round_shift(x_re * w_re - x_im * w_im, 14), LANE_WIDTH, IN_LANE);
                     frame_im[high] = clamp(round_shift(x_re * w_im + x_im * w_re, 14), LANE_WIDTH, IN_LANE);
                 end else begin
@@ -518,8 +594,9 @@ module uakari_pre_tb;
         return {1'b0, quotient[15:0]};
     endfunction
 
-    // Whole tile from tile_pixels into reference_output, reference_exponent and reference_status (without FRAME_ERR)
-    task automatic reference_tile();
+    // Whole tile from tile_pixels into reference_output, reference_exponent, reference_status (without FRAME_ERR)
+    // and reference_clamped, with the given PIXEL_CEILING
+    task automatic reference_tile(input logic [15:0] ceiling);
         longint largest;
         longint pixel_peak;
         longint column_sum;
@@ -528,21 +605,27 @@ module uakari_pre_tb;
         int headroom;
         logic [16:0] result;
         bit log_error;
+        bit dark;
         saturated_flag = 1'b0;
         shift_saturated_flag = 1'b0;
         log_error = 1'b0;
 
-        // Pass 1: rows from the stream
+        // Pass 1: rows from the stream, pixels above the ceiling replaced by it first, halving half to even
         largest = 0;
         pixel_peak = 0;
+        reference_clamped = 0;
         for (int row = 0; row < POINTS; row++) begin
             for (int x = 0; x < POINTS; x++) begin
+                if (tile_pixels[row][x] > ceiling) begin
+                    tile_pixels[row][x] = ceiling;
+                    reference_clamped++;
+                end
                 pixel_peak = (longint'(tile_pixels[row][x]) > pixel_peak) ? longint'(tile_pixels[row][x]) : pixel_peak;
                 frame_re[x] = round_shift(longint'(tile_pixels[row][x]), 1);
                 frame_re[x] = (frame_re[x] > 32767) ? 32767 : frame_re[x];
                 frame_im[x] = 0;
             end
-            lane_frame(1'b0);
+            lane_frame(1'b0, 1'b1);
             for (int n = 0; n < POINTS; n++) begin
                 store_re[row][n] = frame_re[n];
                 store_im[row][n] = frame_im[n];
@@ -552,15 +635,16 @@ module uakari_pre_tb;
         end
         exponent = 8;
 
-        // Pass 2: columns, forward and filtered
+        // Pass 2: columns, forward and filtered, halving half up
         shift = shift_for(largest, 16383);
+        dark = (shift >= DARK_SHIFT);
         largest = 0;
         for (int column = 0; column < POINTS; column++) begin
             for (int j = 0; j < POINTS; j++) begin
                 frame_re[j] = read_shift(store_re[j][column], shift);
                 frame_im[j] = read_shift(store_im[j][column], shift);
             end
-            lane_frame(1'b0);
+            lane_frame(1'b0, 1'b0);
             column_sum = 0;
             for (int j = 0; j < POINTS; j++) begin
                 store_re[j][column] = filter_multiply(frame_re[j], reference_coefficient(j, column / 4, column % 4));
@@ -580,7 +664,7 @@ module uakari_pre_tb;
                 frame_re[j] = read_shift(store_re[j][column], shift);
                 frame_im[j] = read_shift(store_im[j][column], shift);
             end
-            lane_frame(1'b1);
+            lane_frame(1'b1, 1'b0);
             for (int j = 0; j < POINTS; j++) begin
                 store_re[j][column] = frame_re[j];
                 store_im[j][column] = frame_im[j];
@@ -601,7 +685,7 @@ module uakari_pre_tb;
                 frame_re[n] = read_shift(store_re[row][n], shift);
                 frame_im[n] = read_shift(store_im[row][n], shift);
             end
-            lane_frame(1'b1);
+            lane_frame(1'b1, 1'b0);
             for (int x = 0; x < POINTS; x++) begin
                 result = negative_log(frame_re[x], exponent);
                 log_error |= result[16];
@@ -611,7 +695,26 @@ module uakari_pre_tb;
             end
         end
         reference_exponent = 8'(exponent);
-        reference_status = {shift_saturated_flag, 1'b0, log_error, saturated_flag, 1'b1};
+        reference_status = {dark, shift_saturated_flag, 1'b0, log_error, saturated_flag, 1'b1};
+    endtask
+
+    // The simulator inlines a task at each of its calls, and with reference_tile inlined at every call the bench's C++
+    // build ran for over 20 minutes. One process therefore runs it for every caller, in zero time.
+    bit          reference_pending = 1'b0;
+    logic [15:0] reference_ceiling;
+
+    initial begin
+        forever begin
+            wait (reference_pending);
+            reference_tile(reference_ceiling);
+            reference_pending = 1'b0;
+        end
+    end
+
+    task automatic compute_reference(input logic [15:0] ceiling);
+        reference_ceiling = ceiling;
+        reference_pending = 1'b1;
+        wait (!reference_pending);
     endtask
 
     // The tile of a loaded case as pixels: beats after an early tlast are zeros, beats after beat 4095 are dropped
@@ -624,13 +727,13 @@ module uakari_pre_tb;
         end
     endtask
 
-    // The bench's arithmetic against a case of the model
+    // The bench's arithmetic against a case of the model, on the table image now loaded
     task automatic reference_check(input string name);
         int index;
         int mismatches;
         load_case(name, index);
         pixels_of_case(index);
-        reference_tile();
+        compute_reference(case_ceiling[index]);
         mismatches = 0;
         for (int beat = 0; beat < BEATS_OUT; beat++) begin
             if (reference_output[beat] !== case_output[index * BEATS_OUT + beat]) begin
@@ -641,9 +744,11 @@ module uakari_pre_tb;
                 mismatches++;
             end
         end
-        if (reference_exponent !== case_exponent[index] || reference_status !== (case_status[index] & 5'b10111)) begin
-            fail($sformatf("reference of %s: TILE_EXP %h status %b, the case says %h %b", name, reference_exponent,
-                           reference_status, case_exponent[index], case_status[index] & 5'b10111));
+        if (reference_exponent !== case_exponent[index] || reference_status !== (case_status[index] & 6'b110111)
+            || reference_clamped != case_clamped[index]) begin
+            fail($sformatf("reference of %s: TILE_EXP %h status %b clamped %0d, the case says %h %b %0d", name,
+                           reference_exponent, reference_status, reference_clamped, case_exponent[index],
+                           case_status[index] & 6'b110111, case_clamped[index]));
         end
         if (mismatches == 0) begin
             $display("bench reference agrees with case %s", name);
@@ -667,14 +772,17 @@ module uakari_pre_tb;
         case_beats[index] = BEATS_IN;
         case_tlast[index] = BEATS_IN - 1;
         case_flat[index] = 1'b0;
-        reference_tile();
+        case_ceiling[index] = ceiling_image;
+        case_table[index] = "";
+        compute_reference(ceiling_image);
+        case_clamped[index] = reference_clamped;
         for (int beat = 0; beat < BEATS_OUT; beat++) begin
             case_output[index * BEATS_OUT + beat] = reference_output[beat];
         end
         case_exponent[index] = reference_exponent;
         case_status[index] = reference_status;
-        $display("case %s made by the bench: S_2 %0d, TILE_EXP %h, status %b", name, reference_column_sum,
-                 reference_exponent, reference_status);
+        $display("case %s made by the bench: S_2 %0d, TILE_EXP %h, status %b, %0d pixels clamped", name,
+                 reference_column_sum, reference_exponent, reference_status, reference_clamped);
     endtask
 
     // Table word through the registers, kept in the image
@@ -708,6 +816,7 @@ module uakari_pre_tb;
     bit  source_flush = 1'b0;
     int  beats_accepted = 0;
     int  tiles_sent = 0;
+    int  clamped_expected = 0;
     longint first_beat_cycle [QUEUE];
     longint last_beat_cycle [QUEUE];
     int  closed_tile = -1;
@@ -744,6 +853,8 @@ module uakari_pre_tb;
                 source_beat++;
                 if (source_beat == case_beats[source_case[index]]) begin
                     last_beat_cycle[index] = cycle;
+                    clamped_expected += case_clamped[source_case[index]];
+                    clamped_expected = (clamped_expected > 16'hffff) ? 16'hffff : clamped_expected;
                     closed_tile = source_head;
                     source_head++;
                     source_beat = 0;
@@ -1090,10 +1201,37 @@ module uakari_pre_tb;
         repeat (count) @(negedge pclk);
     endtask
 
+    // The table and PIXEL_CEILING that a case names must be the ones in the engine
+    task automatic check_case_setting(input int index);
+        int differences;
+        if (case_ceiling[index] !== ceiling_image) begin
+            fail($sformatf("bench: case %s is for PIXEL_CEILING %h, the register holds %h", case_name[index],
+                           case_ceiling[index], ceiling_image));
+        end
+        if (case_table[index] == "") begin
+            return;
+        end
+        differences = 0;
+        for (int i = 0; i < TABLE_WORDS; i++) begin
+            if (case_table[index] == "coef_table.hex") begin
+                differences += (table_image[i] !== table_words[i]);
+            end else if (case_table[index] == "coef_allpass.hex") begin
+                differences += (table_image[i] !== allpass_words[i]);
+            end else begin
+                differences++;
+            end
+        end
+        if (differences != 0) begin
+            fail($sformatf("bench: case %s is for table %s, %0d words of the loaded table differ", case_name[index],
+                           case_table[index], differences));
+        end
+    endtask
+
     task automatic send_tile(input string name, input int mode, input int percent, input int out_mode,
                              input int out_percent);
         int index;
         load_case(name, index);
+        check_case_setting(index);
         if (source_tail - source_head >= QUEUE || sink_tail - sink_head >= QUEUE) begin
             fail("bench: tile queue full");
             return;
@@ -1123,7 +1261,7 @@ module uakari_pre_tb;
     endtask
 
     // Waits until STATUS shows DONE and BUSY low, then checks the sticky bits and TILE_EXP
-    task automatic check_tile_registers(input logic [4:0] status, input logic [7:0] exponent, input int count,
+    task automatic check_tile_registers(input logic [5:0] status, input logic [7:0] exponent, input int count,
                                         input string what);
         logic [31:0] data;
         int tries;
@@ -1132,20 +1270,21 @@ module uakari_pre_tb;
             apb_read(REG_STATUS, data);
             tries++;
         end while ((data[STATUS_DONE] !== 1'b1 || data[STATUS_BUSY] !== 1'b0) && tries < 50);
-        if (data !== {27'h0, status}) begin
+        if (data !== {26'h0, status}) begin
             fail($sformatf("%s: STATUS %h, expected bits %b and BUSY 0", what, data, status));
         end
         apb_expect(REG_TILE_EXP, 32'hffff_ffff, {24'h0, exponent}, what);
         apb_expect(REG_TILE_COUNT, 32'hffff_ffff, count, what);
+        apb_expect(REG_CLAMPED_PIXELS, 32'hffff_ffff, clamped_expected, {what, ", CLAMPED_PIXELS"});
     endtask
 
-    function automatic logic [4:0] status_of(input string name);
+    function automatic logic [5:0] status_of(input string name);
         for (int i = 0; i < case_count; i++) begin
             if (case_name[i] == name) begin
                 return case_status[i];
             end
         end
-        return 5'b11111;
+        return 6'b111111;
     endfunction
 
     function automatic logic [7:0] exponent_of(input string name);
@@ -1157,12 +1296,22 @@ module uakari_pre_tb;
         return 8'hxx;
     endfunction
 
-    task automatic expect_tile(input string name, input logic [4:0] earlier, input int count, input string what);
+    task automatic expect_tile(input string name, input logic [5:0] earlier, input int count, input string what);
         check_tile_registers(status_of(name) | earlier, exponent_of(name), count, what);
     endtask
 
     task automatic clear_status();
-        apb_write(REG_STATUS, 32'h1f);
+        apb_write(REG_STATUS, STATUS_STICKY);
+    endtask
+
+    task automatic write_ceiling(input logic [15:0] value);
+        apb_write(REG_PIXEL_CEILING, {16'h0, value});
+        ceiling_image = value;
+    endtask
+
+    task automatic clear_clamped();
+        apb_write(REG_CLAMPED_PIXELS, random32());
+        clamped_expected = 0;
     endtask
 
     // Loads the table through the address, low and high registers; words below 'wrong_words' get 'wrong' instead
@@ -1183,6 +1332,26 @@ module uakari_pre_tb;
             table_image[i] = word;
         end
         apb_expect(REG_TABLE_ADDR, 32'hffff_ffff, TABLE_WORDS, "TABLE_ADDR after the load");
+    endtask
+
+    task automatic load_allpass_table();
+        apb_write(REG_TABLE_ADDR, 32'h0);
+        for (int i = 0; i < TABLE_WORDS; i++) begin
+            apb_write(REG_TABLE_LO, allpass_words[i][31:0]);
+            apb_write(REG_TABLE_HI, allpass_words[i][63:32]);
+            table_image[i] = allpass_words[i];
+        end
+    endtask
+
+    // A case's own field, as the bench expects it for the test that uses the case
+    task automatic expect_case_bit(input string name, input int bit_index, input bit value, input string what);
+        int index;
+        logic [5:0] status;
+        load_case(name, index);
+        status = case_status[index];
+        if (status[bit_index] !== value) begin
+            fail($sformatf("%s.meta gives %s %b, a test of %b was meant", name, what, status[bit_index], value));
+        end
     endtask
 
     // Both resets from the start, each for the given length
@@ -1223,6 +1392,8 @@ module uakari_pre_tb;
         #0.17;
         presetn = 1'b0;
         apb_abort = 1'b1;
+        ceiling_image = CEILING_RESET;
+        clamped_expected = 0;
         wait_pclk(cycles);
         #0.19;
         presetn = 1'b1;
@@ -1239,6 +1410,8 @@ module uakari_pre_tb;
         apb_expect(REG_TABLE_LO, 32'hffff_ffff, 32'h0, what);
         apb_expect(REG_TABLE_HI, 32'hffff_ffff, 32'h0, what);
         apb_expect(REG_TILE_EXP, 32'hffff_ffff, 32'h0, what);
+        apb_expect(REG_PIXEL_CEILING, 32'hffff_ffff, {16'h0, CEILING_RESET}, what);
+        apb_expect(REG_CLAMPED_PIXELS, 32'hffff_ffff, 32'h0, what);
     endtask
 
     task automatic check_irq(input logic expected, input string what);
@@ -1333,6 +1506,7 @@ module uakari_pre_tb;
 
     task automatic test_numbers();
         string names [10];
+        string range_cases [8];
         string name;
         int index;
         logic [15:0] flat_pixels [3];
@@ -1344,7 +1518,7 @@ module uakari_pre_tb;
         for (int i = 0; i < 10; i++) begin
             send_tile(names[i], SOURCE_FULL, 0, SINK_READY, 0);
             wait_tiles(i + 1, 40000);
-            expect_tile(names[i], 5'b00000, i + 1, names[i]);
+            expect_tile(names[i], 6'b000000, i + 1, names[i]);
             clear_status();
         end
 
@@ -1370,7 +1544,7 @@ module uakari_pre_tb;
             make_case(name, index);
             send_tile(name, SOURCE_FULL, 0, SINK_READY, 0);
             wait_tiles(11 + i, 40000);
-            expect_tile(name, 5'b00000, 11 + i, name);
+            expect_tile(name, 6'b000000, 11 + i, name);
             clear_status();
         end
 
@@ -1393,11 +1567,44 @@ module uakari_pre_tb;
         end
         send_tile("lane2_log_errors", SOURCE_FULL, 0, SINK_READY, 0);
         wait_tiles(14, 40000);
-        expect_tile("lane2_log_errors", 5'b00000, 14, "lane2_log_errors");
+        expect_tile("lane2_log_errors", 6'b000000, 14, "lane2_log_errors");
         clear_status();
         for (int fy = 0; fy <= 64; fy += 32) begin
             write_table_word(fy * 17, table_words[fy * 17]);
         end
+
+        // The dark end of the brightness ladder, single hot pixels and a real stage overflow, each against the
+        // model word for word with its status bits
+        range_cases = '{"textured_div16", "textured_div32", "textured_div64", "dark_16_48", "flat_3lsb", "hot_fffb",
+                       "hot_ffff", "stage_overflow"};
+        for (int i = 0; i < 8; i++) begin
+            send_tile(range_cases[i], SOURCE_FULL, 0, SINK_READY, 0);
+            wait_tiles(15 + i, 40000);
+            expect_tile(range_cases[i], 6'b000000, 15 + i, range_cases[i]);
+            clear_status();
+        end
+        expect_case_bit("textured_div16", STATUS_DARK, 1'b0, "DARK");
+        expect_case_bit("textured_div32", STATUS_DARK, 1'b0, "DARK");
+        expect_case_bit("textured_div64", STATUS_DARK, 1'b1, "DARK");
+        expect_case_bit("dark_16_48", STATUS_DARK, 1'b1, "DARK");
+        expect_case_bit("flat_3lsb", STATUS_DARK, 1'b1, "DARK");
+        expect_case_bit("hot_fffb", STATUS_LANE_SAT, 1'b0, "LANE_SAT");
+        expect_case_bit("hot_ffff", STATUS_LANE_SAT, 1'b0, "LANE_SAT");
+        expect_case_bit("full_scale", STATUS_LANE_SAT, 1'b0, "LANE_SAT");
+        expect_case_bit("stage_overflow", STATUS_LANE_SAT, 1'b1, "LANE_SAT");
+        for (int i = 0; i < 8; i++) begin
+            reference_check(range_cases[i]);
+        end
+        reference_check("margin_fffa");
+        reference_check("margin_fffa_ceiling");
+
+        // Pass 3 clipped by an all-pass table: LANE_SAT is set, and the output is still the model's
+        load_allpass_table();
+        reference_check("pass3_allpass");
+        send_tile("pass3_allpass", SOURCE_FULL, 0, SINK_READY, 0);
+        wait_tiles(23, 40000);
+        expect_tile("pass3_allpass", 6'b000000, 23, "pass3_allpass");
+        expect_case_bit("pass3_allpass", STATUS_LANE_SAT, 1'b1, "LANE_SAT");
     endtask
 
     task automatic test_framing();
@@ -1410,13 +1617,13 @@ module uakari_pre_tb;
         wait_tiles(3, 3 * 40000);
         apb_expect(REG_FRAME_ERRORS, 32'hffff_ffff, 32'd1, "after an early tlast");
         expect_tile("disk", status_of("early_tlast") | status_of("textured"), 3, "after an early tlast");
-        data[4:0] = status_of("early_tlast");
+        data[5:0] = status_of("early_tlast");
         if (!data[STATUS_FRAME_ERR]) begin
             fail("early_tlast.meta does not give frame_err");
         end
         check_irq(1'b1, "framing error with IRQ_ERR_EN");
-        apb_write(REG_STATUS, 32'h1e);
-        apb_expect(REG_STATUS, 32'h1f, 32'h01, "errors cleared");
+        apb_write(REG_STATUS, STATUS_STICKY & ~32'h1);
+        apb_expect(REG_STATUS, STATUS_STICKY, 32'h01, "errors cleared");
         check_irq(1'b0, "errors cleared, DONE without IRQ_DONE_EN");
         send_tile("late_tlast", SOURCE_FULL, 0, SINK_READY, 0);
         send_tile("textured", SOURCE_FULL, 0, SINK_READY, 0);
@@ -1439,13 +1646,17 @@ module uakari_pre_tb;
         logic [31:0] data;
         bit error;
         bit completed;
+        int index;
+        int zero_index;
         check_reset_values("after reset");
 
         // Plain registers; reserved bits read 0
         apb_write(REG_CTRL, 32'hffff_ffff);
-        apb_expect(REG_CTRL, 32'hffff_ffff, 32'h7, "CTRL");
+        apb_expect(REG_CTRL, 32'hffff_ffff, 32'hf, "CTRL");
         apb_write(REG_CTRL, 32'h7);
         apb_expect(REG_CTRL, 32'hffff_ffff, 32'h7, "CTRL");
+        apb_write(REG_CTRL, 32'h8);
+        apb_expect(REG_CTRL, 32'hffff_ffff, 32'h8, "CTRL");
         apb_write(REG_CTRL, 32'h2);
         apb_expect(REG_CTRL, 32'hffff_ffff, 32'h2, "CTRL");
         apb_write(REG_CTRL, 32'h0);
@@ -1468,12 +1679,16 @@ module uakari_pre_tb;
         apb_expect(REG_ID, 32'hffff_ffff, ID_VALUE, "ID after a write");
         apb_expect(REG_TILE_COUNT, 32'hffff_ffff, 32'h0, "TILE_COUNT after a write");
         apb_expect(REG_TILE_EXP, 32'hffff_ffff, 32'h0, "TILE_EXP after a write");
+        apb_write(REG_CLAMPED_PIXELS, 32'hffff_ffff);
+        apb_expect(REG_CLAMPED_PIXELS, 32'hffff_ffff, 32'h0, "CLAMPED_PIXELS after a write");
         apb_write(REG_STATUS, 32'h0);
         apb_expect(REG_STATUS, 32'hffff_ffff, 32'h0, "STATUS");
 
         // Unmapped and unaligned addresses
-        apb_expect_error(1'b0, 12'h024, 32'h0, "unmapped");
-        apb_expect_error(1'b1, 12'h028, 32'h1, "unmapped");
+        apb_expect_error(1'b0, 12'h02c, 32'h0, "unmapped");
+        apb_expect_error(1'b1, 12'h030, 32'h1, "unmapped");
+        apb_expect_error(1'b1, 12'h02c, 32'h1, "unmapped");
+        apb_expect_error(1'b1, 12'h026, 32'h1, "unaligned");
         apb_expect_error(1'b0, 12'h100, 32'h0, "unmapped");
         apb_expect_error(1'b1, 12'h804, 32'h7, "unmapped");
         apb_expect_error(1'b0, 12'hffc, 32'h0, "unmapped");
@@ -1481,6 +1696,7 @@ module uakari_pre_tb;
         apb_expect_error(1'b0, 12'h002, 32'h0, "unaligned");
         apb_expect_error(1'b1, 12'h016, 32'h7ff, "unaligned");
         apb_expect(REG_CTRL, 32'hffff_ffff, 32'h0, "CTRL after unmapped writes");
+        apb_expect(REG_PIXEL_CEILING, 32'hffff_ffff, {16'h0, CEILING_RESET}, "PIXEL_CEILING after unmapped writes");
         apb_expect(REG_TABLE_ADDR, 32'hffff_ffff, 32'h2a5, "TABLE_ADDR after unmapped writes");
 
         // Table commits beyond the last word are refused and leave TABLE_ADDR alone
@@ -1507,7 +1723,7 @@ module uakari_pre_tb;
         apb_expect(REG_TABLE_ADDR, 32'hffff_ffff, 32'h0, "TABLE_ADDR after a refused commit");
         apb_expect(REG_TABLE_LO, 32'hffff_ffff, 32'h0, "TABLE_LO after a refused commit");
         wait_tiles(1, 40000);
-        expect_tile("textured", 5'b00000, 1, "first tile");
+        expect_tile("textured", 6'b000000, 1, "first tile");
         check_irq(1'b1, "DONE with IRQ_DONE_EN");
         apb_write(REG_STATUS, 32'h1e);
         check_irq(1'b1, "DONE kept by a write of its zero");
@@ -1518,7 +1734,7 @@ module uakari_pre_tb;
         // The refused words did not land
         send_tile("disk", SOURCE_FULL, 0, SINK_READY, 0);
         wait_tiles(2, 40000);
-        expect_tile("disk", 5'b00000, 2, "second tile");
+        expect_tile("disk", 6'b000000, 2, "second tile");
 
         // With RUN low no tile is taken
         apb_write(REG_CTRL, CTRL_IRQ_ERR);
@@ -1538,18 +1754,131 @@ module uakari_pre_tb;
         clear_status();
         send_tile("near_black", SOURCE_FULL, 0, SINK_READY, 0);
         wait_tiles(4, 40000);
-        expect_tile("near_black", 5'b00000, 4, "near-black tile");
-        data[4:0] = status_of("near_black");
+        expect_tile("near_black", 6'b000000, 4, "near-black tile");
+        data[5:0] = status_of("near_black");
         if (!data[STATUS_LOG_ERR]) begin
             fail("near_black.meta does not give log_err");
         end
         check_irq(1'b1, "LOG_ERR with IRQ_ERR_EN");
         apb_write(REG_STATUS, 32'h04);
-        apb_expect(REG_STATUS, 32'h1f, {27'h0, status_of("near_black") & 5'b11011}, "LOG_ERR cleared");
-        apb_write(REG_STATUS, 32'h1f);
-        apb_expect(REG_STATUS, 32'h1f, 32'h0, "STATUS cleared");
+        apb_expect(REG_STATUS, STATUS_STICKY, {26'h0, status_of("near_black") & 6'b111011}, "LOG_ERR cleared");
+        apb_write(REG_STATUS, STATUS_STICKY);
+        apb_expect(REG_STATUS, STATUS_STICKY, 32'h0, "STATUS cleared");
         check_irq(1'b0, "errors cleared");
         apb_expect(REG_CTRL, 32'hffff_ffff, CTRL_RUN | CTRL_IRQ_ERR, "CTRL at the end");
+
+        // DARK is no error: it raises irq only through IRQ_DARK_EN, and only its own W1C clears it
+        expect_case_bit("textured_div32", STATUS_DARK, 1'b0, "DARK");
+        expect_case_bit("textured_div64", STATUS_DARK, 1'b1, "DARK");
+        expect_case_bit("flat_3lsb", STATUS_DARK, 1'b1, "DARK");
+        if ((status_of("textured_div64") & 6'b011110) != 0 || (status_of("flat_3lsb") & 6'b011110) != 0) begin
+            fail("bench: the DARK tiles are meant to set no error bit");
+        end
+        send_tile("textured_div32", SOURCE_FULL, 0, SINK_READY, 0);
+        wait_tiles(5, 40000);
+        expect_tile("textured_div32", 6'b000000, 5, "tile just above the dark range");
+        check_irq(1'b0, "no DARK");
+        send_tile("textured_div64", SOURCE_FULL, 0, SINK_READY, 0);
+        wait_tiles(6, 40000);
+        expect_tile("textured_div64", 6'b000000, 6, "dark tile");
+        check_irq(1'b0, "DARK with IRQ_ERR_EN and without IRQ_DARK_EN");
+        apb_write(REG_CTRL, CTRL_RUN | CTRL_IRQ_DARK);
+        check_irq(1'b1, "DARK with IRQ_DARK_EN");
+        apb_write(REG_STATUS, STATUS_STICKY & ~(32'h1 << STATUS_DARK));
+        apb_expect(REG_STATUS, 32'hffff_ffff, 32'h1 << STATUS_DARK, "DARK kept by a write of its zero");
+        check_irq(1'b1, "DARK kept");
+        apb_write(REG_STATUS, 32'h1 << STATUS_DARK);
+        apb_expect(REG_STATUS, 32'hffff_ffff, 32'h0, "DARK cleared");
+        check_irq(1'b0, "DARK cleared");
+        send_tile("textured_div32", SOURCE_FULL, 0, SINK_READY, 0);
+        wait_tiles(7, 40000);
+        expect_tile("textured_div32", 6'b000000, 7, "tile above the dark range after DARK was cleared");
+        check_irq(1'b0, "no DARK with IRQ_DARK_EN");
+        clear_status();
+        send_tile("flat_3lsb", SOURCE_FULL, 0, SINK_READY, 0);
+        wait_tiles(8, 40000);
+        expect_tile("flat_3lsb", 6'b000000, 8, "dark flat tile");
+        check_irq(1'b1, "DARK with IRQ_DARK_EN");
+        apb_write(REG_CTRL, CTRL_RUN | CTRL_IRQ_ERR | CTRL_IRQ_DONE);
+        apb_write(REG_STATUS, 32'h1);
+        check_irq(1'b0, "DARK with IRQ_DARK_EN cleared");
+        clear_status();
+
+        // PIXEL_CEILING: its field, the margin tile with the ceiling off and on, and CLAMPED_PIXELS counting
+        apb_write(REG_CTRL, CTRL_RUN);
+        apb_expect(REG_PIXEL_CEILING, 32'hffff_ffff, {16'h0, CEILING_RESET}, "PIXEL_CEILING before a write");
+        apb_write(REG_PIXEL_CEILING, 32'habcd_07ff);
+        ceiling_image = 16'h07ff;
+        apb_expect(REG_PIXEL_CEILING, 32'hffff_ffff, 32'h07ff, "PIXEL_CEILING");
+        write_ceiling(16'h5a5a);
+        apb_expect(REG_PIXEL_CEILING, 32'hffff_ffff, 32'h5a5a, "PIXEL_CEILING");
+        write_ceiling(CEILING_RESET);
+        apb_expect(REG_PIXEL_CEILING, 32'hffff_ffff, {16'h0, CEILING_RESET}, "PIXEL_CEILING");
+        send_tile("margin_fffa", SOURCE_FULL, 0, SINK_READY, 0);
+        wait_tiles(9, 40000);
+        expect_tile("margin_fffa", 6'b000000, 9, "margin pixel of 0xFFFA, ceiling off");
+        clear_status();
+        write_ceiling(16'h07ff);
+        send_tile("margin_fffa_ceiling", SOURCE_FULL, 0, SINK_READY, 0);
+        wait_tiles(10, 40000);
+        expect_tile("margin_fffa_ceiling", 6'b000000, 10, "margin pixel of 0xFFFA, ceiling 0x07FF");
+        send_tile("margin_fffa_ceiling", SOURCE_GAPS, 0, SINK_READY, 0);
+        wait_tiles(11, 40000);
+        expect_tile("margin_fffa_ceiling", 6'b000000, 11, "second tile with the ceiling");
+        if (clamped_expected != 2) begin
+            fail($sformatf("bench: %0d clamped pixels expected after two tiles of one each", clamped_expected));
+        end
+        clear_clamped();
+        apb_expect(REG_CLAMPED_PIXELS, 32'hffff_ffff, 32'h0, "CLAMPED_PIXELS after a write");
+        clear_status();
+
+        // A write to PIXEL_CEILING while busy, in pass 1 and in pass 4, is refused and leaves the tile alone
+        write_ceiling(CEILING_RESET);
+        send_tile("margin_fffa", SOURCE_FULL, 0, SINK_READY, 0);
+        wait_into_tile(11, 1500);
+        apb_expect_error(1'b1, REG_PIXEL_CEILING, 32'h07ff, "PIXEL_CEILING in pass 1");
+        apb_expect(REG_PIXEL_CEILING, 32'hffff_ffff, {16'h0, CEILING_RESET}, "PIXEL_CEILING after a refused write");
+        wait_clk(12000);
+        apb_expect(REG_STATUS, 32'h100, 32'h100, "BUSY in pass 4");
+        apb_expect_error(1'b1, REG_PIXEL_CEILING, 32'h0000, "PIXEL_CEILING in pass 4");
+        wait_tiles(12, 40000);
+        expect_tile("margin_fffa", 6'b000000, 12, "tile after refused PIXEL_CEILING writes");
+        apb_expect(REG_PIXEL_CEILING, 32'hffff_ffff, {16'h0, CEILING_RESET}, "PIXEL_CEILING after refused writes");
+        clear_status();
+
+        // CLAMPED_PIXELS saturates: a ceiling of 0 replaces every pixel of a flat tile, 16,384 a tile, which also
+        // turns it into the zero tile
+        write_ceiling(16'h0000);
+        for (int row = 0; row < POINTS; row++) begin
+            for (int x = 0; x < POINTS; x++) begin
+                tile_pixels[row][x] = 16'h4000;
+            end
+        end
+        make_case("flat_0p5_ceiling_0", index);
+        load_case("zero", zero_index);
+        for (int beat = 0; beat < BEATS_OUT; beat++) begin
+            if (case_output[index * BEATS_OUT + beat] !== case_output[zero_index * BEATS_OUT + beat]) begin
+                fail($sformatf("bench: flat 0.5 under a ceiling of 0 differs from the zero tile at beat %0d", beat));
+                break;
+            end
+        end
+        if (case_status[index] !== case_status[zero_index] || case_exponent[index] !== case_exponent[zero_index]
+            || case_clamped[index] != POINTS * POINTS) begin
+            fail("bench: flat 0.5 under a ceiling of 0 is not the zero tile");
+        end
+        for (int i = 0; i < 3; i++) begin
+            send_tile("flat_0p5_ceiling_0", SOURCE_FULL, 0, SINK_READY, 0);
+        end
+        wait_tiles(15, 3 * 40000);
+        expect_tile("flat_0p5_ceiling_0", 6'b000000, 15, "three tiles under a ceiling of 0");
+        apb_expect(REG_CLAMPED_PIXELS, 32'hffff_ffff, 3 * POINTS * POINTS, "CLAMPED_PIXELS after three tiles");
+        send_tile("flat_0p5_ceiling_0", SOURCE_FULL, 0, SINK_READY, 0);
+        wait_tiles(16, 40000);
+        expect_tile("flat_0p5_ceiling_0", 6'b000000, 16, "a fourth tile under a ceiling of 0");
+        apb_expect(REG_CLAMPED_PIXELS, 32'hffff_ffff, 32'hffff, "CLAMPED_PIXELS saturated");
+        clear_clamped();
+        apb_expect(REG_CLAMPED_PIXELS, 32'hffff_ffff, 32'h0, "CLAMPED_PIXELS cleared after saturating");
+        write_ceiling(CEILING_RESET);
     endtask
 
     // Core reset: mid-tile in each pass, accesses around it, reads and writes cut by it, and a table word
@@ -1566,6 +1895,7 @@ module uakari_pre_tb;
 
         load_table(1'b0, 12, 64'h0);
         apb_write(REG_CTRL, CTRL_RUN);
+        write_ceiling(16'h1234);
 
         // Words 0 to 11, the lowest frequencies, were loaded as 0. Each correct word is committed, and rst_n falls
         // 0 to 11 clk cycles after the commit completes and stays low for the minimum length.
@@ -1573,14 +1903,17 @@ module uakari_pre_tb;
             apb_write(REG_TABLE_ADDR, word);
             apb_write(REG_TABLE_LO, table_words[word][31:0]);
             apb_write(REG_TABLE_HI, table_words[word][63:32]);
+            table_image[word] = table_words[word];
             #(real'(word) * period_ns);
             core_reset(16);
             apb_expect(REG_TABLE_ADDR, 32'hffff_ffff, word + 1, "TABLE_ADDR after a core reset");
         end
         apb_expect(REG_CTRL, 32'hffff_ffff, CTRL_RUN, "CTRL after a core reset");
+        apb_expect(REG_PIXEL_CEILING, 32'hffff_ffff, 32'h1234, "PIXEL_CEILING after a core reset");
+        write_ceiling(CEILING_RESET);
         send_tile("textured", SOURCE_FULL, 0, SINK_READY, 0);
         wait_tiles(1, 40000);
-        expect_tile("textured", 5'b00000, 1, "tile after the table write");
+        expect_tile("textured", 6'b000000, 1, "tile after the table write");
         tiles = 1;
 
         // Mid-tile in pass 1, pass 2 and pass 4
@@ -1687,7 +2020,7 @@ module uakari_pre_tb;
         apb_write(REG_CTRL, CTRL_RUN);
         send_tile("textured", SOURCE_FULL, 0, SINK_READY, 0);
         wait_tiles(1, 40000);
-        expect_tile("textured", 5'b00000, 1, "tile after both resets");
+        expect_tile("textured", 6'b000000, 1, "tile after both resets");
     endtask
 
     // APB reset: mid-tile (the tile completes), at minimum length, accesses in the first pclk cycles after it
@@ -1712,7 +2045,7 @@ module uakari_pre_tb;
         if (tiles_sent != 1 || beats_accepted != BEATS_IN) begin
             fail($sformatf("%0d beats taken after an APB reset cleared RUN", beats_accepted - BEATS_IN));
         end
-        expect_tile("textured", 5'b00000, 1, "tile across an APB reset");
+        expect_tile("textured", 6'b000000, 1, "tile across an APB reset");
         check_irq(1'b0, "DONE after an APB reset cleared IRQ_DONE_EN");
         apb_write(REG_CTRL, CTRL_RUN);
         wait_tiles(2, 40000);
@@ -1722,7 +2055,7 @@ module uakari_pre_tb;
         wait_into_tile(2, 14000);
         apb_reset(6);
         wait_tiles(3, 40000);
-        expect_tile("half_dark", 5'b00000, 1, "tile across an APB reset in pass 4");
+        expect_tile("half_dark", 6'b000000, 1, "tile across an APB reset in pass 4");
 
         // irq raised by DONE, then presetn falling 0.3 ns ahead of a pclk edge: irq must be low by the third edge,
         // before the synchronizer behind it could have brought the register file's reset across
@@ -1733,6 +2066,17 @@ module uakari_pre_tb;
         apb_reset(4);
         check_irq(1'b0, "after an APB reset with irq high");
         apb_expect(REG_STATUS, 32'hffff_ffff, 32'h0, "STATUS after an APB reset");
+
+        // PIXEL_CEILING and CLAMPED_PIXELS back at their reset values after an APB reset
+        apb_write(REG_CTRL, CTRL_RUN);
+        write_ceiling(16'h07ff);
+        send_tile("margin_fffa_ceiling", SOURCE_FULL, 0, SINK_READY, 0);
+        wait_tiles(4, 40000);
+        expect_tile("margin_fffa_ceiling", 6'b000000, 1, "tile with a pixel ceiling");
+        apb_reset(4);
+        wait_pclk(2);
+        apb_expect(REG_PIXEL_CEILING, 32'hffff_ffff, {16'h0, CEILING_RESET}, "PIXEL_CEILING after an APB reset");
+        apb_expect(REG_CLAMPED_PIXELS, 32'hffff_ffff, 32'h0, "CLAMPED_PIXELS after an APB reset");
 
         // First access in each of the first four pclk cycles after presetn rises
         for (int delay = 0; delay < 4; delay++) begin
@@ -1791,8 +2135,8 @@ module uakari_pre_tb;
         // The table survives APB resets
         apb_write(REG_CTRL, CTRL_RUN);
         send_tile("textured", SOURCE_FULL, 0, SINK_READY, 0);
-        wait_tiles(4, 40000);
-        expect_tile("textured", 5'b00000, 1, "tile after the APB reset sweep");
+        wait_tiles(5, 40000);
+        expect_tile("textured", 6'b000000, 1, "tile after the APB reset sweep");
     endtask
 
     task automatic test_random_start();
@@ -1814,13 +2158,81 @@ module uakari_pre_tb;
         $finish;
     end
 
+    // Each test runs in a process of its own. The simulator inlines every task into the process that calls it, and
+    // with all tests in one process the bench's C++ build took 18 minutes.
+    string test_name = "workload";
+    bit    test_running = 1'b0;
+
     initial begin
-        string test_name;
+        wait (test_running);
+        if (test_name == "workload") begin
+            test_workload();
+            test_running = 1'b0;
+        end
+    end
+
+    initial begin
+        wait (test_running);
+        if (test_name == "stalls") begin
+            test_stalls();
+            test_running = 1'b0;
+        end
+    end
+
+    initial begin
+        wait (test_running);
+        if (test_name == "numbers") begin
+            test_numbers();
+            test_running = 1'b0;
+        end
+    end
+
+    initial begin
+        wait (test_running);
+        if (test_name == "framing") begin
+            test_framing();
+            test_running = 1'b0;
+        end
+    end
+
+    initial begin
+        wait (test_running);
+        if (test_name == "apb") begin
+            test_apb();
+            test_running = 1'b0;
+        end
+    end
+
+    initial begin
+        wait (test_running);
+        if (test_name == "core_reset") begin
+            test_core_reset();
+            test_running = 1'b0;
+        end
+    end
+
+    initial begin
+        wait (test_running);
+        if (test_name == "apb_reset") begin
+            test_apb_reset();
+            test_running = 1'b0;
+        end
+    end
+
+    initial begin
+        wait (test_running);
+        if (test_name == "random_start") begin
+            test_random_start();
+            test_running = 1'b0;
+        end
+    end
+
+    initial begin
         int unsigned seed;
-        test_name = "workload";
         void'($value$plusargs("test=%s", test_name));
         seed = 1;
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("max_errors=%d", max_errors));
         rng = rng ^ (seed * 32'h9e37_79b9);
         void'(random32());
 
@@ -1846,14 +2258,10 @@ module uakari_pre_tb;
         $display("test %s, seed %0d, clk %0.3f ns", test_name, seed, period_ns);
 
         case (test_name)
-            "workload": test_workload();
-            "stalls": test_stalls();
-            "numbers": test_numbers();
-            "framing": test_framing();
-            "apb": test_apb();
-            "core_reset": test_core_reset();
-            "apb_reset": test_apb_reset();
-            "random_start": test_random_start();
+            "workload", "stalls", "numbers", "framing", "apb", "core_reset", "apb_reset", "random_start": begin
+                test_running = 1'b1;
+                wait (!test_running);
+            end
             default: fail({"unknown test ", test_name});
         endcase
 
