@@ -16,6 +16,9 @@ and the command that made it, and the run's notes::
     note CHECK clock_table PASS SS 463.1 to 526.5 ps (skew 63.3), FF 274.3 to 333.1 ps (skew 58.8) ...
     note CHECK clock_budget PASS port registers 224.1 to 227.7 ps from the clock port and 494.5 to 501.9 ps ...
 
+Runs at the later commits 361a0ca and 1f3f62a, which change only how the tables name their run, gave the same
+figures and took 40 s each, since the clock tables' sessions were reused.
+
 Views
 -----
 
