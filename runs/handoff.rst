@@ -16,6 +16,12 @@ and the command that made it, and the run's notes::
     note CHECK clock_table PASS SS 463.1 to 526.5 ps (skew 63.3), FF 274.3 to 333.1 ps (skew 58.8) ...
     note CHECK clock_budget PASS port registers 224.1 to 227.7 ps from the clock port and 494.5 to 501.9 ps ...
 
+By then the flow had rebuilt the lane and the filter for the new RTL, and ``make handoff`` on the shared build folder
+stops, as it must, until sign-off has run on them::
+
+    handoff: build/signoff_fft_lane/layout/final.def is not build/fft_lane/final.def: sign-off's extraction is of
+    another layout
+
 Runs at the later commits 361a0ca and 1f3f62a, which change only how the tables name their run, gave the same
 figures and took 40 s each, since the clock tables' sessions were reused.
 
@@ -35,11 +41,11 @@ Sign-off's DRC and LVS read this file (``build/uakari_pre/final.gds``) and passe
 belongs to the flow and was left as it is.
 
 Each Liberty view was written in a session of its own from the functional constraints with their
-``set_driving_cell`` line removed, on the handed-off netlists and sign-off's extraction; the engine's is flat
+``set_driving_cell`` line removed, on the handed-off netlists and sign-off's extraction. The engine's is flat
 through the four lanes and the filter, with the partitions' macros derated for their typical-only views as the top's
 are. Every view's pins equal its abstract's (77, 362 and 238 signal pins). The lane's SS view gives
 ``clk`` to ``out_valid`` 2.6 ps faster than the flow's own view of lane-10, which was written on the layout flow's
-extraction. The writer warned that it leaves out path exceptions with ``-through`` or ``-to``; in the engine's
+extraction. The writer warned that it leaves out path exceptions with ``-through`` or ``-to``. In the engine's
 constraints those are the maximum delays between ``clk`` and ``pclk``, whose paths are all inside the engine. The
 ``area`` of each view is its cells' area (47,046 µm² for the engine), not the outline's.
 
@@ -49,7 +55,7 @@ Read-back
 ---------
 
 ``make handoff-readback`` reads the engine's LEF and Liberty into OpenROAD under a one-engine chip netlist. The
-chip's fabric sees ``clk`` 595 ps after the engine's pin at SS; at FF the figure is scaled with the engine's own
+chip's fabric sees ``clk`` 595 ps after the engine's pin at SS, and at FF the figure is scaled with the engine's own
 insertion (the midpoint of its Liberty clock-tree delays), which gives 367.2 ps. The APB fabric is balanced to the
 engine's ``pclk`` insertion, 49.6 ps at SS and 30.8 ps at FF. Every port group meets its budget at both corners:
 
@@ -102,8 +108,8 @@ The two closest are hold at FF::
               7.9   slack (MET)
 
 So the chip's fabric may come at most 72.6 ps later at FF than the 367.2 ps assumed before the stream outputs miss
-hold; with the full 595 ps at FF they would miss by 155 ps. The APB fabric may come at most 7.9 ps earlier at FF
-than the engine's ``pclk`` insertion; with the fabric's clock at the engine's pin, APB inputs would miss hold by
+hold, and with the full 595 ps at FF they would miss by 155 ps. The APB fabric may come at most 7.9 ps earlier at FF
+than the engine's ``pclk`` insertion, and with the fabric's clock at the engine's pin, APB inputs would miss hold by
 about 23 ps. Both are conditions on the chip's tree, stated in the integration notes.
 
 Not covered
