@@ -508,8 +508,9 @@ module fft_lane_tb;
         int index;
         index = (enabled_count - LATENCY + HISTORY) % HISTORY;
         if (enabled_count < LATENCY) begin
-            if (out_valid !== 1'b0) begin
-                fail($sformatf("out_valid %b with nothing in the lane (enabled cycle %0d)", out_valid, enabled_count));
+            if (out_valid !== 1'b0 || out_first !== 1'b0) begin
+                fail($sformatf("out_valid %b out_first %b with nothing in the lane (enabled cycle %0d)", out_valid,
+                               out_first, enabled_count));
             end
             return;
         end
