@@ -156,3 +156,72 @@ Second review
      - The table write path, the filter's port registers included, has no core reset and no stall gate.
      - ``tb:core_reset``: a table write followed by ``rst_n`` in the next cycles, then a tile checked against the model
      - passes
+
+Review of the number changes
+----------------------------
+
+The numbers that the first full pass changed (no inverse stage halves, a pass 4 shift that may be negative, an FFT
+width of 14 and half-up rounding in the halving butterflies) were reviewed against the bit-exact model at width 14
+with the 5 mm table. Errors are in output LSB (1/2048 of −ln). The figures after the fixes come from
+``python3 -m model.accuracy ladder``, ``distance``, ``hot`` and ``pass3`` (see the accuracy page).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 26 18 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R3-1
+     - serious
+     - Dark tiles read too bright with no flag: the textured tile at 1/16, 1/32 and 1/64 of its brightness is 19.5,
+       34.6 and 62.9 rms off, and the 16 to 48 LSB tile 622. Round-half-up in pass 1's halving adds the bias and
+       pass 2's shift magnifies it.
+     - Pass 1's halving rounds half to even (lane port ``round_even``, high in pass 1 only), which gives textured/16
+       6.49, textured/32 12.33, the dark tile 15.89 and the disk 11.35 rms (even rounding in every forward stage gave
+       the disk 14.08). The specification guarantees 13 LSB rms for tiles with s_2 of 5 or less over tables from 5
+       to 50 mm, and STATUS[5] DARK (with CTRL[3] IRQ_DARK_EN) flags a tile whose s_2 is 6 or more.
+     - ``model:ladder``; ``tb:numbers`` on ``textured_div16``, ``textured_div32``, ``textured_div64``,
+       ``dark_16_48`` and ``flat_3lsb`` against the model; ``tb:apb`` for DARK set, clear, W1C and its irq;
+       ``lane:forward`` with ``round_even`` high against ``lane_fwd_even``
+     - passes (each new check failed on the frozen RTL first, ``runs/bench_r3.rst``)
+   * - R3-2
+     - serious
+     - One pixel of 0xFFFB or more sets LANE_SAT at width 14 although the output equals that of 0xFFFA: the input
+       conversion rounds a mantissa of 32,766 or more to 2^13 and clips it.
+     - The lane's input conversion clamps its input to 2^15 − 2^(16−W) (32,764 at width 14), which rounds to the
+       same 8,191, so LANE_SAT reports only a stage overflow.
+     - ``tb:numbers`` on ``hot_fffb``, ``hot_ffff`` and ``full_scale`` (LANE_SAT clear, outputs as the model) and
+       ``stage_overflow`` (LANE_SAT set); ``lane:forward`` on ``lane_clamp`` and on twin frames at 32,765 to 32,767
+       and 32,764
+     - passes
+   * - R3-3
+     - moderate
+     - One bright pixel in the margin costs the tile bits in pass 4, since P is the largest pixel of the tile:
+       textured/16 goes from 19.5 to 37.9 rms with one 0xFFFA pixel.
+     - Measured again after R3-1: textured/16 with the pixel is 37.48 rms, outside the guaranteed accuracy. A
+       programmable ceiling (PIXEL_CEILING, reset 0xFFFF) clamps every input pixel above it before the statistics
+       and counts them (CLAMPED_PIXELS). With the ceiling at 0x07FF the tile is 6.47 rms. The specification states
+       the effect and how to set the ceiling.
+     - ``model:hot``; ``tb:numbers`` and ``tb:apb`` on ``margin_fffa`` with the ceiling off and at 0x07FF, the
+       count, its clear and its saturation, and a ceiling write while busy (PSLVERR)
+     - passes
+   * - R3-4
+     - serious
+     - Width 14 was judged on the 5 mm table only: at 1 mm the disk tile is 33.7 rms against 15.2 at width 16.
+     - Width 14 stays. The specification states the table range of the guaranteed accuracy: 13 LSB rms for
+       zδ/(μ·pixel²) from 84.2 to 842 (5 to 50 mm at the reference pixel, δ and μ), and 25 LSB rms from 33.7 (2 mm).
+       At 1 mm the disk is 33.73 rms, outside both.
+     - ``model:distance`` over 1, 2, 3, 4, 5, 10, 20 and 50 mm
+     - passes (the statement rests on the model's tiles listed on the accuracy page)
+   * - R3-5
+     - minor
+     - The pass 3 column-sum bound fails for S_2 above 32,640, since s_3 cannot go below 0: an all-pass table with a
+       row at 0xFFFA clips pass 3 by a few LSB.
+     - Stated in the specification as a flagged case: only the DC column clips, LANE_SAT is set, and the output
+       stays within 3.45 LSB rms. It also arises with the 5 mm table (a full-scale tile with one dark row).
+     - ``model:pass3``; ``tb:numbers`` on ``pass3_allpass`` (all-pass table loaded over APB) and ``stage_overflow``
+     - passes
