@@ -24,7 +24,7 @@ PIN_WINDOW = (250.0 + 215.0, 280.0 + 235.0)
 AGREEMENT_PS = 5.0
 GROUPS = {
     "fft_lane": {
-        "lane input": ["rst_n", "inverse", "in_valid", "in_first", "in_re", "in_im"],
+        "lane input": ["rst_n", "inverse", "round_even", "in_valid", "in_first", "in_re", "in_im"],
         "advance": ["advance"],
         "lane output": ["out_valid", "out_first", "out_re", "out_im", "saturated"],
     },
