@@ -9,11 +9,13 @@ set clock_wire_layer M5
 # The windows are the plan's: taps and partition clock pins 250 to 280, top registers 450 to 530, store clock pins
 # 450 to 475, pair-channel registers 495 to 530, with the macros 35 to 50 ahead of their registers. The flow now
 # measures as the flat insertion check does and on sign-off's extraction, so each aim is its window's figure. The
-# tap aim is the mean of every tap's output, which the partitions' clock pins follow by about 6 ps, so it stands 9
-# ps over the window's middle. The top registers spread from about 15 ps before their aim to 40 ps after it, so
+# tap aim is the mean of every tap's output, which the partitions' clock pins follow by up to 6 ps. At 274 ps pair
+# 0's gate branch, the farthest from the riser, had no pad left to take out and came at 535 ps, which put that
+# pair's registers at 519 ps on average and its store clock pins at 476 ps, over their window (top-29), so it stands
+# 3 ps over the window's middle. The top registers spread from about 15 ps before their aim to 40 ps after it, so
 # their aim stands 5 ps under the window's middle; the pair-channel registers' first leaves come 12 ps before their
 # aim, so theirs stands at the window's middle.
-set tap_aim 274
+set tap_aim 268
 set register_aim 485
 set pair_aim 512
 set store_lead 42
