@@ -113,8 +113,70 @@ set congestion [file join $flow::build reports eco.congestion.rpt]
 file delete $congestion
 global_route -end_incremental -congestion_report_file $congestion
 flow::stop_on_overflow $congestion
-detailed_route -output_drc [file join $flow::build reports eco.drc] -bottom_routing_layer $bottom_layer \
+set drc_report [file join $flow::build reports eco.drc]
+detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -verbose 1 {*}$detailed_route_options
+
+# A violation that the router's own rounds leave is routed once more, with the wires taken away from its nets and
+# from every net whose pins span its place, so that the router can lay that stretch out anew. Routing the faulty
+# net alone left a cut spacing fault over a store macro where it was (top-30).
+proc nets_spanning {x y margin} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] ix iy
+            lappend xs $ix
+            lappend ys $iy
+        }
+        if {[llength $xs] < 2} {
+            continue
+        }
+        set reach [expr {round($margin * $units)}]
+        if {[tcl::mathfunc::min {*}$xs] - $reach <= $x && $x <= [tcl::mathfunc::max {*}$xs] + $reach
+                && [tcl::mathfunc::min {*}$ys] - $reach <= $y && $y <= [tcl::mathfunc::max {*}$ys] + $reach} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+set units [$block getDbUnitsPerMicron]
+for {set round 0} {$round < 2} {incr round} {
+    set text [read [set channel [open $drc_report]]]
+    close $channel
+    set faulty {}
+    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            dict set faulty $net 1
+        }
+    }
+    foreach {- x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+        set x [expr {round(($x1 + $x2) / 2 * $units)}]
+        set y [expr {round(($y1 + $y2) / 2 * $units)}]
+        foreach net [nets_spanning $x $y 1.0] {
+            dict set faulty $net 1
+        }
+    }
+    if {[dict size $faulty] == 0} {
+        break
+    }
+    foreach net [dict keys $faulty] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: [dict size $faulty] nets at violations routed again"
+    detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer -verbose 1 {*}$detailed_route_options
+}
 dict set flow::stage_figures antenna_faults [check_antennas -report_file [file join $flow::build reports eco.antenna.rpt]]
 
 set flow::stage_figures [dict merge $flow::stage_figures [flow::hold_figures]]
