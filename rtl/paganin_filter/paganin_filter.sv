@@ -104,12 +104,19 @@ module paganin_filter (
     end
 
     // Column passes move the four lanes in step, so the frame counters follow lane 0 alone. The lanes' outputs are
-    // arbitrary until a reset has reached them, so the check starts once a reset has been seen; the flag serves only
-    // this assertion.
-    logic reset_seen = 1'b0;
+    // arbitrary until a reset has reached them, so the check starts once a reset of eight cycles has been seen. From
+    // a random start the registered reset can be low for up to three cycles on its own, before the synchronizers
+    // ahead of it have flushed, and the shortest core reset is sixteen cycles. The counter serves only this assertion.
+    logic [3:0] reset_cycles = 4'd0;
+    logic       reset_seen = 1'b0;
 
     always_ff @(posedge clk) begin
-        if (!rst_n_q) begin
+        if (rst_n_q) begin
+            reset_cycles <= 4'd0;
+        end else if (reset_cycles != 4'd15) begin
+            reset_cycles <= reset_cycles + 4'd1;
+        end
+        if (reset_cycles >= 4'd8) begin
             reset_seen <= 1'b1;
         end
     end
