@@ -110,8 +110,11 @@ signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) \
 	[ $$failed -eq 0 ]
 
 # Each level's run has a folder of its own, where the top's levels, power and IR checks read the partitions' reports.
+# SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
+
 $(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/final.gds
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff_$*
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff_$*
 
 # The top's run reads every timing view of the partitions, the typical one too, which no layout stage needs.
 signoff-uakari_pre: $(foreach block,$(PARTITIONS),$(call partition_views,$(block)))
