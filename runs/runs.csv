@@ -52,3 +52,11 @@ top-28b,uakari_pre,global_route,,,,,1,,,,top_route.rst,"trial: the two rows unde
 top-28c,uakari_pre,final,14.4,0.0,6.8,0.0992,0,0,,63.60,top_route.rst,"M6 keeps no routing reserve and the routes end clean; on sign-off's extraction one leaf of pair 0's capture registers at 540.8 ps, over the 530 ps window, after a pad step past the aim"
 top-28d,uakari_pre,final,16.9,0.0,7.0,0.0992,0,0,,63.60,top_route.rst,"trial: no gate takes a pad step ending past its aim + 3 ps; pair 6's write registers stayed at 489.3 ps, under the 495 ps window"
 top-28,uakari_pre,final,15.8,0.0,6.8,0.0992,0,0,5178.4,63.60,top_signoff.rst,"capture gates take no pad step past their aim; all seven budget windows met on both extractions (insertion up to 517.8 and 526.5 ps, store leads 39.5 to 44.8 and 40.1 to 47.1 ps); whole sign-off PASS (setup +15.1 ps and hold +5.0 ps); make signoff from a clean clone 11 of 11"
+filter-11,paganin_filter,final,3.1,0.0,5.2,0.0985,0,0,1975.8,52.42,extraction.rst,"outline fixed at 97.944 um; ECO and views on OpenROAD's extraction with sign-off's settings (flow figures now on sign-off's parasitics); whole sign-off PASS (setup +17.3 ps, hold +10.3 ps)"
+lane-11,fft_lane,final,5.9,0.0,-12.7,0.0985,0,0,3376.5,55.45,extraction.rst,"R3 RTL (round_even, input clamp); outline fixed at 61.848 um; flow hold -12.7 ps on output ports, whose budget the flow counts from a register chosen over both corners; sign-off one corner at a time: setup +17.0 ps, hold +0.06 ps, all checks but the record passed"
+top-29a,uakari_pre,eco,,,,0.0986,1,,,,extraction.rst,"R3 RTL and the new extraction, measure and aims; the ECO's incremental routes one track over on the die edge's gcell row at (279.3, 229.7) um, nets of repair buffers that setup repair resized north of the store"
+top-29b,uakari_pre,eco,,,,0.0986,1,,,,extraction.rst,"trial: new cells kept out of the store's top 10 um; the same edge one track over"
+top-29c,uakari_pre,global_route,,,,0.0986,1,,,,extraction.rst,"trial: a fifth of M2, M4 and M6 kept back over the top 3 um of the store; the global routes one track over at (191.5, 229.7) um"
+top-29d,uakari_pre,global_route,,,,0.0986,13,,,,extraction.rst,"trial: the twentieth kept back only inside the core, as region adjustments; 13 edges over in the gcell row under the core's top edge"
+top-29e,uakari_pre,final,15.1,0.0,-12.1,0.0986,0,0,,63.69,extraction.rst,"trial: cells north of the store, their nets and the cells on those nets held during the ECO's repair; routes clean, but 8 scan hops into that strip missed hold at FF"
+top-29,uakari_pre,final,14.4,0.0,5.0,0.0986,0,0,5274.2,63.69,extraction.rst,"only the cells within 5 um of the store's north edge held during the ECO's repair; routes with no edge over, hold buffers 7.3% (top-28 8.5%), SLVT 3.0%"

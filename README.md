@@ -10,89 +10,88 @@ ports and registers in [doc/interface.rst](doc/interface.rst).
 
 ![Routed top](doc/images/uakari_pre_routed.png)
 
-**The engine is signed off at every level.** `fft_lane` (lane-10), `paganin_filter` (filter-10) and the top,
-`uakari_pre` (top-28, with the partitions as hardened blocks), each give SIGNOFF PASS in a whole sign-off run in
-both modes at SS, TT and FF, and the project's own checks pass on the same layouts. `signoff/pending` is empty.
+**Status.** The final layouts are lane-11 (built from commit 7c3bc4e), filter-11 (built from f68dedd, and the same
+byte for byte from e698a7b) and top-30 (built from febb4e7), on the RTL of the number review's fixes. Release 1.0
+is cut from the commit that `runs/release.rst` names, where its sign-off runs are recorded.
 
 ## RTL freeze
 
-The RTL is frozen at commit 3e413a1, the last change to `rtl/` (the filter's lane-agreement assertion now waits
-for a reset; a simulation-only change, with the reason in its commit message and in `runs/top_signoff.rst`). From
-here on an RTL change needs a reason from a report, a review or a failing test. The engine's outline, from the
-measured partition sizes and the 55% and 52% utilization targets, is 2:1 at 461.208 × 230.604 µm, a die area of
-106,357 µm² (lane 61.848 × 112.320 µm, filter 97.944 × 112.320 µm, 10 µm channels; see the floorplan section of
-[doc/spec.rst](doc/spec.rst)). It is the figure to fix as a limit.
+The RTL was frozen at commit 3e413a1 and changed after that for the number review (cases R3-1 to R3-3 in
+[doc/design_review.rst](doc/design_review.rst)): the lane's `round_even` port and input clamp (8239327), the top's
+pass 1 rounding, DARK bit, PIXEL_CEILING and CLAMPED_PIXELS (f59a897), and a simulation-only change to the filter's
+lane-agreement assertion after a gate-level failure from a random start (e698a7b). The RTL is frozen again at commit
+e698a7b, the last change to `rtl/`. From here on an RTL change needs a reason from a report, a review or a failing
+test. The outline is 2:1 at 461.208 × 230.604 µm (lane 61.848 × 112.320 µm, filter 97.944 × 112.320 µm, 10 µm
+channels). It is a locked goal of each level and a fixed figure in each level's layout settings.
 
 ## Targets and results
 
 Figures name the run that gave them: `runs/runs.csv` rows (layout), testbench runs, or sign-off runs (`signoff run
-signoff/LEVEL.toml`, records in `runs/`). The final runs are lane-10 and filter-10, built from commit eb956c6, and
-top-28, built from commit b7e7e72 (later commits change the layout flow only in comments, and the rebuild is the
-same byte for byte). Layout figures are at SS with 5% OCV and the specification's uncertainty on extracted
-parasitics unless the row says otherwise. Flat figures are given on the layout flow's extraction and, in
-parentheses, on sign-off's own extraction of the same layouts. The store and coefficient macros have typical views
-only, so every figure that rests on them is an estimate.
+signoff/LEVEL.toml`, records in `runs/`). The layout flow extracts with sign-off's own settings, so the flow's,
+sign-off's and the flat checks' parasitics are one extraction (`runs/extraction.rst`). Layout figures are at SS with
+5% OCV and the specification's uncertainty on extracted parasitics unless the row says otherwise. The store and
+coefficient macros have typical views only, so every figure that rests on them is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Tile rate | at most 18,000 cycles a tile | 16,050 cycles (142 projections/s at 1.1 GHz) | top bench `+test=workload`, `FIGURE tile_cycles`, in the bench check of top-28's sign-off run |
-| Core clock | 909 ps at SS, 0.63 V, 100 C | setup slack lane +7.3 ps, filter +17.1 ps, top +15.1 ps (sign-off); +21.3 ps (+15.5 ps) flat across both levels | sign-off on lane-10, filter-10, top-28; `make check-flat-timing` and `make checks-signoff-parasitics` on top-28 |
-| Hold, SS and FF | no negative slack | lane +8.5 ps, filter +9.4 ps, top +5.0 ps (sign-off); +6.9 ps (+5.0 ps) flat | as above |
-| Insertion delay | at most 595 ps | 459.1 to 517.8 ps (463.1 to 526.5 ps) at every sink of both levels (store clock pins 459.1 to 468.5, top flops 476.3 to 517.8, partition sinks 491.2 to 515.2), all seven windows of the plan's clock budget met on both extractions | `make check-clock-insertion` and `make checks-signoff-parasitics` on top-28 |
-| Skew through both levels | at most 100 ps | 58.6 ps (63.3 ps) over all 22,631 sinks; lanes 8.1 ps, filter 23.7 ps | `make check-clock-insertion` on top-28 |
-| Store clock lead (DR-12) | 35 to 50 ps per pair | 39.5 to 44.8 ps (40.1 to 47.1 ps) | `make check-store-lead` on top-28 |
-| Hold buffers | under 10% of cell area | lane 1.1%, filter 4.7%, top 8.5% | lane-10, filter-10, top-28 |
-| SLVT share | at most 32% of cells | lane 12.0%, filter 7.1%, top 3.1% | lane-10, filter-10, top-28 |
-| Utilization | A 55%, B 52% | A 55.51%, B 52.40% | lane-10, filter-10 |
-| Channels between partitions | at most 12 µm | 10.0 µm | `make check-utilization-uakari_pre` on top-28 |
-| Static IR drop | 3% per rail (top 2.5%, partition 0.5%) | top 2.27%, lane 0.47%, filter 0.32% | sign-off on top-28, lane-10, filter-10 |
-| FFT width | 14 to 18 bits | 14 (21,763 synthesized lane cells against an estimate of 21,000) | `runs/fft_width.rst` |
-| Accuracy against floating point | stated in the specification | 4.1 LSB rms on a textured tile, flat tiles exact (width 14) | `python3 -m model.accuracy`, [doc/accuracy.rst](doc/accuracy.rst) |
+| Tile rate | at most 18,000 cycles a tile | 16,050 cycles (142 projections/s at 1.1 GHz) | top bench `+test=workload`, `FIGURE tile_cycles`, in the bench check of top-30's sign-off run |
+| Core clock | 909 ps at SS, 0.63 V, 100 C | setup slack lane +17.0 ps, filter +17.3 ps, top +19.6 ps (sign-off); +19.6 ps flat across both levels | sign-off on lane-11, filter-11, top-30; `make checks` on them |
+| Hold, SS and FF | no negative slack | lane +0.06 ps, filter +10.3 ps, top +1.4 ps (sign-off); +1.4 ps flat | as above |
+| Insertion delay | at most 595 ps | 465.9 to 522.4 ps at SS at every sink of both levels (272.2 to 323.5 ps at FF), all seven windows of the plan's clock budget met | `make checks` (flat insertion) and `make clock-table` on top-30 |
+| Skew through both levels | at most 100 ps | 56.5 ps at SS over all 22,722 sinks (51.2 ps at FF) | as above |
+| Store clock lead (DR-12) | 35 to 50 ps per pair | 39.4 to 46.3 ps | `make check-store-lead` on top-30 |
+| Hold buffers | under 10% of cell area | lane 0.74%, filter 4.75%, top 7.81% | lane-11, filter-11, top-30 |
+| SLVT share | at most 32% of cells | lane 7.99%, filter 7.09%, top 3.22% | lane-11, filter-11, top-30 |
+| Utilization | A 55%, B 52% | A 55.45%, B 52.42% | lane-11, filter-11 |
+| Channels between partitions | at most 12 µm | 10.008 µm | `make check-utilization-uakari_pre` on top-30 |
+| Static IR drop | 3% per rail (top 2.5%, partition 0.5%) | top 2.27%, lane 0.47%, filter 0.32% | sign-off on top-30, lane-11, filter-11 |
+| FFT width | 14 to 18 bits | 14 (21,899 synthesized lane cells against an estimate of 21,000) | `runs/fft_width.rst`, `runs/closure_r3.rst` |
+| Accuracy against floating point | stated in the specification | at most 13 LSB rms for tiles with s_2 of 5 or less over tables from 5 to 50 mm (textured tile 3.40 LSB rms); DARK flags the rest | `python3 -m model.accuracy ladder` and `distance`, [doc/accuracy.rst](doc/accuracy.rst) |
 
-Placed cells: top 36,193, lane 23,136, filter 14,080 (unique 73,409; 142,817 with four lanes), against the plan's
-estimates of 11,000, 21,000 and 22,000. Power at sign-off's activity: 251.8 mW for the engine, of which each lane
-19.6 mW and the filter 37.1 mW.
+Placed cells: top 37,012, lane 22,979, filter 14,115 (unique 74,106; 143,043 with four lanes), against the plan's
+estimates of 11,000, 21,000 and 22,000. Power at sign-off's activity: 253.3 mW for the engine, of which each lane
+19.8 mW and the filter 37.1 mW.
 
 ## What passes and what is open
 
-- Sign-off: `fft_lane` (lane-10) and `paganin_filter` (filter-10) give SIGNOFF PASS in whole runs, and so does the
-  top, `uakari_pre` (top-28), with the partitions as hardened blocks: 29 checks passed, among them slack, clocks,
-  crossings, gatesim, DRC (0 violations), LVS, IR and levels. The records are in
-  `runs/partition_signoff.rst` and `runs/top_signoff.rst`, the figures in `runs/signoff.csv`, and `signoff/pending`
-  is empty.
+- Sign-off: `fft_lane` (lane-11), `paganin_filter` (filter-11) and `uakari_pre` (top-30): the whole sign-off runs on these layouts gave SIGNOFF PASS for
+  the filter (28 passed, and 29 with `--release` beside the locked limits) and every check but one for the lane (the
+  record of the earlier layout's figures, renewed since). The top's run passed 26 checks, among them slack (setup
+  +19.6 ps, hold +1.4 ps), DRC, LVS, IR (2.27%) and crossings. Its gate-level runs of the final netlist from one
+  random start stopped on the filter's lane-agreement assertion, which then took a random low cycle of the
+  registered reset for a reset; the assertion now waits for eight low cycles (e698a7b, simulation only), and that
+  run passes. Its levels and record checks read the partitions' reports and the earlier figures, renewed since. The
+  release runs in `runs/release.rst` repeat every check at every level from a clean checkout.
 - Layout: at every level the global routes end with no gcell edge over the adjusted capacity, which the global
-  routing and ECO stages now require before detailed routing (`runs/top_route.rst`), and the detailed routes and
-  the ECO end with no violation and no antenna fault.
-- Function: all three benches pass in the simulator and under sign-off's `design`, `bench` and `gatesim` checks
-  (the top on its synthesized and final netlists from three random starts and from all ones), with coverage (top:
-  99.3% of lines, 98.2% of branches; lane and filter 100%) and mutants (top 96.7%, control 85%; filter 100%; lane
-  100%, control 95%). Four top mutants and one lane mutant survive. No output of the top shows any of the four in
-  any cycle of the benches, and for mutant 1 a k-induction proof (`make proof-pass4-position`) shows that its
-  condition never arises. The lane mutant changes the lane's outputs only in cycles without a valid sample, which
-  the specification leaves open (`runs/top_signoff.rst`, `runs/partition_signoff.rst`). The closing of each review
-  finding is in [doc/design_review.rst](doc/design_review.rst).
-- The project's own checks on the final layouts: flat timing across both levels with every lane placement (setup
-  +21.3 ps, hold +6.9 ps, lane-to-filter hold +179.0 ps at FF), the flat insertion and skew table with all seven
-  budget windows met, the store clock lead, each of these also on sign-off's own extraction (setup +15.5 ps, hold
-  +5.0 ps, insertion up to 526.5 ps, leads 40.1 to 47.1 ps), the scan flush through every chain of all three
-  levels, the four-state X check after reset at every level, and the SLVT, hold-buffer, utilization and channel
-  checks all pass. The SDC sets no clock-path slew limit, so the clock-slew check has nothing to measure. Each
-  check was seen to fail on a bad input (`make checks-selftest`).
-- `make ci` passed from a clean clone of commit 4c6a963 with an empty HOME (13 steps, the pass 4 position proof
-  among them, 0 failed, about 10 minutes), as it had at earlier commits (eb956c6, 1f2f6e7, 0d9d93b, ea185bb).
-- `make signoff THREADS=8 CHECK_JOBS=4` in a clean clone of commit 4c7f6f5, beside the locked limits and with an
-  empty HOME, built all three levels from synthesis to GDS (lane-10, filter-10 and top-28 again, byte for byte) and
-  ended "11 passed, 0 failed" in 77 minutes: SIGNOFF PASS for `fft_lane` (28 passed), `paganin_filter` (28) and
-  `uakari_pre` (30, lock and record included), the scan flush and the X check at every level, 13 of 13 own checks
-  and 4 of 4 flat checks on sign-off's extraction (`runs/top_signoff.rst`). An earlier clean-clone run had shown
-  three faults of the make rules, mended since (58db526, e51cb4d, b1ec549, 0d9d93b).
-- Open: nothing in `signoff/pending`. The store and coefficient macros have typical-only views, so the paths and the
-  power that rest on them are estimates. Sign-off extracts each level again, with about a tenth less wire
-  capacitance than the layout flow's extraction, which the flow's ECO and the partitions' timing views use. The
-  flow therefore reads hold a few picoseconds better than sign-off does, and its 10 ps ECO hold margin covers the
-  difference at the cost of hold buffers (8.5% of the top's cell area against the 10% limit). The flow's own clock
-  measure reads the top's registers 8 to 9 ps earlier than the flat check on the same extraction, and the aims
-  allow for it, but its cause was not found. The lane mutant 102 and the top mutants 1, 97, 101 and 102 survive.
+  routing and ECO stages require before detailed routing, and the detailed routes and the ECO end with no violation
+  and no antenna fault. M6 at the top keeps a twentieth of its capacity back south of the store for later ECOs;
+  over the store it keeps none (`runs/top_route.rst`, `runs/closure_r3.rst`).
+- Function: all three benches pass in the simulator and under sign-off's `design`, `bench` and `gatesim` checks,
+  with the number review's tests, which failed on the frozen RTL first (`runs/bench_r3.rst`). Coverage: top 99.36%
+  of lines and 98.03% of branches, lane and filter 100%. Mutants: top 96.7% (control 85%), lane 100% (95%), filter
+  100%. The top mutants 0, 97, 101 and 102 and the lane mutant 102 survive, with the arguments in
+  `runs/top_signoff.rst` and `runs/partition_signoff.rst`; the k-induction proof `make proof-pass4-position` shows
+  that mutant 0's condition never arises. The closing of each review finding is in
+  [doc/design_review.rst](doc/design_review.rst).
+- The project's own checks on the final layouts (`make checks`, 13 passed): flat timing across both levels with
+  every lane placement (setup +19.6 ps, hold +1.4 ps), the flat insertion and skew table with all seven budget
+  windows met, the store clock lead, and the SLVT, hold-buffer, utilization and channel checks; the floorplan and
+  scan rules at every level on the final DEFs (outline, 2:1, pins, mirrored pairs and lanes, layers, chains); the
+  scan flush through every chain and the four-state X check after reset. The SDC sets no clock-path slew limit, so
+  the clock-slew check has nothing to measure. Each check was seen to fail on a bad input (`make checks-selftest`,
+  `make check-floorplan-selftest`).
+- `make ci` passed from a clean clone of commit febb4e7 with an empty HOME (17 steps, 0 failed, 16 minutes with 4
+  threads).
+- Hand-off: `make handoff` writes GDS, LEF, Liberty, netlists, SPEF and SDC of every level with a manifest, and
+  reads the engine's LEF and Liberty back as a chip would (`runs/handoff.rst`, [doc/integration.rst](doc/integration.rst)).
+- Open: nothing in `signoff/pending`. The store and coefficient macros have typical-only views, so the paths and
+  the power that rest on them are estimates. The lane's hold at FF is met by 0.06 ps, on its output ports: the
+  flow's ECO reads those ports 12.7 ps worse than sign-off, since it counts their budgets from a register chosen
+  over both corners at once, and sign-off chooses one for each corner. The lane's port registers come 215.8 ps after
+  its clock port, 0.8 ps inside the plan's window. The store's read registers are placed at the north end of the
+  pair channels, up to 75 µm from their macros' read pins, which loads the rows north of the store with east-west
+  wires; the top's ECO holds the cells there. The accuracy guarantee does not cover tables under 2 mm (the disk tile
+  is 33.73 LSB rms at 1 mm). The lane mutant 102 and the top mutants 0, 97, 101 and 102 survive.
 
 ## Using the repository
 
@@ -103,12 +102,15 @@ Python 3.11 with numpy and pytest. The test command is
     make ci
 
 which `.ci/run` calls. It runs the model's tests, sign-off's lock, design, bench, coverage and mutant checks of
-each level, the lane through placement with its equivalence proof and floorplan check, the own checks' failure
-demonstrations, the proof of the sequencer's pass 4 position bound and sign-off's early check of every level.
-`make signoff` builds every level to GDS with the partitions' views, runs the whole sign-off, partitions first, and
-then the project's own checks on the final layouts (scan flush, four-state X check, flat timing, insertion and skew,
-store lead, SLVT, hold buffers, utilization and channels, clock slew), the flat ones on the layout flow's extraction
-and again on sign-off's; its last line counts the steps that passed and failed. `make help` lists the other targets.
+each level, the lane and the filter through placement with the lane's equivalence proof, the floorplan rules on
+both placed partitions and their failure demonstrations, the own checks' failure demonstrations, the proof of the
+sequencer's pass 4 position bound and sign-off's early check of every level. `make signoff` builds every level to
+GDS with the partitions' views, runs the whole sign-off, partitions first (`SIGNOFF_FLAGS=--release` applies the
+release bars), and then the project's own checks on the final layouts (floorplan and scan rules, scan flush,
+four-state X check, flat timing, insertion and skew, store lead, SLVT, hold buffers, utilization and channels, clock
+slew), the flat ones again on sign-off's own files; its last line counts the steps that passed and failed. After
+it, `make handoff` writes the hand-off views to `build/handoff`, and `make clock-table` and `make clock-budget` the
+integration notes' clock tables. `make help` lists the other targets.
 
 | Folder | Contents |
 |---|---|
