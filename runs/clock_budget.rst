@@ -151,3 +151,70 @@ The tables time the functional mode only, at SS and FF; the shift mode and TT we
 sessions on sign-off's netlist and extraction with the partition's committed constraints, not the flow's final
 reports. The split of a difference is taken on the port bit of the flat worst path and against the block's worst
 path through the same boundary pin, which may end at another register where a port fans out.
+
+Final layouts (lane-11, filter-11, top-30)
+------------------------------------------
+
+The tables were made again within ``make handoff THREADS=6`` on the final layouts in the shared build folder, with
+the constraints at commit d2b6c11 (the lane's input group with ``round_even``). No copy of the layouts was needed,
+since each level's final DEF was sign-off's. Both checks pass::
+
+    CHECK clock_table PASS SS 465.9 to 522.4 ps (skew 56.5), FF 272.2 to 323.5 ps (skew 51.2) against 595 and 100 ps
+    CHECK clock_budget PASS port registers 215.8 to 224.1 ps from the clock port and 469.1 to 480.5 ps from the engine
+        pin at SS over 5 instances, 0 misses; port paths inside the partition -23.1 to +37.4 ps flat against block,
+        0 negative flat slacks
+
+The clock budget line gives the range of each instance's earliest port register. The top's aims now read the late
+arrival, and the partitions' clock ports moved from 268.0 to 274.2 ps to 253.3 to 258.8 ps after the pin, so every
+partition sink comes earlier. The lane's port registers sit 215.8 ps after its clock port, 0.8 ps inside the
+window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-10, filter-10, top-28
+     - lane-11, filter-11, top-30
+   * - Every sink, SS
+     - 463.1 to 526.5 ps (skew 63.3)
+     - 465.9 to 522.4 ps (skew 56.5)
+   * - Every sink, FF
+     - 274.3 to 333.1 ps (skew 58.8)
+     - 272.2 to 323.5 ps (skew 51.2)
+   * - Store clock pins, SS
+     - 463.1 to 472.2 ps
+     - 465.9 to 473.8 ps
+   * - Lane port registers, alone, SS
+     - 230.7 to 233.7 ps
+     - 219.3 to 221.6 ps
+   * - Lane port registers, flat from the port, SS
+     - 227.3 to 230.7 ps
+     - 215.8 to 218.3 ps
+   * - Lane port registers, flat from the pin, SS
+     - 495.3 to 504.9 ps
+     - 469.1 to 477.1 ps
+   * - Filter port registers, flat from the port, SS
+     - 224.1 to 229.0 ps
+     - 224.1 to 229.1 ps
+   * - Filter port registers, flat from the pin, SS
+     - 494.5 to 499.4 ps
+     - 480.5 to 485.5 ps
+   * - Alone against flat
+     - 0.9 to 3.4 ps
+     - 0.9 to 3.5 ps
+   * - Lane ports inside, hold at FF
+     - -3.9 to +5.5 ps
+     - -3.6 to +7.9 ps
+   * - Filter outputs inside, hold at FF
+     - -12.4 to -7.7 ps
+     - -10.4 to +0.4 ps
+   * - Filter lane data inside, hold at FF
+     - -6.5 to -4.0 ps
+     - -6.7 to -2.9 ps
+   * - Lowest flat port-path slack
+     - 66.3 ps (filter outputs, hold at FF)
+     - 64.0 ps (filter outputs, hold at FF)
+
+The causes are those above. The filter's outputs and lane data still read more than DR-14's 5 ps worse inside the
+filter at FF, and the top's share carries both. Setup at SS on the filter's lane data now reads up to 19.6 ps worse
+inside, with flat setup at +149.3 ps. The shift mode and TT were again not run.

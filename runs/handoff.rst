@@ -120,3 +120,67 @@ merge at the chip, and LVS on the power netlists are untried. The Liberty views 
 the read-back times the stream and APB ports at SS and FF, not the resets, the scan ports or TT. The Liberty's
 ``clk`` clock-tree delays (441.3 and 514.0 ps at SS at a sharp edge, early and late) do not match the flat
 table's nominal 463.1 to 526.5 ps, and the writer's definition of them was not traced.
+
+Final layouts (lane-11, filter-11, top-30)
+------------------------------------------
+
+``make handoff THREADS=6`` ran again on the final layouts, whose flow extraction is now sign-off's, in the shared
+build folder. It wrote 44 files in about 8 minutes. The run started at commit 259b240 and the clock tables name
+d2b6c11, which another commit reached during the run. That commit and the uncommitted changes in the tree touched
+only the README, the layout picture and run records, none of them an input of the tables. The report lines::
+
+    CHECK clock_table PASS SS 465.9 to 522.4 ps (skew 56.5), FF 272.2 to 323.5 ps (skew 51.2) against 595 and 100 ps
+    CHECK clock_budget PASS port registers 215.8 to 224.1 ps from the clock port and 469.1 to 480.5 ps from the engine
+        pin at SS over 5 instances, 0 misses; port paths inside the partition -23.1 to +37.4 ps flat against block,
+        0 negative flat slacks
+    SS: 238 signal pins agree in LEF and Liberty; clk insertion 432.9 to 510.0 ps (fabric at 595.0 ps), pclk 71.6 to
+        83.4 ps (APB fabric at 77.5 ps)
+    FF: 238 signal pins agree in LEF and Liberty; clk insertion 260.7 to 317.1 ps (fabric at 364.6 ps), pclk 43.8 to
+        55.7 ps (APB fabric at 49.8 ps)
+    READBACK PASS 0 negative slacks over 4 port groups at SS and FF
+
+The pin table is the same as before. Every signal pin count agrees between LEF and Liberty (78 for the lane, one
+more than lane-10 for ``round_even``, 362 and 238).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-10, filter-10, top-28
+     - lane-11, filter-11, top-30
+   * - Liberty ``clk`` insertion, SS
+     - 441.3 to 514.0 ps
+     - 432.9 to 510.0 ps
+   * - Liberty ``clk`` insertion, FF
+     - 262.7 to 326.8 ps
+     - 260.7 to 317.1 ps
+   * - Fabric assumed at FF
+     - 367.2 ps
+     - 364.6 ps
+   * - Liberty ``pclk`` insertion, SS and FF
+     - 47.0 to 52.2 ps, 29.0 to 32.7 ps
+     - 71.6 to 83.4 ps, 43.8 to 55.7 ps
+   * - Stream input, SS setup / FF hold
+     - 71.6 / 113.7 ps
+     - 54.5 / 120.5 ps
+   * - Stream output, SS setup / FF hold
+     - 160.4 / 72.6 ps
+     - 180.4 / 72.5 ps
+   * - APB input, SS hold / FF hold
+     - 28.9 / 7.9 ps
+     - 14.3 / 5.4 ps
+   * - APB output, SS setup / FF hold
+     - 4632.7 / 109.4 ps
+     - 4392.3 / 106.3 ps
+   * - Latest fabric at FF for stream output hold
+     - 439.8 ps
+     - 437.1 ps
+
+The closest port is still the stream outputs' hold at FF (``m_axis_tdata[5]``), and APB input hold at FF
+(``pwdata[1]``) lost 2.5 ps. The midpoint of the ``pclk`` insertion grew from 49.6 to 77.5 ps at SS, which was not traced to a change in
+the top's ``pclk`` tree.
+
+Sign-off's report of top-30 in ``build/signoff_uakari_pre`` says FAIL at the time of this run: the gate-level runs on
+the final netlist fail on the filter's lane-agreement assertion from one seed, the level check finds the lane's
+report failing and the filter's RTL changed since its run, and its record check fails. The hand-off checks
+neither. The scan flush, TT and the shift mode were not run on these views.
