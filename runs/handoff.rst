@@ -177,8 +177,8 @@ more than lane-10 for ``round_even``, 362 and 238).
      - 437.1 ps
 
 The closest port is still the stream outputs' hold at FF (``m_axis_tdata[5]``), and APB input hold at FF
-(``pwdata[1]``) lost 2.5 ps. The midpoint of the ``pclk`` insertion grew from 49.6 to 77.5 ps at SS, which was not traced to a change in
-the top's ``pclk`` tree.
+(``pwdata[1]``) lost 2.5 ps. The midpoint of the ``pclk`` insertion grew from 49.6 to 77.5 ps at SS, which was not
+traced to a change in the top's ``pclk`` tree.
 
 Sign-off's report of top-30 in ``build/signoff_uakari_pre`` says FAIL at the time of this run: the gate-level runs on
 the final netlist fail on the filter's lane-agreement assertion from one seed, the level check finds the lane's
