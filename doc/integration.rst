@@ -5,8 +5,8 @@ The engine (``uakari_pre``) is a hard block of 461.208 × 230.604 µm that the c
 with sibling engines east and west of each other. Its own level holds the tile store, the pass sequencer, the
 stream stages and the APB block. It contains two hardened partitions: the FFT lane (``fft_lane``), placed four
 times as ``u_lane0`` to ``u_lane3``, and the filter (``paganin_filter``, placed once as ``u_filter``). These notes
-are for the team that integrates the engines. Figures come from the final layouts lane-11, filter-11 and top-30,
-and each table says which command wrote it.
+are for the team that integrates the engines. Figures come from the layouts of release 1.0 (lane-11, filter-11 and
+top-30), and each table says which command wrote it.
 
 Tile order for the upstream tiler
 ---------------------------------
@@ -984,8 +984,7 @@ Test
 Scan is mux-D and full, in eight chains. ``scan_en`` and ``test_mode`` are 0 in functional use, and the Liberty views
 are written with both at 0. In test mode both resets bypass their synchronizers. The chains shift at 100 MHz, the
 shift mode's constraints are ``constraints/uakari_pre.shift.sdc``, and the lengths are those the scan flush of
-``make signoff`` reported for lane-10, filter-10 and top-28. The flush has not been run on lane-11 and top-30, which
-have 3,799 and 5,759 registers in sign-off's counts against 3,792 and 5,696 before.
+``make signoff`` reported for lane-11, filter-11 and top-30 (every chain flushed with no mismatch and no unknown).
 
 .. list-table::
    :header-rows: 1
@@ -996,11 +995,11 @@ have 3,799 and 5,759 registers in sign-off's counts against 3,792 and 5,696 befo
      - Runs through
    * - 0
      - ``clk``
-     - 2,802
+     - 2,834
      - the west half of the top's ``clk`` flops
    * - 1
      - ``clk``
-     - 2,805
+     - 2,836
      - the east half of the top's ``clk`` flops
    * - 2
      - ``pclk``
@@ -1008,7 +1007,7 @@ have 3,799 and 5,759 registers in sign-off's counts against 3,792 and 5,696 befo
      - the top's ``pclk`` flops
    * - 3 to 6
      - ``clk``
-     - 3,792 each
+     - 3,799 each
      - ``u_lane0`` to ``u_lane3``
    * - 7
      - ``clk``

@@ -10,9 +10,11 @@ ports and registers in [doc/interface.rst](doc/interface.rst).
 
 ![Routed top](doc/images/uakari_pre_routed.png)
 
-**Status.** The final layouts are lane-11 (built from commit 7c3bc4e), filter-11 (built from f68dedd, and the same
-byte for byte from e698a7b) and top-30 (built from febb4e7), on the RTL of the number review's fixes. Release 1.0
-is cut from the commit that `runs/release.rst` names, where its sign-off runs are recorded.
+**Release 1.0 is commit 83b5ea5, and the engine is signed off at every level.** `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of that commit, beside the locked limits, built lane-11, filter-11
+and top-30 from synthesis (the same byte for byte as the working layouts) and gave SIGNOFF PASS with the release
+bars for `fft_lane` (29 passed), `paganin_filter` (29) and `uakari_pre` (30), with every own check passing: 14
+steps passed, 0 failed, in 83 minutes (`runs/release.rst`). `signoff/pending` is empty.
 
 ## RTL freeze
 
@@ -27,7 +29,9 @@ channels). It is a locked goal of each level and a fixed figure in each level's 
 ## Targets and results
 
 Figures name the run that gave them: `runs/runs.csv` rows (layout), testbench runs, or sign-off runs (`signoff run
-signoff/LEVEL.toml`, records in `runs/`). The layout flow extracts with sign-off's own settings, so the flow's,
+signoff/LEVEL.toml`, records in `runs/`). The final runs are lane-11 (built from commit 7c3bc4e), filter-11 (built
+from f68dedd) and top-30 (built from febb4e7); the release run rebuilt all three at 83b5ea5 byte for byte, and its
+sign-off and own checks gave the figures below. The layout flow extracts with sign-off's own settings, so the flow's,
 sign-off's and the flat checks' parasitics are one extraction (`runs/extraction.rst`). Layout figures are at SS with
 5% OCV and the specification's uncertainty on extracted parasitics unless the row says otherwise. The store and
 coefficient macros have typical views only, so every figure that rests on them is an estimate.
@@ -54,14 +58,12 @@ estimates of 11,000, 21,000 and 22,000. Power at sign-off's activity: 253.3 mW f
 
 ## What passes and what is open
 
-- Sign-off: `fft_lane` (lane-11), `paganin_filter` (filter-11) and `uakari_pre` (top-30): the whole sign-off runs on these layouts gave SIGNOFF PASS for
-  the filter (28 passed, and 29 with `--release` beside the locked limits) and every check but one for the lane (the
-  record of the earlier layout's figures, renewed since). The top's run passed 26 checks, among them slack (setup
-  +19.6 ps, hold +1.4 ps), DRC, LVS, IR (2.27%) and crossings. Its gate-level runs of the final netlist from one
-  random start stopped on the filter's lane-agreement assertion, which then took a random low cycle of the
-  registered reset for a reset; the assertion now waits for eight low cycles (e698a7b, simulation only), and that
-  run passes. Its levels and record checks read the partitions' reports and the earlier figures, renewed since. The
-  release runs in `runs/release.rst` repeat every check at every level from a clean checkout.
+- Sign-off: `fft_lane` (lane-11), `paganin_filter` (filter-11) and `uakari_pre` (top-30, with the partitions as
+  hardened blocks) each give SIGNOFF PASS with the release bars in the release run: setup +17.0, +17.3 and +19.6
+  ps, hold +0.06, +10.3 and +1.4 ps, IR 0.47%, 0.32% and 2.27%, DRC 0, LVS, crossings, gate-level runs and levels
+  passing (`runs/release.rst`). An earlier whole run of top-30 had stopped in its gate-level runs from one random
+  start on the filter's lane-agreement assertion, which took a random low cycle of the registered reset for a
+  reset; the assertion now waits for eight low cycles (e698a7b, simulation only) (`runs/closure_r3.rst`).
 - Layout: at every level the global routes end with no gcell edge over the adjusted capacity, which the global
   routing and ECO stages require before detailed routing, and the detailed routes and the ECO end with no violation
   and no antenna fault. M6 at the top keeps a twentieth of its capacity back south of the store for later ECOs;
