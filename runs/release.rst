@@ -83,9 +83,8 @@ clock-path slew limit, so the clock-slew check had nothing to measure.
 The final DEF and GDS of every level came out the same byte for byte as lane-11, filter-11 and top-30 in the
 working build, which a scratch rebuild from synthesis at d2b6c11 had also reproduced.
 
-``make ci`` passed from a clean clone of febb4e7 with an empty HOME (17 steps, 0 failed, 16 minutes with 4 threads).
-It was not run again at 83b5ea5, whose changes from febb4e7 are documents, records, the sign-off record and the
-``SIGNOFF_FLAGS`` variable of ``make signoff``.
+``make ci`` passed from a clean clone of febb4e7 with an empty HOME (17 steps, 0 failed, 16 minutes with 4 threads),
+and again from a clean clone of 35a1b2d, the commit that records this release (17 steps, 0 failed).
 
 Open at release
 ---------------

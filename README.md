@@ -82,8 +82,8 @@ estimates of 11,000, 21,000 and 22,000. Power at sign-off's activity: 253.3 mW f
   scan flush through every chain and the four-state X check after reset. The SDC sets no clock-path slew limit, so
   the clock-slew check has nothing to measure. Each check was seen to fail on a bad input (`make checks-selftest`,
   `make check-floorplan-selftest`).
-- `make ci` passed from a clean clone of commit febb4e7 with an empty HOME (17 steps, 0 failed, 16 minutes with 4
-  threads).
+- `make ci` passed from a clean clone of commit 35a1b2d with an empty HOME (17 steps, 0 failed), as it had at
+  febb4e7 (16 minutes with 4 threads).
 - Hand-off: `make handoff` writes GDS, LEF, Liberty, netlists, SPEF and SDC of every level with a manifest, and
   reads the engine's LEF and Liberty back as a chip would (`runs/handoff.rst`, [doc/integration.rst](doc/integration.rst)).
 - Open: nothing in `signoff/pending`. The store and coefficient macros have typical-only views, so the paths and
