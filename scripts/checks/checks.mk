@@ -1,6 +1,6 @@
 # The project's own checks of the targets that sign-off does not measure
-# They read DEF and LEF in plain Python, or time the netlists in OpenSTA, and never run the layout tool. Each prints
-# one line 'CHECK NAME PASS|FAIL figure' and exits 1 on a failure.
+# They read DEF and LEF in plain Python, GDS with KLayout's Python module, or time the netlists in OpenSTA, and never
+# run the layout tool. Each prints one line 'CHECK NAME PASS|FAIL figure' and exits 1 on a failure.
 
 PYTHON ?= python3
 BUILD ?= build
@@ -23,6 +23,7 @@ check_design = $(foreach level,$(LEVELS),--netlist $(level)=$(or $(CHECK_NETLIST
 .PHONY: checks checks-layout checks-timing checks-synthetic checks-selftest checks-signoff-parasitics
 .PHONY: check-clock-insertion check-flat-timing
 .PHONY: check-clock-slew check-store-lead $(foreach level,$(LEVELS),check-slvt-$(level) check-hold-$(level) check-utilization-$(level))
+.PHONY: $(addprefix check-gds-,$(LEVELS))
 
 # Layout checks of each level
 $(addprefix check-slvt-,$(LEVELS)): check-slvt-%:
@@ -34,6 +35,10 @@ $(addprefix check-hold-,$(LEVELS)): check-hold-%:
 
 $(addprefix check-utilization-,$(LEVELS)): check-utilization-%:
 	$(PYTHON) $(CHECKS_DIR)/utilization.py $(or $(CHECK_DEF_$*),$(BUILD)/$*/final.def) --build $(BUILD)
+
+# Merged GDS of each level against the kit's and the partitions' GDS files
+$(addprefix check-gds-,$(LEVELS)): check-gds-%:
+	$(PYTHON) $(CHECKS_DIR)/gds_cells.py $(BUILD)/$*/final.gds --top $* $(addprefix --gds ,$(ASAP7_GDS) $(layout_gds_blocks_$*))
 
 # Flat timing checks across both levels
 check-clock-insertion:
@@ -53,7 +58,7 @@ check-clock-slew:
 
 # Every check runs even when an earlier one failed, and the last line counts them.
 CHECK_TARGETS := $(foreach level,$(LEVELS),check-slvt-$(level) check-hold-$(level) check-utilization-$(level)) \
-	check-clock-insertion check-store-lead check-flat-timing check-clock-slew
+	$(addprefix check-gds-,$(LEVELS)) check-clock-insertion check-store-lead check-flat-timing check-clock-slew
 
 checks:
 	@passed=0; failed=0; \
