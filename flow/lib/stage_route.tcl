@@ -15,11 +15,6 @@ if {$step eq "global"} {
     foreach {layers adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layers $adjustment
     }
-    if {[info exists region_adjustments]} {
-        foreach {layer adjustment region} $region_adjustments {
-            set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
-        }
-    }
     set congestion [file join $flow::build reports global_route.congestion.rpt]
     file delete $congestion
     global_route -congestion_report_file $congestion -verbose

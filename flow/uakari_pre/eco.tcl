@@ -224,27 +224,6 @@ proc flow::split_enable_round {port fanout buffer_master} {
     return $made
 }
 
-# Cells within a depth of the store's north edge that are not already held
-proc north_strip_cells {depth} {
-    set block [ord::get_db_block]
-    set units [expr {double([$block getDbUnitsPerMicron])}]
-    lassign [flow::master_size fakeram_256x128] ram_width ram_height
-    set top -1
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-            set top [expr {max($top, [lindex [$inst getLocation] 1] / $units + $ram_height)}]
-        }
-    }
-    set edge [expr {round(($top - $depth) * $units)}]
-    set held {}
-    foreach inst [$block getInsts] {
-        if {![$inst isBlock] && [lindex [$inst getLocation] 1] >= $edge && ![$inst isDoNotTouch]} {
-            lappend held $inst
-        }
-    }
-    return $held
-}
-
 proc eco_edits {} {
     global tap_aim register_aim pair_aim store_lead pad_flavours eco_setup_margin eco_hold_margin \
         eco_hold_setup_margin hold_options test_fanout test_buffer
@@ -301,15 +280,6 @@ proc eco_edits {} {
     }
     flow::report_clock_structure eco_trim
 
-    # The cells north of the store stay as placed
-    # The global routes fill those rows with the store's east-west wires, and the nets of cells that setup repair had
-    # resized there could not be routed back in: the incremental routes ended one track over on the die edge's gcell
-    # row (top-29a and top-29b). Those cells are held during the repair, which may still buffer their nets.
-    set held [north_strip_cells 5.0]
-    foreach object $held {
-        $object setDoNotTouch 1
-    }
-
     # Last violations: hold in both modes, then setup, then hold again for what setup repair took
     # The router takes back a setup repair that lowers hold slack where hold still misses. From a clean checkout the
     # routed top missed setup by 21 ps and hold by 6 ps at FF; setup repair reached +20.6 ps and was taken back for
@@ -318,7 +288,4 @@ proc eco_edits {} {
     flow::repair_hold $eco_hold_margin $eco_hold_setup_margin {*}$hold_options
     repair_timing -setup -setup_margin $eco_setup_margin
     flow::repair_hold $eco_hold_margin $eco_hold_setup_margin {*}$hold_options
-    foreach object $held {
-        $object setDoNotTouch 0
-    }
 }

@@ -110,3 +110,58 @@ foreach port {scan_en test_mode} {
 }
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1] -row_min_width $row_min_width
+
+# Store read path
+# Each pair's read registers and bank multiplexers are held in the south part of the pair's channel, beside the
+# macros' read pins and next to the band. Left free, they follow the one-hot collection, which ties each register to
+# the same bit of the other seven pairs and to its macros by one two-pin net only, so the spreading pushed them out
+# of the full band to the north end of the channels and into the south strip (runs/store_read_path.rst).
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set halo_x [expr {round([lindex $macro_halo 0] * $units)}]
+for {set pair 0} {$pair < 8} {incr pair} {
+    set banks [lmap name [flow::instances_of fakeram_256x128] {
+        expr {[string first "gen_pair\\\[$pair\\\]" $name] >= 0 ? [$block findInst $name] : [continue]}
+    }]
+    if {[llength $banks] != 2} {
+        error "pair $pair has [llength $banks] store macros"
+    }
+    set boxes [lsort -integer -index 0 [lmap inst $banks {
+        set box [$inst getBBox]
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]]
+    set read_top 0
+    foreach inst $banks {
+        foreach iterm [$inst getITerms] {
+            if {[string match {rd_out*} [[$iterm getMTerm] getName]]} {
+                set read_top [expr {max($read_top, [[$iterm getBBox] yMax])}]
+            }
+        }
+    }
+    set left [expr {[lindex $boxes 0 2] + $halo_x}]
+    set right [expr {[lindex $boxes 1 0] - $halo_x}]
+    set bottom [lindex $boxes 0 1]
+
+    set members {}
+    foreach inst [$block getInsts] {
+        if {[string first "gen_pair\\\[$pair\\\].u_pair.read_data\\\[" [$inst getName]] < 0} {
+            continue
+        }
+        lappend members $inst
+        foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+                lappend members [$iterm getInst]
+            }
+        }
+    }
+    if {[llength $members] != 256} {
+        error "pair $pair has [llength $members] read registers and multiplexers, not 256"
+    }
+    set region [odb::dbRegion_create $block store_read_$pair]
+    odb::dbBox_create $region $left $bottom $right $read_top
+    foreach inst $members {
+        $region addInst $inst
+    }
+    puts [format "store pair %d: read cells held in x %.2f-%.2f, y %.2f-%.2f um" $pair [expr {$left / double($units)}] \
+        [expr {$right / double($units)}] [expr {$bottom / double($units)}] [expr {$read_top / double($units)}]]
+}
