@@ -257,10 +257,65 @@ Clock
 The chip balances every engine and its fabric to 595 ps at SS. To the chip's clock tree, the engine's ``clk`` pin
 is a sink with 595 ps of insertion, and the fabric's flops are clocked 595 ps after that pin. Inside the engine
 every flop and macro clock pin lands 465.9 to 522.4 ps after the pin at SS and 272.2 to 323.5 ps at FF, with a skew
-of 56.5 and 51.2 ps (first table below), which leaves 72.6 ps under the cap. The Liberty view gives ``clk`` clock-tree
-delays of 432.9 ps (least) and 510.0 ps (largest) at SS and 260.7 and 317.1 ps at FF, at a sharp input edge. Those
-are the writer's own measure and do not match the flat table's range, so the chip should balance to 595 ps as
-specified and take the engine's spread from the flat table.
+of 56.5 and 51.2 ps (first table below), which leaves 72.6 ps under the cap. The chip should balance to 595 ps as
+specified and take the engine's spread from that table.
+
+The Liberty view gives ``clk`` clock-tree delays of 432.9 ps (least) and 510.0 ps (largest) at SS and 260.7 and
+317.1 ps at FF. They cover the registers and the macros' read clocks on the same extraction as the flat table, which
+also lists the delay lines' write clocks (well inside its range), but they are measured in another way. The view's
+tables are indexed by the input slew at the pin, and the figures above are their first entries, at a sharp edge,
+while the flat table drives the pin with a BUFx2 as the engine's constraints do. The least figure is also the
+earliest early arrival, in which every net carries the low end of its pins' capacitance range, whereas the table
+counts late arrivals. Neither carries the constraints' derates. The table below takes the sink behind each figure of
+the view and measures it both ways, in the flat sessions of ``make clock-table`` on lane-11, filter-11 and top-30
+(``clock_views.csv``), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Liberty
+     - Flat, sharp edge
+     - Sink
+     - Same sink, late, sharp edge
+     - Same sink in the flat table
+     - Flat table
+   * - SS least
+     - 432.93
+     - 432.85
+     - ``u_lane0/unit[9].multiply.u_multiply.operand_sum_q[11]``
+     - 454.56
+     - 467.14
+     - 465.89
+   * - SS largest
+     - 509.96
+     - 509.77
+     - ``u_store.gen_pair[5].u_pair.read_address_q[3]``
+     - 509.77
+     - 522.35
+     - 522.35
+   * - FF least
+     - 260.74
+     - 260.66
+     - clock pin of store pair 7, bank 1
+     - 265.84
+     - 272.24
+     - 272.24
+   * - FF largest
+     - 317.10
+     - 317.06
+     - ``u_store.gen_pair[0].u_pair.write_data_q[16]``
+     - 317.06
+     - 323.46
+     - 323.46
+
+The BUFx2 delays each of the 22,722 sinks by the same 12.6 ps at SS and 6.4 ps at FF. So at SS the flat table's
+least figure lies 33.0 ps above the view's: 12.6 ps from the driver and 21.7 ps from the late arrival at the lane
+register, less 1.3 ps because a store clock pin is the table's earliest sink. A chip timer reads the view at the
+slew its own driver gives and adds that driver's delay, as the table does, applies its own derates, and takes the
+least figure for hold, where the early arrival belongs. The view's figures exceed the flat measure by 0.02 to 0.19
+ps. That residual lies in the writer, since OpenROAD, timing the hand-off's netlists the same way, gives the flat
+figures to 0.01 ps (checked on the largest ``clk`` figure and both ``pclk`` figures at SS).
 
 At FF the chip's tree shrinks too. We assume that the fabric then lies 364.6 ps after the engine's pin, which is 595
 ps scaled as the engine's own insertion scales. The stream outputs keep 72.5 ps of hold there (last table below),
@@ -275,6 +330,13 @@ delay and 410 ps of output delay at SS.
 83.4 ps of insertion at SS and 43.8 to 55.7 ps at FF, and the chip must balance its APB side to that figure. APB
 inputs keep 5.4 ps of hold at FF with the APB fabric at the engine's insertion, and a fabric clocked earlier than that
 needs hold delay on the APB inputs.
+
+The ``pclk`` figures at SS lie 24.6 and 31.2 ps above those of top-28 (47.0 to 52.2 ps) because two of the 89
+``pclk`` registers, ``prdata[10]`` and ``prdata[21]`` of the APB block, stand in the band, 120 µm north of the
+others in the south strip. Global placement left them over ``u_lane2``, between the register file's read multiplexer
+in the band and the APB block, and legal placement then moved them 62 µm north. The tree builder spans 170 µm from
+its root to reach them and gives every ``pclk`` register three buffer levels instead of two (14 buffers instead of
+4), so the 87 registers in the strip come about 25 ps later too, and the two in the band set the largest figure.
 
 The scan inputs on ``clk`` are timed in the functional mode too, since ``scan_en`` is free there. Chains 3 to 7 start
 inside the partitions, whose views keep 380 ps of each input path, so the engine gives the chip 300 ps of input delay
@@ -970,6 +1032,13 @@ top-30 (built from commit febb4e7) (commit 259b240-dirty).
      - 233.0
      - 4690.9
      - 106.3
+
+The read-back also holds each clock-tree figure of the engine's Liberty (least and largest, ``clk`` and ``pclk``, SS
+and FF) against the flat sessions' measure of the same figure at a sharp edge and without derates, and fails on a
+difference over 0.5 ps. It first checks that the flat measure belongs to the published clock table, and prints the
+table's figure as the Liberty's plus the measured driver, early-against-late and sink offsets of the table above. On
+lane-11, filter-11 and top-30 the largest difference is 0.19 ps (``clk`` largest at SS). The TT view is not compared,
+and ``pclk`` has no flat table, so its figures are held against the flat session alone.
 
 Resets
 ------

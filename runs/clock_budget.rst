@@ -218,3 +218,12 @@ window.
 The causes are those above. The filter's outputs and lane data still read more than DR-14's 5 ps worse inside the
 filter at FF, and the top's share carries both. Setup at SS on the filter's lane data now reads up to 19.6 ps worse
 inside, with flat setup at +149.3 ps. The shift mode and TT were again not run.
+
+View sessions
+-------------
+
+``make clock-table`` now also runs the flat engine once a corner on the top's constraints without their port driver
+and without derates, as the Liberty writer measures its clock-tree delays, and writes ``clock_views.csv`` for the
+hand-off's read-back (``handoff.rst``). On lane-11, filter-11 and top-30 the two sessions gave ``clk`` 432.85 to
+509.77 ps at SS and 260.66 to 317.06 ps at FF, and ``pclk`` 71.53 to 83.37 and 43.81 to 55.71 ps. The insertion and
+budget tables are unchanged by them, and the clock table took 8 min 39 s with all four sessions.

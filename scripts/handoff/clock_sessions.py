@@ -18,8 +18,9 @@ from layout_files import PARTITIONS, ROOT, CheckError, result, run  # noqa: E402
 
 CORNERS = {"slow": "SS", "fast": "FF"}
 CLOCK = "clk"
+VIEW_CLOCKS = ["clk", "pclk"]
 NON_FUNCTIONAL_PORTS = ["clk", "scan_en", "test_mode", "scan_in", "scan_out"]
-SCRIPTS = ("flat_clock.tcl", "block_clock.tcl", "port_paths.tcl", "../checks/flat_design.tcl")
+SCRIPTS = ("flat_clock.tcl", "block_clock.tcl", "view_clock.tcl", "port_paths.tcl", "../checks/flat_design.tcl")
 
 
 class Layouts:
@@ -105,6 +106,35 @@ def flat_session(layouts, corner, folder, constraints):
     records = cached_session("flat_clock.tcl", settings, folder, f"flat_{corner}",
                              layouts.inputs(levels, corner) + [sdc])
     return FlatRecords(records, f"flat {corner}")
+
+
+def without_drivers(source, target):
+    """A copy of constraints without their port drivers, as the Liberty views are written from."""
+    lines = source.read_text().splitlines(keepends=True)
+    kept = [line for line in lines if "set_driving_cell" not in line]
+    if len(kept) == len(lines):
+        raise CheckError(f"{source} sets no driving cell: the copy without drivers would time the same edge")
+    target.parent.mkdir(parents=True, exist_ok=True)
+    target.write_text("".join(kept))
+    return target
+
+
+def view_session(layouts, corner, folder, constraints):
+    """The flat engine as the Liberty writer times its clock-tree delays: no port drivers and no derates."""
+    levels = PARTITIONS + (TOP,)
+    sdc = without_drivers(constraints / f"{TOP}.func.sdc", folder / f"{TOP}.func.no_drivers.sdc")
+    settings = {
+        "libraries": [path.resolve() for path in libraries(corner)],
+        "netlists": [layouts.netlists[level].resolve() for level in levels],
+        "top": TOP,
+        "partitions": list(PARTITIONS),
+        "spefs": {level: layouts.spefs[(level, corner)].resolve() for level in levels},
+        "sdc": sdc.resolve(),
+        "clocks": VIEW_CLOCKS,
+    }
+    records = cached_session("view_clock.tcl", settings, folder, f"view_{corner}",
+                             layouts.inputs(levels, corner) + [constraints / f"{TOP}.func.sdc"])
+    return ViewRecords(records, f"view {corner}")
 
 
 def block_session(layouts, level, corner, folder, constraints):
@@ -205,6 +235,35 @@ class FlatRecords(Records):
     def owner(self, pin):
         first = pin.split("/", 1)[0]
         return first if "/" in pin and first in self.instances else "top"
+
+
+class ViewRecords:
+    """Early and late nominal arrivals at every register clock pin of each clock, at a sharp edge on its port."""
+
+    def __init__(self, records, what):
+        self.sinks = {clock: {} for clock in VIEW_CLOCKS}
+        for fields in records:
+            if fields[0] == "error":
+                raise CheckError(f"{what}: {fields[1]}")
+            if fields[0] == "unannotated":
+                raise CheckError(f"{what}: net without parasitics at {fields[1]}")
+            if fields[0] == "view_sink":
+                clock, pin = fields[1], fields[2]
+                self.sinks[clock][pin] = (number(fields[3], f"{what} early arrival at {pin}"),
+                                          number(fields[4], f"{what} late arrival at {pin}"))
+        for clock, sinks in self.sinks.items():
+            if not sinks:
+                raise CheckError(f"{what}: no sinks of {clock}")
+
+    def least(self, clock):
+        """Earliest early arrival and its pin."""
+        pin = min(self.sinks[clock], key=lambda name: (self.sinks[clock][name][0], name))
+        return self.sinks[clock][pin][0], pin
+
+    def largest(self, clock):
+        """Latest late arrival and its pin."""
+        pin = max(self.sinks[clock], key=lambda name: (self.sinks[clock][name][1], name))
+        return self.sinks[clock][pin][1], pin
 
 
 class BlockRecords(Records):

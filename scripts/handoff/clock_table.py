@@ -8,8 +8,8 @@ import re
 import textwrap
 from pathlib import Path
 
-from clock_sessions import (CORNERS, MACROS, ROOT, STORE_MACRO, CheckError, Layouts, describe, flat_session,
-                            list_table, result, run, spread, write_csv)
+from clock_sessions import (CLOCK, CORNERS, MACROS, ROOT, STORE_MACRO, VIEW_CLOCKS, CheckError, Layouts, describe,
+                            flat_session, list_table, result, run, spread, view_session, write_csv)
 
 NAME = "clock_table"
 CAP_PS = 595.0
@@ -53,6 +53,28 @@ def groups(flat):
     return found
 
 
+def view_rows(corner, flat, view):
+    """The Liberty writer's measure of each clock's least and largest insertion, and the same pins in the table.
+
+    The table counts late arrivals behind the constraints' port driver, the writer early arrivals for the least
+    figure and late ones for the largest, both at a sharp edge. Only clk has a table."""
+    rows = []
+    table = {pin: flat.arrival(pin) for pin in flat.sinks}
+    for clock in VIEW_CLOCKS:
+        for figure, (value, pin) in (("least", view.least(clock)), ("largest", view.largest(clock))):
+            late = view.sinks[clock][pin][1]
+            if clock != CLOCK:
+                rows.append([CORNERS[corner], clock, figure, f"{value:.2f}", pin, f"{late:.2f}", "-", "-", "-"])
+                continue
+            if pin not in table:
+                raise CheckError(f"{pin}, the writer's {figure} {clock} sink at {corner}, is no sink of the table")
+            pick = min if figure == "least" else max
+            extreme = pick(table, key=lambda name: (table[name], name))
+            rows.append([CORNERS[corner], clock, figure, f"{value:.2f}", pin, f"{late:.2f}", f"{table[pin]:.2f}",
+                         f"{table[extreme]:.2f}", extreme])
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", type=Path, default=Path("build"))
@@ -64,6 +86,7 @@ def main():
 
     layouts = Layouts(args.build)
     flats = {corner: flat_session(layouts, corner, args.work, args.constraints) for corner in CORNERS}
+    views = {corner: view_session(layouts, corner, args.work, args.constraints) for corner in CORNERS}
 
     figures = {}
     for corner, flat in flats.items():
@@ -113,6 +136,10 @@ def main():
     write_csv(args.out / "clock_table.csv", ["corner", "group", "sinks", "min_ps", "mean_ps", "max_ps", "skew_ps",
                                              "insertion_limit_ps", "skew_limit_ps", "result"], csv_rows)
 
+    view_lines = [row for corner in CORNERS for row in view_rows(corner, flats[corner], views[corner])]
+    write_csv(args.out / "clock_views.csv", ["corner", "clock", "figure", "view_ps", "view_pin", "view_pin_late_ps",
+                                             "table_at_pin_ps", "table_ps", "table_pin"], view_lines)
+
     every = {corner: spread(figures[("every sink", corner)]) for corner in CORNERS}
     figure = ", ".join(f"{CORNERS[corner]} {low:.1f} to {high:.1f} ps (skew {high - low:.1f})"
                        for corner, (low, _, high) in every.items())
@@ -120,6 +147,9 @@ def main():
     if problems:
         figure += "; " + "; ".join(problems[:3])
     details = [f"{row[0]:<44} {' '.join(f'{cell:>7}' for cell in row[1:])}" for row in rows]
+    for row in view_lines:
+        there = f", table {row[6]} ps there" if row[6] != "-" else ""
+        details.append(f"writer's measure {' '.join(row[:4])} ps at {row[4]}{there}")
     details += [f"over: {item}" for item in missed] + [f"cannot be judged: {item}" for item in problems]
     return result(NAME, not missed and not problems, figure, details)
 

@@ -268,7 +268,7 @@ def main():
     manifest.note("Liberty views time the functional mode, flat through the partitions, on sign-off's extraction")
 
     # Clock tables, whose verdicts do not stop the hand-off
-    tables = {"clock_table": ["clock_table"], "clock_budget": ["clock_budget", "port_paths"]}
+    tables = {"clock_table": ["clock_table", "clock_views"], "clock_budget": ["clock_budget", "port_paths"]}
     for script, names in tables.items():
         log = logs / f"{script}.log"
         command, status = run([args.python, HERE / f"{script}.py", "--build", build, "--out", out / "tables",

@@ -6,9 +6,15 @@ the insertion to which the chip balances every engine; at FF that figure shrinks
 The APB fabric is balanced to the engine's own pclk insertion. Insertions are read from the engine's Liberty. The
 budgets are the specification's: 365 ps in and 410 ps out on the streams, 5 ns both ways on APB, and no less than
 zero for hold.
+
+The Liberty's clock-tree delays are also held against the flat clock sessions of the hand-off's tables: each least
+and largest figure must equal the flat engine's own measure of it at a sharp edge, within a stated tolerance. The
+flat table's figure exceeds that measure by the port driver's edge, the early against the late arrival and a change
+of sink, all three measured.
 """
 
 import argparse
+import csv
 import os
 import re
 import shlex
@@ -17,7 +23,7 @@ import sys
 import textwrap
 from pathlib import Path
 
-from views import ViewError, check_views_agree, clock_tree_insertion, lef_pins
+from views import ViewError, check_views_agree, clock_tree_delays, clock_tree_insertion, lef_pins
 
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[1]
@@ -26,6 +32,13 @@ FABRIC_INSERTION_PS = 595.0
 CORNERS = {"slow": "SS", "fast": "FF"}
 GROUPS = ("stream input", "stream output", "APB input", "APB output")
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
+CLOCKS = ("clk", "pclk")
+FIGURES = {"least": "min_clock_tree_path", "largest": "max_clock_tree_path"}
+# The writer's figures came out 0.02 to 0.19 ps above the flat measure on every figure of top-30 at SS and FF, a
+# residual of the writer's own evaluation, since OpenROAD gives the flat figures on the hand-off's netlists.
+CLOCK_TOLERANCE_PS = 0.5
+# The table's CSV keeps one decimal
+TABLE_ROUNDING_PS = 0.05
 
 
 def chip_netlist(lef, path):
@@ -89,6 +102,75 @@ def session(openroad, handoff, corner, out, fabric):
     return pins, (low, high), environment["READBACK_APB_INSERTION"], environment["READBACK_FABRIC_INSERTION"], slacks
 
 
+def number(text, what):
+    try:
+        return float(text)
+    except ValueError:
+        raise ViewError(f"{what} is {text!r}, not a number")
+
+
+def clock_figures(handoff):
+    """The flat sessions' measure of each Liberty clock figure, checked against the published clock table."""
+    tables = handoff / "tables"
+    for name in ("clock_views.csv", "clock_table.csv"):
+        if not (tables / name).is_file():
+            raise ViewError(f"no {tables / name}: the clock table did not run")
+    with open(tables / "clock_table.csv") as stream:
+        published = {(row["corner"], row["group"]): row for row in csv.DictReader(stream)}
+    figures = {}
+    with open(tables / "clock_views.csv") as stream:
+        for row in csv.DictReader(stream):
+            key = (row["corner"], row["clock"], row["figure"])
+            what = f"clock_views.csv {' '.join(key)}"
+            entry = {"view": number(row["view_ps"], what), "pin": row["view_pin"],
+                     "late": number(row["view_pin_late_ps"], what)}
+            if row["table_ps"] != "-":
+                entry.update(at_pin=number(row["table_at_pin_ps"], what), table=number(row["table_ps"], what),
+                             table_pin=row["table_pin"])
+                every = published.get((row["corner"], "every sink"))
+                if every is None:
+                    raise ViewError(f"clock_table.csv has no every-sink row at {row['corner']}")
+                column = "min_ps" if row["figure"] == "least" else "max_ps"
+                if abs(number(every[column], "clock_table.csv") - entry["table"]) > TABLE_ROUNDING_PS + 1e-9:
+                    raise ViewError(f"{what}: table figure {entry['table']:.2f} ps is not the clock table's "
+                                    f"{every[column]} ps")
+            figures[key] = entry
+    return figures
+
+
+def compare_clocks(handoff, figures):
+    """Each Liberty clock figure against the flat measure; lines for the report, and the differences over tolerance."""
+    lines, misses = [], []
+    for corner, tag in CORNERS.items():
+        for clock in CLOCKS:
+            delays = clock_tree_delays(handoff / "lib" / f"{TOP}_{corner}.lib", clock)
+            for figure, kind in FIGURES.items():
+                slew, value = delays[kind]
+                key = (tag, clock, figure)
+                if key not in figures:
+                    raise ViewError(f"clock_views.csv has no {' '.join(key)}")
+                if slew != 0.0:
+                    raise ViewError(f"{TOP}_{corner}.lib: {clock} {kind} starts at {slew} ps of input slew, not at a "
+                                    f"sharp edge")
+                entry = figures[key]
+                difference = value - entry["view"]
+                line = (f"{tag} {clock} {figure}: Liberty {value:.2f} ps, flat at a sharp edge {entry['view']:.2f} ps "
+                        f"({'early' if figure == 'least' else 'late'}) at {entry['pin']}, difference "
+                        f"{difference:+.2f} ps")
+                if "table" in entry:
+                    edge = entry["at_pin"] - entry["late"]
+                    arrival = entry["late"] - entry["view"]
+                    sink = entry["table"] - entry["at_pin"]
+                    line += (f"; flat table {entry['table']:.2f} ps at {entry['table_pin']} = Liberty {value:.2f} "
+                             f"{-difference:+.2f} residual {edge:+.2f} port driver {arrival:+.2f} late arrival "
+                             f"{sink:+.2f} other sink")
+                lines.append(line)
+                if abs(difference) > CLOCK_TOLERANCE_PS:
+                    misses.append(f"{tag} {clock} {figure}: Liberty {value:.2f} ps against {entry['view']:.2f} ps "
+                                  f"flat, {difference:+.2f} ps over the {CLOCK_TOLERANCE_PS} ps tolerance")
+    return lines, misses
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", type=Path, required=True, help="folder that make handoff wrote")
@@ -99,6 +181,7 @@ def main():
     chip_netlist(args.handoff / "lef" / f"{TOP}.lef", out / "chip.v")
 
     handoff = args.handoff.resolve()
+    clock_lines, clock_misses = compare_clocks(handoff, clock_figures(handoff))
     slow = middle(handoff / "lib" / f"{TOP}_slow.lib", "clk")
     results = {corner: session(args.openroad, handoff, corner, out.resolve(),
                                FABRIC_INSERTION_PS * middle(handoff / "lib" / f"{TOP}_{corner}.lib", "clk") / slow)
@@ -124,6 +207,7 @@ def main():
                 if worst is None or slack < worst[0]:
                     worst = (slack, port)
         lines.append(f"{group:<14} " + " ".join(cells) + f"  {worst[1]}")
+    lines += clock_lines
     (out / "readback.txt").write_text("\n".join(lines) + "\n")
     manifest = dict(line.split(" ", 1) for line in (handoff / "MANIFEST").read_text().splitlines()[:2])
     stamp = (f"Generated by ``make handoff-readback`` from the hand-off of {manifest['layouts']} (commit "
@@ -139,9 +223,13 @@ def main():
         print(line)
     for item in negative:
         print(f"negative: {item}")
-    print(f"READBACK {'PASS' if not negative else 'FAIL'} {len(negative)} negative slacks over "
-          f"{len(GROUPS)} port groups at {' and '.join(CORNERS.values())}")
-    return 0 if not negative else 1
+    for item in clock_misses:
+        print(f"clock figure: {item}")
+    passed = not negative and not clock_misses
+    print(f"READBACK {'PASS' if passed else 'FAIL'} {len(negative)} negative slacks over {len(GROUPS)} port groups, "
+          f"{len(clock_misses)} of {len(CLOCKS) * len(FIGURES) * len(CORNERS)} Liberty clock figures off the flat "
+          f"measure by more than {CLOCK_TOLERANCE_PS} ps, at {' and '.join(CORNERS.values())}")
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":

@@ -58,7 +58,18 @@ def check_views_agree(lef, liberty):
 
 def clock_tree_insertion(path, clock):
     """Least and largest rising insertion of a clock pin at the first slew of its clock tree tables (ps)."""
+    delays = clock_tree_delays(path, clock)
+    return delays["min_clock_tree_path"][1], delays["max_clock_tree_path"][1]
+
+
+def clock_tree_delays(path, clock):
+    """First input slew and rising insertion there of a clock pin's min and max clock tree tables (ps)."""
     text = path.read_text()
+    templates = {}
+    for name, body in re.findall(r"lu_table_template\((\w+)\)\s*\{(.*?)\}", text, re.S):
+        first = re.search(r'index_1\("\s*([-\d.eE+]+)', body)
+        if first:
+            templates[name] = float(first.group(1))
     start = text.find(f'pin("{clock}")')
     if start < 0:
         raise ViewError(f"{path} has no pin {clock}")
@@ -66,11 +77,18 @@ def clock_tree_insertion(path, clock):
     block = text[start:end if end > 0 else len(text)]
     found = {}
     for kind in ("min_clock_tree_path", "max_clock_tree_path"):
-        match = re.search(kind + r'.*?cell_rise\([^)]*\)\s*\{\s*values\("([-\d.]+)', block, re.S)
+        match = re.search(kind + r'.*?cell_rise\(([^)]*)\)\s*\{\s*values\("([-\d.]+)', block, re.S)
         if not match:
             raise ViewError(f"{path}: pin {clock} has no {kind}")
-        found[kind] = float(match.group(1))
-    return found["min_clock_tree_path"], found["max_clock_tree_path"]
+        template = match.group(1).strip()
+        if template == "scalar":
+            slew = 0.0
+        elif template in templates:
+            slew = templates[template]
+        else:
+            raise ViewError(f"{path}: pin {clock} {kind} uses template {template}, which has no index_1")
+        found[kind] = (slew, float(match.group(2)))
+    return found
 
 
 def pin_rows(lef, separate=("scan_in", "scan_out")):
