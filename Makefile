@@ -120,7 +120,7 @@ $(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/final.gds
 signoff-uakari_pre: $(foreach block,$(PARTITIONS),$(call partition_views,$(block)))
 
 # CI: each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS := model-test $(addprefix bench-,$(LEVELS)) synth-fft_lane place-fft_lane equiv-fft_lane \
+CI_STEPS := model-test $(addprefix bench-,$(LEVELS)) sim-collisions-uakari_pre synth-fft_lane place-fft_lane equiv-fft_lane \
 	check-floorplan-fft_lane synth-paganin_filter place-paganin_filter check-floorplan-paganin_filter \
 	check-floorplan-selftest checks-selftest proof-pass4-position $(addprefix early-,$(LEVELS))
 

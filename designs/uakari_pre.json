@@ -77,7 +77,9 @@
       "+test=apb",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=random_start"
+      "+test=random_start",
+      "+test=clamp_reset",
+      "+test=dark_stalls"
     ],
     "timescale": "1ns/1ps"
   },

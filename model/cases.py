@@ -96,6 +96,9 @@ class CaseSet:
         self.tile_case("margin_fffa_ceiling", engine.beats_from_pixels(tiles.TILES["margin_fffa"]()), TILE_BEATS - 1,
                        ceiling=ceiling)
 
+        # Two neighbouring beats with 2 and 3 pixels above the same ceiling
+        self.tile_case("clamp_pair", engine.beats_from_pixels(tiles.clamp_pair()), TILE_BEATS - 1, ceiling=ceiling)
+
         # Pass 3's column-sum limit cannot hold with an all-pass table and a bright row.
         self.tile_case("pass3_allpass", engine.beats_from_pixels(tiles.bright_row()), TILE_BEATS - 1,
                        table_file=ALLPASS_FILE)

@@ -92,7 +92,10 @@ Cases for the number changes:
 * ``textured_div16``, ``textured_div32``, ``textured_div64``: the textured
   tile divided by 16, 32 and 64 with rounding. ``dark_16_48``: random pixels
   of 16 to 48. ``flat_3lsb``: every pixel 3. They climb down the brightness
-  ladder, and ``dark`` shows where DARK is set.
+  ladder, and ``dark`` shows where DARK is set. ``flat_19lsb`` and
+  ``flat_505lsb`` are flat tiles that set DARK, one near the bottom of the
+  range and one just below the DARK limit. The engine holds their pixels as
+  3 and 63 internal LSB, which it reads as 24 and 504.
 * ``hot_fffb`` and ``hot_ffff``: flat 0.7 with the pixel at row {centre_row},
   column {centre_column} set to 0xFFFB and 0xFFFF. The input conversion clamp
   keeps LANE_SAT clear. ``full_scale`` (every pixel 0xFFFF) is the third case
@@ -102,6 +105,10 @@ Cases for the number changes:
   its reset value. ``margin_fffa_ceiling``: the same input with PIXEL_CEILING
   0x{ceiling:04X}, the smallest 2^b - 1 above the clean tile's largest pixel.
   The hot pixel is replaced and counted, and s4 is that of the clean tile.
+* ``clamp_pair``: ``textured_div16`` with pixels of 0xFFFA at rows 0 and 1 of
+  column 5 (beat 5) and rows 0 to 2 of column 6 (beat 6), under the same
+  PIXEL_CEILING. The engine counts 2 and 3 clamped pixels in consecutive
+  beats, 5 in all.
 * ``stage_overflow``: every pixel 0xFFFF except row 64, which is 0. With the
   default table S2 is {overflow_s2}, above pass 3's limit of 32,640, so s3 is 0
   and the last stage of pass 3 (the column IFFT, span 64) overflows. LANE_SAT

@@ -108,12 +108,23 @@ TILES = {
     "textured_div64": lambda: scaled(textured(), 6),
     "dark_16_48": dark,
     "flat_3lsb": lambda: np.full((TILE, TILE), 3, dtype=np.int64),
+    "flat_19lsb": lambda: np.full((TILE, TILE), 19, dtype=np.int64),
+    "flat_505lsb": lambda: np.full((TILE, TILE), 505, dtype=np.int64),
     "hot_fffb": lambda: with_pixel(flat(0.7), *CENTRE_PIXEL, 0xFFFB),
     "hot_ffff": lambda: with_pixel(flat(0.7), *CENTRE_PIXEL, 0xFFFF),
     "margin_fffa": lambda: with_pixel(scaled(textured(), 4), *MARGIN_PIXEL, 0xFFFA),
     "stage_overflow": lambda: with_row(full_scale(), 64, 0),
 }
 
+
+
+def clamp_pair():
+    """textured_div16 with two pixels of 0xFFFA in beat 5 (rows 0 and 1, column 5) and three in beat 6 (rows 0 to 2,
+    column 6), so that the input stage counts 2 and then 3 clamped pixels in consecutive beats."""
+    tile = scaled(textured(), 4)
+    tile[0:2, 5] = 0xFFFA
+    tile[0:3, 6] = 0xFFFA
+    return tile
 
 
 def bright_row():

@@ -15,6 +15,12 @@ sim-random-uakari_pre:
 	$(PYTHON) tb/bench.py verilator uakari_pre --out $(BUILD)/bench/uakari_pre --threads $(BENCH_THREADS) \
 		--only test=random_start --random-start 7
 
+# The collision runs, which need the register timing probe and so stand outside sign-off's bench
+.PHONY: sim-collisions-uakari_pre
+sim-collisions-uakari_pre:
+	$(PYTHON) tb/bench.py verilator uakari_pre --out $(BUILD)/bench/collisions --threads $(BENCH_THREADS) \
+		--only test=status_collision test=clamp_collision
+
 # Pass 4 position bound, proved by k-induction on the sequencer alone from a start of zeros
 # A bound below the true one must stay unproved, so a property that the sequencer never reaches fails the target.
 FORMAL_BUILD = $(abspath $(BUILD))/formal/pass4_position

@@ -13,6 +13,12 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # The clock gate is a kit cell; sign-off brings the kit's model, our own simulations bring this one.
 CELL_MODELS = ["tb/models/AO22x1_ASAP7_75t_R.sv", "tb/models/ICGx1_ASAP7_75t_R.sv"]
 
+# Our own simulations of the top also compile the register timing probe, which reads the register file through the
+# hierarchy. The sign-off bench may not reach inside the design, so the runs that need the probe are listed here and
+# not in designs/LEVEL.json.
+PROBE_OPTIONS = {"uakari_pre": ["+incdir+tb", "+define+UAKARI_PRE_PROBE"]}
+PROBE_RUNS = {"uakari_pre": ["+test=status_collision", "+test=clamp_collision"]}
+
 
 def design(level):
     with open(os.path.join(ROOT, "designs", level + ".json")) as handle:
@@ -22,11 +28,11 @@ def design(level):
 def files(level):
     description = design(level)
     models = [path for macro in description["macros"] for path in macro.get("model", [])]
-    return CELL_MODELS + models + description["files"] + description["bench"]["files"]
+    return CELL_MODELS + models + description["files"] + PROBE_OPTIONS.get(level, []) + description["bench"]["files"]
 
 
 def runs(level):
-    return design(level)["bench"]["plusargs"]
+    return design(level)["bench"]["plusargs"] + PROBE_RUNS.get(level, [])
 
 
 def period(level):

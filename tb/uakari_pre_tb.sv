@@ -316,9 +316,11 @@ module uakari_pre_tb;
             fail({"case ", name, ": the output is longer than a tile"});
         end
 
-        // A flat tile has a known result, -ln of the pixel in Q4.11, which the bench checks on its own. A dark one
-        // (DARK set) lies below the range of the stated accuracy, so only the model's output judges it.
-        case_flat[index] = (case_beats[index] == BEATS_IN) && !case_status[index][STATUS_DARK];
+        // A flat tile has a known result, -ln of the pixel in Q4.11 within 1 LSB, which the bench checks on its own.
+        // A lane holds a pixel p as rnd(min(rnd(p, 1), 32764), 2) internal LSB of 8 pixel LSB each. On a tile with
+        // DARK set that step is far more than 1 LSB of the result, so there the result is -ln of the held value
+        // (a flat tile of 3 reads as 8).
+        case_flat[index] = (case_beats[index] == BEATS_IN);
         for (int i = 0; i < case_beats[index] && case_flat[index]; i++) begin
             if (case_input[index * MAX_BEATS + i] != {4{case_input[index * MAX_BEATS][15:0]}}) begin
                 case_flat[index] = 1'b0;
@@ -327,7 +329,14 @@ module uakari_pre_tb;
         if (case_flat[index]) begin
             real pixel;
             real result;
+            int held;
             pixel = real'(case_input[index * MAX_BEATS][15:0]) / 32768.0;
+            if (case_status[index][STATUS_DARK]) begin
+                held = (int'(case_input[index * MAX_BEATS][15:0]) + 1) >> 1;
+                held = (held > 32764) ? 32764 : held;
+                held = (held + 2) >> 2;
+                pixel = real'(8 * held) / 32768.0;
+            end
             if (pixel == 0.0) begin
                 case_flat_result[index] = 32767;
             end else begin
@@ -340,8 +349,8 @@ module uakari_pre_tb;
                 end
                 case_flat_result[index] = int'(result);
             end
-            $display("case %s: flat at %h, expected output %0d", name, case_input[index * MAX_BEATS][15:0],
-                     case_flat_result[index]);
+            $display("case %s: flat at %h%s, expected output %0d", name, case_input[index * MAX_BEATS][15:0],
+                     case_status[index][STATUS_DARK] ? " with DARK" : "", case_flat_result[index]);
         end
     endtask
 
@@ -920,6 +929,7 @@ module uakari_pre_tb;
     int  tiles_received = 0;
     int  beats_checked = 0;
     int  tlast_count = 0;
+    int  flat_dark_checked = 0;
     longint first_output_cycle [QUEUE];
     longint last_output_cycle [QUEUE];
     bit          held_valid = 1'b0;
@@ -965,6 +975,9 @@ module uakari_pre_tb;
                                    sink_beat, lane, m_axis_tdata[16 * lane +: 16], case_flat_result[tile_case]));
                 end
             end
+        end
+        if (case_flat[tile_case] && case_status[tile_case][STATUS_DARK] && sink_beat == BEATS_OUT - 1) begin
+            flat_dark_checked++;
         end
         if (sink_beat == 0) begin
             first_output_cycle[index] = cycle;
@@ -1452,6 +1465,210 @@ module uakari_pre_tb;
             fail($sformatf("access %0d cycles after rst_n rose did not complete", offset));
         end
         wait_clk(5);
+    endtask
+
+    // Aimed writes: an APB write placed at a chosen clk edge relative to an event of a tile. The write's arrival is
+    // predicted from the clock edges, the event's edge from a calibration tile, and the probe confirms both.
+
+    int          probe_writes = 0;
+    longint      probe_write_cycle = -1;
+    logic [3:0]  probe_write_word;
+    logic [31:0] probe_write_data;
+    longint      probe_event_cycle [6];
+    longint      probe_clamp_cycle = -1;
+    int          probe_clamp_count = 0;
+    longint      probe_clamp_before_cycle = -1;
+    int          probe_clamp_before_count = 0;
+
+`ifdef UAKARI_PRE_PROBE
+    `include "uakari_pre_probe.svh"
+    localparam bit PROBE = 1'b1;
+`else
+    localparam bit PROBE = 1'b0;
+`endif
+
+    localparam int EVENT_STATUS = 0;
+    localparam int EVENT_CLAMP = 1;
+
+    longint clk_first_ps = -1;
+    longint clk_period_ps = 0;
+    longint pclk_first_ps = -1;
+    longint pclk_period_ps = 0;
+    longint pclk_cycle = 0;
+
+    // Through a variable: the simulator gave wrong values for $realtime in the cast's own expression
+    function automatic longint now_ps();
+        real now;
+        now = $realtime;
+        return longint'(now * 1000.0);
+    endfunction
+
+    always @(posedge clk) begin
+        if (cycle == 0) begin
+            clk_first_ps = now_ps();
+        end else if (cycle == 1) begin
+            clk_period_ps = now_ps() - clk_first_ps;
+        end
+    end
+
+    always @(posedge pclk) begin
+        pclk_cycle = cycle;
+        if (pclk_first_ps < 0) begin
+            pclk_first_ps = now_ps();
+        end else if (pclk_period_ps == 0) begin
+            pclk_period_ps = now_ps() - pclk_first_ps;
+        end
+    end
+
+
+    // The value of cycle at a pclk edge at time t: the clk edges strictly before it
+    function automatic longint cycle_at(input longint time_ps);
+        return (time_ps - clk_first_ps - 1) / clk_period_ps + 1;
+    endfunction
+
+    // Calibration of one aim: the event's edge after the tile's first beat, the first beat after the call of
+    // send_tile, and the write's edge after the pclk edge at which the block samples psel
+    longint aim_event_delay;
+    longint aim_launch_delay;
+    longint aim_write_delay;
+
+    task automatic clear_probe();
+        for (int i = 0; i < 6; i++) begin
+            probe_event_cycle[i] = -1;
+        end
+        probe_clamp_cycle = -1;
+        probe_clamp_before_cycle = -1;
+        probe_write_cycle = -1;
+    endtask
+
+    function automatic longint probe_event(input int kind, input int selector);
+        return (kind == EVENT_STATUS) ? probe_event_cycle[selector] : probe_clamp_cycle;
+    endfunction
+
+    // Sends one tile with both streams free and no write, and takes the event's delay from its first beat
+    task automatic calibrate_aim(input string name, input int kind, input int selector, input int tiles);
+        longint call;
+        longint edge_cycle;
+        wait_clk(1);
+        clear_probe();
+        call = cycle;
+        send_tile(name, SOURCE_FULL, 0, SINK_READY, 0);
+        wait_tiles(tiles, 40000);
+        wait_clk(400);
+        aim_launch_delay = first_beat_cycle[(source_head - 1) % QUEUE] - call;
+        edge_cycle = probe_event(kind, selector);
+        aim_event_delay = edge_cycle - first_beat_cycle[(source_head - 1) % QUEUE];
+        if (edge_cycle < 0) begin
+            fail($sformatf("aim on %s: the probe saw no event %0d.%0d", name, kind, selector));
+        end
+        $display("aim on %s: event %0d.%0d %0d cycles after the first beat, first beat %0d cycles after the call",
+                 name, kind, selector, aim_event_delay, aim_launch_delay);
+    endtask
+
+    // The write's edge after psel is sampled, from one plain write
+    task automatic calibrate_write();
+        longint sampled;
+        wait_pclk(1);
+        fork
+            begin
+                @(posedge pclk);
+                @(posedge pclk);
+                #0.001;
+                sampled = pclk_cycle;
+            end
+            apb_write(REG_CTRL, CTRL_RUN);
+        join
+        wait_clk(4);
+        aim_write_delay = probe_write_cycle - sampled;
+        $display("aim: a write takes effect %0d clk edges after psel is sampled (clk %0d ps, pclk %0d ps)",
+                 aim_write_delay, clk_period_ps, pclk_period_ps);
+    endtask
+
+    // One tile with a write to 'address' whose edge is 'offset' edges after the tile's last event of the given
+    // kind. Tries up to five tiles, correcting the aim by what the probe saw.
+    task automatic aimed_write(input string name, input int kind, input int selector, input int offset,
+                               input logic [11:0] address, input logic [31:0] value, inout int tiles, output bit hit,
+                               output longint write_edge, output longint event_edge);
+        longint start;
+        longint first;
+        longint target;
+        longint edge_time;
+        longint sampled_cycle;
+        longint predicted;
+        int delay;
+        logic [31:0] ignored;
+        bit error;
+        bit completed;
+        hit = 1'b0;
+        for (int attempt = 0; attempt < 5 && !hit; attempt++) begin
+            wait_clk(1);
+            clear_probe();
+            start = cycle;
+
+            // A start delay and a pclk edge that bring the write's edge onto the target
+            delay = -1;
+            edge_time = 0;
+            for (int d = 0; d < 80 && delay < 0; d++) begin
+                target = start + d + aim_launch_delay + aim_event_delay + offset - aim_write_delay;
+                edge_time = pclk_first_ps + ((clk_first_ps + (target - 1) * clk_period_ps - pclk_first_ps)
+                                             / pclk_period_ps + 1) * pclk_period_ps;
+                if (cycle_at(edge_time) == target && edge_time - 2 * pclk_period_ps > now_ps()) begin
+                    delay = d;
+                end
+            end
+            if (delay < 0) begin
+                fail("aim: no start delay reaches the target edge");
+                return;
+            end
+            predicted = target;
+
+            // The write may have to start before the tile when the event comes early in it. psel is driven at the
+            // pclk edge before the sampling edge.
+            fork
+                begin
+                    wait_clk(delay);
+                    send_tile(name, SOURCE_FULL, 0, SINK_READY, 0);
+                end
+                begin
+                    #(real'(edge_time - pclk_period_ps - pclk_period_ps / 2 - now_ps()) / 1000.0);
+                    fork
+                        begin
+                            @(posedge pclk);
+                            @(posedge pclk);
+                            #0.001;
+                            sampled_cycle = pclk_cycle;
+                        end
+                        apb_transfer(1'b1, address, value, ignored, error, completed);
+                    join
+                end
+            join
+            if (!completed || error) begin
+                fail($sformatf("aimed write to %h: completed %b, PSLVERR %b", address, completed, error));
+            end
+            tiles++;
+            wait_tiles(tiles, 40000);
+            wait_clk(400);
+
+            first = first_beat_cycle[(source_head - 1) % QUEUE];
+            event_edge = probe_event(kind, selector);
+            write_edge = probe_write_cycle;
+            hit = (write_edge >= 0 && event_edge >= 0 && write_edge - event_edge == offset
+                   && probe_write_word == address[5:2]);
+            $display("aim on %s, offset %0d, attempt %0d: write at edge %0d (psel sampled at %0d, predicted %0d), event at %0d (first beat %0d), %0s",
+                     name, offset, attempt, write_edge, sampled_cycle, predicted, event_edge, first,
+                     hit ? "hit" : "missed");
+
+            // Corrections for the next attempt
+            if (!hit && write_edge >= 0 && event_edge >= 0) begin
+                aim_launch_delay = first - start - delay;
+                aim_event_delay = event_edge - first;
+                aim_write_delay = write_edge - sampled_cycle;
+                clear_status();
+            end
+        end
+        if (!hit) begin
+            fail($sformatf("aim on %s, offset %0d: five tiles missed the edge", name, offset));
+        end
     endtask
 
     // Tests
@@ -2149,6 +2366,226 @@ module uakari_pre_tb;
         expect_tile("near_black", status_of("textured"), 2, "random start");
     endtask
 
+    // W1C of each STATUS bit that an input can set, and a FRAME_ERRORS write, one edge before, in and one edge after
+    // the edge of the tile's last event that sets the bit. SHIFT_SAT is left out: the shift rules bound every left
+    // shift, so no tile sets it.
+    task automatic test_status_collision();
+        string names [5];
+        int bits [5];
+        int tiles;
+        bit hit;
+        longint write_edge;
+        longint event_edge;
+        logic [31:0] data;
+        bit expected;
+        if (!PROBE) begin
+            fail("status_collision needs the timing probe (UAKARI_PRE_PROBE)");
+            return;
+        end
+        names = '{"textured", "stage_overflow", "near_black", "early_tlast", "textured_div64"};
+        bits = '{STATUS_DONE, STATUS_LANE_SAT, STATUS_LOG_ERR, STATUS_FRAME_ERR, STATUS_DARK};
+        load_table(1'b0, 0, 64'h0);
+        apb_write(REG_CTRL, CTRL_RUN);
+        calibrate_write();
+        tiles = 0;
+        for (int i = 0; i < 5; i++) begin
+            expect_case_bit(names[i], bits[i], 1'b1, "the collision's status bit");
+            tiles++;
+            calibrate_aim(names[i], EVENT_STATUS, bits[i], tiles);
+            for (int offset = -1; offset <= 1; offset++) begin
+                clear_status();
+                aimed_write(names[i], EVENT_STATUS, bits[i], offset, REG_STATUS, 32'h1 << bits[i], tiles, hit,
+                            write_edge, event_edge);
+                apb_read(REG_STATUS, data);
+                expected = (offset <= 0);
+                if (data[bits[i]] !== expected) begin
+                    fail($sformatf("W1C of STATUS[%0d] (%s) at edge %0d, set at edge %0d: STATUS reads %h, bit %0d expected %b",
+                                   bits[i], names[i], write_edge, event_edge, data, bits[i], expected));
+                end else begin
+                    $display("W1C of STATUS[%0d] (%s) %0d edges from the set: bit reads %b", bits[i], names[i],
+                             write_edge - event_edge, expected);
+                end
+            end
+        end
+
+        // FRAME_ERRORS written in the edge of a framing error: the count becomes 1
+        tiles++;
+        calibrate_aim("early_tlast", EVENT_STATUS, STATUS_FRAME_ERR, tiles);
+        for (int offset = -1; offset <= 1; offset++) begin
+            apb_read(REG_FRAME_ERRORS, data);
+            if (data == 0) begin
+                fail("bench: FRAME_ERRORS is 0 before its collision");
+            end
+            aimed_write("early_tlast", EVENT_STATUS, STATUS_FRAME_ERR, offset, REG_FRAME_ERRORS, random32(), tiles,
+                        hit, write_edge, event_edge);
+            apb_expect(REG_FRAME_ERRORS, 32'hffff_ffff, (offset <= 0) ? 32'd1 : 32'd0,
+                       $sformatf("FRAME_ERRORS written at edge %0d, framing error at edge %0d", write_edge, event_edge));
+        end
+        apb_expect(REG_TILE_COUNT, 32'hffff_ffff, tiles, "TILE_COUNT after the collisions");
+    endtask
+
+    // CLAMPED_PIXELS written in the edge in which clamp_pair's second beat counts 3, the edge before (its first beat
+    // counts 2) and the edge after
+    task automatic test_clamp_collision();
+        int tiles;
+        int offsets [3];
+        int expected [3];
+        bit hit;
+        longint write_edge;
+        longint event_edge;
+        int index;
+        logic [31:0] data;
+        if (!PROBE) begin
+            fail("clamp_collision needs the timing probe (UAKARI_PRE_PROBE)");
+            return;
+        end
+        load_table(1'b0, 0, 64'h0);
+        apb_write(REG_CTRL, CTRL_RUN);
+        write_ceiling(16'h07ff);
+        calibrate_write();
+        load_case("clamp_pair", index);
+        if (case_clamped[index] != 5) begin
+            fail($sformatf("clamp_pair.meta gives %0d clamped pixels, 5 were meant", case_clamped[index]));
+        end
+        tiles = 1;
+        calibrate_aim("clamp_pair", EVENT_CLAMP, 0, tiles);
+        expect_tile("clamp_pair", 6'b000000, tiles, "clamp_pair");
+        if (probe_clamp_count != 3 || probe_clamp_before_count != 2 || probe_clamp_before_cycle != probe_clamp_cycle - 1)
+        begin
+            fail($sformatf("bench: clamp_pair counts %0d at edge %0d and %0d at edge %0d, not 2 and 3 in neighbouring edges",
+                           probe_clamp_before_count, probe_clamp_before_cycle, probe_clamp_count, probe_clamp_cycle));
+        end
+
+        // Written in the edge that counts n, the count becomes n, and the next beat's 3 follow
+        offsets = '{0, -1, 1};
+        expected = '{3, 5, 0};
+        for (int i = 0; i < 3; i++) begin
+            aimed_write("clamp_pair", EVENT_CLAMP, 0, offsets[i], REG_CLAMPED_PIXELS, random32(), tiles, hit,
+                        write_edge, event_edge);
+            if (hit && offsets[i] == -1 && write_edge != probe_clamp_before_cycle) begin
+                fail("bench: the write before the last count missed the first count");
+            end
+            apb_read(REG_CLAMPED_PIXELS, data);
+            if (data !== expected[i]) begin
+                fail($sformatf("CLAMPED_PIXELS written at edge %0d, 3 counted at edge %0d: reads %0d, expected %0d",
+                               write_edge, event_edge, data, expected[i]));
+            end else begin
+                $display("CLAMPED_PIXELS written %0d edges from the count of 3: reads %0d", write_edge - event_edge,
+                         data);
+            end
+            clamped_expected = expected[i];
+            expect_tile("clamp_pair", 6'b000000, tiles, "clamp_pair after an aimed write");
+        end
+        write_ceiling(CEILING_RESET);
+    endtask
+
+    // CLAMPED_PIXELS lives in the APB domain: a core reset keeps it, idle or in any pass, an access during the core
+    // reset is refused, and the APB reset clears it
+    task automatic test_clamp_reset();
+        int tile_count;
+        load_table(1'b0, 0, 64'h0);
+        apb_write(REG_CTRL, CTRL_RUN);
+        write_ceiling(16'h07ff);
+        send_tile("clamp_pair", SOURCE_FULL, 0, SINK_READY, 0);
+        wait_tiles(1, 40000);
+        tile_count = 1;
+        expect_tile("clamp_pair", 6'b000000, tile_count, "clamp_pair");
+
+        // Core reset while idle
+        core_reset(16);
+        apb_expect(REG_CLAMPED_PIXELS, 32'hffff_ffff, 5, "CLAMPED_PIXELS after a core reset while idle");
+        apb_expect(REG_PIXEL_CEILING, 32'hffff_ffff, 32'h07ff, "PIXEL_CEILING after a core reset");
+
+        // In pass 1 after beats 5 and 6, and in pass 4
+        send_tile("clamp_pair", SOURCE_FULL, 0, SINK_READY, 0);
+        wait_into_tile(0, 1500);
+        core_reset(16);
+        clamped_expected = 10;
+        apb_expect(REG_CLAMPED_PIXELS, 32'hffff_ffff, clamped_expected, "CLAMPED_PIXELS after a core reset in pass 1");
+        send_tile("clamp_pair", SOURCE_FULL, 0, SINK_READY, 0);
+        wait_into_tile(0, 13600);
+        core_reset(40);
+        apb_expect(REG_CLAMPED_PIXELS, 32'hffff_ffff, 15, "CLAMPED_PIXELS after a core reset in pass 4");
+        if (clamped_expected != 15) begin
+            fail($sformatf("bench: %0d clamped pixels expected after the pass 4 reset", clamped_expected));
+        end
+
+        // A clear during the core reset is refused
+        #0.13;
+        rst_n = 1'b0;
+        wait_clk(30);
+        apb_expect_error(1'b1, REG_CLAMPED_PIXELS, 32'h0, "CLAMPED_PIXELS written during a core reset");
+        apb_expect_error(1'b0, REG_CLAMPED_PIXELS, 32'h0, "CLAMPED_PIXELS read during a core reset");
+        wait_clk(10);
+        rst_n = 1'b1;
+        wait_clk(5);
+        apb_expect(REG_CLAMPED_PIXELS, 32'hffff_ffff, 15, "CLAMPED_PIXELS after a write during a core reset");
+
+        // Counting goes on from the kept value
+        send_tile("clamp_pair", SOURCE_FULL, 0, SINK_READY, 0);
+        wait_tiles(1, 40000);
+        tile_count++;
+        expect_tile("clamp_pair", 6'b000000, tile_count, "clamp_pair after core resets");
+        if (clamped_expected != 20) begin
+            fail($sformatf("bench: %0d clamped pixels expected after four tiles", clamped_expected));
+        end
+
+        // Both resets together, mid-tile
+        send_tile("clamp_pair", SOURCE_FULL, 0, SINK_READY, 0);
+        wait_into_tile(0, 1500);
+        fork
+            core_reset(16);
+            apb_reset(4);
+        join
+        wait_pclk(3);
+        check_reset_values("after both resets with clamped pixels counted");
+
+        // APB reset alone, after a tile
+        apb_write(REG_CTRL, CTRL_RUN);
+        write_ceiling(16'h07ff);
+        send_tile("clamp_pair", SOURCE_FULL, 0, SINK_READY, 0);
+        wait_tiles(1, 40000);
+        expect_tile("clamp_pair", 6'b000000, 1, "clamp_pair after both resets");
+        apb_reset(4);
+        wait_pclk(2);
+        apb_expect(REG_CLAMPED_PIXELS, 32'hffff_ffff, 32'h0, "CLAMPED_PIXELS after an APB reset alone");
+        apb_expect(REG_PIXEL_CEILING, 32'hffff_ffff, {16'h0, CEILING_RESET}, "PIXEL_CEILING after an APB reset alone");
+    endtask
+
+    // DARK tiles, and one just above the dark range, under input gaps and output backpressure: every beat against the
+    // model, DARK and irq with IRQ_DARK_EN after each
+    task automatic test_dark_stalls();
+        string names [7];
+        int source_modes [7];
+        int sink_modes [7];
+        bit dark;
+        names = '{"textured_div32", "dark_16_48", "textured_div64", "flat_3lsb", "flat_19lsb", "flat_505lsb", "zero"};
+        source_modes = '{SOURCE_BURSTS, SOURCE_BURSTS, SOURCE_RANDOM, SOURCE_GAPS, SOURCE_RANDOM, SOURCE_BURSTS,
+                         SOURCE_GAPS};
+        sink_modes = '{SINK_BURSTS, SINK_BURSTS, SINK_TOGGLE, SINK_DRAIN_HOLD, SINK_RANDOM, SINK_GAPS, SINK_BURSTS};
+        load_table(1'b0, 0, 64'h0);
+        apb_write(REG_CTRL, CTRL_RUN | CTRL_IRQ_DARK);
+        for (int i = 0; i < 7; i++) begin
+            dark = (i > 0);
+            expect_case_bit(names[i], STATUS_DARK, dark, "DARK");
+            send_tile(names[i], source_modes[i], 30, sink_modes[i], 40);
+            wait_tiles(i + 1, 60000);
+            expect_tile(names[i], 6'b000000, i + 1, {names[i], " under stalls"});
+            check_irq(dark, {names[i], " under stalls, IRQ_DARK_EN"});
+            apb_write(REG_STATUS, 32'h1 << STATUS_DARK);
+            apb_expect(REG_STATUS, 32'h1 << STATUS_DARK, 32'h0, {names[i], ": DARK cleared"});
+            check_irq(1'b0, {names[i], ": DARK cleared"});
+            clear_status();
+        end
+        if (beats_accepted != 7 * BEATS_IN || beats_checked != 7 * BEATS_OUT || tlast_count != 7) begin
+            fail($sformatf("%0d beats in, %0d beats and %0d tlast out for 7 tiles", beats_accepted, beats_checked,
+                           tlast_count));
+        end
+        if (flat_dark_checked != 4) begin
+            fail($sformatf("bench: %0d flat DARK tiles checked on their own, 4 were sent", flat_dark_checked));
+        end
+    endtask
+
     // Watchdog
 
     initial begin
@@ -2228,6 +2665,38 @@ module uakari_pre_tb;
     end
 
     initial begin
+        wait (test_running);
+        if (test_name == "status_collision") begin
+            test_status_collision();
+            test_running = 1'b0;
+        end
+    end
+
+    initial begin
+        wait (test_running);
+        if (test_name == "clamp_collision") begin
+            test_clamp_collision();
+            test_running = 1'b0;
+        end
+    end
+
+    initial begin
+        wait (test_running);
+        if (test_name == "clamp_reset") begin
+            test_clamp_reset();
+            test_running = 1'b0;
+        end
+    end
+
+    initial begin
+        wait (test_running);
+        if (test_name == "dark_stalls") begin
+            test_dark_stalls();
+            test_running = 1'b0;
+        end
+    end
+
+    initial begin
         int unsigned seed;
         void'($value$plusargs("test=%s", test_name));
         seed = 1;
@@ -2258,7 +2727,8 @@ module uakari_pre_tb;
         $display("test %s, seed %0d, clk %0.3f ns", test_name, seed, period_ns);
 
         case (test_name)
-            "workload", "stalls", "numbers", "framing", "apb", "core_reset", "apb_reset", "random_start": begin
+            "workload", "stalls", "numbers", "framing", "apb", "core_reset", "apb_reset", "random_start",
+            "status_collision", "clamp_collision", "clamp_reset", "dark_stalls": begin
                 test_running = 1'b1;
                 wait (!test_running);
             end
