@@ -8,7 +8,12 @@
 set eco_hold_margin 5
 set eco_setup_margin 5
 
+# Output ports
+# Sign-off reads the output budgets against other reference times than this timer does (common.tcl), so the output
+# delays are first moved by each port's offset on this layout. The hold and setup margins then hold at the ports as
+# sign-off reads them. The final stage reads the constraints again and reports both readings.
 proc eco_edits {} {
+    flow::align_output_budgets [flow::output_budget_readings]
     flow::repair_hold $::eco_hold_margin $::eco_setup_margin
     repair_timing -setup -setup_margin $::eco_setup_margin
 }

@@ -358,6 +358,9 @@ proc flow::report_stage {stage {timing 1} {parasitics placement}} {
         report_tns > [file join $flow::build reports $stage.tns.rpt]
         report_check_types -max_slew -max_capacitance -max_fanout -violators \
             > [file join $flow::build reports $stage.drv.rpt]
+        if {$parasitics eq "extracted"} {
+            set figures [dict merge $figures [flow::report_output_budgets $stage [flow::output_budget_readings]]]
+        }
     }
     set out [open [file join $flow::build reports $stage.figures] w]
     dict for {key value} $figures {
@@ -366,6 +369,82 @@ proc flow::report_stage {stage {timing 1} {parasitics placement}} {
     }
     close $out
     return $figures
+}
+
+# Output port budgets as sign-off reads them
+# An output delay with a reference pin counts from that register's clock. For hold this timer takes the register's
+# late arrival less the reconvergence credit, where sign-off takes its early arrival with no credit, and for setup
+# this timer takes the early arrival plus the credit, where sign-off takes the late one. The offset is the first
+# reference time less the second, so sign-off's slack is ours plus the offset for hold and less it for setup. Hold is
+# read at FF and setup at SS.
+set flow::port_checks {fast min slow max}
+
+proc flow::output_budget_readings {} {
+    set readings {}
+    foreach port [all_outputs] {
+        foreach {scene delay} $flow::port_checks {
+            set ends [find_timing_paths -to $port -path_delay $delay -scenes $scene]
+            if {[llength $ends] == 0} {
+                continue
+            }
+            set end [lindex $ends 0]
+            set target [$end target_clk_path]
+            if {$target eq "NULL" || [get_property [$target pin] is_port]} {
+                continue
+            }
+            set reference [$target pin]
+            set clock [get_name [$end target_clk]]
+            with_output_to_variable text {report_arrival -scene $scene -digits 3 $reference}
+            set head "($clock ^) r "
+            set at [string first $head $text]
+            if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+                error "no arrival of $clock at [get_full_name $reference] in the $scene corner"
+            }
+            set here [sta::time_sta_ui [expr {[$end target_clk_delay] + [$end crpr]}]]
+            set offset [expr {$here - ($delay eq "min" ? $early : $late)}]
+            set slack [sta::time_sta_ui [$end slack]]
+            set margin [sta::time_sta_ui [$end margin]]
+            dict set readings [get_name $port] $delay [dict create port $port scene $scene clock $clock \
+                reference $reference value [expr {$delay eq "min" ? -$margin : $margin}] offset $offset \
+                slack $slack signoff [expr {$delay eq "min" ? $slack + $offset : $slack - $offset}]]
+        }
+    }
+    return $readings
+}
+
+proc flow::report_output_budgets {stage readings} {
+    set out [open [file join $flow::build reports $stage.ports] w]
+    puts $out [format "%-16s %-5s %-6s %9s %9s %9s %9s  %s" port check corner delay slack offset signoff reference]
+    set figures {}
+    dict for {name checks} $readings {
+        dict for {delay reading} $checks {
+            set check [expr {$delay eq "min" ? "hold" : "setup"}]
+            puts $out [format "%-16s %-5s %-6s %9.2f %9.2f %9.2f %9.2f  %s" $name $check [dict get $reading scene] \
+                [dict get $reading value] [dict get $reading slack] [dict get $reading offset] \
+                [dict get $reading signoff] [get_full_name [dict get $reading reference]]]
+            foreach {key field} {"" slack _signoff signoff} {
+                set figure port_${check}_wns_[dict get $reading scene]$key
+                set value [dict get $reading $field]
+                if {![dict exists $figures $figure] || $value < [dict get $figures $figure]} {
+                    dict set figures $figure $value
+                }
+            }
+        }
+    }
+    close $out
+    return $figures
+}
+
+# Output delays moved by their offsets, so that repair meets sign-off's reading of the port budgets. A port driven
+# from several registers takes the offset of its worst path, whose reconvergence credit may differ from the others'.
+proc flow::align_output_budgets {readings} {
+    dict for {name checks} $readings {
+        dict for {delay reading} $checks {
+            set_output_delay -$delay -clock [dict get $reading clock] -reference_pin [dict get $reading reference] \
+                [expr {[dict get $reading value] + [dict get $reading offset]}] [dict get $reading port]
+        }
+    }
+    puts "output delays of [dict size $readings] ports moved to sign-off's reference times"
 }
 
 # Floorplan sizes and pins
