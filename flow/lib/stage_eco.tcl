@@ -62,6 +62,11 @@ proc place_of {inst} {
 # Edits
 # The level's eco.tcl gives the repair (eco_edits). Cells that it left as they were are locked while the new and
 # resized ones are legalized.
+if {[info exists eco_layer_adjustments]} {
+    foreach {layers adjustment} $eco_layer_adjustments {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
+}
 global_route -start_incremental
 eco_edits
 set locked {}

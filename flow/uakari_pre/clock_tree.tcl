@@ -250,6 +250,20 @@ foreach inst $copied_gates {
     flow::place_at_loads $inst
 }
 
+# APB registers
+# A pclk register that placement left above the south strip goes back into the strip at its own x. Two of them in
+# the band gave the whole pclk tree a third level and took its insertion from about 50 to 78 ps (top-30), and 41
+# took it to 102 ps in a later trial. Their data come from the band and their outputs go to the APB pins in either
+# case, so the move only shifts a wire from one side of the register to the other.
+set strip_top [expr {[$core yMin] / $units + $strip_height}]
+foreach iterm [[[$block findBTerm pclk] getNet] getITerms] {
+    set inst [$iterm getInst]
+    lassign [flow::location_of $inst] x y
+    if {$y > $strip_top} {
+        $inst setLocation [flow::dbu $x] [flow::dbu $strip_y]
+    }
+}
+
 # Hand-placed cells stand on legal sites before the trees are built around them
 detailed_placement
 
@@ -324,22 +338,30 @@ pad_to_aim clk_trunk [expr {$tap_aim / $extraction_scale}] [list mean_of $tap_pi
 
 # Branch delays
 # A gate whose registers the gate branch reaches only after the tap's aim (a gate in the band whose registers lie
-# in the south strip, below the partitions) is taken off the branch and fed by the tap itself. Under each tap the
-# gates are then brought level with the latest of them, or with the tap's aim if that comes first, each by pads at
-# its clock pin; the gate branch and the register branch are then padded to the aim.
+# in the south strip, below the partitions) is taken off the branch and fed by an early buffer beside the tap. That
+# buffer keeps the gates' wires off the tap's own net, which also drives a partition's clock pin: in one trial two
+# input-stage gates hung on the filter's tap took its pin's slew from 11 to 19 ps and the filter's own insertion
+# 2.3 ps past its window. Under each tap the gates are then brought level with the latest of them, or with the
+# tap's aim if that comes first, each by pads at its clock pin; the gate branch and the register branch are then
+# padded to the aim.
 dict for {name tap} $taps {
     set aim [expr {([dict exists $tap banks] ? $pair_aim : $register_aim) / $extraction_scale}]
+    set early ""
     foreach gate [flow::clock_gates_behind [dict get $tap gates]] {
         set late [mean_behind [[$gate findITerm GCLK] getNet]]
         if {$late > $aim} {
-            flow::move_to_net [$gate findITerm CLK] [dict get $tap net]
-            puts [format "%s: %.1f ps behind the gate branch, fed by its tap" [$gate getName] $late]
+            if {$early eq ""} {
+                set early [flow::clock_buffer clk_early_$name $branch_cell [dict get $tap x] \
+                    [expr {[dict get $tap y] + 4 * $row}] [dict get $tap net]]
+            }
+            flow::move_to_net [$gate findITerm CLK] $early
+            puts [format "%s: %.1f ps behind the gate branch, fed by its tap's early buffer" [$gate getName] $late]
         }
     }
-    set gates [concat [flow::clock_gates_behind [dict get $tap gates]] \
-        [lmap iterm [flow::clock_loads [dict get $tap net]] {
-            expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]}
-        }]]
+    set gates [flow::clock_gates_behind [dict get $tap gates]]
+    if {$early ne ""} {
+        lappend gates {*}[flow::clock_gates_behind $early]
+    }
     set latest 0
     foreach gate $gates {
         set latest [expr {max($latest, [mean_behind [[$gate findITerm GCLK] getNet]])}]

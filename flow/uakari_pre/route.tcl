@@ -7,6 +7,10 @@
 # no overflow and the detailed routes stay clean.
 set layer_adjustments {M2-M7 0.05}
 
+# The ECO's own routes may take the tracks kept back, since those are kept for such late routes. In one trial its
+# repair left a single gcell edge in the band one track over the reduced capacity, with free tracks on it.
+set eco_layer_adjustments {M2-M7 0}
+
 # Repair on the global routes
 set route_setup_margin 10
 set route_hold_margin -15
