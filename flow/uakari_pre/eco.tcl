@@ -234,6 +234,15 @@ proc eco_edits {} {
         flow::split_enable_nets $port $test_fanout $test_buffer
     }
 
+    # Nets behind test_mode
+    # Both modes hold test_mode constant, so this timer sees no edge on the nets behind it and no repair buffers them,
+    # while sign-off still measures their slew: in top-31 one inverter drove the three reset synchronizers' test
+    # selects, in the band and in the south strip, at 0.43 ns against the limit of 0.32 ns. Their slew and load are
+    # repaired with the case analysis lifted for the moment.
+    unset_case_analysis [get_ports test_mode]
+    repair_design
+    set_case_analysis 0 [get_ports test_mode]
+
     # Trunk
     set tap_pins {}
     set taps {}
