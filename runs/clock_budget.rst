@@ -227,3 +227,16 @@ and without derates, as the Liberty writer measures its clock-tree delays, and w
 hand-off's read-back (``handoff.rst``). On lane-11, filter-11 and top-30 the two sessions gave ``clk`` 432.85 to
 509.77 ps at SS and 260.66 to 317.06 ps at FF, and ``pclk`` 71.53 to 83.37 and 43.81 to 55.71 ps. The insertion and
 budget tables are unchanged by them, and the clock table took 8 min 39 s with all four sessions.
+
+Lane-12 and top-32
+------------------
+
+``make handoff`` on lane-12, filter-11 and top-32 wrote the budget table again (``doc/integration.rst``). The lane
+outputs now read up to 12.3 ps worse inside the lane in the engine than alone at FF (``out_valid`` of ``u_lane2``),
+where lane-11 kept within 5 ps. To within 1.2 ps on each port the difference lies in the cell that drives the
+output, which is 7.8 to 12.2 ps faster in the engine. The lane's constraints load every output with 4 fF, and the
+engine's wires and pins load them less. lane-12's ECO gave the outputs their hold in sign-off's terms
+(``lane_port_hold.rst``) partly through the drive of these cells, and a lighter load takes some of it back. The
+difference exceeds DR-14's 5 ps, but no flat port path is negative, since the top's share carries it: the least flat
+hold slack at FF is 61.2 ps, on the filter's outputs. A smaller minimum load on the lane's outputs in its
+constraints would let the block's hold see this; the constraints were left as they are.
