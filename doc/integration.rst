@@ -1094,9 +1094,8 @@ The engine's IR budget is 2.5% at the top level and 0.5% inside each partition, 
 assumes that the chip feeds the M9 mesh through 16 µm bumps on a 40 µm pitch for each rail, over the engine's M9
 straps, which are 1.6 µm wide and repeat every 40 µm for each rail (``VDD`` from x = 31.08 µm, ``VSS`` from
 11.08 µm). The M8 straps run east to west every 20 µm for each rail, and both layers are pins in the abstract.
-Sign-off measured 0.47% in the lane (lane-12) and 0.32% in the filter (filter-11). At the top it measured 2.27% on
-top-30, and the check passed again on top-31, which differs from top-32 only in the nets behind ``test_mode``. The
-sign-off run of top-32 did not include the IR check. Macro power for IR is taken as 5 mW for each 256x128, 3 mW for
+Sign-off measured 0.47% in the lane (lane-12), 0.32% in the filter (filter-11) and 2.30% at the top (top-32, in a
+run of the IR check alone). Macro power for IR is taken as 5 mW for each 256x128, 3 mW for
 each 256x64 and 2 mW for each 64x64. Sign-off's power estimate for the whole engine at its activity is 253.1 mW
 (top-32), and 19.8 mW for the lane and 37.1 mW for the filter in their own runs.
 

@@ -147,3 +147,11 @@ Open points
 * Not tested: SHIFT_SAT (above), W1C of several bits at one edge, a CLAMPED_PIXELS write on a saturating edge or with
   4 pixels in one beat, collisions under stalls or at another ``clk`` period, and the other rows of the table
   (TABLE_HI and PIXEL_CEILING on the first beat of a tile).
+
+Coverage and mutants
+--------------------
+
+``signoff run signoff/uakari_pre.toml --only coverage,mutants -j 4`` on the bench above (commit fc9dcbd's tests)
+passed both groups: coverage 3 of 3 items (150 s), mutants 2 of 2 items (635 s). The survivors are the same four as
+before the new tests, 0, 97, 101 and 102, with the arguments in ``doc/design_review.rst``; there is no new survivor.
+The collision runs are outside sign-off's bench and so outside its mutant runs.

@@ -157,7 +157,8 @@ The layout and its check were made with::
     signoff run signoff/fft_lane.toml --only timing -j 3 --out OUT
 
 with ``COPY`` a copy of lane-11's build folder, its stages up to ``route`` touched so that only the ECO and final
-stages ran. Sign-off ran from a copy of the working tree whose ``build`` named that folder.
+stages ran. Sign-off ran from a copy of the working tree whose ``build`` named that folder. A later rebuild of the
+lane from synthesis with the committed flow gave the same final DEF byte for byte.
 
 Limits
 ------
@@ -172,4 +173,4 @@ Limits
 * Input ports were left as they are, since both timers read them alike.
 * Sign-off's reading takes the early side of the reference for hold and the late side for setup, which is the
   favourable side at both checks. The top's flat timing is what covers the true reference at the top.
-* The partition's timing views and abstract were not written again for lane-12, and the top was not run with it.
+* The whole sign-off of lane-12 and the top built on its views (top-31) are in ``runs/release.rst``.

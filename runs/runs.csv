@@ -60,3 +60,10 @@ top-29c,uakari_pre,global_route,,,,0.0986,1,,,,extraction.rst,"trial: a fifth of
 top-29d,uakari_pre,global_route,,,,0.0986,13,,,,extraction.rst,"trial: the twentieth kept back only inside the core, as region adjustments; 13 edges over in the gcell row under the core's top edge"
 top-29e,uakari_pre,final,15.1,0.0,-12.1,0.0986,0,0,,63.69,extraction.rst,"trial: cells north of the store, their nets and the cells on those nets held during the ECO's repair; routes clean, but 8 scan hops into that strip missed hold at FF"
 top-29,uakari_pre,final,14.4,0.0,5.0,0.0986,0,0,5274.2,63.69,extraction.rst,"only the cells within 5 um of the store's north edge held during the ECO's repair; routes with no edge over, hold buffers 7.3% (top-28 8.5%), SLVT 3.0%"
+lane-12,fft_lane,final,-5.4,-40.1,-7.9,0.0985,0,0,3375.5,55.43,lane_port_hold.rst,"ECO with each output delay moved by the offset between the two timers' reference times; the flow's own output reading is negative by design; sign-off timing: output hold +6.21 ps, output setup +18.94 ps"
+top-31a,uakari_pre,final,4.5,0.0,0.9,0.0942,0,0,5004.4,63.44,store_read_path.rst,"trial on lane-11's views: read registers held in pair regions, M6 reserve everywhere, no north-strip hold; sign-off slack setup +11.9 ps, hold +5.9 ps; filter clock segment 250.1 ps against 250 ps"
+top-31b,uakari_pre,global_route,,,,,,,,,store_read_path.rst,"trial: write registers held beside the write pins too; global routes 646.0 mm against 515.3 mm; stopped"
+top-31c,uakari_pre,global_route,,,,,1,,,,store_read_path.rst,"trial: pclk registers held in a strip region; the placement changed throughout and one gcell edge stayed over after the repair on the global routes"
+top-31d,uakari_pre,eco,,,,,1,,,,store_read_path.rst,"trial: pclk registers moved into the strip in the clock stage, early buffer for gates fed by a tap; the ECO's routes ended one edge over with free tracks"
+top-31,uakari_pre,final,18.3,0.0,1.0,0.0927,0,0,5180.9,63.60,store_read_path.rst,"lane-12 and filter-11 views; ECO routes may use the reserve; read register to rd_out at most 44.8 um (top-30 319.1), routes 482.7 mm (540.1), pclk insertion 58.9 ps mean; whole sign-off FAIL on electrical (slew behind test_mode) and record only, DRC and LVS passed"
+top-32,uakari_pre,final,18.3,0.0,1.0,0.0927,0,0,5181.8,63.60,store_read_path.rst,"top-31 with the ECO's repair of the nets behind test_mode, whose slew sign-off had found at 0.43 ns against 0.32 ns; sign-off electrical and slack: setup +14.4 ps, hold +4.2 ps"

@@ -1,16 +1,16 @@
 name,figure,value
-fft_lane,cell_area_um2,3376.47
+fft_lane,cell_area_um2,3375.52
 fft_lane,core_area_um2,6573.25
 fft_lane,die_area_um2,6946.77
 fft_lane,excepted_endpoints,0
 fft_lane,exceptions,2
-fft_lane,hold_slack_ns,6e-05
+fft_lane,hold_slack_ns,0.006207
 fft_lane,period_ns,0.909
-fft_lane,power_mw,19.8246
-fft_lane,setup_slack_ns,0.017024
+fft_lane,power_mw,19.8219
+fft_lane,setup_slack_ns,0.018942
 fft_lane,synth_cells,21899
 fft_lane,timed_endpoints,15328
-fft_lane,wire_length_um,81521.6
+fft_lane,wire_length_um,81513.8
 paganin_filter,cell_area_um2,1973.52
 paganin_filter,core_area_um2,10546.9
 paganin_filter,die_area_um2,11001.1
@@ -26,16 +26,16 @@ paganin_filter,wire_length_um,85014
 uakari_pre,bench_tile_cycles,16050
 uakari_pre,bench_tiles_end_ns,191270
 uakari_pre,bench_tiles_start_ns,132857
-uakari_pre,cell_area_um2,5325.42
+uakari_pre,cell_area_um2,5181.83
 uakari_pre,core_area_um2,104845
 uakari_pre,die_area_um2,106356
 uakari_pre,excepted_endpoints,336
 uakari_pre,exceptions,17
-uakari_pre,hold_slack_ns,0.001368
+uakari_pre,hold_slack_ns,0.004215
 uakari_pre,max_delays_ns,10.909
 uakari_pre,period_ns,0.909
-uakari_pre,power_mw,253.285
-uakari_pre,setup_slack_ns,0.019628
+uakari_pre,power_mw,253.135
+uakari_pre,setup_slack_ns,0.014411
 uakari_pre,synth_cells,16905
 uakari_pre,timed_endpoints,28271
-uakari_pre,wire_length_um,540059
+uakari_pre,wire_length_um,482697
