@@ -10,11 +10,14 @@ ports and registers in [doc/interface.rst](doc/interface.rst).
 
 ![Routed top](doc/images/uakari_pre_routed.png)
 
-**Release 1.1** is this state of the repository, signed off in the working build with the figures below; its
-release run from a clean checkout is recorded in `runs/release_1_1.rst`. It lays out the store's read path along its data flow, gives M6 its reserve over the store again, brings the
-`pclk` tree back to two levels, gives the lane's outputs 5 ps of hold as sign-off reads them, merges the GDS with
-each cell once, and adds the bench's collision tests. Its layouts are lane-12, filter-11 (unchanged) and top-32.
-Release 1.0 is commit 83b5ea5 (`runs/release.rst`) and stays buildable from it. `signoff/pending` is empty.
+**Release 1.1 is commit a967925, and the engine is signed off at every level.** `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of that commit, beside the locked limits, built lane-12, filter-11 and
+top-32 from synthesis (the same byte for byte as the working layouts) and gave SIGNOFF PASS with the release bars
+for `fft_lane` (29 passed), `paganin_filter` (29) and `uakari_pre` (30), with every own check passing: 14 steps
+passed, 0 failed, in 69 minutes (`runs/release_1_1.rst`). Release 1.1 lays out the store's read path along its data
+flow, gives M6 its reserve over the store again, brings the `pclk` tree back to two levels, gives the lane's
+outputs 5 ps of hold as sign-off reads them, merges the GDS with each cell once, and adds the bench's collision
+tests. Release 1.0 is commit 83b5ea5 (`runs/release.rst`), which this release leaves as it was. `signoff/pending` is empty.
 
 ## RTL freeze
 
@@ -22,7 +25,7 @@ The RTL was frozen at commit 3e413a1 and changed after that for the number revie
 [doc/design_review.rst](doc/design_review.rst)): the lane's `round_even` port and input clamp (8239327), the top's
 pass 1 rounding, DARK bit, PIXEL_CEILING and CLAMPED_PIXELS (f59a897), and a simulation-only change to the filter's
 lane-agreement assertion after a gate-level failure from a random start (e698a7b). The RTL is frozen again at commit
-e698a7b, the last change to `rtl/`. From here on an RTL change needs a reason from a report, a review or a failing
+e698a7b, the last change to `rtl/`; release 1.1 changed no RTL, since every new test passed on it. From here on an RTL change needs a reason from a report, a review or a failing
 test. The outline is 2:1 at 461.208 × 230.604 µm (lane 61.848 × 112.320 µm, filter 97.944 × 112.320 µm, 10 µm
 channels). It is a locked goal of each level and a fixed figure in each level's layout settings.
 
@@ -33,7 +36,8 @@ signoff/LEVEL.toml`, records in `runs/`). The final runs are lane-12 (flow at co
 f68dedd, rebuilt byte for byte since) and top-32 (flow at commit 4bc3e23). The figures below are from the whole
 sign-off of lane-12 and filter-11, the whole sign-off of top-31 (the same layout as top-32 up to the ECO's repair of
 the nets behind `test_mode`) with `--only` runs on top-32 for the groups that the repair can move, and the project's
-own checks on the final layouts; the release run repeats all of them from a clean checkout. The layout flow
+own checks on the final layouts; the release run repeated all of them from a clean checkout of a967925 with the
+same figures, including the top's whole sign-off on top-32 (setup +14.4 ps, hold +4.2 ps, IR 2.30%). The layout flow
 extracts with sign-off's own settings, so the flow's, sign-off's and the flat checks' parasitics are one extraction
 (`runs/extraction.rst`). Layout figures are at SS with 5% OCV and the specification's uncertainty on extracted
 parasitics unless the row says otherwise. The store and coefficient macros have typical views only, so every figure
@@ -61,12 +65,11 @@ estimates of 11,000, 21,000 and 22,000. Power at sign-off's activity: 253.1 mW f
 
 ## What passes and what is open
 
-- Sign-off: `fft_lane` (lane-12) and `paganin_filter` (filter-11) give SIGNOFF PASS in whole runs (29 passed each):
-  setup +18.9 and +17.3 ps, hold +6.2 and +10.3 ps, IR 0.47% and 0.32%. The whole run of `uakari_pre` on top-31
-  passed every group but two: `electrical` found the slew of the nets behind `test_mode` at 0.43 ns against 0.32
-  ns, and `record` the new cell area and wire length. The ECO now repairs those nets with the case analysis lifted
-  (top-32: `electrical` 13 of 13, setup +14.4 ps, hold +4.2 ps, IR 2.30%), and `runs/signoff.csv` was recorded again on
-  lane-12 and top-32. DRC and LVS passed on the new merged GDS in top-31's run (`runs/release_1_1.rst`).
+- Sign-off: in the release run `fft_lane` (lane-12), `paganin_filter` (filter-11) and `uakari_pre` (top-32) each
+  give SIGNOFF PASS with the release bars: setup +18.9, +17.3 and +14.4 ps, hold +6.2, +10.3 and +4.2 ps, IR
+  0.47%, 0.32% and 2.30%, DRC 0 and LVS passing on the new merged GDS (`runs/release_1_1.rst`). A whole run of
+  top-31 had failed `electrical` on the slew of the nets behind `test_mode` (0.43 ns against 0.32 ns); the ECO now
+  repairs those nets with the case analysis lifted.
 - Store read path: each pair's read registers and bank multiplexers are held in the south part of their channel
   (at most 44.8 µm from their `rd_out` pins, against 319.1 µm in top-30), routes are 10.6% shorter, buffers 35.2%
   of the top's cell area against 37.6%, and M6 keeps its twentieth over the store with no gcell edge over
@@ -94,6 +97,9 @@ estimates of 11,000, 21,000 and 22,000. Power at sign-off's activity: 253.1 mW f
   X check after reset. The SDC sets no clock-path slew limit, so the clock-slew check has nothing to measure. Each
   check was seen to fail on a bad input (`make checks-selftest`, `make check-floorplan-selftest`, and for
   `gds_cells` in `runs/gds_merge.rst`).
+- `make ci` passed from a clean clone of a967925 with an empty HOME: 18 steps, 0 failed, in 24 minutes with 4
+  threads beside the release run. The top's collision runs took 470 s of it, mostly the simulator's build, so CI
+  now runs past its aim of 20 minutes.
 - Hand-off: `make handoff` writes GDS, LEF, Liberty, netlists, SPEF and SDC of every level with a manifest, and
   reads the engine's LEF and Liberty back as a chip would (`runs/handoff.rst`, [doc/integration.rst](doc/integration.rst)).
 - Open: nothing in `signoff/pending`. The store and coefficient macros have typical-only views, so the paths and
