@@ -25,9 +25,10 @@ The RTL was frozen at commit 3e413a1 and changed after that for the number revie
 [doc/design_review.rst](doc/design_review.rst)): the lane's `round_even` port and input clamp (8239327), the top's
 pass 1 rounding, DARK bit, PIXEL_CEILING and CLAMPED_PIXELS (f59a897), and a simulation-only change to the filter's
 lane-agreement assertion after a gate-level failure from a random start (e698a7b). The RTL is frozen again at commit
-e698a7b, the last change to `rtl/`; release 1.1 changed no RTL, since every new test passed on it. From here on an RTL change needs a reason from a report, a review or a failing
-test. The outline is 2:1 at 461.208 × 230.604 µm (lane 61.848 × 112.320 µm, filter 97.944 × 112.320 µm, 10 µm
-channels). It is a locked goal of each level and a fixed figure in each level's layout settings.
+e698a7b, the last change to `rtl/`; release 1.1 changed no RTL, since every new test passed on it. From here on an
+RTL change needs a reason from a report, a review or a failing test. The outline is 2:1 at 461.208 × 230.604 µm
+(lane 61.848 × 112.320 µm, filter 97.944 × 112.320 µm, 10 µm channels). It is a locked goal of each level and a
+fixed figure in each level's layout settings.
 
 ## Targets and results
 
