@@ -19,7 +19,7 @@ projection is 22 × 22 = 484 tiles. The tiler pads the projection's border itsel
 
 Before the first tile, software loads the 1,105-word coefficient table and sets CTRL.RUN. It can also set
 PIXEL_CEILING while CTRL.RUN is low, to clamp hot pixels, and read CLAMPED_PIXELS and STATUS.DARK (a tile below the
-specified input range) after each tile. See :doc:`interface`.
+specified input range) after each tile. See `Interfaces <interface.rst>`__.
 
 Views
 -----

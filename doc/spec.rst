@@ -8,8 +8,8 @@ over a tile store, with four streaming FFT lanes side by side and one filter uni
 carries eight engines, and a 2,048 × 2,048 projection is 484 tiles.
 
 This page is the plan the RTL, the testbench and the layout are built to. Ports, registers and stream timing are in
-:doc:`interface`, and what the chip integrator needs is in :doc:`integration`. The review of the plan is kept in
-:doc:`design_review`.
+`Interfaces <interface.rst>`__, and what the chip integrator needs is in `Integration notes <integration.rst>`__.
+The review of the plan is kept in `Design review <design_review.rst>`__.
 
 Levels and units
 ----------------
@@ -93,8 +93,8 @@ Forward (``inverse`` = 0)
 Inverse (``inverse`` = 1)
    Decimation in time, bit-reversed order in and natural order out. Stage t (t = 0 to 6) has a span D = 1 << t. With
    p = b·tw(n, 2D), the stage writes a + p to position n and a − p to position n + D, saturated. The design allows the
-   first h stages to halve with rnd(·, 1); the model found h = 0 best (see :doc:`accuracy`), so no inverse stage
-   halves.
+   first h stages to halve with rnd(·, 1); the model found h = 0 best (see `Accuracy <accuracy.rst>`__), so no
+   inverse stage halves.
 
 In hardware the inverse runs the same seven stages in reverse order through muxes, so the single 64-sample delay line,
 which is the 64x64 register file, serves the first stage of a forward transform and the last stage of an inverse one.
@@ -110,7 +110,7 @@ before any normalization, and on a dark tile its values are a few internal LSB. 
 half an LSB of bias a stage, and pass 2's shift multiplies it by 2^s_2, so dark tiles read too bright. The textured
 tile divided by 16 is 19.5 LSB rms off with half up and 6.5 with half to even in pass 1. Pass 2 runs on values that
 s_2 has brought near full scale, where the bias is negligible, and half to even there raised the disk tile's error
-from 11.4 to 14.1 LSB rms, so pass 2 keeps half up (see :doc:`accuracy`).
+from 11.4 to 14.1 LSB rms, so pass 2 keeps half up (see `Accuracy <accuracy.rst>`__).
 
 The lane latency is 156 enabled cycles from its input pins to its output pins. A sample that is on the input pins in
 enabled cycle k leaves on the output pins in enabled cycle k + 156, at the same frame position in output order.
@@ -312,8 +312,8 @@ for the reference pixel of 0.65 µm, δ = 5.76e−7 and μ = 80.96 /m.
 
 These bounds come from the model's runs at width 14 over the textured tile at full brightness and divided by 4, 16
 and 32, the disk and half-dark tiles, the open-beam tile and flat tiles of 0.25, 0.5 and 0.7, with tables for 1, 2,
-3, 4, 5, 10, 20 and 50 mm (:doc:`accuracy`). Peak errors are larger at sharp edges: the disk tile reaches 70 LSB at
-5 mm and 250 LSB at 2 mm. Flat tiles of 0.5 and 0.25 are exact.
+3, 4, 5, 10, 20 and 50 mm (`Accuracy <accuracy.rst>`__). Peak errors are larger at sharp edges: the disk tile
+reaches 70 LSB at 5 mm and 250 LSB at 2 mm. Flat tiles of 0.5 and 0.25 are exact.
 
 Outside the conditions the error grows. At 5 mm the tiles with DARK set are 16 LSB rms off (pixels of 16 to 48 LSB)
 and 27 LSB rms off (textured/64). A flat tile of 3 LSB reads as 8 LSB, 2,009 LSB off, because one internal LSB at
@@ -507,5 +507,6 @@ Verification
 ------------
 
 The self-checking top-level testbench drives tiles from files that the model writes, checks every output beat against
-the model, and reports throughput. :doc:`design_review` names the run that covers each finding. Each partition also has
-a short bench of its own against the model, and the lane bench stalls in every cycle of a 128-point frame.
+the model, and reports throughput. `Design review <design_review.rst>`__ names the run that covers each finding. Each
+partition also has a short bench of its own against the model, and the lane bench stalls in every cycle of a 128-point
+frame.

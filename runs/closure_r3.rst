@@ -1,5 +1,5 @@
 Closure on the number changes (lane-11, filter-11, top-29, top-30)
-=================================================================
+==================================================================
 
 The number review's fixes changed the RTL after freeze: the lane takes ``round_even`` and clamps its input
 conversion (R3-1, R3-2), and the top drives ``round_even`` in pass 1, sets DARK from the pass 2 shift and clamps

@@ -72,7 +72,7 @@ ECO with the shift mode's scenes but no parasitics on them put in 4,879 buffers 
 extracted wires time at -3.7 ps; with the same SPEF on those scenes the ECO adds 2,400.
 
 First whole sign-off run (top-18)
---------------------------------
+---------------------------------
 
 ``signoff run signoff/uakari_pre.toml`` on top-18 passed lock, design, bench, coverage, mutants, size and goals
 (1 of 1: ``bench_tile_cycles`` 16,050), and every layout and timing check apart from the stale ``*:`` rows of the
