@@ -38,8 +38,25 @@ HIGH_CONTRAST = {
     "half dark 0.01": lambda: tiles.half_dark(dark=0.01),
     "line on black": lambda: tiles.with_row(tiles.zero(), 64, 0xFFFA),
 }
+
+
+def brightest_within_contrast(tile):
+    """The tile with its margin pixel at 18 times its smallest pixel, the brightest that leaves CONTRAST clear."""
+    return tiles.with_pixel(tile, *tiles.MARGIN_PIXEL, engine.CONTRAST_LIMIT * int(tile.min()))
+
+
+# A pixel above the tile's own range that CONTRAST does not show
+HOT_WITHIN_CONTRAST = {
+    "textured/32, 18 m at (2, 2)": lambda: brightest_within_contrast(tiles.scaled(tiles.textured(), 5)),
+}
+
 ROUNDING_NAMES = {"up": "half up", "pass1": "pass 1 even", "forward": "forward even"}
 DISTANCES_MM = (1, 2, 3, 4, 5, 10, 20, 50)
+
+# Guaranteed rms error by table, as distances for the reference pixel: each band runs from its shortest distance to
+# the longest, and the tighter band wins where both apply.
+GUARANTEE_BANDS_MM = ((5, 13.0), (2, 25.0))
+LONGEST_MM = 50
 
 
 def tile_pixels(name):
@@ -63,7 +80,49 @@ def measure(name, words, response, settings):
 
 def flags(result):
     return ("L" if result.lane_sat else "") + ("S" if result.shift_sat else "") + ("E" if result.log_error else "") + \
-        ("D" if result.dark else "")
+        ("D" if result.dark else "") + ("C" if result.contrast else "")
+
+
+def condition_flags(result):
+    return ("D" if result.dark else "") + ("C" if result.contrast else "")
+
+
+def guarantee(distance):
+    """Guaranteed rms error in LSB for a table at this distance in m, None outside the specified range."""
+    millimetres = round(distance * 1e3, 9)
+    if millimetres > LONGEST_MM:
+        return None
+    for shortest, bound in GUARANTEE_BANDS_MM:
+        if millimetres >= shortest:
+            return bound
+    return None
+
+
+def flagged(result):
+    """A flag shows the tile outside the guarantee's conditions: DARK, CONTRAST or a clamped pixel."""
+    return result.dark or result.contrast or result.clamped > 0
+
+
+def guarantee_check(runs):
+    """Print every run above its band's guarantee. runs holds (tile, distance, result, stats); returns the misses,
+    runs above their band with DARK, CONTRAST and CLAMPED_PIXELS all clear."""
+    rows = [["Tile", "Table", "rms", "guarantee", "flags", "clamped", "verdict"]]
+    misses = 0
+    for name, distance, result, stats in runs:
+        bound = guarantee(distance)
+        if bound is None or stats["rms"] <= bound:
+            continue
+        missed = not flagged(result)
+        misses += missed
+        rows.append([name, f"{distance * 1e3:g} mm", f"{stats['rms']:.2f}", f"{bound:g}", flags(result) or "none",
+                     result.clamped, "FLAG MISS" if missed else "flagged"])
+    bands = ", ".join(f"{bound:g} LSB from {shortest} mm" for shortest, bound in GUARANTEE_BANDS_MM)
+    print(f"\nruns above their band's guarantee ({bands}, to {LONGEST_MM} mm)")
+    if len(rows) > 1:
+        print(simple_table(rows))
+    print(f"{len(rows) - 1} runs above the guarantee, {misses} flag {'miss' if misses == 1 else 'misses'} "
+          "(DARK, CONTRAST and clamped all clear)")
+    return misses
 
 
 def saturated_pixels(result):
@@ -95,13 +154,15 @@ def ladder(args):
     words = table.default_table(distance=args.distance)
     response = reference.filter_response(distance=args.distance)
     print(physics_line(args.distance, args.width))
-    print("rms / max error in output LSB, mean error, s2 and DARK, for each halving rounding")
-    print("flags: L LANE_SAT, S SHIFT_SAT, E LOG_ERR, D DARK\n")
+    print("rms / max error in output LSB and mean error for each halving rounding, with s2, flags and clamped "
+          "pixels of the pass 1 even run")
+    print("flags: L LANE_SAT, S SHIFT_SAT, E LOG_ERR, D DARK, C CONTRAST\n")
     header = ["Tile", "P"]
     for rounding in ("up", "pass1", "forward"):
         header += [f"{ROUNDING_NAMES[rounding]} rms / max", "mean"]
-    header += ["s2", "flags"]
+    header += ["s2", "flags", "clamped"]
     rows = [header]
+    runs = []
     for name, make in list(LADDER.items()) + list(SHAPES.items()):
         pixels = make()
         row = [name, str(int(pixels.max()))]
@@ -111,16 +172,16 @@ def ladder(args):
             row += [cell(stats), f"{stats['mean']:.2f}"]
             if rounding == "pass1":
                 specified = result
-        row += [str(specified.shifts["s2"]), flags(specified) or "none"]
+                runs.append((name, args.distance, result, stats))
+        row += [str(specified.shifts["s2"]), flags(specified) or "none", specified.clamped]
         rows.append(row)
     print(simple_table(rows))
-    return 0
+    return 1 if guarantee_check(runs) else 0
 
 
 # table range
-def contrast(pixels):
-    darkest = int(pixels.min())
-    return f"{pixels.max() / darkest:.0f}" if darkest else "inf"
+def extremes(result):
+    return f"{result.magnitudes['P']} / {result.magnitudes['m']}"
 
 
 def distance_run(args):
@@ -128,10 +189,12 @@ def distance_run(args):
     distances = [d / 1e3 for d in args.distances]
     print(f"FFT_WIDTH {args.width}, halving rounding {args.rounding}, tables for a {table.PIXEL_M * 1e6:.2f} um "
           f"pixel, delta {table.DELTA:.3g}, mu {table.MU_PER_M:.4g} /m")
-    print("error in output LSB against the propagation distance of the table; contrast is P over the darkest pixel")
-    print("flags: L LANE_SAT, E LOG_ERR (DARK follows s2 and does not depend on the table)")
+    print("error in output LSB against the propagation distance of the table; P / m is the largest and the smallest "
+          "pixel")
+    print("L LANE_SAT and E LOG_ERR beside an error; the flags D DARK and C CONTRAST and the clamped pixels do not "
+          "depend on the table")
     groups = list(SHAPES.items())[:2] + [("open beam", SHAPES["open beam"])] + list(LADDER.items()) + \
-        list(HIGH_CONTRAST.items())
+        list(HIGH_CONTRAST.items()) + list(HOT_WITHIN_CONTRAST.items())
     results = {}
     for name, make in groups:
         pixels = make()
@@ -142,19 +205,21 @@ def distance_run(args):
 
     for statistic in ("rms", "max"):
         print(f"\n{statistic} error")
-        rows = [["Tile", "s2", "contrast"] + [f"{d * 1e3:g} mm" for d in distances]]
-        rows.append(["z delta / mu (pixel2)", "", ""] +
+        rows = [["Tile", "s2", "P / m", "flags", "clamped"] + [f"{d * 1e3:g} mm" for d in distances]]
+        rows.append(["z delta / mu (pixel2)", "", "", "", ""] +
                     [f"{d * table.DELTA / table.MU_PER_M / table.PIXEL_M ** 2:.1f}" for d in distances])
         for name, _ in groups:
             pixels, result, _ = results[name, distances[0]]
-            row = [name, str(result.shifts["s2"]), contrast(pixels)]
+            row = [name, str(result.shifts["s2"]), extremes(result), condition_flags(result) or "none", result.clamped]
             for distance in distances:
                 _, result, stats = results[name, distance]
                 marks = ("L" if result.lane_sat else "") + ("E" if result.log_error else "")
                 row.append(f"{stats[statistic]:.2f}" + (f" {marks}" if marks else ""))
             rows.append(row)
         print(simple_table(rows))
-    return 0
+    runs = [(name, distance, result, stats) for name, _ in groups for distance in distances
+            for _, result, stats in [results[name, distance]]]
+    return 1 if guarantee_check(runs) else 0
 
 
 # one bright pixel
@@ -162,7 +227,7 @@ def hot_pixel_tiles():
     textured = tiles.textured()
     half_dark = tiles.half_dark()
     margin = tiles.MARGIN_PIXEL
-    return [
+    rows = [
         ("textured", textured, margin, 0xFFFA),
         ("textured/4", tiles.scaled(textured, 2), margin, 0xFFFA),
         ("textured/16", tiles.scaled(textured, 4), margin, 0xFFFA),
@@ -170,25 +235,41 @@ def hot_pixel_tiles():
         ("half dark", half_dark, tiles.CENTRE_PIXEL, 0xFFFF),
     ]
 
+    # The brightest pixel that leaves CONTRAST clear
+    for name, bits in (("textured/16", 4), ("textured/32", 5)):
+        tile = tiles.scaled(textured, bits)
+        rows.append((name, tile, margin, int(brightest_within_contrast(tile)[margin])))
+    return rows
+
 
 def hot_run(args):
     settings = settings_for(args.halving, args.width, args.rule, args.rounding)
     words = table.default_table(distance=args.distance)
     response = reference.filter_response(distance=args.distance)
     print(physics_line(args.distance, args.width) + f", halving rounding {args.rounding}")
-    print("rms / max error in output LSB and s4; each run against the float retrieval of the tile after the ceiling\n")
-    rows = [["Tile", "Pixel", "clean", "s4", "ceiling off", "s4", "ceiling", "with ceiling", "s4", "clamped"]]
+    print("rms / max error in output LSB, s4 and flags; each run against the float retrieval of the tile after the "
+          "ceiling")
+    print("flags: L LANE_SAT, S SHIFT_SAT, E LOG_ERR, D DARK, C CONTRAST; only the runs with the ceiling clamp a "
+          "pixel\n")
+    rows = [["Tile", "Pixel", "clean", "s4", "flags", "ceiling off", "s4", "flags", "ceiling", "with ceiling", "s4",
+             "flags", "clamped"]]
+    runs = []
     for name, clean, (row, column), value in hot_pixel_tiles():
         hot = tiles.with_pixel(clean, row, column, value)
         ceiling = engine.suggested_ceiling(clean.max())
         clean_result, clean_stats = run(clean, words, response, settings)
         off_result, off_stats = run(hot, words, response, settings)
         on_result, on_stats = run(hot, words, response, settings, ceiling=ceiling)
-        rows.append([name, f"0x{value:04X} at ({row}, {column})", cell(clean_stats), clean_result.shifts["s4"],
-                     cell(off_stats), off_result.shifts["s4"], f"0x{ceiling:04X}", cell(on_stats),
-                     on_result.shifts["s4"], on_result.clamped])
+        pixel = f"0x{value:04X} at ({row}, {column})"
+        rows.append([name, pixel, cell(clean_stats), clean_result.shifts["s4"],
+                     flags(clean_result) or "none", cell(off_stats), off_result.shifts["s4"],
+                     flags(off_result) or "none", f"0x{ceiling:04X}", cell(on_stats), on_result.shifts["s4"],
+                     flags(on_result) or "none", on_result.clamped])
+        runs += [(f"{name}, clean", args.distance, clean_result, clean_stats),
+                 (f"{name}, {pixel}, ceiling off", args.distance, off_result, off_stats),
+                 (f"{name}, {pixel}, ceiling 0x{ceiling:04X}", args.distance, on_result, on_stats)]
     print(simple_table(rows))
-    return 0
+    return 1 if guarantee_check(runs) else 0
 
 
 # pass 3 column-sum limit
@@ -225,13 +306,13 @@ def pass3_run(args):
 # h sweep and the plan review's cases
 def sweep(words, response, settings):
     print("\nrms / max error in output LSB (1/2048) against h")
-    print("flags: L lane saturation, S shift saturation, E log error, D dark")
-    print("h " + "".join(f"{n:>17s}" for n in ACCURACY_TILES))
+    print("flags: L lane saturation, S shift saturation, E log error, D dark, C contrast")
+    print("h " + "".join(f"{n:>18s}" for n in ACCURACY_TILES))
     for halving in range(8):
         cells = []
         for name in ACCURACY_TILES:
             result, stats = measure(name, words, response, dict(settings, halving=halving))
-            cells.append(f"{stats['rms']:8.1f}/{stats['max']:5.0f}{flags(result):3s}")
+            cells.append(f"{stats['rms']:8.1f}/{stats['max']:5.0f}{flags(result):4s}")
         print(f"{halving} " + "".join(cells))
 
 

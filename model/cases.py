@@ -74,6 +74,7 @@ class CaseSet:
             ("log_err", int(result.log_error)),
             ("frame_err", frame_error),
             ("dark", int(result.dark)),
+            ("contrast", int(result.contrast)),
             ("s2", result.shifts["s2"]),
             ("s3", result.shifts["s3"]),
             ("s4", result.shifts["s4"]),

@@ -15,6 +15,7 @@ CROP_LAST = 111
 OUT_SIDE = CROP_LAST - CROP_FIRST + 1
 PASS3_MARGIN = 32640
 DARK_SHIFT = 6
+CONTRAST_LIMIT = 18
 CEILING_RESET = 0xFFFF
 
 # Shift rule variants. "spec" is the rule of the specification: s4 may go down to -15, a rounding right shift,
@@ -45,11 +46,12 @@ class TileResult:
     tile_exp: int                       # E4
     exponents: tuple                    # E1..E4
     shifts: dict                        # s2, s3, s4
-    magnitudes: dict                    # M1, S2, M2, M3, P
+    magnitudes: dict                    # M1, S2, M2, M3, P and the smallest pixel m
     lane_sat: bool
     shift_sat: bool
     log_error: bool
     dark: bool                          # s2 >= DARK_SHIFT
+    contrast: bool                      # m == 0 or P > CONTRAST_LIMIT * m
     clamped: int                        # pixels replaced by the ceiling
     stores: dict = field(default_factory=dict)   # (re, im) [row][column]: store after passes 1-3, lane output of pass 4
     pass_sat: dict = field(default_factory=dict)    # frames with a saturated lane stage, per pass
@@ -93,6 +95,11 @@ def apply_ceiling(pixels, ceiling=CEILING_RESET):
     return np.where(above, ceiling, pixels), int(above.sum())
 
 
+def high_contrast(largest, smallest):
+    """CONTRAST for a tile whose largest and smallest pixels, after the ceiling, are P and m."""
+    return smallest == 0 or largest > CONTRAST_LIMIT * smallest
+
+
 def suggested_ceiling(largest_valid):
     """PIXEL_CEILING of 2^b - 1 for a tile whose valid pixels have at most b bits.
 
@@ -127,6 +134,7 @@ def run_tile(pixels, words, halving=DEFAULT_HALVING, width=DEFAULT_WIDTH, pass3_
     exp1 = 1 + 7
     m1 = peak(store_re, store_im)
     largest_pixel = int(pixels.max())
+    smallest_pixel = int(pixels.min())
     if keep_stores:
         stores[1] = (store_re.copy(), store_im.copy())
 
@@ -180,11 +188,12 @@ def run_tile(pixels, words, halving=DEFAULT_HALVING, width=DEFAULT_WIDTH, pass3_
         tile_exp=exp4,
         exponents=(exp1, exp2, exp3, exp4),
         shifts={"s2": s2, "s3": s3, "s4": s4},
-        magnitudes={"M1": m1, "S2": sum2, "M2": m2, "M3": m3, "P": largest_pixel},
+        magnitudes={"M1": m1, "S2": sum2, "M2": m2, "M3": m3, "P": largest_pixel, "m": smallest_pixel},
         lane_sat=any(pass_sat.values()),
         shift_sat=shift_sat,
         log_error=bool(error.any()),
         dark=s2 >= DARK_SHIFT,
+        contrast=high_contrast(largest_pixel, smallest_pixel),
         clamped=clamped,
         stores=stores,
         pass_sat=pass_sat,

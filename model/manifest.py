@@ -55,6 +55,8 @@ Field           Meaning
 ``log_err``     STATUS.LOG_ERR that this tile alone sets
 ``frame_err``   STATUS.FRAME_ERR that this tile alone sets
 ``dark``        STATUS.DARK that this tile alone sets (s2 of 6 or more)
+``contrast``    STATUS.CONTRAST that this tile alone sets from release 1.2
+                (smallest pixel m of 0, or P above 18 m, after the ceiling)
 ``s2``          pass 2 shift
 ``s3``          pass 3 shift
 ``s4``          pass 4 shift, negative for a right shift
@@ -85,7 +87,9 @@ beat ``tlast_beat``. For the framing cases this means:
   are dropped, so the output equals ``textured.out.hex``.
 
 Both set FRAME_ERR and add one to FRAME_ERRORS. A good tile sent after either
-must give its own expected output.
+must give its own expected output. The zero pixels of ``early_tlast`` make
+its smallest pixel 0, so it sets CONTRAST, while ``late_tlast`` is judged on
+its first 4,096 beats only and leaves CONTRAST clear like ``textured``.
 
 Cases for the number changes:
 
@@ -175,12 +179,13 @@ def tile_names(cases):
 
 
 def tile_table(cases):
-    rows = [("Case", "tile_exp", "LANE_SAT", "SHIFT_SAT", "LOG_ERR", "FRAME_ERR", "DARK", "s2", "s3", "s4", "P",
-             "ceiling", "clamped")]
+    rows = [("Case", "tile_exp", "LANE_SAT", "SHIFT_SAT", "LOG_ERR", "FRAME_ERR", "DARK", "CONTRAST", "s2", "s3",
+             "s4", "P", "ceiling", "clamped")]
     for name in tile_names(cases):
         meta = dict(line.split("=", 1) for line in cases.files[f"{name}.meta"].splitlines())
         rows.append((name, meta["tile_exp"], meta["lane_sat"], meta["shift_sat"], meta["log_err"], meta["frame_err"],
-                     meta["dark"], meta["s2"], meta["s3"], meta["s4"], meta["p"], meta["ceiling"], meta["clamped"]))
+                     meta["dark"], meta["contrast"], meta["s2"], meta["s3"], meta["s4"], meta["p"], meta["ceiling"],
+                     meta["clamped"]))
     return simple_table(rows)
 
 

@@ -392,3 +392,94 @@ def test_lane_cases_for_round_even_and_clamp():
     assert even["round_even"] == "1" and read_meta("lane_fwd")["round_even"] == "0"
     flags = [clamp[f"sat_frame_{index:02d}"] for index in range(int(clamp["frames"]))]
     assert flags == ["0"] * 9 + ["1"] * 2
+
+
+# CONTRAST flag
+def flat_with_pixel(level, row, column, value):
+    return tiles.with_pixel(np.full((128, 128), level), row, column, value)
+
+
+@pytest.mark.parametrize("largest, contrast", [(1801, True), (1800, False)])
+def test_contrast_at_eighteen_times_the_smallest_pixel(largest, contrast):
+    result = engine.run_tile(flat_with_pixel(100, 64, 64, largest), table.default_table())
+    assert result.magnitudes["P"] == largest and result.magnitudes["m"] == 100
+    assert result.contrast == contrast
+
+
+def test_contrast_for_a_zero_pixel():
+    words = table.default_table()
+    zero = engine.run_tile(tiles.zero(), words)
+    assert zero.magnitudes["P"] == zero.magnitudes["m"] == 0 and zero.contrast
+    one_black = engine.run_tile(tiles.with_pixel(tiles.flat(0.5), 64, 64, 0), words)
+    assert one_black.magnitudes["m"] == 0 and one_black.contrast
+    assert not engine.run_tile(tiles.flat(0.5), words).contrast
+    assert not engine.run_tile(np.ones((128, 128), dtype=np.int64), words).contrast
+
+
+@pytest.mark.parametrize("row, column", [tiles.MARGIN_PIXEL, (64, 127)])
+def test_contrast_counts_the_cropped_margin(row, column):
+    words = table.default_table()
+    clean = tiles.textured()
+    assert not (engine.CROP_FIRST <= row <= engine.CROP_LAST and engine.CROP_FIRST <= column <= engine.CROP_LAST)
+    assert not engine.run_tile(clean, words).contrast
+    darkest = int(clean.max()) // 18 - 1
+    result = engine.run_tile(tiles.with_pixel(clean, row, column, darkest), words)
+    assert result.magnitudes["m"] == darkest and result.contrast
+
+
+def test_contrast_after_the_ceiling():
+    words = table.default_table()
+    pixels = flat_with_pixel(100, 64, 64, 1801)
+    assert engine.run_tile(pixels, words).contrast
+    lowered = engine.run_tile(pixels, words, ceiling=1800)
+    assert lowered.magnitudes["P"] == 1800 and lowered.clamped == 1 and not lowered.contrast
+    below_smallest = engine.run_tile(pixels, words, ceiling=50)
+    assert below_smallest.magnitudes["P"] == below_smallest.magnitudes["m"] == 50 and not below_smallest.contrast
+    black = engine.run_tile(tiles.flat(0.5), words, ceiling=0)
+    assert black.magnitudes["P"] == black.magnitudes["m"] == 0 and black.contrast
+
+
+def test_early_tlast_gives_a_zero_smallest_pixel():
+    words = table.default_table()
+    beats = engine.beats_from_pixels(tiles.textured())
+    whole = engine.run_tile(engine.pixels_from_beats(beats), words)
+    early = engine.run_tile(engine.pixels_from_beats(beats[:cases.EARLY_TLAST_BEAT + 1]), words)
+    assert not whole.contrast
+    assert early.magnitudes["m"] == 0 and early.contrast
+
+
+@pytest.mark.parametrize("name, contrast", [
+    ("textured", "0"), ("disk", "1"), ("half_dark", "1"), ("zero", "1"), ("flat_3lsb", "0"), ("near_black", "1"),
+    ("margin_fffa", "1"), ("margin_fffa_ceiling", "0"), ("early_tlast", "1"), ("late_tlast", "0"),
+])
+def test_contrast_of_the_cases(name, contrast):
+    assert read_meta(name)["contrast"] == contrast
+
+
+def test_case_contrast_from_the_input_files():
+    # P and m straight from each input file: pass 1 takes beats up to tlast or beat 4,095, zeros after an early tlast
+    names = sorted(path.name[:-7] for path in CASES.glob("*.in.hex") if not path.name.startswith(("lane_", "filter_")))
+    assert len(names) == 26
+    for name in names:
+        meta = read_meta(name)
+        beats = [int(line, 16) for line in (CASES / f"{name}.in.hex").read_text().split()]
+        taken = beats[:min(int(meta["tlast_beat"]) + 1, 4096)]
+        pixels = [(word >> (16 * i)) & 0xFFFF for word in taken for i in range(4)]
+        pixels += [0] * (16384 - len(pixels))
+        ceiling = int(meta["ceiling"], 16)
+        largest = min(max(pixels), ceiling)
+        smallest = min(min(pixels), ceiling)
+        assert int(meta["p"], 16) == largest, name
+        assert meta["contrast"] == str(int(smallest == 0 or largest > 18 * smallest)), name
+
+
+def test_guarantee_bands_and_flag_misses(capsys):
+    from model import accuracy
+    assert [accuracy.guarantee(d / 1e3) for d in (1, 2, 4, 5, 50, 51)] == [None, 25.0, 25.0, 13.0, 13.0, None]
+    plain = engine.run_tile(tiles.textured(), table.default_table())
+    marked = engine.run_tile(tiles.disk(), table.default_table())
+    assert not accuracy.flagged(plain) and accuracy.flagged(marked)
+    assert accuracy.guarantee_check([("plain", 5e-3, plain, {"rms": 13.0}), ("marked", 5e-3, marked, {"rms": 30.0}),
+                                     ("short", 1e-3, plain, {"rms": 40.0})]) == 0
+    assert accuracy.guarantee_check([("plain", 4e-3, plain, {"rms": 25.01})]) == 1
+    assert "FLAG MISS" in capsys.readouterr().out
