@@ -12,8 +12,14 @@ command named above it, run from the repository root, and nothing in it was edit
 The tiles are built by ``model/tiles.py`` from fixed seeds. The textured tile has transmission 0.3 to 0.9 with
 coarse and fine structure, and the ladder divides it by 4, 16, 32 and 64 with rounding. The disk tile has a dark disk
 (0.05) on a bright ground (0.9), and the half-dark tile the same two levels side by side. The dark tile holds random
-pixels of 16 to 48 LSB, and the near-black tile 0 to 3 LSB with a black square. The contrast of a tile is its largest
-pixel P over its darkest pixel.
+pixels of 16 to 48 LSB, and the near-black tile 0 to 3 LSB with a black square. P and m are the largest and the
+smallest pixel of a tile after the pixel ceiling. From release 1.2 the engine sets CONTRAST for a tile with m = 0 or
+P > 18·m, and the runs below print it as C beside DARK (D), with the number of pixels that the ceiling clamped.
+
+Each of the runs ``ladder``, ``distance`` and ``hot`` ends with a list of its runs whose rms error is above the
+guarantee of the table's band (13 LSB from 5 mm and 25 LSB from 2 mm, both up to 50 mm, as the Uakari-PRE specification
+gives them under Accuracy). A run on that list with DARK, CONTRAST and the clamped count all clear is a flag miss, and
+the command then exits with status 1.
 
 Rounding of the forward halving
 -------------------------------
@@ -26,99 +32,168 @@ half to even in pass 1 only, and half to even in every forward stage (passes 1 a
 
 ``python3 -m model.accuracy ladder``
 
-=============  =====  =================  ========  =====================  ========  ======================  ========  ==  =====
-Tile           P      half up rms / max  mean      pass 1 even rms / max  mean      forward even rms / max  mean      s2  flags
-=============  =====  =================  ========  =====================  ========  ======================  ========  ==  =====
-textured       26888  4.08 / 16.0        -1.49     3.40 / 13.1            -0.50     3.87 / 15.9             -0.73     0   none
-textured/4     6722   6.43 / 19.8        -5.14     3.69 / 13.5            -0.60     4.12 / 15.6             -1.31     2   none
-textured/16    1681   19.45 / 39.1       -18.62    6.49 / 27.4            -4.05     5.95 / 23.1             -3.25     4   none
-textured/32    840    34.58 / 69.6       -33.65    12.33 / 37.1           -8.42     12.64 / 41.2            -8.54     5   none
-textured/64    420    62.92 / 125.3      -61.28    27.18 / 72.7           -3.16     27.52 / 76.9            -3.02     6   D
-dark 16 to 48  48     621.68 / 906.0     -617.29   15.89 / 55.7           -4.64     15.89 / 55.7            -4.64     9   D
-flat 3 LSB     3      2008.52 / 2008.5   -2008.52  2008.52 / 2008.5       -2008.52  2008.52 / 2008.5        -2008.52  11  D
-near black     3      5872.03 / 12333.2  -1981.02  10773.75 / 12347.9     10646.07  10773.75 / 12347.9      10646.07  15  ED
-disk           29491  10.90 / 68.3       -0.18     11.35 / 69.9           0.58      14.08 / 104.1           0.15      0   none
-half dark      29491  6.48 / 24.9        -0.86     5.62 / 16.1            -0.31     5.62 / 16.1             -0.31     1   none
-flat 0.25      8192   0.13 / 0.1         -0.13     0.13 / 0.1             -0.13     0.13 / 0.1              -0.13     1   none
-flat 0.5       16384  0.43 / 0.4         0.43      0.43 / 0.4             0.43      0.43 / 0.4              0.43      0   none
-flat 0.7       22938  0.57 / 0.6         0.57      0.57 / 0.6             0.57      0.57 / 0.6              0.57      0   none
-open beam      65535  3.57 / 12.9        -0.64     3.56 / 12.4            -0.25     3.72 / 15.3             -0.19     0   none
-=============  =====  =================  ========  =====================  ========  ======================  ========  ==  =====
+=============  =====  =================  ========  =====================  ========  ======================  ========  ==  =====  =======
+Tile           P      half up rms / max  mean      pass 1 even rms / max  mean      forward even rms / max  mean      s2  flags  clamped
+=============  =====  =================  ========  =====================  ========  ======================  ========  ==  =====  =======
+textured       26888  4.08 / 16.0        -1.49     3.40 / 13.1            -0.50     3.87 / 15.9             -0.73     0   none   0
+textured/4     6722   6.43 / 19.8        -5.14     3.69 / 13.5            -0.60     4.12 / 15.6             -1.31     2   none   0
+textured/16    1681   19.45 / 39.1       -18.62    6.49 / 27.4            -4.05     5.95 / 23.1             -3.25     4   none   0
+textured/32    840    34.58 / 69.6       -33.65    12.33 / 37.1           -8.42     12.64 / 41.2            -8.54     5   none   0
+textured/64    420    62.92 / 125.3      -61.28    27.18 / 72.7           -3.16     27.52 / 76.9            -3.02     6   D      0
+dark 16 to 48  48     621.68 / 906.0     -617.29   15.89 / 55.7           -4.64     15.89 / 55.7            -4.64     9   D      0
+flat 3 LSB     3      2008.52 / 2008.5   -2008.52  2008.52 / 2008.5       -2008.52  2008.52 / 2008.5        -2008.52  11  D      0
+near black     3      5872.03 / 12333.2  -1981.02  10773.75 / 12347.9     10646.07  10773.75 / 12347.9      10646.07  15  EDC    0
+disk           29491  10.90 / 68.3       -0.18     11.35 / 69.9           0.58      14.08 / 104.1           0.15      0   C      0
+half dark      29491  6.48 / 24.9        -0.86     5.62 / 16.1            -0.31     5.62 / 16.1             -0.31     1   C      0
+flat 0.25      8192   0.13 / 0.1         -0.13     0.13 / 0.1             -0.13     0.13 / 0.1              -0.13     1   none   0
+flat 0.5       16384  0.43 / 0.4         0.43      0.43 / 0.4             0.43      0.43 / 0.4              0.43      0   none   0
+flat 0.7       22938  0.57 / 0.6         0.57      0.57 / 0.6             0.57      0.57 / 0.6              0.57      0   none   0
+open beam      65535  3.57 / 12.9        -0.64     3.56 / 12.4            -0.25     3.72 / 15.3             -0.19     0   none   0
+=============  =====  =================  ========  =====================  ========  ======================  ========  ==  =====  =======
 
-Flags are those of the pass-1-even run (D is DARK, E is LOG_ERR). Half to even in pass 1 removes most of the bias:
-the mean error of textured/16 goes from −18.6 to −4.1 LSB and the dark tile from 622 to 15.9 LSB rms. Rounding pass 2
-to even as well moves the dark end by less than 0.6 LSB rms either way and costs the disk tile 2.7 LSB rms and 34 LSB
-of peak error. Pass 2 works on data that s_2 has already brought near full scale, where half an LSB of bias is
-negligible. The specification therefore rounds half to
-even in pass 1 and half up in pass 2.
+Flags and clamped pixels are those of the pass-1-even run (D is DARK, C is CONTRAST, E is LOG_ERR). Half to even in pass
+1 removes most of the bias: the mean error of textured/16 goes from −18.6 to −4.1 LSB and the dark tile from 622 to 15.9
+LSB rms. Rounding pass 2 to even as well moves the dark end by less than 0.6 LSB rms either way and costs the disk tile
+2.7 LSB rms and 34 LSB of peak error. Pass 2 works on data that s_2 has already brought near full scale, where half an
+LSB of bias is negligible. The specification therefore rounds half to even in pass 1 and half up in pass 2.
 
 Two rows are beyond any rounding. The 3 LSB flat tile enters as a mantissa of 2, which the conversion to 14 bits
 rounds to one internal LSB, worth 8 pixel LSB, so the tile reads as 8 LSB (−ln off by 0.98). On the near-black tile
 every lane input is 0 or 1, and half-to-even halving turns the lone ones to 0, so the whole tile comes out as
-0x7FFF with LOG_ERR. Both tiles and every tile from textured/64 down have s_2 ≥ 6 and set DARK.
+0x7FFF with LOG_ERR. Both tiles and every tile from textured/64 down have s_2 ≥ 6 and set DARK, and the near-black
+tile, whose black square gives m = 0, sets CONTRAST as well. The disk and half-dark tiles set CONTRAST because their
+levels of 0.9 and 0.05 give P = 29,491 against 18 × 1,638 = 29,484, so the tiles from which the limit of 18 was taken
+lie just outside it.
+
+The run lists four runs above the 13 LSB of the 5 mm table, each with DARK set, and ends with ``4 runs above the
+guarantee, 0 flag misses``:
+
+=============  =====  ========  =========  =====  =======  =======
+Tile           Table  rms       guarantee  flags  clamped  verdict
+=============  =====  ========  =========  =====  =======  =======
+textured/64    5 mm   27.18     13         D      0        flagged
+dark 16 to 48  5 mm   15.89     13         D      0        flagged
+flat 3 LSB     5 mm   2008.52   13         D      0        flagged
+near black     5 mm   10773.75  13         EDC    0        flagged
+=============  =====  ========  =========  =====  =======  =======
 
 Table range
 -----------
 
 Width 14 was chosen on the 5 mm table. A shorter distance gives a weaker filter, so the output keeps more of pass 1's
 and pass 2's rounding noise, and sharp edges show it most. The run covers tables from 1 mm to 50 mm, with the same
-pixel, δ and μ, and adds tiles of higher contrast than the disk to show where the guarantee stops.
+pixel, δ and μ, and adds tiles of higher contrast than the disk to show where the guarantee stops. Its last tile is
+textured/32 with one pixel in the cropped margin set to 18·m, the brightest pixel that leaves CONTRAST clear.
 
 ``python3 -m model.accuracy distance``
 
 rms error:
 
-=====================  ==  ========  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
-Tile                   s2  contrast  1 mm        2 mm        3 mm        4 mm        5 mm        10 mm       20 mm       50 mm
-=====================  ==  ========  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
-z delta / mu (pixel2)                16.8        33.7        50.5        67.4        84.2        168.4       336.8       842.0
-disk                   0   18        33.73       23.98       17.70       12.28       11.35       4.80        3.44        2.86
-half dark              1   18        14.33       10.92       11.76       7.07        5.62        3.96        2.59        1.82
-open beam              0   2         7.36        5.42        4.48        4.06        3.56        2.75        2.05        1.32
-textured               0   2         5.94        4.57        4.15        3.63        3.40        3.28        2.83        2.57
-textured/4             2   2         6.39        4.70        4.24        3.88        3.69        3.49        3.01        2.59
-textured/16            4   2         10.81       8.40        7.07        6.43        6.49        5.43        4.73        4.79
-textured/32            5   2         22.04       17.04       14.50       13.18       12.33       10.05       8.68        7.96
-textured/64            6   2         53.82       40.56       34.15       29.67       27.18       18.91       13.76       10.18
-dark 16 to 48          9   3         38.53       26.23       20.98       17.93       15.89       10.96       7.50        4.32
-flat 3 LSB             11  1         2008.52     2008.52     2008.52     2008.52     2008.52     2008.52     2008.52     2008.52
-near black             15  inf       10245.60 E  10366.42 E  10551.17 E  10678.59 E  10773.75 E  11043.29 E  11265.94 E  11476.59 E
-disk 0.02              0   45        66.12       37.04       23.43       13.77       12.86       5.40        3.66        2.96
-disk 0.01              0   90        89.72       42.56       26.46       15.14       13.17       5.15        3.97        3.10
-half dark 0.01         1   90        63.57       41.76       24.60       14.70       10.46       6.38        2.50        1.90
-line on black          0   inf       6554.24 E   4202.78 E   2336.76 E   2433.10 E   216.47      70.55       48.67       26.36
-=====================  ==  ========  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+===========================  ==  =============  =====  =======  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Tile                         s2  P / m          flags  clamped  1 mm        2 mm        3 mm        4 mm        5 mm        10 mm       20 mm       50 mm
+===========================  ==  =============  =====  =======  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+z delta / mu (pixel2)                                           16.8        33.7        50.5        67.4        84.2        168.4       336.8       842.0
+disk                         0   29491 / 1638   C      0        33.73       23.98       17.70       12.28       11.35       4.80        3.44        2.86
+half dark                    1   29491 / 1638   C      0        14.33       10.92       11.76       7.07        5.62        3.96        2.59        1.82
+open beam                    0   65535 / 32769  none   0        7.36        5.42        4.48        4.06        3.56        2.75        2.05        1.32
+textured                     0   26888 / 10920  none   0        5.94        4.57        4.15        3.63        3.40        3.28        2.83        2.57
+textured/4                   2   6722 / 2730    none   0        6.39        4.70        4.24        3.88        3.69        3.49        3.01        2.59
+textured/16                  4   1681 / 683     none   0        10.81       8.40        7.07        6.43        6.49        5.43        4.73        4.79
+textured/32                  5   840 / 341      none   0        22.04       17.04       14.50       13.18       12.33       10.05       8.68        7.96
+textured/64                  6   420 / 171      D      0        53.82       40.56       34.15       29.67       27.18       18.91       13.76       10.18
+dark 16 to 48                9   48 / 16        D      0        38.53       26.23       20.98       17.93       15.89       10.96       7.50        4.32
+flat 3 LSB                   11  3 / 3          D      0        2008.52     2008.52     2008.52     2008.52     2008.52     2008.52     2008.52     2008.52
+near black                   15  3 / 0          DC     0        10245.60 E  10366.42 E  10551.17 E  10678.59 E  10773.75 E  11043.29 E  11265.94 E  11476.59 E
+disk 0.02                    0   29491 / 655    C      0        66.12       37.04       23.43       13.77       12.86       5.40        3.66        2.96
+disk 0.01                    0   29491 / 328    C      0        89.72       42.56       26.46       15.14       13.17       5.15        3.97        3.10
+half dark 0.01               1   29491 / 328    C      0        63.57       41.76       24.60       14.70       10.46       6.38        2.50        1.90
+line on black                0   65530 / 0      C      0        6554.24 E   4202.78 E   2336.76 E   2433.10 E   216.47      70.55       48.67       26.36
+textured/32, 18 m at (2, 2)  5   6138 / 341     none   0        24.56       19.99       17.92       16.81       15.79       14.89       12.41       11.03
+===========================  ==  =============  =====  =======  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
 Max error:
 
-=====================  ==  ========  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
-Tile                   s2  contrast  1 mm        2 mm        3 mm        4 mm        5 mm        10 mm       20 mm       50 mm
-=====================  ==  ========  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
-z delta / mu (pixel2)                16.8        33.7        50.5        67.4        84.2        168.4       336.8       842.0
-disk                   0   18        367.08      249.67      141.42      108.53      69.87       29.32       19.79       12.09
-half dark              1   18        52.26       38.21       46.26       21.75       16.14       12.45       6.83        6.13
-open beam              0   2         28.39       18.71       16.49       17.61       12.38       10.86       8.22        4.62
-textured               0   2         26.32       19.02       16.15       13.71       13.07       13.10       11.12       9.47
-textured/4             2   2         27.52       17.46       18.23       15.10       13.50       12.90       10.49       10.55
-textured/16            4   2         52.55       37.92       27.05       26.41       27.42       18.00       14.22       14.66
-textured/32            5   2         65.62       48.39       42.96       42.63       37.12       28.36       21.60       17.63
-textured/64            6   2         144.91      106.66      93.14       82.52       72.68       50.78       36.90       25.01
-dark 16 to 48          9   3         153.13      101.19      78.17       64.70       55.69       34.33       20.60       10.62
-flat 3 LSB             11  1         2008.52     2008.52     2008.52     2008.52     2008.52     2008.52     2008.52     2008.52
-near black             15  inf       12559.83 E  12443.71 E  12403.95 E  12373.18 E  12347.93 E  12261.54 E  12158.56 E  11994.45 E
-disk 0.02              0   45        883.28      496.91      215.86      116.00      135.06      39.28       23.53       13.78
-disk 0.01              0   90        1304.25     574.62      260.75      118.58      140.83      33.45       29.96       13.36
-half dark 0.01         1   90        242.55      158.13      95.27       64.36       39.36       30.94       8.95        5.75
-line on black          0   inf       15435.32 E  14328.32 E  15798.66 E  16761.95 E  996.53      339.10      200.07      59.64
-=====================  ==  ========  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+===========================  ==  =============  =====  =======  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Tile                         s2  P / m          flags  clamped  1 mm        2 mm        3 mm        4 mm        5 mm        10 mm       20 mm       50 mm
+===========================  ==  =============  =====  =======  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+z delta / mu (pixel2)                                           16.8        33.7        50.5        67.4        84.2        168.4       336.8       842.0
+disk                         0   29491 / 1638   C      0        367.08      249.67      141.42      108.53      69.87       29.32       19.79       12.09
+half dark                    1   29491 / 1638   C      0        52.26       38.21       46.26       21.75       16.14       12.45       6.83        6.13
+open beam                    0   65535 / 32769  none   0        28.39       18.71       16.49       17.61       12.38       10.86       8.22        4.62
+textured                     0   26888 / 10920  none   0        26.32       19.02       16.15       13.71       13.07       13.10       11.12       9.47
+textured/4                   2   6722 / 2730    none   0        27.52       17.46       18.23       15.10       13.50       12.90       10.49       10.55
+textured/16                  4   1681 / 683     none   0        52.55       37.92       27.05       26.41       27.42       18.00       14.22       14.66
+textured/32                  5   840 / 341      none   0        65.62       48.39       42.96       42.63       37.12       28.36       21.60       17.63
+textured/64                  6   420 / 171      D      0        144.91      106.66      93.14       82.52       72.68       50.78       36.90       25.01
+dark 16 to 48                9   48 / 16        D      0        153.13      101.19      78.17       64.70       55.69       34.33       20.60       10.62
+flat 3 LSB                   11  3 / 3          D      0        2008.52     2008.52     2008.52     2008.52     2008.52     2008.52     2008.52     2008.52
+near black                   15  3 / 0          DC     0        12559.83 E  12443.71 E  12403.95 E  12373.18 E  12347.93 E  12261.54 E  12158.56 E  11994.45 E
+disk 0.02                    0   29491 / 655    C      0        883.28      496.91      215.86      116.00      135.06      39.28       23.53       13.78
+disk 0.01                    0   29491 / 328    C      0        1304.25     574.62      260.75      118.58      140.83      33.45       29.96       13.36
+half dark 0.01               1   29491 / 328    C      0        242.55      158.13      95.27       64.36       39.36       30.94       8.95        5.75
+line on black                0   65530 / 0      C      0        15435.32 E  14328.32 E  15798.66 E  16761.95 E  996.53      339.10      200.07      59.64
+textured/32, 18 m at (2, 2)  5   6138 / 341     none   0        83.58       74.38       64.84       67.99       56.88       53.12       43.75       34.82
+===========================  ==  =============  =====  =======  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
-DARK follows s_2, which pass 1 fixes before the table is used, so it does not depend on the distance. Over tables from
-5 mm to 50 mm (zδ/μ from 84.2 to 842 pixel²) every tile with s_2 ≤ 5 and a contrast of at most 18 stays at or below
-12.33 LSB rms (textured/32 at 5 mm). From 2 mm (33.7 pixel²) the largest is 23.98 LSB rms, the disk tile, whose sharp
-edge also gives the largest peak errors (250 LSB at 2 mm, 70 at 5 mm). At 1 mm the disk tile reaches 33.7 LSB rms.
-Higher contrast costs accuracy at short distances: a disk of 0.02 (contrast 45) is 37 LSB rms at 2 mm and 12.9 at
-5 mm, and a bright line on a black tile, whose output is mostly far below P, is 216 LSB rms at 5 mm and raises
-LOG_ERR at 4 mm and below. The specification's guaranteed accuracy is taken from these figures.
+DARK follows s_2, which pass 1 fixes before the table is used, and CONTRAST follows the pixels, so neither depends on
+the distance. Over tables from 5 mm to 50 mm (zδ/μ from 84.2 to 842 pixel²) every tile that meets the three
+conditions of the guarantee stays at or below 12.33 LSB rms (textured/32 at 5 mm), and from 2 mm (33.7 pixel²) at or
+below 17.04 (textured/32 at 2 mm). The disk and half-dark tiles, which set CONTRAST, stay within the same bounds,
+with the disk at 23.98 LSB rms at 2 mm. Its sharp edge gives peak errors of 250 LSB at 2 mm and 70 at 5 mm, and
+at 1 mm it reaches 33.7 LSB rms. Higher contrast costs accuracy at short distances: a disk of 0.02
+(m = 655) is 37 LSB rms at 2 mm and 12.9 at 5 mm, and a bright line on a black tile, whose output is mostly far below
+P, is 216 LSB rms at 5 mm and raises LOG_ERR at 4 mm and below. The specification's guaranteed accuracy is taken from
+these figures.
+
+The run lists 36 runs above their band over the tables from 2 to 50 mm (2, 3, 4, 5, 10, 20 and 50 mm) and ends with
+``36 runs above the guarantee, 2 flag misses``. DARK marks textured/64, the dark tile, the 3 LSB tile and the
+near-black tile, and CONTRAST marks the near-black tile, the disks of 0.02 and 0.01, the half-dark tile of 0.01 and
+the line on black. The two flag misses are the same tile, textured/32 with a pixel of 0x17FA (6,138 = 18 × 341) in
+the margin and the ceiling at its reset value, at 5 mm (15.79 LSB rms against 13) and at 10 mm (14.89 against 13).
+It breaks the third condition, a pixel above the tile's own range, which CONTRAST cannot show because the pixel is
+exactly 18·m, and which CLAMPED_PIXELS shows only once software lowers PIXEL_CEILING (see One bright pixel). At 20
+and 50 mm it stays within 13 LSB (12.41 and 11.03), and from 2 to 4 mm within 25 (at most 19.99).
+
+===========================  =====  ========  =========  =====  =======  =========
+Tile                         Table  rms       guarantee  flags  clamped  verdict
+===========================  =====  ========  =========  =====  =======  =========
+textured/64                  2 mm   40.56     25         D      0        flagged
+textured/64                  3 mm   34.15     25         D      0        flagged
+textured/64                  4 mm   29.67     25         D      0        flagged
+textured/64                  5 mm   27.18     13         D      0        flagged
+textured/64                  10 mm  18.91     13         D      0        flagged
+textured/64                  20 mm  13.76     13         D      0        flagged
+dark 16 to 48                2 mm   26.23     25         D      0        flagged
+dark 16 to 48                5 mm   15.89     13         D      0        flagged
+flat 3 LSB                   2 mm   2008.52   25         D      0        flagged
+flat 3 LSB                   3 mm   2008.52   25         D      0        flagged
+flat 3 LSB                   4 mm   2008.52   25         D      0        flagged
+flat 3 LSB                   5 mm   2008.52   13         D      0        flagged
+flat 3 LSB                   10 mm  2008.52   13         D      0        flagged
+flat 3 LSB                   20 mm  2008.52   13         D      0        flagged
+flat 3 LSB                   50 mm  2008.52   13         D      0        flagged
+near black                   2 mm   10366.42  25         EDC    0        flagged
+near black                   3 mm   10551.17  25         EDC    0        flagged
+near black                   4 mm   10678.59  25         EDC    0        flagged
+near black                   5 mm   10773.75  13         EDC    0        flagged
+near black                   10 mm  11043.29  13         EDC    0        flagged
+near black                   20 mm  11265.94  13         EDC    0        flagged
+near black                   50 mm  11476.59  13         EDC    0        flagged
+disk 0.02                    2 mm   37.04     25         C      0        flagged
+disk 0.01                    2 mm   42.56     25         C      0        flagged
+disk 0.01                    3 mm   26.46     25         C      0        flagged
+disk 0.01                    5 mm   13.17     13         C      0        flagged
+half dark 0.01               2 mm   41.76     25         C      0        flagged
+line on black                2 mm   4202.78   25         EC     0        flagged
+line on black                3 mm   2336.76   25         EC     0        flagged
+line on black                4 mm   2433.10   25         EC     0        flagged
+line on black                5 mm   216.47    13         C      0        flagged
+line on black                10 mm  70.55     13         C      0        flagged
+line on black                20 mm  48.67     13         C      0        flagged
+line on black                50 mm  26.36     13         C      0        flagged
+textured/32, 18 m at (2, 2)  5 mm   15.79     13         none   0        FLAG MISS
+textured/32, 18 m at (2, 2)  10 mm  14.89     13         none   0        FLAG MISS
+===========================  =====  ========  =========  =====  =======  =========
 
 One bright pixel
 ----------------
@@ -126,25 +201,47 @@ One bright pixel
 The pass 4 shift comes from the largest pixel P of the whole tile, margins included, so one hot pixel costs the tile
 bits in pass 4 even where it is cropped away. The run puts one pixel of 0xFFFA in the cropped margin (row 2,
 column 2), or 0xFFFF in the dark half of the half-dark tile, and repeats each tile with PIXEL_CEILING at its reset
-value and at 2^b − 1, where b is the bit length of the clean tile's largest pixel.
+value and at 2^b − 1, where b is the bit length of the clean tile's largest pixel. The last two rows put the brightest
+pixel that leaves CONTRAST clear, 18·m, in the margin of textured/16 (0x3006 = 18 × 683) and textured/32
+(0x17FA = 18 × 341).
 
 ``python3 -m model.accuracy hot``
 
-===========  ==================  ===========  ==  =============  ==  =======  ============  ==  =======
-Tile         Pixel               clean        s4  ceiling off    s4  ceiling  with ceiling  s4  clamped
-===========  ==================  ===========  ==  =============  ==  =======  ============  ==  =======
-textured     0xFFFA at (2, 2)    3.40 / 13.1  -1  4.38 / 20.9    -2  0x7FFF   3.63 / 14.1   -1  1
-textured/4   0xFFFA at (2, 2)    3.69 / 13.5  -1  11.11 / 44.5   -4  0x1FFF   3.69 / 14.2   -1  1
-textured/16  0xFFFA at (2, 2)    6.49 / 27.4  -1  37.48 / 128.8  -6  0x07FF   6.47 / 26.9   -1  1
-half dark    0xFFFA at (2, 2)    5.62 / 16.1  -2  12.47 / 66.0   -3  0x7FFF   7.12 / 40.9   -2  1
-half dark    0xFFFF at (64, 40)  5.62 / 16.1  -2  13.73 / 157.5  -3  0x7FFF   9.91 / 66.0   -2  1
-===========  ==================  ===========  ==  =============  ==  =======  ============  ==  =======
+===========  ==================  ============  ==  =====  =============  ==  =====  =======  ============  ==  =====  =======
+Tile         Pixel               clean         s4  flags  ceiling off    s4  flags  ceiling  with ceiling  s4  flags  clamped
+===========  ==================  ============  ==  =====  =============  ==  =====  =======  ============  ==  =====  =======
+textured     0xFFFA at (2, 2)    3.40 / 13.1   -1  none   4.38 / 20.9    -2  none   0x7FFF   3.63 / 14.1   -1  none   1
+textured/4   0xFFFA at (2, 2)    3.69 / 13.5   -1  none   11.11 / 44.5   -4  C      0x1FFF   3.69 / 14.2   -1  none   1
+textured/16  0xFFFA at (2, 2)    6.49 / 27.4   -1  none   37.48 / 128.8  -6  C      0x07FF   6.47 / 26.9   -1  none   1
+half dark    0xFFFA at (2, 2)    5.62 / 16.1   -2  C      12.47 / 66.0   -3  C      0x7FFF   7.12 / 40.9   -2  C      1
+half dark    0xFFFF at (64, 40)  5.62 / 16.1   -2  C      13.73 / 157.5  -3  C      0x7FFF   9.91 / 66.0   -2  C      1
+textured/16  0x3006 at (2, 2)    6.49 / 27.4   -1  none   12.47 / 45.5   -4  none   0x07FF   6.47 / 26.9   -1  none   1
+textured/32  0x17FA at (2, 2)    12.33 / 37.1  -1  none   15.79 / 56.9   -4  none   0x03FF   12.33 / 37.1  -1  none   1
+===========  ==================  ============  ==  =====  =============  ==  =====  =======  ============  ==  =====  =======
 
 Each run is measured against the float retrieval of the tile that the engine processes, after the ceiling. With the
 reset ceiling, textured/16 goes from 6.49 to 37.5 LSB rms (s_4 from −1 to −6), far outside the guaranteed accuracy,
 so the pixel ceiling is needed. With the suggested ceiling every tile returns to its clean s_4 and to within 4.3 LSB
 rms of its clean figure. The half-dark rows keep a little of the loss, because the clamped pixel still sits at 0x7FFF
 in the dark half, a feature of contrast 20 that the tile then contains.
+
+From release 1.2 CONTRAST shows the pixel of 0xFFFA on textured/4 and textured/16, because it is more than 18 times
+their smallest pixel, and the half-dark tile sets CONTRAST with or without the hot pixel. On textured the pixel costs
+less than 1 LSB rms and sets no flag. A pixel of 18·m sets no flag either, and it lowers s_4 by 3 on both tiles:
+textured/16 goes from 6.49 to 12.47 LSB rms, just within 13, and textured/32 from 12.33 to 15.79, above it. The run
+lists three runs above the 13 LSB of the 5 mm table and ends with ``3 runs above the guarantee, 1 flag miss``, the
+textured/32 run of the table range above:
+
+==========================================  =====  =====  =========  =====  =======  =========
+Tile                                        Table  rms    guarantee  flags  clamped  verdict
+==========================================  =====  =====  =========  =====  =======  =========
+textured/16, 0xFFFA at (2, 2), ceiling off  5 mm   37.48  13         C      0        flagged
+half dark, 0xFFFF at (64, 40), ceiling off  5 mm   13.73  13         C      0        flagged
+textured/32, 0x17FA at (2, 2), ceiling off  5 mm   15.79  13         none   0        FLAG MISS
+==========================================  =====  =====  =========  =====  =======  =========
+
+With the suggested ceiling both tiles come back to within 0.1 LSB rms of their clean figures, and CLAMPED_PIXELS
+counts the pixel.
 
 Pass 3 column-sum limit
 -----------------------

@@ -178,13 +178,14 @@ no effect. Reserved bits read 0.
      - CTRL
      - RW
      - 0
-     - [0] RUN, accept new tiles; [1] IRQ_DONE_EN; [2] IRQ_ERR_EN; [3] IRQ_DARK_EN
+     - [0] RUN, accept new tiles; [1] IRQ_DONE_EN; [2] IRQ_ERR_EN; [3] IRQ_DARK_EN; [4] IRQ_CONTRAST_EN (1.2)
    * - 0x008
      - STATUS
-     - RO, W1C on [5:0]
+     - RO, W1C on [6:0]
      - 0
      - [0] DONE, a tile completed; [1] LANE_SAT, a lane stage overflowed; [2] LOG_ERR; [3] FRAME_ERR; [4] SHIFT_SAT;
-       [5] DARK, a tile had s_2 of 6 or more; [8] BUSY (read only, the engine is not idle)
+       [5] DARK, a tile had s_2 of 6 or more; [6] CONTRAST, a tile had a smallest pixel m of 0 or a largest pixel
+       above 18·m (1.2); [8] BUSY (read only, the engine is not idle)
    * - 0x00C
      - FRAME_ERRORS
      - RO, any write clears
@@ -226,13 +227,23 @@ no effect. Reserved bits read 0.
      - 0
      - [15:0] pixels replaced by the ceiling since the last clear or APB reset, saturating at 0xFFFF
 
-``irq`` is (DONE and IRQ_DONE_EN) or (any of LANE_SAT, LOG_ERR, FRAME_ERR, SHIFT_SAT and IRQ_ERR_EN) or (DARK and
-IRQ_DARK_EN), computed in the ``clk`` domain and brought to ``pclk`` by a synchronizer.
+The fields marked 1.2 exist from release 1.2. Release 1.1 reads 0 there and ignores writes to them, and its STATUS
+is W1C on [5:0] only. The release 1.1 testbench does not check them.
 
-DARK is set in the cycle in which the sequencer fixes s_2 for a tile with s_2 ≥ 6, and the tile is processed as
-usual. The specification gives the accuracy that a tile with DARK clear can rely on. CLAMPED_PIXELS counts up to four
-pixels a cycle, one for each pixel of an input beat above PIXEL_CEILING. With PIXEL_CEILING at 0xFFFF nothing is
-clamped or counted.
+``irq`` is (DONE and IRQ_DONE_EN) or (any of LANE_SAT, LOG_ERR, FRAME_ERR, SHIFT_SAT and IRQ_ERR_EN) or (DARK and
+IRQ_DARK_EN) or (CONTRAST and IRQ_CONTRAST_EN), computed in the ``clk`` domain and brought to ``pclk`` by a
+synchronizer.
+
+DARK is set in the cycle in which the sequencer fixes s_2 for a tile with s_2 ≥ 6 (pass 2 loads its shift), and the
+tile is processed as usual. CONTRAST is set in exactly the same cycle for every tile whose smallest pixel m is 0 or
+whose largest pixel P is above 18·m, dark or not, once for each tile. P and m cover the tile's 16,384 pixels after
+PIXEL_CEILING, the zero pixels after an early ``tlast`` included, so a tile that ends early sets CONTRAST. A tile can
+set DARK and CONTRAST in the same cycle. The specification gives the accuracy that a tile with both clear can rely
+on. The APB reset clears CONTRAST and IRQ_CONTRAST_EN like every register. The core reset leaves STATUS as it is, a
+tile cut by it before pass 2 loads its shift never sets CONTRAST, and the next tile is judged on its own pixels only.
+
+CLAMPED_PIXELS counts up to four pixels a cycle, one for each pixel of an input beat above PIXEL_CEILING. With
+PIXEL_CEILING at 0xFFFF nothing is clamped or counted.
 
 The engine is idle while the sequencer waits for the first beat of a tile. BUSY is the inverse.
 
@@ -266,6 +277,10 @@ Where requests meet
      - The bit stays set: setting wins.
    * - A W1C write to STATUS[5] in the cycle the sequencer sets DARK
      - DARK stays set, as for the other bits.
+   * - A W1C write to STATUS[6] in the cycle the sequencer sets CONTRAST (1.2)
+     - CONTRAST stays set, as for the other bits.
+   * - A CTRL write that sets or clears IRQ_CONTRAST_EN in the cycle the sequencer sets CONTRAST (1.2)
+     - Both take effect, and ``irq`` follows CONTRAST and IRQ_CONTRAST_EN from then on, as for the other sources.
    * - A write to FRAME_ERRORS in the cycle a framing error is counted
      - The count becomes 1.
    * - A write to CLAMPED_PIXELS in a cycle in which n pixels are counted

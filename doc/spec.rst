@@ -236,6 +236,14 @@ roughly a tile in which no row averages more than 510 LSB (transmission 0.016). 
 status bit DARK in the cycle in which it fixes s_2 for the tile. DARK does not stop or change the processing of the
 tile.
 
+From release 1.2 the sequencer also sets the sticky status bit CONTRAST, in that same cycle, for every tile whose
+smallest pixel m is 0 or whose largest pixel P is above 18·m (the second condition under Accuracy). The input stage
+takes P and m over the 16,384 pixels as pass 1 takes them, after the pixel ceiling, so the zero pixels after an early
+``tlast`` count and the beats dropped after a late one do not. A tile that ends early therefore sets CONTRAST, and so
+does every tile while PIXEL_CEILING is 0. CONTRAST is set once for each tile that breaks the condition, dark or not,
+so a tile can set DARK and CONTRAST in the same cycle. Like DARK it does not change the processing or the tile rate.
+Release 1.1 has no CONTRAST bit.
+
 Filter
 ------
 
@@ -284,8 +292,9 @@ the real part) over the 96 × 96 output, with errors in output LSB. The engine g
 tile that meets three conditions:
 
 * DARK is clear (s_2 ≤ 5).
-* Its contrast, P over its darkest pixel, is at most that of the disk and half-dark tiles (0.9 against 0.05,
-  about 18).
+* CONTRAST is clear. Its smallest pixel m is above 0 and its largest pixel P is at most 18·m, compared exactly in
+  integers, with P and m taken over the 16,384 pixels as pass 1 takes them (see Normalization). On release 1.1, which
+  has no CONTRAST bit, software must check this itself.
 * It holds no pixel above its own range, or PIXEL_CEILING removes such pixels (see Pixel ceiling).
 
 H depends on the table only through zδ/μ over the pixel area, so the range is given in that ratio, and as distances
@@ -308,17 +317,25 @@ for the reference pixel of 0.65 µm, δ = 5.76e−7 and μ = 80.96 /m.
      - 1.42e−11 to 3.56e−10 m²
      - 2 to 50 mm
      - 25 LSB
-     - 23.98 (disk, 2 mm)
+     - 17.04 (textured/32, 2 mm)
 
-These bounds come from the model's runs at width 14 over the textured tile at full brightness and divided by 4, 16
-and 32, the disk and half-dark tiles, the open-beam tile and flat tiles of 0.25, 0.5 and 0.7, with tables for 1, 2,
-3, 4, 5, 10, 20 and 50 mm (`Accuracy <accuracy.rst>`__). Peak errors are larger at sharp edges: the disk tile
-reaches 70 LSB at 5 mm and 250 LSB at 2 mm. Flat tiles of 0.5 and 0.25 are exact.
+These bounds come from the model's runs at width 14 over the tiles that meet the conditions: the textured tile at
+full brightness and divided by 4, 16 and 32 and the open-beam tile with tables for 1, 2, 3, 4, 5, 10, 20 and 50 mm,
+and flat tiles of 0.25, 0.5 and 0.7 with the 5 mm table (`Accuracy <accuracy.rst>`__). Peak errors are larger, at
+most 48 LSB from 2 mm and 37 LSB from 5 mm (both textured/32). Flat tiles of 0.5 and 0.25 are exact.
+
+The disk and half-dark tiles, from which the limit of 18 was taken, fall just outside it. Their levels of 0.9 and 0.05
+give P = 29,491 against 18 × 1,638 = 29,484, so both set CONTRAST. They still stay within the bounds (the disk tile
+is 23.98 LSB rms off at 2 mm and 11.35 at 5 mm), and the disk's sharp edge gives peak errors of 250 LSB at 2 mm
+and 70 LSB at 5 mm.
 
 Outside the conditions the error grows. At 5 mm the tiles with DARK set are 16 LSB rms off (pixels of 16 to 48 LSB)
 and 27 LSB rms off (textured/64). A flat tile of 3 LSB reads as 8 LSB, 2,009 LSB off, because one internal LSB at
-width 14 is worth 8 pixel LSB, and the near-black tile (0 to 3 LSB) gives 0x7FFF with LOG_ERR everywhere. A disk of
-0.02 (contrast 45) is 37 LSB rms off at 2 mm, and the disk tile at 1 mm is 34 LSB rms off.
+width 14 is worth 8 pixel LSB, and the near-black tile (0 to 3 LSB, with DARK and CONTRAST) gives 0x7FFF with LOG_ERR
+everywhere. Among the tiles that set CONTRAST, a disk of 0.02 (m = 655) is 37 LSB rms off at 2 mm, a disk of 0.01
+(m = 328) 43 LSB at 2 mm and 13.2 at 5 mm, and a bright line on a black tile 216 LSB at 5 mm. The disk tile at 1 mm,
+below the table range, is 34 LSB rms off, and no flag shows a table out of range. A pixel above the tile's own range
+sets CONTRAST only when it is above 18·m, so a hot pixel of up to 18·m goes unflagged (see Pixel ceiling).
 
 Pixel ceiling
 -------------
@@ -326,19 +343,23 @@ Pixel ceiling
 P is the largest of all 16,384 pixels of a tile, margins included, so one hot pixel or zinger lowers s_4 and costs
 the whole tile bits in pass 4. With the ceiling at its reset value, one pixel of 0xFFFA in the cropped margin takes
 the textured tile divided by 16 from 6.5 to 37.5 LSB rms (s_4 from −1 to −6) and the one divided by 4 from 3.7 to
-11.1. A pixel of 0xFFFF in the dark half of the half-dark tile takes it from 5.6 to 13.7 LSB rms. No flag shows this.
+11.1. A pixel of 0xFFFF in the dark half of the half-dark tile takes it from 5.6 to 13.7 LSB rms. In release 1.1 no
+flag shows this. From release 1.2 CONTRAST is set on these three tiles, because the hot pixel is more than 18 times
+their smallest pixel (the half-dark tile sets it even without one). A hot pixel of up to 18·m still sets no flag. One
+of 0x17FA (18 × 341) in the margin of the textured tile divided by 32 takes it from 12.3 to 15.8 LSB rms at 5 mm
+(s_4 from −1 to −4), above the guaranteed 13 LSB, and only the ceiling removes it.
 
 Every pixel above PIXEL_CEILING is replaced by PIXEL_CEILING before anything uses it, and CLAMPED_PIXELS counts it.
 This covers the 4,096 beats of the tile. Zero pixels after an early ``tlast`` never exceed the ceiling, and beats
 dropped after a late one are neither clamped nor counted. With the reset value 0xFFFF nothing is ever clamped.
 
-Because s_4 depends on P only through bitlen(P), software should set PIXEL_CEILING to 2^b − 1, where b is the bit
-length of the largest pixel that the tile should hold (for example from the same region of the previous projection).
-That is 0x7FFF for a tile below a transmission of 1.0, and 0x07FF for a tile below 2,048 LSB (0.0625). A tile without
-outliers is then unchanged, and the hot-pixel tiles above come back to 6.5, 3.7 and 9.9 LSB rms. A tile that holds
-pixels of 1.0 (0x8000) or more needs 0xFFFF. PIXEL_CEILING is written only while the engine is idle, so software
-changes it between tiles with CTRL.RUN low. A CLAMPED_PIXELS count above the expected number of outliers shows that
-valid pixels were clamped and that the ceiling was too low.
+Because s_4 depends on P only through bitlen(P), software should set PIXEL_CEILING to 2^b − 1, where b is the bit length
+of the largest pixel that the tile should hold (for example from the same region of the previous projection). That is
+0x7FFF for a tile below a transmission of 1.0, and 0x07FF for a tile below 2,048 LSB (0.0625). A tile without outliers
+is then unchanged, and the hot-pixel tiles above come back to 6.5, 3.7, 9.9 and 12.3 LSB rms. A tile that holds pixels
+of 1.0 (0x8000) or more needs 0xFFFF. PIXEL_CEILING is written only while the engine is idle, so software changes it
+between tiles with CTRL.RUN low. A CLAMPED_PIXELS count above the expected number of outliers shows that valid pixels
+were clamped and that the ceiling was too low.
 
 Flagged cases
 -------------
