@@ -12,15 +12,19 @@ $(BUILD)/uakari_pre/synth.v: $(VIEWS_uakari_pre)
 
 $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v
 
-$(BUILD)/%/synth.v: tools/synth.tcl constraints/%.func.sdc $$(RTL_$$*) $$(BOX_RTL_$$*)
+# A patched copy of a level gives its top and constraints as SYNTH_TOP_NAME and SYNTH_SDC_NAME.
+synth_top = $(or $(SYNTH_TOP_$(1)),$(1))
+synth_sdc = $(or $(SYNTH_SDC_$(1)),constraints/$(1).func.sdc)
+
+$(BUILD)/%/synth.v: tools/synth.tcl $$(call synth_sdc,$$*) $$(RTL_$$*) $$(BOX_RTL_$$*)
 	@mkdir -p $(@D)
-	$(GATESYN) tools/synth.tcl $* $(@D) constraints/$*.func.sdc \
+	$(GATESYN) tools/synth.tcl $(call synth_top,$*) $(@D) $(call synth_sdc,$*) \
 		$(addprefix -box ,$(BOXES_$*)) $(addprefix -view ,$(VIEWS_$*)) \
 		$(RTL_$*) $(BOX_RTL_$*) > $(@D)/synth.log 2>&1 \
 		|| { tail -n 40 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log
 	@cat $(@D)/counts.txt
-	cp constraints/$*.func.sdc $(@D)/synth.sdc
+	cp $(call synth_sdc,$*) $(@D)/synth.sdc
 
 $(BUILD)/early/uakari_pre/synth.v: tools/synth.tcl constraints/uakari_pre.func.sdc $(RTL_uakari_pre) $(BOX_RTL_uakari_pre)
 	@mkdir -p $(@D)
