@@ -1,0 +1,131 @@
+# Contrast flag, repair round on the patched top
+#
+# The same classes of fix as release 1.1's top ECO, on the patched database's extracted wires: slew and load, hold
+# in both modes, setup, then hold again. The clock tree is frozen, so the pad trims of that ECO are left out. Cells
+# that the repair leaves alone stay locked, and only the nets that it touched are routed again.
+source [file join [file dirname [info script]] .. .. flow lib common.tcl]
+source [file join $flow::block_dir setup.tcl]
+
+set ::clock_tree_built 1
+flow::open_stage patch
+source [file join $flow::block_dir clock.tcl]
+source [file join $flow::block_dir route.tcl]
+
+# The release ECO's margins and its scan scenes, from the top's own ECO settings
+source [file join $flow::block_dir eco.tcl]
+set_wire_rc -clock -layer $clock_wire_layer
+set block [ord::get_db_block]
+
+# Parasitics of the patched routes
+set eco_start_spef [file join $flow::build eco_start.spef]
+flow::extract [file join $flow::build patch.def] $eco_start_spef
+read_spef $eco_start_spef
+flow::read_constraints
+set_propagated_clock [all_clocks]
+read_spef $eco_start_spef
+flow::report_stage eco_start 1 extracted
+
+# Record of the start
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+proc place_of {inst} {
+    return [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+set nets_before {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set nets_before [$net getName] [net_signature $net]
+    }
+}
+set places_before {}
+foreach inst [$block getInsts] {
+    dict set places_before [$inst getName] [place_of $inst]
+}
+
+# Repair
+foreach {layers adjustment} $eco_layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -start_incremental
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+flow::add_shift_scenes $eco_start_spef
+# The patch is closed with 5 ps of hold and 5 ps of setup in hand. With the release ECO's 20 ps of setup, the
+# repair also rebuilt old paths that sign-off passes with 14 ps, 591 resized cells in a first trial.
+set contrast_setup_margin 5
+flow::repair_hold $eco_hold_margin $eco_hold_setup_margin {*}$hold_options
+repair_timing -setup -setup_margin $contrast_setup_margin
+flow::repair_hold $eco_hold_margin $eco_hold_setup_margin {*}$hold_options
+
+# Legal places for new and resized cells alone
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name]
+            && [dict get $places_before $name] eq [place_of $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed or whose cells moved lose their wires and are routed again
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places_before $name] || [dict get $places_before $name] ne [place_of $inst]} {
+        dict set moved $name 1
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set changed [expr {![dict exists $nets_before [$net getName]]
+        || [dict get $nets_before [$net getName]] ne [net_signature $net]}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $moved [[$iterm getInst] getName]]} {
+                set changed 1
+                break
+            }
+        }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "repair: [dict size $moved] cells new or moved, $rerouted nets routed again"
+dict set flow::stage_figures eco_cells [dict size $moved]
+dict set flow::stage_figures eco_nets $rerouted
+set congestion [file join $flow::build reports eco.congestion.rpt]
+file delete $congestion
+global_route -end_incremental -congestion_report_file $congestion
+flow::stop_on_overflow $congestion
+set drc_report [file join $flow::build reports eco.drc]
+detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1 \
+    {*}$detailed_route_options
+set violations [regexp -all -line {^violation type} [read [set channel [open $drc_report]]]]
+close $channel
+if {$violations > 0} {
+    error "$violations routing violations left after the repair's routes ($drc_report)"
+}
+dict set flow::stage_figures antenna_faults [check_antennas -report_file [file join $flow::build reports eco.antenna.rpt]]
+
+set flow::stage_figures [dict merge $flow::stage_figures [flow::hold_figures]]
+flow::report_stage eco 0
+flow::save_stage eco
