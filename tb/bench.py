@@ -82,6 +82,9 @@ def verilator(level, description, out, only, random_start, threads, reuse):
     command = ["verilator", "--binary", "--timing", "--timescale", timescale, "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-MODDUP", "-Wno-ZERODLY", "--top-module", top, "-Mdir", build, "-o", "sim",
                "-j", str(threads)]
+    # The top's model is compiled in small pieces at -O1, as sign-off's bench is: in two large files at -Os it took
+    # 464 s on two threads.
+    command += ["--output-split-cfuncs", "1000", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1"]
     if random_start:
         command += ["--x-initial", "unique", "--x-assign", "unique"]
     command += files(level, description)
