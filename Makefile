@@ -59,6 +59,9 @@ include scripts/handoff/handoff.mk
 include scripts/checks/checks.mk
 -include tests/scan/scan.mk
 
+# Release 1.2: the CONTRAST flag on a patched copy of the sources
+include eco/contrast/contrast.mk
+
 # Reference model
 model:
 	$(PYTHON) -m model.cases --out tests/cases
