@@ -122,27 +122,60 @@ $(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/final.gds
 # The top's run reads every timing view of the partitions, the typical one too, which no layout stage needs.
 signoff-uakari_pre: $(foreach block,$(PARTITIONS),$(call partition_views,$(block)))
 
-# CI: each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS := model-test $(addprefix bench-,$(LEVELS)) sim-collisions-uakari_pre synth-fft_lane place-fft_lane equiv-fft_lane \
-	check-floorplan-fft_lane synth-paganin_filter place-paganin_filter check-floorplan-paganin_filter \
-	check-floorplan-selftest checks-selftest proof-pass4-position $(addprefix early-,$(LEVELS))
+# CI
+# Steps run side by side, at most CI_JOBS at a time and each with THREADS threads, longest first. A step that reads
+# another step's files waits for it, and still runs when that one failed. Each step's log is kept in build/ci and
+# printed whole when the step ends, and the last line counts the steps that passed and failed.
+CI_JOBS ?= 2
+CI_STEPS := bench-uakari_pre contrast-src bench-uakari_pre_contrast sim-collisions-uakari_pre_contrast \
+	sim-collisions-uakari_pre bench-fft_lane synth-fft_lane place-fft_lane equiv-fft_lane check-floorplan-fft_lane \
+	early-fft_lane synth-paganin_filter place-paganin_filter check-floorplan-paganin_filter early-paganin_filter \
+	check-floorplan-selftest bench-paganin_filter early-uakari_pre checks-selftest model-test proof-pass4-position
+
+ci_after_bench-uakari_pre_contrast := contrast-src
+ci_after_sim-collisions-uakari_pre_contrast := contrast-src
+ci_after_place-fft_lane := synth-fft_lane
+ci_after_equiv-fft_lane := place-fft_lane
+ci_after_check-floorplan-fft_lane := place-fft_lane
+ci_after_early-fft_lane := place-fft_lane
+ci_after_place-paganin_filter := synth-paganin_filter
+ci_after_check-floorplan-paganin_filter := place-paganin_filter
+ci_after_early-paganin_filter := synth-paganin_filter
+ci_after_check-floorplan-selftest := place-fft_lane place-paganin_filter
 
 ci:
-	@mkdir -p $(BUILD)/ci; \
+	@mkdir -p $(BUILD)/ci
+	@rm -f $(BUILD)/ci/*.verdict $(BUILD)/ci/summary
+	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target $(addprefix ci-step-,$(CI_STEPS)); \
 	passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
-		start=$$(date +%s); \
-		echo "=== $$step"; \
-		if $(MAKE) --no-print-directory $$step 2>&1 | tee $(BUILD)/ci/$$step.log; then \
-			passed=$$((passed + 1)); verdict=passed; \
+		if [ "$$(cat $(BUILD)/ci/$$step.verdict 2>/dev/null)" = passed ]; then \
+			passed=$$((passed + 1)); \
 		else \
-			failed=$$((failed + 1)); verdict=FAILED; failures="$$failures $$step"; \
+			failed=$$((failed + 1)); failures="$$failures $$step"; \
 		fi; \
-		echo "=== $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
 	done; \
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci/summary; \
 	[ $$failed -eq 0 ]
+
+# Each step's own make runs one recipe at a time, as the step does alone.
+ifdef CI_STEP
+.NOTPARALLEL:
+endif
+
+.PHONY: $(addprefix ci-step-,$(CI_STEPS))
+$(addprefix ci-step-,$(CI_STEPS)): ci-step-%: | $$(addprefix ci-step-,$$(ci_after_$$*))
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory CI_STEP=1 BENCH_THREADS=$(THREADS) $* > $(BUILD)/ci/$*.log 2>&1; then \
+		verdict=passed; \
+	else \
+		verdict=FAILED; \
+	fi; \
+	echo "=== $*"; \
+	cat $(BUILD)/ci/$*.log; \
+	echo "=== $* $$verdict in $$(( $$(date +%s) - start )) s"; \
+	echo $$verdict > $(BUILD)/ci/$*.verdict
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS) ci signoff)
