@@ -61,6 +61,7 @@ include scripts/checks/checks.mk
 
 # Release 1.2: the CONTRAST flag on a patched copy of the sources
 include eco/contrast/contrast.mk
+include eco/contrast/layout.mk
 
 # Reference model
 model:

@@ -6,6 +6,47 @@ design = "$contrast/uakari_pre.json"
 contrast = "build/uakari_pre_contrast"
 
 # Layout of the ECO
-# The layout adds def and gds here, the [frozen] table and the goals.
 [files]
 synth = "$contrast/synth.v"
+def = "$contrast/final.def"
+gds = "$contrast/final.gds"
+
+# Release 1.1's routed top is the start. Its ports, pins, outline, clock tree and the places of its cells stay.
+# The new flops join the tree as sinks, the repair's two resized cells are legalized where they grow, and the swept
+# cells drove only the old data inputs of the three changed registers.
+[frozen]
+start = "build/uakari_pre/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    # New flops of the contrast datapath, the sequencer's pulse and the new register bits
+    "u_input.pairs_*", "u_input.extremes_*", "u_input.beat_largest*", "u_input.beat_smallest*",
+    "u_input.tile_largest*", "u_input.tile_smallest*", "u_input.largest_clamped*", "u_input.smallest_clamped*",
+    "u_input.contrast_limit*", "u_input.high_contrast*", "u_sequencer.contrast*", "u_control.u_reg_file.ctrl[4]*",
+    "u_control.u_reg_file.status[6]*", "u_control.u_reg_file.events_q[6]*",
+    # Swept gates and buffers of the old data inputs of irq_core and read data bits 4 and 6
+    "_21096_", "_21098_", "_21099_", "_21100_", "_21101_", "_21102_", "_21108_", "_21109_", "_21112_", "_21113_",
+    "_21114_", "_30332_", "_30333_", "_30334_", "load_slew181628", "load_slew181662", "load_slew181712",
+    "rebuffer174283", "rebuffer174368", "rebuffer174405",
+    # Resized by the repair, and moved by the legalization of their larger footprint
+    "hold186250", "u_control.u_reset_distribution.u_core_reset_sync.u_test_select",
+]
+reason = "functional ECO: new flops are new clock sinks, swept cells fed only the changed registers' old inputs, and resized cells may move (runs/contrast_eco.rst)"
+
+# Targets of the ECO, from the 932 cells of the synthesized patch (742 gates in the cones and 190 registers); the
+# derivation is in runs/contrast_eco.rst
+[[goal]]
+figure = "cells_added"
+max = 1864
+
+[[goal]]
+figure = "cells_removed"
+max = 60
+
+[[goal]]
+figure = "start_cells_moved_unresized"
+value = "cells_moved - cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3728

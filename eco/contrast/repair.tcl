@@ -67,6 +67,19 @@ repair_timing -setup -setup_margin $contrast_setup_margin
 flow::repair_hold $eco_hold_margin $eco_hold_setup_margin {*}$hold_options
 
 # Legal places for new and resized cells alone
+# The repair legalizes what it resizes as it goes, and so moved a few neighbours by a site in a trial. Every cell
+# that kept its master goes back to its start place first, and stays there.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places_before $name]} {
+        continue
+    }
+    lassign [dict get $places_before $name] x y orient master
+    if {[[$inst getMaster] getName] eq $master && [place_of $inst] ne [dict get $places_before $name]} {
+        $inst setLocation $x $y
+        $inst setOrient $orient
+    }
+}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
