@@ -124,30 +124,29 @@ $(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/final.gds
 signoff-uakari_pre: $(foreach block,$(PARTITIONS),$(call partition_views,$(block)))
 
 # CI
-# Steps run side by side, at most CI_JOBS at a time and each with THREADS threads, longest first. A step that reads
-# another step's files waits for it, and still runs when that one failed. Each step's log is kept in build/ci and
-# printed whole when the step ends, and the last line counts the steps that passed and failed.
+# Steps run side by side, at most CI_JOBS at a time and each with THREADS threads. The steps whose files others read
+# (the patched copy, the partitions' synthesis and placement) run first, and the rest follow, longest first. Every
+# step runs even when another failed, keeps its log in build/ci and is printed whole when it ends, and the last line
+# counts the steps that passed and failed.
 CI_JOBS ?= 2
-CI_STEPS := bench-uakari_pre contrast-src bench-uakari_pre_contrast sim-collisions-uakari_pre_contrast \
-	sim-collisions-uakari_pre bench-fft_lane synth-fft_lane place-fft_lane equiv-fft_lane check-floorplan-fft_lane \
-	early-fft_lane synth-paganin_filter place-paganin_filter check-floorplan-paganin_filter early-paganin_filter \
-	check-floorplan-selftest bench-paganin_filter early-uakari_pre checks-selftest model-test proof-pass4-position
+CI_FIRST := contrast-src synth-fft_lane synth-paganin_filter place-fft_lane place-paganin_filter
+CI_REST := bench-uakari_pre sim-collisions-uakari_pre_contrast sim-collisions-uakari_pre bench-uakari_pre_contrast \
+	bench-fft_lane early-fft_lane bench-paganin_filter early-uakari_pre early-paganin_filter checks-selftest \
+	equiv-fft_lane check-floorplan-selftest model-test check-floorplan-fft_lane check-floorplan-paganin_filter \
+	proof-pass4-position
+CI_STEPS := $(CI_FIRST) $(CI_REST)
 
-ci_after_bench-uakari_pre_contrast := contrast-src
-ci_after_sim-collisions-uakari_pre_contrast := contrast-src
+# make starts a step that waits for another only once it has been through the whole list, so only the first group
+# orders its steps.
 ci_after_place-fft_lane := synth-fft_lane
-ci_after_equiv-fft_lane := place-fft_lane
-ci_after_check-floorplan-fft_lane := place-fft_lane
-ci_after_early-fft_lane := place-fft_lane
 ci_after_place-paganin_filter := synth-paganin_filter
-ci_after_check-floorplan-paganin_filter := place-paganin_filter
-ci_after_early-paganin_filter := synth-paganin_filter
-ci_after_check-floorplan-selftest := place-fft_lane place-paganin_filter
 
 ci:
 	@mkdir -p $(BUILD)/ci
 	@rm -f $(BUILD)/ci/*.verdict $(BUILD)/ci/summary
-	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target $(addprefix ci-step-,$(CI_STEPS)); \
+	@for steps in "$(CI_FIRST)" "$(CI_REST)"; do \
+		$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target $$(printf 'ci-step-%s ' $$steps); \
+	done; \
 	passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
 		if [ "$$(cat $(BUILD)/ci/$$step.verdict 2>/dev/null)" = passed ]; then \
