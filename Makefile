@@ -125,28 +125,25 @@ signoff-uakari_pre: $(foreach block,$(PARTITIONS),$(call partition_views,$(block
 
 # CI
 # Steps run side by side, at most CI_JOBS at a time and each with THREADS threads. The steps whose files others read
-# (the patched copy, the partitions' synthesis and placement) run first, and the rest follow, longest first. Every
-# step runs even when another failed, keeps its log in build/ci and is printed whole when it ends, and the last line
-# counts the steps that passed and failed.
+# (the patched copy, the partitions' synthesis and placement) run first, one after another, and the rest follow,
+# longest first. Every step runs even when another failed, keeps its log in build/ci and is printed whole when it
+# ends, and the last line counts the steps that passed and failed.
 CI_JOBS ?= 2
-CI_FIRST := contrast-src synth-fft_lane synth-paganin_filter place-fft_lane place-paganin_filter
+CI_FIRST := contrast-src synth-fft_lane place-fft_lane synth-paganin_filter place-paganin_filter
 CI_REST := bench-uakari_pre sim-collisions-uakari_pre_contrast sim-collisions-uakari_pre bench-uakari_pre_contrast \
 	bench-fft_lane early-fft_lane bench-paganin_filter early-uakari_pre early-paganin_filter checks-selftest \
 	equiv-fft_lane check-floorplan-selftest model-test check-floorplan-fft_lane check-floorplan-paganin_filter \
 	proof-pass4-position
 CI_STEPS := $(CI_FIRST) $(CI_REST)
 
-# make starts a step that waits for another only once it has been through the whole list, so only the first group
-# orders its steps.
-ci_after_place-fft_lane := synth-fft_lane
-ci_after_place-paganin_filter := synth-paganin_filter
-
+# The steps are started by xargs and not by a parallel make. Under make's job server the simulator builds with the
+# server's free slots alone, which two running steps leave at none, so a collision build compiled one file at a time
+# (340 s against 138 s).
 ci:
 	@mkdir -p $(BUILD)/ci
 	@rm -f $(BUILD)/ci/*.verdict $(BUILD)/ci/summary
-	@for steps in "$(CI_FIRST)" "$(CI_REST)"; do \
-		$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target $$(printf 'ci-step-%s ' $$steps); \
-	done; \
+	@printf '%s\n' $(CI_FIRST) | xargs -I STEP $(MAKE) --no-print-directory ci-step-STEP; \
+	printf '%s\n' $(CI_REST) | xargs -P $(CI_JOBS) -I STEP $(MAKE) --no-print-directory ci-step-STEP; \
 	passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
 		if [ "$$(cat $(BUILD)/ci/$$step.verdict 2>/dev/null)" = passed ]; then \
@@ -159,22 +156,16 @@ ci:
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci/summary; \
 	[ $$failed -eq 0 ]
 
-# Each step's own make runs one recipe at a time, as the step does alone.
-ifdef CI_STEP
-.NOTPARALLEL:
-endif
-
 .PHONY: $(addprefix ci-step-,$(CI_STEPS))
-$(addprefix ci-step-,$(CI_STEPS)): ci-step-%: | $$(addprefix ci-step-,$$(ci_after_$$*))
+$(addprefix ci-step-,$(CI_STEPS)): ci-step-%:
 	@start=$$(date +%s); \
-	if $(MAKE) --no-print-directory CI_STEP=1 BENCH_THREADS=$(THREADS) $* > $(BUILD)/ci/$*.log 2>&1; then \
+	if $(MAKE) --no-print-directory BENCH_THREADS=$(THREADS) $* > $(BUILD)/ci/$*.log 2>&1; then \
 		verdict=passed; \
 	else \
 		verdict=FAILED; \
 	fi; \
-	echo "=== $*"; \
-	cat $(BUILD)/ci/$*.log; \
-	echo "=== $* $$verdict in $$(( $$(date +%s) - start )) s"; \
+	{ echo "=== $*"; cat $(BUILD)/ci/$*.log; echo "=== $* $$verdict in $$(( $$(date +%s) - start )) s"; } \
+		| flock $(BUILD)/ci/.print cat; \
 	echo $$verdict > $(BUILD)/ci/$*.verdict
 
 clean:
