@@ -39,6 +39,7 @@ help:
 	@echo "make proof-pass4-position  k-induction proof of the sequencer's pass 4 position bound"
 	@echo "make model             regenerate the test cases from the reference model"
 	@echo "make ci                the checks that run on every change"
+	@echo "make contrast-src      release 1.2's patched copy; synth-, bench-, sim-, sim-collisions-uakari_pre_contrast use it"
 	@echo "make signoff           whole sign-off of every level"
 	@echo "make handoff           hand-off views in build/handoff (make clock-table, clock-budget: the clock tables)"
 	@echo "make clean             remove this checkout's build products"
