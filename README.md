@@ -119,17 +119,26 @@ Python 3.11 with numpy and pytest. The test command is
 
     make ci
 
-which `.ci/run` calls. It runs the model's tests, sign-off's lock, design, bench, coverage and mutant checks of
-each level, the top's collision runs, the lane and the filter through placement with the lane's equivalence proof,
-the floorplan rules on both placed partitions and their failure demonstrations, the own checks' failure
-demonstrations, the proof of the sequencer's pass 4 position bound and sign-off's early check of every level. `make
-signoff` builds every level to GDS with the partitions' views, runs the whole sign-off, partitions first
-(`SIGNOFF_FLAGS=--release` applies the release bars), and then the project's own checks on the final layouts
-(floorplan and scan rules, scan flush, four-state X check, flat timing, insertion and skew, store lead, SLVT, hold
-buffers, utilization and channels, clock slew, merged GDS), the flat ones again on sign-off's own files; its last
-line counts the steps that passed and failed. After it, `make handoff` writes the hand-off views to `build/handoff`,
-and `make clock-table` and `make clock-budget` the integration notes' clock tables. `make help` lists the other
-targets.
+which `.ci/run` calls. It runs the model's tests, sign-off's lock, design, bench, coverage and mutant checks of each
+level, the top's collision runs, the lane and the filter through placement with the lane's equivalence proof, the
+floorplan rules on both placed partitions and their failure demonstrations, the own checks' failure demonstrations,
+the proof of the sequencer's pass 4 position bound and sign-off's early check of every level, and for release 1.2
+sign-off's lock, design and bench checks and the collision runs on the patched copy. Its steps run side by side,
+`CI_JOBS` (2) at a time with `THREADS` threads each, and each step's log is kept in `build/ci`. From a clean clone
+of 477c8e7 with `THREADS=3` it took 15 minutes (900 s) on the shared machine, where the copy's bench and collision
+runs failed on the patched RTL. `make signoff` builds every level to GDS with the partitions' views, runs the whole
+sign-off, partitions first (`SIGNOFF_FLAGS=--release` applies the release bars), and then the project's own checks
+on the final layouts (floorplan and scan rules, scan flush, four-state X check, flat timing, insertion and skew,
+store lead, SLVT, hold buffers, utilization and channels, clock slew, merged GDS), the flat ones again on sign-off's
+own files; its last line counts the steps that passed and failed. After it, `make handoff` writes the hand-off views
+to `build/handoff`, and `make clock-table` and `make clock-budget` the integration notes' clock tables. `make help`
+lists the other targets.
+
+Release 1.2 adds the CONTRAST flag as an ECO on release 1.1, whose `rtl/`, `tb/` and `designs/` stay as they are.
+`make contrast-src` copies `rtl/`, `tb/` and the top's description to `build/uakari_pre_contrast/src` and applies
+`eco/contrast/rtl.patch` and `eco/contrast/bench.patch` there. `make synth-uakari_pre_contrast`,
+`bench-uakari_pre_contrast`, `sim-uakari_pre_contrast` and `sim-collisions-uakari_pre_contrast` work on the copy as
+the top's own targets do, with the sign-off configuration `signoff/uakari_pre_contrast.toml`.
 
 | Folder | Contents |
 |---|---|
