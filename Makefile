@@ -95,10 +95,11 @@ early-uakari_pre: $(BUILD)/early/uakari_pre/synth.v
 
 # Whole sign-off, partitions first, then the project's own scripts on the final layouts
 # Every step runs even when an earlier one failed, and the last line counts them.
+# Release 1.2's ECO'd top follows release 1.1's three levels (CONTRAST_STEPS, eco/contrast/layout.mk).
 SIGNOFF_STEPS := $(addprefix signoff-,$(LEVELS)) $(addprefix scan-flush-,$(LEVELS)) $(addprefix xcheck-,$(LEVELS)) \
-	checks checks-signoff-parasitics $(addprefix check-floorplan-final-,$(LEVELS))
+	checks checks-signoff-parasitics $(addprefix check-floorplan-final-,$(LEVELS)) $(CONTRAST_STEPS)
 
-signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) \
+signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(CONTRAST)/final.gds $(CONTRAST_DESIGN) \
 		$(foreach block,$(PARTITIONS),$(call partition_views,$(block)))
 	@mkdir -p $(BUILD)/signoff_steps; \
 	passed=0; failed=0; failures=""; \

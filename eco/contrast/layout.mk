@@ -16,18 +16,30 @@ $(CONTRAST)/cone.tcl $(CONTRAST)/reports/cone.txt &: $(CONTRAST)/synth.v $(BUILD
 		--box paganin_filter:rtl/paganin_filter/paganin_filter.sv --box fakeram_256x128:rtl/macro_models/fakeram_256x128.sv \
 		--tcl $(CONTRAST)/cone.tcl --report $(CONTRAST)/reports/cone.txt
 
+# Blockages beside the clock trunk, from the database each routing stage starts on
+$(CONTRAST)/guard_patch.tcl: $(BUILD)/uakari_pre/final.def eco/contrast/trunk_guard.py
+	@mkdir -p $(CONTRAST)
+	$(PYTHON) eco/contrast/trunk_guard.py $< --out $@
+
+$(CONTRAST)/guard_eco.tcl: $(CONTRAST)/patch.def eco/contrast/trunk_guard.py
+	$(PYTHON) eco/contrast/trunk_guard.py $< --out $@
+
 # Patch and repair on the routed database
 $(CONTRAST)/patch.odb $(CONTRAST)/patch.def $(CONTRAST)/patch.v &: $(BUILD)/uakari_pre/final.odb $(CONTRAST)/cone.tcl \
-		eco/contrast/patch.tcl $(LAYOUT_LIBRARY) flow/lib/scan.tcl flow/uakari_pre/setup.tcl flow/uakari_pre/clock.tcl \
+		$(CONTRAST)/guard_patch.tcl \
+		eco/contrast/patch.tcl eco/contrast/detail_route.tcl $(LAYOUT_LIBRARY) flow/lib/scan.tcl flow/uakari_pre/setup.tcl flow/uakari_pre/clock.tcl \
 		flow/uakari_pre/route.tcl
 	@mkdir -p $(CONTRAST)/logs
-	FLOW_ECO_START=$(BUILD)/uakari_pre/final.odb FLOW_ECO_CONE=$(CONTRAST)/cone.tcl $(CONTRAST_RUN) eco/contrast/patch.tcl \
+	FLOW_ECO_START=$(BUILD)/uakari_pre/final.odb FLOW_ECO_CONE=$(CONTRAST)/cone.tcl FLOW_ECO_GUARD=$(CONTRAST)/guard_patch.tcl \
+		$(CONTRAST_RUN) eco/contrast/patch.tcl \
 		> $(CONTRAST)/logs/patch.log 2>&1 || { tail -n 30 $(CONTRAST)/logs/patch.log; exit 1; }
 
-$(CONTRAST)/eco.odb $(CONTRAST)/eco.def $(CONTRAST)/eco.v &: $(CONTRAST)/patch.odb eco/contrast/repair.tcl \
+$(CONTRAST)/eco.odb $(CONTRAST)/eco.def $(CONTRAST)/eco.v &: $(CONTRAST)/patch.odb eco/contrast/repair.tcl $(CONTRAST)/guard_eco.tcl \
+		eco/contrast/detail_route.tcl \
 		$(LAYOUT_LIBRARY) flow/uakari_pre/setup.tcl flow/uakari_pre/clock.tcl flow/uakari_pre/route.tcl \
 		flow/uakari_pre/eco.tcl flow/lib/top_clock.tcl flow/lib/scan.tcl
-	$(CONTRAST_RUN) eco/contrast/repair.tcl > $(CONTRAST)/logs/eco.log 2>&1 || { tail -n 30 $(CONTRAST)/logs/eco.log; exit 1; }
+	FLOW_ECO_GUARD=$(CONTRAST)/guard_eco.tcl $(CONTRAST_RUN) eco/contrast/repair.tcl > $(CONTRAST)/logs/eco.log 2>&1 \
+		|| { tail -n 30 $(CONTRAST)/logs/eco.log; exit 1; }
 
 # Fill, final views, extraction and reports, as every level's final stage
 $(CONTRAST)/final.odb $(CONTRAST)/final.def $(CONTRAST)/final.v $(CONTRAST)/final.spef &: $(CONTRAST)/eco.odb \
@@ -46,3 +58,38 @@ patch-uakari_pre_contrast: $(CONTRAST)/patch.odb
 
 route-uakari_pre_contrast: $(CONTRAST)/final.gds
 	@cat $(CONTRAST)/reports/final.figures
+
+# Sign-off of the ECO'd top and the project's own checks on it
+# The own checks take the ECO'd top in place of release 1.1's top and keep the partitions' final layouts, so the
+# flat checks time both levels across the patched top.
+CONTRAST_CHECK_VARS = CHECK_DEF_uakari_pre=$(CONTRAST)/final.def CHECK_NETLIST_uakari_pre=$(CONTRAST)/final.v \
+	CHECK_SPEF_uakari_pre=$(CONTRAST)/final.spef CHECK_GDS_uakari_pre=$(CONTRAST)/final.gds
+CONTRAST_CHANGED_RTL = $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' eco/contrast/rtl.patch)
+CONTRAST_STEPS := signoff-uakari_pre_contrast scan-flush-uakari_pre_contrast xcheck-uakari_pre_contrast \
+	checks-uakari_pre_contrast checks-signoff-parasitics-uakari_pre_contrast check-floorplan-final-uakari_pre_contrast
+
+.PHONY: $(CONTRAST_STEPS)
+
+signoff-uakari_pre_contrast: $(CONTRAST)/final.gds $(CONTRAST_DESIGN) \
+		$(foreach block,$(PARTITIONS),$(call partition_views,$(block)))
+	$(SIGNOFF) run signoff/uakari_pre_contrast.toml $(SIGNOFF_FLAGS) -j $(THREADS) -D contrast=$(CONTRAST) \
+		--out $(BUILD)/signoff_uakari_pre_contrast
+
+checks-uakari_pre_contrast: $(CONTRAST)/final.gds
+	$(MAKE) --no-print-directory checks $(CONTRAST_CHECK_VARS) CHECKS_BUILD=$(BUILD)/checks_contrast
+
+checks-signoff-parasitics-uakari_pre_contrast:
+	$(MAKE) --no-print-directory checks-signoff-parasitics $(CONTRAST_CHECK_VARS) \
+		SIGNOFF_PARASITICS_uakari_pre=$(BUILD)/signoff_uakari_pre_contrast/parasitics \
+		SIGNOFF_PARASITICS_CHECKS_BUILD=$(BUILD)/checks_contrast_signoff_parasitics
+
+scan-flush-uakari_pre_contrast: $(CONTRAST)/final.v
+	$(SCAN_RUN) flush uakari_pre $(addprefix --mode ,$(SCAN_MODES)) --netlist uakari_pre=$(CONTRAST)/final.v \
+		--out $(BUILD)/scan/uakari_pre_contrast/flush
+
+xcheck-uakari_pre_contrast: $(CONTRAST_DESIGN)
+	$(SCAN_RUN) xcheck uakari_pre $(foreach file,$(CONTRAST_CHANGED_RTL),--replace $(file)=$(CONTRAST_SRC)/$(file)) \
+		--out $(BUILD)/scan/uakari_pre_contrast/xcheck
+
+check-floorplan-final-uakari_pre_contrast: $(CONTRAST)/final.def
+	$(PYTHON) scripts/check_floorplan.py uakari_pre --build $(BUILD) --def $< --routed

@@ -22,6 +22,7 @@ flow::set_layers
 set_dont_use $flow::dont_use
 source [file join $flow::block_dir clock.tcl]
 source [file join $flow::block_dir route.tcl]
+source [file join [file dirname [info script]] detail_route.tcl]
 source [flow::setting FLOW_ECO_CONE ""]
 
 set block [ord::get_db_block]
@@ -74,6 +75,17 @@ proc master_of {name} {
         error "no master $name"
     }
     return $master
+}
+
+# Blockages beside the clock trunk
+# New wires on the tracks next to the trunk added 1.4 fF of coupling to its west branch in a trial, and moved every
+# clock arrival behind it by 6 ps, past the store's window. The ECO's routes keep off the two tracks on each side of
+# every trunk wire where they are free (eco/contrast/trunk_guard.py); the blockages go again once routed.
+source [flow::setting FLOW_ECO_GUARD ""]
+set guard_blockages {}
+foreach entry $trunk_guard {
+    lassign $entry layer x1 y1 x2 y2
+    lappend guard_blockages [odb::dbObstruction_create $block [[$db getTech] findLayer $layer] $x1 $y1 $x2 $y2]
 }
 
 # Fillers go, and come back in the final stage. The ECO's routes may take the tracks kept back, as release 1.1's
@@ -343,9 +355,9 @@ foreach inst $locked {
 }
 
 # Clock: each new register joins the nearest leaf buffer of a register branch of the tree, whose window is the
-# register window of the plan. A leaf takes at most 12 new sinks, so that no leaf net grows far past its
-# neighbours. Leaves of a branch behind a clock gate are left out, and so are the pair taps' branches, whose
-# window is the store's.
+# register window of the plan. A leaf takes at most 4 new sinks: with 12, each leaf buffer slowed by up to 18 ps, which
+# moved its old registers as far and cost 500 hold buffers in a trial. Leaves of a branch behind a clock gate are
+# left out, and so are the pair taps' branches, whose window is the store's.
 set leaves {}
 foreach net [$block getNets] {
     if {[regexp {^clknet_leaf_\d+_clk_registers_(u_lane\d|u_filter)_net$} [$net getName]]} {
@@ -494,8 +506,10 @@ file delete $congestion
 global_route -end_incremental -congestion_report_file $congestion
 flow::stop_on_overflow $congestion
 set drc_report [file join $flow::build reports patch.drc]
-detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1 \
-    {*}$detailed_route_options
+contrast_route_detail $drc_report
+foreach blockage $guard_blockages {
+    odb::dbObstruction_destroy $blockage
+}
 
 flow::report_stage patch 0
 flow::save_stage patch

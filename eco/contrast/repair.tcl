@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 flow::open_stage patch
 source [file join $flow::block_dir clock.tcl]
 source [file join $flow::block_dir route.tcl]
+source [file join [file dirname [info script]] detail_route.tcl]
 
 # The release ECO's margins and its scan scenes, from the top's own ECO settings
 source [file join $flow::block_dir eco.tcl]
@@ -50,6 +51,17 @@ foreach inst [$block getInsts] {
     dict set places_before [$inst getName] [place_of $inst]
 }
 
+# Blockages beside the clock trunk
+# New wires on the tracks next to the trunk added 1.4 fF of coupling to its west branch in a trial, and moved every
+# clock arrival behind it by 6 ps, past the store's window. The ECO's routes keep off the two tracks on each side of
+# every trunk wire where they are free (eco/contrast/trunk_guard.py); the blockages go again once routed.
+source [flow::setting FLOW_ECO_GUARD ""]
+set guard_blockages {}
+foreach entry $trunk_guard {
+    lassign $entry layer x1 y1 x2 y2
+    lappend guard_blockages [odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] $x1 $y1 $x2 $y2]
+}
+
 # Repair
 foreach {layers adjustment} $eco_layer_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
@@ -65,6 +77,44 @@ set contrast_setup_margin 5
 flow::repair_hold $eco_hold_margin $eco_hold_setup_margin {*}$hold_options
 repair_timing -setup -setup_margin $contrast_setup_margin
 flow::repair_hold $eco_hold_margin $eco_hold_setup_margin {*}$hold_options
+
+# Hold that the repair leaves
+# The repair gives up on a few endpoints each round (RSZ-0064); one scan input of the new flops stayed 6.9 ps short at
+# FF in a trial. Each such register pin gets a delay cell of its own right in front of it, while its setup keeps the
+# margin. Output ports are left to the repair, since this timer reads their hold from the far side of the reference
+# register's clock edge (runs/lane_port_hold.rst).
+proc mend_hold {hold_margin setup_margin} {
+    set mended 0
+    unset_dont_use $flow::hold_cells
+    for {set round 0} {$round < 4} {incr round} {
+        set short {}
+        foreach end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                -slack_max $hold_margin] {
+            set pin [get_property $end endpoint]
+            if {[string first / [get_full_name $pin]] < 0} {
+                continue
+            }
+            set setup [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+            if {[llength $setup] > 0 && [get_property [lindex $setup 0] slack] < $setup_margin + 20} {
+                puts "mend: [get_full_name $pin] left, setup [get_property [lindex $setup 0] slack] ps"
+                continue
+            }
+            dict set short [get_full_name $pin] $pin
+        }
+        if {[dict size $short] == 0} {
+            break
+        }
+        dict for {name pin} $short {
+            insert_buffer -buffer_cell [lindex $flow::hold_cells 0] -load_pins [list $pin] -buffer_name hold_mend \
+                -net_name hold_mend_net
+            incr mended
+        }
+    }
+    set_dont_use $flow::dont_use
+    puts "mend: $mended delay cells"
+    return $mended
+}
+dict set flow::stage_figures hold_mended [mend_hold $eco_hold_margin $contrast_setup_margin]
 
 # Legal places for new and resized cells alone
 # The repair legalizes what it resizes as it goes, and so moved a few neighbours by a site in a trial. Every cell
@@ -130,12 +180,9 @@ file delete $congestion
 global_route -end_incremental -congestion_report_file $congestion
 flow::stop_on_overflow $congestion
 set drc_report [file join $flow::build reports eco.drc]
-detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1 \
-    {*}$detailed_route_options
-set violations [regexp -all -line {^violation type} [read [set channel [open $drc_report]]]]
-close $channel
-if {$violations > 0} {
-    error "$violations routing violations left after the repair's routes ($drc_report)"
+contrast_route_detail $drc_report
+foreach blockage $guard_blockages {
+    odb::dbObstruction_destroy $blockage
 }
 dict set flow::stage_figures antenna_faults [check_antennas -report_file [file join $flow::build reports eco.antenna.rpt]]
 

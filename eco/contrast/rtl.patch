@@ -21,7 +21,7 @@ diff -ruN a/rtl/uakari_pre/apb_block.sv b/rtl/uakari_pre/apb_block.sv
          .run            (run),
 diff -ruN a/rtl/uakari_pre/input_stage.sv b/rtl/uakari_pre/input_stage.sv
 --- a/rtl/uakari_pre/input_stage.sv	2026-12-26 07:39:52.750862922 +0000
-+++ b/rtl/uakari_pre/input_stage.sv	2026-12-26 07:52:24.462516630 +0000
++++ b/rtl/uakari_pre/input_stage.sv	2026-12-26 08:46:58.800674698 +0000
 @@ -4,7 +4,8 @@
  // tlast marks its beat as the tile's last; beat 4,095 without tlast is marked last, and the beats up to and
  // including the next tlast are dropped. Pass 1 takes one beat per early enabled cycle until a marked beat and zeros
@@ -40,7 +40,7 @@ diff -ruN a/rtl/uakari_pre/input_stage.sv b/rtl/uakari_pre/input_stage.sv
  
      // Lane samples
      output logic [3:0]  sample_valid,
-@@ -268,6 +270,88 @@
+@@ -268,6 +270,101 @@
          pixel_bits <= bit_length(pixel_or);
      end
  
@@ -67,6 +67,7 @@ diff -ruN a/rtl/uakari_pre/input_stage.sv b/rtl/uakari_pre/input_stage.sv
 +        return greater(a, b) ? b : a;
 +    endfunction
 +
++    logic        tile_restart;
 +    logic        pairs_valid;
 +    logic        pairs_first;
 +    logic [31:0] pairs_largest;
@@ -81,6 +82,18 @@ diff -ruN a/rtl/uakari_pre/input_stage.sv b/rtl/uakari_pre/input_stage.sv
 +    logic [15:0] smallest_clamped;
 +    logic [20:0] contrast_limit;
 +
++    // The next beat is the tile's first from the start of a tile until a beat is taken. The beat's own first flag
++    // marks the start of each lane frame, not of the tile.
++    always_ff @(posedge clk) begin
++        if (!rst_n) begin
++            tile_restart <= 1'b1;
++        end else if (advance && tile_start) begin
++            tile_restart <= 1'b1;
++        end else if (advance_q && beat_valid) begin
++            tile_restart <= 1'b0;
++        end
++    end
++
 +    always_ff @(posedge clk) begin
 +        if (!rst_n) begin
 +            pairs_valid <= 1'b0;
@@ -93,7 +106,7 @@ diff -ruN a/rtl/uakari_pre/input_stage.sv b/rtl/uakari_pre/input_stage.sv
 +
 +    // Pixels 0 and 1, 2 and 3 of the beat, then the beat
 +    always_ff @(posedge clk) begin
-+        pairs_first <= beat_first;
++        pairs_first <= tile_restart;
 +        pairs_largest <= {larger(beat[63:48], beat[47:32]), larger(beat[31:16], beat[15:0])};
 +        pairs_smallest <= {smaller(beat[63:48], beat[47:32]), smaller(beat[31:16], beat[15:0])};
 +    end

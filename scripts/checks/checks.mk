@@ -38,7 +38,8 @@ $(addprefix check-utilization-,$(LEVELS)): check-utilization-%:
 
 # Merged GDS of each level against the kit's and the partitions' GDS files
 $(addprefix check-gds-,$(LEVELS)): check-gds-%:
-	$(PYTHON) $(CHECKS_DIR)/gds_cells.py $(BUILD)/$*/final.gds --top $* $(addprefix --gds ,$(ASAP7_GDS) $(layout_gds_blocks_$*))
+	$(PYTHON) $(CHECKS_DIR)/gds_cells.py $(or $(CHECK_GDS_$*),$(BUILD)/$*/final.gds) --top $* \
+		$(addprefix --gds ,$(ASAP7_GDS) $(layout_gds_blocks_$*))
 
 # Flat timing checks across both levels
 check-clock-insertion:
@@ -73,11 +74,11 @@ checks:
 # the layout flow's extraction. It writes one file a corner, and the SS file serves both corners here only while
 # the three are the same extraction.
 FLAT_CHECKS := check-clock-insertion check-store-lead check-flat-timing check-clock-slew
-signoff_parasitics = $(BUILD)/signoff_$(1)/parasitics
+signoff_parasitics = $(or $(SIGNOFF_PARASITICS_$(1)),$(BUILD)/signoff_$(1)/parasitics)
+SIGNOFF_PARASITICS_CHECKS_BUILD ?= $(BUILD)/checks_signoff_parasitics
 
 checks-signoff-parasitics:
-	@for level in $(LEVELS); do \
-		folder=$(BUILD)/signoff_$$level/parasitics; \
+	@for folder in $(foreach level,$(LEVELS),$(call signoff_parasitics,$(level))); do \
 		if ! cmp -s $$folder/SS.spef $$folder/FF.spef || ! cmp -s $$folder/SS.spef $$folder/TT.spef; then \
 			echo "CHECK signoff_parasitics FAIL $$folder: SS, TT and FF files missing or not the same"; exit 1; \
 		fi; \
@@ -85,7 +86,7 @@ checks-signoff-parasitics:
 	@passed=0; failed=0; \
 	for target in $(FLAT_CHECKS); do \
 		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target \
-				CHECKS_BUILD=$(BUILD)/checks_signoff_parasitics \
+				CHECKS_BUILD=$(SIGNOFF_PARASITICS_CHECKS_BUILD) \
 				$(foreach level,$(LEVELS),CHECK_SPEF_$(level)=$(call signoff_parasitics,$(level))/SS.spef); then \
 			passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
