@@ -15,7 +15,8 @@ import argparse
 import textwrap
 from pathlib import Path
 
-from clock_sessions import (CORNERS, PARTITIONS, ROOT, CheckError, Layouts, block_session, describe,
+import sources
+from clock_sessions import (CORNERS, PARTITIONS, ROOT, TOP, CheckError, Layouts, block_session, describe,
                             flat_session, list_table, result, run, write_csv)
 
 NAME = "clock_budget"
@@ -78,9 +79,10 @@ def main():
     parser.add_argument("--work", type=Path, required=True, help="folder for the sessions")
     parser.add_argument("--layouts", default="unnamed layouts", help="run names of the layouts, for the caption")
     parser.add_argument("--constraints", type=Path, default=ROOT / "constraints")
+    sources.add_arguments(parser)
     args = parser.parse_args()
 
-    layouts = Layouts(args.build)
+    layouts = Layouts(sources.Sources.from_arguments(parser, args, PARTITIONS + (TOP,)))
     blocks = {(level, corner): block_session(layouts, level, corner, args.work, args.constraints)
               for level in PARTITIONS for corner in CORNERS}
     flats = {corner: flat_session(layouts, corner, args.work, args.constraints) for corner in CORNERS}

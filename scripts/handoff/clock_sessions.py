@@ -26,13 +26,12 @@ SCRIPTS = ("flat_clock.tcl", "block_clock.tcl", "view_clock.tcl", "port_paths.tc
 class Layouts:
     """Sign-off's netlist and extraction of each level, which must be of the level's final layout."""
 
-    def __init__(self, build):
-        self.build = Path(build)
+    def __init__(self, folders):
         self.netlists = {}
         self.spefs = {}
         for level in PARTITIONS + (TOP,):
-            final = self.build / level / "final.def"
-            signoff = self.build / f"signoff_{level}"
+            final = folders.layout[level] / "final.def"
+            signoff = folders.signoff[level]
             for path in (final, signoff / "layout" / "final.def", signoff / "layout" / "final.v"):
                 if not path.is_file():
                     raise CheckError(f"no file {path}")

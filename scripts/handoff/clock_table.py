@@ -8,8 +8,9 @@ import re
 import textwrap
 from pathlib import Path
 
-from clock_sessions import (CLOCK, CORNERS, MACROS, ROOT, STORE_MACRO, VIEW_CLOCKS, CheckError, Layouts, describe,
-                            flat_session, list_table, result, run, spread, view_session, write_csv)
+import sources
+from clock_sessions import (CLOCK, CORNERS, MACROS, PARTITIONS, ROOT, STORE_MACRO, TOP, VIEW_CLOCKS, CheckError,
+                            Layouts, describe, flat_session, list_table, result, run, spread, view_session, write_csv)
 
 NAME = "clock_table"
 CAP_PS = 595.0
@@ -82,9 +83,10 @@ def main():
     parser.add_argument("--work", type=Path, required=True, help="folder for the sessions")
     parser.add_argument("--layouts", default="unnamed layouts", help="run names of the layouts, for the caption")
     parser.add_argument("--constraints", type=Path, default=ROOT / "constraints")
+    sources.add_arguments(parser)
     args = parser.parse_args()
 
-    layouts = Layouts(args.build)
+    layouts = Layouts(sources.Sources.from_arguments(parser, args, PARTITIONS + (TOP,)))
     flats = {corner: flat_session(layouts, corner, args.work, args.constraints) for corner in CORNERS}
     views = {corner: view_session(layouts, corner, args.work, args.constraints) for corner in CORNERS}
 

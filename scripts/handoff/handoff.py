@@ -17,6 +17,7 @@ from pathlib import Path
 
 import klayout.db as db
 
+import sources
 from views import ViewError, check_views_agree, lef_pins, pin_rows
 
 HERE = Path(__file__).resolve().parent
@@ -46,8 +47,10 @@ class Manifest:
     def note(self, text):
         self.notes.append(text)
 
-    def write(self, commit, layouts):
-        lines = [f"commit {commit}", f"layouts {layouts}"] + [f"note {note}" for note in self.notes] + [""]
+    def write(self, commit, layouts, folders):
+        lines = [f"commit {commit}", f"layouts {layouts}"]
+        lines += [f"database {folders.describe(level)}" for level in LEVELS]
+        lines += [f"note {note}" for note in self.notes] + [""]
         for path, command in self.entries:
             if not path.is_file():
                 raise HandoffError(f"{path} was not written")
@@ -93,18 +96,20 @@ def git_describe():
 
 
 # Inputs
-def check_layouts(build):
+def check_layouts(folders):
     for level in LEVELS:
+        layout = folders.layout[level]
         for name in ("final.odb", "final.def", "final.gds"):
-            if not (build / level / name).is_file():
-                raise HandoffError(f"no {build / level / name}: run make signoff first")
-        signed = build / f"signoff_{level}" / "layout" / "final.def"
-        if not signed.is_file() or digest(signed) != digest(build / level / "final.def"):
-            raise HandoffError(f"{signed} is not {build / level / 'final.def'}: sign-off's extraction is of "
-                               f"another layout")
+            if not (layout / name).is_file():
+                raise HandoffError(f"no {layout / name}: run make signoff first")
+        signed = folders.signoff[level] / "layout" / "final.def"
+        if not signed.is_file():
+            raise HandoffError(f"no {signed}: sign-off has not run on {layout}")
+        if digest(signed) != digest(layout / "final.def"):
+            raise HandoffError(f"{signed} is not {layout / 'final.def'}: sign-off's extraction is of another layout")
         for tag in CORNERS.values():
-            if not (build / f"signoff_{level}" / "parasitics" / f"{tag}.spef").is_file():
-                raise HandoffError(f"no sign-off extraction {tag}.spef for {level}")
+            if not (folders.signoff[level] / "parasitics" / f"{tag}.spef").is_file():
+                raise HandoffError(f"no sign-off extraction {tag}.spef in {folders.signoff[level]}")
 
 
 def own_shapes(layout, cell):
@@ -112,25 +117,26 @@ def own_shapes(layout, cell):
             if cell.shapes(layer).size()}
 
 
-def check_engine_gds(build, kit_gds):
+def check_engine_gds(folders, kit_gds):
     """The engine's GDS holds each partition's layout as the partition's own GDS gives it.
 
     Returns how many times over the engine's GDS carries the shapes of the kit's cells."""
     engine = db.Layout()
-    engine.read(str(build / TOP / "final.gds"))
+    engine.read(str(folders.layout[TOP] / "final.gds"))
     for level in PARTITIONS:
         inside = engine.cell(level)
         if inside is None:
             raise HandoffError(f"the engine's GDS has no cell {level}")
         placed = sum(1 for instance in engine.top_cell().each_inst() if instance.cell.name == level)
+        own_gds = folders.layout[level] / "final.gds"
         alone = db.Layout()
-        alone.read(str(build / level / "final.gds"))
+        alone.read(str(own_gds))
         own = alone.cell(level)
         if own is None:
-            raise HandoffError(f"{build / level / 'final.gds'} has no cell {level}")
+            raise HandoffError(f"{own_gds} has no cell {level}")
         if (inside.bbox() != own.bbox() or own_shapes(engine, inside) != own_shapes(alone, own)
                 or inside.child_instances() != own.child_instances()):
-            raise HandoffError(f"the engine's GDS holds another layout of {level} than {build / level}/final.gds")
+            raise HandoffError(f"the engine's GDS holds another layout of {level} than {own_gds}")
         print(f"engine GDS: {placed} placements of {level}, with the wires and cells of its own GDS")
     ratios = set()
     for path in kit_gds:
@@ -174,7 +180,9 @@ def main():
     parser.add_argument("--layouts", default="unnamed layouts", help="run names of the layouts")
     parser.add_argument("--constraints", type=Path, default=ROOT / "constraints")
     parser.add_argument("--python", default=sys.executable)
+    sources.add_arguments(parser)
     args = parser.parse_args()
+    folders = sources.Sources.from_arguments(parser, args, LEVELS)
     constraints = args.constraints.resolve()
     build = args.build.resolve()
     out = args.out.resolve()
@@ -184,16 +192,16 @@ def main():
     manifest = Manifest(out)
     commit = git_describe()
 
-    check_layouts(build)
+    check_layouts(folders)
     kit_gds = sorted((PLATFORM / "gds").glob("asap7sc7p5t_28_*_220121a.gds"))
-    ratios = check_engine_gds(build, kit_gds)
+    ratios = check_engine_gds(folders, kit_gds)
     for folder in ("gds", "lef", "lib", "netlist", "spef", "constraints", "tables", "logs"):
         shutil.rmtree(out / folder, ignore_errors=True)
         (out / folder).mkdir(parents=True)
 
     # Layouts
     for level in LEVELS:
-        copy(build / level / "final.gds", out / "gds" / f"{level}.gds", manifest)
+        copy(folders.layout[level] / "final.gds", out / "gds" / f"{level}.gds", manifest)
     manifest.note("the engine's GDS holds the partitions' layouts, and the SRAM cells (fakeram_*, fakeregfile_*) "
                   "are empty, since the kit has no layout of them")
     if ratios != {1.0}:
@@ -203,7 +211,7 @@ def main():
     # Abstracts and netlists, from each level's final database
     for level in LEVELS:
         environment = {"FLOW_LEVEL": level, "FLOW_BUILD": work / level, "FLOW_THREADS": args.threads,
-                       "HANDOFF_LAYOUT": build / level, "HANDOFF_OUT": work / level}
+                       "HANDOFF_LAYOUT": folders.layout[level], "HANDOFF_OUT": work / level}
         if level == TOP:
             environment["HANDOFF_SUPPLY_LAYERS"] = " ".join(SUPPLY_LAYERS)
         command, _ = run(layout_run + ["flow/lib/stage_handoff_abstract.tcl"], logs / f"abstract_{level}.log",
@@ -234,7 +242,7 @@ def main():
         for mode in MODES:
             copy(constraints / f"{level}.{mode}.sdc", out / "constraints" / f"{level}.{mode}.sdc", manifest)
         for tag in CORNERS.values():
-            copy(build / f"signoff_{level}" / "parasitics" / f"{tag}.spef", out / "spef" / f"{level}_{tag}.spef",
+            copy(folders.signoff[level] / "parasitics" / f"{tag}.spef", out / "spef" / f"{level}_{tag}.spef",
                  manifest)
 
     # Timing views, one session a corner, from the functional constraints without their port drivers
@@ -272,8 +280,8 @@ def main():
     for script, names in tables.items():
         log = logs / f"{script}.log"
         command, status = run([args.python, HERE / f"{script}.py", "--build", build, "--out", out / "tables",
-                               "--work", work / "clock", "--layouts", args.layouts, "--constraints", constraints],
-                              log, check=False)
+                               "--work", work / "clock", "--layouts", args.layouts, "--constraints", constraints]
+                              + folders.arguments(), log, check=False)
         verdict = [line for line in log.read_text().splitlines() if line.startswith("CHECK ")]
         manifest.note(verdict[-1] if verdict else f"{script} gave no verdict (exit {status})")
         for name in names:
@@ -281,8 +289,10 @@ def main():
                 if (out / "tables" / (name + suffix)).is_file():
                     manifest.add(out / "tables" / (name + suffix), command)
 
-    manifest.write(commit, args.layouts)
+    manifest.write(commit, args.layouts, folders)
     print(f"hand-off in {out}: {len(manifest.entries)} files, commit {commit}")
+    for level in LEVELS:
+        print(f"  from {folders.describe(level)}")
     for note in manifest.notes:
         print(f"  {note}")
 
