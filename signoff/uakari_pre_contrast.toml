@@ -19,7 +19,7 @@ start = "build/uakari_pre/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
     # New flops of the contrast datapath, the sequencer's pulse and the new register bits
-    "u_input.pairs_*", "u_input.extremes_*", "u_input.beat_largest*", "u_input.beat_smallest*",
+    "u_input.tile_restart*", "u_input.pairs_*", "u_input.extremes_*", "u_input.beat_largest*", "u_input.beat_smallest*",
     "u_input.tile_largest*", "u_input.tile_smallest*", "u_input.largest_clamped*", "u_input.smallest_clamped*",
     "u_input.contrast_limit*", "u_input.high_contrast*", "u_sequencer.contrast*", "u_control.u_reg_file.ctrl[4]*",
     "u_control.u_reg_file.status[6]*", "u_control.u_reg_file.events_q[6]*",
@@ -30,13 +30,13 @@ except = [
     # Resized by the repair, and moved by the legalization of their larger footprint
     "hold186250", "u_control.u_reset_distribution.u_core_reset_sync.u_test_select",
 ]
-reason = "functional ECO: new flops are new clock sinks, swept cells fed only the changed registers' old inputs, and resized cells may move (runs/contrast_eco.rst)"
+reason = "the ECO's new flops, the gates it swept and the cells its repair resized (runs/contrast_eco.rst)"
 
-# Targets of the ECO, from the 932 cells of the synthesized patch (742 gates in the cones and 190 registers); the
+# Targets of the ECO, from the 936 cells of the synthesized patch (745 gates in the cones and 191 registers); the
 # derivation is in runs/contrast_eco.rst
 [[goal]]
 figure = "cells_added"
-max = 1864
+max = 1872
 
 [[goal]]
 figure = "cells_removed"
@@ -49,4 +49,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3728
+max = 3744

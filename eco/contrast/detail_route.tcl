@@ -43,7 +43,8 @@ proc contrast_route_detail {drc_report} {
                 dict set faulty $net 1
             }
         }
-        foreach {- x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+        set boxes [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text]
+        foreach {- x1 y1 x2 y2} $boxes {
             set x [expr {round(($x1 + $x2) / 2 * $units)}]
             set y [expr {round(($y1 + $y2) / 2 * $units)}]
             foreach net [contrast_nets_spanning $x $y 1.0] {

@@ -9,11 +9,14 @@ CONTRAST_RUN = FLOW_LEVEL=uakari_pre FLOW_BUILD=$(CONTRAST) FLOW_THREADS=$(THREA
 .PHONY: route-uakari_pre_contrast patch-uakari_pre_contrast
 
 # Cones of the new and changed registers
-$(CONTRAST)/cone.tcl $(CONTRAST)/reports/cone.txt &: $(CONTRAST)/synth.v $(BUILD)/uakari_pre/synth.v eco/contrast/cone.py
+CONTRAST_BOXES := fft_lane:rtl/fft_lane/fft_lane.sv paganin_filter:rtl/paganin_filter/paganin_filter.sv \
+	fakeram_256x128:rtl/macro_models/fakeram_256x128.sv
+
+$(CONTRAST)/cone.tcl $(CONTRAST)/reports/cone.txt &: $(CONTRAST)/synth.v $(BUILD)/uakari_pre/synth.v \
+		eco/contrast/cone.py
 	@mkdir -p $(CONTRAST)/reports
 	$(PYTHON) eco/contrast/cone.py --frozen $(BUILD)/uakari_pre/synth.v --patched $(CONTRAST)/synth.v \
-		$(addprefix --liberty ,$(CONTRAST_LIBERTY)) --box fft_lane:rtl/fft_lane/fft_lane.sv \
-		--box paganin_filter:rtl/paganin_filter/paganin_filter.sv --box fakeram_256x128:rtl/macro_models/fakeram_256x128.sv \
+		$(addprefix --liberty ,$(CONTRAST_LIBERTY)) $(addprefix --box ,$(CONTRAST_BOXES)) \
 		--tcl $(CONTRAST)/cone.tcl --report $(CONTRAST)/reports/cone.txt
 
 # Blockages beside the clock trunk, from the database each routing stage starts on
@@ -25,19 +28,18 @@ $(CONTRAST)/guard_eco.tcl: $(CONTRAST)/patch.def eco/contrast/trunk_guard.py
 	$(PYTHON) eco/contrast/trunk_guard.py $< --out $@
 
 # Patch and repair on the routed database
+CONTRAST_STAGE_FILES := eco/contrast/detail_route.tcl $(LAYOUT_LIBRARY) flow/lib/scan.tcl flow/uakari_pre/setup.tcl \
+	flow/uakari_pre/clock.tcl flow/uakari_pre/route.tcl
+
 $(CONTRAST)/patch.odb $(CONTRAST)/patch.def $(CONTRAST)/patch.v &: $(BUILD)/uakari_pre/final.odb $(CONTRAST)/cone.tcl \
-		$(CONTRAST)/guard_patch.tcl \
-		eco/contrast/patch.tcl eco/contrast/detail_route.tcl $(LAYOUT_LIBRARY) flow/lib/scan.tcl flow/uakari_pre/setup.tcl flow/uakari_pre/clock.tcl \
-		flow/uakari_pre/route.tcl
+		$(CONTRAST)/guard_patch.tcl eco/contrast/patch.tcl $(CONTRAST_STAGE_FILES)
 	@mkdir -p $(CONTRAST)/logs
-	FLOW_ECO_START=$(BUILD)/uakari_pre/final.odb FLOW_ECO_CONE=$(CONTRAST)/cone.tcl FLOW_ECO_GUARD=$(CONTRAST)/guard_patch.tcl \
-		$(CONTRAST_RUN) eco/contrast/patch.tcl \
+	FLOW_ECO_START=$(BUILD)/uakari_pre/final.odb FLOW_ECO_CONE=$(CONTRAST)/cone.tcl \
+		FLOW_ECO_GUARD=$(CONTRAST)/guard_patch.tcl $(CONTRAST_RUN) eco/contrast/patch.tcl \
 		> $(CONTRAST)/logs/patch.log 2>&1 || { tail -n 30 $(CONTRAST)/logs/patch.log; exit 1; }
 
-$(CONTRAST)/eco.odb $(CONTRAST)/eco.def $(CONTRAST)/eco.v &: $(CONTRAST)/patch.odb eco/contrast/repair.tcl $(CONTRAST)/guard_eco.tcl \
-		eco/contrast/detail_route.tcl \
-		$(LAYOUT_LIBRARY) flow/uakari_pre/setup.tcl flow/uakari_pre/clock.tcl flow/uakari_pre/route.tcl \
-		flow/uakari_pre/eco.tcl flow/lib/top_clock.tcl flow/lib/scan.tcl
+$(CONTRAST)/eco.odb $(CONTRAST)/eco.def $(CONTRAST)/eco.v &: $(CONTRAST)/patch.odb $(CONTRAST)/guard_eco.tcl \
+		eco/contrast/repair.tcl $(CONTRAST_STAGE_FILES) flow/uakari_pre/eco.tcl flow/lib/top_clock.tcl
 	FLOW_ECO_GUARD=$(CONTRAST)/guard_eco.tcl $(CONTRAST_RUN) eco/contrast/repair.tcl > $(CONTRAST)/logs/eco.log 2>&1 \
 		|| { tail -n 30 $(CONTRAST)/logs/eco.log; exit 1; }
 

@@ -452,21 +452,34 @@ $after disconnect
 $after connect $previous
 puts $report "scan: [llength $ordered] flops after [$before getName], before [[$after getInst] getName]"
 
-# Figures of the patch
+# Figures of the patch: each new cell's distance from the cells that drive its inputs
 set added [llength $new_insts]
 set removed [llength $swept]
-set far 0.0
+set distances {}
 foreach inst $new_insts {
     lassign [centre_of $inst] x y
-    foreach other [dict get $links [$inst getName]] {
-        if {![dict exists $new_set [$other getName]]} {
-            lassign [centre_of $other] ox oy
-            set far [expr {max($far, double(abs($ox - $x) + abs($oy - $y)) / $units)}]
+    set far 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+                || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                lassign [centre_of [$other getInst]] ox oy
+                set far [expr {max($far, abs($ox - $x) + abs($oy - $y))}]
+            }
         }
     }
+    lappend distances [expr {double($far) / $units}]
 }
+set distances [lsort -real $distances]
 puts $report "cells added $added (registers [llength $new_registers]), removed $removed"
-puts $report [format "greatest distance of a new cell from an old cell on its nets: %.1f um" $far]
+set median [lindex $distances [expr {[llength $distances] / 2}]]
+set ninety [lindex $distances [expr {[llength $distances] * 9 / 10}]]
+puts $report [format "fan-in distance of the new cells: median %.1f um, 90%% %.1f um, greatest %.1f um" $median \
+    $ninety [lindex $distances end]]
 
 # Nets whose pins changed or whose cells moved are routed again
 set moved {}
@@ -475,8 +488,8 @@ foreach inst [$block getInsts] {
     if {[flow::is_filler [$inst getMaster]]} {
         continue
     }
-    if {![dict exists $places_before $name]
-            || [dict get $places_before $name] ne [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+    set place [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
         dict set moved $name 1
     }
 }

@@ -59,7 +59,8 @@ source [flow::setting FLOW_ECO_GUARD ""]
 set guard_blockages {}
 foreach entry $trunk_guard {
     lassign $entry layer x1 y1 x2 y2
-    lappend guard_blockages [odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] $x1 $y1 $x2 $y2]
+    set routing_layer [[[ord::get_db] getTech] findLayer $layer]
+    lappend guard_blockages [odb::dbObstruction_create $block $routing_layer $x1 $y1 $x2 $y2]
 }
 
 # Repair
@@ -184,7 +185,8 @@ contrast_route_detail $drc_report
 foreach blockage $guard_blockages {
     odb::dbObstruction_destroy $blockage
 }
-dict set flow::stage_figures antenna_faults [check_antennas -report_file [file join $flow::build reports eco.antenna.rpt]]
+set antenna_report [file join $flow::build reports eco.antenna.rpt]
+dict set flow::stage_figures antenna_faults [check_antennas -report_file $antenna_report]
 
 set flow::stage_figures [dict merge $flow::stage_figures [flow::hold_figures]]
 flow::report_stage eco 0

@@ -66,7 +66,8 @@ def shapes(text):
                     lower = int(layer[1:])
                     for touched in (layer, f"M{lower + 1}"):
                         if touched in CROSSING_LAYERS:
-                            found.append((name, touched, x - VIA_HALF[0], y - VIA_HALF[1], x + VIA_HALF[0], y + VIA_HALF[1]))
+                            found.append((name, touched, x - VIA_HALF[0], y - VIA_HALF[1],
+                                          x + VIA_HALF[0], y + VIA_HALF[1]))
                     continue
                 if layer not in CROSSING_LAYERS:
                     continue
