@@ -31,6 +31,18 @@ folder is committed. The chip needs only the engine's files, and the partitions'
 The layout flow extracts in OpenROAD with sign-off's settings, so the partitions' own views and every SPEF below are
 sign-off's extraction.
 
+Release 1.2 is release 1.1 with the CONTRAST flag, which was added as a functional ECO on release 1.1's routed top.
+The engine's views therefore come from the ECO'd top (``build/uakari_pre_contrast/final.odb``, with sign-off's
+extraction in ``build/signoff_uakari_pre_contrast``). The partitions are unchanged, so their views come from
+``build/fft_lane`` and ``build/paganin_filter`` as before, and the engine's GDS holds the same partition layouts.
+The ECO keeps the engine's outline, ports and pins. The ``MANIFEST`` opens with one ``database`` line for each level,
+which names the layout database and the extraction that the level's views were written from.
+
+Release 1.1's views are built with ``make handoff HANDOFF_TOP=release_1_1``, which takes the top from
+``build/uakari_pre`` and ``build/signoff_uakari_pre`` and writes to ``build/handoff_release_1_1``. The same setting
+applies to ``make clock-table`` and ``make clock-budget``. ``HANDOFF`` sets another output folder, and
+``HANDOFF_TOP_BUILD`` and ``HANDOFF_TOP_SIGNOFF`` name any other top.
+
 .. list-table::
    :header-rows: 1
 
