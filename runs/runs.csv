@@ -35,7 +35,7 @@ top-17,uakari_pre,final,-23.5,-271.8,4.0,,0,0,5097.8,63.56,top_route.rst,lane sc
 top-18,uakari_pre,final,11.8,0.0,4.0,,0,0,5472.4,63.91,top_route.rst,free placement and a twentieth of each layer kept back; no global route overflow; first whole sign-off run: IR drop 3.63% against 2.5%
 top-19,uakari_pre,final,16.5,0.0,4.2,,2,0,5458.5,63.90,top_route.rst,M8 mesh every 20 um in place of 40; global routes 2 tracks over the reduced capacity with free tracks; a second whole sign-off run was stopped when the partitions' views changed under it
 lane-10,fft_lane,final,4.8,0.0,-3.2,0.0999,0,0,3380.5,55.51,partition_port_budget.rst,input share 380 ps and advance 520 ps; ECO hold repair on extracted wires (one-corner timing: hold +8.8 ps at FF)
-filter-8,paganin_filter,final,6.1,0.0,8.0,0.0999,,0,1981.9,52.48,partition_port_budget.rst,input share 380 ps, output 260 ps and advance 520 ps; ECO hold repair with 10 ps margin
+filter-8,paganin_filter,final,6.1,0.0,8.0,0.0999,,0,1981.9,52.48,partition_port_budget.rst,"input share 380 ps, output 260 ps and advance 520 ps; ECO hold repair with 10 ps margin"
 top-20,uakari_pre,final,-83.7,-353.0,4.9,,0,0,5069.8,63.50,top_route.rst,partitions' views of their next routed runs (filter 97.944 um wide); every clock segment inside its window; no global route overflow; whole sign-off run FAIL with 23 checks passed
 lane-11,fft_lane,final,,,,,,,,,top_signoff.rst,trial: scan input share 250 ps in place of 380; hold missed at FF from scan_in to the first scan flop (-19.5 ps); reverted to lane-10 (final DEF identical on rebuild)
 filter-9,paganin_filter,final,,,,,,,,,top_signoff.rst,trial: scan input share 250 ps in place of 380; hold missed at FF from scan_in to the first scan flop (-30.8 ps); reverted to filter-8 (final DEF identical on rebuild)
@@ -46,7 +46,7 @@ top-24,uakari_pre,final,17.8,0.0,4.3,0.0988,,0,5291.7,63.71,top_signoff.rst,ECO 
 filter-10,paganin_filter,final,3.5,0.0,8.2,0.0985,0,0,1973.5,52.40,top_signoff.rst,lane-agreement assertion waits for a reset; five BUFx4f root buffers in place of BUFx12f; port registers 223.3 to 227.6 ps in its own timing; whole sign-off PASS (setup +17.1 ps and hold +9.4 ps)
 top-25,uakari_pre,final,17.8,0.0,10.0,0.0992,,0,5210.7,63.63,top_signoff.rst,on filter-10's views; late gated trees to SLVT and 10 ps of hold in hand in the ECO; flat insertion: pair 6's capture registers at 532.7 ps over 530; whole sign-off stopped after 12 passed checks when the next aims were taken
 top-26,uakari_pre,final,20.4,0.0,6.9,0.0992,1,0,5199.1,63.62,top_signoff.rst,register aims 484 and 499 ps; flat insertion within all seven windows (455.2 to 520.8 ps) but store leads of pairs 1 and 7 at 53.8 and 50.1 ps; sign-off slack +27.0 / +4.9 ps; whole sign-off stopped after 22 passed checks when the next aim was taken
-top-27,uakari_pre,final,21.3,0.0,8.7,0.0992,0,0,5184.8,63.61,top_signoff.rst,store clock pins aimed 42 ps ahead of their registers; flat checks pass (insertion 461.4 to 525.3 ps, skew 63.9 ps, store leads 42.4 to 48.6 ps, setup +29.8 ps and hold +8.7 ps flat); whole sign-off PASS (setup +16.8 ps and hold +4.3 ps)
+top-27,uakari_pre,final,21.3,0.0,8.7,0.0992,0,0,5184.8,63.61,top_signoff.rst,"store clock pins aimed 42 ps ahead of their registers; flat checks pass (insertion 461.4 to 525.3 ps, skew 63.9 ps, store leads 42.4 to 48.6 ps, setup +29.8 ps and hold +8.7 ps flat); whole sign-off PASS (setup +16.8 ps and hold +4.3 ps)"
 top-28a,uakari_pre,global_route,,,,0.0992,1,,,,top_route.rst,"register aim 478, pair aim 497 and store lead 39 after the flat checks on sign-off's extraction; stopped by the overflow stop with the first global routes one track over at (268.5, 229.1) um"
 top-28b,uakari_pre,global_route,,,,,1,,,,top_route.rst,"trial: the two rows under the north edge removed; stopped again, one track over at (191.5, 229.1) um above a store macro; rows restored"
 top-28c,uakari_pre,final,14.4,0.0,6.8,0.0992,0,0,,63.60,top_route.rst,"M6 keeps no routing reserve and the routes end clean; on sign-off's extraction one leaf of pair 0's capture registers at 540.8 ps, over the 530 ps window, after a pad step past the aim"
@@ -55,15 +55,26 @@ top-28,uakari_pre,final,15.8,0.0,6.8,0.0992,0,0,5178.4,63.60,top_signoff.rst,"ca
 filter-11,paganin_filter,final,3.1,0.0,5.2,0.0985,0,0,1975.8,52.42,extraction.rst,"outline fixed at 97.944 um; ECO and views on OpenROAD's extraction with sign-off's settings (flow figures now on sign-off's parasitics); whole sign-off PASS (setup +17.3 ps, hold +10.3 ps)"
 lane-11,fft_lane,final,5.9,0.0,-12.7,0.0985,0,0,3376.5,55.45,extraction.rst,"R3 RTL (round_even, input clamp); outline fixed at 61.848 um; flow hold -12.7 ps on output ports, whose budget the flow counts from a register chosen over both corners; sign-off one corner at a time: setup +17.0 ps, hold +0.06 ps, all checks but the record passed"
 top-29a,uakari_pre,eco,,,,0.0986,1,,,,extraction.rst,"R3 RTL and the new extraction, measure and aims; the ECO's incremental routes one track over on the die edge's gcell row at (279.3, 229.7) um, nets of repair buffers that setup repair resized north of the store"
-top-29b,uakari_pre,eco,,,,0.0986,1,,,,extraction.rst,"trial: new cells kept out of the store's top 10 um; the same edge one track over"
+top-29b,uakari_pre,eco,,,,0.0986,1,,,,extraction.rst,trial: new cells kept out of the store's top 10 um; the same edge one track over
 top-29c,uakari_pre,global_route,,,,0.0986,1,,,,extraction.rst,"trial: a fifth of M2, M4 and M6 kept back over the top 3 um of the store; the global routes one track over at (191.5, 229.7) um"
 top-29d,uakari_pre,global_route,,,,0.0986,13,,,,extraction.rst,"trial: the twentieth kept back only inside the core, as region adjustments; 13 edges over in the gcell row under the core's top edge"
 top-29e,uakari_pre,final,15.1,0.0,-12.1,0.0986,0,0,,63.69,extraction.rst,"trial: cells north of the store, their nets and the cells on those nets held during the ECO's repair; routes clean, but 8 scan hops into that strip missed hold at FF"
 top-29,uakari_pre,final,14.4,0.0,5.0,0.0986,0,0,5274.2,63.69,extraction.rst,"only the cells within 5 um of the store's north edge held during the ECO's repair; routes with no edge over, hold buffers 7.3% (top-28 8.5%), SLVT 3.0%"
 lane-12,fft_lane,final,-5.4,-40.1,-7.9,0.0985,0,0,3375.5,55.43,lane_port_hold.rst,"ECO with each output delay moved by the offset between the two timers' reference times; the flow's own output reading is negative by design; sign-off timing: output hold +6.21 ps, output setup +18.94 ps"
 top-31a,uakari_pre,final,4.5,0.0,0.9,0.0942,0,0,5004.4,63.44,store_read_path.rst,"trial on lane-11's views: read registers held in pair regions, M6 reserve everywhere, no north-strip hold; sign-off slack setup +11.9 ps, hold +5.9 ps; filter clock segment 250.1 ps against 250 ps"
-top-31b,uakari_pre,global_route,,,,,,,,,store_read_path.rst,"trial: write registers held beside the write pins too; global routes 646.0 mm against 515.3 mm; stopped"
-top-31c,uakari_pre,global_route,,,,,1,,,,store_read_path.rst,"trial: pclk registers held in a strip region; the placement changed throughout and one gcell edge stayed over after the repair on the global routes"
+top-31b,uakari_pre,global_route,,,,,,,,,store_read_path.rst,trial: write registers held beside the write pins too; global routes 646.0 mm against 515.3 mm; stopped
+top-31c,uakari_pre,global_route,,,,,1,,,,store_read_path.rst,trial: pclk registers held in a strip region; the placement changed throughout and one gcell edge stayed over after the repair on the global routes
 top-31d,uakari_pre,eco,,,,,1,,,,store_read_path.rst,"trial: pclk registers moved into the strip in the clock stage, early buffer for gates fed by a tap; the ECO's routes ended one edge over with free tracks"
 top-31,uakari_pre,final,18.3,0.0,1.0,0.0927,0,0,5180.9,63.60,store_read_path.rst,"lane-12 and filter-11 views; ECO routes may use the reserve; read register to rd_out at most 44.8 um (top-30 319.1), routes 482.7 mm (540.1), pclk insertion 58.9 ps mean; whole sign-off FAIL on electrical (slew behind test_mode) and record only, DRC and LVS passed"
 top-32,uakari_pre,final,18.3,0.0,1.0,0.0927,0,0,5181.8,63.60,store_read_path.rst,"top-31 with the ECO's repair of the nets behind test_mode, whose slew sign-off had found at 0.43 ns against 0.32 ns; sign-off electrical and slack: setup +14.4 ps, hold +4.2 ps"
+contrast-1,uakari_pre,patch,,,,,7,,,,contrast_eco.rst,"CONTRAST ECO on top-32: new cells at the mean of their nets' cells, legalized (641 moved up to 64.5 um); global routes seven gcell edges over in the band"
+contrast-2,uakari_pre,eco,,,,,0,,,,contrast_eco.rst,"new cells spread by the global placer with start cells locked; two comparisons a stage read -153.4 ps at the repair's start, and the 20 ps setup margin resized 591 old cells"
+contrast-3,uakari_pre,final,6.6,0.0,1.1,,0,0,5365.7,63.78,contrast_eco.rst,"one comparison a stage, 5 ps margins, nearest register leaves, new cells 6 um off the store macros; frozen placement failed on three cells the repair had moved"
+contrast-4,uakari_pre,final,6.8,0.0,0.9,,0,0,,,contrast_eco.rst,"cells that kept their master back on their places; frozen passes; insertion 4 of 7 windows, store pins 476.8 ps from trunk coupling"
+contrast-5,uakari_pre,final,7.3,0.0,2.5,,0,0,,,contrast_eco.rst,"routes kept off two tracks beside the clock trunk and the layers above and below; 6 of 7 windows, 529.4 ps at most"
+contrast-6,uakari_pre,final,5.1,0.0,-6.9,,0,0,,,contrast_eco.rst,RTL patch: tile figures restart on the tile start; a new flop's scan input 6.9 ps short of hold at FF
+contrast-7,uakari_pre,final,5.1,0.0,1.9,,0,0,,,contrast_eco.rst,"delay cells at register pins the repair left (at output ports too, first: -24.1 ps of port setup as this timer reads it); 4 of 7 windows, 531.5 ps"
+contrast-8,uakari_pre,final,5.7,0.0,-0.7,,0,0,,,contrast_eco.rst,"at most 4 new sinks a leaf: leaves up to 173 um away, insertion 554.3 ps, skew 88.5 ps, 739 hold buffers"
+contrast-9,uakari_pre,final,4.9,0.0,1.6,,0,0,,,contrast_eco.rst,"12 sinks a leaf again; guard on the first track beside the trunk too; 6 of 7 windows, store pins 475.2 ps"
+contrast-10,uakari_pre,final,5.0,0.0,1.5,,0,0,5359.1,63.77,contrast_eco.rst,"guard on four tracks a side; trunk coupling back to release 1.1's; store pins 475.4 ps; sign-off setup +10.5 ps, hold +5.7 ps, DRC and LVS clean; the layout of release 1.2"
+contrast-11,uakari_pre,patch,,,,,1,,,,contrast_eco.rst,trials: blockages on M4 under the trunk (spacing faults to old wires) and placement keep-outs along it (one gcell edge over); dropped
