@@ -63,7 +63,11 @@ def digest(path):
 
 
 def signature(inputs):
-    files = {str(path): [path.stat().st_size, path.stat().st_mtime_ns] for path in inputs}
+    """Size and time of every input and the scripts' digests, by absolute path.
+
+    Paths are resolved because make passes the constraints relative and make handoff absolute, and the two would
+    otherwise miss each other's records."""
+    files = {str(Path(path).resolve()): [path.stat().st_size, path.stat().st_mtime_ns] for path in inputs}
     files.update({script: digest(HERE / script) for script in SCRIPTS})
     return files
 
