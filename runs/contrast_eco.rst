@@ -1,5 +1,5 @@
 CONTRAST flag as a functional ECO on the routed top (release 1.2)
-================================================================
+=================================================================
 
 Release 1.2 adds the CONTRAST flag (STATUS[6], CTRL[4] IRQ_CONTRAST_EN) to release 1.1's routed top without
 touching its RTL, benches or flow. The RTL change is ``eco/contrast/rtl.patch`` and the bench change

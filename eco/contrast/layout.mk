@@ -6,7 +6,7 @@ CONTRAST_LIBERTY := $(foreach kind,AO INVBUF OA SEQ SIMPLE,$(foreach flavour,RVT
 	$(firstword $(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_$(kind)_$(flavour)_SS_nldm_2*.lib*))))
 CONTRAST_RUN = FLOW_LEVEL=uakari_pre FLOW_BUILD=$(CONTRAST) FLOW_THREADS=$(THREADS) $(LAYOUT_RUN)
 
-.PHONY: route-uakari_pre_contrast patch-uakari_pre_contrast
+.PHONY: route-uakari_pre_contrast patch-uakari_pre_contrast picture-routed-uakari_pre_contrast
 
 # Cones of the new and changed registers
 CONTRAST_BOXES := fft_lane:rtl/fft_lane/fft_lane.sv paganin_filter:rtl/paganin_filter/paganin_filter.sv \
@@ -95,3 +95,13 @@ xcheck-uakari_pre_contrast: $(CONTRAST_DESIGN)
 
 check-floorplan-final-uakari_pre_contrast: $(CONTRAST)/final.def
 	$(PYTHON) scripts/check_floorplan.py uakari_pre --build $(BUILD) --def $< --routed
+
+# Picture of the ECO'd top for the documents
+doc/images/uakari_pre_contrast_routed.png: $(CONTRAST)/final.def flow/lib/picture.tcl flow/lib/shrink_picture.py
+	@mkdir -p $(@D)
+	FLOW_LEVEL=uakari_pre FLOW_BUILD=$(CONTRAST) FLOW_STAGE=final FLOW_PICTURE=$(CONTRAST)/final.png \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/lib/picture.tcl \
+		> $(CONTRAST)/logs/picture_final.log 2>&1 || { tail -n 20 $(CONTRAST)/logs/picture_final.log; exit 1; }
+	$(PYTHON) flow/lib/shrink_picture.py $(CONTRAST)/final.png $@ --width 800
+
+picture-routed-uakari_pre_contrast: doc/images/uakari_pre_contrast_routed.png
