@@ -18,8 +18,10 @@ The output comes in the same order for the 96 × 96 centre (rows and columns 16 
 projection is 22 × 22 = 484 tiles. The tiler pads the projection's border itself.
 
 Before the first tile, software loads the 1,105-word coefficient table and sets CTRL.RUN. It can also set
-PIXEL_CEILING while CTRL.RUN is low, to clamp hot pixels, and read CLAMPED_PIXELS and STATUS.DARK (a tile below the
-specified input range) after each tile. See `Interfaces <interface.rst>`__.
+PIXEL_CEILING while CTRL.RUN is low, to clamp hot pixels, and read CLAMPED_PIXELS, STATUS.DARK (a tile below the
+specified input range) and, from release 1.2, STATUS.CONTRAST (a tile above the specified contrast) after each tile.
+A tile with any of the three outside the accuracy conditions is not covered by the accuracy guarantee. See
+`Interfaces <interface.rst>`__.
 
 Views
 -----
@@ -1107,10 +1109,11 @@ The engine's IR budget is 2.5% at the top level and 0.5% inside each partition, 
 assumes that the chip feeds the M9 mesh through 16 µm bumps on a 40 µm pitch for each rail, over the engine's M9
 straps, which are 1.6 µm wide and repeat every 40 µm for each rail (``VDD`` from x = 31.08 µm, ``VSS`` from
 11.08 µm). The M8 straps run east to west every 20 µm for each rail, and both layers are pins in the abstract.
-Sign-off measured 0.47% in the lane (lane-12), 0.32% in the filter (filter-11) and 2.30% at the top (top-32, in a
-run of the IR check alone). Macro power for IR is taken as 5 mW for each 256x128, 3 mW for
-each 256x64 and 2 mW for each 64x64. Sign-off's power estimate for the whole engine at its activity is 253.1 mW
-(top-32), and 19.8 mW for the lane and 37.1 mW for the filter in their own runs.
+Sign-off measured 0.47% in the lane (lane-12), 0.32% in the filter (filter-11) and 2.30% at the top (2.30% on VSS
+and 2.01% on VDD on release 1.2's ECO'd top, contrast-10; 2.30% on release 1.1's top-32). Macro power for IR is
+taken as 5 mW for each 256x128, 3 mW for each 256x64 and 2 mW for each 64x64. Sign-off's power estimate for the
+whole engine at its activity is 253.5 mW on the ECO'd top (253.1 mW on top-32), and 19.8 mW for the lane and
+37.1 mW for the filter in their own runs.
 
 Typical-only SRAM views
 -----------------------

@@ -24,6 +24,9 @@ def kind(start, start_text, end, end_text, group):
     end_clock = re.search(r"clocked by (\S+)", end_text)
     if group == "path delay" or (start_clock and end_clock and start_clock.group(1) != end_clock.group(1)):
         return "clock crossing (max/min delay)"
+    macro_end = "u_macro" in end or "u_ram" in end
+    if macro_end:
+        return "input to macro" if start_port else "register to macro"
     if "_icg" in end or "_gate" in end:
         return "register to clock gate enable" if not start_port else "input to clock gate enable"
     if start_port and end_port:
@@ -34,8 +37,6 @@ def kind(start, start_text, end, end_text, group):
         return "register to output"
     if "fakeram" in start_text or "u_macro" in start or "u_ram" in start:
         return "macro to register"
-    if "u_macro" in end or "u_ram" in end:
-        return "register to macro"
     if "u_lane" in start.split(".")[0] or "u_filter" in start.split(".")[0]:
         return "partition to register"
     if "u_lane" in end.split(".")[0] or "u_filter" in end.split(".")[0]:
