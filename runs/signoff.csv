@@ -39,15 +39,15 @@ uakari_pre,setup_slack_ns,0.014411
 uakari_pre,synth_cells,16905
 uakari_pre,timed_endpoints,28271
 uakari_pre,wire_length_um,482697
-uakari_pre_contrast,cell_area_um2,5359.1
+uakari_pre_contrast,cell_area_um2,5359.97
 uakari_pre_contrast,core_area_um2,104845
 uakari_pre_contrast,die_area_um2,106356
 uakari_pre_contrast,excepted_endpoints,336
 uakari_pre_contrast,exceptions,17
-uakari_pre_contrast,hold_slack_ns,0.005691
+uakari_pre_contrast,hold_slack_ns,0.005087
 uakari_pre_contrast,max_delays_ns,10.909
 uakari_pre_contrast,period_ns,0.909
-uakari_pre_contrast,power_mw,253.522
-uakari_pre_contrast,setup_slack_ns,0.010543
+uakari_pre_contrast,power_mw,253.521
+uakari_pre_contrast,setup_slack_ns,0.010392
 uakari_pre_contrast,synth_cells,17836
-uakari_pre_contrast,wire_length_um,495122
+uakari_pre_contrast,wire_length_um,495197

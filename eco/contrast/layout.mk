@@ -87,7 +87,7 @@ checks-signoff-parasitics-uakari_pre_contrast:
 
 scan-flush-uakari_pre_contrast: $(CONTRAST)/final.v
 	$(SCAN_RUN) flush uakari_pre $(addprefix --mode ,$(SCAN_MODES)) --netlist uakari_pre=$(CONTRAST)/final.v \
-		--out $(BUILD)/scan/uakari_pre_contrast/flush
+		--report uakari_pre=$(CONTRAST)/reports/scan.chains --out $(BUILD)/scan/uakari_pre_contrast/flush
 
 xcheck-uakari_pre_contrast: $(CONTRAST_DESIGN)
 	$(SCAN_RUN) xcheck uakari_pre $(foreach file,$(CONTRAST_CHANGED_RTL),--replace $(file)=$(CONTRAST_SRC)/$(file)) \

@@ -407,7 +407,7 @@ dict for {net count} $leaf_use {
 
 # Scan: the new registers, in serpentine order, go into the chain right after the clk-domain scan flop nearest
 # their first one whose output feeds the next flop's scan input directly. Each new flop takes the scan enable net
-# of the old scan flop nearest it, so that no leaf of the enable tree takes them all.
+# of the nearest old scan flop whose net is below the enable tree's fanout.
 set ordered [flow::serpentine $new_registers]
 set scan_flops {}
 foreach inst [$block getInsts] {
@@ -441,16 +441,106 @@ foreach entry $scan_flops {
     set flop [lindex $entry 0]
     lappend enables [list $flop [[$flop findITerm SE] getNet]]
 }
+proc enable_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
 set previous $link
 foreach register $ordered {
     [$register findITerm SI] connect $previous
-    lassign [nearest $register $enables] enable
+    set open {}
+    foreach entry $enables {
+        if {[enable_loads [lindex $entry 1]] < $test_fanout} {
+            lappend open $entry
+        }
+    }
+    if {[llength $open] == 0} {
+        error "no leaf of the scan enable tree has room for [$register getName]"
+    }
+    lassign [nearest $register $open] enable
     [$register findITerm SE] connect [lindex $enable 1]
     set previous [[$register findITerm QN] getNet]
 }
 $after disconnect
 $after connect $previous
 puts $report "scan: [llength $ordered] flops after [$before getName], before [[$after getInst] getName]"
+
+# Chain record of the ECO'd top, for the scan flush: the start's record with the new flops and their wire counted
+# on the chain that took them, found by following the scan links from the last new flop to its scan output port
+proc scan_step {net depth} {
+    foreach bterm [$net getBTerms] {
+        return [list port [$bterm getName]]
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            return [list net [[[$iterm getInst] findITerm QN] getNet]]
+        }
+    }
+    if {$depth < 32} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                set found [scan_step [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+                if {[llength $found] > 0} {
+                    return $found
+                }
+            }
+        }
+    }
+    return {}
+}
+proc scan_output_of {net} {
+    for {set step 0} {$step < 100000} {incr step} {
+        set found [scan_step $net 0]
+        if {[llength $found] == 0} {
+            error "scan link [$net getName] leads to no scan input or output"
+        }
+        lassign $found kind value
+        if {$kind eq "port"} {
+            return $value
+        }
+        set net $value
+    }
+    error "scan chain from [$net getName] does not end"
+}
+proc distance_of {a b} {
+    lassign [centre_of $a] ax ay
+    lassign [centre_of $b] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+set chain_out [scan_output_of [[[lindex $ordered end] findITerm QN] getNet]]
+set added_length [expr {[distance_of $before [lindex $ordered 0]] - [distance_of $before [$after getInst]]
+    + [distance_of [lindex $ordered end] [$after getInst]]}]
+for {set index 1} {$index < [llength $ordered]} {incr index} {
+    set step [distance_of [lindex $ordered [expr {$index - 1}]] [lindex $ordered $index]]
+    set added_length [expr {$added_length + $step}]
+}
+set start_record [file join [file dirname $start] reports scan.chains]
+set channel [open $start_record]
+set records [split [string trimright [read $channel]] "\n"]
+close $channel
+set record_out [open [file join $flow::build reports scan.chains] w]
+set found 0
+foreach line $records {
+    if {[regexp {^(\S+) (\S+) (.* flops )(\d+)( length )(\d+)( um.*)$} $line -> scan_in scan_out head flops middle \
+            length tail] && $scan_out eq $chain_out} {
+        set flops [expr {$flops + [llength $ordered]}]
+        set length [expr {round($length + double($added_length) / $units)}]
+        set line "$scan_in $scan_out $head$flops$middle$length$tail"
+        set found 1
+    }
+    puts $record_out $line
+}
+close $record_out
+if {!$found} {
+    error "no chain $chain_out in $start_record"
+}
+puts $report "scan: chain $chain_out takes the new flops"
 
 # Figures of the patch: each new cell's distance from the cells that drive its inputs
 set added [llength $new_insts]

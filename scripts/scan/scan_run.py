@@ -113,11 +113,11 @@ def verdict(name, states, expect_fail):
     return 0 if passed else 1
 
 
-def trace(level, netlist, out, blocks):
+def trace(level, netlist, out, blocks, report=None):
     os.makedirs(out, exist_ok=True)
     chains = os.path.join(out, "chains.json")
     words = ["trace", netlist, "--top", level, "--out", chains]
-    report = os.path.join(BUILD, level, "reports", "scan.chains")
+    report = report or os.path.join(BUILD, level, "reports", "scan.chains")
     if os.path.exists(report):
         words += ["--report", report]
     for scan_out, clock in CHAIN_CLOCKS[level].items():
@@ -147,7 +147,12 @@ def flush(args):
     traced_ok = True
     for level, netlist in netlists.items():
         folder = os.path.join(out, level)
-        status, chains = trace(level, netlist, folder, blocks if level == args.level else {})
+        reports = dict(item.split("=", 1) for item in args.report)
+        report = os.path.abspath(reports[level]) if level in reports else None
+        if report and not os.path.exists(report):
+            print("FAIL: no chain record %s" % report)
+            return 1
+        status, chains = trace(level, netlist, folder, blocks if level == args.level else {}, report)
         if status != 0:
             traced_ok = False
             if level != args.level or not args.keep_going:
@@ -234,6 +239,8 @@ def main():
     command.add_argument("level", choices=LEVELS)
     command.add_argument("--mode", action="append", choices=("four-state", "verilator"))
     command.add_argument("--netlist", action="append", default=[], help="LEVEL=NETLIST in place of the newest")
+    command.add_argument("--report", action="append", default=[],
+                         help="LEVEL=FILE: the layout's chain record in place of build/LEVEL/reports/scan.chains")
     command.add_argument("--keep-going", action="store_true", help="simulate although the level's chains have problems")
     command.add_argument("--expect-fail", action="store_true", help="a faulty input: pass only if every run fails")
     command.add_argument("--out")
