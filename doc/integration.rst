@@ -6,7 +6,11 @@ with sibling engines east and west of each other. Its own level holds the tile s
 stream stages and the APB block. It contains two hardened partitions: the FFT lane (``fft_lane``), placed four
 times as ``u_lane0`` to ``u_lane3``, and the filter (``paganin_filter``, placed once as ``u_filter``). These notes
 are for the team that integrates the engines. Figures come from the layouts of release 1.2 (lane-12, filter-11 and
-the ECO'd top contrast-10) unless they name another run, and each table says which command wrote it.
+the ECO'd top contrast-10) unless they name another run, and each table says which command wrote it. The released
+top is contrast-12, which differs from contrast-10 in the scan enable nets of the 191 new flops and in the repair
+that followed; its flat insertion runs from 463.9 to 529.2 ps against 463.8 to 529.2 ps, with the same six of seven
+windows, and its sign-off slack is +10.4 ps setup and +5.1 ps hold against +10.5 and +5.7 ps
+(``runs/contrast_eco.rst``). The tables were not made again on contrast-12.
 
 Tile order for the upstream tiler
 ---------------------------------
@@ -1071,8 +1075,8 @@ Test
 Scan is mux-D and full, in eight chains. ``scan_en`` and ``test_mode`` are 0 in functional use, and the Liberty views
 are written with both at 0. In test mode both resets bypass their synchronizers. The chains shift at 100 MHz, the
 shift mode's constraints are ``constraints/uakari_pre.shift.sdc``, and the lengths are those the scan flush of
-``make signoff`` reported for lane-12, filter-11 and top-32 (every chain flushed in the four-state simulation with no
-mismatch and no unknown).
+``make signoff`` reported for lane-12, filter-11, top-32 and contrast-12 (every chain flushed in the four-state
+simulation with no mismatch and no unknown).
 
 .. list-table::
    :header-rows: 1
@@ -1083,8 +1087,8 @@ mismatch and no unknown).
      - Runs through
    * - 0
      - ``clk``
-     - 2,834
-     - the west half of the top's ``clk`` flops
+     - 3,025 (2,834 in release 1.1)
+     - the west half of the top's ``clk`` flops, with release 1.2's 191 new flops
    * - 1
      - ``clk``
      - 2,836

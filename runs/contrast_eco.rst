@@ -48,12 +48,13 @@ The patch stage removes the fillers, creates the cones' cells, connects the chan
 the gates that fed only their old ones. Each new cell starts at the mean of the cells on its nets, and the global
 placer spreads them from there with every start cell locked, to a density of 0.40 and off the 6 µm under the store
 macros. The new flops are scan flops of the same drive, and join the clk-domain chain after the nearest scan flop
-whose output feeds the next flop's scan input directly (after ``u_input.gen_entry[2].stored[29]``). Each takes the
-scan enable net of its nearest old scan flop, and its clock from the nearest leaf buffer of a register branch, with
-at most 12 new sinks on a leaf.
+whose output feeds the next flop's scan input directly (after ``u_input.gen_entry[2].stored[29]``, on chain 0, which
+grows from 2,834 to 3,025 flops). Each takes the scan enable net of the nearest old scan flop whose net is below
+the enable tree's fanout of 24, and its clock from the nearest leaf buffer of a register branch, with at most 12
+new sinks on a leaf. The patch writes the chain record that the scan flush checks the traced chains against.
 
 The 936 new cells lie at a median of 8.9 µm from their farthest fan-in driver, 90% within 25.4 µm, and at most
-142.6 µm (a gate of the read data cone, between the register file and the new status bit). 1,206 nets were new or
+142.6 µm (a gate of the read data cone, between the register file and the new status bit). 1,191 nets were new or
 changed. The new flops hang on 27 leaves, mostly of ``u_lane1``'s register branch, whose tap also clocks the beat
 register that they read.
 
@@ -79,21 +80,21 @@ the detailed router are routed again as in release 1.1's ECO stage.
 ==========================  ==================  ===================
 Figure                      top-32 (1.1)         contrast (1.2)
 ==========================  ==================  ===================
-Setup, sign-off             +14.4 ps             +10.5 ps
-Hold, sign-off              +4.2 ps              +5.7 ps
-Flat setup / hold           +19.4 / +3.9 ps      +10.5 / +5.7 ps
-Cells (top)                 35,926               37,448
-Hold buffers                7.89%                8.13%
+Setup, sign-off             +14.4 ps             +10.4 ps
+Hold, sign-off              +4.2 ps              +5.1 ps
+Flat setup / hold           +19.4 / +3.9 ps      +10.4 / +5.1 ps
+Cells (top)                 35,926               37,460
+Hold buffers                7.89%                8.14%
 SLVT share (top)            2.46%                2.44%
-Insertion, SS, every sink   461.4 to 526.2 ps    463.8 to 529.2 ps
+Insertion, SS, every sink   461.4 to 526.2 ps    463.9 to 529.2 ps
 Skew, both levels           64.8 ps              65.3 ps
 Budget windows met          7 of 7               6 of 7 (store pins 475.4 ps)
 Store clock leads           40.2 to 46.1 ps      40.2 to 46.1 ps
 DRC, LVS                    clean                clean
 ==========================  ==================  ===================
 
-The ECO added 1,542 cells (936 of the patch, 149 repair buffers, 456 hold buffers and one delay cell), removed 20,
-resized 11 and moved 2 of those 11; 2,482 nets were routed again. Power and IR drop come from the whole sign-off
+The ECO added 1,554 cells (936 of the patch, 154 repair buffers, 463 hold buffers and one delay cell), removed 20,
+resized 11 and moved 2 of those 11; 2,492 nets were routed again. Power and IR drop come from the whole sign-off
 run (``runs/release_1_2.rst``).
 
 At the patch's start the extracted timing read −122.4 ps of setup (the new stages' first cells unbuffered) and
@@ -102,7 +103,7 @@ At the patch's start the extracted timing read −122.4 ps of setup (the new sta
 Trials
 ------
 
-``runs.csv`` rows contrast-1 to contrast-11. What each found:
+``runs.csv`` rows contrast-1 to contrast-12. What each found:
 
 * contrast-1: averaging pulled the cones onto one spot in the band, and legalizing moved 641 cells up to 64.5 µm;
   the global routes ended seven gcell edges over. The global placer now spreads the new cells.
@@ -123,9 +124,14 @@ Trials
 * contrast-8: at most 4 new sinks a leaf sent flops to leaves 173 µm away: insertion 554.3 ps, skew 88.5 ps and 739
   hold buffers. Back to 12.
 * contrast-9 and contrast-10: the trunk's own wire had kept the guard off the first track beside it; with that fixed,
-  two and four tracks gave store pins at 475.2 and 475.4 ps. contrast-10 is the layout kept.
+  two and four tracks gave store pins at 475.2 and 475.4 ps.
 * contrast-11: blockages on M4 under the trunk left two or three spacing faults against old wires, and placement
   keep-outs along the trunk one gcell edge over; both stopped before the final stage.
+
+* contrast-12: contrast-10's scan flush failed, since it checked the traced chains against release 1.1's chain
+  record (3,025 flops on chain 0 against 2,834), and the floorplan and scan rules failed on a scan enable net that
+  the nearest-flop choice had grown to 43 loads. The patch now writes the ECO'd top's own chain record and keeps each
+  enable net below the tree's fanout of 24. contrast-12 is the layout of release 1.2.
 
 What is open
 ------------

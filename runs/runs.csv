@@ -76,5 +76,6 @@ contrast-6,uakari_pre,final,5.1,0.0,-6.9,,0,0,,,contrast_eco.rst,RTL patch: tile
 contrast-7,uakari_pre,final,5.1,0.0,1.9,,0,0,,,contrast_eco.rst,"delay cells at register pins the repair left (at output ports too, first: -24.1 ps of port setup as this timer reads it); 4 of 7 windows, 531.5 ps"
 contrast-8,uakari_pre,final,5.7,0.0,-0.7,,0,0,,,contrast_eco.rst,"at most 4 new sinks a leaf: leaves up to 173 um away, insertion 554.3 ps, skew 88.5 ps, 739 hold buffers"
 contrast-9,uakari_pre,final,4.9,0.0,1.6,,0,0,,,contrast_eco.rst,"12 sinks a leaf again; guard on the first track beside the trunk too; 6 of 7 windows, store pins 475.2 ps"
-contrast-10,uakari_pre,final,5.0,0.0,1.5,,0,0,5359.1,63.77,contrast_eco.rst,"guard on four tracks a side; trunk coupling back to release 1.1's; store pins 475.4 ps; sign-off setup +10.5 ps, hold +5.7 ps, DRC and LVS clean; the layout of release 1.2"
+contrast-10,uakari_pre,final,5.0,0.0,1.5,,0,0,5359.1,63.77,contrast_eco.rst,"guard on four tracks a side; trunk coupling back to release 1.1's; store pins 475.4 ps; sign-off setup +10.5 ps, hold +5.7 ps, DRC and LVS clean; the scan flush and the scan enable rule failed (contrast-12)"
 contrast-11,uakari_pre,patch,,,,,1,,,,contrast_eco.rst,trials: blockages on M4 under the trunk (spacing faults to old wires) and placement keep-outs along it (one gcell edge over); dropped
+contrast-12,uakari_pre,final,4.8,0.0,1.8,,0,0,5360.0,63.77,contrast_eco.rst,"new flops on scan enable nets below the fanout of 24 (one had reached 43), and the patch writes the chain record that the scan flush checks; store pins 475.4 ps; sign-off setup +10.4 ps, hold +5.1 ps; the layout of release 1.2"
