@@ -39,6 +39,9 @@ uakari_pre,setup_slack_ns,0.014411
 uakari_pre,synth_cells,16905
 uakari_pre,timed_endpoints,28271
 uakari_pre,wire_length_um,482697
+uakari_pre_contrast,bench_tile_cycles,16050
+uakari_pre_contrast,bench_tiles_end_ns,191270
+uakari_pre_contrast,bench_tiles_start_ns,132857
 uakari_pre_contrast,cell_area_um2,5359.97
 uakari_pre_contrast,core_area_um2,104845
 uakari_pre_contrast,die_area_um2,106356
@@ -49,5 +52,7 @@ uakari_pre_contrast,max_delays_ns,10.909
 uakari_pre_contrast,period_ns,0.909
 uakari_pre_contrast,power_mw,253.521
 uakari_pre_contrast,setup_slack_ns,0.010392
+uakari_pre_contrast,start_cells_moved_unresized,-9
 uakari_pre_contrast,synth_cells,17836
+uakari_pre_contrast,timed_endpoints,29293
 uakari_pre_contrast,wire_length_um,495197

@@ -15,9 +15,10 @@ CONTRAST tells the host that a tile broke the contrast condition of the specific
 or P > 18·m), and CTRL[4] IRQ_CONTRAST_EN adds it to `irq`. Release 1.1's `rtl/`, benches and flow scripts stay as
 they are, so `make` still rebuilds its three levels byte for byte; the RTL and bench changes are patches in
 `eco/contrast/`, and the ECO is a scripted stage on release 1.1's final top database (`runs/contrast_eco.rst`).
-The lanes and the filter do not change. The ECO'd top signs off (setup +10.4 ps, hold +5.1 ps, DRC and LVS clean,
-equivalent to the resynthesized patched RTL) with one own check open: its store clock pins end at 475.4 ps against
-the plan's window of 450 to 475 ps, listed in `signoff/pending`. Release 1.1 is commit a967925
+The lanes and the filter do not change. The ECO'd top passes sign-off's timing, layout, equivalence and bench checks (setup
++10.4 ps, hold +5.1 ps, DRC and LVS clean, equivalent to the resynthesized patched RTL) with two items open in
+`signoff/pending`: its store clock pins end at 475.4 ps against the plan's window of 450 to 475 ps, and its
+`record` check, whose missing figures were recorded after the release run. Release 1.1 is commit a967925
 (`runs/release_1_1.rst`) and release 1.0 commit 83b5ea5 (`runs/release.rst`); both stay buildable from their commits.
 
 ## RTL freeze
@@ -69,9 +70,13 @@ of which each lane 19.8 mW and the filter 37.1 mW.
 
 - Sign-off, release 1.2: the release run from a clean checkout of bf094ab (`runs/release_1_2.rst`) rebuilt
   lane-12, filter-11 and top-32 the same byte for byte as release 1.1's own release run, and contrast-12 the same as
-  the working layout; `fft_lane`, `paganin_filter` and release 1.1's `uakari_pre` gave SIGNOFF PASS with the release
-  bars. The ECO'd top's whole sign-off in the working build passed every check but `record`, whose row was then
-  recorded (setup +10.4 ps, hold +5.1 ps, IR 2.30%, DRC and LVS clean, frozen, equiv and rtl passing).
+  the working layout. `fft_lane`, `paganin_filter` and release 1.1's `uakari_pre` gave SIGNOFF PASS with the release
+  bars. The ECO'd top passed 30 checks (setup +10.4 ps, hold +5.1 ps, IR 2.30%, DRC and LVS clean, frozen, equiv,
+  rtl, bench, coverage, mutants, gatesim and goals) and failed `record`, since five of its figures had not been
+  recorded; they were recorded after the run, and the row stays in `signoff/pending` until a whole run compares
+  them. Its own checks ran by hand in the same checkout while its sign-off ran, and `make signoff` was stopped after
+  that sign-off, so the run's count line was not written. The ECO'd top is therefore not fully signed off: two rows
+  stand in `signoff/pending`.
 - The ECO (`runs/contrast_eco.rst`): synthesis of the patched copy, the fan-in cones of the 191 new and 3 changed
   registers (745 gates) taken into release 1.1's routed top, 20 dead cells swept, the new cells spread by the global
   placer with every start cell locked (median 8.9 µm from their farthest fan-in driver, at most 142.6 µm), the new
