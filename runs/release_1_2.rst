@@ -60,7 +60,7 @@ Level                      Layout            Setup (SS)  Hold         IR drop   
 ``fft_lane``               lane-12           +18.9 ps    +6.2 ps      0.47% (limit 0.5%)   19.8 mW   0
 ``paganin_filter``         filter-11         +17.3 ps    +10.3 ps     0.32% (limit 0.5%)   37.1 mW   0
 ``uakari_pre`` (1.1)       top-32            +14.4 ps    +4.2 ps      2.30% (limit 2.5%)   253.1 mW  0
-``uakari_pre_contrast``    contrast-12       +10.4 ps     +5.1 ps       2.30% (limit 2.5%)                 253.5 mW   0
+``uakari_pre_contrast``    contrast-12       +10.4 ps    +5.1 ps      2.30% (limit 2.5%)   253.5 mW  0
 =========================  ================  ==========  ===========  ===================  ========  ===
 
 The ECO's configuration includes the top's locked limits unchanged. Besides the top's checks it compared the final
