@@ -30,7 +30,7 @@ scan-flush-uakari_pre_contrast (by hand)          PASS (chain 0 of 3,025 flops)
 xcheck-uakari_pre_contrast (by hand)              PASS
 check-floorplan-final-uakari_pre_contrast         PASS
 checks-uakari_pre_contrast (by hand)              15 passed, 1 failed: clock_insertion, the store pins (pending)
-checks-signoff-parasitics-uakari_pre_contrast     not finished when this record was written
+checks-signoff-parasitics-uakari_pre_contrast     3 passed, 1 failed: clock_insertion, the same store pins (by hand)
 ================================================  ===========================================================
 
 Two earlier release runs were stopped. The first, from 1aac366, stopped after the partitions had signed off: the
