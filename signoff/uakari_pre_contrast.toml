@@ -12,8 +12,9 @@ def = "$contrast/final.def"
 gds = "$contrast/final.gds"
 
 # Release 1.1's routed top is the start. Its ports, pins, outline, clock tree and the places of its cells stay.
-# The new flops join the tree as sinks, the repair's two resized cells are legalized where they grow, and the swept
-# cells drove only the old data inputs of the three changed registers.
+# The new flops join the tree as sinks, the repair's two resized cells are legalized where they grow, the swept
+# cells drove only the old data inputs of the three changed registers, and two pads of pair 7's store clock chain
+# change flavour in their places to bring its pins back into the plan's window.
 [frozen]
 start = "build/uakari_pre/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -29,8 +30,10 @@ except = [
     "rebuffer174283", "rebuffer174368", "rebuffer174405",
     # Resized by the repair, and moved by the legalization of their larger footprint
     "hold186250", "u_control.u_reset_distribution.u_core_reset_sync.u_test_select",
+    # Store clock pads of pair 7, swapped to a faster flavour of the same footprint (reports/store_trim.txt)
+    "clk_pad_store_pair_7_0", "clk_pad_store_pair_7_1",
 ]
-reason = "the ECO's new flops, the gates it swept and the cells its repair resized (runs/contrast_eco.rst)"
+reason = "the ECO's new flops and swept gates, and the cells its repair resized or trimmed (runs/contrast_eco.rst)"
 
 # Targets of the ECO, from the 936 cells of the synthesized patch (745 gates in the cones and 191 registers); the
 # derivation is in runs/contrast_eco.rst
@@ -42,10 +45,11 @@ max = 1872
 figure = "cells_removed"
 max = 60
 
+# No start cell moves but the two that the repair resized and legalized where they grew (hold186250 and the core
+# reset synchronizer's test select, named under [frozen] except): any other start cell that moves makes a third.
 [[goal]]
-figure = "start_cells_moved_unresized"
-value = "cells_moved - cells_resized"
-max = 0
+figure = "cells_moved"
+max = 2
 
 [[goal]]
 figure = "nets_rerouted"

@@ -63,6 +63,150 @@ foreach entry $trunk_guard {
     lappend guard_blockages [odb::dbObstruction_create $block $routing_layer $x1 $y1 $x2 $y2]
 }
 
+# Store window
+# The plan's clock budget puts the store clock pins 450 to 475 ps from the engine pin, nominal at SS, and each pair's
+# macros 35 to 50 ps ahead of the mean of the pair's own registers. In contrast-12 pair 7's pins ended at 475.4 ps
+# with a lead of 44.5 ps: the ECO's wires under the riser had added 1.4 fF to it, which no guard could take off
+# without faults (runs/contrast_eco.rst). A pair whose pins or lead leave their windows gets its store chain, the
+# pads and the store buffer, trimmed again by flavour swaps, which keep each cell's footprint and so move no wire.
+# Of the swaps of one cell, else of two, that put the pins and the lead inside their windows, the one whose macro
+# mean lies nearest the middle of what both windows allow is kept. A pad's step is about 4 to 11 ps, so one cell
+# alone can overshoot the lead (pair 7: 7.4 ps from one pad).
+set store_window {450.0 475.0}
+set store_lead_window {35.0 50.0}
+
+proc store_flavours {inst} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem]} {
+        return [list $master]
+    }
+    return [lmap flavour {SL L R} {expr {"$stem$flavour"}}]
+}
+
+proc swap_clock_cell {inst master} {
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setDoNotTouch $held
+}
+
+proc store_state {macros registers_mean} {
+    set figures [flow::arrival_figures $macros slow]
+    return [dict create min [dict get $figures min] max [dict get $figures max] mean [dict get $figures mean] \
+        lead [expr {$registers_mean - [dict get $figures mean]}]]
+}
+
+proc store_inside {state} {
+    global store_window store_lead_window
+    lassign $store_window early late
+    lassign $store_lead_window least most
+    return [expr {[dict get $state min] >= $early && [dict get $state max] <= $late
+        && [dict get $state lead] >= $least && [dict get $state lead] <= $most}]
+}
+
+proc trim_store_window {} {
+    global store_window store_lead_window
+    set block [ord::get_db_block]
+    set swaps {}
+    foreach tap_inst [$block getInsts] {
+        if {![regexp {^clk_tap_pair_(\d+)$} [$tap_inst getName] -> pair]} {
+            continue
+        }
+        set tap_net [[$tap_inst findITerm Y] getNet]
+        set own {}
+        foreach pin [flow::clock_sinks $tap_net] {
+            if {[regexp "^u_store\\.gen_pair\\\[$pair\\\]\\." [string map {\\ {}} $pin]]} {
+                lappend own $pin
+            }
+        }
+        set registers_mean [dict get [flow::arrival_figures $own slow] mean]
+        set store_buffer [$block findInst clk_store_pair_$pair]
+        set macros [lmap iterm [flow::clock_loads [[$store_buffer findITerm Y] getNet]] {
+            expr {"[[$iterm getInst] getName]/clk"}
+        }]
+        set start [store_state $macros $registers_mean]
+        puts [format "store pair %d: pins %.1f to %.1f ps, lead %.1f ps" $pair [dict get $start min] \
+            [dict get $start max] [dict get $start lead]]
+        if {[store_inside $start]} {
+            continue
+        }
+        # The middle of the macro means that both windows allow, for this pair's spread of pins
+        lassign $store_window early late
+        lassign $store_lead_window least most
+        set low [expr {max($early + [dict get $start mean] - [dict get $start min], $registers_mean - $most)}]
+        set high [expr {min($late - ([dict get $start max] - [dict get $start mean]), $registers_mean - $least)}]
+        set aim [expr {($low + $high) / 2.0}]
+        set chain [concat [pads_of store_pair_$pair] [list $store_buffer]]
+        set options {}
+        foreach inst $chain {
+            set before [[$inst getMaster] getName]
+            foreach master [store_flavours $inst] {
+                if {$master ne $before} {
+                    lappend options [list $inst $before $master]
+                }
+            }
+        }
+        set best ""
+        foreach size {1 2} {
+            set trials {}
+            if {$size == 1} {
+                set trials [lmap option $options {list $option}]
+            } else {
+                for {set i 0} {$i < [llength $options]} {incr i} {
+                    for {set j [expr {$i + 1}]} {$j < [llength $options]} {incr j} {
+                        if {[lindex $options $i 0] ne [lindex $options $j 0]} {
+                            lappend trials [list [lindex $options $i] [lindex $options $j]]
+                        }
+                    }
+                }
+            }
+            foreach trial $trials {
+                foreach option $trial {
+                    lassign $option inst before master
+                    swap_clock_cell $inst $master
+                }
+                set state [store_state $macros $registers_mean]
+                foreach option $trial {
+                    lassign $option inst before master
+                    swap_clock_cell $inst $before
+                }
+                if {![store_inside $state]} {
+                    continue
+                }
+                set distance [expr {abs([dict get $state mean] - $aim)}]
+                if {$best eq "" || $distance < [lindex $best 1]} {
+                    set best [list $trial $distance $state]
+                }
+            }
+            if {$best ne ""} {
+                break
+            }
+        }
+        if {$best eq ""} {
+            puts "store pair $pair: no swap of one or two cells of its chain meets both windows"
+            continue
+        }
+        lassign $best trial distance state
+        foreach option $trial {
+            lassign $option inst before master
+            swap_clock_cell $inst $master
+            lappend swaps "[$inst getName] $before -> $master"
+            puts "store pair $pair: [$inst getName] $before -> $master"
+        }
+        puts [format "store pair %d: pins %.1f to %.1f ps, lead %.1f ps (macro mean %.1f, aim %.1f)" $pair \
+            [dict get $state min] [dict get $state max] [dict get $state lead] [dict get $state mean] $aim]
+    }
+    return $swaps
+}
+set store_swaps [trim_store_window]
+dict set flow::stage_figures store_swaps [llength $store_swaps]
+set channel [open [file join $flow::build reports store_trim.txt] w]
+puts $channel "# Flavour swaps on the store clock chains (eco/contrast/repair.tcl)"
+foreach swap $store_swaps {
+    puts $channel $swap
+}
+close $channel
+
 # Repair
 foreach {layers adjustment} $eco_layer_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
