@@ -31,8 +31,9 @@ def read_def(path):
     return text, units, tracks
 
 
-def shapes(text):
-    """Every wire and via shape on M5 to M7, as (net, layer, x1, y1, x2, y2), and the trunk's wire segments."""
+def shapes(text, layers=CROSSING_LAYERS):
+    """Every wire and via shape on the layers given (M5 to M7 unless told), as (net, layer, x1, y1, x2, y2), and the
+    trunk's wire segments."""
     found = []
     trunk = []
     for section in ("SPECIALNETS", "NETS"):
@@ -58,18 +59,18 @@ def shapes(text):
                 if rect and resolved:
                     x, y = resolved[0]
                     dx1, dy1, dx2, dy2 = map(int, rect.groups())
-                    if layer in CROSSING_LAYERS:
+                    if layer in layers:
                         found.append((name, layer, x + dx1, y + dy1, x + dx2, y + dy2))
                     continue
                 if via and len(resolved) == 1:
                     x, y = resolved[0]
                     lower = int(layer[1:])
                     for touched in (layer, f"M{lower + 1}"):
-                        if touched in CROSSING_LAYERS:
+                        if touched in layers:
                             found.append((name, touched, x - VIA_HALF[0], y - VIA_HALF[1],
                                           x + VIA_HALF[0], y + VIA_HALF[1]))
                     continue
-                if layer not in CROSSING_LAYERS:
+                if layer not in layers:
                     continue
                 half = width // 2
                 for (x1, y1), (x2, y2) in zip(resolved, resolved[1:]):
