@@ -47,12 +47,11 @@ uakari_pre_contrast,core_area_um2,104845
 uakari_pre_contrast,die_area_um2,106356
 uakari_pre_contrast,excepted_endpoints,336
 uakari_pre_contrast,exceptions,17
-uakari_pre_contrast,hold_slack_ns,0.005087
+uakari_pre_contrast,hold_slack_ns,0.005081
 uakari_pre_contrast,max_delays_ns,10.909
 uakari_pre_contrast,period_ns,0.909
-uakari_pre_contrast,power_mw,253.521
-uakari_pre_contrast,setup_slack_ns,0.010392
-uakari_pre_contrast,start_cells_moved_unresized,-9
+uakari_pre_contrast,power_mw,253.52
+uakari_pre_contrast,setup_slack_ns,0.010473
 uakari_pre_contrast,synth_cells,17836
 uakari_pre_contrast,timed_endpoints,29293
-uakari_pre_contrast,wire_length_um,495197
+uakari_pre_contrast,wire_length_um,495195
