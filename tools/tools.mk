@@ -7,8 +7,9 @@ GATESYN ?= gatesyn
 # The top's netlist for layout is synthesized against the partitions' slow timing views, which it waits for, so that
 # it comes out the same from a clean checkout as in a build where the views already stand. The early netlist that CI
 # checks (build/early/uakari_pre) takes the partitions as black boxes alone and waits for no layout.
+# Each rule waits on the content stamps of its inputs (the Makefile's "content"), not on their dates.
 VIEWS_uakari_pre = $(foreach block,$(BOXES_uakari_pre),$(BUILD)/$(block)/$(block)_slow.lib)
-$(BUILD)/uakari_pre/synth.v: $(VIEWS_uakari_pre)
+$(BUILD)/uakari_pre/synth.v: $(call content,$(VIEWS_uakari_pre))
 
 $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v
 
@@ -16,7 +17,7 @@ $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v
 synth_top = $(or $(SYNTH_TOP_$(1)),$(1))
 synth_sdc = $(or $(SYNTH_SDC_$(1)),constraints/$(1).func.sdc)
 
-$(BUILD)/%/synth.v: tools/synth.tcl $$(call synth_sdc,$$*) $$(RTL_$$*) $$(BOX_RTL_$$*)
+$(BUILD)/%/synth.v: $$(call content,tools/synth.tcl $$(call synth_sdc,$$*) $$(RTL_$$*) $$(BOX_RTL_$$*))
 	@mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl $(call synth_top,$*) $(@D) $(call synth_sdc,$*) \
 		$(addprefix -box ,$(BOXES_$*)) $(addprefix -view ,$(VIEWS_$*)) \
@@ -26,7 +27,8 @@ $(BUILD)/%/synth.v: tools/synth.tcl $$(call synth_sdc,$$*) $$(RTL_$$*) $$(BOX_RT
 	@cat $(@D)/counts.txt
 	cp $(call synth_sdc,$*) $(@D)/synth.sdc
 
-$(BUILD)/early/uakari_pre/synth.v: tools/synth.tcl constraints/uakari_pre.func.sdc $(RTL_uakari_pre) $(BOX_RTL_uakari_pre)
+$(BUILD)/early/uakari_pre/synth.v: $(call content,tools/synth.tcl constraints/uakari_pre.func.sdc $(RTL_uakari_pre) \
+		$(BOX_RTL_uakari_pre))
 	@mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl uakari_pre $(@D) constraints/uakari_pre.func.sdc \
 		$(addprefix -box ,$(BOXES_uakari_pre)) $(RTL_uakari_pre) $(BOX_RTL_uakari_pre) > $(@D)/synth.log 2>&1 \
