@@ -44,6 +44,22 @@ help:
 	@echo "make handoff           hand-off views in build/handoff (make clock-table, clock-budget: the clock tables)"
 	@echo "make clean             remove this checkout's build products"
 
+# Content stamps
+# A stamp holds the SHA-256 of one input file and is written again only when that changes. A rule that lists the
+# stamps of its inputs in place of the files is redone when their content changes, not their dates: a fresh checkout,
+# or a stage that writes the same bytes again, sets nothing in motion behind it. Each run writes its own temporary
+# file, so two runs side by side may judge the same stamp.
+CONTENT := $(BUILD)/content
+content = $(patsubst %,$(CONTENT)/%.sha256,$(1))
+
+.PHONY: FORCE
+FORCE:
+
+.PRECIOUS: $(CONTENT)/%.sha256
+$(CONTENT)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum < $< > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; fi
+
 # Tool rules: synthesis and equivalence here, the simulator's in the other tools/*.mk
 include tools/tools.mk
 -include $(filter-out tools/tools.mk tools/layout.mk,$(sort $(wildcard tools/*.mk)))

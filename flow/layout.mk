@@ -1,6 +1,7 @@
 # Layout of each level, from the floorplan to the routed GDS and the partitions' views
 # Every stage writes build/LEVEL/STAGE.odb, .def and .v, and make starts again from the first stage whose inputs
-# changed. The top waits for the partitions' abstracts and timing views.
+# changed: each rule waits on the content stamps of its inputs (the Makefile's "content"), so a stage is redone when
+# an input's content changes, not its date. The top waits for the partitions' abstracts and timing views.
 
 include tools/layout.mk
 
@@ -34,8 +35,8 @@ layout_inputs_cts = $(BUILD)/$(1)/place_detail.odb flow/$(1)/clock.tcl constrain
 layout_blocks_uakari_pre = $(foreach block,$(PARTITIONS),$(addprefix $(BUILD)/$(block)/$(block),.lef _slow.lib _fast.lib))
 
 define layout_stage
-$(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def $(BUILD)/$(1)/$(2).v &: $(call layout_inputs_$(2),$(1)) \
-		flow/lib/stage_$(2).tcl $(LAYOUT_LIBRARY) flow/$(1)/setup.tcl
+$(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def $(BUILD)/$(1)/$(2).v &: $(call content,$(call layout_inputs_$(2),$(1)) \
+		flow/lib/stage_$(2).tcl $(LAYOUT_LIBRARY) flow/$(1)/setup.tcl)
 	@mkdir -p $(BUILD)/$(1)/logs
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) $(LAYOUT_RUN) flow/lib/stage_$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 		|| { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
@@ -46,12 +47,12 @@ $(foreach level,$(LEVELS),$(foreach stage,$(filter-out $(layout_own_rules_$(leve
 # Partition views: the LEF abstract and one timing view per corner (slow, fast, typical), each from a session of its
 # own on the final database and its extracted parasitics
 define layout_views
-$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/final.odb flow/lib/stage_views.tcl
+$(BUILD)/$(1)/$(1).lef: $(call content,$(BUILD)/$(1)/final.odb flow/lib/stage_views.tcl)
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_VIEW=lef $(LAYOUT_RUN) flow/lib/stage_views.tcl \
 		> $(BUILD)/$(1)/logs/view_lef.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/$(1)/logs/view_lef.log; exit 1; }
-$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/lib/stage_views.tcl \
-		constraints/$(1).func.sdc
+$(BUILD)/$(1)/$(1)_%.lib: $(call content,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/lib/stage_views.tcl \
+		constraints/$(1).func.sdc)
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_VIEW=$$* $(LAYOUT_RUN) flow/lib/stage_views.tcl \
 		> $(BUILD)/$(1)/logs/view_$$*.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/$(1)/logs/view_$$*.log; exit 1; }
@@ -66,26 +67,26 @@ layout_routed = $(if $(wildcard flow/$(1)/eco.tcl),eco,route)
 layout_stage_files = $(LAYOUT_LIBRARY) flow/$(1)/setup.tcl flow/$(1)/clock.tcl
 
 define layout_routing
-$(BUILD)/$(1)/global_route.odb $(BUILD)/$(1)/global_route.def $(BUILD)/$(1)/global_route.v &: \
-		$(BUILD)/$(1)/cts.odb flow/lib/stage_route.tcl flow/$(1)/route.tcl $(call layout_stage_files,$(1))
+$(BUILD)/$(1)/global_route.odb $(BUILD)/$(1)/global_route.def $(BUILD)/$(1)/global_route.v &: $(call content,\
+		$(BUILD)/$(1)/cts.odb flow/lib/stage_route.tcl flow/$(1)/route.tcl $(call layout_stage_files,$(1)))
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_ROUTE=global $(LAYOUT_RUN) flow/lib/stage_route.tcl \
 		> $(BUILD)/$(1)/logs/global_route.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/global_route.log; exit 1; }
-$(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route.def $(BUILD)/$(1)/route.v &: \
-		$(BUILD)/$(1)/global_route.odb flow/lib/stage_route.tcl flow/$(1)/route.tcl $(call layout_stage_files,$(1))
+$(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route.def $(BUILD)/$(1)/route.v &: $(call content,\
+		$(BUILD)/$(1)/global_route.odb flow/lib/stage_route.tcl flow/$(1)/route.tcl $(call layout_stage_files,$(1)))
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_ROUTE=detailed $(LAYOUT_RUN) flow/lib/stage_route.tcl \
 		> $(BUILD)/$(1)/logs/route.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/route.log; exit 1; }
-$(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.def $(BUILD)/$(1)/eco.v &: \
+$(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.def $(BUILD)/$(1)/eco.v &: $(call content,\
 		$(BUILD)/$(1)/route.odb flow/lib/stage_eco.tcl flow/$(1)/eco.tcl flow/$(1)/route.tcl \
-		$(call layout_stage_files,$(1))
+		$(call layout_stage_files,$(1)))
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) $(LAYOUT_RUN) flow/lib/stage_eco.tcl \
 		> $(BUILD)/$(1)/logs/eco.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/eco.log; exit 1; }
-$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: \
-		$(BUILD)/$(1)/$(call layout_routed,$(1)).odb flow/lib/stage_finish.tcl $(call layout_stage_files,$(1))
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(call content,\
+		$(BUILD)/$(1)/$(call layout_routed,$(1)).odb flow/lib/stage_finish.tcl $(call layout_stage_files,$(1)))
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_ROUTED=$(call layout_routed,$(1)) $(LAYOUT_RUN) \
 		flow/lib/stage_finish.tcl > $(BUILD)/$(1)/logs/final.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/$(1)/logs/final.log; exit 1; }
 ifeq ($(filter gds,$(layout_own_rules_$(1))),)
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/lib/merge_gds.py $(layout_gds_blocks_$(1))
+$(BUILD)/$(1)/final.gds: $(call content,$(BUILD)/$(1)/final.def flow/lib/merge_gds.py $(layout_gds_blocks_$(1)))
 	$(PYTHON) flow/lib/merge_gds.py --def $(BUILD)/$(1)/final.def --top $(1) --tech $(ASAP7)/KLayout/asap7.lyt \
 		$(addprefix --lef ,$(ASAP7_LEFS) $(layout_lefs_$(1))) $(addprefix --gds ,$(ASAP7_GDS) $(layout_gds_blocks_$(1))) \
 		--allow-empty 'fake.*' --out $$@ > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/gds.log; exit 1; }

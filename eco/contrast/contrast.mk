@@ -15,8 +15,10 @@ contrast-src: $(CONTRAST_DESIGN)
 
 # Patched copy
 # The copy is made afresh in a folder of its own and takes its place only once every hunk has applied. A hunk that
-# needs fuzz fails too, because its context no longer matches release 1.1.
-$(CONTRAST_DESIGN): $(CONTRAST_PATCHES) $(CONTRAST_COPIED) scripts/copy_design.py
+# needs fuzz fails too, because its context no longer matches release 1.1. Like every rule of the ECO chain, it
+# waits on the content stamps of its inputs (the Makefile's "content"), so a patch or a source file whose date alone
+# changed sets nothing in motion.
+$(CONTRAST_DESIGN): $(call content,$(CONTRAST_PATCHES) $(CONTRAST_COPIED) scripts/copy_design.py)
 	rm -rf $(CONTRAST_SRC) $(CONTRAST_SRC).new
 	mkdir -p $(CONTRAST_SRC).new/designs
 	cp -R rtl tb $(CONTRAST_SRC).new/
@@ -44,7 +46,7 @@ VIEWS_uakari_pre_contrast = $(VIEWS_uakari_pre)
 SYNTH_TOP_uakari_pre_contrast = uakari_pre
 SYNTH_SDC_uakari_pre_contrast = constraints/uakari_pre.func.sdc
 
-$(CONTRAST)/synth.v: $(VIEWS_uakari_pre_contrast)
+$(CONTRAST)/synth.v: $(call content,$(VIEWS_uakari_pre_contrast))
 
 synth-uakari_pre_contrast: $(CONTRAST)/synth.v
 

@@ -8,25 +8,25 @@ TOP_CLOCK_FILES := flow/lib/top_cts.tcl flow/lib/top_clock.tcl flow/lib/scan.tcl
 
 .PHONY: clock-report-uakari_pre picture-routed-uakari_pre
 
-$(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts.def $(TOP_BUILD)/cts.v &: $(TOP_BUILD)/place_detail.odb $(TOP_CLOCK_FILES) \
-		constraints/uakari_pre.func.sdc
+$(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts.def $(TOP_BUILD)/cts.v &: $(call content,$(TOP_BUILD)/place_detail.odb \
+		$(TOP_CLOCK_FILES) constraints/uakari_pre.func.sdc)
 	@mkdir -p $(TOP_BUILD)/logs
 	FLOW_LEVEL=uakari_pre FLOW_BUILD=$(TOP_BUILD) $(LAYOUT_RUN) flow/lib/top_cts.tcl > $(TOP_BUILD)/logs/cts.log 2>&1 \
 		|| { tail -n 30 $(TOP_BUILD)/logs/cts.log; exit 1; }
 
-$(TOP_BUILD)/eco.odb: flow/lib/top_clock.tcl flow/lib/scan.tcl
+$(TOP_BUILD)/eco.odb: $(call content,flow/lib/top_clock.tcl flow/lib/scan.tcl)
 
 # The partitions' abstracts are named by absolute paths, since the DEF reader takes relative ones from the DEF's
 # folder, and a partition placed mirrored needs its abstract's size.
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def flow/lib/merge_gds.py $(layout_gds_blocks_uakari_pre)
+$(TOP_BUILD)/final.gds: $(call content,$(TOP_BUILD)/final.def flow/lib/merge_gds.py $(layout_gds_blocks_uakari_pre))
 	$(PYTHON) flow/lib/merge_gds.py --def $(TOP_BUILD)/final.def --top uakari_pre --tech $(ASAP7)/KLayout/asap7.lyt \
 		$(addprefix --lef ,$(abspath $(ASAP7_LEFS) $(layout_lefs_uakari_pre))) \
 		$(addprefix --gds ,$(ASAP7_GDS) $(layout_gds_blocks_uakari_pre)) --allow-empty 'fake.*' --out $@ \
 		> $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/gds.log; exit 1; }
 
 # Clock figures of each segment of the structure against its window, on the final database's extracted wires
-$(TOP_BUILD)/reports/final_segments.clock: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef flow/lib/top_report.tcl \
-		flow/lib/top_clock.tcl
+$(TOP_BUILD)/reports/final_segments.clock: $(call content,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef \
+		flow/lib/top_report.tcl flow/lib/top_clock.tcl)
 	FLOW_LEVEL=uakari_pre FLOW_BUILD=$(TOP_BUILD) $(LAYOUT_RUN) flow/lib/top_report.tcl \
 		> $(TOP_BUILD)/logs/report.log 2>&1 || { tail -n 30 $(TOP_BUILD)/logs/report.log; exit 1; }
 
