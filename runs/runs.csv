@@ -79,3 +79,4 @@ contrast-9,uakari_pre,final,4.9,0.0,1.6,,0,0,,,contrast_eco.rst,"12 sinks a leaf
 contrast-10,uakari_pre,final,5.0,0.0,1.5,,0,0,5359.1,63.77,contrast_eco.rst,"guard on four tracks a side; trunk coupling back to release 1.1's; store pins 475.4 ps; sign-off setup +10.5 ps, hold +5.7 ps, DRC and LVS clean; the scan flush and the scan enable rule failed (contrast-12)"
 contrast-11,uakari_pre,patch,,,,,1,,,,contrast_eco.rst,trials: blockages on M4 under the trunk (spacing faults to old wires) and placement keep-outs along it (one gcell edge over); dropped
 contrast-12,uakari_pre,final,4.8,0.0,1.8,,0,0,5360.0,63.77,contrast_eco.rst,"new flops on scan enable nets below the fanout of 24 (one had reached 43), and the patch writes the chain record that the scan flush checks; store pins 475.4 ps; sign-off setup +10.4 ps, hold +5.1 ps; the layout of release 1.2"
+contrast-13,uakari_pre,final,4.8,0.0,1.8,,0,0,5360.0,63.77,contrast_eco.rst,"store window trim in the repair stage: pair 7's first two store clock pads to LVT; store pins 463.9 to 473.8 ps, 7 of 7 windows, leads 40.2 to 48.1 ps; sign-off setup +10.5 ps, hold +5.1 ps; the layout of release 1.2.1"
