@@ -55,6 +55,8 @@ content = $(patsubst %,$(CONTENT)/%.sha256,$(1))
 .PHONY: FORCE
 FORCE:
 
+# No built file is intermediate: make deletes none that a pattern rule made, stamps and synthesized netlists included.
+.SECONDARY:
 .PRECIOUS: $(CONTENT)/%.sha256
 $(CONTENT)/%.sha256: % FORCE
 	@mkdir -p $(@D)

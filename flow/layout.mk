@@ -51,14 +51,19 @@ $(BUILD)/$(1)/$(1).lef: $(call content,$(BUILD)/$(1)/final.odb flow/lib/stage_vi
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_VIEW=lef $(LAYOUT_RUN) flow/lib/stage_views.tcl \
 		> $(BUILD)/$(1)/logs/view_lef.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/$(1)/logs/view_lef.log; exit 1; }
-$(BUILD)/$(1)/$(1)_%.lib: $(call content,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/lib/stage_views.tcl \
-		constraints/$(1).func.sdc)
-	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_VIEW=$$* $(LAYOUT_RUN) flow/lib/stage_views.tcl \
-		> $(BUILD)/$(1)/logs/view_$$*.log 2>&1 \
-		|| { tail -n 30 $(BUILD)/$(1)/logs/view_$$*.log; exit 1; }
 views-$(1): $(addprefix $(BUILD)/$(1)/$(1),.lef _slow.lib _fast.lib _typical.lib)
 endef
+# One explicit rule a corner: make chains no pattern rule through the stamps twice, so a view made by a pattern rule
+# behind a stamp would find no rule from an empty build folder.
+define layout_view_corner
+$(BUILD)/$(1)/$(1)_$(2).lib: $(call content,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef \
+		flow/lib/stage_views.tcl constraints/$(1).func.sdc)
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_VIEW=$(2) $(LAYOUT_RUN) flow/lib/stage_views.tcl \
+		> $(BUILD)/$(1)/logs/view_$(2).log 2>&1 \
+		|| { tail -n 30 $(BUILD)/$(1)/logs/view_$(2).log; exit 1; }
+endef
 $(foreach block,$(PARTITIONS),$(eval $(call layout_views,$(block))))
+$(foreach block,$(PARTITIONS),$(foreach corner,slow fast typical,$(eval $(call layout_view_corner,$(block),$(corner)))))
 
 # Routing and the final database
 # Global routing stops on overflow, before detailed routing. A level with flow/LEVEL/eco.tcl runs that ECO on the
