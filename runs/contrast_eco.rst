@@ -138,7 +138,7 @@ At the patch's start the extracted timing read −122.4 ps of setup (the new sta
 Trials
 ------
 
-``runs.csv`` rows contrast-1 to contrast-12. What each found:
+``runs.csv`` rows contrast-1 to contrast-13. What each found:
 
 * contrast-1: averaging pulled the cones onto one spot in the band, and legalizing moved 641 cells up to 64.5 µm;
   the global routes ended seven gcell edges over. The global placer now spreads the new cells.
