@@ -39,7 +39,6 @@ help:
 	@echo "make proof-pass4-position  k-induction proof of the sequencer's pass 4 position bound"
 	@echo "make model             regenerate the test cases from the reference model"
 	@echo "make ci                the checks that run on every change"
-	@echo "make contrast-src      release 1.2's patched copy; synth-, bench-, sim-, sim-collisions-uakari_pre_contrast use it"
 	@echo "make signoff           whole sign-off of every level"
 	@echo "make handoff           hand-off views in build/handoff (make clock-table, clock-budget: the clock tables)"
 	@echo "make clean             remove this checkout's build products"
@@ -78,10 +77,6 @@ include scripts/handoff/handoff.mk
 include scripts/checks/checks.mk
 -include tests/scan/scan.mk
 
-# Release 1.2: the CONTRAST flag on a patched copy of the sources
-include eco/contrast/contrast.mk
-include eco/contrast/layout.mk
-
 # Reference model
 model:
 	$(PYTHON) -m model.cases --out tests/cases
@@ -113,11 +108,10 @@ early-uakari_pre: $(BUILD)/early/uakari_pre/synth.v
 
 # Whole sign-off, partitions first, then the project's own scripts on the final layouts
 # Every step runs even when an earlier one failed, and the last line counts them.
-# Release 1.2's ECO'd top follows release 1.1's three levels (CONTRAST_STEPS, eco/contrast/layout.mk).
 SIGNOFF_STEPS := $(addprefix signoff-,$(LEVELS)) $(addprefix scan-flush-,$(LEVELS)) $(addprefix xcheck-,$(LEVELS)) \
-	checks checks-signoff-parasitics $(addprefix check-floorplan-final-,$(LEVELS)) $(CONTRAST_STEPS)
+	checks checks-signoff-parasitics $(addprefix check-floorplan-final-,$(LEVELS))
 
-signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(CONTRAST)/final.gds $(CONTRAST_DESIGN) \
+signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) \
 		$(foreach block,$(PARTITIONS),$(call partition_views,$(block)))
 	@mkdir -p $(BUILD)/signoff_steps; \
 	passed=0; failed=0; failures=""; \
@@ -145,12 +139,12 @@ signoff-uakari_pre: $(foreach block,$(PARTITIONS),$(call partition_views,$(block
 
 # CI
 # Steps run side by side, at most CI_JOBS at a time and each with THREADS threads. The steps whose files others read
-# (the patched copy, the partitions' synthesis and placement) run first, one after another, and the rest follow,
+# (the partitions' synthesis and placement) run first, one after another, and the rest follow,
 # longest first. Every step runs even when another failed, keeps its log in build/ci and is printed whole when it
 # ends, and the last line counts the steps that passed and failed.
 CI_JOBS ?= 2
-CI_FIRST := contrast-src synth-fft_lane place-fft_lane synth-paganin_filter place-paganin_filter
-CI_REST := bench-uakari_pre sim-collisions-uakari_pre_contrast sim-collisions-uakari_pre bench-uakari_pre_contrast \
+CI_FIRST := synth-fft_lane place-fft_lane synth-paganin_filter place-paganin_filter
+CI_REST := bench-uakari_pre sim-collisions-uakari_pre \
 	bench-fft_lane early-fft_lane bench-paganin_filter early-uakari_pre early-paganin_filter checks-selftest \
 	equiv-fft_lane check-floorplan-selftest model-test check-floorplan-fft_lane check-floorplan-paganin_filter \
 	proof-pass4-position

@@ -79,10 +79,15 @@
       "+test=apb_reset",
       "+test=random_start",
       "+test=clamp_reset",
-      "+test=dark_stalls"
+      "+test=dark_stalls",
+      "+test=contrast",
+      "+test=contrast_reset"
     ],
     "timescale": "1ns/1ps"
   },
+  "probe_runs": [
+    "+test=contrast_collision"
+  ],
   "spec": "doc/spec.rst",
   "model": "model/engine.py",
   "macros": [

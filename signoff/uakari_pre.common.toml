@@ -1,4 +1,4 @@
-# Uakari-PRE engine top: settings that release 1.1 and the CONTRAST ECO share
+# Uakari-PRE engine top: settings of every configuration of the top
 
 # Views of the hardened partitions. An early run before the partitions are placed sets these empty (-D), and the
 # partitions then stand with their RTL's ports and no arcs.

@@ -12,9 +12,10 @@ always @(negedge clk) begin
         probe_write_word = dut.u_control.u_reg_file.word;
         probe_write_data = dut.u_control.u_reg_file.write_data;
     end
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 7; i++) begin
         if (dut.u_control.u_reg_file.events_q[i] === 1'b1) begin
             probe_event_cycle[i] = cycle;
+            probe_event_count[i]++;
         end
     end
     if (dut.u_control.u_reg_file.clamped_q !== 3'd0) begin

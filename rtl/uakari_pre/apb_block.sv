@@ -36,6 +36,7 @@ module apb_block (
     input  logic        frame_err,
     input  logic        shift_sat,
     input  logic        dark,
+    input  logic        contrast,
     input  logic [2:0]  clamped_pixels,
     input  logic [7:0]  tile_exp_last,
 
@@ -137,6 +138,7 @@ module apb_block (
         .frame_err      (frame_err),
         .shift_sat      (shift_sat),
         .dark           (dark),
+        .contrast       (contrast),
         .clamped_pixels (clamped_pixels),
         .tile_exp_last  (tile_exp_last),
         .run            (run),

@@ -4,7 +4,8 @@
 // tlast marks its beat as the tile's last; beat 4,095 without tlast is marked last, and the beats up to and
 // including the next tlast are dropped. Pass 1 takes one beat per early enabled cycle until a marked beat and zeros
 // after it, and lane i sees its pixel i enabled cycles after lane 0. A pixel above the tile's ceiling is replaced by
-// the ceiling before the statistics and the conversion see it, and counted.
+// the ceiling before the statistics and the conversion see it, and counted. The largest and smallest pixel of the
+// tile, after the ceiling, decide the contrast flag.
 module input_stage (
     input  logic        clk,
     input  logic        rst_n,
@@ -31,6 +32,7 @@ module input_stage (
     output logic        frame_error,
     output logic [4:0]  pixel_bits,
     output logic [2:0]  clamped_pixels,
+    output logic        high_contrast,
 
     // Lane samples
     output logic [3:0]  sample_valid,
@@ -266,6 +268,101 @@ module input_stage (
             pixel_or <= tile_start ? 16'd0 : pixel_or | beat_or;
         end
         pixel_bits <= bit_length(pixel_or);
+    end
+
+    // Contrast of the tile
+    // The largest and smallest pixel are kept before the ceiling and limited by it once the tile is in. The ceiling
+    // is the same for every beat of a tile, so this gives the largest and smallest clamped pixel. Each stage makes
+    // one comparison, split into byte halves so that they run side by side, and the flag settles six cycles after
+    // the last beat, long before pass 2 loads its shift.
+    function automatic logic greater(input logic [15:0] a, input logic [15:0] b);
+        logic high_greater;
+        logic high_equal;
+        logic low_greater;
+        high_greater = a[15:8] > b[15:8];
+        high_equal = a[15:8] == b[15:8];
+        low_greater = a[7:0] > b[7:0];
+        return high_greater || (high_equal && low_greater);
+    endfunction
+
+    function automatic logic [15:0] larger(input logic [15:0] a, input logic [15:0] b);
+        return greater(a, b) ? a : b;
+    endfunction
+
+    function automatic logic [15:0] smaller(input logic [15:0] a, input logic [15:0] b);
+        return greater(a, b) ? b : a;
+    endfunction
+
+    logic        tile_restart;
+    logic        pairs_valid;
+    logic        pairs_first;
+    logic [31:0] pairs_largest;
+    logic [31:0] pairs_smallest;
+    logic        extremes_valid;
+    logic        extremes_first;
+    logic [15:0] beat_largest;
+    logic [15:0] beat_smallest;
+    logic [15:0] tile_largest;
+    logic [15:0] tile_smallest;
+    logic [15:0] largest_clamped;
+    logic [15:0] smallest_clamped;
+    logic [20:0] contrast_limit;
+
+    // The next beat is the tile's first from the start of a tile until a beat is taken. The beat's own first flag
+    // marks the start of each lane frame, not of the tile.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            tile_restart <= 1'b1;
+        end else if (advance && tile_start) begin
+            tile_restart <= 1'b1;
+        end else if (advance_q && beat_valid) begin
+            tile_restart <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            pairs_valid <= 1'b0;
+            extremes_valid <= 1'b0;
+        end else begin
+            pairs_valid <= advance_q & beat_valid;
+            extremes_valid <= pairs_valid;
+        end
+    end
+
+    // Pixels 0 and 1, 2 and 3 of the beat, then the beat
+    always_ff @(posedge clk) begin
+        pairs_first <= tile_restart;
+        pairs_largest <= {larger(beat[63:48], beat[47:32]), larger(beat[31:16], beat[15:0])};
+        pairs_smallest <= {smaller(beat[63:48], beat[47:32]), smaller(beat[31:16], beat[15:0])};
+    end
+
+    always_ff @(posedge clk) begin
+        extremes_first <= pairs_first;
+        beat_largest <= larger(pairs_largest[31:16], pairs_largest[15:0]);
+        beat_smallest <= smaller(pairs_smallest[31:16], pairs_smallest[15:0]);
+    end
+
+    // Tile
+    always_ff @(posedge clk) begin
+        if (extremes_valid) begin
+            tile_largest <= extremes_first ? beat_largest : larger(tile_largest, beat_largest);
+            tile_smallest <= extremes_first ? beat_smallest : smaller(tile_smallest, beat_smallest);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        largest_clamped <= smaller(tile_largest, ceiling_q);
+        smallest_clamped <= smaller(tile_smallest, ceiling_q);
+    end
+
+    // P > 18 m, and a tile whose smallest pixel is 0 always has it
+    always_ff @(posedge clk) begin
+        contrast_limit <= {1'b0, smallest_clamped, 4'd0} + {4'd0, smallest_clamped, 1'b0};
+    end
+
+    always_ff @(posedge clk) begin
+        high_contrast <= contrast_limit == 21'd0 || 21'(largest_clamped) > contrast_limit;
     end
 
     // Lane stagger

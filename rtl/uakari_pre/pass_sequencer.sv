@@ -18,6 +18,7 @@ module pass_sequencer (
     input  logic [4:0]  pixel_bits,
     input  logic [23:0] column_sum_max,
     input  logic        last_pushed,
+    input  logic        high_contrast,
 
     // Enable
     output logic        advance_next,
@@ -56,6 +57,7 @@ module pass_sequencer (
     // Status
     output logic        idle,
     output logic        dark,
+    output logic        contrast,
     output logic [7:0]  tile_exp_last
 );
 
@@ -276,6 +278,15 @@ module pass_sequencer (
             dark <= 1'b0;
         end else begin
             dark <= advance && shift_load && forward && next_shift >= DARK_SHIFT;
+        end
+    end
+
+    // High contrast, a pulse in the same cycle as dark
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            contrast <= 1'b0;
+        end else begin
+            contrast <= advance && shift_load && forward && high_contrast;
         end
     end
 

@@ -26,6 +26,7 @@ module reg_file (
     input  logic        frame_err,
     input  logic        shift_sat,
     input  logic        dark,
+    input  logic        contrast,
     input  logic [2:0]  clamped_pixels,
     input  logic [7:0]  tile_exp_last,
 
@@ -54,11 +55,11 @@ module reg_file (
     localparam logic [3:0] CLAMPED_PIXELS = 4'd10;
 
     logic        idle_q;
-    logic [5:0]  events_q;
+    logic [6:0]  events_q;
     logic [2:0]  clamped_q;
 
-    logic [3:0]  ctrl;
-    logic [5:0]  status;
+    logic [4:0]  ctrl;
+    logic [6:0]  status;
     logic [15:0] frame_errors;
     logic [31:0] tile_count;
     logic [10:0] table_addr;
@@ -74,12 +75,12 @@ module reg_file (
     logic        accepted;
     logic        write_enable;
     logic [31:0] register_data;
-    logic [5:0]  status_clear;
+    logic [6:0]  status_clear;
 
     // Port registers
     always_ff @(posedge clk) begin
         idle_q <= idle;
-        events_q <= {dark, shift_sat, frame_err, log_err, lane_sat, tile_done};
+        events_q <= {contrast, dark, shift_sat, frame_err, log_err, lane_sat, tile_done};
         clamped_q <= clamped_pixels;
     end
 
@@ -97,8 +98,8 @@ module reg_file (
     always_comb begin
         case (word)
             ID: register_data = ID_VALUE;
-            CTRL: register_data = {28'd0, ctrl};
-            STATUS: register_data = {23'd0, !idle_q, 2'd0, status};
+            CTRL: register_data = {27'd0, ctrl};
+            STATUS: register_data = {23'd0, !idle_q, 1'd0, status};
             FRAME_ERRORS: register_data = {16'd0, frame_errors};
             TILE_COUNT: register_data = tile_count;
             TABLE_ADDR: register_data = {21'd0, table_addr};
@@ -121,7 +122,7 @@ module reg_file (
             pixel_ceiling <= 16'hFFFF;
         end else if (write_enable) begin
             if (word == CTRL) begin
-                ctrl <= write_data[3:0];
+                ctrl <= write_data[4:0];
             end
             if (word == TABLE_ADDR) begin
                 table_addr <= write_data[10:0];
@@ -157,7 +158,7 @@ module reg_file (
     end
 
     // Sticky status
-    assign status_clear = (write_enable && word == STATUS) ? write_data[5:0] : 6'd0;
+    assign status_clear = (write_enable && word == STATUS) ? write_data[6:0] : 7'd0;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -209,7 +210,8 @@ module reg_file (
         if (!rst_n) begin
             irq_core <= 1'b0;
         end else begin
-            irq_core <= (status[0] && ctrl[1]) || (|status[4:1] && ctrl[2]) || (status[5] && ctrl[3]);
+            irq_core <= (status[0] && ctrl[1]) || (|status[4:1] && ctrl[2]) || (status[5] && ctrl[3])
+                || (status[6] && ctrl[4]);
         end
     end
 

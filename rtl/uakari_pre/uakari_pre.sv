@@ -49,8 +49,8 @@ module uakari_pre (
     // To the core, in clk: run (CTRL.RUN), pixel_ceiling, the table word coef_write, coef_addr and coef_wdata
     // (registered and reset by the APB reset), and core_rst_n, the synchronized core reset. The stream ports gate
     // their handshake with core_rst_n, so it must come straight from its synchronizer. From the core: idle, the
-    // one-cycle event pulses tile_done, lane_sat, log_err, frame_err, shift_sat and dark, the count of clamped
-    // pixels in each cycle, and tile_exp_last, valid when tile_done is high.
+    // one-cycle event pulses tile_done, lane_sat, log_err, frame_err, shift_sat, dark and contrast, the count of
+    // clamped pixels in each cycle, and tile_exp_last, valid when tile_done is high.
     logic        core_rst_n;
     logic        run;
     logic [15:0] pixel_ceiling;
@@ -64,6 +64,7 @@ module uakari_pre (
     logic        frame_err;
     logic        shift_sat;
     logic        dark;
+    logic        contrast;
     logic [2:0]  clamped_pixels;
     logic [7:0]  tile_exp_last;
 
@@ -92,6 +93,7 @@ module uakari_pre (
         .frame_err      (frame_err),
         .shift_sat      (shift_sat),
         .dark           (dark),
+        .contrast       (contrast),
         .clamped_pixels (clamped_pixels),
         .tile_exp_last  (tile_exp_last),
         .run            (run),
@@ -108,6 +110,7 @@ module uakari_pre (
     logic [2:0]  buffer_count;
     logic [4:0]  magnitude_bits;
     logic [4:0]  pixel_bits;
+    logic        high_contrast;
     logic [23:0] column_sum_max;
     logic        last_pushed;
     logic        read_valid;
@@ -144,6 +147,7 @@ module uakari_pre (
         .pixel_bits      (pixel_bits),
         .column_sum_max  (column_sum_max),
         .last_pushed     (last_pushed),
+        .high_contrast   (high_contrast),
         .advance_next    (advance_next),
         .read_valid      (read_valid),
         .read_row        (read_row),
@@ -170,6 +174,7 @@ module uakari_pre (
         .filter_tile_exp (filter_tile_exp),
         .idle            (idle),
         .dark            (dark),
+        .contrast        (contrast),
         .tile_exp_last   (tile_exp_last)
     );
 
@@ -198,6 +203,7 @@ module uakari_pre (
         .frame_error    (frame_err),
         .pixel_bits     (pixel_bits),
         .clamped_pixels (clamped_pixels),
+        .high_contrast  (high_contrast),
         .sample_valid   (sample_valid),
         .sample_first   (sample_first),
         .sample_re      (sample_re)

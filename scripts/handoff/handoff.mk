@@ -4,20 +4,9 @@
 HANDOFF_DIR := scripts/handoff
 
 # Engine top of the release
-# Release 1.2 is the CONTRAST ECO on release 1.1's routed top, and both releases share the partitions' layouts.
-# HANDOFF_TOP=release_1_1 builds release 1.1's views into a folder of their own.
-HANDOFF_TOP ?= release_1_2
-handoff_top_build_release_1_2 := $(BUILD)/uakari_pre_contrast
-handoff_top_signoff_release_1_2 := $(BUILD)/signoff_uakari_pre_contrast
-handoff_folder_release_1_2 := $(BUILD)/handoff
-handoff_top_build_release_1_1 := $(BUILD)/uakari_pre
-handoff_top_signoff_release_1_1 := $(BUILD)/signoff_uakari_pre
-handoff_folder_release_1_1 := $(BUILD)/handoff_release_1_1
-HANDOFF_TOP_BUILD ?= $(handoff_top_build_$(HANDOFF_TOP))
-HANDOFF_TOP_SIGNOFF ?= $(handoff_top_signoff_$(HANDOFF_TOP))
-HANDOFF := $(handoff_folder_$(HANDOFF_TOP))
-handoff_release = $(if $(and $(HANDOFF),$(HANDOFF_TOP_BUILD),$(HANDOFF_TOP_SIGNOFF)),,\
-	$(error HANDOFF_TOP=$(HANDOFF_TOP) is neither release_1_2 nor release_1_1))
+HANDOFF_TOP_BUILD ?= $(BUILD)/uakari_pre
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff_uakari_pre
+HANDOFF := $(BUILD)/handoff
 
 HANDOFF_LAYOUTS ?= the partitions in $(BUILD) and the top in $(HANDOFF_TOP_BUILD)
 HANDOFF_CONSTRAINTS ?= constraints
@@ -29,22 +18,18 @@ handoff_tables = --build $(BUILD) --out $(HANDOFF)/tables --work $(HANDOFF)/work
 
 # Insertion and skew per instance and macro group, flat at SS and FF
 clock-table:
-	$(handoff_release)
 	$(PYTHON) $(HANDOFF_DIR)/clock_table.py $(handoff_tables)
 
 # Insertion at each partition's port registers and its port paths, alone and flat
 clock-budget:
-	$(handoff_release)
 	$(PYTHON) $(HANDOFF_DIR)/clock_budget.py $(handoff_tables)
 
 # GDS, LEF, Liberty, netlists, SPEF, SDC and the tables, with a MANIFEST, then the read-back
 handoff:
-	$(handoff_release)
 	$(PYTHON) $(HANDOFF_DIR)/handoff.py --build $(BUILD) --out $(HANDOFF) --layout-run "$(LAYOUT_RUN)" \
 		--threads $(THREADS) --layouts "$(HANDOFF_LAYOUTS)" --constraints $(HANDOFF_CONSTRAINTS) --python $(PYTHON) \
 		$(handoff_folders)
 	$(MAKE) --no-print-directory handoff-readback
 
 handoff-readback:
-	$(handoff_release)
 	$(PYTHON) $(HANDOFF_DIR)/readback.py --handoff $(HANDOFF) --openroad "$(OPENROAD)"
