@@ -11,6 +11,9 @@ CHECKS_BUILD := $(BUILD)/checks
 CHECK_JOBS ?= 2
 HOLD_BUFFER_PATTERN ?= hold*
 
+# Bars of the hold-buffer check: the top's are release 1.3's goals (runs/recovery.rst)
+HOLD_BARS_uakari_pre := --limit-pct 4.0 --buffer-limit-pct 28
+
 # Inputs: the latest database of each level, newest stage first
 check_latest = $(firstword $(wildcard $(foreach stage,final route cts place_detail place_global,$(BUILD)/$(1)/$(stage).$(2))))
 $(foreach level,$(LEVELS),$(eval CHECK_DEF_$(level) ?= $(call check_latest,$(level),def)))
@@ -31,7 +34,7 @@ $(addprefix check-slvt-,$(LEVELS)): check-slvt-%:
 
 $(addprefix check-hold-,$(LEVELS)): check-hold-%:
 	$(PYTHON) $(CHECKS_DIR)/hold_buffer_area.py $(or $(CHECK_DEF_$*),$(BUILD)/$*/final.def) --build $(BUILD) \
-		--pattern '$(HOLD_BUFFER_PATTERN)'
+		--pattern '$(HOLD_BUFFER_PATTERN)' $(HOLD_BARS_$*)
 
 $(addprefix check-utilization-,$(LEVELS)): check-utilization-%:
 	$(PYTHON) $(CHECKS_DIR)/utilization.py $(or $(CHECK_DEF_$*),$(BUILD)/$*/final.def) --build $(BUILD)
@@ -111,6 +114,8 @@ late_design = $(foreach level,uakari_pre fft_lane paganin_filter,--netlist $(lev
 SELFTESTS := \
 	"slvt_share|fft_lane 40.00%|$(CHECKS_DIR)/slvt_share.py $(BAD)/slvt_share.def" \
 	"hold_buffer_area|hold 20.00%|$(CHECKS_DIR)/hold_buffer_area.py $(BAD)/hold_buffer_area.def" \
+	"hold_buffer_area|all buffers [0-9.]+% \(limit 1%\)|$(CHECKS_DIR)/hold_buffer_area.py $(BAD)/hold_buffer_area.def \
+		--limit-pct 50 --buffer-limit-pct 1" \
 	"utilization|fft_lane 65.00%|$(CHECKS_DIR)/utilization.py $(BAD)/utilization.def" \
 	"utilization|channels 10.000 to 14.000 um|$(CHECKS_DIR)/utilization.py $(BAD)/channels/uakari_pre.def \
 		--build $(BAD)/channels" \

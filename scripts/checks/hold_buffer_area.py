@@ -24,6 +24,8 @@ def main():
     parser.add_argument("--pattern", action="append",
                         help="instance name pattern of the hold repair's cells (glob); default hold*")
     parser.add_argument("--limit-pct", type=float, default=10.0)
+    parser.add_argument("--buffer-limit-pct", type=float,
+                        help="bar on buffers and delay cells of every kind, share of the standard-cell area (at most)")
     parser.add_argument("--allow-none", action="store_true",
                         help="pass with no matching instance, for a layout whose hold repair inserted nothing")
     args = parser.parse_args()
@@ -63,10 +65,13 @@ def main():
 
     figure = (f"{design['design']} hold {hold_pct:.2f}% ({hold_area:.1f} um2, limit under {args.limit_pct:g}%), "
               f"all buffers {buffer_pct:.2f}%")
+    if args.buffer_limit_pct is not None:
+        figure += f" (limit {args.buffer_limit_pct:g}%)"
     if not hold_masters and not args.allow_none:
         return result(NAME, False, figure + f": no instance matches {' '.join(patterns)}, so hold repair has not "
                       "run on this layout or the pattern is wrong", details)
-    return result(NAME, hold_pct < args.limit_pct, figure, details)
+    buffers_met = args.buffer_limit_pct is None or buffer_pct <= args.buffer_limit_pct
+    return result(NAME, hold_pct < args.limit_pct and buffers_met, figure, details)
 
 
 if __name__ == "__main__":
