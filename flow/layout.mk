@@ -19,7 +19,7 @@ LAYOUT_STAGES := floorplan pdn place_global scan place_detail cts
 
 # Rules that a level's own flow/LEVEL/layout.mk gives in place of the common ones
 layout_own_rules_uakari_pre := cts gds
-LAYOUT_LIBRARY := flow/lib/common.tcl flow/lib/extract.tcl
+LAYOUT_LIBRARY := flow/lib/common.tcl flow/lib/extract.tcl $(LAYOUT_SETTINGS)
 
 .PHONY: layout $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) $(addprefix views-,$(PARTITIONS))
 .PHONY: $(addprefix check-floorplan-,$(LEVELS)) $(addprefix picture-,$(LEVELS))

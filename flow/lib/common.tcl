@@ -41,6 +41,10 @@ set flow::macro_libs {}
 set flow::block_views {}
 set flow::layer_resistance {}
 
+# Set by the layout tool's own settings, where a run names them (FLOW_TOOL_SETTINGS)
+set flow::tool_settings [flow::setting FLOW_TOOL_SETTINGS ""]
+set flow::tool_hold_options {}
+
 proc flow::cell_libraries {corner_tag} {
     set files {}
     foreach flavour $flow::threshold_flavours {
@@ -138,6 +142,9 @@ proc flow::open_stage {previous {corner ""}} {
         flow::set_layers
     }
     set_dont_use $flow::dont_use
+    if {$flow::tool_settings ne ""} {
+        source $flow::tool_settings
+    }
 }
 
 # Global routes end within the adjusted capacity
@@ -694,7 +701,7 @@ set flow::hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 
 proc flow::repair_hold {hold_margin setup_margin args} {
     unset_dont_use $flow::hold_cells
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$args
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$args {*}$flow::tool_hold_options
     set_dont_use $flow::dont_use
 }
 

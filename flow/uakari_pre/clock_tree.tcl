@@ -343,7 +343,9 @@ pad_to_aim clk_trunk [expr {$tap_aim / $extraction_scale}] [list mean_of $tap_pi
 # input-stage gates hung on the filter's tap took its pin's slew from 11 to 19 ps and the filter's own insertion
 # 2.3 ps past its window. Under each tap the gates are then brought level with the latest of them, or with the
 # tap's aim if that comes first, each by pads at its clock pin; the gate branch and the register branch are then
-# padded to the aim.
+# padded to the aim. A gate on the early buffer misses the gate branch's pads, so it is padded to the aim itself:
+# levelled with the others, the output stage's gate stood 56 ps early at SS and its registers launched the output
+# stream 62 ps before the port budgets' reference at FF, which took about 600 hold buffers (top-33).
 dict for {name tap} $taps {
     set aim [expr {([dict exists $tap banks] ? $pair_aim : $register_aim) / $extraction_scale}]
     set early ""
@@ -359,16 +361,22 @@ dict for {name tap} $taps {
         }
     }
     set gates [flow::clock_gates_behind [dict get $tap gates]]
+    set early_gates {}
     if {$early ne ""} {
-        lappend gates {*}[flow::clock_gates_behind $early]
+        set early_gates [flow::clock_gates_behind $early]
+        lappend gates {*}$early_gates
     }
     set latest 0
     foreach gate $gates {
+        if {$gate in $early_gates} {
+            continue
+        }
         set latest [expr {max($latest, [mean_behind [[$gate findITerm GCLK] getNet]])}]
     }
     set level [expr {min($latest, $aim)}]
     foreach gate $gates {
-        pad_to_aim clk_gate_[string map {\\ {} [ _ ] _ . _} [$gate getName]] $level \
+        set gate_aim [expr {$gate in $early_gates ? $aim : $level}]
+        pad_to_aim clk_gate_[string map {\\ {} [ _ ] _ . _} [$gate getName]] $gate_aim \
             [list mean_behind [[$gate findITerm GCLK] getNet]] [list $gate findITerm CLK] $pad_cell $fast_pad_cell
     }
     if {[llength $gates] > 0} {

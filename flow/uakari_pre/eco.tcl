@@ -203,8 +203,13 @@ proc flow::split_enable_round {port fanout buffer_master} {
         set sum_y 0
         $net setDoNotTouch 0
         foreach pin $moved {
+            # A load may be a tree buffer of its own, which is kept from repair
+            set load [$pin getInst]
+            set kept [$load isDoNotTouch]
+            $load setDoNotTouch 0
             $pin disconnect
             $pin connect $split
+            $load setDoNotTouch $kept
             lassign [flow::centre [$pin getInst]] x y
             incr sum_x $x
             incr sum_y $y
