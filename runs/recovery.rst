@@ -1,0 +1,226 @@
+Release 1.3: recovery of the top's area and power
+=================================================
+
+Release 1.3 lays out the top again to take back area and power that release 1.2.1's ECO'd top spends on buffers,
+while keeping its function and its sign-off. This record starts from the baseline, which is release 1.2.1's top
+(layout contrast-13, commit a37b918), measured on a frozen copy of the folders its sign-off ran on: ``build/uakari_pre_contrast``
+(final DEF, netlist and SPEF), ``build/signoff_uakari_pre_contrast`` (the top's sign-off run) and the two
+partitions' folders and sign-off runs beside them. Every table below was made by a script in
+``scripts/recovery/``, which takes the layout folder as its argument, so the same commands measure each trial
+layout of release 1.3.
+
+Goals
+-----
+
+The job's goals were written into the top's configuration before the first trial layout, in commit b19bb6d: the
+``[[goal]]`` entries of ``signoff/uakari_pre.toml`` and the top's bars of the hold-buffer check in
+``scripts/checks/checks.mk``.
+
+================================  ==================  ==================
+Figure                            Release 1.2.1       Release 1.3 goal
+================================  ==================  ==================
+Hold buffers, share of cell area  8.14% (436.3 um2)   at most 4.0%
+Buffers of every kind             34.83%              at most 28%
+cell_area_um2 (spares included)   5,360.0             at most 5,000
+power_mw                          253.5               at most 248
+Setup slack at sign-off           +10.5 ps            at least +5.0 ps
+Hold slack at sign-off            +5.1 ps             at least +3.0 ps
+================================  ==================  ==================
+
+Taken against the baseline below, the goals ask for the following.
+
+- Cell area. 5,000 um2 removes 360 um2 (6.7%). Registers and logic (3,473 um2) stay as they are in a layout
+  change, so the area has to come out of the buffers. contrast-13 has no spare cells, so any spares that release
+  1.3 adds must fit inside the same 5,000 um2.
+- Hold buffers. 4.0% of 5,000 um2 is 200 um2, so 236 of the 436 um2 (54%) must go. At the fast corner, 285 um2 of
+  hold buffers serve only endpoints that would keep at least +3 ps of hold slack without them. That estimate
+  includes 143 um2 on the write path, 66 um2 on the stream stages and 27 um2 on the lane feed data. Together
+  these three groups give the 236 um2. The lane feed scan-in group needs almost all of its buffers, so cutting it
+  takes a change to the clock structure or to the scan order.
+- Buffers of every kind. 28% of 5,000 um2 is 1,400 um2, so 467 of the 1,867 um2 must go. If 236 um2 come out of
+  the hold buffers, another 231 um2 (18% of the repeaters' 1,285 um2) must come out of the repeaters or the clock
+  buffers. The store read and write data nets carry 751 um2 of repeaters. The 134 write data registers that
+  stand more than 73 um from their pins are almost all in the two outer pairs.
+- Setup and hold slack. These are floors. The recovery may spend at most 5.5 ps of the baseline's setup margin
+  and 2.1 ps of its hold margin. They cannot be derived from the breakdown.
+- Power. 248 mW removes 5.5 mW (2.2%), but this goal cannot be derived from the baseline alone. The top's own
+  cells draw 7.7 mW, and the hold buffers and repeaters draw only 0.7 mW of that, so the area recovery saves well
+  under 1 mW. The rest must come from the clock tree (4.1 mW), from the store macros' clock pins (47.3 mW, which
+  toggle every cycle while chip enable is high for 2.5% of the workload) or from the partitions' own runs. The
+  goal does not say which of these it counts on.
+
+Baseline: power
+---------------
+
+Sign-off's power check (``power/power.tcl`` in the sign-off run) times the top at the typical corner in the func
+mode. It uses the extracted TT parasitics, the port loads and drivers of the SDC (``power/ports.sdc``) and the
+activity of the bench's ``workload`` test at 0.909 ns (``activity/activity.tcl``, 213,858 ns). The timer gives
+each top instance's power, and the store macros' power comes from sign-off's typical view of them. To that, the
+check adds 5.0 mW for each store macro (``macro_mw`` in ``signoff/uakari_pre.limits.toml``) and each partition's
+``power_mw`` from its own sign-off run. Our script reruns the timer on the same inputs and reaches 253.520 mW,
+the same as sign-off's 253.52 mW, with every one of the 124,834 signal pins annotated.
+
+====================================  ======  ========  =========  =======  =====  ======
+Level or group (mW)                    Count  Internal  Switching  Leakage  Added   Total
+====================================  ======  ========  =========  =======  =====  ======
+Lanes (u_lane0 to u_lane3, own runs)       4                                79.29   79.29
+Filter (u_filter, own run)                 1                                37.12   37.12
+Store macros (fakeram_256x128)            16     47.31       0.01     2.06  80.00  129.39
+Top: clock buffers                       576      1.48       1.87     0.00           3.35
+Top: clock gates (ICG)                    65      0.07       0.07     0.00           0.14
+Top: clock pads (clk_pad_*)              195      0.47       0.14     0.00           0.61
+Top: registers                         5,950      2.77       0.03     0.00           2.80
+Top: combinational logic              11,967      0.04       0.06     0.01           0.11
+Top: repeaters                        12,223      0.28       0.33     0.02           0.63
+Top: hold buffers                      6,484      0.05       0.03     0.00           0.09
+Top's own cells                       37,460                                         7.73
+Total (power_mw)                                                                   253.52
+====================================  ======  ========  =========  =======  =====  ======
+
+Note that each macro's 2.96 mW of internal power is its clock pin's energy (1.345 pJ an edge in sign-off's view)
+at every edge, whatever the chip enable does. The clock tree and the registers draw 6.9 of the top's 7.7 mW. The
+registers' share is almost all internal power, which we did not split by pin. Logic, repeaters and hold buffers
+draw little because the data toggles rarely in this workload.
+
+Made by ``scripts/recovery/power_by_group.py`` with ``instance_power.tcl``.
+
+Baseline: cell area
+-------------------
+
+Instances are classed from the DEF and the LEFs. The clock tree is every buffer, inverter and clock gate on a net
+traced from the ``clk`` and ``pclk`` pins to the clock pins. Hold buffers are the instances named ``hold*``, and
+repeaters are the other BUF and HB cells.
+
+======================  =======  ==========  ==============
+Class                     Count  Area (um2)  Share of cells
+======================  =======  ==========  ==============
+Clock buffers               576      125.56           2.34%
+Clock gates (ICGx4)          65       19.90           0.37%
+Clock pads (clk_pad_*)      195       19.90           0.37%
+Registers                 5,950    2,285.39          42.64%
+Combinational logic      11,967    1,187.95          22.16%
+Repeaters                12,223    1,285.01          23.97%
+Hold buffers              6,484      436.26           8.14%
+Standard cells (total)   37,460    5,359.97            100%
+Buffers of every kind              1,866.74          34.83%
+Store macros                 16   22,471.68
+Partitions                    5   38,788.14
+Taps and fill           896,651   25,996.81
+======================  =======  ==========  ==============
+
+The standard-cell total is sign-off's ``cell_area_um2`` (5,359.9725), and the hold and buffer shares are the
+hold-buffer check's figures. Made by ``scripts/recovery/area_by_class.py``.
+
+Baseline: hold buffers
+----------------------
+
+Each hold buffer is followed through buffers and logic to the endpoints it feeds. The endpoint groups are as
+follows:
+
+- Lane feed scan-in is the scan input of a register that feeds a lane (152 registers drive lane pins through
+  buffers and inverters) or of a register in ``u_feed``.
+- Lane feed data is the data input of such a register.
+- The write path covers the store's write pins (``wd_in``, ``we_in``, ``addr_in``, ``ce_in``) and the registers
+  that drive them through buffers and inverters or that lie in ``u_write``.
+- Stream stages are the registers of ``u_input`` and ``u_output`` and the stream ports.
+
+A buffer that serves several groups is split between them in proportion to its endpoints (47 buffers do so).
+Each endpoint's worst hold path was timed at FF with sign-off's SDC of the mode, the extracted parasitics and 5%
+OCV. Scan inputs were timed in shift mode and all other endpoints in func mode. The table gives medians over the
+endpoints. Own delay is the data path from the launch clock pin with the hold buffers' cell delays taken out.
+Slack without the buffers is the slack less those delays. Surplus buffers serve only endpoints whose slack would
+stay at +3 ps or more without them.
+
+=================  =======  =====  =========  ======  =======  =====  =====  =====  =======  =======  =======
+Group              Buffers  um2    Endpoints  Launch  Capture  Skew   Own    Hold   Slack    Without  Surplus
+                                              (ps)    (ps)     (ps)   (ps)   (ps)   (ps)     (ps)     um2
+=================  =======  =====  =========  ======  =======  =====  =====  =====  =======  =======  =======
+Lane feed scan-in      741   44.9        317   270.7    311.3   41.4   38.0   32.2     35.5      0.4     11.5
+Lane feed data         754   45.0        455   264.5    315.5   49.8   62.7   26.3     41.8     15.9     27.4
+Write path           1,838  150.3      1,853   283.7    289.2    4.9   48.2   27.9     37.0      9.8    142.9
+Stream stages        1,619  102.0        975   271.3    309.4   37.6   40.4   25.5     37.0      9.5     65.8
+Others               1,532   94.0        895   269.5    328.1   45.3   43.8   27.3     40.9      9.3     37.9
+=================  =======  =====  =========  ======  =======  =====  =====  =====  =======  =======  =======
+
+The cause is the same in four of the groups: the capture register hangs 40 to 50 ps later in the tree than its
+launch register. The tap and branch of the two ends show where this happens.
+
+- Lane feed scan-in. The chains step from one lane's gate branch to the next (``u_lane1`` gates to ``u_lane0``
+  gates in 52 paths, ``u_lane3`` to ``u_lane2`` in 36), with 32 to 45 ps of skew against 38 ps of own delay.
+  Without the buffers the median slack would be +0.4 ps, so this group needs its buffers as long as the chain
+  order and the tree stay as they are.
+- Lane feed data. The data is launched mostly by ``u_shift`` registers (364 of 455 endpoints) on the filter tap's gate branch and captured
+  below the lane taps (``u_filter`` gates to ``u_lane3`` gates in 113 paths, 58 ps of skew). The lane taps are
+  aimed at the partitions' clock pins, so the feed registers under them come late.
+- Write path. There are two parts. The pair registers feed their macros on the same pair tap (``pair_N`` gates
+  to ``pair_N`` store, about 5 ps of skew, 48 ps of own delay). These need buffers for the macros' 50 ps input
+  hold. The ``u_write`` registers on the filter tap have 38 ps of skew between two gated groups.
+- Stream stages. Most of these paths launch and capture on the filter tap's gate branch, but in 601 of the 655
+  clocked paths the two ends sit below different clock gates (for example ``u_output.gen_entry[2]`` to
+  ``gen_entry[3]``), 42 ps apart at the median. Both ends have the same number of pads, so the difference lies in
+  the trees behind the gates. We did not trace it further.
+- Others. The largest parts are scan inputs in ``u_store`` (609 buffers), data inputs in ``u_store`` (310),
+  and scan inputs in ``u_statistics`` (201) and ``u_shift`` (160). The common branch pairs run from the filter
+  tap to the pair taps, with 46 to 65 ps of skew.
+
+The surplus column is an estimate from the worst path to each endpoint. Other paths to the same endpoint, the
+change in wire delay, the slow corner and the shift mode's data inputs were not checked. The least slack on an
+endpoint that hold buffers serve is +5.1 ps (a ``u_store`` read data register's scan input), which equals
+sign-off's worst hold at FF. Made by ``scripts/recovery/hold_buffers.py`` with ``hold_paths.tcl``.
+
+Baseline: repeaters
+-------------------
+
+Each repeater belongs to the buffered net of its first driver that is not a buffer. That net is classed by its
+ends, looking through up to three levels of logic. The read and write word registers of the store's pairs count
+as store data. Routed length is the DEF wiring of the driver's net and of every net in its buffer tree. Over all
+of the top's nets it sums to 495,195 um, which is sign-off's ``wire_length_um``.
+
+======================  =========  =====  ==========  ===========  ==========  ========
+Net class               Repeaters  um2    Trees       Routed (um)  Median      Max (um)
+                                                                   tree (um)
+======================  =========  =====  ==========  ===========  ==========  ========
+Stream data                   289   37.1         128       11,042        78.8     223.3
+Store read data             4,343  423.4       1,026      129,846       104.9     402.6
+Store write data            3,055  328.0       1,001       92,658        53.6     547.7
+Lane ports                    974   86.9         284       27,793        74.0     363.0
+Control                       937  103.2         217       27,389       121.0     561.9
+Scan enable and test          741   84.8          18       20,970       136.3  17,928.2
+Other                       1,884  221.6       1,084       66,719        40.2     468.2
+======================  =========  =====  ==========  ===========  ==========  ========
+
+The store data nets hold 60% of the repeaters. The read words leave the pairs' ``read_data`` registers for the
+lane feed over trees with a median length of 105 um. Made by ``scripts/recovery/repeaters.py``.
+
+Baseline: store write path
+--------------------------
+
+A write data register is one whose output reaches a store macro's ``wd_in`` pin through buffers and inverters.
+There are 1,024 of them, all ``u_store.gen_pair[N].u_pair.write_data_q``, and each drives the same bit of both
+macros of its pair. The distance is Manhattan, from the register's centre to the farther of its two pins.
+
+===============  =============
+Distance                 Value
+===============  =============
+Median                 16.6 um
+90th percentile        83.5 um
+Max                   186.5 um
+Over 73 um       134 registers
+===============  =============
+
+Of the 134 registers over 73 um, 62 are in pair 0 and 69 in pair 7, the two outer pairs. The medians of those
+two pairs are 64.1 and 75.9 um, against 13 to 17 um for the inner pairs. Made by ``scripts/recovery/write_path.py``.
+
+Commands
+--------
+
+Each script takes the layout folder, and the timed ones also take the top's sign-off run. The partitions'
+folders and sign-off runs are read from beside them::
+
+    python3 scripts/recovery/area_by_class.py build/uakari_pre_contrast
+    python3 scripts/recovery/power_by_group.py build/uakari_pre_contrast build/signoff_uakari_pre_contrast --out instance_power.tsv
+    python3 scripts/recovery/hold_buffers.py build/uakari_pre_contrast build/signoff_uakari_pre_contrast --work hold
+    python3 scripts/recovery/repeaters.py build/uakari_pre_contrast
+    python3 scripts/recovery/write_path.py build/uakari_pre_contrast --list write_registers.tsv
+
+The power and hold runs take a few minutes each. The others take about 10 seconds.
