@@ -197,6 +197,14 @@ proc flow::report_clock_structure {stage {corner slow}} {
             set pin [expr {[string match fakeram* [[$inst getMaster] getName]] ? "clk" : ""}]
             if {$pin ne ""} {
                 set net [[$inst findITerm clk] getNet]
+                # A macro behind its own clock gate counts with the branch that drives the gate
+                if {$net ne "NULL"} {
+                    foreach driver [$net getITerms] {
+                        if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                            set net [[[$driver getInst] findITerm CLK] getNet]
+                        }
+                    }
+                }
                 if {$net ne "NULL"} {
                     dict lappend stores [$net getName] "[flow::plain_name $inst]/clk"
                 }

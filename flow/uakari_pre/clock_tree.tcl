@@ -152,6 +152,20 @@ proc nearest_tap {taps inst} {
     return $best
 }
 
+# Store macro gates
+# Each store macro is clocked through a gate of its own. The gates leave the clock with the macros' pins and join
+# their pair's store branch once the register trees stand.
+set macro_gates {}
+foreach name $banks {
+    set gated [[[$block findInst $name] findITerm clk] getNet]
+    set gate [[flow::driver_of $gated] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        error "store macro $name is clocked by [$gate getName], not by a clock gate"
+    }
+    dict set macro_gates $name $gate
+    [$gate findITerm CLK] disconnect
+}
+
 # Clock gates first: a gate takes the tap of its own name, else that of its registers. A gate whose registers
 # belong to several taps (the lane feed's data gate) is copied once for each further tap, so that every register
 # hangs below its own tap.
@@ -225,12 +239,8 @@ foreach iterm $sinks {
     incr moved
 }
 
-# Store clock pins
-# They leave the clock until the register trees stand; the tree builder would otherwise put them on one macro
-# tree of their own, timed apart from the registers that drive them.
-foreach name $banks {
-    [[$block findInst $name] findITerm clk] disconnect
-}
+# The store macros' gates left the clock above, until the register trees stand; the tree builder would otherwise
+# put them on one macro tree of their own, timed apart from the registers that drive them.
 set left [lmap iterm [$clk_net getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}}]
 if {$left ne "clk_root"} {
     error "the clk net still reaches [llength $left] pins besides the trunk: [lrange $left 0 9]"
@@ -274,8 +284,9 @@ set tree_nets {}
 dict for {name tap} $taps {
     lappend tree_nets [dict get $tap gates] [dict get $tap registers]
 }
+set macro_gate_names [lmap gate [dict values $macro_gates] {$gate getName}]
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $macro_gate_names} {
         lappend tree_nets [[$inst findITerm GCLK] getNet]
     }
 }
@@ -388,8 +399,8 @@ dict for {name tap} $taps {
 }
 
 # Store branches
-# Each pair's two clock pins hang on one buffer at the north end of the channel, where the pins are, and pads
-# between the tap and that buffer give them their lead over the pair's registers.
+# Each pair's two macro gates hang on one buffer at the north end of the channel, each gate beside its macro's
+# clock pin, and pads between the tap and that buffer give the pins their lead over the pair's registers.
 dict for {name tap} $taps {
     if {![dict exists $tap banks]} {
         continue
@@ -400,7 +411,11 @@ dict for {name tap} $taps {
     set y [expr {[lindex $pins 0 1] - 2 * $row}]
     set store [flow::clock_buffer clk_store_$name $store_cell $x $y [dict get $tap net]]
     foreach inst $insts {
-        [$inst findITerm clk] connect $store
+        set gate [dict get $macro_gates [$inst getName]]
+        lassign [flow::pin_location [$inst findITerm clk]] pin_x pin_y
+        $gate setLocation [flow::dbu [expr {($pin_x + $x) / 2}]] [flow::dbu [expr {$pin_y - 4 * $row}]]
+        $gate setPlacementStatus PLACED
+        [$gate findITerm CLK] connect $store
     }
     set registers {}
     foreach pin [flow::clock_sinks [dict get $tap net]] {
@@ -417,4 +432,8 @@ dict for {name tap} $taps {
 foreach inst $::flow::clock_cells {
     set_dont_touch [get_cells [flow::plain_name $inst]]
     set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+}
+foreach gate [dict values $macro_gates] {
+    set_dont_touch [get_cells [flow::plain_name $gate]]
+    set_dont_touch [get_nets [string map {\\ {}} [[[$gate findITerm GCLK] getNet] getName]]]
 }

@@ -239,14 +239,26 @@ proc eco_edits {} {
         flow::split_enable_nets $port $test_fanout $test_buffer
     }
 
-    # Nets behind test_mode
+    # Nets behind test_mode and scan_en
     # Both modes hold test_mode constant, so this timer sees no edge on the nets behind it and no repair buffers them,
     # while sign-off still measures their slew: in top-31 one inverter drove the three reset synchronizers' test
-    # selects, in the band and in the south strip, at 0.43 ns against the limit of 0.32 ns. Their slew and load are
-    # repaired with the case analysis lifted for the moment.
-    unset_case_analysis [get_ports test_mode]
+    # selects, in the band and in the south strip, at 0.43 ns against the limit of 0.32 ns. The scan enable trees
+    # are held the same way, and in top-37 one of their nets reached nine scan enables at 0.34 ns. Their slew and
+    # load are repaired with the case analysis and the trees' hold lifted for the moment.
+    set held {}
+    foreach object [concat [$block getNets] [$block getInsts]] {
+        set name [$object getName]
+        if {([string match scan_en_tree_* $name] || [string match test_mode_tree_* $name]) && [$object isDoNotTouch]} {
+            $object setDoNotTouch 0
+            lappend held $object
+        }
+    }
+    unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design
-    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    foreach object $held {
+        $object setDoNotTouch 1
+    }
 
     # Trunk
     set tap_pins {}
@@ -268,6 +280,10 @@ proc eco_edits {} {
             [list [$block findInst clk_gates_$tap] findITerm A] $pad_flavours
         set tap_net [[[$block findInst clk_tap_$tap] findITerm Y] getNet]
         foreach gate [flow::clock_gates_behind $tap_net] {
+            # The store macros' gates have no registers behind them and follow the store branch below
+            if {[llength [flow::clock_sinks [[$gate findITerm GCLK] getNet]]] == 0} {
+                continue
+            }
             set label gate_[string map {\\ {} [ _ ] _ . _} [$gate getName]]
             set latest [expr {[string match *u_capture_gate* [$gate getName]] ? $aim + 3 : ""}]
             trim_chain $label $aim [list mean_of [flow::clock_sinks [[$gate findITerm GCLK] getNet]]] \
@@ -285,9 +301,12 @@ proc eco_edits {} {
                     lappend own $pin
                 }
             }
-            set macros [lmap iterm [flow::clock_loads [[[$block findInst clk_store_$tap] findITerm Y] getNet]] {
-                expr {"[[$iterm getInst] getName]/clk"}
-            }]
+            set macros {}
+            foreach gate [flow::clock_loads [[[$block findInst clk_store_$tap] findITerm Y] getNet]] {
+                foreach iterm [flow::clock_loads [[[$gate getInst] findITerm GCLK] getNet]] {
+                    lappend macros "[[$iterm getInst] getName]/clk"
+                }
+            }
             trim_chain store_$tap [expr {[mean_of $own] - $store_lead}] [list mean_of $macros] \
                 [list [$block findInst clk_store_$tap] findITerm A] $pad_flavours
         }

@@ -2,6 +2,7 @@
 module store_bank (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         read_request,
     input  logic         write_request,
     input  logic [7:0]   read_address,
@@ -10,8 +11,20 @@ module store_bank (
     output logic [127:0] read_data
 );
 
+    // The macro is clocked only in the cycles in which it is accessed. Free-running, its clock pin drew 47 mW of
+    // the engine's 254 mW in the power workload, where each bank is accessed in about 2.5% of the cycles
+    // (runs/recovery.rst).
+    logic macro_clk;
+
+    clock_gate u_macro_gate (
+        .clk         (clk),
+        .enable      (read_request | write_request),
+        .test_enable (scan_en),
+        .gated_clk   (macro_clk)
+    );
+
     fakeram_256x128 u_macro (
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (read_request | write_request),
         .we_in   (write_request),
         .addr_in (write_request ? write_address : read_address),

@@ -93,6 +93,7 @@ module store_pair (
         store_bank u_bank (
             .clk           (clk),
             .rst_n         (rst_n),
+            .scan_en       (scan_en),
             .read_request  (read_request[b]),
             .write_request (write_request[b]),
             .read_address  (read_address_q),
