@@ -119,6 +119,10 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_mast
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set halo_x [expr {round([lindex $macro_halo 0] * $units)}]
+set store_edges [lsort -integer [concat {*}[lmap name [flow::instances_of fakeram_256x128] {
+    set box [[$block findInst $name] getBBox]
+    list [$box xMin] [$box xMax]
+}]]]
 for {set pair 0} {$pair < 8} {incr pair} {
     set banks [lmap name [flow::instances_of fakeram_256x128] {
         expr {[string first "gen_pair\\\[$pair\\\]" $name] >= 0 ? [$block findInst $name] : [continue]}
@@ -131,10 +135,14 @@ for {set pair 0} {$pair < 8} {incr pair} {
         list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }]]
     set read_top 0
+    set write_top 0
     foreach inst $banks {
         foreach iterm [$inst getITerms] {
-            if {[string match {rd_out*} [[$iterm getMTerm] getName]]} {
+            set pin [[$iterm getMTerm] getName]
+            if {[string match {rd_out*} $pin]} {
                 set read_top [expr {max($read_top, [[$iterm getBBox] yMax])}]
+            } elseif {[string match {wd_in*} $pin] || [string match {addr_in*} $pin]} {
+                set write_top [expr {max($write_top, [[$iterm getBBox] yMax])}]
             }
         }
     }
@@ -164,4 +172,32 @@ for {set pair 0} {$pair < 8} {incr pair} {
     }
     puts [format "store pair %d: read cells held in x %.2f-%.2f, y %.2f-%.2f um" $pair [expr {$left / double($units)}] \
         [expr {$right / double($units)}] [expr {$bottom / double($units)}] [expr {$read_top / double($units)}]]
+
+    # Write registers of the end pairs
+    # Left free, the write registers of the two pairs at the ends of the store follow the broadcast of the write
+    # data toward the middle, up to 172 um from their pins (top-37), while those of the inner pairs stay within a
+    # few tens of um. The end pairs' registers go in the channel's north part, beside the write data and address
+    # pins. A region for every pair (top-38) put all of them within 55 um but took the routed wire from 471 to
+    # 572 mm, most of it on the write and read data in the crowded channels (runs/recovery.rst).
+    if {[lindex $boxes 0 0] != [lindex $store_edges 0] && [lindex $boxes 1 2] != [lindex $store_edges end]} {
+        continue
+    }
+    set writers {}
+    foreach inst [$block getInsts] {
+        foreach kind {data address select} {
+            if {[string first "gen_pair\\\[$pair\\\].u_pair.write_${kind}_q\\\[" [$inst getName]] >= 0} {
+                lappend writers $inst
+            }
+        }
+    }
+    if {[llength $writers] != 138} {
+        error "pair $pair has [llength $writers] write registers, not 138"
+    }
+    set region [odb::dbRegion_create $block store_write_$pair]
+    odb::dbBox_create $region $left $read_top $right $write_top
+    foreach inst $writers {
+        $region addInst $inst
+    }
+    puts [format "store pair %d: write registers held in y %.2f-%.2f um" $pair [expr {$read_top / double($units)}] \
+        [expr {$write_top / double($units)}]]
 }
