@@ -5,6 +5,7 @@ set core_period 909
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
+set_max_transition -clock_path 60 [all_clocks]
 
 # Test controls
 # test_mode reaches nothing here, since the partition's reset comes already synchronized from the top. The

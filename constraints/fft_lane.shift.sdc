@@ -5,6 +5,7 @@ set shift_period 10000
 create_clock -name clk -period $shift_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
+set_max_transition -clock_path 60 [all_clocks]
 
 # Test controls
 # Shift holds scan_en high, which also opens every clock gate.

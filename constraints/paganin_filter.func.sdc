@@ -5,6 +5,7 @@ set core_period 909
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
+set_max_transition -clock_path 60 [all_clocks]
 
 # Test controls
 # test_mode reaches nothing here, since the partition's reset comes already synchronized from the top. The
@@ -22,7 +23,11 @@ if {[info exists test_controls_free] && $test_controls_free} {
 if {![info exists no_port_drivers] || !$no_port_drivers} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 4 [all_outputs]
+# Each output group takes the least wire and pin load that the top's extraction gives it, for hold on its fastest edge.
+set_load 0.56 [get_ports {out_re[*] out_im[*]}]
+set_load 0.96 [get_ports {out_valid[*]}]
+set_load 0.82 [get_ports log_error]
+set_load 0.78 [get_ports {scan_out[*]}]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -5,6 +5,7 @@ set shift_period 10000
 create_clock -name clk -period $shift_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
+set_max_transition -clock_path 60 [all_clocks]
 
 # Test controls
 # Shift holds scan_en high, which also opens every clock gate.
@@ -14,7 +15,11 @@ set_case_analysis 1 [get_ports scan_en]
 if {![info exists no_port_drivers] || !$no_port_drivers} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 4 [all_outputs]
+# Each output group takes the least wire and pin load that the top's extraction gives it, for hold on its fastest edge.
+set_load 0.56 [get_ports {out_re[*] out_im[*]}]
+set_load 0.96 [get_ports {out_valid[*]}]
+set_load 0.82 [get_ports log_error]
+set_load 0.78 [get_ports {scan_out[*]}]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -7,6 +7,7 @@ create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period $apb_period [get_ports pclk]
 set_clock_uncertainty -setup 27 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
+set_max_transition -clock_path 60 [all_clocks]
 
 # Test controls
 # The layout flow may set test_controls_free to time scan_en and test_mode as ordinary inputs, so that repair

@@ -6,6 +6,7 @@ create_clock -name clk -period $shift_period [get_ports clk]
 create_clock -name pclk -period $shift_period [get_ports pclk]
 set_clock_uncertainty -setup 27 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
+set_max_transition -clock_path 60 [all_clocks]
 
 # Test controls
 # Shift holds scan_en high, which also opens every clock gate.

@@ -494,6 +494,19 @@ The chip's fabric is balanced to 595 ps while the engine's flops sit at 450 to 5
 stream ports are therefore timed against the engine's mean arrival with 105 ps more input delay and 105 ps less
 minimum output delay than the specification's budgets, so output hold against the fabric is closed inside the engine.
 
+Every pin of every clock tree must see a slew of at most 60 ps, at each corner and in both modes, and each level's
+constraints set this as a clock-path maximum transition. The figure comes from the trees at SS, where edges are
+slowest. Every level builds its tree of LVT buffers on M5, BUFx12f in the partitions and the top's branches. A
+BUFx12f at SS turns a 40 ps input edge into 54 ps on 46 fF and reaches 60 ps at about 50 fF, so the figure lets one
+stage drive about 50 fF of pins and wire. That is a leaf with a few dozen register clock pins of about 0.5 fF
+(3,801 sinks on 112 leaf buffers in lane-12) and their wire, or a few buffers of the next level on a longer wire.
+The partitions' routed trees read at most 49.1 ps (lane-12) and 49.8 ps (filter-11) at SS, both at a leaf buffer's
+input, which leaves about 10 ps for later layouts. At TT the same trees read 12 to 24% less, so the registers'
+clock pins stay well below sign-off's 60 ps at typical. One figure serves all three levels, since they use the same
+buffers and the engine is timed flat with the partitions' trees inside it. A store macro's clock pin is 25 fF, so a
+pair's two macros on one BUFx8 exceed the figure (115 ps at SS in release 1.2.1), and each macro needs a stronger
+driver or one of its own.
+
 Floorplan
 ---------
 

@@ -240,3 +240,265 @@ engine's wires and pins load them less. lane-12's ECO gave the outputs their hol
 difference exceeds DR-14's 5 ps, but no flat port path is negative, since the top's share carries it: the least flat
 hold slack at FF is 61.2 ps, on the filter's outputs. A smaller minimum load on the lane's outputs in its
 constraints would let the block's hold see this; the constraints were left as they are.
+
+Filter output load (filter-12)
+------------------------------
+
+The filter's constraints loaded every output with 4 fF, while the engine loads them far less, so the cells that
+drive the outputs were faster in the engine than alone and the filter's own hold figure was optimistic on them
+(DR-14). Each output group is now loaded with the least wire and pin load that the top's extraction of release 1.2.1
+(contrast-13, the flow's ``final.spef``) gives any of its bits. The load counts the top's wire and the input pins
+that the net drives, and leaves out the filter's own output pin. The figures were read by ``report_net`` in a
+session of OpenSTA of our own on the top's netlist and extraction, with the partitions' views at SS and at FF, and
+no script of the project makes them. The pins are lighter at SS than at FF, so the SS figure is the least:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Least load, SS (fF)
+     - Wire and pins of that bit (fF)
+     - Least at FF (fF)
+     - Median, SS (fF)
+     - ``set_load`` (fF)
+   * - ``out_re``
+     - 0.560
+     - 0.145 and 0.415
+     - 0.676
+     - 0.738
+     - 0.56
+   * - ``out_im``
+     - 0.560
+     - 0.146 and 0.415
+     - 0.636
+     - 0.772
+     - 0.56
+   * - ``out_valid``
+     - 0.962
+     - 0.547 and 0.415
+     - 1.078
+     - 1.062
+     - 0.96
+   * - ``log_error``
+     - 0.823
+     - 0.408 and 0.415
+     - 0.939
+     - 0.823
+     - 0.82
+   * - ``scan_out``
+     - 0.786
+     - 0.344 and 0.442
+     - 0.916
+     - 0.786
+     - 0.78
+
+Both modes' constraints carry these loads. Sign-off holds each output's load to at least its configured figure, and
+its sdc check failed the new constraints against the old 4 fF (``0.56 fF (above 0 and at least 4)``), so the filter's
+sign-off configuration now names the same figure for each group. The constraints also gained the clock-path slew
+limit of the next section.
+
+filter-12 is the filter laid out again from synthesis on these constraints. Its whole sign-off passed (28 passed;
+setup +11.1 ps at SS, hold +10.0 ps at FF, against +17.3 and +10.3 ps for filter-11). It has 1,234 hold buffers
+(filter-11 1,261) and 52.52% utilization.
+
+``clock_budget.py`` then timed each filter port alone and flat, in the functional mode, on sign-off's extraction of
+lane-12 and release 1.2.1's top, once with filter-11 and the constraints of the last commit and once with
+filter-12 and the new constraints. The flat runs put filter-12's netlist under the top of release 1.2.1, whose band
+buffers were set against filter-11's views. Hold at FF, worst bit of each bus (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - filter-11 alone
+     - filter-11 flat
+     - filter-11 inside
+     - filter-12 alone
+     - filter-12 flat
+     - filter-12 inside
+   * - ``out_re``
+     - 16.7
+     - 71.5
+     - +0.2
+     - 14.2
+     - 75.8
+     - +2.0
+   * - ``out_im``
+     - 15.6
+     - 60.7
+     - -10.3
+     - 14.5
+     - 70.3
+     - +1.7
+   * - ``out_valid``
+     - 25.5
+     - 109.8
+     - -9.5
+     - 17.8
+     - 115.4
+     - +2.4
+   * - ``log_error``
+     - 27.8
+     - 89.2
+     - -7.6
+     - 25.0
+     - 98.4
+     - +3.2
+   * - ``lane_re``
+     - 10.7
+     - 166.2
+     - -7.0
+     - 12.5
+     - 170.9
+     - -7.1
+   * - ``lane_valid``
+     - 13.6
+     - 196.2
+     - -7.0
+     - 17.3
+     - 193.1
+     - -6.6
+   * - ``lane_first``
+     - 20.9
+     - 220.4
+     - -5.4
+     - 32.8
+     - 231.1
+     - -5.6
+   * - ``lane_im``
+     - 10.6
+     - 165.2
+     - -4.5
+     - 10.8
+     - 168.1
+     - -4.9
+   * - control, ``advance``, coefficient writes
+     - 10.4 to 23.0
+     - 119.1 to 131.2
+     - +1.9 to +4.4
+     - 10.1 to 24.0
+     - 114.0 to 132.4
+     - +1.6 to +4.7
+
+The outputs now agree within 5 ps, and so does setup on them at SS (-2.5 to +3.6 ps inside, against +11.8 to
++37.7 ps). The driving cell of each output now has the same delay alone and flat to within 2.4 ps at FF, where
+filter-11's ran up to 10.7 ps faster in the engine.
+
+The lane data still read up to 7.1 ps worse inside the filter than alone. They are inputs, which the new load does
+not touch, and the filter's cells are not the cause. On ``lane_re[24]`` with filter-11 at FF, the data path from the
+pin to the register reads 2.5 ps slower flat (which helps hold), and the capture clock from the filter's clock port
+to the register 0.4 ps later. Most of the remaining 9 ps is clock OCV on the trunk. A lane's tap and the filter's
+tap share the trunk only down to the riser, so the flat path gets 11.2 ps of reconvergence credit, against 20.9 ps
+on a filter output that a register on the filter's own tap captures. From the riser to the filter's clock port the
+capture clock runs 78.3 ps at FF with the late derate, about 7.5 ps that no shared path takes back. The split counts
+it inside, because the filter's port delays count from the filter's own registers, and the filter alone cannot see
+it. This is the trunk OCV that the record gave for release 1.1, now measured on the path. The top carries it with
+its band buffers (DR-13), and flat hold on the lane data is +168.1 ps or more at FF.
+
+Not covered: the shift mode and TT were not compared, the loads come from the layout flow's extraction (sign-off's
+carries about a tenth less wire capacitance), and the top was not laid out again on filter-12's views.
+
+Clock-path slew limit (lane-13)
+-------------------------------
+
+Every level's constraints now limit the slew on clock paths to 60 ps (``set_max_transition -clock_path``), the
+figure that the specification's clock budget derives from the trees at SS. ``scripts/checks/clock_slew.py`` reads
+that limit from each level's SDC, fails a level whose SDC sets none, and times every clock-tree pin at SS, TT and FF
+in both modes, the top flat with its partitions. Its self-test fails it on the synthetic design with a 5 ps limit
+(1,047 pins over) and on a copy of that design's constraints without a limit.
+
+The layout tool reads the limit. Rebuilt from lane-12's sources with it, the lane is no longer lane-12: global
+placement's timing repair adds other buffers (10.585 µm² in place of 10.964 µm² in its first round), and the tree
+aims its leaves at 46.2 ps where it aimed at 37.5 ps without a limit::
+
+    [INFO LPN-0154] Where the rows have room, leaves of the tree aim at a slew of 46.2 ps at the registers
+        (set_max_transition -clock_path, within twice the libraries' pace) and drive 64 pin(s) at most
+
+The same flow with the constraints of the last commit gave lane-12's files byte for byte at every stage from
+synthesis to the final DEF, so the limit alone makes the difference. The new layout is lane-13:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-12
+     - lane-13
+   * - Clock buffers, leaf buffers
+     - 156, 112
+     - 206, 148
+   * - Hold buffers
+     - 356
+     - 409
+   * - Standard-cell area (µm²)
+     - 3,375.5
+     - 3,397.2
+   * - Sign-off setup at SS, hold at FF (ps)
+     - +18.9, +6.2
+     - +18.9, +6.5
+   * - Sign-off wire length (µm)
+     - 81,514
+     - 84,625
+
+lane-13's whole sign-off passed every check but ``record``, whose wire length is 3.8% over the recorded figure
+(the bar is 2%). The row of ``runs/signoff.csv`` was not recorded again.
+
+``clock_budget.py`` on lane-13, filter-12 and the top of release 1.2.1 passed. lane-13's port registers stand 225.2
+to 233.1 ps after its clock port alone and 221.8 to 230.0 ps flat, and 477.9 to 494.8 ps after the engine pin. Its
+outputs read up to 12.6 ps worse inside the lane at FF than alone (lane-12 12.3 ps), for the reason the filter's
+did: the lane's constraints still load them with 4 fF. Flat hold on them is +124.0 ps or more at FF.
+
+The clock-slew check on the flow's extraction, with the new constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Highest at SS (ps)
+     - Highest at TT (ps)
+     - Highest at FF (ps)
+     - Pins over 60 ps (SS, TT, FF)
+   * - lane-12
+     - 49.1
+     - 43.4
+     - 41.9
+     - 0, 0, 0
+   * - filter-11
+     - 49.8
+     - 38.0
+     - 33.2
+     - 0, 0, 0
+   * - lane-13
+     - 46.7
+     - 37.6
+     - 34.4
+     - 0, 0, 0
+   * - filter-12
+     - 44.3
+     - 35.4
+     - 32.2
+     - 0, 0, 0
+   * - Top of release 1.2.1 (contrast-13), flat
+     - 175.9
+     - 169.6
+     - 167.6
+     - 55, 24, 15
+
+Each mode reads the same as the other. The partitions' highest slews are at leaf buffers' inputs. The top fails
+the limit, and its tree must be rebuilt to meet it::
+
+    CHECK clock_slew FAIL highest 175.9 ps against 60 ps (uakari_pre func slow), 188 pins over
+
+The 55 pins over the limit at SS are these:
+
+* the outputs of the eight store buffers (BUFx8, 113 to 115 ps) and the 16 store macros' clock pins behind them
+  (86 to 88 ps)
+* the inputs of five branch roots that the clock script places: the gate branches of lanes 2 and 3 (112 and
+  176 ps, their roots 171 and 236 µm from their taps' gate buffers, Manhattan) and the register branches of
+  lane 3 and pairs 0 and 7 (62 to 105 ps)
+* 22 buffer inputs inside the tree builder's branches (61 to 91 ps)
+* the clock pins of the capture gates of pairs 0 and 7 (65 ps)
+* the inputs of ``clk_tap_pair_7`` (62.7 ps) and ``clk_west`` (60.4 ps)
+
+The top's register clock pins read at most 56.7 ps at SS and 42.4 ps at TT, the figure of its sign-off.
+
+Not covered: the check ran on the flow's extraction only, not on sign-off's (``make checks-signoff-parasitics``).

@@ -80,3 +80,5 @@ contrast-10,uakari_pre,final,5.0,0.0,1.5,,0,0,5359.1,63.77,contrast_eco.rst,"gua
 contrast-11,uakari_pre,patch,,,,,1,,,,contrast_eco.rst,trials: blockages on M4 under the trunk (spacing faults to old wires) and placement keep-outs along it (one gcell edge over); dropped
 contrast-12,uakari_pre,final,4.8,0.0,1.8,,0,0,5360.0,63.77,contrast_eco.rst,"new flops on scan enable nets below the fanout of 24 (one had reached 43), and the patch writes the chain record that the scan flush checks; store pins 475.4 ps; sign-off setup +10.4 ps, hold +5.1 ps; the layout of release 1.2"
 contrast-13,uakari_pre,final,4.8,0.0,1.8,,0,0,5360.0,63.77,contrast_eco.rst,"store window trim in the repair stage: pair 7's first two store clock pads to LVT; store pins 463.9 to 473.8 ps, 7 of 7 windows, leads 40.2 to 48.1 ps; sign-off setup +10.5 ps, hold +5.1 ps; the layout of release 1.2.1"
+filter-12,paganin_filter,final,4.2,0.0,2.6,0.0998,0,0,1986.5,52.52,clock_budget.rst,"each output group loaded with the least wire and pin load of release 1.2.1's top extraction in place of 4 fF (out_re and out_im 0.56, out_valid 0.96, log_error 0.82, scan_out 0.78 fF; DR-14) and a 60 ps clock-path slew limit; outputs within 3.2 ps of flat inside the filter at FF; whole sign-off PASS (setup +11.1 ps, hold +10.0 ps)"
+lane-13,fft_lane,final,-5.0,-5.0,-6.5,0.0986,0,0,3397.2,55.76,clock_budget.rst,"lane-12's sources with the 60 ps clock-path slew limit, which placement's repair and the tree read (leaves aim at 46.2 ps, not 37.5): 206 clock buffers (lane-12 156), 409 hold buffers (356); sign-off 27 passed, record failed on wire length 84,625 um against 81,514 recorded (setup +18.9 ps, hold +6.5 ps)"

@@ -36,6 +36,23 @@ what = "unread_input"
 names = ["lane_first[1]", "lane_first[2]", "lane_first[3]"]
 reason = "the table address counts frame positions from lane_first[0], since the lanes run in step in the filter pass; the other flags are checked only by an assertion"
 
+# Each output group carries the least wire and pin load that the top's extraction gives it (DR-14).
+[[timing.port]]
+name = ["out_re*", "out_im*"]
+load_ff = 0.56
+
+[[timing.port]]
+name = ["out_valid*"]
+load_ff = 0.96
+
+[[timing.port]]
+name = ["log_error"]
+load_ff = 0.82
+
+[[timing.port]]
+name = ["scan_out*"]
+load_ff = 0.78
+
 # Port budgets of the partition, from the clock budget in the specification. Data may come 59 ps early
 # (26 ps of OCV on 515 ps of unshared tree, the 20 ps port-register window, 8 ps of hold uncertainty and 5 ps
 # for flat against block timing), and the partition keeps 180 ps of each port path, which leaves 702 ps outside.

@@ -233,6 +233,8 @@ def main():
     (args.out / "func.sdc").write_text(SDC)
     (args.out / "limited").mkdir(exist_ok=True)
     (args.out / "limited" / "uakari_pre.func.sdc").write_text(SDC + SLEW_LIMIT)
+    (args.out / "unlimited").mkdir(exist_ok=True)
+    (args.out / "unlimited" / "uakari_pre.func.sdc").write_text(SDC)
     (args.out / "expected.json").write_text(json.dumps(expected(), indent=1) + "\n")
     print(f"synthetic design written to {args.out}")
 
