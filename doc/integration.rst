@@ -1103,6 +1103,55 @@ simulation with no mismatch and no unknown).
      - 1,827
      - ``u_filter``
 
+Spare cells
+-----------
+
+The top carries 31 groups of spare cells for metal-only changes, placed with its other cells (the layouts of
+release 1.2.1 have none). A group holds two NAND2, two NOR2, two inverters, one AOI22, one OAI22, two AO22 (the
+kit's form of a 2:1 multiplexer), two buffers and three scan flops, all regular-threshold, with every input on the
+group's own tie-low cell and every output open. The specification's floorplan section gives the mix and the rule for
+the places. The partitions have no spares, so a change inside a lane or the filter is not metal-only.
+
+Every spare is named ``spare_<region>_<n>_<cell>_<k>``, and the group's tie cell ``spare_<region>_<n>_tie`` with
+its net ``spare_<region>_<n>_low``, so the netlist and the DEF find them by name. Their outputs are open and their
+clock and scan pins are tied low, so they change no timing arc, no chain and no figure of the clock tables, while
+their area (72.3 µm²) is part of the Liberty ``area`` and of every cell count of the top. To take a cell, a change
+picks the nearest group with the kind it needs, cuts the pins it uses from the tie net and wires them on metal and
+vias alone. The groups stand as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Groups
+     - Names
+     - Where
+   * - South strip
+     - 7
+     - ``spare_strip_0`` to ``_6``
+     - across the strip, 66 µm apart
+   * - Band
+     - 8
+     - ``spare_band_0`` to ``_7``
+     - across the band, 57 µm apart
+   * - West and east ends
+     - 3 each
+     - ``spare_west_end_0`` to ``_2``, ``spare_east_end_0`` to ``_2``
+     - in the middle of each end, 37 µm apart from south to north
+   * - Pair channels 1 to 6
+     - 1 each
+     - ``spare_channel_1_0`` to ``spare_channel_6_0``
+     - in the middle of the channel's part above the pair's read registers
+   * - Pair channels 0 and 7
+     - 2 each
+     - ``spare_channel_0_0`` and ``_1``, ``spare_channel_7_0`` and ``_1``
+     - among the pair's read registers and among its write registers, in their cell regions
+
+In a trial layout of the top with the spares, taken from the database after scan stitching to the final database,
+on the floorplan before the end pairs had their write regions (29 groups, one in each channel), the farthest
+register was 42.4 µm (Manhattan) from the centre of a complete group, against the specification's 60 µm. With those
+regions added to the same database and the spares legalized, it was 41.5 µm. ``make check-spares-uakari_pre`` measures it on the newest layout of the top.
+
 Power and IR
 ------------
 

@@ -530,6 +530,75 @@ mirrored so all four lanes look alike to the filter. Partitions have their pins 
 with the clock pin at the edge midpoint. Channels between partitions are 10 µm against a limit of 12 µm. Partitions
 route on M1 to M6, and the top routes to M7 with its power mesh on M8 and M9.
 
+The top carries spare cells for metal-only changes, in groups of the fixed mix below. Every input of a group is tied
+low through the group's own tie cell, and every output is left open. The groups are spread by region over the top's
+standard-cell area: the south strip, the band, the two ends and the pair channels. Each region is cut into the
+fewest equal parts whose every point lies within 40 µm (Manhattan) of the part's centre, and a group stands in the
+row with the fewest cells within 5 µm north or south of that centre, since the pair channels are the top's most
+crowded area. A pair channel's group stands above the cell regions that hold the pair's registers. Where they leave
+less than 40 µm free, as in the end pairs, whose write registers have a region of their own, the channel takes two
+groups, and each joins the cell region it stands in. Every register of the top must have a complete group within
+60 µm, measured the same way, which leaves room for the legalizer's moves and the group's own width of about 9 µm.
+The floorplan with the end pairs' write regions gets 31 groups (7 in the strip, 8 in the band, 3 in each end, 2 in
+each end pair's channel and 1 in each other channel), 72.3 µm² or about 1.4% of the top's cell area. The regions and
+the count follow from the floorplan, so a change of the floorplan moves the groups with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cell
+     - In a group
+     - Area (µm²)
+   * - 2-input NAND
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 0.175
+   * - 2-input NOR
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 0.175
+   * - Inverter
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - 0.087
+   * - AND-OR-invert, 2 and 2 inputs
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - 0.146
+   * - OR-AND-invert, 2 and 2 inputs
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - 0.146
+   * - 2:1 multiplexer (AND-OR, with the select inverted by one of the group's inverters)
+     - ``AO22x1_ASAP7_75t_R``
+     - 2
+     - 0.262
+   * - Buffer
+     - ``BUFx4_ASAP7_75t_R``
+     - 2
+     - 0.204
+   * - Scan flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 3
+     - 1.094
+   * - Tie-low, driving every input of the group
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 0.044
+   * - Group
+     -
+     - 16
+     - 2.333
+
+The kit has no 2:1 multiplexer cell, and synthesis builds the top's own multiplexers from AND-OR cells in the same
+way. Every spare is a regular-threshold cell, as most of the top's cells are. A metal-only change takes a cell from
+the nearest group that has the kind it needs. It cuts the input pins that it uses from the group's tie net and wires
+them and the output to the logic, on metal and vias alone, and the cell's other inputs stay tied. A spare flop taken
+into use also needs a clock pin on a nearby leaf of the tree, and its scan pins stay tied low unless the change also
+puts it on a chain, so the change must state which. Spare flops are on no scan chain, so the scan checks must leave
+them out by their names.
+
 Power
 -----
 

@@ -30,7 +30,7 @@ layout_inputs_floorplan = $(BUILD)/$(1)/synth.v flow/lib/scan.tcl flow/$(1)/floo
 layout_inputs_pdn = $(BUILD)/$(1)/floorplan.odb flow/$(1)/pdn.tcl
 layout_inputs_place_global = $(BUILD)/$(1)/pdn.odb flow/$(1)/place.tcl constraints/$(1).func.sdc
 layout_inputs_scan = $(BUILD)/$(1)/place_global.odb flow/lib/scan.tcl
-layout_inputs_place_detail = $(BUILD)/$(1)/scan.odb flow/$(1)/place.tcl
+layout_inputs_place_detail = $(BUILD)/$(1)/scan.odb flow/$(1)/place.tcl $(wildcard flow/$(1)/spares.tcl)
 layout_inputs_cts = $(BUILD)/$(1)/place_detail.odb flow/$(1)/clock.tcl constraints/$(1).func.sdc
 layout_blocks_uakari_pre = $(foreach block,$(PARTITIONS),$(addprefix $(BUILD)/$(block)/$(block),.lef _slow.lib _fast.lib))
 

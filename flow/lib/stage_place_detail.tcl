@@ -9,6 +9,11 @@ flow::check_endpoints
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 flow::place_globally -incremental -timing_driven -routability_driven -density $placement_density {*}$placement_options
 
+# Spare cells of a level that has them, placed before repair and legalization
+if {[file exists [file join $flow::block_dir spares.tcl]]} {
+    source [file join $flow::block_dir spares.tcl]
+}
+
 # Repair
 estimate_parasitics -placement
 repair_design

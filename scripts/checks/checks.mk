@@ -26,7 +26,7 @@ check_design = $(foreach level,$(LEVELS),--netlist $(level)=$(or $(CHECK_NETLIST
 .PHONY: checks checks-layout checks-timing checks-synthetic checks-selftest checks-signoff-parasitics
 .PHONY: check-clock-insertion check-flat-timing
 .PHONY: check-clock-slew check-store-lead $(foreach level,$(LEVELS),check-slvt-$(level) check-hold-$(level) check-utilization-$(level))
-.PHONY: $(addprefix check-gds-,$(LEVELS))
+.PHONY: $(addprefix check-gds-,$(LEVELS)) check-spares-uakari_pre
 
 # Layout checks of each level
 $(addprefix check-slvt-,$(LEVELS)): check-slvt-%:
@@ -38,6 +38,10 @@ $(addprefix check-hold-,$(LEVELS)): check-hold-%:
 
 $(addprefix check-utilization-,$(LEVELS)): check-utilization-%:
 	$(PYTHON) $(CHECKS_DIR)/utilization.py $(or $(CHECK_DEF_$*),$(BUILD)/$*/final.def) --build $(BUILD)
+
+# Spare cell groups of the top within reach of every register
+check-spares-uakari_pre:
+	$(PYTHON) $(CHECKS_DIR)/spare_cells.py $(or $(CHECK_DEF_uakari_pre),$(BUILD)/uakari_pre/final.def) --build $(BUILD)
 
 # Merged GDS of each level against the kit's and the partitions' GDS files
 $(addprefix check-gds-,$(LEVELS)): check-gds-%:
@@ -64,11 +68,13 @@ check-store-lead:
 	$(PYTHON) $(CHECKS_DIR)/store_lead.py $(STORE_LEAD_RECORDS)
 
 check-clock-slew:
-	$(PYTHON) $(CHECKS_DIR)/clock_slew.py $(check_design) --constraints constraints --out $(CHECKS_BUILD)/clock_slew
+	$(PYTHON) $(CHECKS_DIR)/clock_slew.py $(check_design) --constraints constraints --jobs $(CHECK_JOBS) \
+		--out $(CHECKS_BUILD)/clock_slew
 
 # Every check runs even when an earlier one failed, and the last line counts them.
 CHECK_TARGETS := $(foreach level,$(LEVELS),check-slvt-$(level) check-hold-$(level) check-utilization-$(level)) \
-	$(addprefix check-gds-,$(LEVELS)) check-clock-insertion check-store-lead check-flat-timing check-clock-slew
+	check-spares-uakari_pre $(addprefix check-gds-,$(LEVELS)) check-clock-insertion check-store-lead check-flat-timing \
+	check-clock-slew
 
 checks:
 	@passed=0; failed=0; \
@@ -123,9 +129,15 @@ SELFTESTS := \
 		--sdc $(SYNTHETIC_LATE)/func.sdc --out $(SYNTHETIC_LATE)/insertion" \
 	"flat_timing|hold WNS -[0-9.]+ ps|$(CHECKS_DIR)/flat_timing.py $(late_design) \
 		--mode func=$(SYNTHETIC_LATE)/func.sdc --jobs $(CHECK_JOBS) --out $(SYNTHETIC_LATE)/timing" \
+	"spare_cells|farthest register 88.7 um \(limit 60 um\), 1 beyond|$(CHECKS_DIR)/spare_cells.py \
+		$(BAD)/spare_cells.def --build $(BAD)/channels" \
+	"spare_cells|0 beyond, 1 incomplete groups|$(CHECKS_DIR)/spare_cells.py $(BAD)/spare_cells_incomplete.def \
+		--build $(BAD)/channels" \
 	"store_lead|pair 0 lead 60.0 ps|$(CHECKS_DIR)/store_lead.py $(BAD)/store_lead.records --pairs 2" \
-	"clock_slew|against 5 ps .* [0-9]+ pins over|$(CHECKS_DIR)/clock_slew.py $(late_design) \
-		--constraints $(SYNTHETIC_LATE)/limited --out $(SYNTHETIC_LATE)/slew"
+	"clock_slew|against 5 ps .* [0-9]+ pins over|$(CHECKS_DIR)/clock_slew.py $(late_design) --level uakari_pre \
+		--constraints $(SYNTHETIC_LATE)/limited --out $(SYNTHETIC_LATE)/slew" \
+	"clock_slew|uakari_pre.func.sdc sets no clock-path max transition|$(CHECKS_DIR)/clock_slew.py $(late_design) \
+		--level uakari_pre --constraints $(SYNTHETIC_LATE)/unlimited --out $(SYNTHETIC_LATE)/no_slew_limit"
 
 checks-selftest:
 	$(PYTHON) $(CHECKS_DIR)/make_bad_inputs.py $(BAD)

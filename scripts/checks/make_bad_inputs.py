@@ -65,6 +65,20 @@ def main():
     (folder / "uakari_pre.def").write_text(layout("uakari_pre", placements, rows=500, sites=8500,
                                                   die=(0, 0, 460000, 230000)))
 
+    # Spares: two groups 90 um apart and a register 89 um east of the second's centre; then the same with the
+    # flop of the second group missing and every register within 30 um of the first
+    def group(prefix, x, cells=(("tie", "TIELOx1_ASAP7_75t_R"), ("nand2_0", "NAND2x1_ASAP7_75t_R"),
+                                ("flop_0", "SDFHx1_ASAP7_75t_R"))):
+        return [(f"{prefix}_{cell}", master, x + index * 1620, 10260, "N") for index, (cell, master) in enumerate(cells)]
+
+    spares = group("spare_band_0", 10000) + group("spare_band_1", 100000)
+    registers = [("reg_0", "SDFHx1_ASAP7_75t_R", 20000, 20250, "N"), ("reg_1", "SDFHx1_ASAP7_75t_R", 190000, 10260, "N")]
+    (args.out / "spare_cells.def").write_text(layout("uakari_pre", spares + registers, die=(0, 0, 250000, 50000)))
+    spares = group("spare_band_0", 10000) + group("spare_band_1", 100000)[:2]
+    registers = [("reg_0", "SDFHx1_ASAP7_75t_R", 20000, 20250, "N"), ("reg_1", "SDFHx1_ASAP7_75t_R", 40000, 10260, "N")]
+    (args.out / "spare_cells_incomplete.def").write_text(layout("uakari_pre", spares + registers,
+                                                                die=(0, 0, 250000, 50000)))
+
     # Store lead: pair 0's macro clock pins 60 ps ahead of its registers, pair 1's 40 ps
     records = []
     for pair, macro, register in ((0, 450.0, 510.0), (1, 460.0, 500.0)):

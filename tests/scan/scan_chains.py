@@ -228,7 +228,9 @@ class Netlist:
         return self.module.instances[instance][1].get(pin)
 
     def scan_flops(self):
-        return sorted(name for name, (cell, _) in self.module.instances.items() if cell.startswith("SDFH"))
+        # Spare flops (spare_*) wait for a metal-only change with their scan enable tied low, so no chain takes them.
+        return sorted(name for name, (cell, _) in self.module.instances.items()
+                      if cell.startswith("SDFH") and not name.startswith("spare_"))
 
     def clock_root(self, net):
         """Input port behind a clock net, through buffers, inverters and clock gates."""
