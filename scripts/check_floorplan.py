@@ -696,9 +696,11 @@ class Checker:
         def is_scan_flop(name):
             return components.get(name, {}).get("master", "").startswith("SDFH")
 
-        scan_flops = {name for name in components if is_scan_flop(name)}
+        # Spare flops (spare_*) wait for a metal-only change with their scan enable tied low, so no chain takes them.
+        scan_flops = {name for name in components if is_scan_flop(name) and not name.startswith("spare_")}
         plain = [name for name, component in components.items()
-                 if re.match(r"(DFFHQN|DFFHQx4|DFFASRHQN|DFFL|DHL|DLL)", component["master"])]
+                 if re.match(r"(DFFHQN|DFFHQx4|DFFASRHQN|DFFL|DHL|DLL)", component["master"])
+                 and not (component["master"].startswith("DLL") and name.startswith("scan_lockup_"))]
         self.report("scan flops", not plain and bool(scan_flops),
                     f"{len(scan_flops)} scan flops, {len(plain)} registers without scan"
                     + (f" ({' '.join(plain[:5])})" if plain else ""))
@@ -772,6 +774,8 @@ class Checker:
             master = self.design["components"][component]["master"]
             if pin == "SI" and master.startswith("SDFH"):
                 found.append((component, "QN"))
+            elif pin == "D" and master.startswith("DLL") and component.startswith("scan_lockup_"):
+                found.append((component, "Q"))
             elif master in ("fft_lane", "paganin_filter") and pin == "scan_in[0]":
                 found.append((component, "scan_out[0]"))
             elif REPEATER.match(master) and pin == "A":

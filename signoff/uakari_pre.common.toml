@@ -83,6 +83,11 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches of the top's scan chains, each between two scan flops whose clocks reach them more than the shift mode's hold margin apart; a latch opens while its launching flop's clock is low and drives only the next flop's scan input, which scan_en deselects outside shift"
+
+[[allow]]
 what = "unread_input"
 names = ["penable"]
 reason = "an access starts on psel and pready comes in its fifth cycle at the earliest, so penable carries nothing the block needs"

@@ -19,6 +19,7 @@ foreach net [[ord::get_db_block] getNets] {
 set flow::clock_cells {}
 source [file join $flow::block_dir clock_tree.tcl]
 detailed_placement
+source [file join $flow::block_dir scan_order.tcl]
 flow::report_clock_structure cts_tree
 
 # Port budgets

@@ -4,6 +4,7 @@
 
 TOP_BUILD := $(BUILD)/uakari_pre
 TOP_CLOCK_FILES := flow/lib/top_cts.tcl flow/lib/top_clock.tcl flow/lib/scan.tcl flow/uakari_pre/clock_tree.tcl \
+	flow/uakari_pre/scan_order.tcl \
 	flow/uakari_pre/clock.tcl flow/uakari_pre/place.tcl flow/uakari_pre/setup.tcl $(LAYOUT_LIBRARY)
 
 .PHONY: clock-report-uakari_pre picture-routed-uakari_pre

@@ -116,6 +116,8 @@ def verdict(name, states, expect_fail):
 def trace(level, netlist, out, blocks, report=None):
     os.makedirs(out, exist_ok=True)
     chains = os.path.join(out, "chains.json")
+    if os.path.exists(chains):
+        os.remove(chains)
     words = ["trace", netlist, "--top", level, "--out", chains]
     report = report or os.path.join(BUILD, level, "reports", "scan.chains")
     if os.path.exists(report):
@@ -157,6 +159,8 @@ def flush(args):
             traced_ok = False
             if level != args.level or not args.keep_going:
                 print("FAIL: the chains of %s have problems" % level)
+                if level == args.level and args.expect_fail and os.path.exists(chains):
+                    return verdict("scan flush %s" % args.level, ["fail"], True)
                 return 1
         blocks[level] = chains
     chains = blocks[args.level]
@@ -216,7 +220,7 @@ def edit(args):
 
 
 def corrupt(args):
-    """A netlist copy with two scan connections exchanged, from the chains of the level's newest netlist."""
+    """A netlist copy with a scan connection changed, from the chains of the level's newest netlist."""
     out = os.path.abspath(os.path.dirname(args.out))
     folder = os.path.join(out, "trace_" + args.level)
     blocks = {}
@@ -261,9 +265,9 @@ def main():
     command.add_argument("--out", required=True)
     command.set_defaults(run=edit)
 
-    command = commands.add_parser("corrupt", help="a netlist copy with two scan connections exchanged")
+    command = commands.add_parser("corrupt", help="a netlist copy with a scan connection changed")
     command.add_argument("level", choices=LEVELS)
-    command.add_argument("--mode", choices=("se-d", "cross"), required=True)
+    command.add_argument("--mode", choices=("se-d", "cross", "lockup-clock"), required=True)
     command.add_argument("--out", required=True)
     command.set_defaults(run=corrupt)
 

@@ -23,8 +23,9 @@ $(addprefix xcheck-,$(LEVELS)): xcheck-%:
 # Each faulty input must fail its check by the bench's verdict; the target fails if a check passes or cannot run.
 scan-demo: scan-flush-demo xcheck-demo
 
-# The lane with the scan enable and data pins of one flop exchanged (its chain still traces), and the top with the
-# scan inputs of two flops on chains 0 and 1 exchanged (simulated although its trace already fails)
+# The lane with the scan enable and data pins of one flop exchanged (its chain still traces), the top with the
+# scan inputs of two flops on chains 0 and 1 exchanged (simulated although its trace already fails), and the top
+# with a lock-up latch clocked from the flop that it feeds (failed by the trace alone)
 scan-flush-demo:
 	$(SCAN_RUN) corrupt fft_lane --mode se-d --out $(BUILD)/scan/demo/fft_lane_se_d.v
 	$(SCAN_RUN) flush fft_lane --expect-fail --mode four-state \
@@ -32,6 +33,10 @@ scan-flush-demo:
 	$(SCAN_RUN) corrupt uakari_pre --mode cross --out $(BUILD)/scan/demo/uakari_pre_cross.v
 	$(SCAN_RUN) flush uakari_pre --expect-fail --keep-going --mode four-state \
 		--netlist uakari_pre=$(BUILD)/scan/demo/uakari_pre_cross.v --out $(BUILD)/scan/demo/flush_uakari_pre_cross
+	$(SCAN_RUN) corrupt uakari_pre --mode lockup-clock --out $(BUILD)/scan/demo/uakari_pre_lockup_clock.v
+	$(SCAN_RUN) flush uakari_pre --expect-fail --mode four-state \
+		--netlist uakari_pre=$(BUILD)/scan/demo/uakari_pre_lockup_clock.v \
+		--out $(BUILD)/scan/demo/flush_uakari_pre_lockup_clock
 	@echo "scan flush demo: every faulty netlist failed"
 
 # The lane with the reset of its valid flags taken out, and the filter with no reset at all

@@ -258,8 +258,11 @@ def trace_chain(netlist, scan_out, blocks):
     length = 0
     inversions = 0
     flops = []
+    lockups = []
+    lockup_ends = {}
     segments = []
     seen = set()
+    latch = None
     while True:
         if net in netlist.inputs:
             start = net
@@ -281,10 +284,25 @@ def trace_chain(netlist, scan_out, blocks):
             inversions += 1
             net = netlist.pin_net(instance, "A")
         elif cell.startswith("SDFH") and pin == "QN":
+            if latch is not None:
+                lockup_ends[latch]["launch"] = instance
+                if netlist.pin_net(latch, "CLK") != netlist.pin_net(instance, "CLK"):
+                    problems.append("%s: lock-up latch %s is clocked by %s, not by the clock net %s of %s, which "
+                                    "feeds it" % (scan_out, latch, netlist.pin_net(latch, "CLK"),
+                                                  netlist.pin_net(instance, "CLK"), instance))
+                latch = None
             length += 1
             inversions += 1
             flops.append(instance)
             net = netlist.pin_net(instance, "SI")
+        elif cell.startswith("DLL") and pin == "Q":
+            # A lock-up latch opens while its launching flop's clock is low, so it adds no shift cycle
+            if latch is not None:
+                problems.append("%s: lock-up latches %s and %s follow each other" % (scan_out, instance, latch))
+            latch = instance
+            lockups.append(instance)
+            lockup_ends[instance] = {"capture": flops[-1] if flops else None, "launch": None}
+            net = netlist.pin_net(instance, "D")
         elif cell in blocks and pin.startswith("scan_out"):
             index = pin[len("scan_out"):] or "[0]"
             chain = blocks[cell].get("scan_out" + index)
@@ -304,23 +322,39 @@ def trace_chain(netlist, scan_out, blocks):
             problems.append("%s: %s has its scan input open" % (scan_out, instance))
             start = None
             break
+        if latch is not None and not cell.startswith(("SDFH", "DLL", "BUF", "HB", "INV", "CKINV")):
+            problems.append("%s: lock-up latch %s is fed by %s, not by a scan flop" % (scan_out, latch, instance))
+            latch = None
+    if latch is not None and start is not None:
+        problems.append("%s: lock-up latch %s is fed by the scan input %s" % (scan_out, latch, start))
     flops.reverse()
+    lockups.reverse()
     segments.reverse()
     return {"scan_out": scan_out, "scan_in": start, "length": length, "parity": inversions % 2,
-            "own_flops": len(flops), "flops": flops, "segments": segments}, problems
+            "own_flops": len(flops), "flops": flops, "lockups": lockups, "lockup_ends": lockup_ends,
+            "segments": segments}, problems
 
 
 def flow_report(path):
-    """Chains as the layout flow recorded them: scan input, scan output, clock, part and flop count."""
+    """Chains as the layout flow recorded them: scan input, scan output, clock, part and flop count, and the
+    lock-up latches of each chain where the record lists them."""
     chains = {}
     if not path or not os.path.exists(path):
         return chains
+    lockups = {}
     with open(path) as handle:
         for line in handle:
             fields = line.split()
             if len(fields) >= 6 and fields[4] == "flops":
-                chains[fields[1]] = {"scan_in": fields[0], "clock": fields[2], "part": fields[3],
-                                     "flops": int(fields[5])}
+                chain = {"scan_in": fields[0], "clock": fields[2], "part": fields[3], "flops": int(fields[5])}
+                if len(fields) >= 8 and fields[6] == "lockups":
+                    chain["lockups"] = int(fields[7])
+                chains[fields[1]] = chain
+            elif len(fields) >= 3 and fields[0] == "lockup":
+                lockups.setdefault(fields[1], []).append(fields[2].replace("\\", ""))
+    for chain in chains.values():
+        if "lockups" in chain:
+            chain["lockup_names"] = lockups.get(chain["scan_in"], [])
     return chains
 
 
@@ -374,6 +408,18 @@ def trace(args):
         if scan_out in report and report[scan_out]["flops"] != chain["own_flops"]:
             problems.append("%s: %d scan flops in the netlist, %d in the flow's record"
                             % (scan_out, chain["own_flops"], report[scan_out]["flops"]))
+        if scan_out in report and "lockups" in report[scan_out]:
+            recorded = report[scan_out]
+            if recorded["lockups"] != len(recorded["lockup_names"]):
+                problems.append("%s: the flow's record counts %d lock-up latches and lists %d"
+                                % (scan_out, recorded["lockups"], len(recorded["lockup_names"])))
+            if sorted(recorded["lockup_names"]) != sorted(name.replace("\\", "") for name in chain["lockups"]):
+                problems.append("%s: lock-up latches %s in the netlist, %s in the flow's record"
+                                % (scan_out, " ".join(chain["lockups"]) or "none",
+                                   " ".join(recorded["lockup_names"]) or "none"))
+        elif chain["lockups"]:
+            problems.append("%s: %d lock-up latches that the flow's record does not list"
+                            % (scan_out, len(chain["lockups"])))
         chains.append(chain)
 
     # Every scan flop on exactly one chain
@@ -394,9 +440,10 @@ def trace(args):
     for chain in chains:
         through = " through " + ", ".join("%s (%d)" % (segment["instance"], segment["length"])
                                           for segment in chain["segments"]) if chain["segments"] else ""
-        print("%s: %s to %s, %d scan flops (%d own)%s, parity %d, clock %s"
+        latches = ", %d lock-up latches" % len(chain["lockups"]) if chain["lockups"] else ""
+        print("%s: %s to %s, %d scan flops (%d own)%s%s, parity %d, clock %s"
               % (args.top, chain["scan_in"], chain["scan_out"], chain["length"], chain["own_flops"], through,
-                 chain["parity"], "/".join(chain["clocks"])))
+                 latches, chain["parity"], "/".join(chain["clocks"])))
     for problem in problems:
         print("problem: %s" % problem)
     return 1 if problems else 0
@@ -466,8 +513,8 @@ def kit_cells(args):
 
 def liberty_cells(args):
     """Zero-delay models of the used cells from the kit's typical Liberty: assigns for combinational outputs and
-    one always block per flop. Clock gates have no function there, so their model is written from the gate's kind
-    and pin roles."""
+    one always block per flop or latch. Clock gates have no function there, so their model is written from the
+    gate's kind and pin roles."""
     wanted = {}
     for cell in sorted(set(used_cells(args.netlist)) | set(args.cell)):
         match = CELL_SUFFIX.match(cell)
@@ -569,6 +616,16 @@ def parse_liberty(text, cells):
             lines.append("    reg %s;" % state)
             lines.append("    wire %s = ~%s;" % (inverse, state))
             lines.append("    always @(posedge %s) %s <= %s;" % (clock, state, liberty_expression(next_state)))
+        for variables, latch_body in liberty_groups(body, "latch"):
+            state, inverse = [word.strip() for word in variables.split(",")]
+            enable = re.search(r'\benable\s*:\s*"([^"]*)"', latch_body).group(1)
+            data = re.search(r'data_in\s*:\s*"([^"]*)"', latch_body).group(1)
+            if re.search(r"\b(clear|preset)\b", latch_body):
+                raise ValueError("%s: latches with a set or reset are not modelled" % name)
+            lines.append("    reg %s;" % state)
+            lines.append("    wire %s = ~%s;" % (inverse, state))
+            lines.append("    always_latch if (%s) %s = %s;" % (liberty_expression(enable), state,
+                                                                liberty_expression(data)))
         for pin, function in outputs:
             if function is None:
                 raise ValueError("%s: output %s has no function" % (name, pin))
@@ -581,11 +638,14 @@ def parse_liberty(text, cells):
 # Faulty copies
 def corrupt(args):
     """A copy of a netlist with two scan connections exchanged: the scan enable and data pins of one flop in the
-    middle of a chain (se-d), or the scan inputs of two flops on different chains (cross)."""
+    middle of a chain (se-d), or the scan inputs of two flops on different chains (cross); or with the first lock-up
+    latch clocked by the clock net of the flop that it feeds (lockup-clock)."""
     description = read_json(args.chains)
     with open(description["netlist"]) as handle:
         text = handle.read()
     chains = [chain for chain in description["chains"] if chain["flops"]]
+    if args.mode == "lockup-clock":
+        return move_lockup_clock(text, chains, args.out)
     if args.mode == "se-d":
         flop = chains[0]["flops"][len(chains[0]["flops"]) // 2]
         pairs = [(flop, "SE", flop, "D")]
@@ -609,6 +669,28 @@ def corrupt(args):
     with open(args.out, "w") as handle:
         handle.write(text)
     return 0
+
+
+def move_lockup_clock(text, chains, out):
+    """The first lock-up latch whose next flop is on another clock net is clocked from that net."""
+    for chain in chains:
+        for latch in chain.get("lockups", []):
+            capture = chain["lockup_ends"][latch]["capture"]
+            if capture is None:
+                continue
+            block, start, end = instance_text(text, latch)
+            clock = pin_text(block, "CLK").strip()
+            fed_clock = pin_text(instance_text(text, capture)[0], "CLK").strip()
+            if fed_clock == clock:
+                continue
+            text = text[:start] + swap_pin(block, "CLK", fed_clock) + text[end:]
+            print("lock-up latch %s moved from clock net %s to %s, the clock net of %s"
+                  % (latch, clock, fed_clock, capture))
+            with open(out, "w") as handle:
+                handle.write(text)
+            return 0
+    print("no lock-up latch feeds a flop on another clock net")
+    return 1
 
 
 def instance_text(text, name):
@@ -659,9 +741,9 @@ def main():
         command.add_argument("--out", required=True)
         command.set_defaults(run=function)
 
-    command = commands.add_parser("corrupt", help="a netlist copy with two scan connections exchanged")
+    command = commands.add_parser("corrupt", help="a netlist copy with a scan connection changed")
     command.add_argument("chains")
-    command.add_argument("--mode", choices=("se-d", "cross"), required=True)
+    command.add_argument("--mode", choices=("se-d", "cross", "lockup-clock"), required=True)
     command.add_argument("--out", required=True)
     command.set_defaults(run=corrupt)
 
