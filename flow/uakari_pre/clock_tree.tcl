@@ -13,14 +13,23 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # Cells
 set trunk_cell BUFx16f_ASAP7_75t_L
+set riser_cell BUFx24_ASAP7_75t_L
 set tap_cell BUFx12f_ASAP7_75t_L
 set branch_cell BUFx12f_ASAP7_75t_L
 set pad_cell BUFx4_ASAP7_75t_R
 set fast_pad_cell BUFx4_ASAP7_75t_L
 set store_cell BUFx8_ASAP7_75t_R
 set gate_cell ICGx4_ASAP7_75t_L
+set store_gate_cell ICGx8DC_ASAP7_75t_L
 set tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set tree_slew 60
+# The tree builder's estimates on M5 read about a sixth under the routed tree's slew, so it aims well under the
+# clock paths' limit of 60 ps (leaves at 70 ps at SS in top-41 with an aim of 60).
+set tree_slew 45
+
+# A hand-placed clock wire longer than this gets relay buffers on its way. At SS the clock paths' limit of 60 ps was
+# broken by the riser's wires to the trunk's two halves (71 ps), a leaf node's wire to the pair tap at the store's
+# end (70 ps) and an early buffer's wire to a gate 236 um away (243 ps at the pad there) in top-41.
+set relay_length 80
 
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
@@ -40,7 +49,9 @@ set band_top [expr {[[[$block findInst [lindex $banks 0]] getBBox] yMin] / $unit
 set band_y [expr {($band_bottom + $band_top) / 2}]
 
 # Taps
-# A partition tap stands just above the partition's clock pin, a pair tap at the centre of the pair's registers,
+# A partition tap stands just above the partition's clock pin, a pair tap at the centre of the pair's registers but
+# no higher than the band's top, so that the trunk's wire to it stays in the band (top-43 relayed five pair taps in
+# the channels and took the latest to 292 ps, past the taps' window),
 # which the placer draws from the channel towards the band's centre.
 set taps {}
 foreach name $partitions {
@@ -64,7 +75,7 @@ dict for {pair insts} $pair_banks {
         }
     }
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set y [expr {min([tcl::mathop::+ {*}$ys] / [llength $ys], $band_top - 2 * $row)}]
     dict set taps pair_$pair [dict create x $x y $y banks $insts]
 }
 
@@ -72,7 +83,20 @@ dict for {pair insts} $pair_banks {
 # The riser carries the clock from a buffer at the pin to one at the band's centre. From there two buffers feed
 # the west and east halves of the taps, and each of those two more, one for each half of its taps by position.
 set root [flow::clock_buffer clk_root $trunk_cell $pin_x $strip_y [[$block findBTerm clk] getNet]]
-set riser [flow::clock_buffer clk_riser $trunk_cell $pin_x $band_y $root]
+set riser [flow::clock_buffer clk_riser $riser_cell $pin_x $band_y $root]
+
+# A net that reaches a place over the relay length away goes through relay buffers spaced evenly on the way
+proc relayed {name cell net from to length} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set steps [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / double($length)))}]
+    for {set step 1} {$step < $steps} {incr step} {
+        set share [expr {double($step) / $steps}]
+        set net [flow::clock_buffer ${name}_$step $cell [expr {$x0 + $share * ($x1 - $x0)}] \
+            [expr {$y0 + $share * ($y1 - $y0)}] $net]
+    }
+    return $net
+}
 set by_x [lsort -real -index 1 [lmap {name tap} $taps {list $name [dict get $tap x]}]]
 set west [lmap entry $by_x {expr {[lindex $entry 1] < $pin_x ? [lindex $entry 0] : [continue]}}]
 set east [lmap entry $by_x {expr {[lindex $entry 1] >= $pin_x ? [lindex $entry 0] : [continue]}}]
@@ -82,12 +106,19 @@ proc mean_x {taps names} {
 foreach side {west east} {
     set names [set $side]
     set half [expr {[llength $names] / 2}]
-    set node [flow::clock_buffer clk_$side $trunk_cell [mean_x $taps $names] $band_y $riser]
+    set node_x [mean_x $taps $names]
+    set input [relayed clk_relay_$side $trunk_cell $riser [list $pin_x $band_y] [list $node_x $band_y] $relay_length]
+    set node [flow::clock_buffer clk_$side $trunk_cell $node_x $band_y $input]
     foreach part {0 1} group [list [lrange $names 0 [expr {$half - 1}]] [lrange $names $half end]] {
-        set leaf [flow::clock_buffer clk_${side}_$part $trunk_cell [mean_x $taps $group] $band_y $node]
+        set leaf_x [mean_x $taps $group]
+        set input [relayed clk_relay_${side}_$part $trunk_cell $node [list $node_x $band_y] [list $leaf_x $band_y] \
+            $relay_length]
+        set leaf [flow::clock_buffer clk_${side}_$part $trunk_cell $leaf_x $band_y $input]
         foreach name $group {
             set tap [dict get $taps $name]
-            set net [flow::clock_buffer clk_tap_$name $tap_cell [dict get $tap x] [dict get $tap y] $leaf]
+            set input [relayed clk_relay_tap_$name $tap_cell $leaf [list $leaf_x $band_y] \
+                [list [dict get $tap x] [dict get $tap y]] $relay_length]
+            set net [flow::clock_buffer clk_tap_$name $tap_cell [dict get $tap x] [dict get $tap y] $input]
             dict set taps $name net $net
         }
     }
@@ -260,6 +291,11 @@ foreach inst $copied_gates {
     flow::place_at_loads $inst
 }
 
+# A store macro's clock pin is 25 fF, on which the register trees' gate gave 85 ps at SS (top-41).
+foreach gate [dict values $macro_gates] {
+    $gate swapMaster [[ord::get_db] findMaster $store_gate_cell]
+}
+
 # APB registers
 # A pclk register that placement left above the south strip goes back into the strip at its own x. Two of them in
 # the band gave the whole pclk tree a third level and took its insertion from about 50 to 78 ps (top-30), and 41
@@ -295,6 +331,27 @@ set tree_names [lmap net $tree_nets {$net getName}]
 clock_tree_synthesis -clk_nets $tree_names -buf_list $tree_cells -root_buf [lindex $tree_cells end] \
     -max_slew $tree_slew -apply_ndr none
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Relays between the branch buffers and the roots of their trees
+# The tree builder puts the root of a branch's tree among its sinks, which may lie far from the branch buffer by
+# the tap: two such wires of the lane 2 tap read 65 and 70 ps at SS in top-43. The pads set after this take back
+# the relays' delay.
+dict for {name tap} $taps {
+    foreach kind {gates registers} {
+        set net [dict get $tap $kind]
+        set from [flow::location_of [[flow::driver_of $net] getInst]]
+        set count 0
+        foreach iterm [flow::clock_loads $net] {
+            set relay [relayed clk_relay_${kind}_${name}_[incr count] $branch_cell $net $from \
+                [flow::location_of [$iterm getInst]] $relay_length]
+            if {$relay ne $net} {
+                flow::move_to_net $iterm $relay
+            }
+        }
+    }
+}
+detailed_placement
 estimate_parasitics -placement
 
 # Pads
@@ -369,6 +426,19 @@ dict for {name tap} $taps {
             }
             flow::move_to_net [$gate findITerm CLK] $early
             puts [format "%s: %.1f ps behind the gate branch, fed by its tap's early buffer" [$gate getName] $late]
+        }
+    }
+    if {$early ne ""} {
+        set loads [flow::clock_loads $early]
+        set xs [lmap iterm $loads {lindex [flow::location_of [$iterm getInst]] 0}]
+        set ys [lmap iterm $loads {lindex [flow::location_of [$iterm getInst]] 1}]
+        set far [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        set near [flow::location_of [[flow::driver_of $early] getInst]]
+        set relay [relayed clk_relay_early_$name $branch_cell $early $near $far $relay_length]
+        if {$relay ne $early} {
+            foreach iterm $loads {
+                flow::move_to_net $iterm $relay
+            }
         }
     }
     set gates [flow::clock_gates_behind [dict get $tap gates]]

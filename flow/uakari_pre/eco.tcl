@@ -9,9 +9,10 @@ set flow::clock_cells {}
 # The repaired nets are routed again after the repair, which took up to 15 ps back from setup in a trial, so setup
 # keeps 20 ps in hand here, and hold repair may spend setup slack only down to 15 ps. The ECO reads the same
 # parasitics as sign-off, whose hold this stage's timer matched to 0.01 ps on top-28. Routing the repair's buffers
-# and extracting them took 3 ps of hold back from the repair's figure in top-28, so hold keeps 5 ps in hand.
+# and the trimmed clock nets, and extracting them, took 3 ps of hold back from the repair's figure in top-28 and
+# 5.9 ps in top-41 (lane feed data, +5.2 to -0.7 ps at sign-off), so hold keeps 10 ps in hand.
 set eco_setup_margin 20
-set eco_hold_margin 5
+set eco_hold_margin 10
 set eco_hold_setup_margin 15
 
 # Pad flavours, from the fastest to the slowest; they share one footprint, so a swap moves no wire
