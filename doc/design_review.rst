@@ -96,10 +96,10 @@ First review
        buffers.
      - Each pair's macro clock pins 35 to 50 ps ahead of the registers that drive them.
      - Routed top run: hold-buffer area per level, insertion and skew per macro group
-     - passes on top-28: ``make check-store-lead`` puts each pair's store clock pins 39.5 to 44.8 ps ahead of the
-       pair's registers on the layout flow's extraction and 40.1 to 47.1 ps on sign-off's, the flat check puts the
-       store clock pins at 459.1 to 468.5 ps (463.1 to 472.2) and the pair-channel registers at 498.9 to 517.8 ps
-       (502.7 to 525.6), and hold buffers take 8.5% of the top's cell area
+     - passes on top-44 (release 1.3): ``make check-store-lead`` puts each pair's store clock pins 37.3 to 43.5 ps
+       ahead of the pair's registers on the layout flow's extraction, the flat check puts the store clock pins at
+       468.2 to 474.3 ps and the pair-channel registers at 504.4 to 516.6 ps, and hold buffers take 0.73% of the
+       top's cell area (8.5% on top-28, before the macros had clock gates of their own)
    * - DR-13
      - serious
      - Lane-to-filter nets join two taps and miss hold by about 10 ps in flat timing while both blocks pass alone.
@@ -113,10 +113,12 @@ First review
      - The plan's 470 ps of unshared tree on a same-tap port path is below its own windows, which allow 515 ps.
      - The budget uses 515 ps (26 ps OCV) and keeps 5 ps for flat against block timing.
      - Partition constraints (minimum port delays); flat timing
-     - passes on top-28: same-tap hold in flat timing at least +69.0 ps at FF in the functional mode and +85.0 ps
-       in shift mode (+66.3 and +83.0 ps on sign-off's extraction), and the flat insertion check puts every
-       partition's port registers 224.8 to 231.7 ps after its clock port in all four lane placements (224.1 to
-       230.7 ps on sign-off's extraction; window 215 to 235 ps, ``make check-clock-insertion``)
+     - passes on top-44 (release 1.3) with lane-13 and filter-12: same-tap hold in flat timing at least +70.1 ps at
+       FF in the functional mode and +87.8 ps in shift mode, and the flat insertion check puts every partition's
+       port registers 221.8 to 231.0 ps after its clock port (window 215 to 235 ps, ``make check-clock-insertion``).
+       Each filter output group is loaded in the filter's constraints with the least load of the top's extraction;
+       with filter-12 under release 1.2.1's top the part of each output's hold slack inside the filter read within
+       5 ps of flat at FF, and its lane data inputs 5 to 7 ps apart, from the trunk's OCV (``runs/clock_budget.rst``)
 
 Second review
 -------------

@@ -5,9 +5,8 @@ The engine (``uakari_pre``) is a hard block of 461.208 × 230.604 µm that the c
 with sibling engines east and west of each other. Its own level holds the tile store, the pass sequencer, the
 stream stages and the APB block. It contains two hardened partitions: the FFT lane (``fft_lane``), placed four
 times as ``u_lane0`` to ``u_lane3``, and the filter (``paganin_filter``, placed once as ``u_filter``). These notes
-are for the team that integrates the engines. Figures come from the layouts of release 1.2.1 (lane-12, filter-11 and
-the ECO'd top contrast-13) unless they name another run, and each table says which command wrote it and at which
-commit.
+are for the team that integrates the engines. Figures come from the layouts of release 1.3 (lane-13, filter-12 and
+top-44, built from commit c6af754) unless they name another run, and each table says which command wrote it.
 
 Tile order for the upstream tiler
 ---------------------------------
@@ -34,16 +33,10 @@ folder is committed. The chip needs only the engine's files, and the partitions'
 The layout flow extracts in OpenROAD with sign-off's settings, so the partitions' own views and every SPEF below are
 sign-off's extraction.
 
-Release 1.2 is release 1.1 with the CONTRAST flag, which was added as a functional ECO on release 1.1's routed top.
-The engine's views therefore come from the ECO'd top (``build/uakari_pre_contrast/final.odb``, with sign-off's
-extraction in ``build/signoff_uakari_pre_contrast``). The partitions are unchanged, so their views come from
-``build/fft_lane`` and ``build/paganin_filter`` as before, and the engine's GDS holds the same partition layouts.
-The ECO keeps the engine's outline, ports and pins. The ``MANIFEST`` opens with one ``database`` line for each level,
-which names the layout database and the extraction that the level's views were written from.
-
-Release 1.1's views are built with ``make handoff HANDOFF_TOP=release_1_1``, which takes the top from
-``build/uakari_pre`` and ``build/signoff_uakari_pre`` and writes to ``build/handoff_release_1_1``. The same setting
-applies to ``make clock-table`` and ``make clock-budget``. ``HANDOFF`` sets another output folder, and
+Release 1.3 lays out the engine again from sources that hold the CONTRAST flag, so the views of every level come
+from ``build/LEVEL`` with sign-off's extraction in ``build/signoff_LEVEL``. The outline, the ports and the pins are
+release 1.2.1's. The ``MANIFEST`` opens with one ``database`` line for each level, which names the layout database
+and the extraction that the level's views were written from. ``HANDOFF`` sets another output folder, and
 ``HANDOFF_TOP_BUILD`` and ``HANDOFF_TOP_SIGNOFF`` name any other top.
 
 .. list-table::
@@ -1147,10 +1140,9 @@ vias alone. The groups stand as follows.
      - ``spare_channel_0_0`` and ``_1``, ``spare_channel_7_0`` and ``_1``
      - among the pair's read registers and among its write registers, in their cell regions
 
-In a trial layout of the top with the spares, taken from the database after scan stitching to the final database,
-on the floorplan before the end pairs had their write regions (29 groups, one in each channel), the farthest
-register was 42.4 µm (Manhattan) from the centre of a complete group, against the specification's 60 µm. With those
-regions added to the same database and the spares legalized, it was 41.5 µm. ``make check-spares-uakari_pre`` measures it on the newest layout of the top.
+On release 1.3's top (top-44) the 31 groups take 72.3 µm², 1.83% of the top's cell area, and the farthest
+register is 41.7 µm (Manhattan) from the centre of a complete group, against the specification's 60 µm
+(``make check-spares-uakari_pre``).
 
 Power and IR
 ------------

@@ -211,6 +211,65 @@ Over 73 um       134 registers
 Of the 134 registers over 73 um, 62 are in pair 0 and 69 in pair 7, the two outer pairs. The medians of those
 two pairs are 64.1 and 75.9 um, against 13 to 17 um for the inner pairs. Made by ``scripts/recovery/write_path.py``.
 
+Causes and fixes
+----------------
+
+The trials below are rows top-33 to top-44 of ``runs/runs.csv``. Each was judged on the flow's own figures and, from
+top-36 on, on sign-off's ``slack``, ``electrical`` and ``clocks`` checks. The top was laid out from ``rtl/`` with
+the CONTRAST change in it, so top-33 is the baseline's flow on the new sources. It came out close to contrast-13
+(5,446.5 um2 of cells, 5,840 hold buffers at 7.34%), and its logs showed where the buffers came from.
+
+Hold before the tree. Setup repair in the detailed placement stage also repairs hold, and with ideal clocks the
+partitions' views and the stream outputs asked for hold against arrivals that only the tree gives. It padded 1,190
+ends with 1,206 buffers, and no later stage took them out. The placement settings now make hold a false path
+until the tree is built, and hold is repaired in the clock stage and the ECO only.
+
+Padding of ends that met. In top-34's ECO, hold repair found 152 failing ends with a total of -41 ps and put in
+3,059 buffers, because the layout tool by default also pads ends that meet the margin narrowly. The tool's own
+settings in ``tools/`` now have it pad only the ends that miss the margin. With both fixes hold buffers fell from
+5,840 to 818 (top-35).
+
+Stream stages. The output stage's gate hung on its tap's early buffer, which the gate branch's pads never reach,
+and was levelled with the other gates 56 ps before the tap's aim. Its registers launched ``m_axis_tdata`` 62 ps
+before the port budgets' reference at FF, and the output hold needed about 100 ps of delay cells on each bit. A
+gate on the early buffer is now padded to the tap's aim itself (top-34 on).
+
+Repeaters. The baseline's repeater listing has 60% of the repeaters on the store's read and write data, whose
+nets cross the partitions' row. The logs showed that most of them came from the layout tool's cures for
+crosstalk on nets over and into hardened blocks (3,404 buffers on 2,987 nets at top-35's global routes alone),
+which neither the specification nor sign-off asks for. The tool's settings turn those cures off for the top.
+top-36 kept every sign-off check that was run (setup +38.7 ps, hold +3.5 ps, slew and capacitance clean) with
+3,889.8 um2 of cells and buffers at 12.1%. No other buffering setting was changed.
+
+Write path. In top-37 129 write data registers stood more than 73 um from their pins, all but a few in the two
+end pairs, whose registers follow the write data's broadcast toward the store's middle. A region for every pair's
+write registers (top-38) put them all within 55 um, but the routed wire rose from 471.1 to 572.4 mm, 35.5 mm of it
+on the pairs' own write data and 25.2 mm on the read data in the same crowded channels. Only the end pairs now
+have a region (top-39: 2 registers over 73 um, largest distance 171.9 -> 91.3 um, median 17.0 -> 19.2 um, routed
+wire 482.4 mm).
+
+Power. The breakdown put 47.3 mW of the engine's 253.5 mW on the store macros' clock pins, which switch every
+cycle while a bank is accessed in about 2.5% of them. Each macro now has a clock gate of its own, enabled by its
+bank's access (``store_bank``'s ``u_macro_gate``), and the clock structure hangs each pair's two gates on its store
+branch. The locked bench passed 16 of 16 with coverage and mutants as before, and sign-off's power of the top and
+the macros fell from 137.1 to 90.1 mW (top-37).
+
+Scan. The chains are stitched again in the clock stage by clock branch, from the latest leaf group to the earliest,
+with a lock-up latch wherever the capture clock comes more than the shift mode's 5 ps hold margin after the launch
+(14 latches in top-44). Hold buffers on scan inputs fell from 571 to 3 in the trial that tried it on top-36's flow,
+and the scan flush passes through the latches.
+
+Clock-path slew. With the new 60 ps limit the baseline's tree read up to 176 ps at SS. Repeaters from the tool's
+clock net repair after the tree (top-41, top-42) broke the taps' balance, since they landed on single taps (239.8
+to 315.8 ps). The tree now puts relay buffers of its own on every hand-placed clock wire over 80 um and between a
+branch buffer and the roots of its tree, the pair taps stay at the band's top, the riser is a BUFx24, the store
+macros' gates are ICGx8DC and the tree builder aims at 45 ps. top-44's highest clock pin slew at SS is 54.3 ps, and
+every clock window holds. The ECO keeps 10 ps of hold in hand, since routing its changes took 5.9 ps of hold back
+in top-41.
+
+Spare cells. 31 groups of 16 cells (72.3 um2) are placed in the detailed placement stage (top-40 on), and every
+register has a complete group within 60 um.
+
 Commands
 --------
 

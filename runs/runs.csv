@@ -82,3 +82,15 @@ contrast-12,uakari_pre,final,4.8,0.0,1.8,,0,0,5360.0,63.77,contrast_eco.rst,"new
 contrast-13,uakari_pre,final,4.8,0.0,1.8,,0,0,5360.0,63.77,contrast_eco.rst,"store window trim in the repair stage: pair 7's first two store clock pads to LVT; store pins 463.9 to 473.8 ps, 7 of 7 windows, leads 40.2 to 48.1 ps; sign-off setup +10.5 ps, hold +5.1 ps; the layout of release 1.2.1"
 filter-12,paganin_filter,final,4.2,0.0,2.6,0.0998,0,0,1986.5,52.52,clock_budget.rst,"each output group loaded with the least wire and pin load of release 1.2.1's top extraction in place of 4 fF (out_re and out_im 0.56, out_valid 0.96, log_error 0.82, scan_out 0.78 fF; DR-14) and a 60 ps clock-path slew limit; outputs within 3.2 ps of flat inside the filter at FF; whole sign-off PASS (setup +11.1 ps, hold +10.0 ps)"
 lane-13,fft_lane,final,-5.0,-5.0,-6.5,0.0986,0,0,3397.2,55.76,clock_budget.rst,"lane-12's sources with the 60 ps clock-path slew limit, which placement's repair and the tree read (leaves aim at 46.2 ps, not 37.5): 206 clock buffers (lane-12 156), 409 hold buffers (356); sign-off 27 passed, record failed on wire length 84,625 um against 81,514 recorded (setup +18.9 ps, hold +6.5 ps)"
+top-33,uakari_pre,final,17.8,0.0,5.1,0.0934,0,0,5446.5,63.86,recovery.rst,"CONTRAST in the sources, release 1.1's flow: 5,840 hold buffers (7.34% of cell area), 1,206 of them from setup repair before the tree and 3,059 from the ECO's padding of ends that met; the output stage's gate 56 ps early"
+top-34,uakari_pre,final,20.2,0.0,7.3,,0,0,5460.4,,recovery.rst,"gates on a tap's early buffer padded to the tap's aim; hold buffers 5,831, since the padding before the tree and in the ECO stayed"
+top-35,uakari_pre,final,17.7,0.0,2.8,0.0956,0,0,5011.6,63.44,recovery.rst,"no hold repair before the tree; hold repair pads only the ends that miss its margin: 818 hold buffers (1.19%), buffers of every kind 30.8%"
+top-36,uakari_pre,final,10.9,0.0,3.5,,0,0,3889.8,,recovery.rst,"repair does not buffer nets over the partitions against crosstalk: cell area 3,889.8 um2, buffers 12.1%; sign-off setup +38.7 ps, hold +3.5 ps"
+top-37,uakari_pre,final,11.2,0.0,3.8,0.0922,0,0,3919.2,62.40,recovery.rst,"store macros behind clock gates of their own: power of the top and macros 137.1 -> 90.1 mW; one scan enable net at 0.34 ns failed sign-off's slew (the ECO now repairs those trees)"
+top-38,uakari_pre,final,20.9,0.0,3.1,0.0873,0,0,3993.5,62.47,recovery.rst,"trial: write registers of every pair in their channels: all within 55 um of their pins, routed wire 471.1 -> 572.4 mm; dropped"
+top-39,uakari_pre,final,24.2,0.0,3.2,0.0945,0,0,3888.5,62.37,recovery.rst,"write registers of the end pairs in their channels: 2 over 73 um (129 in top-37), routed wire 482.4 mm; own checks passing"
+top-40,uakari_pre,final,34.9,0.0,0.0,,0,0,3948.9,,recovery.rst,"31 spare groups (72.3 um2) placed in the detailed placement stage"
+top-41,uakari_pre,final,2.8,0.0,-0.7,0.0945,0,0,3940.5,62.42,recovery.rst,"scan chains stitched by clock branch with 14 lock-up latches, repeaters on long clock nets after the tree: 198 hold buffers; sign-off hold -0.7 ps on the lane feed data after the ECO's routes; clock pin slew up to 243 ps at SS against 60"
+top-42,uakari_pre,eco,,,,,,,,,recovery.rst,"trial: clock net repeaters before and after the pads, ICGx8DC store gates, tree aim 45 ps: taps 239.8 to 315.8 ps and a pair's store pins at 480.3 ps, out of their windows; dropped"
+top-43,uakari_pre,final,17.6,0.0,9.2,0.0945,0,0,3949.2,62.43,recovery.rst,"relay buffers on hand-placed clock wires over 80 um in place of the repeaters: sign-off setup +51.3 ps, hold +9.0 ps; slew 69.8 ps at two roots of lane 2's branch trees, five pair taps relayed up to 292.5 ps"
+top-44,uakari_pre,final,4.2,0.0,0.6,0.0945,0,0,3961.1,62.44,recovery.rst,"pair taps at the band's top and relays from branch buffers to their trees' roots: highest clock pin slew 54.3 ps at SS, every clock window met; sign-off setup +33.4 ps, hold +8.7 ps; hold buffers 402"
