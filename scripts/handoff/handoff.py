@@ -69,6 +69,12 @@ def digest(path):
 
 def run(command, log, environment=None, check=True):
     """Runs a command with its output in a log; the command line as the MANIFEST gives it."""
+    command = list(command)
+    environment = dict(environment or {})
+    # Settings written ahead of the program (VAR=value, as the layout rules' command line has them)
+    while command and re.match(r"[A-Za-z_][A-Za-z0-9_]*=", str(command[0])):
+        key, _, value = str(command.pop(0)).partition("=")
+        environment.setdefault(key, value)
     settings = " ".join(f"{key}={shlex.quote(str(value))}" for key, value in (environment or {}).items())
     text = (settings + " " if settings else "") + " ".join(shlex.quote(str(word)) for word in command)
     log.parent.mkdir(parents=True, exist_ok=True)
