@@ -378,7 +378,9 @@ One engine-wide enable, ``advance``, moves the read pipeline, the lanes, the fil
 is computed one cycle ahead, registered in the top once for each partition, and registered again at the partition's
 port before it reaches a clock gate. A macro read is issued with the next cycle's enable, the input of that enable
 register, so a stall never catches read data in flight, and a capture register loads only in the cycle after a read
-(DR-5).
+(DR-5). Each store macro is clocked through a gate of its own, which passes the clock only in the cycles in which
+the bank is read or written. A free-running macro clock pin draws about 3 mW, and a bank is accessed in about 2.5%
+of the cycles of a tile.
 
 The enable drops for two reasons only. In pass 1 it drops while the next of the tile's 4,096 input beats has not
 arrived, until beat 4,095 is taken. In pass 4 and its drain it drops while the output skid buffer has fewer free entries
@@ -443,7 +445,9 @@ full round of the four-phase handshake. The core half of the APB handshake is re
 
 Scan is full, with mux-D flops, one chain per partition and three chains in the top (two in the ``clk`` domain, one in
 the ``pclk`` domain). Clock gates take ``scan_en`` on their test pin. Every level declares ``scan_en``, ``test_mode``,
-``scan_in`` and ``scan_out`` in its RTL, and the chains are stitched in the layout flow.
+``scan_in`` and ``scan_out`` in its RTL, and the chains are stitched in the layout flow. The top's two ``clk`` chains
+are ordered by clock branch once the tree is built, and a lock-up latch stands wherever a chain passes to a flop
+whose clock comes more than 5 ps after the launching flop's at FF, the shift mode's hold margin.
 
 Clock budget
 ------------

@@ -256,7 +256,7 @@ the macros fell from 137.1 to 90.1 mW (top-37).
 
 Scan. The chains are stitched again in the clock stage by clock branch, from the latest leaf group to the earliest,
 with a lock-up latch wherever the capture clock comes more than the shift mode's 5 ps hold margin after the launch
-(14 latches in top-44). Hold buffers on scan inputs fell from 571 to 3 in the trial that tried it on top-36's flow,
+(12 latches in top-44). Hold buffers on scan inputs fell from 571 to 3 in the trial that tried it on top-36's flow,
 and the scan flush passes through the latches.
 
 Clock-path slew. With the new 60 ps limit the baseline's tree read up to 176 ps at SS. Repeaters from the tool's
@@ -270,6 +270,81 @@ in top-41.
 Spare cells. 31 groups of 16 cells (72.3 um2) are placed in the detailed placement stage (top-40 on), and every
 register has a complete group within 60 um.
 
+Release 1.3's top
+-----------------
+
+top-44 is release 1.3's top, built with lane-13 and filter-12 from commit c6af754. Its whole sign-off with
+``--record`` passed (29 checks, goals 7 of 7), and every own check passed on it. The same scripts as above,
+on the final layout and its sign-off run, give these groups.
+
+====================================  ======  ========  =========  =======  =====  ======
+Level or group (mW)                    Count  Internal  Switching  Leakage  Added   Total
+====================================  ======  ========  =========  =======  =====  ======
+Lanes (u_lane0 to u_lane3, own runs)       4                                80.81   80.81
+Filter (u_filter, own run)                 1                                36.99   36.99
+Store macros (fakeram_256x128)            16      1.20       0.01     2.06  80.00   83.27
+Top: clock buffers                       601      1.68       1.73     0.01           3.41
+Top: clock gates (ICG)                    81      0.08       0.08     0.00           0.16
+Top: clock pads (clk_pad_*)              174      0.42       0.12     0.00           0.55
+Top: registers                         6,055      2.55       0.05     0.00           2.61
+Top: combinational logic              13,199      0.07       0.19     0.01           0.26
+Top: repeaters                         2,394      0.07       0.20     0.00           0.27
+Top: hold buffers                        402      0.01       0.01     0.00           0.02
+Top's own cells                       22,906                                         7.28
+Total (power_mw)                                                                   208.35
+====================================  ======  ========  =========  =======  =====  ======
+
+The registers count the 93 spare flops and the 12 lock-up latches, and the clock gates the 16 store macro gates.
+The lanes' and the filter's figures are those of lane-13 and filter-12, so 0.4 mW of the change lies in the
+partitions. Hold buffers by group: write path 179 (10.45 um2, the pairs' write data into the macros' 50 ps input
+hold), stream stages 205 (17.42 um2), lane feed scan-in 3, others 15, and none on the lane feed data.
+
+Before and after
+----------------
+
+=====================================  ===========================  ===========================  =================
+Figure                                 Release 1.2.1 (contrast-13)  Release 1.3 (top-44)         Goal or target
+=====================================  ===========================  ===========================  =================
+Hold buffers, share of cell area       8.14% (436.3 um2, 6,484)     0.73% (29.0 um2, 402)        at most 4.0%
+Buffers of every kind                  34.83%                       11.75%                       at most 28%
+``cell_area_um2``, spares included     5,360.0 um2                  3,961.1 um2                  at most 5,000
+``power_mw``                           253.5 mW                     208.4 mW                     at most 248
+Sign-off setup and hold slack          +10.5 / +5.1 ps              +33.4 / +8.7 ps              at least +5 / +3
+Repeaters                              12,223 (1,285.0 um2)         2,394 (289.3 um2)
+Write registers over 73 um from pins   134                          2
+Routed wire                            495,195 um                   484,030 um
+Placed cells of the top                37,460                       22,906
+Insertion, flat, every sink            463.9 to 529.3 ps            468.2 to 526.1 ps            at most 595 ps
+Skew, flat, every flop and macro       65.4 ps                      57.9 ps                      at most 100 ps
+Clock budget windows                   7 of 7                       7 of 7                       7 of 7
+Store clock lead                       40.2 to 48.1 ps              37.3 to 43.5 ps              35 to 50 ps
+Clock pin slew at SS                   175.9 ps                     54.3 ps                      at most 60 ps
+SLVT share                             2.44%                        2.82%                        at most 32%
+Static IR drop                         2.30%                        2.26%                        at most 2.5%
+Channels                               10.008 um                    10.008 um                    at most 12 um
+Spare cells                            none                         31 groups, 72.3 um2 (1.83%)  1 to 2%
+Tile rate                              16,050 cycles                16,050 cycles                at most 18,000
+=====================================  ===========================  ===========================  =================
+
+The insertion, skew, lead and slew figures are the own checks' on the layout flow's extraction (``make checks``),
+the others sign-off's or the scripts above. The outline, ports and pins are release 1.2.1's. Sign-off's own
+``clock_skew_ns`` figure reads 97.8 ps on top-44 against 48.2 ps on contrast-13: it spans the 12 lock-up latches,
+whose clock pins it reads 40 to 58 ps after the launching flops on the same leaf nets; over the top's flops and
+macros it reads 50.9 ps. The cause of that reading was not traced.
+
+What failed or went unchecked
+-----------------------------
+
+- The write registers of the inner pairs are left free: a region for every pair cost 101 mm of routed wire
+  (top-38). Two registers stand over 73 um from their pins.
+- The clock net repair of the layout tool (top-41, top-42) broke the taps' balance and was dropped for the tree's
+  own relays.
+- The surplus figures of the baseline's hold groups were estimates from the worst path of each endpoint; the trials
+  replaced them with whole layouts.
+- The power goal is met by the store macros' clock gates. The top's own cells draw 7.3 mW against 7.7 mW, and the
+  area recovery alone would have saved under 1 mW.
+- Shift-mode power and glitch power were not measured; sign-off's activity comes from a run without cell delays.
+
 Commands
 --------
 
@@ -282,4 +357,5 @@ folders and sign-off runs are read from beside them::
     python3 scripts/recovery/repeaters.py build/uakari_pre_contrast
     python3 scripts/recovery/write_path.py build/uakari_pre_contrast --list write_registers.tsv
 
-The power and hold runs take a few minutes each. The others take about 10 seconds.
+The power and hold runs take a few minutes each. The others take about 10 seconds. The figures of release 1.3's top
+come from the same commands on ``build/uakari_pre`` and ``build/signoff_uakari_pre``.

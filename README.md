@@ -8,59 +8,59 @@ sixteen 256x128 SRAMs, pass sequencer, stream stages, APB registers) holds four 
 one hardened filter (`paganin_filter`). The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 [doc/interface.rst](doc/interface.rst), the integration notes [doc/integration.rst](doc/integration.rst).
 
-![Routed top of release 1.2.1](doc/images/uakari_pre_contrast_routed.png)
+![Routed top of release 1.3](doc/images/uakari_pre_routed.png)
 
-The current release is 1.2.1: release 1.1's lanes and filter, and release 1.1's routed top with the CONTRAST flag
-(STATUS[6], CTRL[4]) added by a functional ECO (`eco/contrast/`, `runs/contrast_eco.rst`). `rtl/`, `tb/` and
-`designs/` stay release 1.1's; the RTL and bench changes are patches that make applies to a copy.
+The current release is 1.3: the CONTRAST flag (STATUS[6], CTRL[4]) in the sources, the top laid out again from
+them with its hold buffers, repeaters and power cut at their causes (`runs/recovery.rst`), spare cells for
+metal-only changes, the filter's outputs loaded as the top loads them, and a 60 ps limit on clock-path slew at
+every level.
 
 ## Targets and results
 
-The final layouts are lane-12 (flow at 64a3d20), filter-11 (built from f68dedd), top-32 (release 1.1's top, flow at
-4bc3e23) and contrast-13 (the ECO'd top, ECO at 7a51e18), rows of `runs/runs.csv`. Every figure below was given
-again by the release run of `runs/release_1_2_1.rst` (sign-off and the own checks). Layout figures are at SS with 5%
-OCV on sign-off's extraction; figures that rest on the store and coefficient macros, which have typical views only,
-are estimates.
+The final layouts are lane-13, filter-12 and top-44, rows of `runs/runs.csv`, all built from commit c6af754.
+Layout figures are at SS with 5% OCV on sign-off's extraction unless a row says otherwise; figures that rest on the
+store and coefficient macros, which have typical views only, are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Tile rate | at most 18,000 cycles a tile | 16,050 cycles (142 projections/s at 1.1 GHz) | top bench `+test=workload`, `FIGURE tile_cycles`, in the ECO'd top's sign-off |
-| Core clock | 909 ps at SS, 0.63 V, 100 C | setup slack lane +18.9 ps, filter +17.3 ps, top +10.5 ps (release 1.1's top +14.4 ps); +10.5 ps flat across both levels | sign-off on lane-12, filter-11, contrast-13; `make checks-uakari_pre_contrast` |
-| Hold, SS and FF | no negative slack | lane +6.2 ps, filter +10.3 ps, top +5.1 ps (release 1.1's top +4.2 ps); +5.1 ps flat | as above |
-| Insertion delay | at most 595 ps | 463.9 to 529.3 ps at every sink of both levels; all seven budget windows of the plan met (store clock pins 463.9 to 473.8 ps against 450 to 475 ps) | flat insertion check on contrast-13 |
-| Skew through both levels | at most 100 ps | 65.4 ps over all 22,913 sinks | as above |
-| Store clock lead (DR-12) | 35 to 50 ps per pair | 40.2 to 48.1 ps | `make check-store-lead` on contrast-13 |
-| Hold buffers | under 10% of cell area | lane 0.72%, filter 4.75%, top 8.14% (release 1.1: 7.89%) | lane-12, filter-11, contrast-13 |
-| SLVT share | at most 32% of cells | lane 7.98%, filter 7.09%, top 2.44% | lane-12, filter-11, contrast-13 |
-| Utilization | A 55%, B 52% | A 55.43%, B 52.42% | lane-12, filter-11 |
-| Channels between partitions | at most 12 µm | 10.008 µm | `make check-utilization-uakari_pre` on contrast-13 |
-| Static IR drop | 3% per rail (top 2.5%, partition 0.5%) | top 2.30% (VSS; VDD 2.01%), lane 0.47%, filter 0.32% | sign-off on contrast-13, lane-12, filter-11 |
+| Tile rate | at most 18,000 cycles a tile | 16,050 cycles (142 projections/s at 1.1 GHz) | top bench `+test=workload`, `FIGURE tile_cycles`, in the top's sign-off |
+| Core clock | 909 ps at SS, 0.63 V, 100 C | setup slack lane +18.9 ps, filter +11.1 ps, top +33.4 ps; +37.5 ps flat across both levels | sign-off on lane-13, filter-12, top-44; `make check-flat-timing` |
+| Hold, SS and FF | no negative slack | lane +6.5 ps, filter +10.0 ps, top +8.7 ps; +4.3 ps flat | as above |
+| Insertion delay | at most 595 ps | 468.2 to 526.1 ps at every sink of both levels; all seven budget windows of the plan met | flat insertion check on top-44 |
+| Skew through both levels | at most 100 ps | 57.9 ps over all sinks | as above |
+| Store clock lead (DR-12) | 35 to 50 ps per pair | 37.3 to 43.5 ps | `make check-store-lead` |
+| Clock-path slew | at most 60 ps at every tree pin (specification's clocking section) | top 54.3 ps at SS, lane 46.7 ps, filter 44.3 ps | `make check-clock-slew` |
+| Hold buffers | under 10% of cell area (top 4% from release 1.3) | lane 0.81%, filter 4.64%, top 0.73% | `make check-hold-LEVEL` |
+| SLVT share | at most 32% of cells | lane 12.33%, filter 7.92%, top 2.82% | `make check-slvt-LEVEL` |
+| Utilization | A 55%, B 52% | A 55.76%, B 52.52% | `make check-utilization-LEVEL` |
+| Channels between partitions | at most 12 µm | 10.008 µm | `make check-utilization-uakari_pre` |
+| Spare cells | a group within about 60 µm of every top register, 1 to 2% of the top's cell area | 31 groups, 72.3 µm² (1.83%), farthest register 41.7 µm | `make check-spares-uakari_pre` |
+| Static IR drop | 3% per rail (top 2.5%, partition 0.5%) | top 2.26%, lane 0.47%, filter 0.32% | sign-off |
 | FFT width | 14 to 18 bits | 14 (21,899 synthesized lane cells against an estimate of 21,000) | `runs/fft_width.rst`, `runs/closure_r3.rst` |
 | Accuracy against floating point | stated in the specification | at most 13 LSB rms from 5 mm and 25 LSB rms from 2 mm for tiles that meet the three conditions; every run above its band has DARK, CONTRAST or a clamped pixel except a tile with a margin pixel of exactly 18·m (a miss of the flag, 15.79 LSB rms at 5 mm) | `python3 -m model.accuracy ladder`, `distance` and `hot`, [doc/accuracy.rst](doc/accuracy.rst) |
 
-Placed cells: top 37,460 (release 1.1: 35,926), lane 22,969, filter 14,115. Power at sign-off's activity: 253.5 mW
-for the engine, of which each lane 19.8 mW and the filter 37.1 mW. The ECO added 1,554 cells and removed 20, moved
-no start cell but the two its repair resized, and routed 2,492 nets again, within its goals.
+Release 1.3's goals for the top, set before its first layout, against release 1.2.1's top (contrast-13): hold
+buffers 8.14% -> 0.73% of cell area (at most 4.0%), buffers of every kind 34.83% -> 11.75% (at most 28%),
+`cell_area_um2` 5,360.0 -> 3,961.1 µm² with the spares (at most 5,000), `power_mw` 253.5 -> 208.4 mW (at most 248),
+sign-off slack +33.4 / +8.7 ps (at least +5.0 / +3.0). Placed cells: top 22,906 (release 1.2.1: 37,460), lane 23,191, filter 14,360.
 
 ## What passes and what is open
 
-- Sign-off, release 1.2.1: from a clean checkout of a37b918 beside the locked limits, with an empty HOME,
-  `make signoff THREADS=8 CHECK_JOBS=4 SIGNOFF_FLAGS=--release` ran to its end in 128 minutes: 20 passed, 0 failed.
-  SIGNOFF PASS for `fft_lane` (29 checks), `paganin_filter` (29), release 1.1's `uakari_pre` (30) and the ECO'd
-  `uakari_pre_contrast` (31, frozen, equiv, rtl, goals and record among them), every own check passing on both tops,
-  and every layout the same byte for byte as the working build (`runs/release_1_2_1.rst`). `signoff/pending` is
-  empty.
-- The own checks (flat timing, insertion and budget windows, store lead, GDS merge, SLVT, hold buffers, utilization,
-  floorplan and scan rules, scan flush, X check after reset) run on both tops inside `make signoff`; each was seen to
-  fail on a bad input (`make checks-selftest`, `make check-floorplan-selftest`).
-- CI: `make ci` through `.ci/run` (`THREADS=4 CI_JOBS=2`) passed from a clean clone of a37b918 with an empty HOME:
-  21 steps, 0 failed, in 788 s (13.1 minutes) beside the release run, within its aim of 20 minutes.
+- Sign-off: whole runs with `--record` of each level's final layout gave SIGNOFF PASS for `fft_lane` (lane-13,
+  28 checks), `paganin_filter` (filter-12, 28) and `uakari_pre` (top-44, 29, goals 7 of 7), and wrote their rows of
+  `runs/signoff.csv`. `signoff/pending` is empty. The release run from a clean checkout is recorded in
+  `runs/release_1_3.rst`.
+- The own checks (flat timing, insertion and budget windows, store lead, clock-path slew, GDS merge, SLVT, hold
+  buffers, utilization, spare cells, floorplan and scan rules, scan flush through the lock-up latches, X check after
+  reset) run inside `make signoff`; each was seen to fail on a bad input (`make checks-selftest`,
+  `make check-floorplan-selftest`).
+- CI: `make ci` through `.ci/run` (`THREADS=4 CI_JOBS=2`) passed from a clean clone of c6af754 with an empty HOME: 18 steps, 0 failed, in 895 s (14.9 minutes) beside a sign-off run, within its aim of 20 minutes.
 - Open: the store and coefficient macros have typical-only views, so the paths and power that rest on them are
   estimates. The accuracy flag misses a margin pixel of exactly 18·m ([doc/accuracy.rst](doc/accuracy.rst)). The
-  ECO's wires still run under the clock riser and its west branch (about 20 µm each on M2 to M4,
-  `runs/contrast_trunk_neighbours.rst`); the store window is met by trimming pair 7's store clock chain instead, which
-  leaves pair 7's lead at 48.1 ps of its 50. The write data registers are left free, placement moves with small
-  changes of its inputs, and the collision tests leave out SHIFT_SAT, which no input sets.
+  lane data inputs of the filter read 5 to 7 ps worse inside the filter alone than flat at FF, past DR-14's 5 ps,
+  from the trunk's OCV (`runs/clock_budget.rst`), and the lane's outputs keep the 4 fF load. The write registers of
+  the inner pairs are left free (two stand over 73 µm from their pins), and the collision tests leave out
+  SHIFT_SAT, which no input sets.
 
 ## Releases
 
@@ -70,9 +70,11 @@ no start cell but the two its repair resized, and routed 2,492 nets again, withi
 | 1.1 | a967925 | store read registers placed by pair, lane output budgets, clock views checked against flat timing, GDS merge; lane-12, top-32 | `runs/release_1_1.rst` |
 | 1.2 | bf094ab | CONTRAST flag as a functional ECO on top-32 (contrast-12); store clock pins 0.4 ps past their window and the record row left open | `runs/release_1_2.rst` |
 | 1.2.1 | a37b918 | pair 7's store clock chain trimmed (contrast-13, every window met), a strict goal on moved cells, the ECO'd top recorded by a whole run, hand-off tables from contrast-13, make judges inputs by content | `runs/release_1_2_1.rst` |
+| 1.3 | 7bac661 | CONTRAST in the RTL, the top laid out again (top-44): hold buffers, repeaters and power recovered, store macros behind clock gates of their own, scan chains by clock branch with lock-up latches, spare cells, clock-path slew at most 60 ps; filter-12 with its outputs loaded as in the top, lane-13 | `runs/release_1_3.rst` |
 
-The RTL has been frozen at e698a7b since release 1.0's number review; release 1.2's RTL change is
-`eco/contrast/rtl.patch`. Every release stays buildable from its commit.
+The RTL of release 1.3 is release 1.2's with the CONTRAST change (`eco/contrast/rtl.patch` of a37b918) and the
+store macros' clock gates, whose reason is the power breakdown of `runs/recovery.rst`. Every release stays
+buildable from its commit.
 
 ## Using the repository
 
@@ -82,16 +84,15 @@ Python 3.11 with numpy and pytest. The test command is
 
     make ci
 
-which `.ci/run` calls: model tests, sign-off's bench-side checks of each level and of the patched copy, collision
-runs, the partitions through placement, the lane's equivalence, the failure demonstrations of the own checks, the
-pass 4 proof and sign-off's early checks, two steps at a time, each log in `build/ci`.
+which `.ci/run` calls: model tests, sign-off's bench-side checks of each level, collision runs, the partitions
+through placement, the lane's equivalence, the failure demonstrations of the own checks, the pass 4 proof and
+sign-off's early checks, two steps at a time, each log in `build/ci`.
 
-`make signoff THREADS=8 CHECK_JOBS=4 SIGNOFF_FLAGS=--release` builds every level to GDS, then the ECO on release
-1.1's top, runs the whole sign-off of all four configurations and every own check on both tops, and ends with a
-count of the steps that passed and failed. Make redoes a stage when the content of an input changes, not its date.
-`make handoff` then writes the hand-off views and tables to `build/handoff`, and `scripts/handoff/splice_tables.py`
-puts the tables into the integration notes. `make contrast-src` makes the patched copy, `make
-route-uakari_pre_contrast` the ECO; `make help` lists the rest.
+`make signoff THREADS=8 CHECK_JOBS=4 SIGNOFF_FLAGS=--release` builds every level to GDS, runs the whole sign-off of
+the three levels and every own check, and ends with a count of the steps that passed and failed. Make redoes a
+stage when the content of an input changes, not its date. `make handoff` then writes the hand-off views and tables
+to `build/handoff`, and `scripts/handoff/splice_tables.py` puts the tables into the integration notes. `make help`
+lists the rest.
 
 | Folder | Contents |
 |---|---|
@@ -99,8 +100,8 @@ route-uakari_pre_contrast` the ECO; `make help` lists the rest.
 | `model/`, `tests/cases/` | bit-exact reference model, floating-point reference, generated test cases |
 | `tb/` | testbenches |
 | `constraints/` | SDC of each level in `func` and `shift` mode |
-| `flow/`, `eco/` | layout scripts by level and stage; the CONTRAST ECO |
-| `scripts/`, `tests/scan/` | the project's own checks, the hand-off |
+| `flow/` | layout scripts by level and stage |
+| `scripts/`, `tests/scan/` | the project's own checks, the recovery measurements, the hand-off |
 | `signoff/` | sign-off configurations, the specification's locked limits and the pending list |
 | `runs/` | table of layout runs and records of the runs that decided something |
 | `doc/` | specification, interfaces, integration notes, accuracy and the review table |
