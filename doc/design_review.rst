@@ -116,9 +116,10 @@ First review
      - passes on top-44 (release 1.3) with lane-13 and filter-12: same-tap hold in flat timing at least +70.1 ps at
        FF in the functional mode and +87.8 ps in shift mode, and the flat insertion check puts every partition's
        port registers 221.8 to 231.0 ps after its clock port (window 215 to 235 ps, ``make check-clock-insertion``).
-       Each filter output group is loaded in the filter's constraints with the least load of the top's extraction;
-       with filter-12 under release 1.2.1's top the part of each output's hold slack inside the filter read within
-       5 ps of flat at FF, and its lane data inputs 5 to 7 ps apart, from the trunk's OCV (``runs/clock_budget.rst``)
+       Each filter output group is loaded in the filter's constraints with the least load of the top's extraction,
+       and on top-44 the part of each filter port group's hold slack inside the filter, alone against flat at FF,
+       is -2.6 to +2.5 ps (``make clock-budget``). The lane's outputs, still loaded with 4 fF, read -10.9 ps there
+       (``runs/clock_budget.rst``)
 
 Second review
 -------------

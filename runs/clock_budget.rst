@@ -439,8 +439,9 @@ synthesis to the final DEF, so the limit alone makes the difference. The new lay
      - 81,514
      - 84,625
 
-lane-13's whole sign-off passed every check but ``record``, whose wire length is 3.8% over the recorded figure
-(the bar is 2%). The row of ``runs/signoff.csv`` was not recorded again.
+lane-13's first whole sign-off passed every check but ``record``, whose wire length is 3.8% over lane-12's recorded
+figure (the bar is 2%). A later whole run with ``--record`` passed (28 checks) and wrote lane-13's rows of
+``runs/signoff.csv``.
 
 ``clock_budget.py`` on lane-13, filter-12 and the top of release 1.2.1 passed. lane-13's port registers stand 225.2
 to 233.1 ps after its clock port alone and 221.8 to 230.0 ps flat, and 477.9 to 494.8 ps after the engine pin. Its
@@ -502,3 +503,41 @@ The 55 pins over the limit at SS are these:
 The top's register clock pins read at most 56.7 ps at SS and 42.4 ps at TT, the figure of its sign-off.
 
 Not covered: the check ran on the flow's extraction only, not on sign-off's (``make checks-signoff-parasitics``).
+
+Release 1.3's layouts (top-44)
+------------------------------
+
+top-44 builds its tree to the limit (``runs/recovery.rst``). On lane-13, filter-12 and top-44 the clock-slew check
+reads the top, flat, at 54.3 ps at SS, 48.0 ps at TT and 45.2 ps at FF, with no pin over 60 ps::
+
+    CHECK clock_slew PASS highest 54.3 ps against 60 ps (uakari_pre func slow), 0 pins over
+
+``make clock-budget`` on the same layouts gives the part of each port group's hold slack inside its partition,
+alone against flat, at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Port group
+     - Inside at FF (ps)
+   * - u_filter
+     - filter output
+     - -1.2
+   * - u_filter
+     - lane data
+     - -2.6
+   * - u_filter
+     - control, advance, coefficient writes
+     - +2.0 to +2.5
+   * - u_lane0
+     - lane output
+     - -10.9
+   * - u_lane0
+     - lane input, advance
+     - +3.8 to +7.3
+
+Every filter group now lies within DR-14's 5 ps. Under the top of release 1.2.1 the filter's lane data read 5 to
+7 ps apart, which the filter's section above put in the trunk's OCV; under top-44, whose taps and relays differ,
+they read -2.6 ps. The lane's outputs still carry the 4 fF load and read -10.9 ps; their flat hold is positive.
+
