@@ -46,10 +46,12 @@ sign-off slack +33.4 / +8.7 ps (at least +5.0 / +3.0). Placed cells: top 22,906 
 
 ## What passes and what is open
 
-- Sign-off: whole runs with `--record` of each level's final layout gave SIGNOFF PASS for `fft_lane` (lane-13,
-  28 checks), `paganin_filter` (filter-12, 28) and `uakari_pre` (top-44, 29, goals 7 of 7), and wrote their rows of
-  `runs/signoff.csv`. `signoff/pending` is empty. The release run from a clean checkout is recorded in
-  `runs/release_1_3.rst`.
+- Sign-off, release 1.3: from a clean checkout of 7bac661 beside the locked limits, with an empty HOME,
+  `make signoff THREADS=8 CHECK_JOBS=4 SIGNOFF_FLAGS=--release` ran to its end in 81 minutes: 14 passed, 0 failed.
+  SIGNOFF PASS for `fft_lane` (29 checks), `paganin_filter` (29) and `uakari_pre` (30, goals and record among
+  them), every own check passing, and every layout the same byte for byte as the working build
+  (`runs/release_1_3.rst`). The rows of `runs/signoff.csv` come from whole `--record` runs of the same layouts.
+  `signoff/pending` is empty.
 - The own checks (flat timing, insertion and budget windows, store lead, clock-path slew, GDS merge, SLVT, hold
   buffers, utilization, spare cells, floorplan and scan rules, scan flush through the lock-up latches, X check after
   reset) run inside `make signoff`; each was seen to fail on a bad input (`make checks-selftest`,
