@@ -218,4 +218,8 @@ Not run or open
   flops and macros it reads 50.9 ps; the cause of the latches' reading was not traced.
 * The lane's outputs keep the 4 fF load and read 10.9 ps worse inside the lane than flat at FF.
 * CI ran from a clean clone of c6af754 (18 of 18 steps in 895 s), not of the release commit, whose later changes
-  touch records, documents and the rows of ``runs/signoff.csv``, which CI does not read.
+  touch records, documents and the rows of ``runs/signoff.csv``, which CI does not read. A later CI run on these
+  records stopped after 42 s with "No space left on device": the machine's disk had been filled by the build folders
+  of earlier trial and release runs. Once those were removed, ``.ci/run`` from a clean clone of 46e58df (which adds
+  only a line printing the free space under ``build/``), with an empty HOME and no environment but PATH, passed 18
+  of 18 steps in 822 s.

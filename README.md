@@ -56,7 +56,7 @@ sign-off slack +33.4 / +8.7 ps (at least +5.0 / +3.0). Placed cells: top 22,906 
   buffers, utilization, spare cells, floorplan and scan rules, scan flush through the lock-up latches, X check after
   reset) run inside `make signoff`; each was seen to fail on a bad input (`make checks-selftest`,
   `make check-floorplan-selftest`).
-- CI: `make ci` through `.ci/run` (`THREADS=4 CI_JOBS=2`) passed from a clean clone of c6af754 with an empty HOME: 18 steps, 0 failed, in 895 s (14.9 minutes) beside a sign-off run, within its aim of 20 minutes.
+- CI: `.ci/run` (`make ci`, `THREADS=4 CI_JOBS=2`) passed from a clean clone of 46e58df with an empty HOME and no other environment than PATH: 18 steps, 0 failed, in 822 s (13.7 minutes), within its aim of 20 minutes. An earlier CI run stopped after 42 s on a full disk; it now prints the free space under `build/` first.
 - Open: the store and coefficient macros have typical-only views, so the paths and power that rest on them are
   estimates. The accuracy flag misses a margin pixel of exactly 18·m ([doc/accuracy.rst](doc/accuracy.rst)). The
   lane data inputs of the filter read 5 to 7 ps worse inside the filter alone than flat at FF, past DR-14's 5 ps,
