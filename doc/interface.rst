@@ -178,14 +178,16 @@ no effect. Reserved bits read 0.
      - CTRL
      - RW
      - 0
-     - [0] RUN, accept new tiles; [1] IRQ_DONE_EN; [2] IRQ_ERR_EN; [3] IRQ_DARK_EN; [4] IRQ_CONTRAST_EN (1.2)
+     - [0] RUN, accept new tiles; [1] IRQ_DONE_EN; [2] IRQ_ERR_EN; [3] IRQ_DARK_EN; [4] IRQ_CONTRAST_EN (1.2);
+       [5] IRQ_CLAMPED_EN (1.4)
    * - 0x008
      - STATUS
-     - RO, W1C on [6:0]
+     - RO, W1C on [7:0]
      - 0
      - [0] DONE, a tile completed; [1] LANE_SAT, a lane stage overflowed; [2] LOG_ERR; [3] FRAME_ERR; [4] SHIFT_SAT;
        [5] DARK, a tile had s_2 of 6 or more; [6] CONTRAST, a tile had a smallest pixel m of 0 or a largest pixel
-       above 18·m (1.2); [8] BUSY (read only, the engine is not idle)
+       above 18·m (1.2); [7] CLAMPED, a pixel was replaced by PIXEL_CEILING (1.4); [8] BUSY (read only, the engine
+       is not idle)
    * - 0x00C
      - FRAME_ERRORS
      - RO, any write clears
@@ -228,11 +230,13 @@ no effect. Reserved bits read 0.
      - [15:0] pixels replaced by the ceiling since the last clear or APB reset, saturating at 0xFFFF
 
 The fields marked 1.2 exist from release 1.2. Release 1.1 reads 0 there and ignores writes to them, and its STATUS
-is W1C on [5:0] only. The release 1.1 testbench does not check them.
+is W1C on [5:0] only. The release 1.1 testbench does not check them. In the same way the fields marked 1.4 exist from
+release 1.4. Releases 1.2 and 1.3 read 0 there and ignore writes to them, and their STATUS is W1C on [6:0].
 
 ``irq`` is (DONE and IRQ_DONE_EN) or (any of LANE_SAT, LOG_ERR, FRAME_ERR, SHIFT_SAT and IRQ_ERR_EN) or (DARK and
-IRQ_DARK_EN) or (CONTRAST and IRQ_CONTRAST_EN), computed in the ``clk`` domain and brought to ``pclk`` by a
-synchronizer.
+IRQ_DARK_EN) or (CONTRAST and IRQ_CONTRAST_EN) or (CLAMPED and IRQ_CLAMPED_EN), computed in the ``clk`` domain and
+brought to ``pclk`` by a synchronizer. The ``clk`` domain term is registered once, so ``irq`` follows a change of a
+status bit or an enable by one ``clk`` cycle and the synchronizer's ``pclk`` cycles.
 
 DARK is set in the cycle in which the sequencer fixes s_2 for a tile with s_2 ≥ 6 (pass 2 loads its shift), and the
 tile is processed as usual. CONTRAST is set in exactly the same cycle for every tile whose smallest pixel m is 0 or
@@ -244,6 +248,15 @@ tile cut by it before pass 2 loads its shift never sets CONTRAST, and the next t
 
 CLAMPED_PIXELS counts up to four pixels a cycle, one for each pixel of an input beat above PIXEL_CEILING. With
 PIXEL_CEILING at 0xFFFF nothing is clamped or counted.
+
+From release 1.4, CLAMPED (STATUS[7]) is set at the ``clk`` edge at which CLAMPED_PIXELS takes the count of a beat
+with one or more clamped pixels. While the count is saturated at 0xFFFF, CLAMPED is set in the same way, at the edge
+at which the count would have taken the pixels. It stays set until a STATUS write with bit 7 at 1 clears it, or the APB
+reset. Like every STATUS bit it is cleared at the edge that ends the cycle in which the write is handled, and a read
+handled in a cycle returns the bit as it stood in that cycle. For example, a beat whose count CLAMPED_PIXELS takes at
+edge k reads as CLAMPED = 1 from the cycle after edge k, in the same access that shows the count. A write to
+CLAMPED_PIXELS clears or loads the count and leaves CLAMPED as it is. The core reset leaves CLAMPED and
+IRQ_CLAMPED_EN as they are, and the APB reset clears both, like the rest of STATUS and CTRL.
 
 The engine is idle while the sequencer waits for the first beat of a tile. BUSY is the inverse.
 
@@ -284,7 +297,14 @@ Where requests meet
    * - A write to FRAME_ERRORS in the cycle a framing error is counted
      - The count becomes 1.
    * - A write to CLAMPED_PIXELS in a cycle in which n pixels are counted
-     - The count becomes n.
+     - The count becomes n. From release 1.4, CLAMPED is set if n is 1 or more and otherwise keeps its value.
+   * - A W1C write to STATUS[7] in the cycle in which CLAMPED_PIXELS takes one or more pixels (1.4)
+     - CLAMPED stays set, as for the other bits. This holds with the count saturated too.
+   * - A W1C write to STATUS[7] and a write to CLAMPED_PIXELS
+     - They are two accesses, and the block handles one access at a time, so they never fall in one cycle. Each has
+       the outcome above in its own cycle.
+   * - A CTRL write that sets or clears IRQ_CLAMPED_EN in the cycle in which CLAMPED is set (1.4)
+     - Both take effect, and ``irq`` follows CLAMPED and IRQ_CLAMPED_EN from then on, as for the other sources.
    * - PIXEL_CEILING written while the engine is busy
      - PSLVERR, PIXEL_CEILING is unchanged. The busy signal is the one that refuses TABLE_HI.
    * - PIXEL_CEILING handled in the cycle the first beat of a tile is taken

@@ -361,6 +361,12 @@ of 1.0 (0x8000) or more needs 0xFFFF. PIXEL_CEILING is written only while the en
 between tiles with CTRL.RUN low. A CLAMPED_PIXELS count above the expected number of outliers shows that valid pixels
 were clamped and that the ceiling was too low.
 
+From release 1.4 the sticky status bit CLAMPED is set whenever CLAMPED_PIXELS takes a clamped pixel, also once the
+count is saturated, and with IRQ_CLAMPED_EN it raises ``irq``. Software then learns of a clamped tile without reading
+the count after every tile. It is the only flag for a hot pixel of up to 18·m, which CONTRAST cannot show, provided
+that PIXEL_CEILING is set as above. Release 1.4 makes this change as a metal-only ECO on release 1.3's routed top,
+from its spare cells (see Spare cells).
+
 Flagged cases
 -------------
 
@@ -544,7 +550,9 @@ less than 40 µm free, as in the end pairs, whose write registers have a region 
 groups, and each joins the cell region it stands in. Every register of the top must have a complete group within
 60 µm, measured the same way, which leaves room for the legalizer's moves and the group's own width of about 9 µm.
 The floorplan with the end pairs' write regions gets 31 groups (7 in the strip, 8 in the band, 3 in each end, 2 in
-each end pair's channel and 1 in each other channel), 72.3 µm² or about 1.4% of the top's cell area. The regions and
+each end pair's channel and 1 in each other channel), 72.3 µm². On top-44 that is 1.83% of the top's standard-cell
+area of 3,961.1 µm² (spares included, macros, partitions, taps and fill left out), the figure that sign-off reports as
+``cell_area_um2`` and the spare-cell check divides by. The regions and
 the count follow from the floorplan, so a change of the floorplan moves the groups with it.
 
 .. list-table::
