@@ -37,6 +37,7 @@ help:
 	@echo "make sim-...           simulations of the testbenches (rules in tb/ and tools/)"
 	@echo "make early-LEVEL       sign-off's early check of a level's constraints"
 	@echo "make proof-pass4-position  k-induction proof of the sequencer's pass 4 position bound"
+	@echo "make clamped-src       release 1.4's patched copy; synth-, bench-, sim-, sim-collisions-uakari_pre_clamped use it"
 	@echo "make model             regenerate the test cases from the reference model"
 	@echo "make ci                the checks that run on every change"
 	@echo "make signoff           whole sign-off of every level"
@@ -72,6 +73,10 @@ include scripts/handoff/handoff.mk
 
 # Testbench rules
 -include $(sort $(wildcard tb/*.mk))
+
+# Release 1.4: STATUS.CLAMPED on a patched copy of the sources, and its metal-only ECO on release 1.3's routed top
+include eco/clamped/clamped.mk
+-include eco/clamped/layout.mk
 
 # The project's own checks of targets that sign-off does not measure, and the scan and reset simulations
 include scripts/checks/checks.mk
