@@ -455,6 +455,11 @@ the ``pclk`` domain). Clock gates take ``scan_en`` on their test pin. Every leve
 are ordered by clock branch once the tree is built, and a lock-up latch stands wherever a chain passes to a flop
 whose clock comes more than 5 ps after the launching flop's at FF, the shift mode's hold margin.
 
+The scan flush (``make scan-flush-LEVEL``) shifts every chain through the routed netlists that are handed off, each
+level's ``final.v`` with the partitions' own inside the top's, in the four-state simulator and in Verilator. The reset
+X check (``make xcheck-LEVEL``) runs on each level's RTL, and for the top also on the same routed netlists with the
+kit's cell models.
+
 Clock budget
 ------------
 

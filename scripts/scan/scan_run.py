@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-"""Scan flush of each level's stitched netlist and the reset check of its RTL, with their faulty-input runs."""
+"""Scan flush of each level's routed netlist and the reset check of its RTL and routed netlists, with their
+faulty-input runs."""
 
 import argparse
-import glob
 import json
 import os
 import subprocess
@@ -16,8 +16,6 @@ BUILD = os.path.join(ROOT, "build")
 PARTITIONS = ("fft_lane", "paganin_filter")
 LEVELS = PARTITIONS + ("uakari_pre",)
 
-# Netlists of the layout stages before the chains are stitched
-UNSTITCHED = ("synth.v", "floorplan.v", "pdn.v", "place_global.v")
 CHAIN_CLOCKS = {
     "fft_lane": {"scan_out[0]": "clk"},
     "paganin_filter": {"scan_out[0]": "clk"},
@@ -47,18 +45,24 @@ def generator(*words):
     return [sys.executable, GENERATOR] + list(words)
 
 
-def newest_stitched(level):
-    """The newest netlist of a level that the layout wrote after stitching its chains."""
-    candidates = []
-    for path in glob.glob(os.path.join(BUILD, level, "*.v")):
-        if os.path.basename(path) in UNSTITCHED:
-            continue
-        with open(path) as handle:
-            if ".SI(" in handle.read():
-                candidates.append(path)
-    if not candidates:
+def routed_netlists(level, given):
+    """The netlists that a level's simulation reads, the level's own and at the top each partition's: the routed
+    netlist that is handed off (build/LEVEL/final.v), or the one that --netlist LEVEL=FILE names."""
+    levels = (PARTITIONS if level == "uakari_pre" else ()) + (level,)
+    chosen = dict(item.split("=", 1) for item in given)
+    unknown = sorted(set(chosen) - set(levels))
+    if unknown:
+        print("FAIL: --netlist names %s, which the simulation of %s does not read" % (", ".join(unknown), level))
         return None
-    return max(candidates, key=os.path.getmtime)
+    netlists = {}
+    for name in levels:
+        path = os.path.abspath(chosen.get(name, os.path.join(BUILD, name, "final.v")))
+        if not os.path.isfile(path):
+            print("FAIL: no netlist of %s at %s" % (name, path))
+            return None
+        print("%s netlist: %s" % (name, path))
+        netlists[name] = path
+    return netlists
 
 
 def judge(log, status):
@@ -134,15 +138,9 @@ def flush(args):
     out = os.path.abspath(args.out or os.path.join(BUILD, "scan", args.level, "flush"))
     os.makedirs(out, exist_ok=True)
 
-    # Netlists: the level's and, at the top, each partition's
-    netlists = {}
-    for level in ((PARTITIONS if args.level == "uakari_pre" else ()) + (args.level,)):
-        given = dict(item.split("=", 1) for item in args.netlist)
-        netlists[level] = os.path.abspath(given[level]) if level in given else newest_stitched(level)
-        if netlists[level] is None:
-            print("FAIL: no stitched netlist of %s under %s" % (level, os.path.join(BUILD, level)))
-            return 1
-        print("%s netlist: %s" % (level, netlists[level]))
+    netlists = routed_netlists(args.level, args.netlist)
+    if netlists is None:
+        return 1
 
     # Chains traced from the netlists, partitions first
     blocks = {}
@@ -189,6 +187,11 @@ def flush(args):
 def xcheck(args):
     out = os.path.abspath(args.out or os.path.join(BUILD, "scan", args.level, "xcheck"))
     os.makedirs(out, exist_ok=True)
+    if args.routed:
+        return xcheck_routed(args, out)
+    if args.netlist:
+        print("FAIL: --netlist needs --routed")
+        return 1
     sources = subprocess.check_output(generator("rtl-files", args.level), cwd=ROOT, text=True).split()
     replaced = dict(item.split("=", 1) for item in args.replace)
     for original in replaced:
@@ -203,6 +206,22 @@ def xcheck(args):
         return 1
     state = simulate("four-state", out, "%s_xcheck_tb" % args.level, files + [cells], args.plusarg)
     return verdict("reset X check %s" % args.level, [state], args.expect_fail)
+
+
+def xcheck_routed(args, out):
+    if args.replace:
+        print("FAIL: --replace changes the RTL, which the routed run does not read")
+        return 1
+    netlists = routed_netlists(args.level, args.netlist)
+    if netlists is None:
+        return 1
+    cells = os.path.join(out, "kit_cells.v")
+    if run(generator("kit-cells", *netlists.values(), "--out", cells)) != 0:
+        return 1
+    files = macro_models(args.level) + list(netlists.values())
+    files += [os.path.join(ROOT, "tests", "scan", "%s_xcheck_tb.sv" % args.level), cells]
+    state = simulate("four-state", out, "%s_xcheck_tb" % args.level, files, args.plusarg)
+    return verdict("reset X check %s routed" % args.level, [state], args.expect_fail)
 
 
 def edit(args):
@@ -220,16 +239,23 @@ def edit(args):
 
 
 def corrupt(args):
-    """A netlist copy with a scan connection changed, from the chains of the level's newest netlist."""
+    """A copy of the level's routed netlist with a scan connection changed, found from its chains, or with the
+    core reset input tied inactive."""
+    netlists = routed_netlists(args.level, [])
+    if netlists is None:
+        return 1
+    if args.mode == "reset-tie":
+        return run(generator("tie", netlists[args.level], "--port", "rst_n", "--value", "1'b1",
+                             "--out", os.path.abspath(args.out)))
     out = os.path.abspath(os.path.dirname(args.out))
     folder = os.path.join(out, "trace_" + args.level)
     blocks = {}
     if args.level == "uakari_pre":
         for block in PARTITIONS:
-            status, blocks[block] = trace(block, newest_stitched(block), os.path.join(folder, block), {})
+            status, blocks[block] = trace(block, netlists[block], os.path.join(folder, block), {})
             if status != 0:
                 return 1
-    status, chains = trace(args.level, newest_stitched(args.level), os.path.join(folder, args.level), blocks)
+    status, chains = trace(args.level, netlists[args.level], os.path.join(folder, args.level), blocks)
     if status != 0:
         return 1
     return run(generator("corrupt", chains, "--mode", args.mode, "--out", os.path.abspath(args.out)))
@@ -239,10 +265,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
 
-    command = commands.add_parser("flush", help="scan shift flush of a level's stitched netlist")
+    command = commands.add_parser("flush", help="scan shift flush of a level's routed netlist")
     command.add_argument("level", choices=LEVELS)
     command.add_argument("--mode", action="append", choices=("four-state", "verilator"))
-    command.add_argument("--netlist", action="append", default=[], help="LEVEL=NETLIST in place of the newest")
+    command.add_argument("--netlist", action="append", default=[],
+                         help="LEVEL=NETLIST in place of build/LEVEL/final.v")
     command.add_argument("--report", action="append", default=[],
                          help="LEVEL=FILE: the layout's chain record in place of build/LEVEL/reports/scan.chains")
     command.add_argument("--keep-going", action="store_true", help="simulate although the level's chains have problems")
@@ -250,8 +277,13 @@ def main():
     command.add_argument("--out")
     command.set_defaults(run=flush)
 
-    command = commands.add_parser("xcheck", help="control outputs known after reset, in the RTL")
+    command = commands.add_parser("xcheck", help="control outputs known after reset, in the RTL or routed netlists")
     command.add_argument("level", choices=LEVELS)
+    command.add_argument("--routed", action="store_true",
+                         help="simulate the routed netlists (the level's and, at the top, the partitions') with the "
+                              "kit's cell models")
+    command.add_argument("--netlist", action="append", default=[],
+                         help="LEVEL=NETLIST in place of build/LEVEL/final.v, with --routed")
     command.add_argument("--replace", action="append", default=[], help="RTL=COPY: simulate a copy of one file")
     command.add_argument("--plusarg", action="append", default=[])
     command.add_argument("--expect-fail", action="store_true", help="a faulty input: pass only if the run fails")
@@ -265,9 +297,9 @@ def main():
     command.add_argument("--out", required=True)
     command.set_defaults(run=edit)
 
-    command = commands.add_parser("corrupt", help="a netlist copy with a scan connection changed")
+    command = commands.add_parser("corrupt", help="a routed netlist copy with a scan or reset connection changed")
     command.add_argument("level", choices=LEVELS)
-    command.add_argument("--mode", choices=("se-d", "cross", "lockup-clock"), required=True)
+    command.add_argument("--mode", choices=("se-d", "cross", "lockup-clock", "reset-tie"), required=True)
     command.add_argument("--out", required=True)
     command.set_defaults(run=corrupt)
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Scan chains of a stitched netlist, cell models for its simulation, and faulty copies for the flush check."""
+"""Scan chains of a stitched netlist, cell models for its simulation, and faulty copies for the flush and reset
+checks."""
 
 import argparse
 import gzip
@@ -693,6 +694,26 @@ def move_lockup_clock(text, chains, out):
     return 1
 
 
+def tie(args):
+    """A copy of a netlist in which every cell pin on an input port is tied to a constant, so the port reaches
+    nothing."""
+    with open(args.netlist) as handle:
+        text = handle.read()
+    if not re.search(r"\binput\s+%s\s*;" % re.escape(args.port), text):
+        print("%s has no one-bit input %s" % (args.netlist, args.port))
+        return 1
+    pins = re.compile(r"\.(\w+)\(\s*%s\s*\)" % re.escape(args.port))
+    tied = [match.group(1) for match in pins.finditer(text)]
+    if not tied:
+        print("no cell pin is on %s in %s" % (args.port, args.netlist))
+        return 1
+    text = pins.sub(lambda match: ".%s(%s)" % (match.group(1), args.value), text)
+    with open(args.out, "w") as handle:
+        handle.write(text)
+    print("%d pins on %s (%s) tied to %s" % (len(tied), args.port, ", ".join(sorted(set(tied))), args.value))
+    return 0
+
+
 def instance_text(text, name):
     written = ("\\" + name + " ") if re.search(r"[^A-Za-z0-9_]", name) else (name + " ")
     start = text.index(" " + written + " (") if (" " + written + " (") in text else text.index(" " + written + "(")
@@ -746,6 +767,13 @@ def main():
     command.add_argument("--mode", choices=("se-d", "cross", "lockup-clock"), required=True)
     command.add_argument("--out", required=True)
     command.set_defaults(run=corrupt)
+
+    command = commands.add_parser("tie", help="a netlist copy with an input port's loads tied to a constant")
+    command.add_argument("netlist")
+    command.add_argument("--port", required=True)
+    command.add_argument("--value", required=True, choices=("1'b0", "1'b1"))
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=tie)
 
     command = commands.add_parser("rtl-files", help="macro models and RTL of a level")
     command.add_argument("level")
