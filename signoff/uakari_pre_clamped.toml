@@ -16,6 +16,10 @@ gds = "$clamped/final.gds"
 [frozen]
 start = "build/uakari_pre/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+# The two spare flops that hold CLAMPED and IRQ_CLAMPED_EN take their clock from the nearest leaf of the register
+# file (reports/spare_eco.txt); before the change their clock pins were on their group's tie net.
+except = ["spare_band_4_flop_0", "spare_band_4_flop_1"]
+reason = "the spare flops taken into use join a clock leaf of the register file, as a metal-only change must"
 
 # Goals of the metal-only change, written before its first trial (derived in runs/eco_clamped.rst). No cell is
 # added, removed, resized or moved. The change's own nets are 14 new ones, at most 17 of the start that its

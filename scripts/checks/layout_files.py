@@ -176,6 +176,26 @@ def read_def(path):
             "components": components}
 
 
+def read_net_pins(path, components):
+    """Nets of the DEF's NETS section that reach the components given, each with its (component, pin) list."""
+    text = Path(path).read_text()
+    section = re.search(r"^NETS\s+(\d+)\s*;(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        raise CheckError(f"{path}: no NETS section")
+    wanted = set(components)
+    nets = {}
+    count = 0
+    for entry in re.finditer(r"^\s*-\s+(\S+)(.*?);", section.group(2), re.S | re.M):
+        count += 1
+        head = entry.group(2).split("+", 1)[0]
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        if any(component in wanted for component, _ in pins):
+            nets[entry.group(1)] = pins
+    if count != int(section.group(1)):
+        raise CheckError(f"{path}: read {count} nets of {section.group(1)}")
+    return nets
+
+
 def core_box(design, sites):
     """Bounding box of the rows, which is how the layout database defines its core."""
     if not design["rows"]:

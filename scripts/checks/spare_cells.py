@@ -10,7 +10,8 @@ import re
 from collections import Counter
 from pathlib import Path
 
-from layout_files import CheckError, cell_area, cell_kind, default_lefs, placed_box, read_def, read_lefs, result, run
+from layout_files import (CheckError, cell_area, cell_kind, default_lefs, placed_box, read_def, read_lefs, read_net_pins,
+                          result, run)
 
 NAME = "spare_cells"
 REGISTER_MASTER = re.compile(r"^(SDF|DFF|DHL|DLL)")
@@ -48,7 +49,7 @@ def main():
                 raise CheckError(f"spare cell {plain} is not named spare_<region>_<n>_<cell>")
             if component["status"] == "UNPLACED":
                 raise CheckError(f"spare cell {plain} is not placed")
-            groups.setdefault(match.group(1), []).append(component)
+            groups.setdefault(match.group(1), {})[name] = component
             spare_area += cell_area(master, masters)
         elif REGISTER_MASTER.match(master):
             if component["status"] == "UNPLACED":
@@ -59,16 +60,31 @@ def main():
     if standard_area == 0:
         raise CheckError(f"{args.def_file} holds no standard cells")
 
+    # Spare cells in use: a pin on any net but the group's tie net. Their groups no longer count as complete, and a
+    # spare flop in use is a register like any other.
+    spare_names = {component_name: group for group, cells in groups.items() for component_name in cells}
+    used = {}
+    for net, pins in read_net_pins(args.def_file, spare_names).items():
+        for component_name, pin in pins:
+            group = spare_names.get(component_name)
+            if group is not None and net.replace("\\", "") != f"{group}_low":
+                used.setdefault(component_name, set()).add(pin)
+    for component_name in used:
+        component = design["components"][component_name]
+        if REGISTER_MASTER.match(component["master"]):
+            registers[component_name.replace("\\", "")] = centre(component, masters)
+    used_groups = sorted({spare_names[component_name] for component_name in used})
+
     # Every group holds the mix of the most common one
-    mixes = {group: Counter(component["master"] for component in cells) for group, cells in groups.items()}
+    mixes = {group: Counter(component["master"] for component in cells.values()) for group, cells in groups.items()}
     mix = Counter(tuple(sorted(counts.items())) for counts in mixes.values()).most_common(1)
     mix = dict(mix[0][0]) if mix else {}
     incomplete = sorted(group for group, counts in mixes.items() if counts != mix)
     complete = {}
     for group, cells in groups.items():
-        if group in incomplete:
+        if group in incomplete or group in used_groups:
             continue
-        points = [centre(component, masters) for component in cells]
+        points = [centre(component, masters) for component in cells.values()]
         complete[group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
     # Nearest group of every register
@@ -82,16 +98,20 @@ def main():
     share = 100.0 * spare_area / standard_area
 
     details = [f"{design['design']} from {args.def_file}",
-               f"{len(groups)} groups, {len(complete)} complete, mix "
+               f"{len(groups)} groups, {len(complete)} complete and unused, {len(used_groups)} in use, mix "
                + ", ".join(f"{count} {master}" for master, count in sorted(mix.items())),
                f"spare area {spare_area:.1f} um2 of {standard_area:.1f} um2 standard cells ({share:.2f}%)",
                f"{len(registers)} registers, farthest {worst} at {reach:.1f} um (Manhattan) from {nearest}"]
     details += [f"incomplete group {group}: " + ", ".join(f"{count} {master}" for master, count
                                                            in sorted(mixes[group].items())) for group in incomplete[:5]]
+    details += [f"in use: {component_name.replace(chr(92), '')} "
+                + ", ".join(sorted(pins)) for component_name, pins in sorted(used.items())]
     details += [f"beyond {args.limit_um:g} um: {register} {distances[register][0]:.1f} um" for register in beyond[:5]]
 
     figure = (f"{design['design']} {len(complete)} groups, {spare_area:.1f} um2 ({share:.2f}%), farthest register "
               f"{reach:.1f} um (limit {args.limit_um:g} um), {len(beyond)} beyond")
+    if used_groups:
+        figure += f", {len(used)} cells of {len(used_groups)} groups in use"
     if incomplete:
         figure += f", {len(incomplete)} incomplete groups"
     return result(NAME, bool(complete) and not beyond and not incomplete, figure, details)
