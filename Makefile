@@ -113,10 +113,11 @@ early-uakari_pre: $(BUILD)/early/uakari_pre/synth.v
 
 # Whole sign-off, partitions first, then the project's own scripts on the final layouts
 # Every step runs even when an earlier one failed, and the last line counts them.
+# Release 1.4's ECO'd top follows release 1.3's three levels (CLAMPED_STEPS, eco/clamped/layout.mk).
 SIGNOFF_STEPS := $(addprefix signoff-,$(LEVELS)) $(addprefix scan-flush-,$(LEVELS)) $(addprefix xcheck-,$(LEVELS)) \
-	checks checks-signoff-parasitics $(addprefix check-floorplan-final-,$(LEVELS))
+	checks checks-signoff-parasitics $(addprefix check-floorplan-final-,$(LEVELS)) $(CLAMPED_STEPS)
 
-signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) \
+signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(CLAMPED)/final.gds $(CLAMPED_DESIGN) \
 		$(foreach block,$(PARTITIONS),$(call partition_views,$(block)))
 	@mkdir -p $(BUILD)/signoff_steps; \
 	passed=0; failed=0; failures=""; \
@@ -144,12 +145,12 @@ signoff-uakari_pre: $(foreach block,$(PARTITIONS),$(call partition_views,$(block
 
 # CI
 # Steps run side by side, at most CI_JOBS at a time and each with THREADS threads. The steps whose files others read
-# (the partitions' synthesis and placement) run first, one after another, and the rest follow,
+# (the patched copy, the partitions' synthesis and placement) run first, one after another, and the rest follow,
 # longest first. Every step runs even when another failed, keeps its log in build/ci and is printed whole when it
 # ends, and the last line counts the steps that passed and failed.
 CI_JOBS ?= 2
-CI_FIRST := synth-fft_lane place-fft_lane synth-paganin_filter place-paganin_filter
-CI_REST := bench-uakari_pre sim-collisions-uakari_pre \
+CI_FIRST := clamped-src synth-fft_lane place-fft_lane synth-paganin_filter place-paganin_filter
+CI_REST := bench-uakari_pre sim-collisions-uakari_pre bench-uakari_pre_clamped sim-collisions-uakari_pre_clamped \
 	bench-fft_lane early-fft_lane bench-paganin_filter early-uakari_pre early-paganin_filter checks-selftest \
 	equiv-fft_lane check-floorplan-selftest model-test check-floorplan-fft_lane check-floorplan-paganin_filter \
 	proof-pass4-position
