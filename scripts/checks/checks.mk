@@ -71,6 +71,15 @@ check-clock-slew:
 	$(PYTHON) $(CHECKS_DIR)/clock_slew.py $(check_design) --constraints constraints --jobs $(CHECK_JOBS) \
 		--out $(CHECKS_BUILD)/clock_slew
 
+# Clock arrival at the top's lock-up latches against their launching flops, at SS and FF in both modes (a trace,
+# not a check): places, leaf wires and where the falling edge falls behind the rising one in the tree
+.PHONY: lockup-trace
+lockup-trace:
+	$(PYTHON) $(CHECKS_DIR)/lockup_trace.py --def $(or $(CHECK_DEF_uakari_pre),$(BUILD)/uakari_pre/final.def) \
+		--spef $(or $(CHECK_SPEF_uakari_pre),$(BUILD)/uakari_pre/final.spef) --build $(BUILD) \
+		--mode func=constraints/uakari_pre.func.sdc --mode shift=constraints/uakari_pre.shift.sdc \
+		--jobs $(CHECK_JOBS) --out $(CHECKS_BUILD)/lockup_trace
+
 # Every check runs even when an earlier one failed, and the last line counts them.
 CHECK_TARGETS := $(foreach level,$(LEVELS),check-slvt-$(level) check-hold-$(level) check-utilization-$(level)) \
 	check-spares-uakari_pre $(addprefix check-gds-,$(LEVELS)) check-clock-insertion check-store-lead check-flat-timing \
@@ -114,9 +123,12 @@ checks-synthetic:
 
 # Each check on an input made to fail it: the target passes only where every check fails for the stated reason.
 SYNTHETIC_LATE := $(CHECKS_BUILD)/synthetic/late
+SYNTHETIC_LATCH := $(CHECKS_BUILD)/synthetic/latch_from_port
 BAD := $(CHECKS_BUILD)/bad
 late_design = $(foreach level,uakari_pre fft_lane paganin_filter,--netlist $(level)=$(SYNTHETIC_LATE)/$(level).v \
 	--spef $(level)=$(SYNTHETIC_LATE)/$(level).spef)
+latch_design = $(foreach level,uakari_pre fft_lane paganin_filter,--netlist $(level)=$(SYNTHETIC_LATCH)/$(level).v \
+	--spef $(level)=$(SYNTHETIC_LATCH)/$(level).spef)
 SELFTESTS := \
 	"slvt_share|fft_lane 40.00%|$(CHECKS_DIR)/slvt_share.py $(BAD)/slvt_share.def" \
 	"hold_buffer_area|hold 20.00%|$(CHECKS_DIR)/hold_buffer_area.py $(BAD)/hold_buffer_area.def" \
@@ -127,6 +139,8 @@ SELFTESTS := \
 		--build $(BAD)/channels" \
 	"clock_insertion|skew 2[0-9.]+ ps \(limit 100\)|$(CHECKS_DIR)/clock_insertion.py $(late_design) \
 		--sdc $(SYNTHETIC_LATE)/func.sdc --out $(SYNTHETIC_LATE)/insertion" \
+	"clock_insertion|lock-up latch scan_lockup_0_0/CLK: no single launching flop|$(CHECKS_DIR)/clock_insertion.py \
+		$(latch_design) --sdc $(SYNTHETIC_LATCH)/func.sdc --out $(SYNTHETIC_LATCH)/insertion" \
 	"flat_timing|hold WNS -[0-9.]+ ps|$(CHECKS_DIR)/flat_timing.py $(late_design) \
 		--mode func=$(SYNTHETIC_LATE)/func.sdc --jobs $(CHECK_JOBS) --out $(SYNTHETIC_LATE)/timing" \
 	"spare_cells|farthest register 88.7 um \(limit 60 um\), 1 beyond|$(CHECKS_DIR)/spare_cells.py \
@@ -142,6 +156,7 @@ SELFTESTS := \
 checks-selftest:
 	$(PYTHON) $(CHECKS_DIR)/make_bad_inputs.py $(BAD)
 	$(PYTHON) $(CHECKS_DIR)/make_synthetic.py $(SYNTHETIC_LATE) --late-filter 6
+	$(PYTHON) $(CHECKS_DIR)/make_synthetic.py $(SYNTHETIC_LATCH) --lockup-latch port
 	@passed=0; failed=0; \
 	for case in $(SELFTESTS); do \
 		IFS='|' read -r name reason command <<< "$$case"; \

@@ -49,10 +49,10 @@ def spread(values):
 def analyse(records, missing_levels, leaf_fanout):
     problems = session_errors(records) + parasitics_problems(records, missing_levels)
     instances = [record[1] for record in records if record[0] == "instance"]
-    engine = [number(record[2], f"arrival at {record[1]}") for record in records if record[0] == "port"]
-    if len(engine) != 1:
+    engine_pin = [record for record in records if record[0] == "port"]
+    if len(engine_pin) != 1:
         raise CheckError("no single arrival at the engine's clock pin")
-    engine = engine[0]
+    engine = number(engine_pin[0][2], f"arrival at {engine_pin[0][1]}")
 
     # Sinks by instance and macro group
     sinks = {}
@@ -108,6 +108,24 @@ def analyse(records, missing_levels, leaf_fanout):
         if not port_registers.get(instance):
             problems.append(f"no port registers found in {instance}")
 
+    # Lock-up latches, apart from the budget: the opening edge, and how far it follows the launching flop's rise
+    latches = []
+    for record in records:
+        if record[0] != "latch":
+            continue
+        pin, master, opening, arrival, rise, net, launch = record[1:8]
+        if opening not in ("rise", "fall"):
+            problems.append(f"lock-up latch {pin}: no opening edge in the view of {master}")
+            continue
+        edge = engine if opening == "rise" else number(engine_pin[0][3], f"falling arrival at {engine_pin[0][1]}")
+        opens = number(arrival, f"opening arrival at {pin}") - edge
+        starts = launch.split()
+        if len(starts) != 1 or starts[0] not in sinks:
+            problems.append(f"lock-up latch {pin}: no single launching flop among the clock's sinks")
+            continue
+        latches.append((pin, starts[0], sinks[starts[0]][1], opens, number(rise, f"arrival at {pin}") - engine,
+                        opening))
+
     # Clock tree
     net, fanout = nets.most_common(1)[0]
     if fanout > leaf_fanout:
@@ -117,7 +135,7 @@ def analyse(records, missing_levels, leaf_fanout):
     order = instances + ["top"] + sorted(name for name in groups if name.startswith("store pair")) + \
         ["store", "delay_ram", "coef banks", "all sinks"]
     groups = {name: groups[name] for name in order if name in groups}
-    return groups, segments, port_registers, problems
+    return groups, segments, port_registers, latches, problems
 
 
 def main():
@@ -134,7 +152,7 @@ def main():
     settings.update(clock=args.clock, macros=list(MACROS), store_master=STORE_MACRO, partition_clock_pin="clk",
                     non_functional_ports=NON_FUNCTIONAL_PORTS)
     records = run_session("clock_insertion.tcl", settings, args.out, f"insertion_{args.corner}")
-    groups, segments, port_registers, problems = analyse(records, missing, args.leaf_fanout)
+    groups, segments, port_registers, latches, problems = analyse(records, missing, args.leaf_fanout)
 
     # Insertion and budget tables
     rows = []
@@ -142,6 +160,9 @@ def main():
         if values:
             low, high, skew = spread(values)
             rows.append([name, len(values), f"{low:.1f}", f"{high:.1f}", f"{skew:.1f}"])
+    if latches:
+        low, high, skew = spread([latch[3] for latch in latches])
+        rows.append(["lock-up latches, opening edge", len(latches), f"{low:.1f}", f"{high:.1f}", f"{skew:.1f}"])
     budget_rows = []
     missed = []
     for label, key, low_limit, high_limit in WINDOWS:
@@ -164,8 +185,16 @@ def main():
     low, high, skew = spread(groups["all sinks"])
     parasitics = "no parasitics" if any(problem.startswith("no parasitics") for problem in problems) else "extracted"
     caption = f"Nominal propagated arrivals (ps) at the {args.corner} corner from the engine's clock pin, {parasitics}."
+    if latches:
+        caption += " A latch's opening edge counts from the engine pin's arrival of the same edge."
     lines = [caption, ""] + table("Insertion per group", ["Group", "Sinks", "Min", "Max", "Skew"], rows)
     lines += table("Clock budget", ["Segment", "Window", "Sinks", "Min", "Max", "Result"], budget_rows)
+    if latches:
+        latch_rows = [[pin, launch, f"{flop:.1f}", edge, f"{opens:.1f}", f"{rise:.1f}", f"{opens - flop:.1f}"]
+                      for pin, launch, flop, opens, rise, edge in sorted(latches)]
+        lines += table("Lock-up latches against their launching flops",
+                       ["Latch clock pin", "Launching flop clock pin", "Flop", "Opens on", "Opening", "Rise",
+                        "Opening after flop"], latch_rows)
     report = args.out / f"insertion_{args.corner}.rst"
     report.write_text("\n".join(lines))
 
@@ -174,6 +203,12 @@ def main():
     passed = high <= CAP_PS and skew <= SKEW_PS and not missed and not problems
     figure = (f"insertion max {high:.1f} ps (cap {CAP_PS:g}), skew {skew:.1f} ps (limit {SKEW_PS:g}), "
               f"{len(WINDOWS) - len(missed)} of {len(WINDOWS)} budget windows met, table {report}")
+    if latches:
+        gaps = [opens - flop for _, _, flop, opens, _, _ in latches]
+        openings = [opens for _, _, _, opens, _, _ in latches]
+        noun = "lock-up latches" if len(latches) != 1 else "lock-up latch"
+        figure += (f"; {len(latches)} {noun} apart, opening {min(openings):.1f} to {max(openings):.1f} ps, "
+                   f"{min(gaps):.1f} to {max(gaps):.1f} ps after their launching flops")
     if problems:
         figure += "; " + "; ".join(problems[:3])
     return result(NAME, passed, figure, details)

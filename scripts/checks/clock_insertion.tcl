@@ -19,7 +19,10 @@ if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
     record error "no rising arrival at [get_full_name $clock_port]"
     set late ---
 }
-record port [get_full_name $clock_port] $late
+if {![regexp {\(\S+ v\) r \S+ f ([-\d.]+):([-\d.]+)} $text -> early late_fall]} {
+    set late_fall ---
+}
+record port [get_full_name $clock_port] $late $late_fall
 
 # Sinks: rising-edge registers of the clock and the macros' clock pins
 # A macro's write clock drives no output, so its clock pins are taken from the Liberty's clock attribute.
@@ -46,6 +49,40 @@ foreach pin $sinks {
     set cell [get_cells -of_objects $pin]
     record sink [get_full_name $pin] [get_property $cell ref_name] [rising_arrival $pin] \
         [get_full_name [get_nets -of_objects $pin]]
+}
+
+# Lock-up latches: the opening edge at the clock pin, and the flop that launches into the latch
+# A latch is no sink of the budget. It is reported against its launching flop, whose rising edge the opening edge
+# follows on the same leaf net.
+foreach pin [all_registers -clock $clock -level_sensitive -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set opening ""
+    foreach edge [join [get_timing_edges -of_objects $cell]] {
+        if {[$edge role] eq "Latch En to Q"} {
+            set opening [[lindex [$edge timing_arcs] 0] from_edge_name]
+        }
+    }
+    set data {}
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+        if {![get_property [$input liberty_port] is_clock]} {
+            lappend data $input
+        }
+    }
+    set launch {}
+    if {[llength $data] > 0} {
+        foreach start [get_fanin -to $data -startpoints_only -flat] {
+            if {![get_property $start is_port] && [get_property $start is_register_clock]} {
+                lappend launch [get_full_name $start]
+            }
+        }
+    }
+    if {$opening eq "rise" || $opening eq "fall"} {
+        set arrival [get_property $pin arrival_max_$opening]
+    } else {
+        set arrival ---
+    }
+    record latch [get_full_name $pin] [get_property $cell ref_name] $opening $arrival [rising_arrival $pin] \
+        [get_full_name [get_nets -of_objects $pin]] [join $launch " "]
 }
 
 # Partition clock ports

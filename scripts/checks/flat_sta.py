@@ -18,7 +18,7 @@ MACROS = ("fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64")
 STORE_MACRO = "fakeram_256x128"
 TOP = "uakari_pre"
 RECORDS = {"spef", "instance", "annotation", "unannotated", "error", "port", "sink", "partition_port",
-           "port_register", "pair_channel", "setup", "hold", "leaf_net", "hold_group", "slew"}
+           "port_register", "pair_channel", "setup", "hold", "leaf_net", "hold_group", "slew", "latch"}
 
 
 def libraries(corner):

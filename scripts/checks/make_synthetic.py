@@ -7,9 +7,11 @@ from pathlib import Path
 
 BUFFER = "BUFx2_ASAP7_75t_R"
 FLOP = "DFFHQNx1_ASAP7_75t_R"
+LATCH = "DLLx1_ASAP7_75t_R"
 DIRECTIONS = {
     BUFFER: {"A": "I", "Y": "O"},
     FLOP: {"CLK": "I", "D": "I", "QN": "O"},
+    LATCH: {"CLK": "I", "D": "I", "Q": "O"},
     "fakeregfile_64x64": {"wclk": "I", "rclk": "I", "wen_in": "I"},
     "fakeram_256x64": {"clk": "I", "ce_in": "I"},
     "fakeram_256x128": {"clk": "I", "ce_in": "I"},
@@ -145,13 +147,16 @@ def filter_block():
     return module
 
 
-def top(late_filter):
+def top(late_filter, lockup_latch=None):
     module = Module("uakari_pre", {"clk": "I", "in_valid": "I", "out_valid": "O"})
     trunk = chain(module, "trunk", "clk", CHAINS["trunk"])
     for index in range(4):
         tap = chain(module, f"tap_lane_{index}", trunk, CHAINS["partition_tap"])
         local = chain(module, f"local_lane_{index}", tap, CHAINS["top_local"])
         module.add(f"feed_reg_{index}", FLOP, {"CLK": local, "D": "in_valid", "QN": f"feed_q_{index}"})
+        if index == 0 and lockup_latch:
+            source = "feed_q_0" if lockup_latch == "flop" else "in_valid"
+            module.add("scan_lockup_0_0", LATCH, {"CLK": local, "D": source, "Q": "scan_lockup_0_0_q"})
         module.add(f"status_reg_{index}", FLOP, {"CLK": local, "D": f"saturated_{index}", "QN": f"status_q_{index}"})
         module.add(f"u_lane{index}", "fft_lane", {"clk": tap, "in_valid": f"feed_q_{index}",
                                                  "out_valid": f"lane_out_{index}", "saturated": f"saturated_{index}"})
@@ -224,10 +229,12 @@ def main():
     parser.add_argument("out", type=Path)
     parser.add_argument("--late-filter", type=int, default=0,
                         help="buffers in front of the filter's tap, which make skew and lane-to-filter hold fail")
+    parser.add_argument("--lockup-latch", choices=("flop", "port"),
+                        help="a lock-up latch in the top, launched by a flop or, wrongly, fed from the input port")
     args = parser.parse_args()
 
     args.out.mkdir(parents=True, exist_ok=True)
-    for module in (lane(), filter_block(), top(args.late_filter)):
+    for module in (lane(), filter_block(), top(args.late_filter, args.lockup_latch)):
         (args.out / f"{module.name}.v").write_text(module.verilog())
         (args.out / f"{module.name}.spef").write_text(module.spef())
     (args.out / "func.sdc").write_text(SDC)
