@@ -505,6 +505,18 @@ delays with 5 ps more for flat against block timing (DR-14). Lane-to-filter nets
 OCV; the top closes hold on them with buffers in the band, timed against the partitions' views, and flat timing
 confirms it (DR-13).
 
+The cap, the skew limit and every window of the budget count the rising edge at every flop and at every macro clock pin,
+which are the pins that the requirement's insertion delay names. The scan chains' lock-up latches (``scan_lockup_*``,
+DLLx1) are not counted, and the insertion check reports them as a group of their own, each against the flop that
+launches into it. A lock-up latch hangs on the leaf net of that flop, so its rising edge arrives with the flop's and
+adds nothing to the spread. It opens on the falling edge, though, and at SS nearly every buffer of the tree passes a
+fall more slowly than a rise, the BUFx4 pads most of all (up to 7.1 ps a stage). Over the 15 to 17 stages of the top's
+tree the falling edge therefore lands 34.5 to 57.7 ps after the rising edge at SS and 10.2 to 14.2 ps after it at FF
+(top-44, ``runs/lockup_latches.rst``). Counting the latches at their opening edge would measure that difference between
+the edges and not the balance of the tree. The latch serves only the shift hop, in which it holds the bit for half a
+period on purpose. Sign-off's ``clock_skew_ns`` takes every register at its active edge and so includes the latches. It
+reads 97.8 ps on top-44 in release 1.3's sign-off run, where the same sinks without the latches span 50.9 ps.
+
 The chip's fabric is balanced to 595 ps while the engine's flops sit at 450 to 530 ps, a mean of about 490 ps. The
 stream ports are therefore timed against the engine's mean arrival with 105 ps more input delay and 105 ps less
 minimum output delay than the specification's budgets, so output hold against the fabric is closed inside the engine.

@@ -26,8 +26,8 @@ store and coefficient macros, which have typical views only, are estimates.
 | Tile rate | at most 18,000 cycles a tile | 16,050 cycles (142 projections/s at 1.1 GHz) | top bench `+test=workload`, `FIGURE tile_cycles`, in the top's sign-off |
 | Core clock | 909 ps at SS, 0.63 V, 100 C | setup slack lane +18.9 ps, filter +11.1 ps, top +33.4 ps; +37.5 ps flat across both levels | sign-off on lane-13, filter-12, top-44; `make check-flat-timing` |
 | Hold, SS and FF | no negative slack | lane +6.5 ps, filter +10.0 ps, top +8.7 ps; +4.3 ps flat | as above |
-| Insertion delay | at most 595 ps | 468.2 to 526.1 ps at every sink of both levels; all seven budget windows of the plan met | flat insertion check on top-44 |
-| Skew through both levels | at most 100 ps | 57.9 ps over all sinks | as above |
+| Insertion delay | at most 595 ps | 468.2 to 526.1 ps at every flop and macro clock pin of both levels; all seven budget windows of the plan met; the 12 lock-up latches, reported apart, open at 522.5 to 569.9 ps | flat insertion check on top-44 |
+| Skew through both levels | at most 100 ps | 57.9 ps over every flop and macro clock pin; each lock-up latch opens 34.5 to 57.7 ps after its launching flop, on the falling edge; sign-off's `clock_skew_ns` counts the latches and reads 97.8 ps | as above; `runs/lockup_latches.rst` |
 | Store clock lead (DR-12) | 35 to 50 ps per pair | 37.3 to 43.5 ps | `make check-store-lead` |
 | Clock-path slew | at most 60 ps at every tree pin (specification's clocking section) | top 54.3 ps at SS, lane 46.7 ps, filter 44.3 ps | `make check-clock-slew` |
 | Hold buffers | under 10% of cell area (top 4% from release 1.3) | lane 0.81%, filter 4.64%, top 0.73% | `make check-hold-LEVEL` |
