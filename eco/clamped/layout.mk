@@ -13,6 +13,14 @@ CLAMPED_POINTS = $(PYTHON) eco/clamped/points.py $(addprefix --liberty ,$(CLAMPE
 
 .PHONY: points-uakari_pre_clamped eco-uakari_pre_clamped route-uakari_pre_clamped check-eco-uakari_pre_clamped
 
+# The logic that differs: registers added by the patched synthesis, and those whose data input it changes
+$(CLAMPED)/reports/difference.txt: $(call content,$(BUILD)/uakari_pre/synth.v $(CLAMPED)/synth.v eco/clamped/points.py \
+		eco/clamped/netlist.py)
+	@mkdir -p $(CLAMPED)/reports
+	$(CLAMPED_POINTS) --difference --vectors 4096 --netlist $(BUILD)/uakari_pre/synth.v --patched $(CLAMPED)/synth.v \
+		> $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
 # Nets of the start that the change connects to, by their function
 $(CLAMPED)/points.tcl $(CLAMPED)/reports/points.txt &: $(call content,$(BUILD)/uakari_pre/final.v \
 		eco/clamped/points.py eco/clamped/netlist.py)
@@ -22,15 +30,20 @@ $(CLAMPED)/points.tcl $(CLAMPED)/reports/points.txt &: $(call content,$(BUILD)/u
 
 points-uakari_pre_clamped: $(CLAMPED)/points.tcl
 
+# Blockages beside the clock trunk for the change's routes
+$(CLAMPED)/trunk_guard.tcl: $(call content,$(BUILD)/uakari_pre/final.def eco/clamped/trunk_guard.py)
+	@mkdir -p $(CLAMPED)
+	$(PYTHON) eco/clamped/trunk_guard.py $(BUILD)/uakari_pre/final.def --out $@
+
 # The change on the routed database
 CLAMPED_STAGE_FILES := eco/clamped/spare_eco.tcl eco/clamped/change.tcl $(LAYOUT_LIBRARY) flow/uakari_pre/setup.tcl \
 	flow/uakari_pre/clock.tcl flow/uakari_pre/route.tcl
 
 $(CLAMPED)/eco.odb $(CLAMPED)/eco.def $(CLAMPED)/eco.v &: $(call content,$(BUILD)/uakari_pre/final.odb \
-		$(BUILD)/uakari_pre/reports/scan.chains $(CLAMPED)/points.tcl $(CLAMPED_STAGE_FILES))
+		$(BUILD)/uakari_pre/reports/scan.chains $(CLAMPED)/points.tcl $(CLAMPED)/trunk_guard.tcl $(CLAMPED_STAGE_FILES))
 	@mkdir -p $(CLAMPED)/logs $(CLAMPED)/reports
 	FLOW_ECO_START=$(BUILD)/uakari_pre/final.odb FLOW_ECO_POINTS=$(CLAMPED)/points.tcl \
-		$(CLAMPED_RUN) eco/clamped/spare_eco.tcl > $(CLAMPED)/logs/eco.log 2>&1 \
+		FLOW_ECO_GUARD=$(CLAMPED)/trunk_guard.tcl $(CLAMPED_RUN) eco/clamped/spare_eco.tcl > $(CLAMPED)/logs/eco.log 2>&1 \
 		|| { tail -n 30 $(CLAMPED)/logs/eco.log; exit 1; }
 
 eco-uakari_pre_clamped: $(CLAMPED)/eco.odb
@@ -76,8 +89,10 @@ $(CLAMPED)/reports/new_paths_uakari_pre.%.txt: $(call content,$(CLAMPED)/final.o
 	FLOW_SDC=constraints/uakari_pre.$*.sdc $(CLAMPED_RUN) eco/clamped/new_paths.tcl \
 		> $(CLAMPED)/logs/new_paths_$*.log 2>&1 || { tail -n 20 $(CLAMPED)/logs/new_paths_$*.log; exit 1; }
 
-check-eco-uakari_pre_clamped: $(CLAMPED)/reports/points_check.txt $(CLAMPED)/reports/points_check_selftest.txt \
+check-eco-uakari_pre_clamped: $(CLAMPED)/reports/difference.txt $(CLAMPED)/reports/points_check.txt \
+		$(CLAMPED)/reports/points_check_selftest.txt \
 		$(foreach mode,$(CLAMPED_MODES),$(CLAMPED)/reports/new_paths_uakari_pre.$(mode).txt)
+	@tail -n 1 $(CLAMPED)/reports/difference.txt
 	@cat $(CLAMPED)/reports/points_check.txt
 	@tail -n 1 $(CLAMPED)/reports/points_check_selftest.txt
 	@for mode in $(CLAMPED_MODES); do tail -n 1 $(CLAMPED)/reports/new_paths_uakari_pre.$$mode.txt; done

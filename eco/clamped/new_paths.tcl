@@ -52,12 +52,18 @@ foreach inst [$block getInsts] {
         set worst_hold $hold
     }
     if {[string match *flop* [$inst getName]]} {
-        set data [get_pins [$inst getName]/D]
-        puts $out [format "%-26s %-20s setup SS %8s ps  hold FF %8s ps" "[$inst getName]/D" "" \
-            [path_slack $data max slow] [path_slack $data min fast]]
-        set scan [get_pins [$inst getName]/SI]
-        puts $out [format "%-26s %-20s setup SS %8s ps  hold FF %8s ps" "[$inst getName]/SI" "" \
-            [path_slack $scan max slow] [path_slack $scan min fast]]
+        foreach input {D SI} {
+            set pin [get_pins [$inst getName]/$input]
+            set setup [path_slack $pin max slow]
+            set hold [path_slack $pin min fast]
+            puts $out [format "%-26s %-20s setup SS %8s ps  hold FF %8s ps" "[$inst getName]/$input" "" $setup $hold]
+            if {$setup ne "" && $setup < $worst_setup} {
+                set worst_setup $setup
+            }
+            if {$hold ne "" && $hold < $worst_hold} {
+                set worst_hold $hold
+            }
+        }
     }
 }
 puts $out "worst setup SS $worst_setup ps, worst hold FF $worst_hold ps"

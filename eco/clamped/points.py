@@ -6,8 +6,9 @@ file and the handshake is evaluated on random assignments of those inputs, and a
 equal its function. The address bits are drawn mostly 0 and the resets mostly released, so the assignments reach
 the full decodes of CTRL and STATUS often. A role with no net fails the run.
 
-With --check, the same evaluation compares the data inputs of the changed and new registers in the ECO'd netlist with
-those of the patched, resynthesized netlist.
+With --difference, the same evaluation lists the registers whose data inputs differ between the synthesis of
+release 1.3 and that of the patched copy. With --check, it compares the data inputs of those registers in the ECO'd
+netlist with the patched synthesis.
 """
 
 import argparse
@@ -267,6 +268,32 @@ def check(arguments, cells, boxes):
     return 1 if failures else 0
 
 
+def difference(arguments, cells, boxes):
+    """Registers that the patched synthesis adds or removes, and those whose data input differs."""
+    frozen = Design(arguments.netlist, cells, boxes, arguments.vectors)
+    patched = Design(arguments.patched, cells, boxes, arguments.vectors)
+    added = sorted(set(patched.registers) - set(frozen.registers))
+    removed = sorted(set(frozen.registers) - set(patched.registers))
+    changed = []
+    for name in sorted(set(frozen.registers) & set(patched.registers)):
+        frozen_pins = frozen.netlist.instances[frozen.registers[name]][1]
+        patched_pins = patched.netlist.instances[patched.registers[name]][1]
+        if "D" not in frozen_pins or "D" not in patched_pins:
+            continue
+        if frozen.evaluator.value(frozen.data_net(name)) != patched.evaluator.value(patched.data_net(name)):
+            changed.append(name)
+    lines = [f"registers added: {len(added)}"] + [f"  added {name}" for name in added]
+    lines += [f"registers removed: {len(removed)}"] + [f"  removed {name}" for name in removed]
+    lines += [f"registers whose data input differs: {len(changed)}"] + [f"  changed {name}" for name in changed]
+    expected_added = sorted(ADDED)
+    expected_changed = sorted(CHANGED)
+    verdict = added == expected_added and not removed and changed == expected_changed
+    lines.append(("PASS" if verdict else "FAIL") + " the difference is the change's registers"
+                 f" ({len(expected_added)} added, {len(expected_changed)} changed)")
+    print("\n".join(lines))
+    return 0 if verdict else 1
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="routed netlist of the start, or of the ECO'd top")
@@ -278,12 +305,16 @@ def main():
     parser.add_argument("--patched", help="with --check: the patched, resynthesized netlist")
     parser.add_argument("--map", help="with --check: RTL register and spare flop, one pair a line")
     parser.add_argument("--check", action="store_true")
+    parser.add_argument("--difference", action="store_true",
+                        help="registers that differ between --netlist (frozen synthesis) and --patched")
     arguments = parser.parse_args()
 
     cells = read_cells(arguments.liberty)
     boxes = block_ports(arguments.box)
     if arguments.check:
         return check(arguments, cells, boxes)
+    if arguments.difference:
+        return difference(arguments, cells, boxes)
     return find_points(arguments, cells, boxes)
 
 

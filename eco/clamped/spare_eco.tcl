@@ -201,28 +201,98 @@ proc start_pins_of {inputs output pattern} {
     return [list [expr {$xs / [llength $places]}] [expr {$ys / [llength $places]}]]
 }
 
+# Cover of the registers
+# Every register must keep a complete, unused group within the reach of 60 um. For each register the groups within
+# reach are listed, so the registers that a set of used groups leaves bare are counted at once.
+set reach [expr {60 * $units}]
+set group_places {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(spare_.+_\d+)_(tie|[a-z0-9]+_\d+)$} [$inst getName] -> group]} {
+        dict lappend group_places $group [centre_of $inst]
+    }
+}
+set group_centres {}
+dict for {group places} $group_places {
+    set xs 0
+    set ys 0
+    foreach place $places {
+        incr xs [lindex $place 0]
+        incr ys [lindex $place 1]
+    }
+    dict set group_centres $group [list [expr {$xs / [llength $places]}] [expr {$ys / [llength $places]}]]
+}
+set register_cover {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] || ![regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set place [centre_of $inst]
+    set near {}
+    dict for {group centre} $group_centres {
+        if {[distance $place $centre] <= $reach} {
+            lappend near $group
+        }
+    }
+    lappend register_cover $near
+}
+proc bare_registers {groups} {
+    global register_cover
+    set bare 0
+    foreach near $register_cover {
+        set covered 0
+        foreach group $near {
+            if {$group ni $groups} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            incr bare
+        }
+    }
+    return $bare
+}
+report_line "registers without a group within 60 um before the change: [bare_registers {}]"
+
 # Cells
+# A cell takes a free spare of its kind within clamped_reach of its place. A cell named in clamped_near takes the
+# nearest. Every other cell takes one whose group leaves the fewest registers without a complete group in reach, and
+# of those the nearest, so the change fills the groups that it has opened before it opens another.
 set used {}
+set used_groups {}
 set held {}
 set spare_of {}
 foreach {name kind pattern inputs output} $clamped_cells {
     set anchor [start_pins_of $inputs $output $pattern]
     set best ""
+    set bare_of {}
     foreach entry [dict get $free_cells $kind] {
         lassign $entry inst group
         if {[dict exists $used [$inst getName]]} {
             continue
         }
         set far [distance [centre_of $inst] $anchor]
-        if {$best eq "" || $far < [lindex $best 0]} {
-            set best [list $far $inst $group]
+        if {$far > $clamped_reach * $units} {
+            continue
+        }
+        if {$name in $clamped_near} {
+            set bare 0
+        } else {
+            if {![dict exists $bare_of $group]} {
+                dict set bare_of $group [bare_registers [lsort -unique [concat $used_groups [list $group]]]]
+            }
+            set bare [dict get $bare_of $group]
+        }
+        if {$best eq "" || $bare < [lindex $best 0] || ($bare == [lindex $best 0] && $far < [lindex $best 1])} {
+            set best [list $bare $far $inst $group]
         }
     }
     if {$best eq ""} {
-        error "no free $kind spare left for $name"
+        error "no free $kind spare within [format %g $clamped_reach] um of the place of $name"
     }
-    lassign $best far inst group
+    lassign $best bare far inst group
     dict set used [$inst getName] 1
+    set used_groups [lsort -unique [concat $used_groups [list $group]]]
     dict set spare_of $name [list $inst $group $anchor]
     set place [centre_of $inst]
 
@@ -490,6 +560,9 @@ foreach {name kind pattern inputs output} $clamped_cells {
         [$inst getName] $group [microns [distance $place $anchor]] [microns $farthest]]
 }
 
+report_line "registers without a complete, unused group within 60 um after the change: [bare_registers $used_groups]\
+    (groups used: [join $used_groups {, }])"
+
 # No start cell moves, and the nets whose pins changed lose their wires
 foreach inst [$block getInsts] {
     set place [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
@@ -497,6 +570,17 @@ foreach inst [$block getInsts] {
         error "cell [$inst getName] moved or changed"
     }
 }
+# Blockages beside the clock trunk
+# A trial whose wires ran beside the clock root's rise and the band's trunk delayed the east branch by 2.9 ps at SS. The
+# change's routes keep off four tracks on each side of every trunk wire and off the layers over and under it where
+# those are free (eco/clamped/trunk_guard.py); the blockages go again once routed.
+source [flow::setting FLOW_ECO_GUARD ""]
+set guard_blockages {}
+foreach entry $trunk_guard {
+    lassign $entry layer x1 y1 x2 y2
+    lappend guard_blockages [odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] $x1 $y1 $x2 $y2]
+}
+
 global_route -start_incremental
 set rerouted {}
 foreach net [$block getNets] {
@@ -530,6 +614,9 @@ detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_
     -verbose 1 {*}$detailed_route_options
 set violations [regexp -all -line {^violation type} [read [set channel [open $drc_report]]]]
 close $channel
+foreach blockage $guard_blockages {
+    odb::dbObstruction_destroy $blockage
+}
 report_line "routing violations: $violations"
 close $report
 if {$violations > 0} {
