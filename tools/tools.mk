@@ -44,3 +44,10 @@ eqcheck_netlist = $(or $(EQCHECK_NETLIST_$(1)),$(BUILD)/$(1)/synth.v)
 $(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/synth.v $$(call eqcheck_netlist,$$*) tools/eqcheck.sh
 	tools/eqcheck.sh $* $(call eqcheck_netlist,$*) $(BUILD)/$*/stages $(BUILD)/$*/eqcheck \
 		$(addprefix --box ,$(BOXES_$*)) $(RTL_$*) $(BOX_RTL_$*)
+
+# Release 1.4's ECO'd top against the patched RTL, with the hints of the patched copy's synthesis. The spare flops
+# that hold the new registers carry spare names, which the hints do not cover.
+.PHONY: equiv-uakari_pre_clamped
+equiv-uakari_pre_clamped: $(CLAMPED)/synth.v $(CLAMPED)/final.v tools/eqcheck.sh
+	tools/eqcheck.sh uakari_pre $(CLAMPED)/final.v $(CLAMPED)/stages $(CLAMPED)/eqcheck \
+		$(addprefix --box ,$(BOXES_uakari_pre)) $(RTL_uakari_pre_clamped) $(BOX_RTL_uakari_pre_clamped)
