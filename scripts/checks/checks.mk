@@ -147,6 +147,8 @@ SELFTESTS := \
 		$(BAD)/spare_cells.def --build $(BAD)/channels" \
 	"spare_cells|0 beyond, 1 incomplete groups|$(CHECKS_DIR)/spare_cells.py $(BAD)/spare_cells_incomplete.def \
 		--build $(BAD)/channels" \
+	"spare_cells|2 beyond, 1 cells of 1 groups in use|$(CHECKS_DIR)/spare_cells.py $(BAD)/spare_cells_in_use.def \
+		--build $(BAD)/channels" \
 	"store_lead|pair 0 lead 60.0 ps|$(CHECKS_DIR)/store_lead.py $(BAD)/store_lead.records --pairs 2" \
 	"clock_slew|against 5 ps .* [0-9]+ pins over|$(CHECKS_DIR)/clock_slew.py $(late_design) --level uakari_pre \
 		--constraints $(SYNTHETIC_LATE)/limited --out $(SYNTHETIC_LATE)/slew" \

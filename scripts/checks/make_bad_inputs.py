@@ -8,7 +8,7 @@ ROW_HEIGHT = 270
 SITE_WIDTH = 54
 
 
-def layout(design, components, rows=10, sites=200, die=(0, 0, 12000, 4000)):
+def layout(design, components, rows=10, sites=200, die=(0, 0, 12000, 4000), nets=()):
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', f"DESIGN {design} ;",
              "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( {die[0]} {die[1]} ) ( {die[2]} {die[3]} ) ;"]
     for row in range(rows):
@@ -18,7 +18,11 @@ def layout(design, components, rows=10, sites=200, die=(0, 0, 12000, 4000)):
     lines.append(f"COMPONENTS {len(components)} ;")
     for name, master, x, y, orient in components:
         lines.append(f"    - {name} {master} + PLACED ( {x} {y} ) {orient} ;")
-    lines += ["END COMPONENTS", "END DESIGN", ""]
+    lines.append("END COMPONENTS")
+    lines.append(f"NETS {len(nets)} ;")
+    for name, pins in nets:
+        lines.append(f"    - {name} " + " ".join(f"( {component} {pin} )" for component, pin in pins) + " + USE SIGNAL ;")
+    lines += ["END NETS", "END DESIGN", ""]
     return "\n".join(lines)
 
 
@@ -71,13 +75,30 @@ def main():
                                 ("flop_0", "SDFHx1_ASAP7_75t_R"))):
         return [(f"{prefix}_{cell}", master, x + index * 1620, 10260, "N") for index, (cell, master) in enumerate(cells)]
 
+    def ties(*prefixes):
+        return [(f"{prefix}_low", [(f"{prefix}_tie", "L"), (f"{prefix}_nand2_0", "A"), (f"{prefix}_nand2_0", "B"),
+                                   (f"{prefix}_flop_0", "D"), (f"{prefix}_flop_0", "SI"), (f"{prefix}_flop_0", "SE"),
+                                   (f"{prefix}_flop_0", "CLK")]) for prefix in prefixes]
+
     spares = group("spare_band_0", 10000) + group("spare_band_1", 100000)
     registers = [("reg_0", "SDFHx1_ASAP7_75t_R", 20000, 20250, "N"), ("reg_1", "SDFHx1_ASAP7_75t_R", 190000, 10260, "N")]
-    (args.out / "spare_cells.def").write_text(layout("uakari_pre", spares + registers, die=(0, 0, 250000, 50000)))
+    (args.out / "spare_cells.def").write_text(layout("uakari_pre", spares + registers, die=(0, 0, 250000, 50000),
+                                                     nets=ties("spare_band_0", "spare_band_1")))
     spares = group("spare_band_0", 10000) + group("spare_band_1", 100000)[:2]
     registers = [("reg_0", "SDFHx1_ASAP7_75t_R", 20000, 20250, "N"), ("reg_1", "SDFHx1_ASAP7_75t_R", 40000, 10260, "N")]
     (args.out / "spare_cells_incomplete.def").write_text(layout("uakari_pre", spares + registers,
-                                                                die=(0, 0, 250000, 50000)))
+                                                                die=(0, 0, 250000, 50000),
+                                                                nets=ties("spare_band_0")))
+
+    # Spares in use: both groups complete and every register within 30 um of the first, but the first group's NAND2
+    # drives reg_0, so that group no longer counts and reg_0 is 90 um from the second
+    spares = group("spare_band_0", 10000) + group("spare_band_1", 100000)
+    registers = [("reg_0", "SDFHx1_ASAP7_75t_R", 20000, 20250, "N"), ("reg_1", "SDFHx1_ASAP7_75t_R", 40000, 10260, "N")]
+    nets = ties("spare_band_1") + [
+        ("spare_band_0_low", [("spare_band_0_tie", "L"), ("spare_band_0_nand2_0", "B"), ("spare_band_0_flop_0", "D")]),
+        ("changed", [("spare_band_0_nand2_0", "Y"), ("reg_0", "D")])]
+    (args.out / "spare_cells_in_use.def").write_text(layout("uakari_pre", spares + registers,
+                                                            die=(0, 0, 250000, 50000), nets=nets))
 
     # Store lead: pair 0's macro clock pins 60 ps ahead of its registers, pair 1's 40 ps
     records = []
