@@ -48,6 +48,6 @@ $(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/synth.v $$(call eqcheck_netli
 # Release 1.4's ECO'd top against the patched RTL, with the hints of the patched copy's synthesis. The spare flops
 # that hold the new registers carry spare names, which the hints do not cover.
 .PHONY: equiv-uakari_pre_clamped
-equiv-uakari_pre_clamped: $(CLAMPED)/synth.v $(CLAMPED)/final.v tools/eqcheck.sh
-	tools/eqcheck.sh uakari_pre $(CLAMPED)/final.v $(CLAMPED)/stages $(CLAMPED)/eqcheck \
+equiv-uakari_pre_clamped: $(BUILD)/uakari_pre_clamped/synth.v $(BUILD)/uakari_pre_clamped/final.v tools/eqcheck.sh
+	tools/eqcheck.sh uakari_pre $(BUILD)/uakari_pre_clamped/final.v $(BUILD)/uakari_pre_clamped/stages $(BUILD)/uakari_pre_clamped/eqcheck \
 		$(addprefix --box ,$(BOXES_uakari_pre)) $(RTL_uakari_pre_clamped) $(BOX_RTL_uakari_pre_clamped)
