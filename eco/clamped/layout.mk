@@ -102,6 +102,7 @@ check-eco-uakari_pre_clamped: $(CLAMPED)/reports/difference.txt $(CLAMPED)/repor
 # flat checks time both levels across the changed top.
 CLAMPED_CHECK_VARS = CHECK_DEF_uakari_pre=$(CLAMPED)/final.def CHECK_NETLIST_uakari_pre=$(CLAMPED)/final.v \
 	CHECK_SPEF_uakari_pre=$(CLAMPED)/final.spef CHECK_GDS_uakari_pre=$(CLAMPED)/final.gds
+CLAMPED_CHANGED_RTL = $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' eco/clamped/rtl.patch)
 CLAMPED_STEPS := signoff-uakari_pre_clamped scan-flush-uakari_pre_clamped xcheck-uakari_pre_clamped \
 	checks-uakari_pre_clamped checks-signoff-parasitics-uakari_pre_clamped check-floorplan-final-uakari_pre_clamped \
 	check-eco-uakari_pre_clamped
@@ -125,8 +126,11 @@ scan-flush-uakari_pre_clamped: $(CLAMPED)/final.v
 	$(SCAN_RUN) flush uakari_pre $(addprefix --mode ,$(SCAN_MODES)) --netlist uakari_pre=$(CLAMPED)/final.v \
 		--report uakari_pre=$(CLAMPED)/reports/scan.chains --out $(BUILD)/scan/uakari_pre_clamped/flush
 
-xcheck-uakari_pre_clamped: $(CLAMPED)/final.v
-	$(SCAN_RUN) xcheck uakari_pre --netlist uakari_pre=$(CLAMPED)/final.v --out $(BUILD)/scan/uakari_pre_clamped/xcheck
+xcheck-uakari_pre_clamped: $(CLAMPED)/final.v $(CLAMPED_DESIGN)
+	$(SCAN_RUN) xcheck uakari_pre $(foreach file,$(CLAMPED_CHANGED_RTL),--replace $(file)=$(CLAMPED_SRC)/$(file)) \
+		--out $(BUILD)/scan/uakari_pre_clamped/xcheck
+	$(SCAN_RUN) xcheck uakari_pre --routed --netlist uakari_pre=$(CLAMPED)/final.v \
+		--out $(BUILD)/scan/uakari_pre_clamped/xcheck_routed
 
 check-floorplan-final-uakari_pre_clamped: $(CLAMPED)/final.def
 	$(PYTHON) scripts/check_floorplan.py uakari_pre --build $(BUILD) --def $< --routed
