@@ -255,8 +255,12 @@ at which the count would have taken the pixels. It stays set until a STATUS writ
 reset. Like every STATUS bit it is cleared at the edge that ends the cycle in which the write is handled, and a read
 handled in a cycle returns the bit as it stood in that cycle. For example, a beat whose count CLAMPED_PIXELS takes at
 edge k reads as CLAMPED = 1 from the cycle after edge k, in the same access that shows the count. A write to
-CLAMPED_PIXELS clears or loads the count and leaves CLAMPED as it is. The core reset leaves CLAMPED and
-IRQ_CLAMPED_EN as they are, and the APB reset clears both, like the rest of STATUS and CTRL.
+CLAMPED_PIXELS sets the count to the pixels counted in its own cycle (0 when there are none) and leaves CLAMPED as
+it is. The core reset leaves CLAMPED and
+IRQ_CLAMPED_EN as they are, and the APB reset clears both, like the rest of STATUS and CTRL. ``irq`` follows STATUS
+and CTRL through a core reset too. The input stage takes PIXEL_CEILING with a tile's first beat and keeps it for the
+whole tile, so an APB reset in mid-tile, which sets PIXEL_CEILING back to 0xFFFF, changes the ceiling from the next
+tile on.
 
 The engine is idle while the sequencer waits for the first beat of a tile. BUSY is the inverse.
 
