@@ -1142,6 +1142,26 @@ On release 1.3's top (top-44) the 31 groups take 72.3 µm², 1.83% of the top's 
 register is 41.7 µm (Manhattan) from the centre of a complete group, against the specification's 60 µm
 (``make check-spares-uakari_pre``).
 
+Release 1.4: CLAMPED on spare cells
+-----------------------------------
+
+Release 1.4 adds STATUS[7] CLAMPED and CTRL[5] IRQ_CLAMPED_EN (see `Interfaces <interface.rst>`__) as a metal-only
+change on release 1.3's routed top. Software that enables the interrupt learns of a clamped pixel when it happens
+instead of reading CLAMPED_PIXELS after each tile, and releases 1.2 and 1.3 read 0 in both bits. Every cell of the
+engine keeps its master and place, so the base layers of the three levels are release 1.3's, and only the top's metal
+and via layers change. The partitions' views are the same files as release 1.3's.
+
+The change takes 18 cells of two groups: 14 of ``spare_band_4`` (both flops, both NAND2, both NOR2, both AO22, the
+AOI22, the OAI22, both inverters and both buffers; its third flop is left) and 4 of ``spare_band_3`` (both NOR2,
+the OAI22 and one inverter). The other 29 groups stay complete and unused, and the two used groups keep their other
+cells tied as before. With those two out of use, 608 registers of the band are more than 60 µm from a complete
+group, the farthest 91.0 µm, so a later metal-only change near the register file must reach farther or use what the
+two groups have left. ``spare_band_4_flop_0`` holds CLAMPED and ``spare_band_4_flop_1`` IRQ_CLAMPED_EN. Both are on
+the register file's clock leaf ``clknet_leaf_8_clk_registers_pair_4_net`` and on scan chain 1, which now holds
+2,915 flops. Their names stay the spare names in the netlist, the DEF and the GDS. The table of functions and cells,
+and how the change was made, are in ``runs/eco_clamped.rst``. ``make handoff`` writes release 1.4's views from the changed top, and
+``HANDOFF_TOP=release_1_3 make handoff`` writes release 1.3's into ``build/handoff_release_1_3``.
+
 Power and IR
 ------------
 

@@ -94,3 +94,9 @@ top-41,uakari_pre,final,2.8,0.0,-0.7,0.0945,0,0,3940.5,62.42,recovery.rst,"scan 
 top-42,uakari_pre,eco,,,,,,,,,recovery.rst,"trial: clock net repeaters before and after the pads, ICGx8DC store gates, tree aim 45 ps: taps 239.8 to 315.8 ps and a pair's store pins at 480.3 ps, out of their windows; dropped"
 top-43,uakari_pre,final,17.6,0.0,9.2,0.0945,0,0,3949.2,62.43,recovery.rst,"relay buffers on hand-placed clock wires over 80 um in place of the repeaters: sign-off setup +51.3 ps, hold +9.0 ps; slew 69.8 ps at two roots of lane 2's branch trees, five pair taps relayed up to 292.5 ps"
 top-44,uakari_pre,final,4.2,0.0,0.6,0.0945,0,0,3961.1,62.44,recovery.rst,"pair taps at the band's top and relays from branch buffers to their trees' roots: highest clock pin slew 54.3 ps at SS, every clock window met; sign-off setup +33.4 ps, hold +8.7 ps; hold buffers 402"
+clamped-1,uakari_pre,final,-137.9,-140.7,3.1,,0,0,3961.1,62.44,eco_clamped.rst,"CLAMPED on spare cells of top-44, metal only, nearest spare of each kind: read data bit 5 through an inverter and an OAI22 of groups 40 um and more apart; acknowledge_read_data[5] misses setup at SS by 137.9 ps"
+clamped-2,uakari_pre,final,4.0,0.0,0.6,,0,0,3961.1,62.44,eco_clamped.rst,"read terms by the word decodes and the OR by each read data gate: timing as top-44; three band groups in use leave 1,471 registers without a group in 60 um; sign-off: 4 pins at 373 ps against the 320 ps slew limit"
+clamped-3,uakari_pre,final,-308.3,-633.7,2.6,,0,0,3961.1,62.44,eco_clamped.rst,"every cell but the flops in the group that keeps the spares' cover best: 111 registers bare, but read and CTRL paths 130 to 200 um long"
+clamped-4,uakari_pre,final,1.2,0.0,2.6,,0,0,3961.1,62.44,eco_clamped.rst,"read ORs by the multiplexer with spare buffers, 14 cells in spare_band_4, 4 in spare_strip_3, spaced nets: 111 registers bare; east clock branch 2.9 ps later at SS from wires beside the root and trunk"
+clamped-5,uakari_pre,final,3.6,0.0,0.8,,0,0,3961.1,62.44,eco_clamped.rst,"as clamped-4 with blockages beside the clock trunk: clock arrivals as top-44, 12 pins over the 320 ps slew limit on x1 wires of 130 um"
+clamped-6,uakari_pre,final,4.2,0.0,0.5,,0,0,3961.1,62.44,eco_clamped.rst,"reach of 80 um: 14 cells in spare_band_4, 4 in spare_band_3; timing, clock and slew as top-44, new paths +77.8 ps setup at SS and +34.7 ps hold at FF; 608 registers without a group in 60 um; 40 nets routed again, no cell added, removed, moved or resized"
