@@ -30,20 +30,15 @@ $(CLAMPED)/points.tcl $(CLAMPED)/reports/points.txt &: $(call content,$(BUILD)/u
 
 points-uakari_pre_clamped: $(CLAMPED)/points.tcl
 
-# Blockages beside the clock trunk for the change's routes
-$(CLAMPED)/trunk_guard.tcl: $(call content,$(BUILD)/uakari_pre/final.def eco/clamped/trunk_guard.py)
-	@mkdir -p $(CLAMPED)
-	$(PYTHON) eco/clamped/trunk_guard.py $(BUILD)/uakari_pre/final.def --out $@
-
 # The change on the routed database
 CLAMPED_STAGE_FILES := eco/clamped/spare_eco.tcl eco/clamped/change.tcl $(LAYOUT_LIBRARY) flow/uakari_pre/setup.tcl \
 	flow/uakari_pre/clock.tcl flow/uakari_pre/route.tcl
 
 $(CLAMPED)/eco.odb $(CLAMPED)/eco.def $(CLAMPED)/eco.v &: $(call content,$(BUILD)/uakari_pre/final.odb \
-		$(BUILD)/uakari_pre/reports/scan.chains $(CLAMPED)/points.tcl $(CLAMPED)/trunk_guard.tcl $(CLAMPED_STAGE_FILES))
+		$(BUILD)/uakari_pre/reports/scan.chains $(CLAMPED)/points.tcl $(CLAMPED_STAGE_FILES))
 	@mkdir -p $(CLAMPED)/logs $(CLAMPED)/reports
 	FLOW_ECO_START=$(BUILD)/uakari_pre/final.odb FLOW_ECO_POINTS=$(CLAMPED)/points.tcl \
-		FLOW_ECO_GUARD=$(CLAMPED)/trunk_guard.tcl $(CLAMPED_RUN) eco/clamped/spare_eco.tcl > $(CLAMPED)/logs/eco.log 2>&1 \
+		$(CLAMPED_RUN) eco/clamped/spare_eco.tcl > $(CLAMPED)/logs/eco.log 2>&1 \
 		|| { tail -n 30 $(CLAMPED)/logs/eco.log; exit 1; }
 
 eco-uakari_pre_clamped: $(CLAMPED)/eco.odb

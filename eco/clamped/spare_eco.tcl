@@ -570,17 +570,6 @@ foreach inst [$block getInsts] {
         error "cell [$inst getName] moved or changed"
     }
 }
-# Blockages beside the clock trunk
-# A trial whose wires ran beside the clock root's rise and the band's trunk delayed the east branch by 2.9 ps at SS. The
-# change's routes keep off four tracks on each side of every trunk wire and off the layers over and under it where
-# those are free (eco/clamped/trunk_guard.py); the blockages go again once routed.
-source [flow::setting FLOW_ECO_GUARD ""]
-set guard_blockages {}
-foreach entry $trunk_guard {
-    lassign $entry layer x1 y1 x2 y2
-    lappend guard_blockages [odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] $x1 $y1 $x2 $y2]
-}
-
 global_route -start_incremental
 set rerouted {}
 foreach net [$block getNets] {
@@ -614,9 +603,6 @@ detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_
     -verbose 1 {*}$detailed_route_options
 set violations [regexp -all -line {^violation type} [read [set channel [open $drc_report]]]]
 close $channel
-foreach blockage $guard_blockages {
-    odb::dbObstruction_destroy $blockage
-}
 report_line "routing violations: $violations"
 close $report
 if {$violations > 0} {
