@@ -49,7 +49,8 @@ enable nets that they join (at most 2 each, 6 in all) and the tie nets of the gr
 That is 42, and the goal is ``nets_rerouted`` at most 50, with 8 more for a role whose nearest net differs from one
 cell to the next. The final table has 18 cells, and the change routes 40 nets again: 18 new, 16 of top-44's logic
 nets, the two scan link nets, one clock leaf, one scan enable net and two tie nets (``reports/spare_eco.txt``). The
-goals were not changed after the first trial.
+router also moves short stretches of four signal nets beside the change where they reach their pins, so 44 nets
+differ from top-44. The goals were not changed after the first trial.
 
 The mapping
 -----------
@@ -209,7 +210,7 @@ FF (hold).
        and delay the east branch by 2.9 ps at SS. Wider spacing, and ``spare_band_7`` in place of
        ``spare_strip_3``, overflowed the global routes
    * - clamped-5
-     - as clamped-4, with blockages beside the clock trunk (``trunk_guard.py``) in place of the spacing
+     - as clamped-4, with blockages beside the clock trunk in place of the spacing (``trunk_guard.py``, in 2c0de91)
      - +3.6 / +0.8
      - clock arrivals as top-44, but 12 pins over the slew limit at SS (371.9 ps at most) on the x1 wires of
        130 µm to ``spare_strip_3``
@@ -217,5 +218,13 @@ FF (hold).
      - as clamped-5, with a reach of 80 µm for every cell
      - +4.2 / +0.5
      - the 4 register-only cells take ``spare_band_3``: 608 registers bare (91.0 µm at most), timing, clock
-       arrivals and slew as top-44; the new paths keep at least +77.8 ps of setup at SS and +34.7 ps of hold at FF
-       in both modes. The final layout
+       arrivals and slew as top-44; but sign-off counts 84 nets routed again against the goal of 50: the router
+       moved short stretches of 44 other nets, five clock nets among them, out of the tracks that the blockages
+       held
+   * - clamped-7
+     - as clamped-6, without the blockages, which the reach makes needless since no wire runs to the strip
+     - +4.2 / +0.6
+     - the final layout: 608 registers bare, timing, clock arrivals and slew as top-44, and the new paths keep at
+       least +90.9 ps of setup at SS and +34.9 ps of hold at FF in both modes (``reports/new_paths_*.txt``). The
+       stage routes its 40 nets again and the router moves 4 signal nets beside the change at their pins, so 44
+       differ from top-44. A hold (dont_touch) on every other net during routing changed nothing

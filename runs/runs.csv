@@ -99,4 +99,5 @@ clamped-2,uakari_pre,final,4.0,0.0,0.6,,0,0,3961.1,62.44,eco_clamped.rst,"read t
 clamped-3,uakari_pre,final,-308.3,-633.7,2.6,,0,0,3961.1,62.44,eco_clamped.rst,"every cell but the flops in the group that keeps the spares' cover best: 111 registers bare, but read and CTRL paths 130 to 200 um long"
 clamped-4,uakari_pre,final,1.2,0.0,2.6,,0,0,3961.1,62.44,eco_clamped.rst,"read ORs by the multiplexer with spare buffers, 14 cells in spare_band_4, 4 in spare_strip_3, spaced nets: 111 registers bare; east clock branch 2.9 ps later at SS from wires beside the root and trunk"
 clamped-5,uakari_pre,final,3.6,0.0,0.8,,0,0,3961.1,62.44,eco_clamped.rst,"as clamped-4 with blockages beside the clock trunk: clock arrivals as top-44, 12 pins over the 320 ps slew limit on x1 wires of 130 um"
-clamped-6,uakari_pre,final,4.2,0.0,0.5,,0,0,3961.1,62.44,eco_clamped.rst,"reach of 80 um: 14 cells in spare_band_4, 4 in spare_band_3; timing, clock and slew as top-44, new paths +77.8 ps setup at SS and +34.7 ps hold at FF; 608 registers without a group in 60 um; 40 nets routed again, no cell added, removed, moved or resized"
+clamped-6,uakari_pre,final,4.2,0.0,0.5,,0,0,3961.1,62.44,eco_clamped.rst,"reach of 80 um: 14 cells in spare_band_4, 4 in spare_band_3; timing, clock and slew as top-44; 608 registers without a group in 60 um; sign-off counts 84 nets routed again (goal 50): the router moved 44 other nets out of the blocked tracks"
+clamped-7,uakari_pre,final,4.2,0.0,0.6,,0,0,3961.1,62.44,eco_clamped.rst,"without the trunk blockages: 44 nets differ from top-44 (40 of the change, 4 moved at their pins), timing, clock and slew as top-44, new paths +90.9 ps setup at SS and +34.9 ps hold at FF; no cell added, removed, moved or resized"

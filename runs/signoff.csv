@@ -39,6 +39,22 @@ uakari_pre,setup_slack_ns,0.033388
 uakari_pre,synth_cells,17845
 uakari_pre,timed_endpoints,29349
 uakari_pre,wire_length_um,484030
+uakari_pre_clamped,bench_tile_cycles,16050
+uakari_pre_clamped,bench_tiles_end_ns,191270
+uakari_pre_clamped,bench_tiles_start_ns,132857
+uakari_pre_clamped,cell_area_um2,3961.11
+uakari_pre_clamped,core_area_um2,104845
+uakari_pre_clamped,die_area_um2,106356
+uakari_pre_clamped,excepted_endpoints,336
+uakari_pre_clamped,exceptions,17
+uakari_pre_clamped,hold_slack_ns,0.00873
+uakari_pre_clamped,max_delays_ns,10.909
+uakari_pre_clamped,period_ns,0.909
+uakari_pre_clamped,power_mw,208.356
+uakari_pre_clamped,setup_slack_ns,0.032961
+uakari_pre_clamped,synth_cells,17894
+uakari_pre_clamped,timed_endpoints,29357
+uakari_pre_clamped,wire_length_um,484777
 uakari_pre_contrast,bench_tile_cycles,16050
 uakari_pre_contrast,bench_tiles_end_ns,191270
 uakari_pre_contrast,bench_tiles_start_ns,132857
