@@ -228,3 +228,94 @@ FF (hold).
        least +90.9 ps of setup at SS and +34.9 ps of hold at FF in both modes (``reports/new_paths_*.txt``). The
        stage routes its 40 nets again and the router moves 4 signal nets beside the change at their pins, so 44
        differ from top-44. A hold (dont_touch) on every other net during routing changed nothing
+
+Equivalence
+-----------
+
+Sign-off's ``equiv`` (against the patched copy's synthesis) and ``rtl`` (against the patched RTL) pass on clamped-7
+in the recording run, with the spare flops matched to ``status[7]`` and ``ctrl[5]`` by their behaviour; the same
+checks of release 1.3's configuration pass on top-44 against ``rtl/``. ``points.py --check`` compares the data inputs
+of the five changed and new registers with the patched synthesis on 16,384 assignments (equal) and fails when the map
+exchanges the two spare flops. eqcheck, run as CI runs it on the lane (``make equiv-uakari_pre_clamped``), gave no
+answer on the routed top: INCONCLUSIVE (exit 2) in replace mode on clamped-7 and, the same way, on top-44, and again
+on clamped-7 in reset mode with ``rst_n`` and ``presetn`` named, after its 900 s budget. Its hints from synthesis are
+left out because they hold the partitions as undefined modules, and the lock-up latches and spare flops have no
+partner in the RTL.
+
+Before and after
+----------------
+
+Sign-off on top-44 comes from its whole recording run, on clamped-7 from its own (``runs/signoff.csv``); own checks
+on each top's flow extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Specification
+     - top-44
+     - clamped-7
+   * - Setup slack, sign-off
+     - no negative slack at SS
+     - +33.4 ps
+     - +33.0 ps
+   * - Hold slack, sign-off
+     - no negative slack at FF
+     - +8.7 ps
+     - +8.7 ps
+   * - Flat timing across both levels (setup / hold)
+     - no negative slack
+     - +37.5 / +4.3 ps
+     - +37.5 / +4.6 ps
+   * - Insertion, every flop and macro clock pin
+     - at most 595 ps
+     - 468.2 to 526.1 ps
+     - 468.8 to 526.9 ps
+   * - Skew through both levels
+     - at most 100 ps
+     - 57.9 ps
+     - 58.1 ps
+   * - Budget windows of the plan
+     - 7 of 7
+     - 7 met (store pins 474.3 ps)
+     - 7 met (store pins 474.4 ps)
+   * - Store clock lead
+     - 35 to 50 ps
+     - 37.3 to 43.5 ps
+     - 37.4 to 43.5 ps
+   * - Clock-path slew
+     - at most 60 ps
+     - 54.3 ps
+     - 54.3 ps
+   * - Hold buffers, buffers of every kind
+     - under 10% (4%), 28%
+     - 0.73%, 11.75%
+     - 0.73%, 11.75%
+   * - SLVT share
+     - at most 32%
+     - 2.82%
+     - 2.82%
+   * - Static IR drop
+     - 2.5% at the top
+     - 2.26%
+     - 2.26%
+   * - Power, sign-off
+     - (release 1.3 goal at most 248 mW)
+     - 208.4 mW
+     - 208.4 mW
+   * - Cell area
+     - (release 1.3 goal at most 5,000 µm²)
+     - 3,961.1 µm²
+     - 3,961.1 µm²
+   * - Spare groups complete and unused; registers beyond 60 µm
+     - every register within 60 µm
+     - 31; 0 (41.7 µm at most)
+     - 29; 608 (91.0 µm at most), pending
+   * - Chain 1 flops
+     -
+     - 2,913
+     - 2,915
+
+Not checked: the change was not simulated at gate level beyond sign-off's ``gatesim`` of the bench's runs, the
+probe runs (clamped_collision) run on RTL only, and power rests on the bench's activity, which does not toggle the
+new bits often.
