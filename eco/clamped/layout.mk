@@ -30,6 +30,9 @@ $(CLAMPED)/points.tcl $(CLAMPED)/reports/points.txt &: $(call content,$(BUILD)/u
 
 points-uakari_pre_clamped: $(CLAMPED)/points.tcl
 
+# The start's scan chain record is written by the top's own stages with its final database.
+$(BUILD)/uakari_pre/reports/scan.chains: $(BUILD)/uakari_pre/final.odb ;
+
 # The change on the routed database
 CLAMPED_STAGE_FILES := eco/clamped/spare_eco.tcl eco/clamped/change.tcl $(LAYOUT_LIBRARY) flow/uakari_pre/setup.tcl \
 	flow/uakari_pre/clock.tcl flow/uakari_pre/route.tcl
@@ -40,6 +43,9 @@ $(CLAMPED)/eco.odb $(CLAMPED)/eco.def $(CLAMPED)/eco.v &: $(call content,$(BUILD
 	FLOW_ECO_START=$(BUILD)/uakari_pre/final.odb FLOW_ECO_POINTS=$(CLAMPED)/points.tcl \
 		$(CLAMPED_RUN) eco/clamped/spare_eco.tcl > $(CLAMPED)/logs/eco.log 2>&1 \
 		|| { tail -n 30 $(CLAMPED)/logs/eco.log; exit 1; }
+
+# The map of spare flops and the chain record are written by the change's stage with its database.
+$(CLAMPED)/reports/spare_flops.map $(CLAMPED)/reports/scan.chains: $(CLAMPED)/eco.odb ;
 
 eco-uakari_pre_clamped: $(CLAMPED)/eco.odb
 	@grep -v '^  rerouted' $(CLAMPED)/reports/spare_eco.txt
