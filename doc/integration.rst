@@ -34,12 +34,12 @@ folder is committed. The chip needs only the engine's files, and the partitions'
 The layout flow extracts in OpenROAD with sign-off's settings, so the partitions' own views and every SPEF below are
 sign-off's extraction.
 
-Release 1.3 lays out the engine again from sources that hold the CONTRAST flag, so the views of every level come
-from ``build/LEVEL`` with sign-off's extraction in ``build/signoff_LEVEL``. Release 1.4 keeps the partitions' views
-and takes the engine's from the ECO'd top in ``build/uakari_pre_clamped`` with ``build/signoff_uakari_pre_clamped``. The outline, the ports and the pins are
-release 1.2.1's. The ``MANIFEST`` opens with one ``database`` line for each level, which names the layout database
-and the extraction that the level's views were written from. ``HANDOFF`` sets another output folder, and
-``HANDOFF_TOP_BUILD`` and ``HANDOFF_TOP_SIGNOFF`` name any other top.
+Release 1.3 lays out the engine again from sources that hold the CONTRAST flag, so the views of every level come from
+``build/LEVEL`` with sign-off's extraction in ``build/signoff_LEVEL``. Release 1.4 keeps the partitions' views and
+takes the engine's from the ECO'd top in ``build/uakari_pre_clamped`` with ``build/signoff_uakari_pre_clamped``. The
+outline, the ports and the pins are release 1.2.1's. The ``MANIFEST`` opens with one ``database`` line for each level,
+which names the layout database and the extraction that the level's views were written from. ``HANDOFF`` sets another
+output folder, and ``HANDOFF_TOP_BUILD`` and ``HANDOFF_TOP_SIGNOFF`` name any other top.
 
 .. list-table::
    :header-rows: 1
@@ -264,11 +264,11 @@ commit c6af754, with the CLAMPED change of commit ac7129d), at commit ac7129d.
 Clock
 -----
 
-The chip balances every engine and its fabric to 595 ps at SS. To the chip's clock tree, the engine's ``clk`` pin
-is a sink with 595 ps of insertion, and the fabric's flops are clocked 595 ps after that pin. Inside the engine
-every flop and macro clock pin of release 1.4 (clamped-7) lands 468.8 to 526.9 ps after the pin at SS and 274.9 to
-320.2 ps at FF, with a skew of 58.1 and 45.4 ps (first table below), which leaves 68.1 ps under the cap. The chip should balance to 595 ps as
-specified and take the engine's spread from that table.
+The chip balances every engine and its fabric to 595 ps at SS. To the chip's clock tree, the engine's ``clk`` pin is a
+sink with 595 ps of insertion, and the fabric's flops are clocked 595 ps after that pin. Inside the engine every flop
+and macro clock pin of release 1.4 (clamped-7) lands 468.8 to 526.9 ps after the pin at SS and 274.9 to 320.2 ps at
+FF, with a skew of 58.1 and 45.4 ps (first table below), which leaves 68.1 ps under the cap. The chip should balance
+to 595 ps as specified and take the engine's spread from that table.
 
 The Liberty view gives ``clk`` clock-tree delays of 440.9 ps (least) and 514.2 ps (largest) at SS and 260.7 and
 313.8 ps at FF. They cover the registers and the macros' clock pins on the same extraction as the flat table, which
@@ -1045,10 +1045,10 @@ built from commit c6af754, with the CLAMPED change of commit ac7129d) (commit ac
 The read-back also holds each clock-tree figure of the engine's Liberty (least and largest, ``clk`` and ``pclk``, SS
 and FF) against the flat sessions' measure of the same figure at a sharp edge and without derates, and fails on a
 difference over 0.5 ps. It first checks that the flat measure belongs to the published clock table, and prints the
-table's figure as the Liberty's plus the residual and the measured driver, early-against-late and sink offsets of
-the table above. On lane-13, filter-12 and clamped-7 the largest difference is 0.10 ps (``clk`` least at SS), as on top-44,, and on
-release 1.2.1's contrast-13 it was 0.06 ps. The TT view is not compared, and ``pclk`` has no flat table, so its figures
-are held against the flat session alone.
+table's figure as the Liberty's plus the residual and the measured driver, early-against-late and sink offsets of the
+table above. On lane-13, filter-12 and clamped-7 the largest difference is 0.10 ps (``clk`` least at SS), as on
+top-44, and on release 1.2.1's contrast-13 it was 0.06 ps. The TT view is not compared, and ``pclk`` has no flat
+table, so its figures are held against the flat session alone.
 
 Resets
 ------
@@ -1154,14 +1154,14 @@ engine keeps its master and place, so the base layers of the three levels are re
 and via layers change. The partitions' views are the same files as release 1.3's.
 
 The change takes 18 cells of two groups: 14 of ``spare_band_4`` (both flops, both NAND2, both NOR2, both AO22, the
-AOI22, the OAI22, both inverters and both buffers; its third flop is left) and 4 of ``spare_band_3`` (both NOR2,
-the OAI22 and one inverter). The other 29 groups stay complete and unused, and the two used groups keep their other
-cells tied as before. With those two out of use, 608 registers of the band are more than 60 µm from a complete
-group, the farthest 91.0 µm, so a later metal-only change near the register file must reach farther or use what the
-two groups have left. ``spare_band_4_flop_0`` holds CLAMPED and ``spare_band_4_flop_1`` IRQ_CLAMPED_EN. Both are on
-the register file's clock leaf ``clknet_leaf_8_clk_registers_pair_4_net`` and on scan chain 1, which now holds
-2,915 flops. Their names stay the spare names in the netlist, the DEF and the GDS. The table of functions and cells,
-and how the change was made, are in ``runs/eco_clamped.rst``. ``make handoff`` writes release 1.4's views from the changed top, and
+AOI22, the OAI22, both inverters and both buffers; its third flop is left) and 4 of ``spare_band_3`` (both NOR2, the
+OAI22 and one inverter). The other 29 groups stay complete and unused, and the two used groups keep their other cells
+tied as before. With those two out of use, 608 registers of the band are more than 60 µm from a complete group, the
+farthest 91.0 µm, so a later metal-only change near the register file must reach farther or use what the two groups
+have left. ``spare_band_4_flop_0`` holds CLAMPED and ``spare_band_4_flop_1`` IRQ_CLAMPED_EN. Both are on the register
+file's clock leaf ``clknet_leaf_8_clk_registers_pair_4_net`` and on scan chain 1, which now holds 2,915 flops. Their
+names stay the spare names in the netlist, the DEF and the GDS. The table of functions and cells, and how the change
+was made, are in ``runs/eco_clamped.rst``. ``make handoff`` writes release 1.4's views from the changed top, and
 ``HANDOFF_TOP=release_1_3 make handoff`` writes release 1.3's into ``build/handoff_release_1_3``.
 
 Power and IR
