@@ -71,8 +71,8 @@ removed, resized or moved (0 of each), and at most 50 nets routed again (44).
   pass on the patched copy, lines 99.4%, mutants 29 of 30 with release 1.3's survivors 1, 97, 102 and 103. The draw
   holds no mutant in the new logic; two broken register files stand in for it.
 - CI: `.ci/run` (`make ci`, `THREADS=4 CI_JOBS=2`), now with the patched copy's bench and collision runs, passed from
-  a clean clone of ad8bf89 with an empty HOME and no other environment than PATH: 21 steps, 0 failed, in 931 s
-  (15.5 minutes, beside a sign-off run), within its aim of 20 minutes.
+  a clean clone of the release commit 83c1ebc with an empty HOME and no other environment than PATH: 21 steps,
+  0 failed, in 912 s (15.2 minutes, beside the release run), within its aim of 20 minutes.
 - Open: eqcheck, run on the routed top as CI runs it on the lane, gives no answer on release 1.3's top or the ECO'd
   top (INCONCLUSIVE, in replace mode and in reset mode with both resets named); sign-off's `equiv` is the proof. The
   store and coefficient macros have typical-only views, so the paths and power that rest on them are estimates. The
