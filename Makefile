@@ -117,7 +117,7 @@ early-uakari_pre: $(BUILD)/early/uakari_pre/synth.v
 SIGNOFF_STEPS := $(addprefix signoff-,$(LEVELS)) $(addprefix scan-flush-,$(LEVELS)) $(addprefix xcheck-,$(LEVELS)) \
 	checks checks-signoff-parasitics $(addprefix check-floorplan-final-,$(LEVELS)) $(CLAMPED_STEPS)
 
-signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(CLAMPED)/final.gds $(CLAMPED_DESIGN) \
+signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(CLAMPED)/final.gds $(CLAMPED)/synth.v $(CLAMPED_DESIGN) \
 		$(foreach block,$(PARTITIONS),$(call partition_views,$(block)))
 	@mkdir -p $(BUILD)/signoff_steps; \
 	passed=0; failed=0; failures=""; \

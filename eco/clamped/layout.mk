@@ -110,7 +110,7 @@ CLAMPED_STEPS := signoff-uakari_pre_clamped scan-flush-uakari_pre_clamped xcheck
 
 .PHONY: $(CLAMPED_STEPS)
 
-signoff-uakari_pre_clamped: $(CLAMPED)/final.gds $(CLAMPED_DESIGN) \
+signoff-uakari_pre_clamped: $(CLAMPED)/final.gds $(CLAMPED)/synth.v $(CLAMPED_DESIGN) \
 		$(foreach block,$(PARTITIONS),$(call partition_views,$(block)))
 	$(SIGNOFF) run signoff/uakari_pre_clamped.toml $(SIGNOFF_FLAGS) -j $(THREADS) -D clamped=$(CLAMPED) \
 		--out $(BUILD)/signoff_uakari_pre_clamped
