@@ -10,7 +10,7 @@ one hardened filter (`paganin_filter`). The specification is [doc/spec.rst](doc/
 
 ![Routed top of release 1.4](doc/images/uakari_pre_clamped_routed.png)
 
-The current release is 1.4: STATUS[7] CLAMPED and CTRL[5] IRQ_CLAMPED_EN, made as a metal-only change on release
+Release 1.4, whose release run is still open (see below), brings STATUS[7] CLAMPED and CTRL[5] IRQ_CLAMPED_EN, made as a metal-only change on release
 1.3's routed top (top-44) from 18 of its spare cells (`runs/eco_clamped.rst`). Every cell of every level keeps its
 master and place, so only the top's metal and via layers differ from release 1.3, whose sources stay in `rtl/` and
 `tb/`; the change's RTL and bench are patches in `eco/clamped/` that make applies to a copy.
@@ -52,12 +52,17 @@ removed, resized or moved (0 of each), and at most 50 nets routed again (44).
 
 ## What passes and what is open
 
-- Sign-off, release 1.4: the release run from a clean checkout of ac7129d is in `runs/release_1_4.rst`. Before it,
-  one whole `--record` run of the ECO'd top (clamped-7) gave SIGNOFF PASS for `uakari_pre_clamped` (30 checks, goals
-  and frozen among them): no cell added, removed, resized or moved, 44 nets routed again against a goal of 50, and
-  the ECO'd netlist proved equal to the patched RTL by sign-off's `equiv` and `rtl`. `points.py --check` compares the
-  five changed and new registers with the patched synthesis on random assignments and is seen to fail on a wrong
-  map.
+- Sign-off: release 1.4 is not yet established by a release run. From a clean checkout of the candidate 83c1ebc
+  beside the locked limits, with an empty HOME and an empty build folder,
+  `make signoff THREADS=8 CHECK_JOBS=4 SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for `fft_lane` (29 checks),
+  `paganin_filter` (29) and `uakari_pre` (30, release 1.3's top, the ECO's start), but `uakari_pre_clamped` failed
+  `size`, `equiv`, `gatesim` and `record` because nothing had built the patched copy's synthesis before its
+  sign-off; c2d719e adds that prerequisite. Its last step had not ended when this was written (`runs/release_1_4.rst`).
+  Every final DEF and GDS of that run equals the working build's byte for byte. The whole `--record` run of the same
+  ECO'd layout gave SIGNOFF PASS (30 checks, goals, frozen, equiv, rtl and gatesim among them): no cell added,
+  removed, resized or moved, 44 nets routed again against a goal of 50, and the ECO'd netlist proved equal to the
+  patched RTL. `points.py --check` compares the five changed and new registers with the patched synthesis on random
+  assignments and is seen to fail on a wrong map. The release run at c2d719e is the next work.
 - One miss stands in `signoff/pending`: after the change, 608 registers of the ECO'd top are more than 60 µm from a
   complete, unused spare group (91.0 µm at most), since the change used two band groups and each band group is the
   only one within reach of some registers. The three ways of choosing groups that were tried are in
@@ -94,7 +99,7 @@ removed, resized or moved (0 of each), and at most 50 nets routed again (44).
 | 1.2 | bf094ab | CONTRAST flag as a functional ECO on top-32 (contrast-12); store clock pins 0.4 ps past their window and the record row left open | `runs/release_1_2.rst` |
 | 1.2.1 | a37b918 | pair 7's store clock chain trimmed (contrast-13, every window met), a strict goal on moved cells, the ECO'd top recorded by a whole run, hand-off tables from contrast-13, make judges inputs by content | `runs/release_1_2_1.rst` |
 | 1.3 | 7bac661 | CONTRAST in the RTL, the top laid out again (top-44): hold buffers, repeaters and power recovered, store macros behind clock gates of their own, scan chains by clock branch with lock-up latches, spare cells, clock-path slew at most 60 ps; filter-12 with its outputs loaded as in the top, lane-13 | `runs/release_1_3.rst` |
-| 1.4 | ac7129d | STATUS[7] CLAMPED and CTRL[5] IRQ_CLAMPED_EN as a metal-only change on top-44 from 18 spare cells (clamped-7); scan flush on every level's routed netlist, lock-up latches reported apart in the insertion table; the spare cells' cover after the change listed in pending | `runs/release_1_4.rst` |
+| 1.4 (candidate) | 83c1ebc, fixed in c2d719e | STATUS[7] CLAMPED and CTRL[5] IRQ_CLAMPED_EN as a metal-only change on top-44 from 18 spare cells (clamped-7); scan flush on every level's routed netlist, lock-up latches reported apart in the insertion table; the spare cells' cover after the change listed in pending | `runs/release_1_4.rst` |
 
 Release 1.4's RTL is release 1.3's with `eco/clamped/rtl.patch`, applied by make to a copy. The RTL of release 1.3 is release 1.2's with the CONTRAST change (`eco/contrast/rtl.patch` of a37b918) and the
 store macros' clock gates, whose reason is the power breakdown of `runs/recovery.rst`. Every release stays
