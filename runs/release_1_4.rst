@@ -12,9 +12,8 @@ empty HOME and an empty build folder, and built and signed off there with one co
 
 The command built the three levels of release 1.3 from synthesis to GDS with the partitions' views, made the
 change on top-44 (clamped-7), ran the whole sign-off of the three levels and of the ECO'd top with the release bars,
-and then every own check on both tops. It started at 02:51:08 UTC. Twenty of its 21 steps had ended by 05:21,
-with no step run by hand; the last (``check-eco-uakari_pre_clamped``) was still running when this record was
-written, and the count line was not reached. The steps, with each one's result line:
+and then every own check on both tops. It started at 02:51:08 UTC. It ran to its end at 05:26:51 UTC (155 minutes) and wrote
+its count line, "19 passed, 2 failed", with no step run by hand. The steps, with each one's result line:
 
 ==============================================  ===============================================================================================
 Step                                            Result
@@ -39,7 +38,8 @@ xcheck-uakari_pre_clamped                       reset X check uakari_pre: PASS; 
 checks-uakari_pre_clamped                       16 passed, 1 failed
 checks-signoff-parasitics-uakari_pre_clamped    4 passed, 0 failed
 check-floorplan-final-uakari_pre_clamped        uakari_pre: build/uakari_pre_clamped/final.def passes the floorplan and scan rules (0 failed)
-check-eco-uakari_pre_clamped                    still running at landing (it rebuilt the levels' layouts first, see below)
+check-eco-uakari_pre_clamped                    PASS 5 registers compared on 16384 assignments
+make signoff, last line                         19 passed, 2 failed
 ==============================================  ===============================================================================================
 
 The ECO'd top's sign-off failed on four checks for one cause: its configuration names the patched copy's synthesis
@@ -47,14 +47,15 @@ as ``files.synth``, and no step of ``make signoff`` had built it before the ECO'
 had it from earlier work, so the recording run passed). ``size``, ``equiv`` and ``gatesim`` stopped on the missing
 netlist, and ``record`` on the one figure it did not measure (``synth_cells``). Every other check of the ECO'd top
 passed (27). The own checks' one failure is the spare cover (``signoff/pending``). Commit c2d719e makes the ECO'd
-top's sign-off and ``make signoff`` wait for that synthesis. The last step then built the synthesis itself, and make
-began to redo the partitions' synthesis and layout stages behind it, for a reason not yet traced. A release run at
+top's sign-off and ``make signoff`` wait for that synthesis. The last step then built that synthesis itself, and make
+redid the partitions' and the top's stages behind it first, for a reason not yet traced; every layout came out the
+same byte for byte. A release run at
 c2d719e was not made in this session, so release 1.4 is not established by a release run yet; the whole
 ``--record`` run of the same layout (``runs/signoff.csv``, SIGNOFF PASS, 30 checks, equiv, gatesim and size among
 them) is the ECO'd top's last complete sign-off.
 
 Every final DEF and GDS of the release run (of the three levels and the ECO'd top) equals the working build's byte
-for byte, and so the layouts that the ``--record`` runs judged (compared before the last step began to rebuild).
+for byte, and so the layouts that the ``--record`` runs judged (compared again after the last step's rebuild).
 
 A first release run, from a clean checkout of ac7129d, stopped after building the three levels: make found no rule
 for the start's scan chain record, which the top's stages write beside their database but no rule named. 83c1ebc

@@ -57,7 +57,8 @@ removed, resized or moved (0 of each), and at most 50 nets routed again (44).
   `make signoff THREADS=8 CHECK_JOBS=4 SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for `fft_lane` (29 checks),
   `paganin_filter` (29) and `uakari_pre` (30, release 1.3's top, the ECO's start), but `uakari_pre_clamped` failed
   `size`, `equiv`, `gatesim` and `record` because nothing had built the patched copy's synthesis before its
-  sign-off; c2d719e adds that prerequisite. Its last step had not ended when this was written (`runs/release_1_4.rst`).
+  sign-off; c2d719e adds that prerequisite. The run ended in 155 minutes with "19 passed, 2 failed", the other failed step being
+  the spare cover (`runs/release_1_4.rst`).
   Every final DEF and GDS of that run equals the working build's byte for byte. The whole `--record` run of the same
   ECO'd layout gave SIGNOFF PASS (30 checks, goals, frozen, equiv, rtl and gatesim among them): no cell added,
   removed, resized or moved, 44 nets routed again against a goal of 50, and the ECO'd netlist proved equal to the
