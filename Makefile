@@ -24,6 +24,7 @@ BOX_RTL_uakari_pre := rtl/fft_lane/fft_lane.sv rtl/paganin_filter/paganin_filter
 
 # Layout database that CI places, and the netlist written with it
 PLACED_fft_lane ?= $(BUILD)/fft_lane/place_detail
+PLACED_paganin_filter ?= $(BUILD)/paganin_filter/place_detail
 
 .PHONY: help model model-test ci signoff clean
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
@@ -37,7 +38,7 @@ help:
 	@echo "make sim-...           simulations of the testbenches (rules in tb/ and tools/)"
 	@echo "make early-LEVEL       sign-off's early check of a level's constraints"
 	@echo "make proof-pass4-position  k-induction proof of the sequencer's pass 4 position bound"
-	@echo "make clamped-src       release 1.4's patched copy; synth-, bench-, sim-, sim-collisions-uakari_pre_clamped use it"
+	@echo "make release-src       release 1.5's patched copy; synth-, bench-, sim-, sim-collisions-uakari_pre_1_5 use it"
 	@echo "make model             regenerate the test cases from the reference model"
 	@echo "make ci                the checks that run on every change"
 	@echo "make signoff           whole sign-off of every level"
@@ -74,9 +75,8 @@ include scripts/handoff/handoff.mk
 # Testbench rules
 -include $(sort $(wildcard tb/*.mk))
 
-# Release 1.4: STATUS.CLAMPED on a patched copy of the sources, and its metal-only ECO on release 1.3's routed top
-include eco/clamped/clamped.mk
--include eco/clamped/layout.mk
+# Release 1.5: a patched copy of the sources with STATUS.CLAMPED and the first-beat admission, and its top's layout
+include eco/release_1_5.mk
 
 # The project's own checks of targets that sign-off does not measure, and the scan and reset simulations
 include scripts/checks/checks.mk
@@ -99,7 +99,7 @@ $(addprefix bench-,$(LEVELS)): bench-%:
 early-fft_lane: $(PLACED_fft_lane).def
 	$(SIGNOFF) run signoff/fft_lane.toml --early $< -j $(THREADS) --out $(BUILD)/ci/early-fft_lane
 
-early-paganin_filter: $(BUILD)/paganin_filter/synth.v
+early-paganin_filter: $(PLACED_paganin_filter).def
 	$(SIGNOFF) run signoff/paganin_filter.toml --early $< -j $(THREADS) --out $(BUILD)/ci/early-paganin_filter
 
 # A partition without its full set of views stands at the top with its RTL's ports and no arcs.
@@ -111,14 +111,14 @@ early-uakari_pre: $(BUILD)/early/uakari_pre/synth.v
 	$(SIGNOFF) run signoff/uakari_pre.toml --early $< -j $(THREADS) --out $(BUILD)/ci/early-uakari_pre \
 		$(missing_views)
 
-# Whole sign-off, partitions first, then the project's own scripts on the final layouts
-# Every step runs even when an earlier one failed, and the last line counts them.
-# Release 1.4's ECO'd top follows release 1.3's three levels (CLAMPED_STEPS, eco/clamped/layout.mk).
-SIGNOFF_STEPS := $(addprefix signoff-,$(LEVELS)) $(addprefix scan-flush-,$(LEVELS)) $(addprefix xcheck-,$(LEVELS)) \
-	checks checks-signoff-parasitics $(addprefix check-floorplan-final-,$(LEVELS)) $(CLAMPED_STEPS)
+# Whole sign-off of the release, partitions first, then the release's top and the project's own scripts on the final
+# layouts (RELEASE_STEPS, eco/release_1_5.mk). Every step runs even when an earlier one failed, and the last line
+# counts them.
+SIGNOFF_STEPS := $(addprefix signoff-,$(PARTITIONS)) $(addprefix scan-flush-,$(PARTITIONS)) \
+	$(addprefix xcheck-,$(PARTITIONS)) $(addprefix check-floorplan-final-,$(PARTITIONS)) $(RELEASE_STEPS)
 
-signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(CLAMPED)/final.gds $(CLAMPED)/synth.v $(CLAMPED_DESIGN) \
-		$(foreach block,$(PARTITIONS),$(call partition_views,$(block)))
+signoff: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.gds) $(RELEASE)/final.gds $(RELEASE)/synth.v \
+		$(RELEASE_DESIGN) $(foreach block,$(PARTITIONS),$(call partition_views,$(block)))
 	@mkdir -p $(BUILD)/signoff_steps; \
 	passed=0; failed=0; failures=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -149,8 +149,8 @@ signoff-uakari_pre: $(foreach block,$(PARTITIONS),$(call partition_views,$(block
 # longest first. Every step runs even when another failed, keeps its log in build/ci and is printed whole when it
 # ends, and the last line counts the steps that passed and failed.
 CI_JOBS ?= 2
-CI_FIRST := clamped-src synth-fft_lane place-fft_lane synth-paganin_filter place-paganin_filter
-CI_REST := bench-uakari_pre sim-collisions-uakari_pre bench-uakari_pre_clamped sim-collisions-uakari_pre_clamped \
+CI_FIRST := release-src synth-fft_lane place-fft_lane synth-paganin_filter place-paganin_filter
+CI_REST := bench-uakari_pre sim-collisions-uakari_pre bench-uakari_pre_1_5 sim-collisions-uakari_pre_1_5 \
 	bench-fft_lane early-fft_lane bench-paganin_filter early-uakari_pre early-paganin_filter checks-selftest \
 	equiv-fft_lane check-floorplan-selftest model-test check-floorplan-fft_lane check-floorplan-paganin_filter \
 	proof-pass4-position

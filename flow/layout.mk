@@ -25,20 +25,29 @@ LAYOUT_LIBRARY := flow/lib/common.tcl flow/lib/extract.tcl $(LAYOUT_SETTINGS)
 .PHONY: $(addprefix check-floorplan-,$(LEVELS)) $(addprefix picture-,$(LEVELS))
 .PHONY: $(addprefix cts-,$(LEVELS)) $(addprefix global-route-,$(LEVELS)) $(addprefix route-,$(LEVELS))
 
+# Scripts of each build folder: a patched copy of a level is laid out in a folder of its own by the level's scripts,
+# which LAYOUT_FLOW_FOLDER names
+flow_of = $(or $(LAYOUT_FLOW_$(1)),$(1))
+
 # Inputs of each stage besides the stage before it
-layout_inputs_floorplan = $(BUILD)/$(1)/synth.v flow/lib/scan.tcl flow/$(1)/floorplan.tcl $(layout_blocks_$(1))
-layout_inputs_pdn = $(BUILD)/$(1)/floorplan.odb flow/$(1)/pdn.tcl
-layout_inputs_place_global = $(BUILD)/$(1)/pdn.odb flow/$(1)/place.tcl constraints/$(1).func.sdc
+layout_inputs_floorplan = $(BUILD)/$(1)/synth.v flow/lib/scan.tcl flow/$(call flow_of,$(1))/floorplan.tcl \
+	$(layout_blocks_$(call flow_of,$(1)))
+layout_inputs_pdn = $(BUILD)/$(1)/floorplan.odb flow/$(call flow_of,$(1))/pdn.tcl
+layout_inputs_place_global = $(BUILD)/$(1)/pdn.odb flow/$(call flow_of,$(1))/place.tcl \
+	constraints/$(call flow_of,$(1)).func.sdc
 layout_inputs_scan = $(BUILD)/$(1)/place_global.odb flow/lib/scan.tcl
-layout_inputs_place_detail = $(BUILD)/$(1)/scan.odb flow/$(1)/place.tcl $(wildcard flow/$(1)/spares.tcl)
-layout_inputs_cts = $(BUILD)/$(1)/place_detail.odb flow/$(1)/clock.tcl constraints/$(1).func.sdc
+layout_inputs_place_detail = $(BUILD)/$(1)/scan.odb flow/$(call flow_of,$(1))/place.tcl \
+	$(wildcard flow/$(call flow_of,$(1))/spares.tcl)
+layout_inputs_cts = $(BUILD)/$(1)/place_detail.odb flow/$(call flow_of,$(1))/clock.tcl \
+	constraints/$(call flow_of,$(1)).func.sdc
 layout_blocks_uakari_pre = $(foreach block,$(PARTITIONS),$(addprefix $(BUILD)/$(block)/$(block),.lef _slow.lib _fast.lib))
 
 define layout_stage
 $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def $(BUILD)/$(1)/$(2).v &: $(call content,$(call layout_inputs_$(2),$(1)) \
-		flow/lib/stage_$(2).tcl $(LAYOUT_LIBRARY) flow/$(1)/setup.tcl)
+		flow/lib/stage_$(2).tcl $(LAYOUT_LIBRARY) flow/$(call flow_of,$(1))/setup.tcl)
 	@mkdir -p $(BUILD)/$(1)/logs
-	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) $(LAYOUT_RUN) flow/lib/stage_$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	FLOW_LEVEL=$(call flow_of,$(1)) FLOW_BUILD=$(BUILD)/$(1) $(LAYOUT_RUN) flow/lib/stage_$(2).tcl \
+		> $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 		|| { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(foreach stage,$(filter-out $(layout_own_rules_$(level)),$(LAYOUT_STAGES)),\
@@ -68,26 +77,28 @@ $(foreach block,$(PARTITIONS),$(foreach corner,slow fast typical,$(eval $(call l
 # Routing and the final database
 # Global routing stops on overflow, before detailed routing. A level with flow/LEVEL/eco.tcl runs that ECO on the
 # routed database, and the final stage takes the ECO's database in place of the routed one.
-layout_routed = $(if $(wildcard flow/$(1)/eco.tcl),eco,route)
-layout_stage_files = $(LAYOUT_LIBRARY) flow/$(1)/setup.tcl flow/$(1)/clock.tcl
+layout_routed = $(if $(wildcard flow/$(call flow_of,$(1))/eco.tcl),eco,route)
+layout_stage_files = $(LAYOUT_LIBRARY) flow/$(call flow_of,$(1))/setup.tcl flow/$(call flow_of,$(1))/clock.tcl
 
 define layout_routing
 $(BUILD)/$(1)/global_route.odb $(BUILD)/$(1)/global_route.def $(BUILD)/$(1)/global_route.v &: $(call content,\
-		$(BUILD)/$(1)/cts.odb flow/lib/stage_route.tcl flow/$(1)/route.tcl $(call layout_stage_files,$(1)))
-	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_ROUTE=global $(LAYOUT_RUN) flow/lib/stage_route.tcl \
+		$(BUILD)/$(1)/cts.odb flow/lib/stage_route.tcl flow/$(call flow_of,$(1))/route.tcl \
+		$(call layout_stage_files,$(1)))
+	FLOW_LEVEL=$(call flow_of,$(1)) FLOW_BUILD=$(BUILD)/$(1) FLOW_ROUTE=global $(LAYOUT_RUN) flow/lib/stage_route.tcl \
 		> $(BUILD)/$(1)/logs/global_route.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/global_route.log; exit 1; }
 $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route.def $(BUILD)/$(1)/route.v &: $(call content,\
-		$(BUILD)/$(1)/global_route.odb flow/lib/stage_route.tcl flow/$(1)/route.tcl $(call layout_stage_files,$(1)))
-	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_ROUTE=detailed $(LAYOUT_RUN) flow/lib/stage_route.tcl \
+		$(BUILD)/$(1)/global_route.odb flow/lib/stage_route.tcl flow/$(call flow_of,$(1))/route.tcl \
+		$(call layout_stage_files,$(1)))
+	FLOW_LEVEL=$(call flow_of,$(1)) FLOW_BUILD=$(BUILD)/$(1) FLOW_ROUTE=detailed $(LAYOUT_RUN) flow/lib/stage_route.tcl \
 		> $(BUILD)/$(1)/logs/route.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/route.log; exit 1; }
 $(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.def $(BUILD)/$(1)/eco.v &: $(call content,\
-		$(BUILD)/$(1)/route.odb flow/lib/stage_eco.tcl flow/$(1)/eco.tcl flow/$(1)/route.tcl \
-		$(call layout_stage_files,$(1)))
-	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) $(LAYOUT_RUN) flow/lib/stage_eco.tcl \
+		$(BUILD)/$(1)/route.odb flow/lib/stage_eco.tcl flow/$(call flow_of,$(1))/eco.tcl \
+		flow/$(call flow_of,$(1))/route.tcl $(call layout_stage_files,$(1)))
+	FLOW_LEVEL=$(call flow_of,$(1)) FLOW_BUILD=$(BUILD)/$(1) $(LAYOUT_RUN) flow/lib/stage_eco.tcl \
 		> $(BUILD)/$(1)/logs/eco.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/eco.log; exit 1; }
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(call content,\
 		$(BUILD)/$(1)/$(call layout_routed,$(1)).odb flow/lib/stage_finish.tcl $(call layout_stage_files,$(1)))
-	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_ROUTED=$(call layout_routed,$(1)) $(LAYOUT_RUN) \
+	FLOW_LEVEL=$(call flow_of,$(1)) FLOW_BUILD=$(BUILD)/$(1) FLOW_ROUTED=$(call layout_routed,$(1)) $(LAYOUT_RUN) \
 		flow/lib/stage_finish.tcl > $(BUILD)/$(1)/logs/final.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/$(1)/logs/final.log; exit 1; }
 ifeq ($(filter gds,$(layout_own_rules_$(1))),)

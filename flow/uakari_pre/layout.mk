@@ -1,6 +1,7 @@
 # Engine top rules beside the common layout rules of flow/layout.mk
 # The top's clock stage builds the structure of flow/uakari_pre/clock_tree.tcl in place of the common tree, and its
-# ECO trims that structure's pads; routing and the final stage are the common ones.
+# ECO trims that structure's pads; routing and the final stage are the common ones. The rules are made for each
+# build folder that the top's scripts lay out: release 1.3's top here, and the patched tops of later releases.
 
 TOP_BUILD := $(BUILD)/uakari_pre
 TOP_CLOCK_FILES := flow/lib/top_cts.tcl flow/lib/top_clock.tcl flow/lib/scan.tcl flow/uakari_pre/clock_tree.tcl \
@@ -9,27 +10,34 @@ TOP_CLOCK_FILES := flow/lib/top_cts.tcl flow/lib/top_clock.tcl flow/lib/scan.tcl
 
 .PHONY: clock-report-uakari_pre picture-routed-uakari_pre
 
-$(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts.def $(TOP_BUILD)/cts.v &: $(call content,$(TOP_BUILD)/place_detail.odb \
+define top_layout
+$(1)/cts.odb $(1)/cts.def $(1)/cts.v &: $(call content,$(1)/place_detail.odb \
 		$(TOP_CLOCK_FILES) constraints/uakari_pre.func.sdc)
-	@mkdir -p $(TOP_BUILD)/logs
-	FLOW_LEVEL=uakari_pre FLOW_BUILD=$(TOP_BUILD) $(LAYOUT_RUN) flow/lib/top_cts.tcl > $(TOP_BUILD)/logs/cts.log 2>&1 \
-		|| { tail -n 30 $(TOP_BUILD)/logs/cts.log; exit 1; }
+	@mkdir -p $(1)/logs
+	FLOW_LEVEL=uakari_pre FLOW_BUILD=$(1) $(LAYOUT_RUN) flow/lib/top_cts.tcl > $(1)/logs/cts.log 2>&1 \
+		|| { tail -n 30 $(1)/logs/cts.log; exit 1; }
 
-$(TOP_BUILD)/eco.odb: $(call content,flow/lib/top_clock.tcl flow/lib/scan.tcl)
+$(1)/eco.odb: $(call content,flow/lib/top_clock.tcl flow/lib/scan.tcl)
+
+# The scan chain record is written by the top's own stages with the final database.
+$(1)/reports/scan.chains: $(1)/final.odb ;
 
 # The partitions' abstracts are named by absolute paths, since the DEF reader takes relative ones from the DEF's
 # folder, and a partition placed mirrored needs its abstract's size.
-$(TOP_BUILD)/final.gds: $(call content,$(TOP_BUILD)/final.def flow/lib/merge_gds.py $(layout_gds_blocks_uakari_pre))
-	$(PYTHON) flow/lib/merge_gds.py --def $(TOP_BUILD)/final.def --top uakari_pre --tech $(ASAP7)/KLayout/asap7.lyt \
+$(1)/final.gds: $(call content,$(1)/final.def flow/lib/merge_gds.py $(layout_gds_blocks_uakari_pre))
+	$(PYTHON) flow/lib/merge_gds.py --def $(1)/final.def --top uakari_pre --tech $(ASAP7)/KLayout/asap7.lyt \
 		$(addprefix --lef ,$(abspath $(ASAP7_LEFS) $(layout_lefs_uakari_pre))) \
-		$(addprefix --gds ,$(ASAP7_GDS) $(layout_gds_blocks_uakari_pre)) --allow-empty 'fake.*' --out $@ \
-		> $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/gds.log; exit 1; }
+		$(addprefix --gds ,$(ASAP7_GDS) $(layout_gds_blocks_uakari_pre)) --allow-empty 'fake.*' --out $$@ \
+		> $(1)/logs/gds.log 2>&1 || { tail -n 20 $(1)/logs/gds.log; exit 1; }
 
 # Clock figures of each segment of the structure against its window, on the final database's extracted wires
-$(TOP_BUILD)/reports/final_segments.clock: $(call content,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef \
+$(1)/reports/final_segments.clock: $(call content,$(1)/final.odb $(1)/final.spef \
 		flow/lib/top_report.tcl flow/lib/top_clock.tcl)
-	FLOW_LEVEL=uakari_pre FLOW_BUILD=$(TOP_BUILD) $(LAYOUT_RUN) flow/lib/top_report.tcl \
-		> $(TOP_BUILD)/logs/report.log 2>&1 || { tail -n 30 $(TOP_BUILD)/logs/report.log; exit 1; }
+	FLOW_LEVEL=uakari_pre FLOW_BUILD=$(1) $(LAYOUT_RUN) flow/lib/top_report.tcl \
+		> $(1)/logs/report.log 2>&1 || { tail -n 30 $(1)/logs/report.log; exit 1; }
+endef
+
+$(eval $(call top_layout,$(TOP_BUILD)))
 
 clock-report-uakari_pre: $(TOP_BUILD)/reports/final_segments.clock
 	@cat $<

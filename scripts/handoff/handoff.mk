@@ -4,18 +4,18 @@
 HANDOFF_DIR := scripts/handoff
 
 # Engine top of the release
-# Release 1.4 is the CLAMPED change on release 1.3's routed top, and both releases share the partitions' layouts.
+# Release 1.5's top is the patched sources laid out again, beside the partitions' layouts of release 1.3.
 # HANDOFF_TOP=release_1_3 builds release 1.3's views into a folder of their own.
-HANDOFF_TOP ?= release_1_4
-handoff_top_build_release_1_4 := $(BUILD)/uakari_pre_clamped
-handoff_top_signoff_release_1_4 := $(BUILD)/signoff_uakari_pre_clamped
-handoff_folder_release_1_4 := $(BUILD)/handoff
+HANDOFF_TOP ?= release_1_5
+handoff_top_build_release_1_5 := $(BUILD)/uakari_pre_1_5
+handoff_top_signoff_release_1_5 := $(BUILD)/signoff_uakari_pre_1_5
+handoff_folder_release_1_5 := $(BUILD)/handoff
 handoff_top_build_release_1_3 := $(BUILD)/uakari_pre
 handoff_top_signoff_release_1_3 := $(BUILD)/signoff_uakari_pre
 handoff_folder_release_1_3 := $(BUILD)/handoff_release_1_3
 HANDOFF_TOP_BUILD ?= $(handoff_top_build_$(HANDOFF_TOP))
 HANDOFF_TOP_SIGNOFF ?= $(handoff_top_signoff_$(HANDOFF_TOP))
-HANDOFF := $(or $(handoff_folder_$(HANDOFF_TOP)),$(error HANDOFF_TOP=$(HANDOFF_TOP) is neither release_1_4 nor release_1_3))
+HANDOFF := $(or $(handoff_folder_$(HANDOFF_TOP)),$(error HANDOFF_TOP=$(HANDOFF_TOP) is neither release_1_5 nor release_1_3))
 
 HANDOFF_LAYOUTS ?= the partitions in $(BUILD) and the top in $(HANDOFF_TOP_BUILD)
 HANDOFF_CONSTRAINTS ?= constraints
