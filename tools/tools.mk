@@ -45,9 +45,9 @@ $(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/synth.v $$(call eqcheck_netli
 	tools/eqcheck.sh $* $(call eqcheck_netlist,$*) $(BUILD)/$*/stages $(BUILD)/$*/eqcheck \
 		$(addprefix --box ,$(BOXES_$*)) $(RTL_$*) $(BOX_RTL_$*)
 
-# Release 1.4's ECO'd top against the patched RTL, with the hints of the patched copy's synthesis. The spare flops
-# that hold the new registers carry spare names, which the hints do not cover.
-.PHONY: equiv-uakari_pre_clamped
-equiv-uakari_pre_clamped: $(BUILD)/uakari_pre_clamped/synth.v $(BUILD)/uakari_pre_clamped/final.v tools/eqcheck.sh
-	tools/eqcheck.sh uakari_pre $(BUILD)/uakari_pre_clamped/final.v $(BUILD)/uakari_pre_clamped/stages $(BUILD)/uakari_pre_clamped/eqcheck \
-		$(addprefix --box ,$(BOXES_uakari_pre)) $(RTL_uakari_pre_clamped) $(BOX_RTL_uakari_pre_clamped)
+# Release 1.5's top against its patched RTL, with the hints of the patched copy's synthesis
+.PHONY: equiv-uakari_pre_1_5
+equiv-uakari_pre_1_5: $(BUILD)/uakari_pre_1_5/synth.v $(BUILD)/uakari_pre_1_5/final.v tools/eqcheck.sh
+	tools/eqcheck.sh uakari_pre $(BUILD)/uakari_pre_1_5/final.v $(BUILD)/uakari_pre_1_5/stages \
+		$(BUILD)/uakari_pre_1_5/eqcheck $(addprefix --box ,$(BOXES_uakari_pre)) $(RTL_uakari_pre_1_5) \
+		$(BOX_RTL_uakari_pre_1_5)
