@@ -38,7 +38,9 @@ reason = "at FFT_WIDTH 14 the input is rounded by two bits, floor((x + 2) / 4), 
 
 # Port budgets of the partition, from the clock budget in the specification. Data may come 59 ps early
 # (26 ps of OCV on 515 ps of unshared tree, the 20 ps port-register window, 8 ps of hold uncertainty and 5 ps
-# for flat against block timing), and the partition keeps 180 ps of each port path, which leaves 702 ps outside.
+# for flat against block timing). Of the 909 ps period less 27 ps of setup uncertainty, the partition keeps 380 ps
+# of an input path (520 ps of advance) and 220 ps of an output path, which leaves the top 502 ps before an input,
+# 362 ps before advance and 662 ps after an output.
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
