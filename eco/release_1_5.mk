@@ -98,8 +98,9 @@ RELEASE_STEPS := signoff-uakari_pre_1_5 scan-flush-uakari_pre_1_5 xcheck-uakari_
 
 .PHONY: $(RELEASE_STEPS)
 
+# The partitions' views, the typical ones too, are named by the Makefile after this file is read.
 signoff-uakari_pre_1_5: $(RELEASE)/final.gds $(RELEASE)/synth.v $(RELEASE_DESIGN) \
-		$(foreach block,$(PARTITIONS),$(call partition_views,$(block)))
+		$$(foreach block,$$(PARTITIONS),$$(call partition_views,$$(block)))
 	$(SIGNOFF) run signoff/uakari_pre_1_5.toml $(SIGNOFF_FLAGS) -j $(THREADS) -D release=$(RELEASE) \
 		--out $(BUILD)/signoff_uakari_pre_1_5
 

@@ -15,6 +15,70 @@ set eco_setup_margin 20
 set eco_hold_margin 10
 set eco_hold_setup_margin 15
 
+# Clock-path slew on the extracted wires
+# The tree builder's estimate of a long wire reads well under the routed one. In top-45 four nets of its trees, 83 to
+# 116 um from driver to farthest load, reached 59 to 70 ps at SS against the clocking limit of 60 ps, although the
+# builder aimed at 45. A load over the aim whose wire adds at least 10 ps to the driver's own output slew goes behind
+# a relay buffer halfway from the driver, with the other such loads on the same side of it, and the pad trims after
+# it take back the relays' delay. Where the driver's output is slow already, a relay only moves the slow edge to its
+# own input: on a store pair's register gate in a trial, which also took the pair's macro pins 2 ps past their
+# window. The aim leaves 8 ps for the routing and extraction of the changed nets.
+set clock_slew_aim 52
+set clock_wire_slew 10
+set relay_cell BUFx12f_ASAP7_75t_L
+
+proc relay_slow_clock_loads {aim wire_share cell} {
+    set block [ord::get_db_block]
+    set made 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+            continue
+        }
+        set driver [flow::driver_of $net]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getType] eq "BLOCK"} {
+            continue
+        }
+        lassign [flow::location_of [$driver getInst]] x0 y0
+        set output [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        set driven [tcl::mathfunc::max [get_property $output slew_max_rise] [get_property $output slew_max_fall]]
+        set sides {}
+        foreach iterm [flow::clock_loads $net] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getType] eq "BLOCK"} {
+                continue
+            }
+            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+            lassign [flow::location_of $inst] x y
+            set dx [expr {$x - $x0}]
+            set dy [expr {$y - $y0}]
+            # A load beside the driver only shares its output slew, which falls once the far loads have left
+            if {$slew <= $aim || $slew - $driven < $wire_share || abs($dx) + abs($dy) < 20} {
+                continue
+            }
+            set side [expr {abs($dx) >= abs($dy) ? ($dx < 0 ? "west" : "east") : ($dy < 0 ? "south" : "north")}]
+            dict lappend sides $side [list $iterm $x $y]
+        }
+        dict for {side loads} $sides {
+            set xs [lmap load $loads {lindex $load 1}]
+            set ys [lmap load $loads {lindex $load 2}]
+            set x [expr {($x0 + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2}]
+            set y [expr {($y0 + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2}]
+            set held [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            set relayed [flow::clock_buffer clk_relay_slew_[incr made] $cell $x $y $net]
+            $net setDoNotTouch $held
+            foreach load $loads {
+                flow::move_to_net [lindex $load 0] $relayed
+            }
+            [lindex $::flow::clock_cells end] setDoNotTouch 1
+            $relayed setDoNotTouch 1
+            puts "relay clk_relay_slew_$made on [$net getName]: [llength $loads] loads to the $side"
+        }
+    }
+    return $made
+}
+
 # Pad flavours, from the fastest to the slowest; they share one footprint, so a swap moves no wire
 set pad_flavours {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
 
@@ -260,6 +324,10 @@ proc eco_edits {} {
     foreach object $held {
         $object setDoNotTouch 1
     }
+
+    # Clock loads over the slew aim
+    global clock_slew_aim clock_wire_slew relay_cell
+    relay_slow_clock_loads $clock_slew_aim $clock_wire_slew $relay_cell
 
     # Trunk
     set tap_pins {}
