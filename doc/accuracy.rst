@@ -17,9 +17,10 @@ smallest pixel of a tile after the pixel ceiling. From release 1.2 the engine se
 P > 18·m, and the runs below print it as C beside DARK (D), with the number of pixels that the ceiling clamped.
 
 Each of the runs ``ladder``, ``distance`` and ``hot`` ends with a list of its runs whose rms error is above the
-guarantee of the table's band (13 LSB from 5 mm and 25 LSB from 2 mm, both up to 50 mm, as the Uakari-PRE specification
-gives them under Accuracy). A run on that list with DARK, CONTRAST and the clamped count all clear is a flag miss, and
-the command then exits with status 1.
+guarantee of the table's band (216 LSB from 5 mm and 368 LSB from 2 mm, both up to 50 mm, as the Uakari-PRE
+specification gives them under Accuracy). A run on that list with DARK, CONTRAST and the clamped count all clear is a
+flag miss, and the command then exits with status 1. The run down to the DARK limit, from which the bands come, counts
+its runs above them and lists its flag misses in the same way.
 
 Rounding of the forward halving
 -------------------------------
@@ -65,17 +66,15 @@ tile, whose black square gives m = 0, sets CONTRAST as well. The disk and half-d
 levels of 0.9 and 0.05 give P = 29,491 against 18 × 1,638 = 29,484, so the tiles from which the limit of 18 was taken
 lie just outside it.
 
-The run lists four runs above the 13 LSB of the 5 mm table, each with DARK set, and ends with ``4 runs above the
+The run lists two runs above the 216 LSB of the 5 mm table, both with DARK set, and ends with ``2 runs above the
 guarantee, 0 flag misses``:
 
-=============  =====  ========  =========  =====  =======  =======
-Tile           Table  rms       guarantee  flags  clamped  verdict
-=============  =====  ========  =========  =====  =======  =======
-textured/64    5 mm   27.18     13         D      0        flagged
-dark 16 to 48  5 mm   15.89     13         D      0        flagged
-flat 3 LSB     5 mm   2008.52   13         D      0        flagged
-near black     5 mm   10773.75  13         EDC    0        flagged
-=============  =====  ========  =========  =====  =======  =======
+==========  =====  ========  =========  =====  =======  =======
+Tile        Table  rms       guarantee  flags  clamped  verdict
+==========  =====  ========  =========  =====  =======  =======
+flat 3 LSB  5 mm   2008.52   216        D      0        flagged
+near black  5 mm   10773.75  216        EDC    0        flagged
+==========  =====  ========  =========  =====  =======  =======
 
 Table range
 -----------
@@ -136,64 +135,132 @@ textured/32, 18 m at (2, 2)  5   6138 / 341     none   0        83.58       74.3
 ===========================  ==  =============  =====  =======  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
 DARK follows s_2, which pass 1 fixes before the table is used, and CONTRAST follows the pixels, so neither depends on
-the distance. Over tables from 5 mm to 50 mm (zδ/μ from 84.2 to 842 pixel²) every tile that meets the three
-conditions of the guarantee stays at or below 12.33 LSB rms (textured/32 at 5 mm), and from 2 mm (33.7 pixel²) at or
-below 17.04 (textured/32 at 2 mm). The disk and half-dark tiles, which set CONTRAST, stay within the same bounds,
-with the disk at 23.98 LSB rms at 2 mm. Its sharp edge gives peak errors of 250 LSB at 2 mm and 70 at 5 mm, and
+the distance. In this run, over tables from 5 mm to 50 mm (zδ/μ from 84.2 to 842 pixel²), every tile that meets the
+three conditions of the guarantee stays at or below 12.33 LSB rms (textured/32 at 5 mm), and from 2 mm (33.7 pixel²)
+at or below 17.04 (textured/32 at 2 mm). The disk and half-dark tiles, which set CONTRAST, are at most 11.35 LSB rms
+off from 5 mm and 23.98 from 2 mm, both the disk. Its sharp edge gives peak errors of 250 LSB at 2 mm and 70 at 5 mm, and
 at 1 mm it reaches 33.7 LSB rms. Higher contrast costs accuracy at short distances: a disk of 0.02
 (m = 655) is 37 LSB rms at 2 mm and 12.9 at 5 mm, and a bright line on a black tile, whose output is mostly far below
-P, is 216 LSB rms at 5 mm and raises LOG_ERR at 4 mm and below. The specification's guaranteed accuracy is taken from
-these figures.
+P, is 216 LSB rms at 5 mm and raises LOG_ERR at 4 mm and below. The tiles of this run stop at textured/32, well above
+the DARK limit, and the guarantee comes from the run below, which reaches it.
 
-The run lists 36 runs above their band over the tables from 2 to 50 mm (2, 3, 4, 5, 10, 20 and 50 mm) and ends with
-``36 runs above the guarantee, 2 flag misses``. DARK marks textured/64, the dark tile, the 3 LSB tile and the
-near-black tile, and CONTRAST marks the near-black tile, the disks of 0.02 and 0.01, the half-dark tile of 0.01 and
-the line on black. The two flag misses are the same tile, textured/32 with a pixel of 0x17FA (6,138 = 18 × 341) in
-the margin and the ceiling at its reset value, at 5 mm (15.79 LSB rms against 13) and at 10 mm (14.89 against 13).
-It breaks the third condition, a pixel above the tile's own range, which CONTRAST cannot show because the pixel is
-exactly 18·m, and which CLAMPED_PIXELS shows only once software lowers PIXEL_CEILING (see One bright pixel). At 20
-and 50 mm it stays within 13 LSB (12.41 and 11.03), and from 2 to 4 mm within 25 (at most 19.99).
+The run lists 18 runs above their band over the tables from 2 to 50 mm (2, 3, 4, 5, 10, 20 and 50 mm) and ends with
+``18 runs above the guarantee, 0 flag misses``. DARK marks the 3 LSB tile and the near-black tile, and CONTRAST the
+near-black tile and the line on black. The last tile, textured/32 with a pixel of 0x17FA (6,138 = 18 × 341) in the
+margin and the ceiling at its reset value, breaks the third condition, a pixel above the tile's own range. CONTRAST
+cannot show it because the pixel is exactly 18·m, and CLAMPED_PIXELS shows it only once software lowers
+PIXEL_CEILING (see One bright pixel). It is 15.79 LSB rms off at 5 mm against 12.33 without the pixel, inside the
+bands.
 
-===========================  =====  ========  =========  =====  =======  =========
-Tile                         Table  rms       guarantee  flags  clamped  verdict
-===========================  =====  ========  =========  =====  =======  =========
-textured/64                  2 mm   40.56     25         D      0        flagged
-textured/64                  3 mm   34.15     25         D      0        flagged
-textured/64                  4 mm   29.67     25         D      0        flagged
-textured/64                  5 mm   27.18     13         D      0        flagged
-textured/64                  10 mm  18.91     13         D      0        flagged
-textured/64                  20 mm  13.76     13         D      0        flagged
-dark 16 to 48                2 mm   26.23     25         D      0        flagged
-dark 16 to 48                5 mm   15.89     13         D      0        flagged
-flat 3 LSB                   2 mm   2008.52   25         D      0        flagged
-flat 3 LSB                   3 mm   2008.52   25         D      0        flagged
-flat 3 LSB                   4 mm   2008.52   25         D      0        flagged
-flat 3 LSB                   5 mm   2008.52   13         D      0        flagged
-flat 3 LSB                   10 mm  2008.52   13         D      0        flagged
-flat 3 LSB                   20 mm  2008.52   13         D      0        flagged
-flat 3 LSB                   50 mm  2008.52   13         D      0        flagged
-near black                   2 mm   10366.42  25         EDC    0        flagged
-near black                   3 mm   10551.17  25         EDC    0        flagged
-near black                   4 mm   10678.59  25         EDC    0        flagged
-near black                   5 mm   10773.75  13         EDC    0        flagged
-near black                   10 mm  11043.29  13         EDC    0        flagged
-near black                   20 mm  11265.94  13         EDC    0        flagged
-near black                   50 mm  11476.59  13         EDC    0        flagged
-disk 0.02                    2 mm   37.04     25         C      0        flagged
-disk 0.01                    2 mm   42.56     25         C      0        flagged
-disk 0.01                    3 mm   26.46     25         C      0        flagged
-disk 0.01                    5 mm   13.17     13         C      0        flagged
-half dark 0.01               2 mm   41.76     25         C      0        flagged
-line on black                2 mm   4202.78   25         EC     0        flagged
-line on black                3 mm   2336.76   25         EC     0        flagged
-line on black                4 mm   2433.10   25         EC     0        flagged
-line on black                5 mm   216.47    13         C      0        flagged
-line on black                10 mm  70.55     13         C      0        flagged
-line on black                20 mm  48.67     13         C      0        flagged
-line on black                50 mm  26.36     13         C      0        flagged
-textured/32, 18 m at (2, 2)  5 mm   15.79     13         none   0        FLAG MISS
-textured/32, 18 m at (2, 2)  10 mm  14.89     13         none   0        FLAG MISS
-===========================  =====  ========  =========  =====  =======  =========
+=============  =====  ========  =========  =====  =======  =======
+Tile           Table  rms       guarantee  flags  clamped  verdict
+=============  =====  ========  =========  =====  =======  =======
+flat 3 LSB     2 mm   2008.52   368        D      0        flagged
+flat 3 LSB     3 mm   2008.52   368        D      0        flagged
+flat 3 LSB     4 mm   2008.52   368        D      0        flagged
+flat 3 LSB     5 mm   2008.52   216        D      0        flagged
+flat 3 LSB     10 mm  2008.52   216        D      0        flagged
+flat 3 LSB     20 mm  2008.52   216        D      0        flagged
+flat 3 LSB     50 mm  2008.52   216        D      0        flagged
+near black     2 mm   10366.42  368        EDC    0        flagged
+near black     3 mm   10551.17  368        EDC    0        flagged
+near black     4 mm   10678.59  368        EDC    0        flagged
+near black     5 mm   10773.75  216        EDC    0        flagged
+near black     10 mm  11043.29  216        EDC    0        flagged
+near black     20 mm  11265.94  216        EDC    0        flagged
+near black     50 mm  11476.59  216        EDC    0        flagged
+line on black  2 mm   4202.78   368        EC     0        flagged
+line on black  3 mm   2336.76   368        EC     0        flagged
+line on black  4 mm   2433.10   368        EC     0        flagged
+line on black  5 mm   216.47    216        C      0        flagged
+=============  =====  ========  =========  =====  =======  =======
+
+Down to the DARK limit
+----------------------
+
+DARK is set from s_2 of 6, that is M_1 of 255 or less, so a tile from M_1 = 256 up falls under the guarantee unless
+CONTRAST or the ceiling marks it. This run takes the textured tile with seeds 1 to 12, the open-beam tile with seeds
+1 to 4, the disk and half-dark tiles with their dark level at 0.05 and at 0.2 on 0.9, and the flat tile of 1.0. It
+divides each tile by 1 and up in steps of 1/16, rounding half up, until M_1 falls below 256, so the integer divisors
+of the ladder are among them, and runs every divided tile with the tables for 2, 3, 4, 5, 10, 20 and 50 mm: 18,123
+tiles and 126,861 runs. The first table gives, for each kind and s_2, the largest rms error over the runs with DARK,
+CONTRAST and the clamped count all clear, within each band of the guarantee. Tiles are named by kind, seed and
+divisor. The specification's bounds are the largest figures of the second table, rounded up to a whole LSB.
+
+``python3 -m model.dark_limit --jobs 4``
+
+=============  ==  =============  =====  =====  =========  =========  ===================================
+Tile           s2  M1             tiles  clear  from 5 mm  from 2 mm  where, from 2 mm
+=============  ==  =============  =====  =====  =========  =========  ===================================
+textured       0   8208 to 11432  66     66     4.61       5.97       textured 6/1.25, M1 8368, 2 mm
+textured       1   4104 to 8152   251    251    4.60       6.04       textured 10/2.5, M1 4232, 2 mm
+textured       2   2052 to 4088   503    503    4.94       6.23       textured 4/5.5625, M1 2056, 2 mm
+textured       3   1024 to 2040   1012   1012   6.24       7.82       textured 10/9.8125, M1 1080, 2 mm
+textured       4   512 to 1020    2035   2035   9.13       11.97      textured 8/21.375, M1 520, 2 mm
+textured       5   256 to 508     4013   4013   19.50      26.30      textured 12/41.5, M1 256, 2 mm
+open beam      0   8208 to 25976  139    139    5.11       7.72       open beam 2/2.9375, M1 8800, 2 mm
+open beam      1   4104 to 8184   201    201    5.42       7.80       open beam 2/6.0625, M1 4264, 2 mm
+open beam      2   2048 to 4092   405    405    5.53       8.00       open beam 2/11.6875, M1 2212, 2 mm
+open beam      3   1024 to 2040   809    809    6.11       8.90       open beam 3/24.375, M1 1048, 2 mm
+open beam      4   512 to 1020    1625   1625   8.26       11.13      open beam 1/49.0625, M1 524, 2 mm
+open beam      5   256 to 508     3210   3210   12.42      15.41      open beam 2/96.8125, M1 264, 2 mm
+disk           0   8428 to 14748  13     2      11.23      24.58      disk/1.0625, M1 13880, 2 mm
+disk           1   4140 to 8136   29     12     11.47      27.63      disk/3.5625, M1 4140, 2 mm
+disk           2   2052 to 4068   58     26     15.62      36.47      disk/5.875, M1 2512, 2 mm
+disk           3   1024 to 2036   116    55     23.75      55.06      disk/13.6875, M1 1080, 2 mm
+disk           4   512 to 1016    232    125    43.51      100.96     disk/24.625, M1 600, 2 mm
+disk           5   256 to 508     461    242    70.94      139.76     disk/39.9375, M1 368, 2 mm
+disk 0.2       0   8428 to 14748  13     13     7.86       12.62      disk 0.2/1.75, M1 8428, 2 mm
+disk 0.2       1   4140 to 8136   29     29     8.41       13.20      disk 0.2/3.5625, M1 4140, 2 mm
+disk 0.2       2   2052 to 4068   58     58     10.25      15.59      disk 0.2/6.5625, M1 2248, 2 mm
+disk 0.2       3   1024 to 2036   116    116    17.03      25.77      disk 0.2/14, M1 1056, 2 mm
+disk 0.2       4   512 to 1016    232    232    25.55      40.03      disk 0.2/16.9375, M1 872, 2 mm
+disk 0.2       5   256 to 508     461    461    49.39      66.89      disk 0.2/47.625, M1 312, 2 mm
+half dark      1   4152 to 7784   15     4      12.49      18.62      half dark/1.6875, M1 4616, 2 mm
+half dark      2   2076 to 4016   30     12     22.26      31.34      half dark/2.875, M1 2704, 2 mm
+half dark      3   1024 to 2040   62     27     53.46      88.47      half dark/6.5625, M1 1184, 2 mm
+half dark      4   512 to 1016    123    60     77.19      133.56     half dark/13.6875, M1 568, 2 mm
+half dark      5   256 to 508     244    130    215.42     367.69     half dark/28.3125, M1 272, 2 mm
+half dark 0.2  0   8480 to 9012   2      2      3.45       4.33       half dark 0.2/1.0625, M1 8480, 2 mm
+half dark 0.2  1   4120 to 8008   18     18     8.52       9.87       half dark 0.2/2.0625, M1 4368, 2 mm
+half dark 0.2  2   2060 to 4008   35     35     9.39       10.82      half dark 0.2/4.0625, M1 2220, 2 mm
+half dark 0.2  3   1024 to 2032   71     71     21.70      25.60      half dark 0.2/6.5625, M1 1376, 2 mm
+half dark 0.2  4   512 to 1016    142    142    43.46      52.50      half dark 0.2/15.5, M1 584, 2 mm
+half dark 0.2  5   256 to 508     283    283    82.60      99.62      half dark 0.2/33.5625, M1 272, 2 mm
+flat 1.0       0   8192 to 16384  17     17     0.51       0.51       flat 1.0/1.9375, M1 8456, 2 mm
+flat 1.0       1   4096 to 7944   32     32     1.14       1.14       flat 1.0/3.0625, M1 5352, 2 mm
+flat 1.0       2   2048 to 4032   64     64     2.28       2.28       flat 1.0/5.75, M1 2852, 2 mm
+flat 1.0       3   1024 to 2032   128    128    4.90       4.90       flat 1.0/15.375, M1 1068, 2 mm
+flat 1.0       4   512 to 1020    258    258    10.00      10.00      flat 1.0/30.9375, M1 532, 2 mm
+flat 1.0       5   256 to 508     512    512    19.86      19.86      flat 1.0/62.625, M1 264, 2 mm
+=============  ==  =============  =====  =====  =========  =========  ===================================
+
+=====  ==========  ======  ================================  ======  ================================
+Table  clear runs  rms     where                             max     where
+=====  ==========  ======  ================================  ======  ================================
+2 mm   17435       367.69  half dark/28.3125, M1 272, 2 mm   899.85  disk/39.9375, M1 368, 2 mm
+3 mm   17435       312.44  half dark/28.3125, M1 272, 3 mm   664.13  half dark/28.3125, M1 272, 3 mm
+4 mm   17435       255.81  half dark/28.3125, M1 272, 4 mm   547.00  half dark/28.3125, M1 272, 4 mm
+5 mm   17435       215.42  half dark/28.3125, M1 272, 5 mm   493.56  half dark/28.3125, M1 272, 5 mm
+10 mm  17435       119.69  half dark/28.3125, M1 272, 10 mm  248.88  half dark/28.3125, M1 272, 10 mm
+20 mm  17435       66.29   half dark/28.3125, M1 272, 20 mm  141.78  half dark/28.3125, M1 272, 20 mm
+50 mm  17435       39.10   half dark/27.4375, M1 288, 50 mm  67.04   half dark/28.3125, M1 272, 50 mm
+=====  ==========  ======  ================================  ======  ================================
+
+The errors grow as M_1 falls, most of all over the last halving before the DARK limit (s_2 = 5), and tiles with a
+broad uniform dark area grow fastest. The textured tiles reach 19.50 LSB rms from 5 mm and 26.30 from 2 mm, on
+seed 12 divided by 41.5 at M_1 = 256. The half-dark tile divided by 28.3125 (P = 1,042, m = 58) has CONTRAST clear
+and is 215.42 and 367.69 LSB rms off, nearly all of it in the dark half (``runs/accuracy_dark_limit.rst``). At full
+brightness the disk and half-dark tiles set CONTRAST, but the rounding of a divided tile often brings P back to 18·m
+or below, and the columns tiles and clear show how often. With a dark level of 0.2, a contrast of 4.5, they still
+reach 82.60 and 99.62 LSB rms. No run sets LANE_SAT, SHIFT_SAT or LOG_ERR, and the run ends with ``126861 runs,
+0 above the guarantee, 0 flag misses``.
+
+The largest figures depend on where the divisors fall. In steps of 1/4 (``--steps 4``, 4,586 tiles) the same run
+found at most 144.28 LSB rms from 5 mm and 252.89 from 2 mm, on the half-dark tile divided by 22.5, so the bounds
+hold for the runs made and a finer search may find larger errors. With the bands of 13 and 25 LSB that the
+specification gave before (``--steps 4 --bands 5=13 2=25``) the run ends with ``32102 runs, 2755 above the
+guarantee, 2057 flag misses`` and exits with status 1.
 
 One bright pixel
 ----------------
@@ -220,28 +287,17 @@ textured/32  0x17FA at (2, 2)    12.33 / 37.1  -1  none   15.79 / 56.9   -4  non
 ===========  ==================  ============  ==  =====  =============  ==  =====  =======  ============  ==  =====  =======
 
 Each run is measured against the float retrieval of the tile that the engine processes, after the ceiling. With the
-reset ceiling, textured/16 goes from 6.49 to 37.5 LSB rms (s_4 from −1 to −6), far outside the guaranteed accuracy,
-so the pixel ceiling is needed. With the suggested ceiling every tile returns to its clean s_4 and to within 4.3 LSB
+reset ceiling, textured/16 goes from 6.49 to 37.5 LSB rms (s_4 from −1 to −6), nearly six times its clean error, so
+the pixel ceiling is needed. With the suggested ceiling every tile returns to its clean s_4 and to within 4.3 LSB
 rms of its clean figure. The half-dark rows keep a little of the loss, because the clamped pixel still sits at 0x7FFF
 in the dark half, a feature of contrast 20 that the tile then contains.
 
 From release 1.2 CONTRAST shows the pixel of 0xFFFA on textured/4 and textured/16, because it is more than 18 times
 their smallest pixel, and the half-dark tile sets CONTRAST with or without the hot pixel. On textured the pixel costs
 less than 1 LSB rms and sets no flag. A pixel of 18·m sets no flag either, and it lowers s_4 by 3 on both tiles:
-textured/16 goes from 6.49 to 12.47 LSB rms, just within 13, and textured/32 from 12.33 to 15.79, above it. The run
-lists three runs above the 13 LSB of the 5 mm table and ends with ``3 runs above the guarantee, 1 flag miss``, the
-textured/32 run of the table range above:
-
-==========================================  =====  =====  =========  =====  =======  =========
-Tile                                        Table  rms    guarantee  flags  clamped  verdict
-==========================================  =====  =====  =========  =====  =======  =========
-textured/16, 0xFFFA at (2, 2), ceiling off  5 mm   37.48  13         C      0        flagged
-half dark, 0xFFFF at (64, 40), ceiling off  5 mm   13.73  13         C      0        flagged
-textured/32, 0x17FA at (2, 2), ceiling off  5 mm   15.79  13         none   0        FLAG MISS
-==========================================  =====  =====  =========  =====  =======  =========
-
-With the suggested ceiling both tiles come back to within 0.1 LSB rms of their clean figures, and CLAMPED_PIXELS
-counts the pixel.
+textured/16 goes from 6.49 to 12.47 LSB rms and textured/32 from 12.33 to 15.79. With the suggested ceiling both
+tiles come back to within 0.1 LSB rms of their clean figures, and CLAMPED_PIXELS counts the pixel. No run is above
+the 216 LSB of the 5 mm table, and the run ends with ``0 runs above the guarantee, 0 flag misses``.
 
 Pass 3 column-sum limit
 -----------------------

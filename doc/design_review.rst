@@ -185,11 +185,13 @@ with the 5 mm table. Errors are in output LSB (1/2048 of −ln). The figures aft
        pass 2's shift magnifies it.
      - Pass 1's halving rounds half to even (lane port ``round_even``, high in pass 1 only), which gives textured/16
        6.49, textured/32 12.33, the dark tile 15.89 and the disk 11.35 rms (even rounding in every forward stage gave
-       the disk 14.08). The specification guarantees 13 LSB rms for tiles with s_2 of 5 or less over tables from 5
-       to 50 mm, and STATUS[5] DARK (with CTRL[3] IRQ_DARK_EN) flags a tile whose s_2 is 6 or more.
-     - ``model:ladder``; ``tb:numbers`` on ``textured_div16``, ``textured_div32``, ``textured_div64``,
-       ``dark_16_48`` and ``flat_3lsb`` against the model; ``tb:apb`` for DARK set, clear, W1C and its irq;
-       ``lane:forward`` with ``round_even`` high against ``lane_fwd_even``
+       the disk 14.08). STATUS[5] DARK (with CTRL[3] IRQ_DARK_EN) flags a tile whose s_2 is 6 or more. For tiles with
+       DARK and CONTRAST clear and no pixel above their range, the specification guarantees 216 LSB rms over tables
+       from 5 to 50 mm and 368 LSB rms from 2 mm, the largest errors of the model's tiles divided down to the DARK
+       limit (M_1 = 256). Textured tiles there reach 19.50 and 26.30, and tiles with broad dark areas set the bounds.
+     - ``model:ladder``; ``model:dark_limit``; ``tb:numbers`` on ``textured_div16``, ``textured_div32``,
+       ``textured_div64``, ``dark_16_48`` and ``flat_3lsb`` against the model; ``tb:apb`` for DARK set, clear, W1C
+       and its irq; ``lane:forward`` with ``round_even`` high against ``lane_fwd_even``
      - passes (each new check failed on the frozen RTL first, ``runs/bench_r3.rst``)
    * - R3-2
      - serious
@@ -205,7 +207,7 @@ with the 5 mm table. Errors are in output LSB (1/2048 of −ln). The figures aft
      - moderate
      - One bright pixel in the margin costs the tile bits in pass 4, since P is the largest pixel of the tile:
        textured/16 goes from 19.5 to 37.9 rms with one 0xFFFA pixel.
-     - Measured again after R3-1: textured/16 with the pixel is 37.48 rms, outside the guaranteed accuracy. A
+     - Measured again after R3-1: textured/16 with the pixel is 37.48 rms against 6.49 without it. A
        programmable ceiling (PIXEL_CEILING, reset 0xFFFF) clamps every input pixel above it before the statistics
        and counts them (CLAMPED_PIXELS). With the ceiling at 0x07FF the tile is 6.47 rms. The specification states
        the effect and how to set the ceiling.
@@ -215,10 +217,10 @@ with the 5 mm table. Errors are in output LSB (1/2048 of −ln). The figures aft
    * - R3-4
      - serious
      - Width 14 was judged on the 5 mm table only: at 1 mm the disk tile is 33.7 rms against 15.2 at width 16.
-     - Width 14 stays. The specification states the table range of the guaranteed accuracy: 13 LSB rms for
-       zδ/(μ·pixel²) from 84.2 to 842 (5 to 50 mm at the reference pixel, δ and μ), and 25 LSB rms from 33.7 (2 mm).
-       At 1 mm the disk is 33.73 rms, outside both.
-     - ``model:distance`` over 1, 2, 3, 4, 5, 10, 20 and 50 mm
+     - Width 14 stays. The specification states the table range of the guaranteed accuracy: 216 LSB rms for
+       zδ/(μ·pixel²) from 84.2 to 842 (5 to 50 mm at the reference pixel, δ and μ), and 368 LSB rms from 33.7 (2 mm).
+       1 mm lies outside the range, and there the disk is 33.73 rms.
+     - ``model:distance`` over 1, 2, 3, 4, 5, 10, 20 and 50 mm; ``model:dark_limit`` over 2 to 50 mm
      - passes (the statement rests on the model's tiles listed on the accuracy page)
    * - R3-5
      - minor

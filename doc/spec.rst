@@ -311,31 +311,36 @@ for the reference pixel of 0.65 µm, δ = 5.76e−7 and μ = 80.96 /m.
    * - 84.2 to 842
      - 3.56e−11 to 3.56e−10 m²
      - 5 to 50 mm
-     - 13 LSB
-     - 12.33 (textured/32, 5 mm)
+     - 216 LSB
+     - 215.42 (half dark divided by 28.3125, 5 mm)
    * - 33.7 to 842
      - 1.42e−11 to 3.56e−10 m²
      - 2 to 50 mm
-     - 25 LSB
-     - 17.04 (textured/32, 2 mm)
+     - 368 LSB
+     - 367.69 (half dark divided by 28.3125, 2 mm)
 
-These bounds come from the model's runs at width 14 over the tiles that meet the conditions: the textured tile at
-full brightness and divided by 4, 16 and 32 and the open-beam tile with tables for 1, 2, 3, 4, 5, 10, 20 and 50 mm,
-and flat tiles of 0.25, 0.5 and 0.7 with the 5 mm table (`Accuracy <accuracy.rst>`__). Peak errors are larger, at
-most 48 LSB from 2 mm and 37 LSB from 5 mm (both textured/32). Flat tiles of 0.5 and 0.25 are exact.
+The bounds are the largest rms errors, rounded up, of the model's runs at width 14 down to the DARK limit
+(`Accuracy <accuracy.rst>`__, Down to the DARK limit). Twelve textured tiles, four open-beam tiles, the disk and
+half-dark tiles at 0.05 and at 0.2 on 0.9, and a flat tile are divided in steps of 1/16 from 1 until M_1 falls below
+256, each with tables for 2, 3, 4, 5, 10, 20 and 50 mm, and every run with the three conditions met counts. The
+bounds hold for those runs and are not known to hold between them. The same tiles divided in steps of 1/4 gave at
+most 144.28 and 252.89 LSB, so a finer search may find larger errors. Peak errors reach 493.56 LSB from 5 mm and
+899.85 LSB from 2 mm. Flat tiles of 0.5 and 0.25 are exact.
 
-The disk and half-dark tiles, from which the limit of 18 was taken, fall just outside it. Their levels of 0.9 and 0.05
-give P = 29,491 against 18 × 1,638 = 29,484, so both set CONTRAST. They still stay within the bounds (the disk tile
-is 23.98 LSB rms off at 2 mm and 11.35 at 5 mm), and the disk's sharp edge gives peak errors of 250 LSB at 2 mm
-and 70 LSB at 5 mm.
+Broad uniform dark areas set these bounds. The half-dark tile divided by 28.3125 has P = 1,042 and m = 58, so
+CONTRAST is clear (18 × 58 = 1,044), and nearly all of its error lies in the dark half, which reads too dark
+(``runs/accuracy_dark_limit.rst``). One internal LSB of pass 1 at width 14 is worth 8 pixel LSB, a coarse step on a
+level of 58. Tiles without such areas stay far inside the bounds. Over the same runs the textured tiles reach
+19.50 LSB rms from 5 mm and 26.30 from 2 mm (seed 12 divided by 41.5, M_1 = 256), the open-beam tiles 12.42 and
+15.41, and the flat tile 19.86. At full brightness the disk and half-dark tiles, from which the limit of 18 was
+taken, fall just outside it. Their levels of 0.9 and 0.05 give P = 29,491 against 18 × 1,638 = 29,484, so both set
+CONTRAST, but the rounding of a divided tile often brings P back to 18·m or below.
 
-Outside the conditions the error grows. At 5 mm the tiles with DARK set are 16 LSB rms off (pixels of 16 to 48 LSB)
-and 27 LSB rms off (textured/64). A flat tile of 3 LSB reads as 8 LSB, 2,009 LSB off, because one internal LSB at
-width 14 is worth 8 pixel LSB, and the near-black tile (0 to 3 LSB, with DARK and CONTRAST) gives 0x7FFF with LOG_ERR
-everywhere. Among the tiles that set CONTRAST, a disk of 0.02 (m = 655) is 37 LSB rms off at 2 mm, a disk of 0.01
-(m = 328) 43 LSB at 2 mm and 13.2 at 5 mm, and a bright line on a black tile 216 LSB at 5 mm. The disk tile at 1 mm,
-below the table range, is 34 LSB rms off, and no flag shows a table out of range. A pixel above the tile's own range
-sets CONTRAST only when it is above 18·m, so a hot pixel of up to 18·m goes unflagged (see Pixel ceiling).
+Outside the conditions the engine gives no bound. A flat tile of 3 LSB reads as 8 LSB, 2,009 LSB off, and the
+near-black tile (0 to 3 LSB, with DARK and CONTRAST) gives 0x7FFF with LOG_ERR everywhere. A bright line on a black
+tile, with CONTRAST, is 216 LSB rms off at 5 mm and raises LOG_ERR at 4 mm and below. The disk tile at 1 mm, below
+the table range, is 34 LSB rms off, and no flag shows a table out of range. A pixel above the tile's own range sets
+CONTRAST only when it is above 18·m, so a hot pixel of up to 18·m goes unflagged (see Pixel ceiling).
 
 Pixel ceiling
 -------------
@@ -347,7 +352,7 @@ the textured tile divided by 16 from 6.5 to 37.5 LSB rms (s_4 from −1 to −6)
 flag shows this. From release 1.2 CONTRAST is set on these three tiles, because the hot pixel is more than 18 times
 their smallest pixel (the half-dark tile sets it even without one). A hot pixel of up to 18·m still sets no flag. One
 of 0x17FA (18 × 341) in the margin of the textured tile divided by 32 takes it from 12.3 to 15.8 LSB rms at 5 mm
-(s_4 from −1 to −4), above the guaranteed 13 LSB, and only the ceiling removes it.
+(s_4 from −1 to −4). No flag shows that loss, and only the ceiling removes it.
 
 Every pixel above PIXEL_CEILING is replaced by PIXEL_CEILING before anything uses it, and CLAMPED_PIXELS counts it.
 This covers the 4,096 beats of the tile. Zero pixels after an early ``tlast`` never exceed the ceiling, and beats

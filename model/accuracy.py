@@ -55,7 +55,7 @@ DISTANCES_MM = (1, 2, 3, 4, 5, 10, 20, 50)
 
 # Guaranteed rms error by table, as distances for the reference pixel: each band runs from its shortest distance to
 # the longest, and the tighter band wins where both apply.
-GUARANTEE_BANDS_MM = ((5, 13.0), (2, 25.0))
+GUARANTEE_BANDS_MM = ((5, 216.0), (2, 368.0))
 LONGEST_MM = 50
 
 
@@ -87,12 +87,12 @@ def condition_flags(result):
     return ("D" if result.dark else "") + ("C" if result.contrast else "")
 
 
-def guarantee(distance):
+def guarantee(distance, bands=GUARANTEE_BANDS_MM):
     """Guaranteed rms error in LSB for a table at this distance in m, None outside the specified range."""
     millimetres = round(distance * 1e3, 9)
     if millimetres > LONGEST_MM:
         return None
-    for shortest, bound in GUARANTEE_BANDS_MM:
+    for shortest, bound in bands:
         if millimetres >= shortest:
             return bound
     return None
