@@ -40,7 +40,7 @@ estimates.
 | Spare cells | a group within about 60 µm of every top register, 1 to 2% of the top's cell area | top-44: 31 groups, 72.3 µm² (1.83%), farthest register 41.7 µm; ECO'd top: 18 cells of 2 groups in use, 29 complete and unused, 608 registers farther than 60 µm from one (91.0 µm at most), listed in `signoff/pending` | `make check-spares-uakari_pre` |
 | Static IR drop | 3% per rail (top 2.5%, partition 0.5%) | top 2.26% (ECO'd top 2.26%), lane 0.47%, filter 0.32% | sign-off |
 | FFT width | 14 to 18 bits | 14 (21,899 synthesized lane cells against an estimate of 21,000) | `runs/fft_width.rst`, `runs/closure_r3.rst` |
-| Accuracy against floating point | stated in the specification | at most 13 LSB rms from 5 mm and 25 LSB rms from 2 mm for tiles that meet the three conditions; every run above its band has DARK, CONTRAST or a clamped pixel except a tile with a margin pixel of exactly 18·m (a miss of the flag, 15.79 LSB rms at 5 mm) | `python3 -m model.accuracy ladder`, `distance` and `hot`, [doc/accuracy.rst](doc/accuracy.rst) |
+| Accuracy against floating point | stated in the specification | at most 216 LSB rms from 5 mm and 368 LSB rms from 2 mm for tiles that meet the three conditions, measured down to the DARK limit and set by tiles with broad dark areas (textured tiles at most 19.50 and 26.30); every run above its band has DARK, CONTRAST or a clamped pixel | `python3 -m model.dark_limit`, `python3 -m model.accuracy ladder`, `distance` and `hot`, [doc/accuracy.rst](doc/accuracy.rst) |
 
 Release 1.3's goals for the top, set before its first layout, against release 1.2.1's top (contrast-13): hold
 buffers 8.14% -> 0.73% of cell area (at most 4.0%), buffers of every kind 34.83% -> 11.75% (at most 28%),
