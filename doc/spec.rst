@@ -166,10 +166,14 @@ so the store sees one access a cycle and the four lanes share one 128-bit read p
 passes the lanes run in step.
 
 The loop delay D, from a bank's read address to the bank's write of the same word position, is the read latency, the
-lane latency and the write latency, 5 + 156 + 9 = 170 enabled cycles. A tile then takes
-3 × 4,096 + 3,072 + 4 × 170 = 16,040 cycles. At 1.1 GHz that is 68,600 tiles a second, or 142 projections a second
-per engine against the required 126 (18,000 cycles a tile). The workload run of the testbench measures the steady-state
-figure and prints it as ``FIGURE tile_cycles N``.
+lane latency and the write latency, 5 + 156 + 9 = 170 enabled cycles. A drain lasts until the pass's last write has
+reached its bank and the statistics that give the next pass its shift have settled. With both streams always ready
+the drains take 170 cycles after pass 1 (one of them the stall after its last beat, see Control and stalls), 178
+after pass 2, whose column sums settle last, and 171 after pass 3. Pass 4's drain ends once the lanes are empty,
+after 168 cycles, and the next tile's pass 1 starts 3 cycles later. A tile then takes
+3 × 4,096 + 3,072 + 170 + 178 + 171 + 168 + 3 = 16,050 cycles in steady state, the figure that the workload run of
+the testbench measures and prints as ``FIGURE tile_cycles N``. At 1.1 GHz that is 68,500 tiles a second, or 142
+projections a second per engine against the required 126 (18,000 cycles a tile).
 
 Tile store
 ----------
@@ -394,9 +398,11 @@ the bank is read or written. A free-running macro clock pin draws about 3 mW, an
 of the cycles of a tile.
 
 The enable drops for two reasons only. In pass 1 it drops while the next of the tile's 4,096 input beats has not
-arrived, until beat 4,095 is taken. In pass 4 and its drain it drops while the output skid buffer has fewer free entries
-than the enable's latency (DR-7). The output register and the read side of the skid buffer move only on
-``m_axis_tvalid`` and ``m_axis_tready``, and the enable moves only the writes into the buffer (DR-6).
+arrived, until beat 4,095 is taken, and for one more cycle after pass 1 takes beat 4,095, because the enable is
+computed a cycle ahead and looks for a beat that the tile does not have. In pass 4 and its drain it drops while the
+output skid buffer has fewer free entries than the enable's latency (DR-7). The output register and the read side of
+the skid buffer move only on ``m_axis_tvalid`` and ``m_axis_tready``, and the enable moves only the writes into the
+buffer (DR-6).
 
 Framing
 -------
