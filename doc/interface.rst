@@ -86,7 +86,7 @@ Engine ports (``uakari_pre``)
      - in
      - 12
      - pclk
-     - byte address, word aligned
+     - byte address
    * - ``pwdata``
      - in
      - 32
@@ -153,13 +153,15 @@ Framing errors:
    * - ``tlast`` on beat 4,095
      - Normal.
 
-In each case the output carries exactly 2,304 beats for the tile.
+In each case the output carries exactly 2,304 beats for the tile. FRAME_ERR and FRAME_ERRORS take the error at the
+second ``clk`` edge after the beat that shows it is taken: the early ``tlast``, or beat 4,095 without ``tlast``.
 
 Registers
 ---------
 
-Registers are 32 bits at word-aligned byte addresses. An access to any other address completes with PSLVERR and has
-no effect. Reserved bits read 0.
+Registers are 32 bits at word-aligned byte addresses. An access to any other address, an unaligned one included,
+completes with PSLVERR and has no effect. A write to ID, TILE_COUNT or TILE_EXP completes without PSLVERR and has no
+effect. Reserved bits read 0.
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +264,9 @@ and CTRL through a core reset too. The input stage takes PIXEL_CEILING with a ti
 whole tile, so an APB reset in mid-tile, which sets PIXEL_CEILING back to 0xFFFF, changes the ceiling from the next
 tile on.
 
-The engine is idle while the sequencer waits for the first beat of a tile. BUSY is the inverse.
+The engine is idle while the sequencer waits for the first beat of a tile. BUSY is the inverse. DONE, TILE_COUNT and
+TILE_EXP take a tile at the second ``clk`` edge after the sink takes its last output beat. BUSY falls at the end of
+pass 4's drain, which can come first while the sink holds the last beats.
 
 APB timing
 ----------
@@ -314,6 +318,9 @@ Where requests meet
    * - PIXEL_CEILING handled in the cycle the first beat of a tile is taken
      - The engine is still idle in that cycle, so the write is accepted. The tile may be clamped with the old value,
        the new one or each in turn, so software writes PIXEL_CEILING with CTRL.RUN low.
+   * - A CTRL write that changes RUN, and a first beat
+     - RUN acts on ``s_axis_tready`` from the second cycle after the cycle in which the write is handled, so a first
+       beat in the cycle after it is taken or refused under the old value.
    * - An APB access that reaches the core while ``rst_n`` is asserted
      - PSLVERR, no effect.
    * - An APB access whose core half was acknowledged before ``rst_n`` falls
@@ -343,7 +350,7 @@ All signals are in the ``clk`` domain. Every input is registered at the port, an
    * - ``clk``, ``rst_n``
      - in
      - 1 each
-     - clock and synchronized active-low reset
+     - clock and synchronized active-low reset, which clears the lane whether or not ``advance`` is high
    * - ``advance``
      - in
      - 1
@@ -381,6 +388,9 @@ All signals are in the ``clk`` domain. Every input is registered at the port, an
      - in, in, in, out
      - 1, 1, 1, 1
      - scan
+
+Frames may be separated by any number of enabled cycles with ``in_valid`` low, and a frame may start in the enabled
+cycle after ``inverse`` or ``round_even`` changes, once the last sample of the old mode has left the output pins.
 
 Partition B ports (``paganin_filter``)
 --------------------------------------

@@ -80,8 +80,9 @@ A lane transforms 128-point frames, one point per enabled cycle, in a single-pat
 radix-2 stages. It converts each 16-bit port value v to W bits on the way in. For W below 16 it clamps v to
 2^15 − 2^(16−W) and rounds, rnd(min(v, 32,764), 2) at W = 14, so port values of 32,764 to 32,767 all give 8,191 and
 −32,768 gives −8,192 exactly. The conversion therefore never saturates. On the way out the internal value is shifted
-left by 16 − W. Twiddles are tw(k, n) = (⌊cos(2πk/n)·2^14 + ½⌋, ⌊∓sin(2πk/n)·2^14 + ½⌋), with the minus sign for the
-forward transform. A complex product x·w gives sat(rnd(x_r·w_r − x_i·w_i, 14), W) and sat(rnd(x_r·w_i + x_i·w_r, 14), W).
+left by 16 − W. Above 16 bits it becomes sat(rnd(x, W − 16), 16), and a clip pulses ``saturated``. Twiddles are
+tw(k, n) = (⌊cos(2πk/n)·2^14 + ½⌋, ⌊∓sin(2πk/n)·2^14 + ½⌋), with the minus sign for the forward transform. A
+complex product x·w gives sat(rnd(x_r·w_r − x_i·w_i, 14), W) and sat(rnd(x_r·w_i + x_i·w_r, 14), W).
 
 Forward (``inverse`` = 0)
    Decimation in frequency, natural order in and bit-reversed order out. Stage k (k = 0 to 6) has a span D = 64 >> k.
@@ -449,8 +450,10 @@ synchronizer, so scan capture controls it.
      - 16 ``clk`` cycles
      - The sequencer, the lanes, the filter and the stream stages return to idle. ``s_axis_tready`` and
        ``m_axis_tvalid`` are low from the second ``clk`` edge after ``rst_n`` falls until after it rises. The store, the
-       coefficient table and the register file keep their contents. An APB access acknowledged by the core before the
-       reset completes normally, and one that reaches the core during the reset completes with PSLVERR and no effect.
+       coefficient table and the register file keep their contents. Whether the beats taken just before the reset
+       acts are counted in CLAMPED_PIXELS and FRAME_ERRORS, with CLAMPED and FRAME_ERR, is free. An APB access
+       acknowledged by the core before the reset completes normally, and one that reaches the core during the reset
+       completes with PSLVERR and no effect.
    * - ``presetn``
      - 4 ``pclk`` cycles
      - Any APB access in flight ends, ``pready`` is low, the register file returns to its reset values (so CTRL.RUN is
