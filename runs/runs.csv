@@ -101,3 +101,5 @@ clamped-4,uakari_pre,final,1.2,0.0,2.6,,0,0,3961.1,62.44,eco_clamped.rst,"read O
 clamped-5,uakari_pre,final,3.6,0.0,0.8,,0,0,3961.1,62.44,eco_clamped.rst,"as clamped-4 with blockages beside the clock trunk: clock arrivals as top-44, 12 pins over the 320 ps slew limit on x1 wires of 130 um"
 clamped-6,uakari_pre,final,4.2,0.0,0.5,,0,0,3961.1,62.44,eco_clamped.rst,"reach of 80 um: 14 cells in spare_band_4, 4 in spare_band_3; timing, clock and slew as top-44; 608 registers without a group in 60 um; sign-off counts 84 nets routed again (goal 50): the router moved 44 other nets out of the blocked tracks"
 clamped-7,uakari_pre,final,4.2,0.0,0.6,,0,0,3961.1,62.44,eco_clamped.rst,"without the trunk blockages: 44 nets differ from top-44 (40 of the change, 4 moved at their pins), timing, clock and slew as top-44, new paths +90.9 ps setup at SS and +34.9 ps hold at FF; no cell added, removed, moved or resized"
+top-45,uakari_pre,final,17.6,0.0,1.7,0.0977,0,0,4002.5,62.48,first_beat.rst,"release 1.5's sources (CLAMPED and the first-beat admission) laid out again by the top's scripts: spare cover restored (farthest register 43.1 um), every clock window met, but 12 clock pins over the 60 ps slew limit at SS (highest 70.4 ps) on four tree nets of 83 to 116 um"
+top-46,uakari_pre,final,18.1,0.0,1.5,0.0977,0,0,4004.1,62.48,first_beat.rst,"as top-45 with five relay buffers on those nets in the ECO stage: highest clock pin slew 55.1 ps, insertion 466.7 to 520.2 ps, skew 53.5 ps, 7 of 7 windows met"

@@ -39,6 +39,22 @@ uakari_pre,setup_slack_ns,0.033388
 uakari_pre,synth_cells,17845
 uakari_pre,timed_endpoints,29349
 uakari_pre,wire_length_um,484030
+uakari_pre_1_5,bench_tile_cycles,16050
+uakari_pre_1_5,bench_tiles_end_ns,191270
+uakari_pre_1_5,bench_tiles_start_ns,132857
+uakari_pre_1_5,cell_area_um2,4004.15
+uakari_pre_1_5,core_area_um2,104845
+uakari_pre_1_5,die_area_um2,106356
+uakari_pre_1_5,excepted_endpoints,336
+uakari_pre_1_5,exceptions,17
+uakari_pre_1_5,hold_slack_ns,0.00448
+uakari_pre_1_5,max_delays_ns,10.909
+uakari_pre_1_5,period_ns,0.909
+uakari_pre_1_5,power_mw,208.803
+uakari_pre_1_5,setup_slack_ns,0.02384
+uakari_pre_1_5,synth_cells,17873
+uakari_pre_1_5,timed_endpoints,29351
+uakari_pre_1_5,wire_length_um,495271
 uakari_pre_clamped,bench_tile_cycles,16050
 uakari_pre_clamped,bench_tiles_end_ns,191270
 uakari_pre_clamped,bench_tiles_start_ns,132857
