@@ -1,19 +1,15 @@
-diff -ruN a/designs/uakari_pre.json b/designs/uakari_pre.json
---- a/designs/uakari_pre.json	2026-12-27 14:00:52.199192645 +0000
-+++ b/designs/uakari_pre.json	2026-12-27 14:00:52.206079400 +0000
-@@ -81,7 +81,8 @@
-       "+test=clamp_reset",
-       "+test=dark_stalls",
-       "+test=contrast",
--      "+test=contrast_reset"
-+      "+test=contrast_reset",
-+      "+test=first_beat"
-     ],
-     "timescale": "1ns/1ps"
+--- a/designs/uakari_pre.json	2026-12-27 15:37:19.730159550 +0000
++++ b/designs/uakari_pre.json	2026-12-27 15:37:19.941681429 +0000
+@@ -87,6 +87,7 @@
    },
-diff -ruN a/tb/uakari_pre_tb.sv b/tb/uakari_pre_tb.sv
---- a/tb/uakari_pre_tb.sv	2026-12-27 14:00:52.202575872 +0000
-+++ b/tb/uakari_pre_tb.sv	2026-12-27 14:00:52.209142494 +0000
+   "probe_runs": [
+     "+test=contrast_collision",
++    "+test=first_beat",
+     "+test=clamped_collision"
+   ],
+   "spec": "doc/spec.rst",
+--- a/tb/uakari_pre_tb.sv	2026-12-27 15:37:19.730794266 +0000
++++ b/tb/uakari_pre_tb.sv	2026-12-27 15:37:19.745503652 +0000
 @@ -52,6 +52,7 @@
      localparam int SINK_GAPS = 3;
      localparam int SINK_DRAIN_HOLD = 4;
