@@ -15,7 +15,11 @@ The bench change is ``eco/first_beat/bench.patch``, which applies after ``eco/cl
 ``eco/clamped/bench.patch`` and ``eco/first_beat/rtl.patch``. It adds the run ``first_beat`` to the design
 description's probe runs, which ``make sim-collisions-uakari_pre_1_5`` runs in CI, although the run needs no probe.
 It stood first among the sign-off runs, and sign-off's design check then failed with ``bench/runs: 13 runs (at most
-12)``, so sign-off's bench, coverage, mutants and gate-level runs do not include it. The checks follow the interface's
+12)``, so sign-off's bench, coverage, mutants and gate-level runs do not include it. As a probe run on the fixed
+copy it passes with the other four::
+
+    uakari_pre test=first_beat: PASS in 3.1 s (BENCH PASS)
+    uakari_pre: 0 failed, 20.8 s of runs The checks follow the interface's
 Streams section, its framing table and the register table. We read the RTL only to explain why a held output tail of
 five beats keeps the engine busy (see below).
 
