@@ -11,31 +11,36 @@ and an empty build folder, and built and signed off there with one command::
     make signoff THREADS=8 CHECK_JOBS=4 SIGNOFF_FLAGS=--release
 
 The command built the two partitions and release 1.5's top from synthesis to GDS with the partitions' views, ran
-the whole sign-off of the three levels with the release bars, and then every own check. It started at 15:41:53 UTC,
-and no step was run by hand. When this record was written the run was still in its own checks of the release's top. The steps,
+the whole sign-off of the three levels with the release bars, and then every own check. It started at 15:41:53 UTC
+and ran to its end at 18:37:08 UTC (175 minutes), where it wrote its count line, "14 passed, 0 failed", with no step
+run by hand. The steps,
 with each one's result line:
 
-======================================  ===============================================================================================
-Step                                    Result
-======================================  ===============================================================================================
-signoff-fft_lane                        SIGNOFF PASS fft_lane: 29 passed
-signoff-paganin_filter                  SIGNOFF PASS paganin_filter: 29 passed
-scan-flush-fft_lane                     scan flush fft_lane: PASS
-scan-flush-paganin_filter               scan flush paganin_filter: PASS
-xcheck-fft_lane                         reset X check fft_lane: PASS
-xcheck-paganin_filter                   reset X check paganin_filter: PASS
-check-floorplan-final-fft_lane          fft_lane: build/fft_lane/final.def passes the floorplan and scan rules (0 failed)
-check-floorplan-final-paganin_filter    paganin_filter: build/paganin_filter/final.def passes the floorplan and scan rules (0 failed)
-signoff-uakari_pre_1_5                  SIGNOFF PASS uakari_pre_1_5: 30 passed
-scan-flush-uakari_pre_1_5               scan flush uakari_pre: PASS
-xcheck-uakari_pre_1_5                   reset X check uakari_pre: PASS; reset X check uakari_pre routed: PASS
-checks-uakari_pre_1_5                   no result line
-make signoff, last line                 not reached
-======================================  ===============================================================================================
+==========================================  ===============================================================================================
+Step                                        Result
+==========================================  ===============================================================================================
+signoff-fft_lane                            SIGNOFF PASS fft_lane: 29 passed
+signoff-paganin_filter                      SIGNOFF PASS paganin_filter: 29 passed
+scan-flush-fft_lane                         scan flush fft_lane: PASS
+scan-flush-paganin_filter                   scan flush paganin_filter: PASS
+xcheck-fft_lane                             reset X check fft_lane: PASS
+xcheck-paganin_filter                       reset X check paganin_filter: PASS
+check-floorplan-final-fft_lane              fft_lane: build/fft_lane/final.def passes the floorplan and scan rules (0 failed)
+check-floorplan-final-paganin_filter        paganin_filter: build/paganin_filter/final.def passes the floorplan and scan rules (0 failed)
+signoff-uakari_pre_1_5                      SIGNOFF PASS uakari_pre_1_5: 30 passed
+scan-flush-uakari_pre_1_5                   scan flush uakari_pre: PASS
+xcheck-uakari_pre_1_5                       reset X check uakari_pre: PASS; reset X check uakari_pre routed: PASS
+checks-uakari_pre_1_5                       17 passed, 0 failed
+checks-signoff-parasitics-uakari_pre_1_5    4 passed, 0 failed
+check-floorplan-final-uakari_pre_1_5        uakari_pre: build/uakari_pre_1_5/final.def passes the floorplan and scan rules (0 failed)
+make signoff, last line                     14 passed, 0 failed
+==========================================  ===============================================================================================
 
 Every final DEF and GDS of the release run (of the three levels) equals the working build's byte for byte, and so
-do the top's synthesized and routed netlists. The layouts that the recording run judged are therefore the release
-run's.
+do the top's synthesized and routed netlists, so the layouts that the recording run judged are the release run's.
+The own checks on sign-off's extraction gave the same figures as on the flow's: insertion at most 520.2 ps, skew
+53.5 ps, every window met, store leads 38.8 to 41.8 ps, flat setup +27.6 and hold +4.5 ps, clock-path slew at most
+55.1 ps. ``signoff/pending`` is empty. Each stage was built once; no later step started a layout stage again.
 
 A first release run, from a clean checkout of b1d3c89, was stopped while it signed off the lane: CI from a clean
 clone of the same commit had failed the patched copy's design check, because the new bench run ``first_beat`` made

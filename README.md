@@ -49,9 +49,8 @@ least +5.0 / +3.0 ps (+23.8 / +4.5 ps). Placed cells: top 23,263, lane 23,191, f
 - Sign-off: from a clean checkout of the release commit a8a045a beside the locked limits, with an empty HOME and an
   empty build folder, `make signoff THREADS=8 CHECK_JOBS=4 SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for
   `fft_lane` (29 checks), `paganin_filter` (29) and `uakari_pre_1_5` (30, record and goals among them), and
-  every step of the run up to the own checks of the release's top passed; the run's last steps, the own checks on the
-  top and on sign-off's extraction, were still running when this was written (`runs/release_1_5.rst`). Every
-  final DEF and GDS equals the working build's byte for byte.
+  the run ended in 175 minutes with "14 passed, 0 failed", every own check among them (`runs/release_1_5.rst`).
+  Every final DEF and GDS equals the working build's byte for byte.
   `signoff/pending` is empty.
 - The own checks (flat timing, insertion and budget windows with the lock-up latches apart, store lead, clock-path
   slew, GDS merge, SLVT, hold buffers, utilization, spare cells, floorplan and scan rules, scan flush through every
