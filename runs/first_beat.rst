@@ -124,4 +124,4 @@ figures of top-46 come from its own checks (``make checks-uakari_pre_1_5``, 17 p
 extraction; top-44's and clamped-7's are those of ``runs/release_1_3.rst`` and ``runs/release_1_4.rst``.
 
 Not checked here: the own checks on sign-off's extraction and the scan flush of the partitions ran in the release run
-(``runs/release_1_5.rst``), not in this one; eqcheck was not run on top-46.
+(``runs/release_1_5.rst``), not in this one; the equivalence tool was not run on top-46.

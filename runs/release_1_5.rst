@@ -110,7 +110,7 @@ Not run or open
 
 * ``first_beat`` runs as a probe run in CI, not in sign-off's bench, since sign-off allows 12 runs and the top has
   12 already; sign-off's coverage, mutants and gate-level runs therefore do not include it.
-* eqcheck was not run on top-46; sign-off's ``equiv`` and ``rtl`` prove its netlist.
+* The equivalence tool was not run on top-46; sign-off's ``equiv`` and ``rtl`` prove its netlist.
 * CI from a clean clone of a8a045a with an empty HOME: 21 of 21 steps in 1,678 s, beside the release run, past the
   aim of 20 minutes.
 * Release 1.3's top, built from this commit, would take the new relay step of the top's ECO stage; release 1.3 is
