@@ -19,9 +19,10 @@ It stood first among the sign-off runs, and sign-off's design check then failed 
 copy it passes with the other four::
 
     uakari_pre test=first_beat: PASS in 3.1 s (BENCH PASS)
-    uakari_pre: 0 failed, 20.8 s of runs The checks follow the interface's
-Streams section, its framing table and the register table. We read the RTL only to explain why a held output tail of
-five beats keeps the engine busy (see below).
+    uakari_pre: 0 failed, 20.8 s of runs
+
+The checks follow the interface's Streams section, its framing table and the register table. We read the RTL only
+to explain why a held output tail of five beats keeps the engine busy (see below).
 
 What it tests
 -------------
