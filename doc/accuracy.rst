@@ -16,11 +16,8 @@ pixels of 16 to 48 LSB, and the near-black tile 0 to 3 LSB with a black square. 
 smallest pixel of a tile after the pixel ceiling. From release 1.2 the engine sets CONTRAST for a tile with m = 0 or
 P > 18·m, and the runs below print it as C beside DARK (D), with the number of pixels that the ceiling clamped.
 
-Each of the runs ``ladder``, ``distance`` and ``hot`` ends with a list of its runs whose rms error is above the
-guarantee of the table's band (216 LSB from 5 mm and 368 LSB from 2 mm, both up to 50 mm, as the Uakari-PRE
-specification gives them under Accuracy). A run on that list with DARK, CONTRAST and the clamped count all clear is a
-flag miss, and the command then exits with status 1. The run down to the DARK limit, from which the bands come, counts
-its runs above them and lists its flag misses in the same way.
+The figures are measurements of these tiles, not limits, and the Uakari-PRE specification guarantees no error bound for
+any tile (Accuracy).
 
 Rounding of the forward halving
 -------------------------------
@@ -66,22 +63,12 @@ tile, whose black square gives m = 0, sets CONTRAST as well. The disk and half-d
 levels of 0.9 and 0.05 give P = 29,491 against 18 × 1,638 = 29,484, so the tiles from which the limit of 18 was taken
 lie just outside it.
 
-The run lists two runs above the 216 LSB of the 5 mm table, both with DARK set, and ends with ``2 runs above the
-guarantee, 0 flag misses``:
-
-==========  =====  ========  =========  =====  =======  =======
-Tile        Table  rms       guarantee  flags  clamped  verdict
-==========  =====  ========  =========  =====  =======  =======
-flat 3 LSB  5 mm   2008.52   216        D      0        flagged
-near black  5 mm   10773.75  216        EDC    0        flagged
-==========  =====  ========  =========  =====  =======  =======
-
 Table range
 -----------
 
 Width 14 was chosen on the 5 mm table. A shorter distance gives a weaker filter, so the output keeps more of pass 1's
 and pass 2's rounding noise, and sharp edges show it most. The run covers tables from 1 mm to 50 mm, with the same
-pixel, δ and μ, and adds tiles of higher contrast than the disk to show where the guarantee stops. Its last tile is
+pixel, δ and μ, and adds tiles of higher contrast than the disk to show what contrast costs. Its last tile is
 textured/32 with one pixel in the cropped margin set to 18·m, the brightest pixel that leaves CONTRAST clear.
 
 ``python3 -m model.accuracy distance``
@@ -135,59 +122,31 @@ textured/32, 18 m at (2, 2)  5   6138 / 341     none   0        83.58       74.3
 ===========================  ==  =============  =====  =======  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
 DARK follows s_2, which pass 1 fixes before the table is used, and CONTRAST follows the pixels, so neither depends on
-the distance. In this run, over tables from 5 mm to 50 mm (zδ/μ from 84.2 to 842 pixel²), every tile that meets the
-three conditions of the guarantee stays at or below 12.33 LSB rms (textured/32 at 5 mm), and from 2 mm (33.7 pixel²)
-at or below 17.04 (textured/32 at 2 mm). The disk and half-dark tiles, which set CONTRAST, are at most 11.35 LSB rms
-off from 5 mm and 23.98 from 2 mm, both the disk. Its sharp edge gives peak errors of 250 LSB at 2 mm and 70 at 5 mm, and
-at 1 mm it reaches 33.7 LSB rms. Higher contrast costs accuracy at short distances: a disk of 0.02
-(m = 655) is 37 LSB rms at 2 mm and 12.9 at 5 mm, and a bright line on a black tile, whose output is mostly far below
-P, is 216 LSB rms at 5 mm and raises LOG_ERR at 4 mm and below. The tiles of this run stop at textured/32, well above
-the DARK limit, and the guarantee comes from the run below, which reaches it.
+the distance. In this run, over tables from 5 mm to 50 mm (zδ/μ from 84.2 to 842 pixel²), every tile with DARK, CONTRAST
+and the clamped count all clear stays at or below 15.79 LSB rms, and from 2 mm (33.7 pixel²) at or below 19.99, both on
+the last tile. Without its bright pixel, textured/32 is 12.33 and 17.04. The disk and half-dark tiles, which set
+CONTRAST, are at most 11.35 LSB rms off from 5 mm and 23.98 from 2 mm, both the disk. Its sharp edge gives peak errors
+of 250 LSB at 2 mm and 70 at 5 mm, and at 1 mm it reaches 33.7 LSB rms. Higher contrast costs accuracy at short
+distances: a disk of 0.02 (m = 655) is 37 LSB rms at 2 mm and 12.9 at 5 mm, and a bright line on a black tile, whose
+output is mostly far below P, is 216 LSB rms at 5 mm and raises LOG_ERR at 4 mm and below. The tiles of this run stop at
+textured/32, well above the DARK limit, and the run below goes down to it.
 
-The run lists 18 runs above their band over the tables from 2 to 50 mm (2, 3, 4, 5, 10, 20 and 50 mm) and ends with
-``18 runs above the guarantee, 0 flag misses``. DARK marks the 3 LSB tile and the near-black tile, and CONTRAST the
-near-black tile and the line on black. The last tile, textured/32 with a pixel of 0x17FA (6,138 = 18 × 341) in the
-margin and the ceiling at its reset value, breaks the third condition, a pixel above the tile's own range. CONTRAST
-cannot show it because the pixel is exactly 18·m, and CLAMPED_PIXELS shows it only once software lowers
-PIXEL_CEILING (see One bright pixel). It is 15.79 LSB rms off at 5 mm against 12.33 without the pixel, inside the
-bands.
-
-=============  =====  ========  =========  =====  =======  =======
-Tile           Table  rms       guarantee  flags  clamped  verdict
-=============  =====  ========  =========  =====  =======  =======
-flat 3 LSB     2 mm   2008.52   368        D      0        flagged
-flat 3 LSB     3 mm   2008.52   368        D      0        flagged
-flat 3 LSB     4 mm   2008.52   368        D      0        flagged
-flat 3 LSB     5 mm   2008.52   216        D      0        flagged
-flat 3 LSB     10 mm  2008.52   216        D      0        flagged
-flat 3 LSB     20 mm  2008.52   216        D      0        flagged
-flat 3 LSB     50 mm  2008.52   216        D      0        flagged
-near black     2 mm   10366.42  368        EDC    0        flagged
-near black     3 mm   10551.17  368        EDC    0        flagged
-near black     4 mm   10678.59  368        EDC    0        flagged
-near black     5 mm   10773.75  216        EDC    0        flagged
-near black     10 mm  11043.29  216        EDC    0        flagged
-near black     20 mm  11265.94  216        EDC    0        flagged
-near black     50 mm  11476.59  216        EDC    0        flagged
-line on black  2 mm   4202.78   368        EC     0        flagged
-line on black  3 mm   2336.76   368        EC     0        flagged
-line on black  4 mm   2433.10   368        EC     0        flagged
-line on black  5 mm   216.47    216        C      0        flagged
-=============  =====  ========  =========  =====  =======  =======
+The last tile, textured/32 with a pixel of 0x17FA (6,138 = 18 × 341) in the margin and the ceiling at its reset value,
+holds a pixel above the tile's own range that no flag shows. CONTRAST cannot show it because the pixel is exactly 18·m,
+and CLAMPED_PIXELS shows it only once software lowers PIXEL_CEILING (see One bright pixel).
 
 Down to the DARK limit
 ----------------------
 
-DARK is set from s_2 of 6, that is M_1 of 255 or less, so a tile from M_1 = 256 up falls under the guarantee unless
-CONTRAST or the ceiling marks it. This run takes the textured tile with seeds 1 to 12, the open-beam tile with seeds
-1 to 4, the disk and half-dark tiles with their dark level at 0.05 and at 0.2 on 0.9, and the flat tile of 1.0. It
-divides each tile by 1 and up in steps of 1/16, rounding half up, until M_1 falls below 256, so the integer divisors
-of the ladder are among them, and runs every divided tile with the tables for 2, 3, 4, 5, 10, 20 and 50 mm: 18,123
-tiles and 126,861 runs. The first table gives, for each kind and s_2, the largest rms error over the runs with DARK,
-CONTRAST and the clamped count all clear, within each band of the guarantee. Tiles are named by kind, seed and
-divisor. The specification's bounds are the largest figures of the second table, rounded up to a whole LSB.
+DARK is set from s_2 of 6, that is M_1 of 255 or less, so every tile from M_1 = 256 up leaves it clear. This run takes
+the textured tile with seeds 1 to 12, the open-beam tile with seeds 1 to 4, the disk and half-dark tiles with their dark
+level at 0.05 and at 0.2 on 0.9, and the flat tile of 1.0. It divides each tile by 1 and up in steps of 1/16, rounding
+half up, until M_1 falls below 256, so the integer divisors of the ladder are among them, and runs every divided tile
+with the tables for 2, 3, 4, 5, 10, 20 and 50 mm: 18,123 tiles and 126,861 runs. The first table gives, for each kind
+and s_2, the largest rms error over the runs with DARK, CONTRAST and the clamped count all clear, over the tables from 5
+mm and from 2 mm. Tiles are named by kind, seed and divisor.
 
-``python3 -m model.dark_limit --jobs 4``
+``python3 -m model.dark_limit --jobs 8``
 
 =============  ==  =============  =====  =====  =========  =========  ===================================
 Tile           s2  M1             tiles  clear  from 5 mm  from 2 mm  where, from 2 mm
@@ -247,20 +206,19 @@ Table  clear runs  rms     where                             max     where
 50 mm  17435       39.10   half dark/27.4375, M1 288, 50 mm  67.04   half dark/28.3125, M1 272, 50 mm
 =====  ==========  ======  ================================  ======  ================================
 
-The errors grow as M_1 falls, most of all over the last halving before the DARK limit (s_2 = 5), and tiles with a
-broad uniform dark area grow fastest. The textured tiles reach 19.50 LSB rms from 5 mm and 26.30 from 2 mm, on
-seed 12 divided by 41.5 at M_1 = 256. The half-dark tile divided by 28.3125 (P = 1,042, m = 58) has CONTRAST clear
-and is 215.42 and 367.69 LSB rms off, nearly all of it in the dark half (``runs/accuracy_dark_limit.rst``). At full
-brightness the disk and half-dark tiles set CONTRAST, but the rounding of a divided tile often brings P back to 18·m
-or below, and the columns tiles and clear show how often. With a dark level of 0.2, a contrast of 4.5, they still
-reach 82.60 and 99.62 LSB rms. No run sets LANE_SAT, SHIFT_SAT or LOG_ERR, and the run ends with ``126861 runs,
-0 above the guarantee, 0 flag misses``.
+The errors grow as M_1 falls, most of all over the last halving before the DARK limit (s_2 = 5), and tiles with a broad
+uniform dark area grow fastest. The textured tiles reach 19.50 LSB rms from 5 mm and 26.30 from 2 mm, on seed 12 divided
+by 41.5 at M_1 = 256. The half-dark tile divided by 28.3125 (P = 1,042, m = 58) has CONTRAST clear and is 215.42 and
+367.69 LSB rms off, nearly all of it in the dark half (``runs/accuracy_dark_limit.rst``). At full brightness the disk
+and half-dark tiles set CONTRAST, but the rounding of a divided tile often brings P back to 18·m or below, and the
+columns tiles and clear show how often. With a dark level of 0.2, a contrast of 4.5, they still reach 82.60 and 99.62
+LSB rms. No run sets LANE_SAT, SHIFT_SAT or LOG_ERR, and the run ends with ``18123 tiles, 126861 runs``.
 
-The largest figures depend on where the divisors fall. In steps of 1/4 (``--steps 4``, 4,586 tiles) the same run
-found at most 144.28 LSB rms from 5 mm and 252.89 from 2 mm, on the half-dark tile divided by 22.5, so the bounds
-hold for the runs made and a finer search may find larger errors. With the bands of 13 and 25 LSB that the
-specification gave before (``--steps 4 --bands 5=13 2=25``) the run ends with ``32102 runs, 2755 above the
-guarantee, 2057 flag misses`` and exits with status 1.
+The largest figures depend on where the divisors fall, so they bound nothing. In steps of 1/4 (``--steps 4``, 4,586
+tiles) the same run found at most 144.28 LSB rms from 5 mm and 252.89 from 2 mm, on the half-dark tile divided by 22.5.
+The sweep's two-level tiles keep the half-dark tile's split into equal halves and its ratio of 18, and other splits and
+levels go further with every flag clear. Columns 0 to 79 at 74 and the rest at 1,274 are 246.04 LSB rms off at 5 mm and
+448.53 at 2 mm (``runs/accuracy_bound.rst``).
 
 One bright pixel
 ----------------
@@ -296,8 +254,7 @@ From release 1.2 CONTRAST shows the pixel of 0xFFFA on textured/4 and textured/1
 their smallest pixel, and the half-dark tile sets CONTRAST with or without the hot pixel. On textured the pixel costs
 less than 1 LSB rms and sets no flag. A pixel of 18·m sets no flag either, and it lowers s_4 by 3 on both tiles:
 textured/16 goes from 6.49 to 12.47 LSB rms and textured/32 from 12.33 to 15.79. With the suggested ceiling both
-tiles come back to within 0.1 LSB rms of their clean figures, and CLAMPED_PIXELS counts the pixel. No run is above
-the 216 LSB of the 5 mm table, and the run ends with ``0 runs above the guarantee, 0 flag misses``.
+tiles come back to within 0.1 LSB rms of their clean figures, and CLAMPED_PIXELS counts the pixel.
 
 Pass 3 column-sum limit
 -----------------------

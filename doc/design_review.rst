@@ -185,14 +185,17 @@ with the 5 mm table. Errors are in output LSB (1/2048 of −ln). The figures aft
        pass 2's shift magnifies it.
      - Pass 1's halving rounds half to even (lane port ``round_even``, high in pass 1 only), which gives textured/16
        6.49, textured/32 12.33, the dark tile 15.89 and the disk 11.35 rms (even rounding in every forward stage gave
-       the disk 14.08). STATUS[5] DARK (with CTRL[3] IRQ_DARK_EN) flags a tile whose s_2 is 6 or more. For tiles with
-       DARK and CONTRAST clear and no pixel above their range, the specification guarantees 216 LSB rms over tables
-       from 5 to 50 mm and 368 LSB rms from 2 mm, the largest errors of the model's tiles divided down to the DARK
-       limit (M_1 = 256). Textured tiles there reach 19.50 and 26.30, and tiles with broad dark areas set the bounds.
+       the disk 14.08). STATUS[5] DARK (with CTRL[3] IRQ_DARK_EN) flags a tile whose s_2 is 6 or more. The
+       specification guarantees no error bound for any tile, because none has been shown for every tile that DARK,
+       CONTRAST and the ceiling leave unflagged. It gives measured examples instead: textured tiles divided down to
+       the DARK limit (M_1 = 256) reach 19.50 LSB rms at 5 mm and 26.30 at 2 mm, and tiles with broad dark areas far
+       more, up to 246.04 and 448.53 for a two-level tile of 74 and 1,274 LSB with every flag clear.
      - ``model:ladder``; ``model:dark_limit``; ``tb:numbers`` on ``textured_div16``, ``textured_div32``,
        ``textured_div64``, ``dark_16_48`` and ``flat_3lsb`` against the model; ``tb:apb`` for DARK set, clear, W1C
        and its irq; ``lane:forward`` with ``round_even`` high against ``lane_fwd_even``
-     - passes (each new check failed on the frozen RTL first, ``runs/bench_r3.rst``)
+     - rounding and DARK pass (each new check failed on the frozen RTL first, ``runs/bench_r3.rst``); open for
+       the guaranteed accuracy and its input range, which the fix asks for and the specification does not give
+       (``runs/accuracy_bound.rst``)
    * - R3-2
      - serious
      - One pixel of 0xFFFB or more sets LANE_SAT at width 14 although the output equals that of 0xFFFA: the input
@@ -217,11 +220,12 @@ with the 5 mm table. Errors are in output LSB (1/2048 of −ln). The figures aft
    * - R3-4
      - serious
      - Width 14 was judged on the 5 mm table only: at 1 mm the disk tile is 33.7 rms against 15.2 at width 16.
-     - Width 14 stays. The specification states the table range of the guaranteed accuracy: 216 LSB rms for
-       zδ/(μ·pixel²) from 84.2 to 842 (5 to 50 mm at the reference pixel, δ and μ), and 368 LSB rms from 33.7 (2 mm).
-       1 mm lies outside the range, and there the disk is 33.73 rms.
+     - Width 14 stays. The specification guarantees no accuracy, so it states no table range of one. It gives the
+       measured errors with the 5 mm and 2 mm tables (zδ/(μ·pixel²) of 84.2 and 33.7 at the reference pixel, δ and μ)
+       and says that shorter distances give larger errors. At 1 mm the disk is 33.73 rms.
      - ``model:distance`` over 1, 2, 3, 4, 5, 10, 20 and 50 mm; ``model:dark_limit`` over 2 to 50 mm
-     - passes (the statement rests on the model's tiles listed on the accuracy page)
+     - open: no accuracy is guaranteed, so the table range of one that the fix asks for is not given; the runs
+       measure the figures and check none (``runs/accuracy_bound.rst``)
    * - R3-5
      - minor
      - The pass 3 column-sum bound fails for S_2 above 32,640, since s_3 cannot go below 0: an all-pass table with a

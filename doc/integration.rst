@@ -19,9 +19,10 @@ The output comes in the same order for the 96 × 96 centre (rows and columns 16 
 projection is 22 × 22 = 484 tiles. The tiler pads the projection's border itself.
 
 Before the first tile, software loads the 1,105-word coefficient table and sets CTRL.RUN. It can also set
-PIXEL_CEILING while CTRL.RUN is low, to clamp hot pixels, and read CLAMPED_PIXELS, STATUS.DARK (a tile below the
-specified input range) and STATUS.CONTRAST (a tile above the specified contrast) after each tile. A tile with any of
-the three outside the accuracy conditions is not covered by the accuracy guarantee. The registers are given in the
+PIXEL_CEILING while CTRL.RUN is low, to clamp hot pixels, and read CLAMPED_PIXELS, STATUS.DARK (s_2 of 6 or more) and
+STATUS.CONTRAST (P above 18·m, or m = 0) after each tile. Tiles that set DARK or CONTRAST were
+the furthest off in the model's runs, but the engine guarantees no accuracy for any tile, and a tile with every flag
+clear can be hundreds of LSB rms off (Accuracy section of the specification). The registers are given in the
 Registers section of Interfaces.
 
 Views

@@ -240,13 +240,14 @@ IRQ_DARK_EN) or (CONTRAST and IRQ_CONTRAST_EN) or (CLAMPED and IRQ_CLAMPED_EN), 
 brought to ``pclk`` by a synchronizer. The ``clk`` domain term is registered once, so ``irq`` follows a change of a
 status bit or an enable by one ``clk`` cycle and the synchronizer's ``pclk`` cycles.
 
-DARK is set in the cycle in which the sequencer fixes s_2 for a tile with s_2 ≥ 6 (pass 2 loads its shift), and the
-tile is processed as usual. CONTRAST is set in exactly the same cycle for every tile whose smallest pixel m is 0 or
-whose largest pixel P is above 18·m, dark or not, once for each tile. P and m cover the tile's 16,384 pixels after
+DARK is set in the cycle in which the sequencer fixes s_2 for a tile with s_2 ≥ 6 (pass 2 loads its shift), and the tile
+is processed as usual. CONTRAST is set in exactly the same cycle for every tile whose smallest pixel m is 0 or whose
+largest pixel P is above 18·m, dark or not, once for each tile. P and m cover the tile's 16,384 pixels after
 PIXEL_CEILING, the zero pixels after an early ``tlast`` included, so a tile that ends early sets CONTRAST. A tile can
-set DARK and CONTRAST in the same cycle. The specification gives the accuracy that a tile with both clear can rely
-on. The APB reset clears CONTRAST and IRQ_CONTRAST_EN like every register. The core reset leaves STATUS as it is, a
-tile cut by it before pass 2 loads its shift never sets CONTRAST, and the next tile is judged on its own pixels only.
+set DARK and CONTRAST in the same cycle. Neither bit bounds the error of a tile, set or clear (Accuracy section of the
+specification). The APB reset clears CONTRAST and IRQ_CONTRAST_EN like every register. The core reset leaves STATUS as
+it is, a tile cut by it before pass 2 loads its shift never sets CONTRAST, and the next tile is judged on its own pixels
+only.
 
 CLAMPED_PIXELS counts up to four pixels a cycle, one for each pixel of an input beat above PIXEL_CEILING. With
 PIXEL_CEILING at 0xFFFF nothing is clamped or counted.

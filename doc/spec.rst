@@ -236,18 +236,17 @@ plan allowed only left shifts, and with them the half-dark tile saturated pass 4
 specification lets s_4 go negative. The exponent E_4 goes to the filter as ``tile_exp`` and is readable
 in the register TILE_EXP.
 
-A tile with s_2 of 6 or more lies below the range over which the accuracy is guaranteed. That is M_1 of 255 or less,
-roughly a tile in which no row averages more than 510 LSB (transmission 0.016). The sequencer then sets the sticky
-status bit DARK in the cycle in which it fixes s_2 for the tile. DARK does not stop or change the processing of the
-tile.
+A tile with s_2 of 6 or more is dark. That is M_1 of 255 or less, roughly a tile in which no row averages more than 510
+LSB (transmission 0.016), and pass 1 holds such a tile in few internal LSB, each worth 8 pixel LSB. The sequencer then
+sets the sticky status bit DARK in the cycle in which it fixes s_2 for the tile. DARK does not stop or change the
+processing of the tile.
 
 From release 1.2 the sequencer also sets the sticky status bit CONTRAST, in that same cycle, for every tile whose
-smallest pixel m is 0 or whose largest pixel P is above 18·m (the second condition under Accuracy). The input stage
-takes P and m over the 16,384 pixels as pass 1 takes them, after the pixel ceiling, so the zero pixels after an early
-``tlast`` count and the beats dropped after a late one do not. A tile that ends early therefore sets CONTRAST, and so
-does every tile while PIXEL_CEILING is 0. CONTRAST is set once for each tile that breaks the condition, dark or not,
-so a tile can set DARK and CONTRAST in the same cycle. Like DARK it does not change the processing or the tile rate.
-Release 1.1 has no CONTRAST bit.
+smallest pixel m is 0 or whose largest pixel P is above 18·m. The input stage takes P and m over the 16,384 pixels as
+pass 1 takes them, after the pixel ceiling, so the zero pixels after an early ``tlast`` count and the beats dropped
+after a late one do not. A tile that ends early therefore sets CONTRAST, and so does every tile while PIXEL_CEILING is
+zero. CONTRAST is set once for each tile that breaks the condition, dark or not, so a tile can set DARK and CONTRAST in
+the same cycle. Like DARK it does not change the processing or the tile rate. Release 1.1 has no CONTRAST bit.
 
 Filter
 ------
@@ -293,59 +292,94 @@ Accuracy
 --------
 
 The output is compared with a floating-point Paganin retrieval of the same tile (float64 FFTs, the exact H and −ln of
-the real part) over the 96 × 96 output, with errors in output LSB. The engine guarantees the rms errors below for a
-tile that meets three conditions:
+the real part) over the 96 × 96 output, with errors in output LSB.
 
-* DARK is clear (s_2 ≤ 5).
-* CONTRAST is clear. Its smallest pixel m is above 0 and its largest pixel P is at most 18·m, compared exactly in
-  integers, with P and m taken over the 16,384 pixels as pass 1 takes them (see Normalization). On release 1.1, which
-  has no CONTRAST bit, software must check this itself.
-* It holds no pixel above its own range, or PIXEL_CEILING removes such pixels (see Pixel ceiling).
+The engine guarantees no error bound for any tile, whatever its flags. No argument has been made that bounds the error
+over every tile, and sampled runs cannot give one, because near the DARK limit (M_1 just above 255) the error of a
+two-level tile changes by a factor of two with one LSB of level. With the 5 mm table the half-dark tile at 58 and 1,042
+LSB is 215.42 LSB rms off, at 58 and 1,043 it is 108.04 and at 58 and 1,030 it is 87.66. The model does the specified
+arithmetic bit for bit, so software that needs the error of a given tile can compute it exactly with the model
+(``model.engine.run_tile`` against ``model.reference.paganin``, compared by ``model.reference.compare``).
 
-H depends on the table only through zδ/μ over the pixel area, so the range is given in that ratio, and as distances
-for the reference pixel of 0.65 µm, δ = 5.76e−7 and μ = 80.96 /m.
+The figures below are examples of what tiles reach, measured with the model at width 14. H depends on the table only
+through zδ/μ over the pixel area, so a table is named by its distance for the reference pixel of 0.65 µm, δ = 5.76e−7
+and μ = 80.96 /m. The 5 mm table has zδ/(μ·pixel²) = 84.2 and the 2 mm table 33.7. The two-level tiles hold their dark
+level in columns 0 to 79 (74 and 1,274) and 0 to 47 (57 and 978), with the bright level in the other columns.
 
 .. list-table::
    :header-rows: 1
 
-   * - zδ/(μ·pixel²)
-     - zδ/μ at 0.65 µm
-     - Distance at the reference
-     - rms error
-     - Largest measured
-   * - 84.2 to 842
-     - 3.56e−11 to 3.56e−10 m²
-     - 5 to 50 mm
-     - 216 LSB
-     - 215.42 (half dark divided by 28.3125, 5 mm)
-   * - 33.7 to 842
-     - 1.42e−11 to 3.56e−10 m²
-     - 2 to 50 mm
-     - 368 LSB
-     - 367.69 (half dark divided by 28.3125, 2 mm)
+   * - Tile
+     - P / m
+     - M_1
+     - Flags
+     - rms at 5 mm
+     - rms at 2 mm
+   * - Textured
+     - 26,888 / 10,920
+     - 10,272
+     - none
+     - 3.40
+     - 4.57
+   * - Textured divided by 32
+     - 840 / 341
+     - 320
+     - none
+     - 12.33
+     - 17.04
+   * - Textured, seed 12 divided by 41.5
+     - 688 / 317
+     - 256
+     - none
+     - 19.50
+     - 26.30
+   * - Half dark divided by 28.3125
+     - 1,042 / 58
+     - 272
+     - none
+     - 215.42
+     - 367.69
+   * - Two-level, 74 and 1,274
+     - 1,274 / 74
+     - 260
+     - none
+     - 246.04
+     - 448.53
+   * - Two-level, 57 and 978
+     - 978 / 57
+     - 312
+     - none
+     - 175.42
+     - 384.26
+   * - Disk
+     - 29,491 / 1,638
+     - 14,748
+     - CONTRAST
+     - 11.35
+     - 23.98
+   * - Flat, 3 LSB
+     - 3 / 3
+     - 4
+     - DARK
+     - 2,008.52
+     - 2,008.52
 
-The bounds are the largest rms errors, rounded up, of the model's runs at width 14 down to the DARK limit
-(`Accuracy <accuracy.rst>`__, Down to the DARK limit). Twelve textured tiles, four open-beam tiles, the disk and
-half-dark tiles at 0.05 and at 0.2 on 0.9, and a flat tile are divided in steps of 1/16 from 1 until M_1 falls below
-256, each with tables for 2, 3, 4, 5, 10, 20 and 50 mm, and every run with the three conditions met counts. The
-bounds hold for those runs and are not known to hold between them. The same tiles divided in steps of 1/4 gave at
-most 144.28 and 252.89 LSB, so a finer search may find larger errors. Peak errors reach 493.56 LSB from 5 mm and
-899.85 LSB from 2 mm. Flat tiles of 0.5 and 0.25 are exact.
+Broad uniform dark areas give the largest errors. One internal LSB of pass 1 at width 14 is worth 8 pixel LSB, a coarse
+step on a level of 58, and nearly all of the half-dark tile's error lies in its dark half, which reads too dark
+(``runs/accuracy_dark_limit.rst``). Tiles without such areas measured far less. In the model's sweep down to the DARK
+limit (`Accuracy <accuracy.rst>`__, Down to the DARK limit) the textured tiles reached at most 19.50 LSB rms with the
+tables from 5 mm and 26.30 from 2 mm, the open-beam tiles 12.42 and 15.41 and the flat tile 19.86. Flat tiles of 0.5 and
+0.25 are exact. Shorter distances give a weaker filter and larger errors. Tables below 2 mm were run at 1 mm only, where
+the disk tile is 33.73 LSB rms off, and no flag shows a short table.
 
-Broad uniform dark areas set these bounds. The half-dark tile divided by 28.3125 has P = 1,042 and m = 58, so
-CONTRAST is clear (18 × 58 = 1,044), and nearly all of its error lies in the dark half, which reads too dark
-(``runs/accuracy_dark_limit.rst``). One internal LSB of pass 1 at width 14 is worth 8 pixel LSB, a coarse step on a
-level of 58. Tiles without such areas stay far inside the bounds. Over the same runs the textured tiles reach
-19.50 LSB rms from 5 mm and 26.30 from 2 mm (seed 12 divided by 41.5, M_1 = 256), the open-beam tiles 12.42 and
-15.41, and the flat tile 19.86. At full brightness the disk and half-dark tiles, from which the limit of 18 was
-taken, fall just outside it. Their levels of 0.9 and 0.05 give P = 29,491 against 18 × 1,638 = 29,484, so both set
-CONTRAST, but the rounding of a divided tile often brings P back to 18·m or below.
-
-Outside the conditions the engine gives no bound. A flat tile of 3 LSB reads as 8 LSB, 2,009 LSB off, and the
-near-black tile (0 to 3 LSB, with DARK and CONTRAST) gives 0x7FFF with LOG_ERR everywhere. A bright line on a black
-tile, with CONTRAST, is 216 LSB rms off at 5 mm and raises LOG_ERR at 4 mm and below. The disk tile at 1 mm, below
-the table range, is 34 LSB rms off, and no flag shows a table out of range. A pixel above the tile's own range sets
-CONTRAST only when it is above 18·m, so a hot pixel of up to 18·m goes unflagged (see Pixel ceiling).
+DARK and CONTRAST mark kinds of tile that the model's runs showed far off, and CLAMPED a tile whose pixels the ceiling
+changed, so software should treat a tile with any of them as suspect. Clear flags bound nothing either. A flat tile of 3
+LSB reads as 8 LSB, 2,009 LSB off, and the near-black tile (0 to 3 LSB, with DARK and CONTRAST) gives 0x7FFF with
+LOG_ERR everywhere. A bright line on a black tile, with CONTRAST, is 216 LSB rms off at 5 mm and raises LOG_ERR at 4 mm
+and below. CONTRAST compares P and m exactly in integers, with P and m taken over the 16,384 pixels as pass 1 takes them
+(see Normalization), and on release 1.1, which has no CONTRAST bit, software can make the check itself. A pixel above
+the tile's own range sets CONTRAST only when it is above 18·m, so a hot pixel of up to 18·m goes unflagged unless
+PIXEL_CEILING removes it (see Pixel ceiling).
 
 Pixel ceiling
 -------------

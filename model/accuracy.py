@@ -53,11 +53,6 @@ HOT_WITHIN_CONTRAST = {
 ROUNDING_NAMES = {"up": "half up", "pass1": "pass 1 even", "forward": "forward even"}
 DISTANCES_MM = (1, 2, 3, 4, 5, 10, 20, 50)
 
-# Guaranteed rms error by table, as distances for the reference pixel: each band runs from its shortest distance to
-# the longest, and the tighter band wins where both apply.
-GUARANTEE_BANDS_MM = ((5, 216.0), (2, 368.0))
-LONGEST_MM = 50
-
 
 def tile_pixels(name):
     return tiles.TILES[name]()
@@ -87,42 +82,9 @@ def condition_flags(result):
     return ("D" if result.dark else "") + ("C" if result.contrast else "")
 
 
-def guarantee(distance, bands=GUARANTEE_BANDS_MM):
-    """Guaranteed rms error in LSB for a table at this distance in m, None outside the specified range."""
-    millimetres = round(distance * 1e3, 9)
-    if millimetres > LONGEST_MM:
-        return None
-    for shortest, bound in bands:
-        if millimetres >= shortest:
-            return bound
-    return None
-
-
 def flagged(result):
-    """A flag shows the tile outside the guarantee's conditions: DARK, CONTRAST or a clamped pixel."""
+    """DARK, CONTRAST or a clamped pixel."""
     return result.dark or result.contrast or result.clamped > 0
-
-
-def guarantee_check(runs):
-    """Print every run above its band's guarantee. runs holds (tile, distance, result, stats); returns the misses,
-    runs above their band with DARK, CONTRAST and CLAMPED_PIXELS all clear."""
-    rows = [["Tile", "Table", "rms", "guarantee", "flags", "clamped", "verdict"]]
-    misses = 0
-    for name, distance, result, stats in runs:
-        bound = guarantee(distance)
-        if bound is None or stats["rms"] <= bound:
-            continue
-        missed = not flagged(result)
-        misses += missed
-        rows.append([name, f"{distance * 1e3:g} mm", f"{stats['rms']:.2f}", f"{bound:g}", flags(result) or "none",
-                     result.clamped, "FLAG MISS" if missed else "flagged"])
-    bands = ", ".join(f"{bound:g} LSB from {shortest} mm" for shortest, bound in GUARANTEE_BANDS_MM)
-    print(f"\nruns above their band's guarantee ({bands}, to {LONGEST_MM} mm)")
-    if len(rows) > 1:
-        print(simple_table(rows))
-    print(f"{len(rows) - 1} runs above the guarantee, {misses} flag {'miss' if misses == 1 else 'misses'} "
-          "(DARK, CONTRAST and clamped all clear)")
-    return misses
 
 
 def saturated_pixels(result):
@@ -162,7 +124,6 @@ def ladder(args):
         header += [f"{ROUNDING_NAMES[rounding]} rms / max", "mean"]
     header += ["s2", "flags", "clamped"]
     rows = [header]
-    runs = []
     for name, make in list(LADDER.items()) + list(SHAPES.items()):
         pixels = make()
         row = [name, str(int(pixels.max()))]
@@ -172,11 +133,10 @@ def ladder(args):
             row += [cell(stats), f"{stats['mean']:.2f}"]
             if rounding == "pass1":
                 specified = result
-                runs.append((name, args.distance, result, stats))
         row += [str(specified.shifts["s2"]), flags(specified) or "none", specified.clamped]
         rows.append(row)
     print(simple_table(rows))
-    return 1 if guarantee_check(runs) else 0
+    return 0
 
 
 # table range
@@ -217,9 +177,7 @@ def distance_run(args):
                 row.append(f"{stats[statistic]:.2f}" + (f" {marks}" if marks else ""))
             rows.append(row)
         print(simple_table(rows))
-    runs = [(name, distance, result, stats) for name, _ in groups for distance in distances
-            for _, result, stats in [results[name, distance]]]
-    return 1 if guarantee_check(runs) else 0
+    return 0
 
 
 # one bright pixel
@@ -253,7 +211,6 @@ def hot_run(args):
           "pixel\n")
     rows = [["Tile", "Pixel", "clean", "s4", "flags", "ceiling off", "s4", "flags", "ceiling", "with ceiling", "s4",
              "flags", "clamped"]]
-    runs = []
     for name, clean, (row, column), value in hot_pixel_tiles():
         hot = tiles.with_pixel(clean, row, column, value)
         ceiling = engine.suggested_ceiling(clean.max())
@@ -265,11 +222,8 @@ def hot_run(args):
                      flags(clean_result) or "none", cell(off_stats), off_result.shifts["s4"],
                      flags(off_result) or "none", f"0x{ceiling:04X}", cell(on_stats), on_result.shifts["s4"],
                      flags(on_result) or "none", on_result.clamped])
-        runs += [(f"{name}, clean", args.distance, clean_result, clean_stats),
-                 (f"{name}, {pixel}, ceiling off", args.distance, off_result, off_stats),
-                 (f"{name}, {pixel}, ceiling 0x{ceiling:04X}", args.distance, on_result, on_stats)]
     print(simple_table(rows))
-    return 1 if guarantee_check(runs) else 0
+    return 0
 
 
 # pass 3 column-sum limit

@@ -9,6 +9,7 @@ import numpy as np
 from . import accuracy, engine, reference, table, tiles
 
 DISTANCES_MM = (2, 3, 4, 5, 10, 20, 50)
+FROM_MM = (5, 2)
 DARK_LIMIT_M1 = 256
 
 # Divisors run in sixteenth steps from 1, so the integer divisors of the ladder are among them
@@ -74,8 +75,8 @@ def jobs(per_unit):
     return work
 
 
-def band_distances(shortest_mm):
-    return [d for d in DISTANCES_MM if shortest_mm <= d <= accuracy.LONGEST_MM]
+def distances_from(shortest_mm):
+    return [d for d in DISTANCES_MM if d >= shortest_mm]
 
 
 def largest(tiles_run, distances, statistic="rms"):
@@ -99,8 +100,7 @@ def where(best):
                             f"{distance_mm} mm"
 
 
-def report(results, bands, per_unit):
-    shortest = [s for s, _ in bands]
+def report(results, per_unit):
     print(f"FFT_WIDTH {accuracy.DEFAULT_WIDTH}, halving rounding pass1, tables for a {table.PIXEL_M * 1e6:.2f} um "
           f"pixel, delta {table.DELTA:.3g}, mu {table.MU_PER_M:.4g} /m, at "
           f"{', '.join(str(d) for d in DISTANCES_MM)} mm")
@@ -113,7 +113,7 @@ def report(results, bands, per_unit):
     # by tile kind and s2
     print("\nlargest rms with the flags clear, by tile kind and s2")
     header = ["Tile", "s2", "M1", "tiles", "clear"]
-    header += [f"from {s} mm" for s in shortest] + [f"where, from {shortest[-1]} mm"]
+    header += [f"from {s} mm" for s in FROM_MM] + [f"where, from {FROM_MM[-1]} mm"]
     rows = [header]
     for kind, (_, seeds) in KINDS.items():
         for s2 in range(0, engine.DARK_SHIFT + 1):
@@ -121,7 +121,7 @@ def report(results, bands, per_unit):
             if not group:
                 continue
             clear = [t for t in group if not t["runs"][DISTANCES_MM[0]]["flagged"]]
-            bests = [largest(group, band_distances(s)) for s in shortest]
+            bests = [largest(group, distances_from(s)) for s in FROM_MM]
             m1 = [t["m1"] for t in group]
             rows.append([kind, s2, f"{min(m1)} to {max(m1)}", len(group), len(clear)] +
                         [where(b)[0] for b in bests] + [where(bests[-1])[1]])
@@ -137,52 +137,20 @@ def report(results, bands, per_unit):
     print(accuracy.simple_table(rows))
     marked = sum(any(mark in run["flags"] for mark in "LSE") for t in results for run in t["runs"].values())
     print(f"runs with LANE_SAT, SHIFT_SAT or LOG_ERR: {marked}")
-
-    runs = []
-    for tile in results:
-        name = tile_name(tile["kind"], tile["seed"], tile["divisor"])
-        for distance_mm, run in tile["runs"].items():
-            runs.append((name, distance_mm / 1e3, run))
-    return check(runs, bands)
-
-
-def check(runs, bands):
-    """Count the runs above their band and list the flag misses among them."""
-    above, misses = 0, [["Tile", "Table", "rms", "guarantee", "flags", "clamped"]]
-    for name, distance, run in runs:
-        bound = accuracy.guarantee(distance, bands)
-        if bound is None or run["rms"] <= bound:
-            continue
-        above += 1
-        if not run["flagged"]:
-            misses.append([name, f"{distance * 1e3:g} mm", f"{run['rms']:.2f}", f"{bound:g}", run["flags"] or "none",
-                           run["clamped"]])
-    text = ", ".join(f"{bound:g} LSB from {shortest} mm" for shortest, bound in bands)
-    print(f"\nguarantee {text}, to {accuracy.LONGEST_MM} mm")
-    if len(misses) > 1:
-        print(accuracy.simple_table(misses))
-    count = len(misses) - 1
-    print(f"{len(runs)} runs, {above} above the guarantee, {count} flag {'miss' if count == 1 else 'misses'} "
-          "(DARK, CONTRAST and clamped all clear)")
-    return count
-
-
-def band(text):
-    shortest, bound = text.split("=")
-    return int(shortest), float(bound)
+    runs = sum(len(t["runs"]) for t in results)
+    print(f"{len(results)} tiles, {runs} runs")
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model.dark_limit")
     parser.add_argument("--jobs", type=int, default=1, help="worker processes")
     parser.add_argument("--steps", type=int, default=STEPS_PER_UNIT, help="divisor steps per unit")
-    parser.add_argument("--bands", type=band, nargs="+", default=accuracy.GUARANTEE_BANDS_MM,
-                        help="guarantee bands to check, as shortest distance in mm = rms bound, tightest first")
     args = parser.parse_args(argv)
     work = jobs(args.steps)
     with ProcessPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(measure, work, chunksize=8))
-    return 1 if report(results, tuple(args.bands), args.steps) else 0
+    report(results, args.steps)
+    return 0
 
 
 if __name__ == "__main__":

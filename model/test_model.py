@@ -473,32 +473,21 @@ def test_case_contrast_from_the_input_files():
         assert meta["contrast"] == str(int(smallest == 0 or largest > 18 * smallest)), name
 
 
-def test_guarantee_bands_and_flag_misses(capsys):
+def test_flagged_tiles():
     from model import accuracy
-    assert [accuracy.guarantee(d / 1e3) for d in (1, 2, 4, 5, 50, 51)] == [None, 368.0, 368.0, 216.0, 216.0, None]
     plain = engine.run_tile(tiles.textured(), table.default_table())
     marked = engine.run_tile(tiles.disk(), table.default_table())
     assert not accuracy.flagged(plain) and accuracy.flagged(marked)
-    assert accuracy.guarantee_check([("plain", 5e-3, plain, {"rms": 216.0}), ("marked", 5e-3, marked, {"rms": 300.0}),
-                                     ("short", 1e-3, plain, {"rms": 400.0})]) == 0
-    assert accuracy.guarantee_check([("plain", 4e-3, plain, {"rms": 368.01})]) == 1
-    assert "FLAG MISS" in capsys.readouterr().out
 
 
-def test_dark_limit_divisor_and_check():
-    from model import accuracy, dark_limit
+def test_dark_limit_divisor():
+    from model import dark_limit
     pixels = tiles.textured(seed=12)
     assert (dark_limit.divided(pixels, 41 * dark_limit.STEPS_PER_UNIT) == (2 * pixels + 41) // 82).all()
     assert (dark_limit.divided(pixels, 165, 4) == (4 * pixels + 82) // 165).all()
-    clear = {"rms": 216.5, "flagged": False, "flags": "", "clamped": 0}
-    marked = dict(clear, flagged=True, flags="C")
-    bands = accuracy.GUARANTEE_BANDS_MM
-    assert dark_limit.check([("clear", 5e-3, clear), ("marked", 5e-3, marked)], bands) == 1
-    assert dark_limit.check([("clear", 2e-3, clear), ("marked", 5e-3, marked)], bands) == 0
-    assert dark_limit.check([("clear", 2e-3, clear)], ((5, 13.0), (2, 25.0))) == 1
 
 
-def test_textured_tile_at_the_dark_limit_within_the_bands():
+def test_textured_tile_at_the_dark_limit():
     """Textured seed 12 divided by 41: every flag clear, 18.57 LSB rms at 5 mm and 25.32 at 2 mm."""
     from model import accuracy, dark_limit, reference
     pixels = dark_limit.divided(tiles.textured(seed=12), 41 * dark_limit.STEPS_PER_UNIT)
@@ -509,4 +498,3 @@ def test_textured_tile_at_the_dark_limit_within_the_bands():
             (697, 321, 264, 5)
         assert not accuracy.flagged(result)
         assert round(stats["rms"], 2) == expected
-        assert stats["rms"] <= accuracy.guarantee(distance)

@@ -1,6 +1,9 @@
 Accuracy down to the DARK limit
 ===============================
 
+The bounds that this record set were withdrawn later, since two-level tiles with every flag clear exceed them
+(``runs/accuracy_bound.rst``).
+
 The specification guaranteed 13 LSB rms from 5 mm and 25 LSB rms from 2 mm for every tile with DARK and CONTRAST
 clear and no pixel above its range. DARK is set from s_2 of 6, that is M_1 of 255 or less, so every tile from
 M_1 = 256 up carries no flag. The bounds had been measured on the ladder and distance runs, whose darkest tile
@@ -11,7 +14,7 @@ Cause
 
 The textured tile of seed 12 divided by 41 with rounding has P = 697, m = 321, M_1 = 264 and s_2 = 5, and DARK,
 CONTRAST and the clamped count are all clear. The model gives 18.57 LSB rms at 5 mm and 25.32 at 2 mm, above both
-bands (``test_textured_tile_at_the_dark_limit_within_the_bands`` in ``model/test_model.py`` pins these figures). The
+bands (``test_textured_tile_at_the_dark_limit`` in ``model/test_model.py`` pins these figures). The
 same tile for seeds 1 to 12, divided by 38 to 44, is no exception::
 
     60 of 84 tiles with every flag clear, 38 of them above 13 LSB rms at 5 mm

@@ -38,7 +38,7 @@ store and coefficient macros, which have typical views only, are estimates.
 | Spare cells | a group within about 60 µm of every top register, 1 to 2% of the top's cell area | 31 groups, 72.3 µm² (1.81%), farthest register 43.1 µm | `make check-spares-uakari_pre` |
 | Static IR drop | 3% per rail (top 2.5%, partition 0.5%) | top 2.26%, lane 0.47%, filter 0.32% | sign-off |
 | FFT width | 14 to 18 bits | 14 (21,899 synthesized lane cells against an estimate of 21,000) | `runs/fft_width.rst`, `runs/closure_r3.rst` |
-| Accuracy against floating point | stated in the specification | at most 216 LSB rms from 5 mm and 368 LSB rms from 2 mm for tiles that meet the three conditions, measured down to the DARK limit and set by tiles with broad dark areas (textured tiles at most 19.50 and 26.30); every run above its band has DARK, CONTRAST or a clamped pixel | `python3 -m model.dark_limit`, `python3 -m model.accuracy ladder`, `distance` and `hot`, [doc/accuracy.rst](doc/accuracy.rst) |
+| Accuracy against floating point | stated in the specification | no guaranteed bound for any tile, since none has been shown for every tile; measured examples with every flag clear: textured 3.40 LSB rms at 5 mm and 4.57 at 2 mm, textured tiles down to the DARK limit at most 19.50 and 26.30, a two-level tile of 74 and 1,274 LSB 246.04 and 448.53 | `python3 -m model.accuracy distance`, `python3 -m model.dark_limit`, `runs/accuracy_bound.rst`, [doc/accuracy.rst](doc/accuracy.rst) |
 
 Goals of the top, set before its first layout and kept for release 1.5 (`signoff/uakari_pre_1_5.toml`):
 `cell_area_um2` at most 5,000 (4,004.1 µm² with the spares), `power_mw` at most 248 (208.8 mW), sign-off slack at
@@ -66,10 +66,10 @@ least +5.0 / +3.0 ps (+23.8 / +4.5 ps). Placed cells: top 23,263, lane 23,191, f
   aim of 20 minutes; the probe build of the patched copy took 540 s of it.
 - Open: the equivalence tool was not run on top-46; on the routed tops of releases 1.3 and 1.4 it gave no answer
   (INCONCLUSIVE), and sign-off's `equiv` is the proof. The store and coefficient macros have typical-only views, so
-  the paths and power that rest on them are estimates. The accuracy guarantee down to the DARK limit is wide (216
-  and 368 LSB rms), set by tiles with broad dark areas that keep CONTRAST clear once divided, and is measured only
-  on the runs of `model.dark_limit`; a hot pixel of up to 18·m goes unflagged unless PIXEL_CEILING is set below it
-  ([doc/accuracy.rst](doc/accuracy.rst)). With top-46 the filter's port paths hold DR-14's 5 ps at FF (-2.8 to +4.9 ps
+  the paths and power that rest on them are estimates. The specification guarantees no accuracy bound, because none
+  has been shown for every tile. Tiles with broad dark areas and every flag clear are hundreds of LSB rms off near
+  the DARK limit, so design review findings R3-1 and R3-4 stay open for the guarantee they ask for; a hot pixel of up
+  to 18·m goes unflagged unless PIXEL_CEILING is set below it ([doc/accuracy.rst](doc/accuracy.rst)). With top-46 the filter's port paths hold DR-14's 5 ps at FF (-2.8 to +4.9 ps
   flat against the filter alone), but the lane's outputs, which keep the 4 fF load, read up to 12.3 ps worse inside
   the lane in the engine than alone (13.0 ps on `u_lane2`'s `out_re`; `make clock-budget`); a per-group load as the
   filter has is listed for the next partition layout. The flow's hold report and sign-off differ because the flow's output budgets take the
