@@ -63,7 +63,8 @@ least +5.0 / +3.0 ps (+23.8 / +4.5 ps). Placed cells: top 23,263, lane 23,191, f
 - CI: `.ci/run` (`make ci`, `THREADS=4 CI_JOBS=2`), with the patched copy's bench and probe runs and the filter's
   early check on the DEF that it places, passed from a clean clone of the release commit a8a045a with an empty HOME
   and no other environment than PATH: 21 steps, 0 failed, in 1,678 s (28 minutes, beside the release run), past its
-  aim of 20 minutes; the probe build of the patched copy took 540 s of it.
+  aim of 20 minutes; the probe build of the patched copy took 540 s of it. From a clean clone of 8c248bd, which
+  changes the accuracy documents and the model's accuracy runs only, it passed 21 of 21 steps in 1,751 s, run alone.
 - Open: the equivalence tool was not run on top-46; on the routed tops of releases 1.3 and 1.4 it gave no answer
   (INCONCLUSIVE), and sign-off's `equiv` is the proof. The store and coefficient macros have typical-only views, so
   the paths and power that rest on them are estimates. The specification guarantees no accuracy bound, because none
