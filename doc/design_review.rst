@@ -189,7 +189,7 @@ with the 5 mm table. Errors are in output LSB (1/2048 of −ln). The figures aft
        specification guarantees no error bound for any tile, because none has been shown for every tile that DARK,
        CONTRAST and the ceiling leave unflagged. It gives measured examples instead: textured tiles divided down to
        the DARK limit (M_1 = 256) reach 19.50 LSB rms at 5 mm and 26.30 at 2 mm, and tiles with broad dark areas far
-       more, up to 246.04 and 448.53 for a two-level tile of 74 and 1,274 LSB with every flag clear.
+       more, for example 246.04 and 448.53 for a two-level tile of 74 and 1,274 LSB with every flag clear.
      - ``model:ladder``; ``model:dark_limit``; ``tb:numbers`` on ``textured_div16``, ``textured_div32``,
        ``textured_div64``, ``dark_16_48`` and ``flat_3lsb`` against the model; ``tb:apb`` for DARK set, clear, W1C
        and its irq; ``lane:forward`` with ``round_even`` high against ``lane_fwd_even``
